@@ -1,0 +1,26 @@
+# Pilica-ILM partition ilm_expansion: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram_256x128 = 3.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.888
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]

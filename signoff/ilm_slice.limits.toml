@@ -1,0 +1,27 @@
+# Pilica-ILM partition ilm_slice: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram7_256x32 = 1.2
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.888
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
