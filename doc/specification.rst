@@ -387,7 +387,8 @@ p + min(r, 8 - n).
 Each pushed label gets ttl W - 1 in the uniform TTL model or the pipe TTL
 register in the pipe model, and tc C in the uniform TC model or the pipe TC
 register in the pipe model. Its s bit is 0, except that the last pushed label
-gets s = 1 when the remainder is empty. Remainder entries are unchanged.
+gets s = 1 when the remainder is empty. Remainder entries are unchanged,
+so an empty list (n = 0) forwards the remainder as it stands.
 
 For every forward result the strip count (``resK_strip``) is the number of
 received entries that the result window replaces. The modifier removes that
@@ -542,9 +543,13 @@ The descriptor stages carry no reset, so ``desc_out`` follows ``desc_in`` by
 exactly four cycles in every state, and no descriptor is lost in a reset of
 this block.
 
-The tables survive reset. A write that was not acknowledged before the reset
-may have reached some copies and not others, because the lanes carry the
-command one cycle apart. Software must repeat every unacknowledged write
+The tables survive reset. A macro has no reset, so a command whose stage-4
+(slice) or stage-10 (expansion) registers were loaded before edge R + 4 is
+still written by the macro at edge R + 4. A range or mode register write at
+edge R + 4 is lost, because the register takes its reset value there. A
+write that was not acknowledged before the reset may therefore have reached
+some copies and not others, because the lanes carry the command one cycle
+apart. Software must repeat every unacknowledged write
 before it enables the ranges again.
 
 8 Pipeline
