@@ -1,0 +1,26 @@
+# ============================================================================
+# ilm_expansion.toml : sign-off configuration of ilm_expansion
+# ============================================================================
+
+include = "signoff/ilm_expansion.limits.toml"
+design  = "designs/ilm_expansion.json"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/ilm_expansion.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ilm_expansion.shift.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]

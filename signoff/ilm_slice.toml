@@ -1,0 +1,30 @@
+# ============================================================================
+# ilm_slice.toml : sign-off configuration of ilm_slice
+# ============================================================================
+
+include = "signoff/ilm_slice.limits.toml"
+design  = "designs/ilm_slice.json"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/ilm_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ilm_slice.shift.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
