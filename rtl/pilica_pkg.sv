@@ -8,7 +8,7 @@ package pilica_pkg;
   // Sizing
   // ==========================================================================
 
-  localparam int MAX_BIND_LABELS = 4;
+  localparam int MAX_BIND_LABELS = 3;
   localparam int BIND_DATA_BITS  = 20 * MAX_BIND_LABELS + 18;
 
   localparam int NODE_DATA_BITS  = 57;
@@ -99,19 +99,13 @@ package pilica_pkg;
   // Column of data bit i: the i-th integer from 3 upward that is not a power of two
   function automatic int unsigned ecc_column(input int unsigned bit_index);
     int unsigned value;
-    int unsigned count;
-    value = 3;
-    count = 0;
-    for (int unsigned step = 0; step < 256; step++) begin
-      if ((value & (value - 1)) != 0) begin
-        if (count == bit_index) begin
-          return value;
-        end
-        count++;
+    value = bit_index + 3;
+    for (int unsigned power = 4; power <= 128; power = power * 2) begin
+      if (power <= value) begin
+        value++;
       end
-      value++;
     end
-    return 0;
+    return value;
   endfunction
 
 endpackage

@@ -24,3 +24,11 @@ reason = "scan chains are stitched by the flow after global placement"
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]

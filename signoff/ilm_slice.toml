@@ -28,3 +28,7 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
