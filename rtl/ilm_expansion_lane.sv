@@ -43,11 +43,15 @@ module ilm_expansion_lane
   localparam int TC_PIPE_BIT  = 20 * LABELS + 17;
   localparam int CHECK_LSB    = 127 - BIND_CHECK_BITS;
   localparam int PARITY_BIT   = 127;
+  localparam int LAST_COLUMN  = ecc_column(BIND_DATA_BITS - 1);
+
+  localparam logic [19:0] IMPLICIT_NULL = 20'd3;
 
   // Window bits 223:96 carry the data field of a command
+  localparam int TOP_LSB      = 224;
   localparam int DATA_MSB     = 223;
   localparam int DATA_LSB     = 96;
-  localparam int COMMAND_LSB  = 224;
+  localparam int COMMAND_LSB  = TOP_LSB;
   localparam int SELECTOR_MSB = COMMAND_LSB + CMD_OP_MSB;
   localparam int SELECTOR_LSB = COMMAND_LSB + CMD_TABLE_LSB;
   localparam int RESPOND_BIT  = COMMAND_LSB + CMD_RESPOND;
@@ -204,7 +208,7 @@ module ilm_expansion_lane
   // The data field of the window doubles as the macro's write data
   always_ff @(posedge clk_s10) begin
     s10_ram_write   <= s9_bind_write;
-    s10_ram_address <= s9_push ? s9_bind_index : s9_stack[COMMAND_LSB + 7 -: 8];
+    s10_ram_address <= s9_push ? s9_bind_index : s9_stack[COMMAND_LSB +: 8];
     s10_kind        <= s9_kind;
     s10_push        <= s9_push;
     s10_stack       <= s9_stack;
@@ -318,10 +322,6 @@ module ilm_expansion_lane
   logic [BIND_CHECK_BITS-1:0] recomputed;
   logic [BIND_CHECK_BITS-1:0] syndrome;
   logic                       word_parity;
-  logic [LABELS-1:0]          exact_null;
-  logic [LABELS-1:0]          near_null;
-  logic [BIND_CHECK_BITS-1:0] near_column [LABELS];
-  logic [LABELS-1:0]          error_in_slot;
   logic [LABELS-1:0]          null_slot;
   logic [COUNT_BITS-1:0]      list_length;
   logic [255:0]               s12_stack_next;
@@ -371,25 +371,32 @@ module ilm_expansion_lane
   // A corrected label is 3 when the stored label is 3 and no bit of the slot
   // is corrected, or when it differs from 3 in exactly the corrected bit.
   // Testing this on the stored label keeps the compare off the syndrome path.
-  always_comb begin
-    for (int slot = 0; slot < LABELS; slot++) begin
-      logic [19:0] difference;
-      difference          = s12_word[20 * slot +: 20] ^ 20'd3;
-      exact_null[slot]    = difference == 20'd0;
-      near_null[slot]     = difference != 20'd0 && (difference & (difference - 20'd1)) == 20'd0;
-      near_column[slot]   = '0;
-      error_in_slot[slot] = 1'b0;
-      for (int position = 0; position < 20; position++) begin
-        if (difference[position]) begin
-          near_column[slot] = near_column[slot] | BIND_CHECK_BITS'(ecc_column(20 * slot + position));
-        end
-        if (syndrome == BIND_CHECK_BITS'(ecc_column(20 * slot + position))) begin
-          error_in_slot[slot] = word_parity;
-        end
-      end
-      null_slot[slot] = (exact_null[slot] && !error_in_slot[slot])
-                     || (near_null[slot] && word_parity && syndrome == near_column[slot]);
+  for (genvar slot = 0; slot < LABELS; slot++) begin : g_null
+    logic [19:0]                difference;
+    logic [19:0]                column_match;
+    logic [BIND_CHECK_BITS-1:0] near_column;
+    logic                       exact;
+    logic                       near;
+
+    assign difference = s12_word[20 * slot +: 20] ^ IMPLICIT_NULL;
+    assign exact      = difference == 20'd0;
+    assign near       = !exact && (difference & (difference - 20'd1)) == 20'd0;
+
+    for (genvar position = 0; position < 20; position++) begin : g_match
+      assign column_match[position] = syndrome == BIND_CHECK_BITS'(ecc_column(20 * slot + position));
     end
+
+    // Column of the single differing bit
+    for (genvar j = 0; j < BIND_CHECK_BITS; j++) begin : g_column
+      logic [19:0] mask;
+      for (genvar position = 0; position < 20; position++) begin : g_mask
+        assign mask[position] = ecc_column(20 * slot + position)[j];
+      end
+      assign near_column[j] = |(difference & mask);
+    end
+
+    assign null_slot[slot] = (exact && !(word_parity && |column_match))
+                          || (near && word_parity && syndrome == near_column);
   end
 
   // List ends at the first implicit null
@@ -430,14 +437,14 @@ module ilm_expansion_lane
     s13_length   <= list_length;
     s13_syndrome <= syndrome;
     s13_parity   <= word_parity;
-    s13_kind   <= s12_kind;
-    s13_push   <= s12_push;
-    s13_stack  <= s12_stack_next;
-    s13_depth  <= s12_depth;
-    s13_strip  <= s12_strip;
-    s13_hop    <= s12_hop;
-    s13_handle <= s12_handle;
-    s13_flags  <= s12_flags;
+    s13_kind     <= s12_kind;
+    s13_push     <= s12_push;
+    s13_stack    <= s12_stack_next;
+    s13_depth    <= s12_depth;
+    s13_strip    <= s12_strip;
+    s13_hop      <= s12_hop;
+    s13_handle   <= s12_handle;
+    s13_flags    <= s12_flags;
   end
 
   // ==========================================================================
@@ -478,8 +485,6 @@ module ilm_expansion_lane
   // ECC outcome of the stored word
   // Data columns are every non-power of two from 3 up to the last column, so
   // a syndrome up to that column is zero, a check bit or a data bit.
-  localparam int LAST_COLUMN = ecc_column(BIND_DATA_BITS - 1);
-
   assign syndrome_power = (s13_syndrome & (s13_syndrome - 1'b1)) == '0;
   assign single_error   = s13_parity && (syndrome_power || 32'(s13_syndrome) <= LAST_COLUMN);
   assign double_error   = s13_parity ? !single_error : s13_syndrome != '0;
@@ -494,8 +499,8 @@ module ilm_expansion_lane
     for (int slot = 0; slot < LABELS; slot++) begin
       pushed[slot] = COUNT_BITS'(slot) < s13_length;
       if (pushed[slot]) begin
-        merged[255 - 32 * slot -: 20] = s13_list[20 * slot +: 20];
-        merged[232 - 32 * slot]       = COUNT_BITS'(slot + 1) == s13_length && s13_depth == 4'd0;
+        merged[TOP_LSB - 32 * slot + 12 +: 20] = s13_list[20 * slot +: 20];
+        merged[TOP_LSB - 32 * slot + 8]        = COUNT_BITS'(slot + 1) == s13_length && s13_depth == 4'd0;
       end
     end
   end
@@ -589,8 +594,8 @@ module ilm_expansion_lane
     s14_stack_next = s14_stack;
     for (int slot = 0; slot < LABELS; slot++) begin
       if (s14_pushed[slot]) begin
-        s14_stack_next[235 - 32 * slot -: 3] = pushed_tc;
-        s14_stack_next[231 - 32 * slot -: 8] = pushed_ttl;
+        s14_stack_next[TOP_LSB - 32 * slot + 9 +: 3] = pushed_tc;
+        s14_stack_next[TOP_LSB - 32 * slot +: 8]     = pushed_ttl;
       end
     end
     if (mode_read) begin

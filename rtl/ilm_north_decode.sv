@@ -26,6 +26,7 @@ module ilm_north_decode
   logic                       adj_parity;
   logic [BIND_CHECK_BITS-1:0] bind_check;
   logic                       bind_parity;
+  logic [BIND_DATA_BITS-1:0]  parity_mask;
 
   logic [127:0] node_word;
   logic [127:0] adj_word;
@@ -51,9 +52,9 @@ module ilm_north_decode
                 || (command[CMD_LANE_MSB:CMD_LANE_LSB] == 2'd0);
 
   always_comb begin
-    command_normal                          = command;
-    command_normal[CMD_OP_MSB:CMD_OP_LSB]   = op_normal;
-    command_normal[CMD_RESPOND]             = respond;
+    command_normal                        = command;
+    command_normal[CMD_OP_MSB:CMD_OP_LSB] = op_normal;
+    command_normal[CMD_RESPOND]           = respond;
   end
 
   // Check bits
@@ -63,7 +64,7 @@ module ilm_north_decode
   ) u_node_encode (
     .data   (data[NODE_DATA_BITS-1:0]),
     .check  (node_check),
-    .parity (node_parity)
+    .parity ()
   );
 
   ilm_secded_encode #(
@@ -72,7 +73,7 @@ module ilm_north_decode
   ) u_adj_encode (
     .data   (data[ADJ_DATA_BITS-1:0]),
     .check  (adj_check),
-    .parity (adj_parity)
+    .parity ()
   );
 
   ilm_secded_encode #(
@@ -81,18 +82,30 @@ module ilm_north_decode
   ) u_bind_encode (
     .data   (data[BIND_DATA_BITS-1:0]),
     .check  (bind_check),
-    .parity (bind_parity)
+    .parity ()
   );
+
+  // The overall parity is the XOR of the data bits whose column has even
+  // weight. One flat tree is shallower than the encoder's check-then-parity
+  // chain, which was the longest path from the lane 0 pins.
+  for (genvar i = 0; i < BIND_DATA_BITS; i++) begin : g_parity_mask
+    assign parity_mask[i] = !(^ecc_column(i));
+  end
+
+  assign node_parity = ^(data[NODE_DATA_BITS-1:0] & parity_mask[NODE_DATA_BITS-1:0]);
+  assign adj_parity  = ^(data[ADJ_DATA_BITS-1:0] & parity_mask[ADJ_DATA_BITS-1:0]);
+  assign bind_parity = ^(data[BIND_DATA_BITS-1:0] & parity_mask[BIND_DATA_BITS-1:0]);
 
   // Protected words
   assign node_word = {64'd0, node_parity, node_check, data[NODE_DATA_BITS-1:0]};
   assign adj_word  = {96'd0, adj_parity, adj_check, data[ADJ_DATA_BITS-1:0]};
   assign bind_word = {bind_parity, bind_check, (120 - BIND_DATA_BITS)'(0), data[BIND_DATA_BITS-1:0]};
 
-  // Word to store
+  // Word to store. A write to a table is never a bad command, so the raw op
+  // selects W and the normalization stays off this path.
   always_comb begin
     store_word = data;
-    if (op_normal == CMD_WRITE) begin
+    if (op == CMD_WRITE) begin
       case (table_id)
         TABLE_NODE:      store_word = node_word;
         TABLE_ADJACENCY: store_word = adj_word;

@@ -669,6 +669,36 @@ module ilm_slice
     end
   end
 
+  // Entry verdicts
+  // They are registered with the entries, so stage 8 only chooses an action
+  // and the window select stays shallow.
+  logic node_usable_a;
+  logic node_usable_b;
+  logic adjacency_usable_a;
+  logic adjacency_usable_b;
+  logic node_a_swap;
+  logic node_a_pop;
+  logic node_a_local;
+  logic node_a_local_ttl_ok;
+  logic node_b_swap;
+  logic node_b_pop;
+  logic adjacency_a_pop;
+  logic adjacency_b_pop;
+
+  assign node_usable_a      = !node_a_double && node_a_fields[38];
+  assign node_usable_b      = !node_b_double && node_b_fields[38];
+  assign adjacency_usable_a = !adjacency_a_double && adjacency_a_fields[18];
+  assign adjacency_usable_b = !adjacency_b_double && adjacency_b_fields[18];
+
+  assign node_a_swap         = node_usable_a && (node_a_fields[37:36] == OP_SWAP);
+  assign node_a_pop          = node_usable_a && (node_a_fields[37:36] == OP_POP);
+  assign node_a_local        = node_usable_a && (node_a_fields[37:36] == OP_LOCAL);
+  assign node_a_local_ttl_ok = node_a_local && !(node_a_fields[39] && s6_slot.ttl1_expired);
+  assign node_b_swap         = node_usable_b && (node_b_fields[37:36] == OP_SWAP);
+  assign node_b_pop          = node_usable_b && (node_b_fields[37:36] == OP_POP);
+  assign adjacency_a_pop     = adjacency_usable_a && (adjacency_a_fields[17:16] == OP_POP);
+  assign adjacency_b_pop     = adjacency_usable_b && (adjacency_b_fields[17:16] == OP_POP);
+
   logic [40:0] s7_node_a;
   logic [40:0] s7_node_b;
   logic [20:0] s7_adjacency_a;
@@ -681,22 +711,38 @@ module ilm_slice
   logic        s7_adjacency_a_double;
   logic        s7_adjacency_b_single;
   logic        s7_adjacency_b_double;
+  logic        s7_node_a_swap;
+  logic        s7_node_a_pop;
+  logic        s7_node_a_local;
+  logic        s7_node_a_local_ttl_ok;
+  logic        s7_node_b_swap;
+  logic        s7_node_b_pop;
+  logic        s7_adjacency_a_pop;
+  logic        s7_adjacency_b_pop;
   slot_t       s7_slot;
 
   always_ff @(posedge s7_clk) begin
-    s7_node_a             <= node_a_fields;
-    s7_node_b             <= node_b_fields;
-    s7_adjacency_a        <= adjacency_a_fields;
-    s7_adjacency_b        <= adjacency_b_fields;
-    s7_node_a_single      <= node_a_single;
-    s7_node_a_double      <= node_a_double;
-    s7_node_b_single      <= node_b_single;
-    s7_node_b_double      <= node_b_double;
-    s7_adjacency_a_single <= adjacency_a_single;
-    s7_adjacency_a_double <= adjacency_a_double;
-    s7_adjacency_b_single <= adjacency_b_single;
-    s7_adjacency_b_double <= adjacency_b_double;
-    s7_slot               <= read_slot;
+    s7_node_a              <= node_a_fields;
+    s7_node_b              <= node_b_fields;
+    s7_adjacency_a         <= adjacency_a_fields;
+    s7_adjacency_b         <= adjacency_b_fields;
+    s7_node_a_single       <= node_a_single;
+    s7_node_a_double       <= node_a_double;
+    s7_node_b_single       <= node_b_single;
+    s7_node_b_double       <= node_b_double;
+    s7_adjacency_a_single  <= adjacency_a_single;
+    s7_adjacency_a_double  <= adjacency_a_double;
+    s7_adjacency_b_single  <= adjacency_b_single;
+    s7_adjacency_b_double  <= adjacency_b_double;
+    s7_node_a_swap         <= node_a_swap;
+    s7_node_a_pop          <= node_a_pop;
+    s7_node_a_local        <= node_a_local;
+    s7_node_a_local_ttl_ok <= node_a_local_ttl_ok;
+    s7_node_b_swap         <= node_b_swap;
+    s7_node_b_pop          <= node_b_pop;
+    s7_adjacency_a_pop     <= adjacency_a_pop;
+    s7_adjacency_b_pop     <= adjacency_b_pop;
+    s7_slot                <= read_slot;
   end
 
   // ==========================================================================
@@ -715,51 +761,59 @@ module ilm_slice
   logic [2:0]   result_tc;
 
   ilm_slice_resolve u_resolve (
-    .command            (s7_slot.command),
-    .window             (s7_slot.window),
-    .depth              (s7_slot.depth),
-    .early_stop         (s7_slot.early_stop),
-    .early_drop         (s7_slot.early_drop),
-    .early_reason       (s7_slot.early_reason),
-    .l0_null            (s7_slot.l0_null),
-    .l0_node            (s7_slot.l0_node),
-    .l0_adjacency       (s7_slot.l0_adjacency),
-    .l0_binding         (s7_slot.l0_binding),
-    .l1_end             (s7_slot.l1_end),
-    .l1_stop            (s7_slot.l1_stop),
-    .l1_reason          (s7_slot.l1_reason),
-    .l1_node            (s7_slot.l1_node),
-    .l1_adjacency       (s7_slot.l1_adjacency),
-    .l1_binding         (s7_slot.l1_binding),
-    .ttl1_expired       (s7_slot.ttl1_expired),
-    .binding_index      (s7_slot.binding_index),
-    .bad_command        (s7_slot.bad_command),
-    .read_node_a        (s7_slot.read_node_a),
-    .read_node_b        (s7_slot.read_node_b),
-    .read_adjacency_a   (s7_slot.read_adjacency_a),
-    .read_adjacency_b   (s7_slot.read_adjacency_b),
-    .node_a             (s7_node_a),
-    .node_a_single      (s7_node_a_single),
-    .node_a_double      (s7_node_a_double),
-    .node_b             (s7_node_b),
-    .node_b_single      (s7_node_b_single),
-    .node_b_double      (s7_node_b_double),
-    .adjacency_a        (s7_adjacency_a),
-    .adjacency_a_single (s7_adjacency_a_single),
-    .adjacency_a_double (s7_adjacency_a_double),
-    .adjacency_b        (s7_adjacency_b),
-    .adjacency_b_single (s7_adjacency_b_single),
-    .adjacency_b_double (s7_adjacency_b_double),
-    .result_kind        (result_kind),
-    .result_stack       (result_stack),
-    .result_depth       (result_depth),
-    .result_strip       (result_strip),
-    .result_next_hop    (result_next_hop),
-    .result_flags       (result_flags),
-    .result_bind_valid  (result_bind_valid),
-    .result_bind_index  (result_bind_index),
-    .result_ttl         (result_ttl),
-    .result_tc          (result_tc)
+    .command             (s7_slot.command),
+    .window              (s7_slot.window),
+    .depth               (s7_slot.depth),
+    .early_stop          (s7_slot.early_stop),
+    .early_drop          (s7_slot.early_drop),
+    .early_reason        (s7_slot.early_reason),
+    .l0_null             (s7_slot.l0_null),
+    .l0_node             (s7_slot.l0_node),
+    .l0_adjacency        (s7_slot.l0_adjacency),
+    .l0_binding          (s7_slot.l0_binding),
+    .l1_end              (s7_slot.l1_end),
+    .l1_stop             (s7_slot.l1_stop),
+    .l1_reason           (s7_slot.l1_reason),
+    .l1_node             (s7_slot.l1_node),
+    .l1_adjacency        (s7_slot.l1_adjacency),
+    .l1_binding          (s7_slot.l1_binding),
+    .ttl1_expired        (s7_slot.ttl1_expired),
+    .binding_index       (s7_slot.binding_index),
+    .bad_command         (s7_slot.bad_command),
+    .read_node_a         (s7_slot.read_node_a),
+    .read_node_b         (s7_slot.read_node_b),
+    .read_adjacency_a    (s7_slot.read_adjacency_a),
+    .read_adjacency_b    (s7_slot.read_adjacency_b),
+    .node_a              (s7_node_a),
+    .node_a_single       (s7_node_a_single),
+    .node_a_double       (s7_node_a_double),
+    .node_b              (s7_node_b),
+    .node_b_single       (s7_node_b_single),
+    .node_b_double       (s7_node_b_double),
+    .adjacency_a         (s7_adjacency_a),
+    .adjacency_a_single  (s7_adjacency_a_single),
+    .adjacency_a_double  (s7_adjacency_a_double),
+    .adjacency_b         (s7_adjacency_b),
+    .adjacency_b_single  (s7_adjacency_b_single),
+    .adjacency_b_double  (s7_adjacency_b_double),
+    .node_a_swap         (s7_node_a_swap),
+    .node_a_pop          (s7_node_a_pop),
+    .node_a_local        (s7_node_a_local),
+    .node_a_local_ttl_ok (s7_node_a_local_ttl_ok),
+    .node_b_swap         (s7_node_b_swap),
+    .node_b_pop          (s7_node_b_pop),
+    .adjacency_a_pop     (s7_adjacency_a_pop),
+    .adjacency_b_pop     (s7_adjacency_b_pop),
+    .result_kind         (result_kind),
+    .result_stack        (result_stack),
+    .result_depth        (result_depth),
+    .result_strip        (result_strip),
+    .result_next_hop     (result_next_hop),
+    .result_flags        (result_flags),
+    .result_bind_valid   (result_bind_valid),
+    .result_bind_index   (result_bind_index),
+    .result_ttl          (result_ttl),
+    .result_tc           (result_tc)
   );
 
   always_ff @(posedge s8_clk) begin

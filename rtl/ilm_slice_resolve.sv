@@ -40,6 +40,14 @@ module ilm_slice_resolve
   input  logic [20:0]  adjacency_b,
   input  logic         adjacency_b_single,
   input  logic         adjacency_b_double,
+  input  logic         node_a_swap,
+  input  logic         node_a_pop,
+  input  logic         node_a_local,
+  input  logic         node_a_local_ttl_ok,
+  input  logic         node_b_swap,
+  input  logic         node_b_pop,
+  input  logic         adjacency_a_pop,
+  input  logic         adjacency_b_pop,
   output logic [1:0]   result_kind,
   output logic [255:0] result_stack,
   output logic [3:0]   result_depth,
@@ -125,181 +133,128 @@ module ilm_slice_resolve
   assign adjacency_b_tc_pipe  = adjacency_b[20];
 
   // ==========================================================================
-  // Action
+  // Entry faults
   // ==========================================================================
 
-  logic [1:0]  kind;
-  logic [3:0]  reason;
-  logic        forward;
-  logic [1:0]  pop_count;
-  logic        swap;
-  logic        swap_from_b;
-  logic        set_ttl;
-  logic        set_tc;
-  logic        push;
-  logic        end_of_stack;
-  logic [15:0] next_hop;
-  logic        local_pop;
-  logic        working_ttl_pipe;
-  logic        working_tc_pipe;
-  logic        examine_node_b;
-  logic        examine_adjacency_b;
+  function automatic logic [3:0] node_fault(input logic       double_error,
+                                            input logic       valid,
+                                            input logic [1:0] op,
+                                            input logic       second);
+    if (double_error) begin
+      return REASON_ECC_DOUBLE;
+    end else if (!valid) begin
+      return REASON_NO_ENTRY;
+    end else if (op == OP_RESERVED) begin
+      return REASON_BAD_ENTRY;
+    end else if (second && (op == OP_LOCAL)) begin
+      return REASON_SECOND_LOCAL;
+    end
+    return REASON_NONE;
+  endfunction
+
+  function automatic logic [3:0] adjacency_fault(input logic       double_error,
+                                                 input logic       valid,
+                                                 input logic [1:0] op);
+    if (double_error) begin
+      return REASON_ECC_DOUBLE;
+    end else if (!valid) begin
+      return REASON_NO_ENTRY;
+    end else if (op != OP_POP) begin
+      return REASON_BAD_ENTRY;
+    end
+    return REASON_NONE;
+  endfunction
+
+  logic [3:0] node_a_fault;
+  logic [3:0] node_b_fault;
+  logic [3:0] adjacency_a_fault;
+  logic [3:0] adjacency_b_fault;
+
+  assign node_a_fault      = node_fault(node_a_double, node_a_valid, node_a_op, 1'b0);
+  assign node_b_fault      = node_fault(node_b_double, node_b_valid, node_b_op, 1'b1);
+  assign adjacency_a_fault = adjacency_fault(adjacency_a_double, adjacency_a_valid, adjacency_a_op);
+  assign adjacency_b_fault = adjacency_fault(adjacency_b_double, adjacency_b_valid, adjacency_b_op);
+
+  // ==========================================================================
+  // Actions
+  // ==========================================================================
+
+  // Written as flat terms on the registered entry verdicts rather than as one
+  // priority chain, because the pop count selects every bit of the window.
+  logic swap_l0;
+  logic pop_l0_node;
+  logic pop_l0_adjacency;
+  logic local_l0;
+  logic local_pop;
+  logic end_of_stack;
+  logic working_ttl_expired;
+  logic second;
+  logic swap_l1;
+  logic pop_l1_node;
+  logic pop_l1_adjacency;
+  logic push_l1;
+  logic pop_none;
+  logic pop_one;
+  logic pop_two;
+  logic forward;
+
+  assign swap_l0          = l0_node && node_a_swap;
+  assign pop_l0_node      = l0_node && node_a_pop;
+  assign pop_l0_adjacency = l0_adjacency && adjacency_a_pop;
+  assign local_l0         = l0_node && node_a_local;
+
+  assign local_pop           = l0_null || local_l0;
+  assign end_of_stack        = local_pop && l1_end;
+  assign working_ttl_expired = local_l0 && node_a_ttl_pipe && ttl1_expired;
+  assign second              = !l1_end && (l0_null || (l0_node && node_a_local_ttl_ok));
+
+  assign swap_l1          = second && l1_node && node_b_swap;
+  assign pop_l1_node      = second && l1_node && node_b_pop;
+  assign pop_l1_adjacency = second && l1_adjacency && adjacency_b_pop;
+  assign push_l1          = second && l1_binding;
+
+  assign pop_none = swap_l0;
+  assign pop_one  = pop_l0_node || pop_l0_adjacency || l0_binding || end_of_stack || swap_l1;
+  assign pop_two  = pop_l1_node || pop_l1_adjacency || push_l1;
+  assign forward  = pop_none || pop_one || pop_two;
+
+  // ==========================================================================
+  // Reason and kind
+  // ==========================================================================
+
+  logic [3:0] reason;
+  logic [1:0] kind;
 
   always_comb begin
-    kind                = KIND_FORWARD;
-    reason              = REASON_NONE;
-    forward             = 1'b0;
-    pop_count           = 2'd0;
-    swap                = 1'b0;
-    swap_from_b         = 1'b0;
-    set_ttl             = 1'b0;
-    set_tc              = 1'b0;
-    push                = 1'b0;
-    end_of_stack        = 1'b0;
-    next_hop            = 16'd0;
-    local_pop           = 1'b0;
-    working_ttl_pipe    = 1'b0;
-    working_tc_pipe     = 1'b0;
-    examine_node_b      = 1'b0;
-    examine_adjacency_b = 1'b0;
-
-    // L0
+    reason = REASON_NONE;
     if (command) begin
-      kind   = KIND_RESPONSE;
       reason = bad_command ? REASON_BAD_COMMAND : REASON_NONE;
     end else if (early_stop) begin
-      kind   = early_drop ? KIND_DROP : KIND_PUNT;
       reason = early_reason;
-    end else if (l0_node) begin
-      if (node_a_double) begin
-        kind   = KIND_DROP;
-        reason = REASON_ECC_DOUBLE;
-      end else if (!node_a_valid) begin
-        kind   = KIND_PUNT;
-        reason = REASON_NO_ENTRY;
-      end else begin
-        case (node_a_op)
-          OP_SWAP: begin
-            forward  = 1'b1;
-            swap     = 1'b1;
-            set_ttl  = 1'b1;
-            set_tc   = 1'b1;
-            next_hop = node_a_next_hop;
-          end
-          OP_POP: begin
-            forward   = 1'b1;
-            pop_count = 2'd1;
-            set_ttl   = !node_a_ttl_pipe;
-            set_tc    = !node_a_tc_pipe;
-            next_hop  = node_a_next_hop;
-          end
-          OP_LOCAL: begin
-            local_pop        = 1'b1;
-            working_ttl_pipe = node_a_ttl_pipe;
-            working_tc_pipe  = node_a_tc_pipe;
-          end
-          OP_RESERVED: begin
-            kind   = KIND_PUNT;
-            reason = REASON_BAD_ENTRY;
-          end
-        endcase
-      end
+    end else if (l0_node && (node_a_fault != REASON_NONE)) begin
+      reason = node_a_fault;
     end else if (l0_adjacency) begin
-      if (adjacency_a_double) begin
-        kind   = KIND_DROP;
-        reason = REASON_ECC_DOUBLE;
-      end else if (!adjacency_a_valid) begin
-        kind   = KIND_PUNT;
-        reason = REASON_NO_ENTRY;
-      end else if (adjacency_a_op != OP_POP) begin
-        kind   = KIND_PUNT;
-        reason = REASON_BAD_ENTRY;
-      end else begin
-        forward   = 1'b1;
-        pop_count = 2'd1;
-        set_ttl   = !adjacency_a_ttl_pipe;
-        set_tc    = !adjacency_a_tc_pipe;
-        next_hop  = adjacency_a_next_hop;
-      end
-    end else if (l0_binding) begin
-      forward   = 1'b1;
-      pop_count = 2'd1;
-      push      = 1'b1;
-    end else if (l0_null) begin
-      local_pop = 1'b1;
+      reason = adjacency_a_fault;
+    end else if (!l1_end && working_ttl_expired) begin
+      reason = REASON_TTL_EXPIRED;
+    end else if (second && l1_stop) begin
+      reason = l1_reason;
+    end else if (second && l1_node) begin
+      reason = node_b_fault;
+    end else if (second && l1_adjacency) begin
+      reason = adjacency_b_fault;
     end
+  end
 
-    // L1 after a local pop
-    if (local_pop) begin
-      if (l1_end) begin
-        forward      = 1'b1;
-        pop_count    = 2'd1;
-        end_of_stack = 1'b1;
-      end else if (working_ttl_pipe && ttl1_expired) begin
-        kind   = KIND_PUNT;
-        reason = REASON_TTL_EXPIRED;
-      end else if (l1_stop) begin
-        kind   = KIND_PUNT;
-        reason = l1_reason;
-      end else if (l1_node) begin
-        examine_node_b = 1'b1;
-        if (node_b_double) begin
-          kind   = KIND_DROP;
-          reason = REASON_ECC_DOUBLE;
-        end else if (!node_b_valid) begin
-          kind   = KIND_PUNT;
-          reason = REASON_NO_ENTRY;
-        end else begin
-          case (node_b_op)
-            OP_SWAP: begin
-              forward     = 1'b1;
-              pop_count   = 2'd1;
-              swap        = 1'b1;
-              swap_from_b = 1'b1;
-              set_ttl     = 1'b1;
-              set_tc      = 1'b1;
-              next_hop    = node_b_next_hop;
-            end
-            OP_POP: begin
-              forward   = 1'b1;
-              pop_count = 2'd2;
-              set_ttl   = !node_b_ttl_pipe;
-              set_tc    = !node_b_tc_pipe;
-              next_hop  = node_b_next_hop;
-            end
-            OP_LOCAL: begin
-              kind   = KIND_PUNT;
-              reason = REASON_SECOND_LOCAL;
-            end
-            OP_RESERVED: begin
-              kind   = KIND_PUNT;
-              reason = REASON_BAD_ENTRY;
-            end
-          endcase
-        end
-      end else if (l1_adjacency) begin
-        examine_adjacency_b = 1'b1;
-        if (adjacency_b_double) begin
-          kind   = KIND_DROP;
-          reason = REASON_ECC_DOUBLE;
-        end else if (!adjacency_b_valid) begin
-          kind   = KIND_PUNT;
-          reason = REASON_NO_ENTRY;
-        end else if (adjacency_b_op != OP_POP) begin
-          kind   = KIND_PUNT;
-          reason = REASON_BAD_ENTRY;
-        end else begin
-          forward   = 1'b1;
-          pop_count = 2'd2;
-          set_ttl   = !adjacency_b_ttl_pipe;
-          set_tc    = !adjacency_b_tc_pipe;
-          next_hop  = adjacency_b_next_hop;
-        end
-      end else if (l1_binding) begin
-        forward   = 1'b1;
-        pop_count = 2'd2;
-        push      = 1'b1;
-      end
+  always_comb begin
+    if (command) begin
+      kind = KIND_RESPONSE;
+    end else if (forward) begin
+      kind = KIND_FORWARD;
+    end else if ((early_stop && early_drop) || (reason == REASON_ECC_DOUBLE)) begin
+      kind = KIND_DROP;
+    end else begin
+      kind = KIND_PUNT;
     end
   end
 
@@ -307,9 +262,14 @@ module ilm_slice_resolve
   // Working TTL and TC
   // ==========================================================================
 
+  logic       working_ttl_pipe;
+  logic       working_tc_pipe;
   logic [7:0] working_ttl;
   logic [7:0] working_ttl_decremented;
   logic [2:0] working_tc;
+
+  assign working_ttl_pipe = local_l0 && node_a_ttl_pipe;
+  assign working_tc_pipe  = local_l0 && node_a_tc_pipe;
 
   assign working_ttl             = working_ttl_pipe ? ttl1 : ttl0;
   assign working_ttl_decremented = working_ttl_pipe ? ttl1 - 8'd1 : ttl0 - 8'd1;
@@ -320,49 +280,81 @@ module ilm_slice_resolve
   // ==========================================================================
 
   logic [9:0]  present;
+  logic [7:0]  select_same;
+  logic [7:0]  select_next;
+  logic [7:0]  select_after;
   logic [31:0] shifted [8];
-  logic [31:0] top;
-  logic        top_present;
 
   // Entries below the received depth
   for (genvar j = 0; j < 10; j++) begin : g_present
     assign present[j] = (j < 8) && (4'(j) < depth);
   end
 
+  // A header that is not forwarded keeps every received entry
   for (genvar i = 0; i < 8; i++) begin : g_shift
-    always_comb begin
-      case (pop_count)
-        2'd0:    shifted[i] = present[i]   ? entry[i]   : 32'd0;
-        2'd1:    shifted[i] = present[i+1] ? entry[i+1] : 32'd0;
-        default: shifted[i] = present[i+2] ? entry[i+2] : 32'd0;
-      endcase
-    end
+    assign select_same[i]  = !pop_one && !pop_two && (!pop_none || present[i]);
+    assign select_next[i]  = pop_one && present[i+1];
+    assign select_after[i] = pop_two && present[i+2];
+
+    assign shifted[i] = ({32{select_same[i]}} & entry[i])
+                      | ({32{select_next[i]}} & entry[i+1])
+                      | ({32{select_after[i]}} & entry[i+2]);
   end
 
   // New entry 0
-  assign top_present = present[{2'd0, pop_count}];
+  logic        swap;
+  logic        set_ttl;
+  logic        set_tc;
+  logic [31:0] top;
+
+  assign swap    = swap_l0 || swap_l1;
+  assign set_ttl = swap
+                || (pop_l0_node && !node_a_ttl_pipe && present[1])
+                || (pop_l0_adjacency && !adjacency_a_ttl_pipe && present[1])
+                || (pop_l1_node && !node_b_ttl_pipe && present[2])
+                || (pop_l1_adjacency && !adjacency_b_ttl_pipe && present[2]);
+  assign set_tc  = swap
+                || (pop_l0_node && !node_a_tc_pipe && present[1])
+                || (pop_l0_adjacency && !adjacency_a_tc_pipe && present[1])
+                || (pop_l1_node && !node_b_tc_pipe && present[2])
+                || (pop_l1_adjacency && !adjacency_b_tc_pipe && present[2]);
 
   always_comb begin
     top = shifted[0];
     if (swap) begin
-      top[31:12] = swap_from_b ? node_b_out_label : node_a_out_label;
+      top[31:12] = swap_l1 ? node_b_out_label : node_a_out_label;
     end
-    if (set_tc && top_present) begin
+    if (set_tc) begin
       top[11:9] = working_tc;
     end
-    if (set_ttl && top_present) begin
+    if (set_ttl) begin
       top[7:0] = working_ttl_decremented;
     end
   end
 
   always_comb begin
-    if (forward) begin
-      result_stack[255:224] = top;
-      for (int i = 1; i < 8; i++) begin
-        result_stack[255-32*i -: 32] = shifted[i];
-      end
-    end else begin
-      result_stack = window;
+    result_stack[255:224] = top;
+    for (int i = 1; i < 8; i++) begin
+      result_stack[255-32*i -: 32] = shifted[i];
+    end
+  end
+
+  // ==========================================================================
+  // Next hop
+  // ==========================================================================
+
+  logic [15:0] next_hop;
+
+  always_comb begin
+    next_hop = 16'd0;
+    if (swap_l0 || pop_l0_node) begin
+      next_hop = node_a_next_hop;
+    end else if (pop_l0_adjacency) begin
+      next_hop = adjacency_a_next_hop;
+    end else if (swap_l1 || pop_l1_node) begin
+      next_hop = node_b_next_hop;
+    end else if (pop_l1_adjacency) begin
+      next_hop = adjacency_b_next_hop;
     end
   end
 
@@ -372,6 +364,8 @@ module ilm_slice_resolve
 
   logic examine_node_a;
   logic examine_adjacency_a;
+  logic examine_node_b;
+  logic examine_adjacency_b;
   logic ecc_single;
   logic ecc_double;
 
@@ -379,22 +373,28 @@ module ilm_slice_resolve
   assign examine_node_a      = read_node_a || l0_node;
   assign examine_adjacency_a = read_adjacency_a || l0_adjacency;
 
+  assign examine_node_b      = read_node_b || (second && l1_node);
+  assign examine_adjacency_b = read_adjacency_b || (second && l1_adjacency);
+
   assign ecc_single = (examine_node_a && node_a_single)
                    || (examine_adjacency_a && adjacency_a_single)
-                   || ((read_node_b || examine_node_b) && node_b_single)
-                   || ((read_adjacency_b || examine_adjacency_b) && adjacency_b_single);
+                   || (examine_node_b && node_b_single)
+                   || (examine_adjacency_b && adjacency_b_single);
 
   assign ecc_double = (examine_node_a && node_a_double)
                    || (examine_adjacency_a && adjacency_a_double)
-                   || ((read_node_b || examine_node_b) && node_b_double)
-                   || ((read_adjacency_b || examine_adjacency_b) && adjacency_b_double);
+                   || (examine_node_b && node_b_double)
+                   || (examine_adjacency_b && adjacency_b_double);
 
   assign result_kind       = kind;
-  assign result_depth      = command ? 4'd15 : forward ? depth - {2'd0, pop_count} : depth;
-  assign result_strip      = forward ? {2'd0, pop_count} : 4'd0;
+  assign result_depth      = command  ? 4'd15
+                           : pop_one  ? depth - 4'd1
+                           : pop_two  ? depth - 4'd2
+                           :            depth;
+  assign result_strip      = {2'd0, pop_two, pop_one};
   assign result_next_hop   = next_hop;
-  assign result_bind_valid = push;
-  assign result_bind_index = push ? binding_index : 8'd0;
+  assign result_bind_valid = l0_binding || push_l1;
+  assign result_bind_index = (l0_binding || push_l1) ? binding_index : 8'd0;
   assign result_ttl        = command ? 8'd0 : working_ttl;
   assign result_tc         = command ? 3'd0 : working_tc;
 
