@@ -55,7 +55,8 @@
    "+test=ecc",
    "+test=punts",
    "+test=ordering",
-   "+test=random"
+   "+test=random",
+   "+test=sweep"
   ],
   "timescale": "1ns/1ps"
  },

@@ -56,7 +56,8 @@
    "+test=ecc",
    "+test=punts",
    "+test=ordering",
-   "+test=random"
+   "+test=random",
+   "+test=sweep"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_slice0"

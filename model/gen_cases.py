@@ -17,7 +17,7 @@ from model import secded                                           # noqa: E402
 from model.block import LANES, Block                               # noqa: E402
 from model.lookup import lse, make_window                          # noqa: E402
 from model.tables import (CMD_RAW_WRITE, CMD_READ, CMD_RESERVED,   # noqa: E402
-                          CMD_WRITE, OP_LOCAL, OP_POP, OP_RESERVED, OP_SWAP,
+                          CMD_WRITE, IMPLICIT_NULL, OP_LOCAL, OP_POP, OP_RESERVED, OP_SWAP,
                           TABLE_ADJACENCY, TABLE_BINDING, TABLE_MODE, TABLE_NODE,
                           TABLE_RANGE, AdjacencyEntry, BindingEntry, Command,
                           ModeRegister, NodeEntry, config_stack, max_bind_labels)
@@ -1005,6 +1005,311 @@ def case_random():
     return case
 
 
+# ---------------------------------------------------------------------------
+# Sweep of ECC positions and range edges
+# ---------------------------------------------------------------------------
+
+SWEEP_BASE = 0x40000
+NULL_NEIGHBOUR_BITS = (0, 1, 2, 4, 7, 10, 12, 13, 14, 15, 16, 17, 18, 19)
+EDGE_INDICES = (0, 1, 3, 7, 15, 31, 63, 127, 255, 511)
+
+
+def covered_positions(code):
+    return [bit for bit in range(128) if code.covered >> bit & 1]
+
+
+def check_positions(code):
+    return [code.check_lsb + j for j in range(code.check_bits)]
+
+
+def error_pairs(code):
+    """Double errors: two data bits, data and check, two checks, parity with each."""
+    data, check, parity = code.data_bits, code.check_lsb, code.parity_bit
+    last = check + code.check_bits - 1
+    return [(0, data // 2), (1, data - 2), (data // 3, check + 1), (check, last),
+            (data - 1, parity), (check + code.check_bits // 2, parity)]
+
+
+def null_neighbours(rng, slot, bit, count):
+    """Binding entries stored with one bit of a slot flipped.
+
+    Returns (true entry, stored word) twice: first a true implicit null
+    stored as a label one bit away, then the reverse.
+    """
+    result = []
+    for true_label in (IMPLICIT_NULL, IMPLICIT_NULL ^ 1 << bit):
+        labels = [random_label(rng) for _ in range(count)]
+        labels[slot] = true_label
+        entry = BindingEntry(labels=tuple(labels), next_hop=rng.getrandbits(16),
+                             ttl_pipe=rng.randrange(2), tc_pipe=rng.randrange(2))
+        result.append((entry, damage(entry.word(count), 20 * slot + bit)))
+    return result
+
+
+def staggered(items, lane):
+    """Items of one lane, rotated a further quarter of the list for each lane."""
+    if not items:
+        return []
+    shift = lane * max(1, len(items) // LANES) % len(items)
+    return items[shift:] + items[:shift]
+
+
+def spare(order, used, count):
+    picks = [index for index in order if index not in used][:count]
+    if len(picks) < count:
+        raise GenerationError("sweep: table has no room for %d more entries" % count)
+    used.update(picks)
+    return picks
+
+
+def node_sample(rng, bit):
+    """Entry whose use shows an uncorrected flip of bit wherever that is visible."""
+    if bit < 20 or bit in (36, 37, 38):
+        op = OP_SWAP
+    elif bit in (39, 40):
+        op = OP_POP
+    elif bit < 36:
+        op = (OP_SWAP, OP_POP)[bit % 2]
+    else:
+        op = (OP_SWAP, OP_POP, OP_LOCAL)[bit % 3]
+    return NodeEntry(out_label=random_label(rng), next_hop=rng.getrandbits(16), op=op,
+                     ttl_pipe=rng.randrange(2), tc_pipe=rng.randrange(2),
+                     user=rng.getrandbits(16))
+
+
+def adjacency_sample(rng):
+    return AdjacencyEntry(next_hop=rng.getrandbits(16), ttl_pipe=rng.randrange(2),
+                          tc_pipe=rng.randrange(2), user=rng.getrandbits(5))
+
+
+def binding_sample(rng):
+    return BindingEntry(labels=tuple(random_label(rng) for _ in range(LABELS)),
+                        next_hop=rng.getrandbits(16), ttl_pipe=rng.randrange(2),
+                        tc_pipe=rng.randrange(2))
+
+
+def case_sweep():
+    case = Case("sweep")
+    rng = case.rng
+    n, a, b = NODE_BASE, ADJ_BASE, BIND_BASE
+    bind_code = secded.binding(LABELS)
+    locals_ = (0, 2, n + 12, n + 13, n + 14)
+    follow = (a + 2, n + 5)
+
+    def probe_all(probes):
+        """Every probe on every lane; a probe is (labels, lowest depth) or a
+        function of the lane returning one."""
+        for lane in range(LANES):
+            for probe in staggered(probes, lane):
+                labels, low = probe(lane) if callable(probe) else probe
+                tops = [top(rng, label) for label in labels]
+                case.send(lane, *build(rng, tops, rng.randint(max(low, len(labels)), 8)))
+        case.flush()
+
+    def either(label, turn, nulls=(0, 2)):
+        # L0 on half of the lanes, L1 behind a local pop on the other half
+        def probe(lane):
+            if (lane + turn) % 2 == 0:
+                return [label], 1
+            return [nulls[(lane + turn) // 2 % len(nulls)], label], 2
+        return probe
+
+    def raw(table, index, word):
+        case.write(table, index, word, op=CMD_RAW_WRITE)
+
+    case.start()
+    case.write_ranges()
+    case.write_mode(100, 5)
+    case.write_node(5, NodeEntry(out_label=0x05005, next_hop=0x0505))
+    case.write_node(12, NodeEntry(op=OP_LOCAL))
+    case.write_node(13, NodeEntry(op=OP_LOCAL, ttl_pipe=1, tc_pipe=1))
+    case.write_node(14, NodeEntry(op=OP_LOCAL, ttl_pipe=1))
+    case.write_adjacency(2, AdjacencyEntry(next_hop=0x0202, tc_pipe=1))
+
+    # entries behind the range edges
+    node_edges = EDGE_INDICES + (10, 20, 23, 25, 50, 99, 450)
+    for index in node_edges:
+        case.write_node(index, NodeEntry(out_label=0xA0000 + index, next_hop=0xA000 + index))
+    case.write_node(16, NodeEntry(op=OP_LOCAL, tc_pipe=1))
+    adjacency_edges = EDGE_INDICES[:-1] + (8, 23, 60, 112, 199)
+    for index in adjacency_edges:
+        case.write_adjacency(index, AdjacencyEntry(next_hop=0xB000 + index,
+                                                   ttl_pipe=index & 1, tc_pipe=index >> 1 & 1))
+    binding_edges = EDGE_INDICES[:-1] + (56, 220)
+    for number, index in enumerate(binding_edges):
+        labels = tuple(0xC0000 + 16 * index + slot for slot in range(number % LABELS + 1))
+        case.write_binding(index, BindingEntry(labels=labels, next_hop=0xC000 + index,
+                                               ttl_pipe=number & 1))
+    case.flush()
+
+    current = [None, None, None]
+
+    def set_ranges(*ranges):
+        for number, (base, size) in enumerate(ranges):
+            if current[number] != (base, size):
+                case.write(TABLE_RANGE, number, base | size << 20)
+                current[number] = (base, size)
+        case.flush()
+
+    # one bit of the size field at a time
+    for bit in range(10):
+        size = 1 << bit
+        small = size if bit < 9 else 256
+        set_ranges((n, size), (a, small), (b, small))
+        labels = [n + size - 1, n + size]
+        if bit < 9:
+            labels += [a + size - 1, a + size, b + size - 1, b + size]
+        probe_all([either(label, bit + number) for number, label in enumerate(labels)])
+
+    # sizes above the table size
+    for turn, sizes in enumerate(((513, 257, 511), (700, 400, 257), (1023, 511, 300))):
+        set_ranges((n, sizes[0]), (a, sizes[1]), (b, sizes[2]))
+        labels = [n + index for index in (511, 512, 513)]
+        labels += [base + index for base in (a, b) for index in (255, 256, 257)]
+        probe_all([either(label, turn + number) for number, label in enumerate(labels)])
+
+    # ranges over the reserved labels
+    low_rounds = [(((0, 24), (a, 256), (b, 256)), 16, (16, 23, 24)),
+                  (((n, 512), (8, 24), (b, 256)), n + 12, (16, 31, 32)),
+                  (((n, 512), (a, 256), (15, 4)), n + 12, (16, 18, 19))]
+    for turn, (ranges, local, matched) in enumerate(low_rounds):
+        set_ranges(*ranges)
+        probes = []
+        for label in range(16):
+            second = matched[0] if label in (0, 2) else (label + 7) % 16
+            probes.append(([label, second], 2))
+            probes.append(([(0, 2, local)[label % 3], label], 2))
+        probes += [either(label, turn + number, (0, 2, local))
+                   for number, label in enumerate(matched)]
+        probes += [either(label, turn + number + 1) for number, label in enumerate(matched)]
+        probe_all(probes)
+
+    # overlapping ranges: node before adjacency before binding
+    overlap_rounds = [(((SWEEP_BASE, 100), (SWEEP_BASE + 40, 200), (SWEEP_BASE + 20, 256)),
+                       (10, 20, 25, 50, 99, 100, 239, 240, 275, 276)),
+                      (((SWEEP_BASE, 1023), (SWEEP_BASE + 400, 511), (SWEEP_BASE + 600, 300)),
+                       (450, 511, 512, 655, 656, 855, 856))]
+    for turn, (ranges, offsets) in enumerate(overlap_rounds):
+        set_ranges(*ranges)
+        probe_all([either(SWEEP_BASE + offset, turn + number)
+                   for number, offset in enumerate(offsets)])
+    set_ranges((n, 512), (a, 256), (b, 256))
+
+    node_used = set(node_edges) | {5, 12, 13, 14, 16}
+    node_order = [index for pair in zip(range(128, 256), range(384, 512)) for index in pair]
+    adjacency_used = set(adjacency_edges) | {2}
+    binding_used = set(binding_edges)
+    binding_order = list(range(128, 256)) + list(range(128))
+
+    def node_probes(index, entry):
+        label = n + index
+        low = 2 if entry.op == OP_POP else 1
+        first = [label, rng.choice(follow)] if entry.op == OP_LOCAL else [label]
+        second = [locals_[index % len(locals_)], label]
+        return [(first, low), (second, low + 1)]
+
+    def adjacency_probes(index):
+        return [([a + index], 2), ([locals_[index % len(locals_)], a + index], 3)]
+
+    # single errors at every position, every lane, both copies
+    node_single = {}
+    positions = covered_positions(secded.NODE)
+    probes = []
+    for bit, index in zip(positions, spare(node_order, node_used, len(positions))):
+        entry = node_sample(rng, bit)
+        raw(TABLE_NODE, index, damage(entry.word(), bit))
+        node_single[bit] = index
+        probes += node_probes(index, entry)
+    case.flush()
+    probe_all(probes)
+
+    adjacency_single = {}
+    positions = covered_positions(secded.ADJACENCY)
+    probes = []
+    for bit, index in zip(positions, spare(range(128, 256), adjacency_used, len(positions))):
+        raw(TABLE_ADJACENCY, index, damage(adjacency_sample(rng).word(), bit))
+        adjacency_single[bit] = index
+        probes += adjacency_probes(index)
+    case.flush()
+    probe_all(probes)
+
+    # the bits above the binding data are outside the code and change nothing
+    binding_single = {}
+    positions = covered_positions(bind_code)
+    positions += sorted(set(range(bind_code.data_bits, bind_code.check_lsb, 7)) | {119})
+    probes = []
+    for number, (bit, index) in enumerate(zip(positions, spare(binding_order, binding_used,
+                                                                 len(positions)))):
+        raw(TABLE_BINDING, index, damage(binding_sample(rng).word(LABELS), bit))
+        binding_single[bit] = index
+        probes.append(either(b + index, number, locals_))
+    case.flush()
+    probe_all(probes)
+
+    # double errors, and a binding triple that decodes as a double
+    node_double, adjacency_double, binding_double = [], [], []
+    probes = []
+    pairs = error_pairs(secded.NODE)
+    for pair, index in zip(pairs, spare(node_order, node_used, len(pairs))):
+        entry = node_sample(rng, pair[0])
+        raw(TABLE_NODE, index, damage(entry.word(), *pair))
+        node_double.append(index)
+        probes += node_probes(index, entry)
+    pairs = error_pairs(secded.ADJACENCY)
+    for pair, index in zip(pairs, spare(range(128, 256), adjacency_used, len(pairs))):
+        raw(TABLE_ADJACENCY, index, damage(adjacency_sample(rng).word(), *pair))
+        adjacency_double.append(index)
+        probes += adjacency_probes(index)
+    pairs = error_pairs(bind_code) + [binding_triple(bind_code)]
+    for pair, index in zip(pairs, spare(binding_order, binding_used, len(pairs))):
+        raw(TABLE_BINDING, index, damage(binding_sample(rng).word(LABELS), *pair))
+        binding_double.append(index)
+        probes += [([b + index], 1), ([rng.choice(locals_), b + index], 2)]
+    case.flush()
+    probe_all(probes)
+
+    # reads of check bit, parity and double errors on every lane and copy
+    node_checks = [node_single[bit] for bit in check_positions(secded.NODE)]
+    adjacency_checks = [adjacency_single[bit] for bit in check_positions(secded.ADJACENCY)]
+    binding_checks = [binding_single[bit] for bit in check_positions(bind_code)]
+    for table, checks, parity, doubles, copies in (
+            (TABLE_NODE, node_checks, node_single[63], node_double, 2),
+            (TABLE_ADJACENCY, adjacency_checks, adjacency_single[31], adjacency_double, 2),
+            (TABLE_BINDING, binding_checks, binding_single[127], binding_double, 1)):
+        slots = [(lane, copy) for lane in range(LANES) for copy in range(copies)]
+        count = max(len(slots), len(checks))
+        for number in range(count):
+            lane, copy = slots[number % len(slots)]
+            case.read(table, checks[number % len(checks)], lane, copy)
+        for lane, copy in slots:
+            case.read(table, parity, lane, copy)
+        for number in range(max(len(slots), len(doubles))):
+            lane, copy = slots[number % len(slots)]
+            case.read(table, doubles[number % len(doubles)], lane, copy)
+    case.read(TABLE_NODE, node_single[17], 2, 1)
+    case.read(TABLE_ADJACENCY, adjacency_single[5], 1, 0)
+    case.read(TABLE_BINDING, binding_single[bind_code.data_bits], 3)
+    case.read(TABLE_BINDING, binding_single[119], 0)
+    case.flush()
+
+    # binding slots one bit away from implicit null
+    probes = []
+    choices = []
+    for number, bit in enumerate(NULL_NEIGHBOUR_BITS):
+        for variant in range(2):
+            for slot in ((number + 2 * variant) % LABELS, (number + 2 * variant + 1) % LABELS):
+                choices.append((slot, bit, variant))
+    indices = spare(binding_order, binding_used, len(choices))
+    for number, ((slot, bit, variant), index) in enumerate(zip(choices, indices)):
+        _, word = null_neighbours(rng, slot, bit, LABELS)[variant]
+        raw(TABLE_BINDING, index, word)
+        probes.append(either(b + index, number, locals_))
+    case.flush()
+    probe_all(probes)
+    case.drain()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle_gaps": case_idle_gaps,
@@ -1017,6 +1322,7 @@ CASES = {
     "punts": case_punts,
     "ordering": case_ordering,
     "random": case_random,
+    "sweep": case_sweep,
 }
 
 

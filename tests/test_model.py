@@ -855,6 +855,106 @@ def test_raw_write_and_read_flags():
 
 
 # ---------------------------------------------------------------------------
+# Sweep case helpers
+# ---------------------------------------------------------------------------
+
+def generator():
+    sys.path.insert(0, str(ROOT / "model"))
+    import gen_cases
+    return gen_cases
+
+
+@pytest.mark.parametrize("name", sorted(CODES))
+def test_sweep_positions(name):
+    gen_cases = generator()
+    code = CODES[name]
+    positions = gen_cases.covered_positions(code)
+    checks = gen_cases.check_positions(code)
+    assert len(positions) == code.data_bits + code.check_bits + 1
+    assert positions[:code.data_bits] == list(range(code.data_bits))
+    assert positions[code.data_bits:] == checks + [code.parity_bit]
+    for bit in checks + [code.parity_bit]:
+        assert code.decode(flip(code.encode(0x5A5A5A), bit)) == (secded.SINGLE, 0x5A5A5A)
+
+
+@pytest.mark.parametrize("name", sorted(CODES))
+def test_sweep_error_pairs(name):
+    gen_cases = generator()
+    code = CODES[name]
+    pairs = gen_cases.error_pairs(code)
+    checks = set(gen_cases.check_positions(code))
+    word = code.encode(0x123456)
+    for pair in pairs:
+        assert len(set(pair)) == 2
+        assert all(code.covered >> bit & 1 for bit in pair)
+        assert code.decode(flip(word, *pair))[0] == secded.DOUBLE
+    assert any(set(pair) <= checks for pair in pairs)
+    assert any(pair[0] < code.data_bits and pair[1] in checks for pair in pairs)
+    assert any(code.parity_bit in pair and pair[0] in checks for pair in pairs)
+    assert any(code.parity_bit in pair and pair[0] < code.data_bits for pair in pairs)
+
+
+@pytest.mark.parametrize("labels", [3, 4, 5])
+@pytest.mark.parametrize("bit", [0, 1, 2, 12, 19])
+def test_null_neighbours(labels, bit):
+    gen_cases = generator()
+    code = secded.binding(labels)
+    rng = random.Random(bit)
+    for slot in range(labels):
+        (null_entry, null_word), (label_entry, label_word) = \
+            gen_cases.null_neighbours(rng, slot, bit, labels)
+
+        # a true null stored one bit away: correction shortens the list to slot
+        outcome, data = code.decode(null_word)
+        assert outcome == secded.SINGLE and data == null_entry.pack(labels)
+        stored = BindingEntry.unpack(null_word & code.data_mask, labels)
+        assert stored.labels[slot] == 3 ^ 1 << bit
+        assert len(null_entry.pushed()) == slot
+        assert len(stored.pushed()) > slot
+
+        # a label one bit from null stored as null: correction lengthens the list
+        outcome, data = code.decode(label_word)
+        assert outcome == secded.SINGLE and data == label_entry.pack(labels)
+        stored = BindingEntry.unpack(label_word & code.data_mask, labels)
+        assert stored.labels[slot] == 3
+        assert len(stored.pushed()) == slot
+        assert len(label_entry.pushed()) == labels
+
+
+@pytest.mark.parametrize("count", [1, 2, 3, 4, 7, 128])
+def test_staggered_covers_every_item_on_every_lane(count):
+    gen_cases = generator()
+    items = list(range(count))
+    orders = [gen_cases.staggered(items, lane) for lane in range(4)]
+    for order in orders:
+        assert sorted(order) == items
+    if count >= 4:
+        for step in range(count):
+            assert len({order[step] for order in orders}) == 4
+    assert gen_cases.staggered([], 2) == []
+
+
+def test_spare_skips_used_and_runs_out():
+    gen_cases = generator()
+    used = {1, 3}
+    assert gen_cases.spare(range(6), used, 3) == [0, 2, 4]
+    assert used == {0, 1, 2, 3, 4}
+    with pytest.raises(gen_cases.GenerationError):
+        gen_cases.spare(range(6), used, 2)
+
+
+def test_node_sample_shows_its_bit():
+    gen_cases = generator()
+    rng = random.Random(7)
+    for bit in list(range(20)) + [36, 37, 38]:
+        assert gen_cases.node_sample(rng, bit).op == OP_SWAP
+    for bit in (39, 40):
+        assert gen_cases.node_sample(rng, bit).op == OP_POP
+    for bit in range(20, 36):
+        assert gen_cases.node_sample(rng, bit).op in (OP_SWAP, OP_POP)
+
+
+# ---------------------------------------------------------------------------
 # Generated cases
 # ---------------------------------------------------------------------------
 
@@ -863,7 +963,7 @@ def test_cases_generate_for_other_widths(monkeypatch, labels):
     sys.path.insert(0, str(ROOT / "model"))
     import gen_cases
     monkeypatch.setattr(gen_cases, "LABELS", labels)
-    for name in ("binding", "ecc", "punts"):
+    for name in ("binding", "ecc", "punts", "sweep"):
         gen_cases.CASES[name]().finish()
 
 
