@@ -53,7 +53,7 @@ the expansion partition. The clock port is ``clk`` and the reset port is
 The sizing parameter ``MAX_BIND_LABELS`` (3 to 5) is a constant of the
 package ``pilica_pkg``. Partitions are instantiated without parameter
 overrides. Its value and the cell counts that chose it are given in
-section 12.
+section 14.
 
 3 Formats
 =========
@@ -602,3 +602,36 @@ Every register is a scan register, in chains of at most 1,000. Each
 partition's chains go to their own top-level scan ports (section 2), so no
 chain crosses a clock-tree branch and no lockup latch is needed. The chains
 are stitched by the flow, and ``scan_out`` is tied low in the RTL.
+
+.. include:: physical.rst
+
+14 Size
+=======
+
+The plan estimated 20,000 cells for each slice, 20,000 for the expansion
+partition at four binding labels and 12,000 for the top's own logic. The
+first ORFS synthesis of each level (slow corner, LVT, RVT and SLVT, before
+scan insertion) gave the counts below.
+
+.. table:: Cells at first synthesis
+
+   =============  ==========  ==========  ==========  =============  =============
+   Level          Labels      Cells       Registers   Area (um2)     Estimate
+   =============  ==========  ==========  ==========  =============  =============
+   ilm_slice      4           8,912       2,805       1,286          20,000
+   ilm_expansion  3           27,518      10,153      4,254        20,000
+   ilm_expansion  4           30,183      10,213      4,509          20,000
+   ilm_expansion  5           30,941      10,325      4,620        20,000
+   pilica_ilm     4           10,879      4,535       1,703          12,000
+   =============  ==========  ==========  ==========  =============  =============
+
+Areas exclude the macros. Three binding labels bring the expansion partition
+nearest its estimate, so ``MAX_BIND_LABELS`` is 3. The list length changes
+only the binding word and the merge, so the partition stays above its
+estimate. Most of it is the window and handle carried through seven stages
+in four lanes (about 10,000 registers), which the estimate did not count.
+The slice holds about 2,800 registers and two pairs of decoders, with no wide
+arithmetic, so it lands well below its estimate. The planned sizes are
+therefore corrected to 9,000 cells for each slice, 27,500 for the expansion
+partition and 11,000 for the top's own logic, about 74,500 cells for the
+block. The floorplan of section 10 is derived from these areas.
