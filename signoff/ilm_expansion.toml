@@ -14,6 +14,23 @@ sdc  = ["constraints/ilm_expansion.func.sdc"]
 name = "shift"
 sdc  = ["constraints/ilm_expansion.shift.sdc"]
 
+# Partition budgets: 60% of the period at -max, -33 ps at -min (specification, section 13)
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [-0.033, 0.5328]
+output_ns = [0.0, 0.5328]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [-0.033, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
