@@ -1,0 +1,45 @@
+# ============================================================================
+# partition.sdc : port budgets of a hardened partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+
+set crossing_inputs  [get_ports $input_names]
+set crossing_outputs [get_ports $output_names]
+
+# Abstract views are written without a driver, which write_timing_model would
+# otherwise fold into every arc.
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 $crossing_outputs
+
+# ----------------------------------------------------------------------------
+# Budgets
+# ----------------------------------------------------------------------------
+
+# Each side of a crossing owns 40% of the period, so the far side, the top's
+# route and the clock terms together take 60%.
+set crossing_max [expr {0.6 * $period}]
+
+# Earliest arrival after the mean clock, an estimate until the trees exist:
+# launch clock-to-output (30 ps) less tap spread, tree tolerance, launch port
+# skew, OCV on the unshared tree and flat timing (63 ps).
+set crossing_min -33
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set_input_delay  {*}$outside -max $crossing_max $crossing_inputs
+set_input_delay  {*}$outside -min $crossing_min $crossing_inputs
+set_output_delay {*}$outside -max $crossing_max $crossing_outputs
+set_output_delay {*}$outside -min 0             $crossing_outputs
+
+# scan_en changes only between cycles of the 10 ns test clock, so in the flow
+# it carries no outside budget and its tree needs only fit one period.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0             [get_ports scan_en]
+  set_input_delay {*}$outside -min $crossing_min [get_ports scan_en]
+}

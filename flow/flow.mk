@@ -1,0 +1,89 @@
+# ============================================================================
+# flow.mk : ORFS targets of every level
+# ============================================================================
+
+FLOW_MK    := $(lastword $(MAKEFILE_LIST))
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_BUILD  = build/flow
+NUM_CORES  ?= 4
+
+PARTITIONS = ilm_slice ilm_expansion
+LEVELS     = $(PARTITIONS) pilica_ilm
+STAGES     = floorplan place
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
+# whole list must come from the command line.
+ILM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=flow/$(1)/config.mk \
+         WORK_HOME=$(FLOW_BUILD)/$(1) \
+         NUM_CORES=$(NUM_CORES) \
+         DONT_USE_CELLS="$(ILM_DONT_USE)"
+
+results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
+
+# ----------------------------------------------------------------------------
+# Stages of each level
+# ----------------------------------------------------------------------------
+
+define level_rules
+.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture clean)
+synth-$(1):
+	$$(call orfs,$(1)) $(call results,$(1))/1_2_yosys.v
+
+$(foreach stage,$(STAGES),$(stage)-$(1)): %-$(1):
+	$$(call orfs,$(1)) $$*
+
+gpl-$(1):
+	$$(call orfs,$(1)) 3_3_place_gp
+
+# Placement again on the same floorplan, after a change to a placement hook
+replace-$(1):
+	$$(call orfs,$(1)) clean_place
+	$$(call orfs,$(1)) place
+
+timing-$(1): place-$(1)
+	ILM_STAGE=3_place ILM_REPORT=$(call reports,$(1))/3_place_timing.rpt \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/timing_report.tcl RUN_LOG_NAME_STEM=3_place_timing
+
+picture-$(1): place-$(1)
+	ILM_DATABASE=$(call results,$(1))/3_place.odb ILM_PICTURE=$(FLOW_BUILD)/pictures/$(1)_placed \
+	  QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/picture.tcl RUN_LOG_NAME_STEM=3_place_picture
+
+clean-$(1):
+	rm -rf $(FLOW_BUILD)/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Partition abstracts
+# ----------------------------------------------------------------------------
+
+abstract = $(FLOW_BUILD)/$(1)/abstract
+
+define abstract_rules
+.PHONY: abstract-$(1)
+abstract-$(1): place-$(1)
+	$$(MAKE) --no-print-directory -f $(FLOW_MK) $(call abstract,$(1))/$(1).lef
+
+$(call abstract,$(1))/$(1).lef: $(call results,$(1))/3_place.odb flow/scripts/abstract.tcl
+	for corner in slow fast; do \
+	  ILM_CORNER=$$$$corner ILM_ABSTRACT=$(call abstract,$(1)) \
+	    $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner || exit 1; \
+	done
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
+
+floorplan-pilica_ilm place-pilica_ilm gpl-pilica_ilm: $(addprefix abstract-,$(PARTITIONS))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci-expansion-gpl
+ci-expansion-gpl:
+	$(call orfs,ilm_expansion) 3_3_place_gp

@@ -1,0 +1,28 @@
+# ============================================================================
+# config.mk : ORFS settings of the expansion partition
+# ============================================================================
+
+export DESIGN_NAME     = ilm_expansion
+export DESIGN_NICKNAME = ilm_expansion
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export VERILOG_FILES = $(call ilm_rtl,ilm_expansion*.sv ilm_clock_gate.sv ilm_secded_*.sv ilm_sram_256x128.sv)
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export DIE_AREA          = $(call ilm_outline,$(ILM_EXPANSION_SIZE))
+export CORE_AREA         = $(call ilm_core,$(ILM_EXPANSION_SIZE))
+export PLACE_DENSITY     = 0.64
+export MAX_ROUTING_LAYER = M5
+export ILM_SCAN_CHAINS   = 12
+export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_partition.tcl

@@ -1,0 +1,30 @@
+# ============================================================================
+# config.mk : ORFS settings of the lookup slice
+# ============================================================================
+
+export DESIGN_NAME     = ilm_slice
+export DESIGN_NICKNAME = ilm_slice
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export VERILOG_FILES = $(call ilm_rtl,ilm_slice*.sv ilm_clock_gate.sv ilm_secded_*.sv ilm_sram_256x64.sv ilm_sram_256x32.sv)
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export DIE_AREA          = $(call ilm_outline,$(ILM_SLICE_SIZE))
+export CORE_AREA         = $(call ilm_core,$(ILM_SLICE_SIZE))
+export PLACE_DENSITY     = 0.62
+export MAX_ROUTING_LAYER = M5
+export ILM_SCAN_CHAINS   = 4
+export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_partition.tcl

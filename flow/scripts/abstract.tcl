@@ -1,0 +1,55 @@
+# ============================================================================
+# abstract.tcl : LEF and one-corner Liberty of a placed partition
+# ============================================================================
+
+# One corner a session: with both loaded, the fast view would take the slow
+# clock-to-output and hide hold at the top.
+set corner $::env(ILM_CORNER)
+set design $::env(DESIGN_NAME)
+set folder $::env(ILM_ABSTRACT)
+file mkdir $folder
+
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# Without driving cells, which write_timing_model would fold into every arc
+set ::abstract_view 1
+read_sdc $::env(ILM_FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set library $folder/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $library
+
+# Outputs tied inside the partition become constants in the view as well, so
+# that the top sees a constant where the flat netlist has a tie cell
+set ties {}
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach iterm [[$port getNet] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} $master -> level]} {
+      dict set ties [$port getName] [expr {$level eq "HI" ? 1 : 0}]
+    }
+  }
+}
+
+set channel [open $library]
+set text [read $channel]
+close $channel
+dict for {name value} $ties {
+  set start [string first "pin(\"$name\")" $text]
+  set anchor "direction : output;"
+  set at [expr {[string first $anchor $text $start] + [string length $anchor]}]
+  set text "[string range $text 0 [expr {$at - 1}]]\n      function : \"$value\";[string range $text $at end]"
+}
+set channel [open $library w]
+puts -nonewline $channel $text
+close $channel
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+}

@@ -1,0 +1,185 @@
+# ============================================================================
+# plan.tcl : floorplan figures shared by every level
+# ============================================================================
+
+namespace eval ::plan {
+  lassign $::env(ILM_SLICE_SIZE)     slice_width     slice_height
+  lassign $::env(ILM_EXPANSION_SIZE) expansion_width expansion_height
+  lassign $::env(ILM_DIE_SIZE)       die_width       die_height
+
+  # --------------------------------------------------------------------------
+  # Partitions in the top: lower-left corner (um) and orientation
+  # --------------------------------------------------------------------------
+
+  variable partitions {
+    u_slice0    {0.288   140.016 R0}
+    u_slice1    {0.288   12.000  R0}
+    u_expansion {69.408  12.000  R0}
+    u_slice2    {147.360 140.016 MY}
+    u_slice3    {147.360 12.000  MY}
+  }
+
+  # Lane of each slice, and the edge of the expansion partition it faces
+  variable lanes {
+    0 {u_slice0 west}
+    1 {u_slice1 west}
+    2 {u_slice2 east}
+    3 {u_slice3 east}
+  }
+
+  # --------------------------------------------------------------------------
+  # Macros in the partitions: lower-left corner (um) and orientation
+  # --------------------------------------------------------------------------
+
+  # Node A and node B face each other across one channel, and the adjacency
+  # pair stands back to back with node B, facing the east strip.
+  variable slice_macros {
+    u_node_a0.u_macro     {0.216  0.288  MY}
+    u_node_a1.u_macro     {0.216  42.288 MY}
+    u_node_b0.u_macro     {25.758 0.288  R0}
+    u_node_b1.u_macro     {25.758 42.288 R0}
+    u_adjacency_a.u_macro {42.478 0.288  MY}
+    u_adjacency_b.u_macro {42.478 42.288 MY}
+  }
+
+  # Two binding macros back to back in each half, facing their own slices
+  variable expansion_macros {
+    u_lane0.u_binding.u_macro {17.226 142.512 R0}
+    u_lane1.u_binding.u_macro {17.226 19.488  R0}
+    u_lane2.u_binding.u_macro {33.946 142.512 MY}
+    u_lane3.u_binding.u_macro {33.946 19.488  MY}
+  }
+
+  # --------------------------------------------------------------------------
+  # Tracks and straps
+  # --------------------------------------------------------------------------
+
+  # M4 rows and M5 columns share one grid; M3 columns have their own
+  variable pitch        0.048
+  variable offset       0.012
+  variable m3_pitch     0.036
+  variable m3_offset    0.009
+  variable pin_length   0.144
+
+  # Partition M5 straps, which are also the partition supply pins
+  variable strap_width   0.12
+  variable strap_spacing 0.072
+  variable strap_pitch   5.4
+  variable strap_offset  1.35
+
+  # Lookup bus on the slice's east edge, and the clock pin in its middle
+  variable lookup_band  {12.0 106.0}
+  variable clock_clear  1.0
+}
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+# Nearest track at or above a coordinate
+proc ::plan::snap {value {pitch 0.048} {offset 0.012}} {
+  set index [expr {int(ceil(($value - $offset) / $pitch - 1e-6))}]
+  return [expr {round(($offset + $index * $pitch) * 1000) / 1000.0}]
+}
+
+proc ::plan::bits {name width} {
+  set names {}
+  for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+# Fields of the lookup bus, in edge order from north to south
+proc ::plan::lookup_names {prefix} {
+  set names [list ${prefix}_valid ${prefix}_bind_valid]
+  foreach {field width} {
+    kind 2 depth 4 strip 4 next_hop 16 handle 32 flags 8
+    bind_index 8 ttl 8 tc 3 stack 256
+  } {
+    lappend names {*}[bits ${prefix}_$field $width]
+  }
+  return $names
+}
+
+proc ::plan::result_names {prefix} {
+  set names [list ${prefix}_valid]
+  foreach {field width} {
+    kind 2 depth 4 strip 4 next_hop 16 flags 8 handle 32 stack 256
+  } {
+    lappend names {*}[bits ${prefix}_$field $width]
+  }
+  return $names
+}
+
+# Heights of the lookup pins on the slice's east edge, in slice coordinates.
+# The expansion partition places its lookup inputs at the same heights, so
+# every crossing wire runs straight over the channel.
+proc ::plan::lookup_heights {} {
+  variable lookup_band
+  variable clock_clear
+  variable pitch
+
+  set clock [clock_height]
+  set tracks {}
+  lassign $lookup_band low high
+  for {set y [snap $low]} {$y <= $high} {set y [expr {round(($y + $pitch) * 1000) / 1000.0}]} {
+    if {abs($y - $clock) > $clock_clear} {
+      lappend tracks $y
+    }
+  }
+  set count [llength [lookup_names lkp]]
+  return [lreverse [spread $tracks $count]]
+}
+
+proc ::plan::clock_height {} {
+  variable slice_height
+  return [snap [expr {$slice_height / 2.0}]]
+}
+
+# Evenly spaced picks from a sorted list of tracks
+proc ::plan::spread {tracks count} {
+  set available [llength $tracks]
+  if {$count > $available} {
+    utl::error FLW 910 "$count pins need more than the $available free tracks"
+  }
+  set picks {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend picks [lindex $tracks [expr {int(($i + 0.5) * $available / $count)}]]
+  }
+  return $picks
+}
+
+# Free M5 tracks between two x coordinates, clear of the partition straps
+proc ::plan::free_columns {low high {straps 1}} {
+  variable pitch
+  variable offset
+  variable strap_width
+  variable strap_spacing
+  variable strap_pitch
+  variable strap_offset
+
+  set clearance 0.05
+  set pair [expr {2 * $strap_width + $strap_spacing}]
+  set columns {}
+  for {set x [snap $low]} {$x <= $high} {set x [expr {round(($x + $pitch) * 1000) / 1000.0}]} {
+    if {$straps} {
+      set phase [expr {fmod($x - $strap_offset + $clearance + 100 * $strap_pitch, $strap_pitch)}]
+      if {$phase < $pair + 2 * $clearance} {
+        continue
+      }
+    }
+    lappend columns $x
+  }
+  return $columns
+}
+
+proc ::plan::m3_columns {low high} {
+  variable m3_pitch
+  variable m3_offset
+  set columns {}
+  for {set x [snap $low $m3_pitch $m3_offset]} {$x <= $high} {set x [expr {round(($x + $m3_pitch) * 1000) / 1000.0}]} {
+    lappend columns $x
+  }
+  return $columns
+}

@@ -1,0 +1,124 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains stitched by placement
+# ============================================================================
+
+# SDFH has only QN, so every flop of a chain inverts the data it shifts.
+
+set block      [ord::get_db_block]
+set micron     [$block getDbUnitsPerMicron]
+set band       [expr {4 * 270 * $micron / 1000}]
+set max_length 1000
+
+# The level's own chains take the lowest scan_in and scan_out bits
+set chains $::env(ILM_SCAN_CHAINS)
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {[$block findBTerm "scan_in\[$chain\]"] eq "NULL" || [$block findBTerm "scan_out\[$chain\]"] eq "NULL"} {
+    utl::error FLW 930 "No scan_in or scan_out port for chain $chain"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Order
+# ----------------------------------------------------------------------------
+
+# Serpentine over bands of rows, running south (descending) or north
+proc serpentine {flops band descending} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $inst $row $key]
+  }
+  set order [expr {$descending ? "-decreasing" : "-increasing"}]
+  return [lmap flop [lsort -integer $order -index 1 [lsort -integer -index 2 $keyed]] { lindex $flop 0 }]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set flops [lsort -integer -index 1 $flops]
+
+set count  [llength $flops]
+set length [expr {($count + $chains - 1) / $chains}]
+if {$length > $max_length} {
+  utl::error FLW 931 "$count scan flops need chains of $length, over $max_length"
+}
+
+# Each chain takes a column of the level, runs south in its west half and
+# back north in its east half, so that both of its ends lie near the north
+# edge, where the partitions have their scan pins.
+set columns {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set column [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set half   [expr {[llength $column] / 2}]
+  lappend columns [concat \
+    [serpentine [lrange $column 0 [expr {$half - 1}]] $band 1] \
+    [serpentine [lrange $column $half end] $band 0]]
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+proc output_net {block inst} {
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+    $output connect $net
+  }
+  return $net
+}
+
+proc port_net {block name} {
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+# The RTL ties scan_out low; its tie cell goes once the port has a driver
+proc reconnect_output {block name net} {
+  set port [$block findBTerm $name]
+  set old  [$port getNet]
+  $port disconnect
+  $port connect $net
+  if {$old eq "NULL" || [llength [$old getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$old getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$old getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $old
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lindex $columns $chain]
+
+  # A chain must not end on a synchronizer's first stage
+  if {[string match *u_sync.stage1* [[lindex $members end] getName]]} {
+    set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+  }
+
+  set net [port_net $block "scan_in\[$chain\]"]
+  foreach flop $members {
+    [$flop findITerm SI] connect $net
+    set net [output_net $block $flop]
+  }
+  reconnect_output $block "scan_out\[$chain\]" $net
+  utl::info FLW 932 "Chain $chain: [llength $members] flops"
+}
