@@ -1,0 +1,73 @@
+# ============================================================================
+# pilica_ilm_base.toml : top-level settings shared by its configurations
+# ============================================================================
+
+design  = "design.json"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/pilica_ilm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pilica_ilm.shift.sdc"]
+
+# Scan, clock and reset ports in func: scan_in takes the header budget and
+# scan_out the result budget (specification, section 13)
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.400]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.450]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name    = "scan_en"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name    = "clk"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name    = "rst_n"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# Reset pin
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "rst_n is asynchronous at the pin and reaches only the two-stage synchronizer"
