@@ -192,9 +192,13 @@ y that is a multiple of 0.048 um.
 
 Every flip-flop is swapped for its scan twin (DFFHQNx1 to SDFHx1, same drive
 and threshold flavour) after the floorplan, with SE on ``scan_en``. After
-global placement the flops of each level are ordered as a serpentine over
-bands of four rows, alternately west to east and east to west, and the
-order is cut into equal chains on the lowest scan_in and scan_out bits. The
+global placement each chain takes an equal share of the level's flops. In a
+partition a chain takes a column, runs south through its west half and back
+north through its east half, so that both ends lie near the scan pins on
+the north edge. At the top a chain takes a band, runs east and back west to
+the scan pins on the west edge. Within each half the flops are visited as a
+serpentine over strips four rows wide. The chains use the lowest scan_in and
+scan_out bits of each level. The
 tie cells that hold ``scan_out`` low in the RTL are removed as each output
 is connected. No chain ends on the first stage of the reset synchronizer.
 The resulting chains are listed below.
@@ -422,5 +426,5 @@ level exceeds that share. The shares after placement are given below.
    =============  =======  =======  =======
    ilm_slice      41.6%    43.3%    15.1%
    ilm_expansion  48.1%    46.7%    5.2%
-   pilica_ilm     TOP_L    TOP_R    TOP_SL
+   pilica_ilm     62.1%    36.1%    1.8%
    =============  =======  =======  =======

@@ -27,4 +27,5 @@ export CORE_AREA         = $(call ilm_core,$(ILM_SLICE_SIZE))
 export PLACE_DENSITY     = 0.62
 export MAX_ROUTING_LAYER = M5
 export ILM_SCAN_CHAINS   = 4
+export ILM_SCAN_ENDS     = north
 export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_partition.tcl

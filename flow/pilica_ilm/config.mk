@@ -36,4 +36,5 @@ export CORE_AREA         = 0.27 0.27 206.496 269.73
 export PLACE_DENSITY     = 0.70
 export MAX_ROUTING_LAYER = M7
 export ILM_SCAN_CHAINS   = 6
+export ILM_SCAN_ENDS     = west
 export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_top.tcl

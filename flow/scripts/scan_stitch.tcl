@@ -34,13 +34,19 @@ proc serpentine {flops band descending} {
   return [lmap flop [lsort -integer $order -index 1 [lsort -integer -index 2 $keyed]] { lindex $flop 0 }]
 }
 
+# Where the level's scan pins are, the chain ends go. For the west edge the
+# plane is turned a quarter, so that chains become bands that run east and
+# back.
+set west [expr {$::env(ILM_SCAN_ENDS) eq "west"}]
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend flops [expr {$west ? [list $inst $y [expr {-$x}]] : [list $inst $x $y]}]
 }
 set flops [lsort -integer -index 1 $flops]
 
@@ -52,7 +58,7 @@ if {$length > $max_length} {
 
 # Each chain takes a column of the level, runs south in its west half and
 # back north in its east half, so that both of its ends lie near the north
-# edge, where the partitions have their scan pins.
+# edge.
 set columns {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set column [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
