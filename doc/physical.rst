@@ -44,8 +44,8 @@ east edge, which lies on the half pitch (section 10.6).
 
 Each partition outline is derived from its measured cell area, so that the
 utilization of the routed database lands on its target. Utilization is the
-placed standard-cell area, fill excluded, over the core area less the macro
-outlines. The cell area grows after placement by the clock tree (about 1%)
+placed standard-cell area, without fill, decap and tap cells, over the
+core area less the macro outlines. The cell area grows after placement by the clock tree (about 1%)
 and by hold repair of the fakeram inputs, the crossings and the scan paths
 (about 7%). The outline therefore holds the placed area plus 8% at the
 target utilization. This growth is an estimate until the trees and the hold
@@ -59,12 +59,12 @@ repair exist. The figures of the placed partitions are given below.
    registers (all scan)                  2,813         10,153
    cell area after synthesis (um2)       1,286         4,254
    cell area after the scan swap (um2)   1,491         4,994
-   placed cell area (um2)                1,666         5,473
-   expected final cell area (um2)        1,799         5,911
+   placed cell area (um2)                1,619         5,374
+   expected final cell area (um2)        1,748         5,804
    target utilization                    52%           54%
    core less macros (um2)                3,377         10,935
-   placed utilization                    49.3%         50.0%
-   expected final utilization            53.3%         54.1%
+   placed utilization                    47.9%         49.1%
+   expected final utilization            51.8%         53.1%
    outline (um)                          59.112 x      67.92 x
                                          117.99        246.0
    ====================================  ============  ==============
@@ -147,7 +147,7 @@ assigned as below.
    =============  ===========================================  ======  ===============================
    ilm_slice      hdr_*                                        north   x 1 to 51.1, evenly spread
    ilm_slice      rst_n, scan_en, scan_in, scan_out            north   x 52.1 to 58.1, inner end
-   ilm_slice      lkp_*                                        east    y 12 to 106, every 5th track
+   ilm_slice      lkp_*                                        east    y 12 to 106, evenly spread
    ilm_slice      clk                                          east    y 59.004, mid-height
    ilm_expansion  lkp0_* and lkp1_*                            west    level with slices 0 and 1
    ilm_expansion  lkp2_* and lkp3_*                            east    level with slices 2 and 3

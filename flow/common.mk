@@ -59,15 +59,13 @@ export ILM_DIE_SIZE       = 206.766 270.0
 # The core stays one row and four sites inside the die, so that the outer
 # rails keep their vias and no rail reaches the edge as a pin.
 ilm_outline = 0 0 $(word 1,$(1)) $(word 2,$(1))
-ilm_core    = 0.216 0.27 $(shell echo "$(word 1,$(1)) - 0.216" | bc) $(shell echo "$(word 2,$(1)) - 0.27" | bc)
+ilm_core    = 0.216 0.27 $(shell awk 'BEGIN { print $(word 1,$(1)) - 0.216, $(word 2,$(1)) - 0.27 }')
 
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
-export MACRO_PLACE_HALO    = 1 1
 export MACRO_ROWS_HALO_X   = 0.5
 export MACRO_ROWS_HALO_Y   = 0.5
-export TNS_END_PERCENT     = 100
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -2,8 +2,8 @@
 # utilization.tcl : cell area over the core less the macros
 # ============================================================================
 
-# Placed standard-cell area, fill excluded, over the core area less the macro
-# outlines. Sign-off's utilisation_pct counts the macros as well.
+# Placed standard-cell area, fill, decap and taps excluded, over the core area
+# less the macro outlines. Sign-off's utilisation_pct counts the macros too.
 proc ilm_utilization {} {
   set block   [ord::get_db_block]
   set core    [$block getCoreArea]
@@ -16,7 +16,7 @@ proc ilm_utilization {} {
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
     } elseif {[$master getType] ne "CORE_SPACER" && ![string match FILLER* [$master getName]]
-              && ![string match DECAP* [$master getName]]} {
+              && ![string match DECAP* [$master getName]] && ![string match TAPCELL* [$master getName]]} {
       set cells [expr {$cells + $area}]
     }
   }
