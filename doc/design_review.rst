@@ -33,25 +33,27 @@ The findings and their status are listed below.
    R2    Command in the bubble slot   serious   Command bit in hdr_* set only by the top's           bench run config_lanes (depth 15 on lanes 1 to 3
          looks like a depth-15                  decoder; depth 15 on lanes 1 to 3 is a drop with     next to packets, every copy read back), punts
          header                                 reason 3.
-   R3    Binding entry too wide at    serious   No count field; label 3 marks unused slots; pipe     model unit tests at N = 3, 4 and 5; bench run
-         five labels                            values in mode registers. Bit maps in the            binding (every list length)
-                                                specification, section 3.5.
+   R3    Binding entry too wide at    serious   No count field; label 3 marks unused slots; pipe     model unit tests at N = 3, 4 and 5; bench runs
+         five labels                            values in mode registers. Bit maps in the            binding (every list length) and sweep (errors
+                                                specification, section 3.5.                          at every bit, labels one bit from null)
    R4    Descriptors lost in a        serious   Descriptor stages have no reset; minimum reset of    bench runs reset_traffic and reset_random, which
          reset                                  four cycles.                                         check every descriptor and its latency
    R5    Ready stayed high after      serious   Assertion at edge R + 4 and release at Q + 4 are     bench runs reset_traffic, reset_random (minimum
          rst_n fell                             stated; ready rises after every partition has left   length, random start, access in the first cycle
                                                 reset.                                               after ready rises)
-   R6    Hold budget at crossings     serious   Minimum input delay holds tap spread, tree           flat timing at FF and the hold-buffer area script,
-         left out tree tolerance                tolerance, port skew, OCV and 6 ps; hold-buffer      not yet run (no clock tree exists yet)
+   R6    Hold budget at crossings     serious   Minimum input delay holds tap spread, tree           flat timing at FF and a hold-buffer area script,
+         left out tree tolerance                tolerance, port skew, OCV and 6 ps; hold-buffer      neither written nor run yet (no clock tree exists)
                                                 area measured from the first tree.
-   R7    Slice too small for its      serious   Slice 74 x 118 um; floorplan re-derived from the     utilization script on the placed database
-         cells                                  first synthesis with hold buffers reserved.
+   R7    Slice too small for its      serious   Floorplan re-derived from the first synthesis with   utilization and floorplan scripts on the placed
+         cells                                  8% reserved for the tree and hold buffers; the       databases (in CI for the expansion partition)
+                                                slice is now 59.1 x 118 um (specification, 10.2).
    R8    Configuration cost five      minor     Command formed on lane 0's input path; only lanes    bench run config_lanes (FIGURE config_slots_lost)
          slots                                  1 to 3 get a bubble.
-   R9    Crossing budget split        minor     40/40/10 with 10% kept for clock terms.              flat timing at SS, not yet run
-         45/45/10
-   R10   Partition origins off the    minor     Origins and mirrored edges snapped to 0.048 um.      floorplan check script
-         M4/M5 grid
+   R9    Crossing budget split        minor     40/40/10 with 10% kept for clock terms.              partition SDC (60% at -max); flat timing at SS
+         45/45/10                                                                                    not yet run
+   R10   Partition origins off the    minor     Origins on the 0.048 um pitch; a mirrored slice's    floorplan check script (partition pins on the
+         M4/M5 grid                             east edge half a pitch off it, which puts its pins   top's tracks)
+                                                on the top's tracks.
    R11   scan_out without output      minor     In func, scan_in takes the header budget and         signoff run --early on every level
          delay in func                          scan_out the result budget.
    R12   Two utilization figures      minor     The specification names the figure and the script    utilization script, seen to fail on a bad input

@@ -244,26 +244,26 @@ counts (section 4.6) only then.
 
 .. table:: Resolution of L0
 
-   =====  ===================================================  ================================================
-   Order  Condition                                            Result
-   =====  ===================================================  ================================================
-   1      d = 15 (lanes 1 to 3 only, section 6.2)              drop, reason 3
-   2      d = 0                                                punt, reason 1
-   3      d = 9 to 14                                          punt, reason 2
-   4      T0 <= 1                                              punt, reason 6
-   5      L0 reserved                                          punt, reason 4
-   6      L0 unmatched                                         punt, reason 5
-   7      L0 node: double error in its entry                   drop, reason 10
-   8      L0 node: entry not valid                             punt, reason 8
-   9      L0 node: op 3                                        punt, reason 9
-   10     L0 node: op swap                                     swap L0
-   11     L0 node: op pop and forward                          pop L0 and forward, entry's models
-   12     L0 node: op local                                    local pop of L0, entry's models
-   13     L0 adjacency: double error / not valid / op not 1   drop 10 / punt 8 / punt 9, in that order
-   14     L0 adjacency                                         pop L0 and forward, entry's models
-   15     L0 binding                                           pop L0 and push the binding list
-   16     L0 explicit null                                     local pop of L0, uniform models
-   =====  ===================================================  ================================================
+   =====  =======================================================  ================================================
+   Order  Condition                                                Result
+   =====  =======================================================  ================================================
+   1      d = 15 (lanes 1 to 3 only, section 6.2)                  drop, reason 3
+   2      d = 0                                                    punt, reason 1
+   3      d = 9 to 14                                              punt, reason 2
+   4      T0 <= 1                                                  punt, reason 6
+   5      L0 reserved                                              punt, reason 4
+   6      L0 unmatched                                             punt, reason 5
+   7      L0 node: double error in its entry                       drop, reason 10
+   8      L0 node: entry not valid                                 punt, reason 8
+   9      L0 node: op 3                                            punt, reason 9
+   10     L0 node: op swap                                         swap L0
+   11     L0 node: op pop and forward                              pop L0 and forward, entry's models
+   12     L0 node: op local                                        local pop of L0, entry's models
+   13     L0 adjacency: double error / not valid / op not 1        drop 10 / punt 8 / punt 9, in that order
+   14     L0 adjacency                                             pop L0 and forward, entry's models
+   15     L0 binding                                               pop L0 and push the binding list
+   16     L0 explicit null                                         local pop of L0, uniform models
+   =====  =======================================================  ================================================
 
 A local pop removes L0 and acts on L1 with a working TTL W and working TC C.
 The models of the popped entry give them. In the uniform model W = T0 and
@@ -273,22 +273,22 @@ place, W = T0 and C = C0.
 
 .. table:: Resolution of L1 after a local pop
 
-   =====  ===================================================  ================================================
-   Order  Condition                                            Result
-   =====  ===================================================  ================================================
-   1      d = 1                                                end of stack (section 4.5)
-   2      W <= 1                                               punt, reason 6
-   3      L1 explicit null                                     punt, reason 7
-   4      L1 reserved                                          punt, reason 4
-   5      L1 unmatched                                         punt, reason 5
-   6      L1 node: double error / not valid / op 3             drop 10 / punt 8 / punt 9, in that order
-   7      L1 node: op local                                    punt, reason 7
-   8      L1 node: op swap                                     swap L1
-   9      L1 node: op pop and forward                          pop L1 and forward, entry's models
-   10     L1 adjacency: double error / not valid / op not 1   drop 10 / punt 8 / punt 9, in that order
-   11     L1 adjacency                                         pop L1 and forward, entry's models
-   12     L1 binding                                           pop L1 and push the binding list
-   =====  ===================================================  ================================================
+   =====  =======================================================  ================================================
+   Order  Condition                                                Result
+   =====  =======================================================  ================================================
+   1      d = 1                                                    end of stack (section 4.5)
+   2      W <= 1                                                   punt, reason 6
+   3      L1 explicit null                                         punt, reason 7
+   4      L1 reserved                                              punt, reason 4
+   5      L1 unmatched                                             punt, reason 5
+   6      L1 node: double error / not valid / op 3                 drop 10 / punt 8 / punt 9, in that order
+   7      L1 node: op local                                        punt, reason 7
+   8      L1 node: op swap                                         swap L1
+   9      L1 node: op pop and forward                              pop L1 and forward, entry's models
+   10     L1 adjacency: double error / not valid / op not 1        drop 10 / punt 8 / punt 9, in that order
+   11     L1 adjacency                                             pop L1 and forward, entry's models
+   12     L1 binding                                               pop L1 and push the binding list
+   =====  =======================================================  ================================================
 
 When d is below 2, L1 is never examined, whatever its contents.
 
@@ -615,15 +615,15 @@ scan insertion) gave the counts below.
 
 .. table:: Cells at first synthesis
 
-   =============  ==========  ==========  ==========  =============  =============
-   Level          Labels      Cells       Registers   Area (um2)     Estimate
-   =============  ==========  ==========  ==========  =============  =============
-   ilm_slice      4           8,912       2,805       1,286          20,000
-   ilm_expansion  3           27,518      10,153      4,254        20,000
-   ilm_expansion  4           30,183      10,213      4,509          20,000
-   ilm_expansion  5           30,941      10,325      4,620        20,000
-   pilica_ilm     4           10,879      4,535       1,703          12,000
-   =============  ==========  ==========  ==========  =============  =============
+   =============  ======  ======  =========  ==========  ========
+   Level          Labels  Cells   Registers  Area (um2)  Estimate
+   =============  ======  ======  =========  ==========  ========
+   ilm_slice      4       8,912   2,805      1,286       20,000
+   ilm_expansion  3       27,518  10,153     4,254       20,000
+   ilm_expansion  4       30,183  10,213     4,509       20,000
+   ilm_expansion  5       30,941  10,325     4,620       20,000
+   pilica_ilm     4       10,879  4,535      1,703       12,000
+   =============  ======  ======  =========  ==========  ========
 
 Areas exclude the macros. Three binding labels bring the expansion partition
 nearest its estimate, so ``MAX_BIND_LABELS`` is 3. The list length changes

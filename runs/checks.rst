@@ -45,6 +45,16 @@ inside macro keep-outs, since global placement is not legal. CI therefore
 runs the expansion partition through detailed placement and checks that
 database.
 
-Not run: the flow's own global-placement hook (unconstrained endpoints,
-unmatched constraints, illegal macros, unconnected supplies) has not yet been
-seen to fail on a damaged input in this record.
+The flow's global-placement hook (``flow/scripts/checks.tcl``) was run on the
+expansion partition's global-placement database with one macro turned R90
+and a copy of the flow SDC that adds
+``set_input_delay 10 -clock clk [get_ports no_such_port]``. It stopped the
+run::
+
+   [WARNING FLW-0940] build/lead/badcheck/bad.sdc: 'get_ports no_such_port' matches nothing
+   [WARNING FLW-0940] Macro u_lane0.u_binding.u_macro is placed R90, not R0 or MY
+   [WARNING FLW-0940] Macro u_lane0.u_binding.u_macro lies outside the core
+   [WARNING FLW-0940] Grid of VDD is not connected: PSM-0069
+   [ERROR FLW-0941] 5 placement checks failed
+
+Not run: the hook's unconstrained-endpoint test on a damaged input.
