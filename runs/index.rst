@@ -1,0 +1,69 @@
+.. ===========================================================================
+.. index.rst : table of runs
+.. ===========================================================================
+
+==================
+Pilica-ILM Runs
+==================
+
+1 Flow runs
+===========
+
+Every flow run is listed below with the commit of its sources. WNS and TNS
+are setup figures at the slow corner with ideal clocks, scan flops, clock
+gates, 5% derates (10% on the fakerams) and 25 ps of uncertainty, from the
+flow's timing report after detailed placement (``make timing-LEVEL``). Hold,
+overflow and DRC are not measured before the clock tree and routing, which
+have not been run. Utilization is the specification's figure, measured by
+``scripts/utilization.tcl``. Area is the standard-cell area without taps, from the flow's report (C1:
+from the utilization script). Run P4 rebuilt every level from an empty
+build folder and reproduced P2 and P3 exactly. C1 is the CI rebuild of the
+expansion partition, whose utilization (49.15%) equals P4's. The placed
+utilization of P4 is 47.94% for ilm_slice and 49.15% for ilm_expansion,
+both inside the window before the clock tree.
+
+.. table:: Flow runs
+
+   ==========  ==============  =========  ========  ==========  ======  ========  =====  ==========  ===========
+   Run         Level           Commit     Stage     WNS (ps)    TNS     Hold      Ovfl   DRC         Area (um2)
+   ==========  ==============  =========  ========  ==========  ======  ========  =====  ==========  ===========
+   P1          ilm_slice       working    place     -3.4        -56     not run   n/a    not run     1,669
+   P1          ilm_expansion   working    place     -253.3      -1.4e6  not run   n/a    not run     5,502
+   P2          ilm_slice       716e79b    place     +145.8      0       not run   n/a    not run     1,666
+   P2          ilm_expansion   716e79b    place     +75.9       0       not run   n/a    not run     5,473
+   P2          pilica_ilm      working    place     -125.9      -4,139  not run   n/a    not run     2,758
+   P3          pilica_ilm      880ed0a    place     +16.2       0       not run   n/a    not run     2,626
+   P4          ilm_slice       880ed0a    place     +145.8      0       not run   n/a    not run     1,666
+   P4          ilm_expansion   880ed0a    place     +75.9       0       not run   n/a    not run     5,473
+   P4          pilica_ilm      880ed0a    place     +16.2       0       not run   n/a    not run     2,626
+   C1          ilm_expansion   1564d50    place     not read    n/a     not run   n/a    not run     5,374
+   ==========  ==============  =========  ========  ==========  ======  ========  =====  ==========  ===========
+
+2 Function runs
+===============
+
+The function runs of the sign-off command are listed below.
+
+.. table:: Function runs
+
+   =======  ==============  =========  ===============================  =====================================================
+   Run      Level           Commit     Checks                           Result
+   =======  ==============  =========  ===============================  =====================================================
+   F1       pilica_ilm      0656ac5    bench                            11 of 11 runs pass; headers_per_cycle 4, latency 16
+   F2       pilica_ilm      0656ac5    mutants                          fail: 25 of 30 (all), see mutants record
+   F3       all three       e34a406    mutants                          top pass; ilm_expansion 23 of 30
+   F4       all three       82388ae    bench, mutants                   pass; 12 runs; mutants 30, 29 and 27 of 30
+   =======  ==============  =========  ===============================  =====================================================
+
+3 Records
+=========
+
+The runs that decided something have their own records:
+
+- binding_labels: the count of binding labels (three) from the first
+  synthesis at 3, 4 and 5.
+- mutants: the first mutation runs and the sweep case that answered them.
+- placement: the first placements of every level, the scan-enable budget
+  of the flow and the descriptor outputs of the top.
+- checks: the project's own scripts, each seen to fail on a damaged
+  database.
