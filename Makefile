@@ -6,7 +6,7 @@ LEVELS  := ilm_slice ilm_expansion pilica_ilm
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all test cases cases-check bench signoff-function early ci
+.PHONY: all test cases cases-check bench signoff-function early ci signoff signoff-levels checks handoff
 
 all: test
 
@@ -34,3 +34,60 @@ signoff-function:
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || exit 1; done
 
 -include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# Every level to GDS, partitions first, then the sign-off command on each
+# level and the project's own checks. The levels are built by separate make
+# invocations, since the top reads the partitions' views.
+signoff:
+	$(MAKE) finish-ilm_slice
+	$(MAKE) finish-ilm_expansion
+	$(MAKE) abstract-ilm_slice
+	$(MAKE) abstract-ilm_expansion
+	$(MAKE) finish-pilica_ilm
+	$(MAKE) signoff-levels
+	$(MAKE) checks
+
+# The top's levels check reads the partitions' own runs, so they go first
+signoff-levels:
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	exit $$status
+
+# Targets that the sign-off command does not measure
+checks:
+	status=0; \
+	for level in $(LEVELS); do \
+	  ILM_LEVEL=$$level openroad -exit -no_init -threads 1 scripts/utilization.tcl || status=1; \
+	  ILM_LEVEL=$$level openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
+	done; \
+	$(MAKE) targets || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF = build/handoff
+
+handoff: abstract-pilica_ilm
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  results=build/flow/$$level/results/asap7/$$level/base; \
+	  cp $$results/6_final.gds  $(HANDOFF)/$$level.gds; \
+	  cp $$results/6_final.v    $(HANDOFF)/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level.spef; \
+	  cp build/flow/$$level/abstract/$$level.lef $(HANDOFF)/; \
+	  cp build/flow/$$level/abstract/$${level}_*.lib $(HANDOFF)/; \
+	done
+	cp constraints/*.sdc $(HANDOFF)/
+
+# Verification and target scripts
+-include mk/*.mk

@@ -90,7 +90,7 @@ The six macros of the slice stand in three columns of 84 um along its outer
 (west) edge, with their pins facing logic. Node copy A faces node copy B
 across one channel of cells. The adjacency pair stands back to back with
 node B and faces the east strip, which also holds the lookup outputs. The
-north band of 33.4 um above the columns takes the header inputs and most of
+north band of 27.6 um above the columns takes the header inputs and most of
 the window pipeline. The macros are placed as below (slice coordinates).
 
 .. table:: Slice macros
@@ -98,16 +98,24 @@ the window pipeline. The macros are placed as below (slice coordinates).
    =====================  ===============  ==========  =======  ===========  ============
    Instance               Macro            x           y        Orientation  Pins face
    =====================  ===============  ==========  =======  ===========  ============
-   u_node_a0.u_macro      fakeram_256x64   0.216       0.288    MY           channel
-   u_node_a1.u_macro      fakeram_256x64   0.216       42.288   MY           channel
-   u_node_b0.u_macro      fakeram_256x64   25.758      0.288    R0           channel
-   u_node_b1.u_macro      fakeram_256x64   25.758      42.288   R0           channel
-   u_adjacency_a.u_macro  fakeram7_256x32  42.478      0.288    MY           east strip
-   u_adjacency_b.u_macro  fakeram7_256x32  42.478      42.288   MY           east strip
+   u_node_a0.u_macro      fakeram_256x64   0.216       2.718    MY           channel
+   u_node_a1.u_macro      fakeram_256x64   0.216       48.348   MY           channel
+   u_node_b0.u_macro      fakeram_256x64   25.758      2.718    R0           channel
+   u_node_b1.u_macro      fakeram_256x64   25.758      48.348   R0           channel
+   u_adjacency_a.u_macro  fakeram7_256x32  42.478      2.718    MY           east strip
+   u_adjacency_b.u_macro  fakeram7_256x32  42.478      48.348   MY           east strip
    =====================  ===============  ==========  =======  ===========  ============
 
 The channel between the node copies is 8.82 um wide and the east strip
 8.06 um, so every pin edge has at least 8 um of cells in front of it.
+
+The partition routes on M2 to M5, and over a macro only M5 is free, which
+runs north to south. About 170 nets join the channel to the east strip
+below the north band (counted on the first tree database), and the first
+global route with the macros stacked without a gap overflowed on 9,151
+gcell edges, almost all of them east-west over the macros. The macro rows
+therefore stand apart, with full-width cell rows below them (2.45 um) and
+between them (3.63 um) as east-west corridors.
 
 10.4 Expansion partition
 ------------------------
@@ -135,10 +143,8 @@ Each side keeps 17.0 um of cells in front of the pin edges.
 
 Every pin is placed by script on a routing track of its edge. Pins on the
 north and south edges are on M5, and pins on the east and west edges on M4.
-The result outputs of the expansion partition alternate between M5 and M3,
-because its south edge is too short for 1,292 pins on M5 beside the supply
-straps. No M5 pin lies within 0.05 um of a supply strap. The edges are
-assigned as below.
+No M5 pin lies within 0.05 um of a supply strap. The edges are assigned as
+below.
 
 .. table:: Pin edges
 
@@ -152,7 +158,8 @@ assigned as below.
    ilm_expansion  lkp0_* and lkp1_*                            west    level with slices 0 and 1
    ilm_expansion  lkp2_* and lkp3_*                            east    level with slices 2 and 3
    ilm_expansion  clk                                          west    y 123.012, mid-height
-   ilm_expansion  res0_* to res3_*                             south   lane order, M5 and M3
+   ilm_expansion  res0_* and res1_*                            west    between the lane's lkp pins
+   ilm_expansion  res2_* and res3_*                            east    between the lane's lkp pins
    ilm_expansion  rst_n, scan_en, scan_in, scan_out            north   middle 16 um
    pilica_ilm     hdr0, hdr1, desc_in, hdr2, hdr3              north   in that order, west to east
    pilica_ilm     res0, res1, desc_out, res2, res3             south   in that order, west to east
@@ -163,8 +170,14 @@ The expansion partition places each lookup input at the height of the slice
 pin that drives it, so the 343 wires of a lane cross the channel straight.
 Within a lane the fields run north to south in the order valid, bind_valid,
 kind, depth, strip, next_hop, handle, flags, bind_index, ttl, tc and stack,
-each from its most significant bit. The top's west pins sit in the channel
-between the slice rows, since the slices cover the rest of that edge.
+each from its most significant bit. The results of a lane leave on the same
+edge, one track between each pair of its lookup pins, and the top carries
+them on M6 and M7 over the slices to its south strip. With all 1,292
+results on the south edge, as first planned, the lanes of the north half
+sent 646 of them through the lower half, and the first global route
+overflowed on 84,803 gcell edges, most of them north-south on M3 and M5.
+The top's west pins sit in the channel between the slice rows, since the
+slices cover the rest of that edge.
 
 10.6 Track alignment
 --------------------
@@ -229,16 +242,42 @@ the expansion partition at mid-height of its west edge (y = 123.012 um). The
 top's clock pin is in the channel between the slice rows on the west edge,
 where the root buffer of the top tree is planned.
 
-The budget at the slow corner is about 250 ps from the clk port to the taps
-and 280 ps inside each partition. Every partition tree and every top local
-tree has the same target latency from its tap, within 10 ps, and tap
-arrivals agree within 20 ps at both corners. The fakeram clock pins are on
-the register tree. The minimum input delay of section 13.3 depends on these
-figures and must be renewed from the built trees.
+The insertion delay at any register is at most 595 ps at the slow corner.
+It is split between the top's H-tree, from the clk port to the taps, and the
+partition trees, from their clock pins to the registers. The partitions
+share one target latency, the mean register clock arrival at the slow
+corner, of 360 ps, which leaves 235 ps for the H-tree. Every partition tree
+and every top local tree lands within 10 ps of the target, and tap arrivals
+agree within 20 ps at both corners. The minimum input delay of section 13.3
+depends on these figures and must be renewed from the built trees.
 
-The clock gates are the RTL's ICGx1 cells: 7 in each slice, 28 in the
-expansion partition and 12 at the top. With ``scan_en`` at 1 every gate is
-held open.
+11.1 Partition trees
+--------------------
+
+Each partition tree is built by the flow's tree builder and then finished
+by the project's clock hooks in four steps:
+
+1. The clock gates are sized from the RTL's ICGx1 to ICGx4 (LVT) before the
+   tree is built, since each gate drives the root of a tree over its whole
+   stage.
+2. The fakeram clock pins are taken off the clock net before the tree is
+   built, so that the tree builder does not give them a macro tree of their
+   own. Afterwards each pin gets a BUFx4 of its own, next to the macro,
+   driven from the nearest leaf of the ungated register tree.
+3. The tree builder balances gated against ungated branches only coarsely.
+   Each branch (every clock gate's subtree and the ungated tree) whose mean
+   arrival is more than about one buffer delay (16 ps) below the latest
+   branch's gets a BUFx2 at its root, until no branch is that early.
+4. Buffers at the clock pin lengthen the whole tree until the mean register
+   arrival at the slow corner is within 5 ps of the common target.
+
+The SDC is then read again against the built tree, and timing is repaired
+with the kit's delay cells allowed for hold. Before the padding, the mean
+arrival was 269 ps in the slice and 358 ps in the expansion partition,
+which sets the common target.
+
+The clock gates are 7 in each slice, 28 in the expansion partition and 12 at
+the top. With ``scan_en`` at 1 every gate is held open.
 
 12 Power
 ========
@@ -289,6 +328,23 @@ The default via arrays between M6 and M7, and between M8 and M9, break the
 deck's via spacing rules, hence the cut pitches. The platform gives M8 and
 M9 no resistance, so a drop analysis must set their layer RC first
 (8.4e-3 and 8.9e-3 ohm per square).
+
+12.3 Bump array and drop budget
+-------------------------------
+
+The block is fed from a flip-chip bump array over the die. The bumps form
+a checkerboard of 4 columns and 5 rows, alternately VDD and VSS, at a
+pitch of about 52 um across and 54 um up the die. Each bump is a 16 um pad
+centred on the M9 strap pair nearest to its place in the array, and feeds
+the M9 strap of its own net at three points 5.3 um apart. These feed points
+are the sign-off's power sources at the top. They are generated from the
+top's grid by the bump script and must be renewed if the M9 straps move.
+
+The static drop limit of 2.5% of the supply on each rail is shared between
+the levels, since their drops add: 0.5% inside a partition, fed over its M5
+pins, and 2.0% at the top, fed from the bumps. The SRAM power figures used
+for the drop are 2 mW for each 256x64, 1.2 mW for each 256x32 and 3 mW for
+each 256x128 macro.
 
 13 Timing budgets
 =================

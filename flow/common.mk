@@ -45,6 +45,8 @@ export SYNTH_HIERARCHICAL = 0
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical view is written for the partition abstracts only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -75,6 +77,23 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/resize_post.tcl
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the tree, so the stock repair after the tree is skipped
+# and the POST_CTS hook repairs once the SDC has been read again. The SDC's
+# path reaches the hook under a name of its own.
+export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/set_rc.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+# Hold is repaired at both corners with a small margin for the difference
+# between a partition alone and flat timing; ps
+export HOLD_SLACK_MARGIN      = 4
+export SETUP_SLACK_MARGIN     = 0
+export SKIP_REPORT_METRICS    = 1
 
 # ----------------------------------------------------------------------------
 # Routing layers

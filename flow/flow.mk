@@ -9,7 +9,7 @@ NUM_CORES  ?= 4
 
 PARTITIONS = ilm_slice ilm_expansion
 LEVELS     = $(PARTITIONS) pilica_ilm
-STAGES     = floorplan place
+STAGES     = floorplan place cts grt route finish
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
 # whole list must come from the command line.
@@ -66,17 +66,19 @@ abstract = $(FLOW_BUILD)/$(1)/abstract
 
 define abstract_rules
 .PHONY: abstract-$(1)
-abstract-$(1): place-$(1)
+abstract-$(1): finish-$(1)
 	$$(MAKE) --no-print-directory -f $(FLOW_MK) $(call abstract,$(1))/$(1).lef
 
-$(call abstract,$(1))/$(1).lef: $(call results,$(1))/3_place.odb flow/scripts/abstract.tcl
-	for corner in slow fast; do \
+# One corner a session, from the routed database and its extracted parasitics
+$(call abstract,$(1))/$(1).lef: $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.gds flow/scripts/abstract.tcl
+	for corner in slow fast typical; do \
 	  ILM_CORNER=$$$$corner ILM_ABSTRACT=$(call abstract,$(1)) \
 	    $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner || exit 1; \
 	done
+	cp $(call results,$(1))/6_final.gds $(call abstract,$(1))/$(1).gds
 endef
 
-$(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
+$(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
 
 floorplan-pilica_ilm place-pilica_ilm gpl-pilica_ilm: $(addprefix abstract-,$(PARTITIONS))
 

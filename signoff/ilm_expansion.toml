@@ -2,8 +2,14 @@
 # ilm_expansion.toml : sign-off configuration of ilm_expansion
 # ============================================================================
 
-include = "signoff/ilm_expansion.limits.toml"
+include = ["signoff/ilm_expansion.limits.toml", "signoff/ilm_expansion_coverage.toml"]
 design  = "designs/ilm_expansion.json"
+
+# Routed views of the flow
+[files]
+synth = "build/flow/ilm_expansion/results/asap7/ilm_expansion/base/1_2_yosys.v"
+odb   = "build/flow/ilm_expansion/results/asap7/ilm_expansion/base/6_final.odb"
+gds   = "build/flow/ilm_expansion/results/asap7/ilm_expansion/base/6_final.gds"
 
 # Modes
 [[mode]]

@@ -2,8 +2,14 @@
 # ilm_slice.toml : sign-off configuration of ilm_slice
 # ============================================================================
 
-include = "signoff/ilm_slice.limits.toml"
+include = ["signoff/ilm_slice.limits.toml", "signoff/ilm_slice_coverage.toml"]
 design  = "designs/ilm_slice.json"
+
+# Routed views of the flow
+[files]
+synth = "build/flow/ilm_slice/results/asap7/ilm_slice/base/1_2_yosys.v"
+odb   = "build/flow/ilm_slice/results/asap7/ilm_slice/base/6_final.odb"
+gds   = "build/flow/ilm_slice/results/asap7/ilm_slice/base/6_final.gds"
 
 # Modes
 [[mode]]

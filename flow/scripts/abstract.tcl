@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : LEF and one-corner Liberty of a placed partition
+# abstract.tcl : LEF and one-corner Liberty of a routed partition
 # ============================================================================
 
 # One corner a session: with both loaded, the fast view would take the slow
@@ -12,13 +12,16 @@ file mkdir $folder
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
-# Without driving cells, which write_timing_model would fold into every arc
+# Without driving cells, which write_timing_model would fold into every arc.
+# The clock is the built tree, so every arc from the clock pin holds the
+# partition's own insertion delay.
 set ::abstract_view 1
+set ::clock_tree_built 1
 read_sdc $::env(ILM_FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set library $folder/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $library

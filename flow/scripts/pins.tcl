@@ -92,21 +92,17 @@ proc ::pins::ilm_expansion {} {
   }
   place clk west [::plan::snap [expr {$height / 2.0}]]
 
-  # Results on the south edge in lane order, alternately on M5 and M3, which
-  # gives the 1,292 pins room beside the straps
-  set results {}
-  foreach lane {0 1 2 3} {
-    lappend results {*}[::plan::result_names res$lane]
-  }
-  set half  [expr {[llength $results] / 2}]
-  set upper [::plan::spread [::plan::free_columns 0.5 [expr {$width - 0.5}]] $half]
-  set lower [::plan::spread [::plan::m3_columns 0.5 [expr {$width - 0.5}]] [expr {[llength $results] - $half}]]
-  set columns {}
-  foreach x $upper { lappend columns [list $x M5] }
-  foreach x $lower { lappend columns [list $x M3] }
-  set columns [lsort -real -index 0 $columns]
-  foreach name $results column $columns {
-    place $name south {*}$column
+  # Results leave on the lane's own edge, between its lookup pins, and the
+  # top carries them to its south strip on M6 and M7 over the slices. On the
+  # south edge they would all have to cross the partition's lower half.
+  dict for {lane placement} $::plan::lanes {
+    lassign $placement slice edge
+    set lift [expr {[lindex [dict get $::plan::partitions $slice] 1] - $origin}]
+    set heights {}
+    foreach y [::plan::result_heights] {
+      lappend heights [expr {round(($y + $lift) * 1000) / 1000.0}]
+    }
+    place_all [::plan::result_names res$lane] $edge $heights
   }
 
   set service [concat rst_n scan_en [::plan::bits scan_in 12] [::plan::bits scan_out 12]]

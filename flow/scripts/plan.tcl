@@ -33,13 +33,17 @@ namespace eval ::plan {
 
   # Node A and node B face each other across one channel, and the adjacency
   # pair stands back to back with node B, facing the east strip.
+  # The macros leave two rows of free cell rows across the slice, below and
+  # between them: M5 is the partition's only layer over a macro and runs
+  # north-south, so the nets between the channel and the east strip need
+  # these corridors to cross.
   variable slice_macros {
-    u_node_a0.u_macro     {0.216  0.288  MY}
-    u_node_a1.u_macro     {0.216  42.288 MY}
-    u_node_b0.u_macro     {25.758 0.288  R0}
-    u_node_b1.u_macro     {25.758 42.288 R0}
-    u_adjacency_a.u_macro {42.478 0.288  MY}
-    u_adjacency_b.u_macro {42.478 42.288 MY}
+    u_node_a0.u_macro     {0.216  2.718  MY}
+    u_node_a1.u_macro     {0.216  48.348 MY}
+    u_node_b0.u_macro     {25.758 2.718  R0}
+    u_node_b1.u_macro     {25.758 48.348 R0}
+    u_adjacency_a.u_macro {42.478 2.718  MY}
+    u_adjacency_b.u_macro {42.478 48.348 MY}
   }
 
   # Two binding macros back to back in each half, facing their own slices
@@ -70,6 +74,19 @@ namespace eval ::plan {
   # Lookup bus on the slice's east edge, and the clock pin in its middle
   variable lookup_band  {12.0 106.0}
   variable clock_clear  1.0
+
+  # --------------------------------------------------------------------------
+  # Clock
+  # --------------------------------------------------------------------------
+
+  # Common target of the partition trees: mean register clock arrival at the
+  # slow corner from the partition clock pin, in ps, and the tolerance on it
+  variable partition_latency 360.0
+  variable latency_tolerance 5.0
+
+  # Delay of one balancing buffer (BUFx2) at the root of a gated branch at
+  # the slow corner, ps
+  variable balance_step 20.0
 }
 
 # ----------------------------------------------------------------------------
@@ -135,6 +152,22 @@ proc ::plan::lookup_heights {} {
 proc ::plan::clock_height {} {
   variable slice_height
   return [snap [expr {$slice_height / 2.0}]]
+}
+
+# Tracks midway between the lookup pins of a lane, for its results on the
+# same edge
+proc ::plan::result_heights {} {
+  variable pitch
+  set lookup [lsort -real [lookup_heights]]
+  set tracks {}
+  foreach low [lrange $lookup 0 end-1] high [lrange $lookup 1 end] {
+    set middle [snap [expr {($low + $high) / 2.0 - $pitch / 2.0}]]
+    if {$middle > $low && $middle < $high} {
+      lappend tracks $middle
+    }
+  }
+  set count [llength [result_names res]]
+  return [lreverse [spread $tracks $count]]
 }
 
 # Evenly spaced picks from a sorted list of tracks

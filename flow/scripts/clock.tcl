@@ -1,0 +1,388 @@
+# ============================================================================
+# clock.tcl : procedures of the clock-tree hooks, every level
+# ============================================================================
+
+# Macro clock pins taken off the tree before it is built: {iterm net} pairs.
+# The hooks before and after the tree share one session.
+namespace eval ::ilm_clock {
+  if {![info exists ::ilm_clock::detached]} {
+    variable detached {}
+    variable pad_count 0
+    variable macro_buffer BUFx4_ASAP7_75t_L
+  }
+}
+
+# Clock buffers and inverters of the tree, by master name
+proc ::ilm_clock::is_tree_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [regexp {^(BUF|CLKBUF|INV|HB)} $master]
+}
+
+# The RTL's clock gates are the kit's smallest. Each drives the root of a
+# tree over its stage, so it is sized up before the tree is built.
+proc ::ilm_clock::size_gates {master} {
+  set count 0
+  set target [[ord::get_db] findMaster $master]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+      $inst swapMaster $target
+      incr count
+    }
+  }
+  utl::info FLW 935 "$count clock gates sized to $master"
+}
+
+# The SRAM clock pins leave the net before clock_tree_synthesis, which would
+# otherwise put them on a macro tree of their own, clocked far from their
+# registers. They are put back on the register tree afterwards.
+proc ::ilm_clock::detach_macro_clocks {} {
+  variable detached
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match fakeram* [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 920 "Macro [$inst getName] has no clock net"
+    }
+    lappend detached [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+  utl::info FLW 921 "Detached [llength $detached] macro clock pins before the tree"
+}
+
+# Nets below a clock net through tree buffers and inverters, and the leaf
+# nets among them (those that drive no tree cell)
+proc ::ilm_clock::leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set inner 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+      }
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [is_tree_cell $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+            set inner 1
+          }
+        }
+      }
+    }
+    if {!$inner && [drives_register $net]} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# A leaf that feeds only clock gates, a delay buffer or a dummy load is no
+# register leaf
+proc ::ilm_clock::drives_register {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm isClocked]
+        && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Location of a net's driver, in DBU
+proc ::ilm_clock::driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return {}
+}
+
+# Each detached macro clock pin joins the leaf net, below its old net, whose
+# driver is nearest to the pin
+proc ::ilm_clock::attach_macro_clocks {} {
+  variable detached
+  set block [ord::get_db_block]
+  set leaves_of {}
+  foreach pair $detached {
+    lassign $pair iterm name
+    if {![dict exists $leaves_of $name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 922 "Clock net $name is gone after the tree"
+      }
+      dict set leaves_of $name [leaf_nets $net]
+    }
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} {
+      set px [$box xMin]
+      set py [$box yMin]
+    }
+    set best ""
+    set best_distance 1e30
+    foreach leaf [dict get $leaves_of $name] {
+      set at [driver_location $leaf]
+      if {$at eq ""} {
+        continue
+      }
+      set distance [expr {abs([lindex $at 0] - $px) + abs([lindex $at 1] - $py)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 923 "No leaf net below $name for [[$iterm getInst] getName]"
+    }
+    # A buffer of its own at the pin keeps the leaf's load and slew small
+    set inst [$iterm getInst]
+    set name ilm_clock_[string map {. _} [$inst getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::ilm_clock::macro_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set x [expr {$px - [$box xMin] < [$box xMax] - $px ? [$box xMin] - 2000 : [$box xMax] + 1000}]
+    $buffer setLocation $x $py
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 924 [format "%s/clk buffered from %s, driver %.1f um away" \
+      [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  }
+}
+
+# Mean clock arrival of the registers at the slow corner, in ps, from the
+# clock port
+proc ::ilm_clock::mean_latency {} {
+  set found [::clock_arrival::latencies]
+  set total 0.0
+  set count 0
+  dict for {clock pins} $found {
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners {
+        if {[string match -nocase *slow* $corner] || [dict size $corners] == 1} {
+          set total [expr {$total + $seconds}]
+          incr count
+        }
+      }
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 925 "No register clock arrival to measure"
+  }
+  return [expr {$total / $count * 1e12}]
+}
+
+# The tree is lengthened at its root by buffers next to the clock port until
+# the registers' mean arrival at the slow corner lies within a tolerance
+# above the common target latency of the partitions
+proc ::ilm_clock::pad_to_target {port target tolerance} {
+  set block [ord::get_db_block]
+  set latency [mean_latency]
+  utl::info FLW 926 [format "Mean register clock latency %.1f ps, target %.1f ps" $latency $target]
+  if {$latency > $target + $tolerance} {
+    utl::warn FLW 927 [format "The tree is %.1f ps over the common target" [expr {$latency - $target}]]
+    return $latency
+  }
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set index 0
+  while {$latency < $target - $tolerance} {
+    # Largest step that does not pass the target
+    set gap [expr {$target - $latency}]
+    set cell [expr {$gap > 20 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set net [[$bterm getNet] getName]
+    insert_buffer -buffer_cell $cell -net $net -location [list $x [expr {$y + 1.0 + $index}]] \
+      -buffer_name ilm_clock_pad$index -net_name ilm_clock_pad${index}_net
+    incr index
+    estimate_parasitics -placement
+    set previous $latency
+    set latency [mean_latency]
+    utl::info FLW 928 [format "Pad %d (%s): mean latency %.1f ps" $index $cell $latency]
+    # The first buffer may shorten the tree, since it relieves the port's
+    # driver of the root wire
+    if {($index > 1 && $latency <= $previous) || $index > 20} {
+      utl::error FLW 929 "Root padding does not converge"
+    }
+  }
+  return $latency
+}
+
+# ----------------------------------------------------------------------------
+# Balancing the gated and free branches
+# ----------------------------------------------------------------------------
+
+# Instances that drive a sink's clock, from the clock port down, and the
+# clock gate above it ("" for a free branch)
+proc ::ilm_clock::clock_path {iterm} {
+  set chain {}
+  set gate ""
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT"} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set chain [linsert $chain 0 $driver]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {$gate eq ""} {
+        set gate [$driver getName]
+      }
+      set input [$driver findITerm CLK]
+    } else {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      utl::error FLW 931 "Clock path of [[$iterm getInst] getName] passes $master"
+    }
+    set net [$input getNet]
+  }
+  return [list $gate $chain]
+}
+
+# Sinks of the tree by branch: {branch {sinks chains latencies}}, slow corner
+proc ::ilm_clock::branches {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      lassign [clock_path $iterm] gate chain
+      set branch [expr {$gate eq "" ? "free" : $gate}]
+      dict lappend found $branch [list $iterm $chain [expr {[dict get $corners slow] * 1e12}]]
+    }
+  }
+  return $found
+}
+
+proc ::ilm_clock::sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+proc ::ilm_clock::mean {values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / [llength $values]}]
+}
+
+# Input pins at which a buffer delays one branch and nothing else: the input
+# of the deepest driver shared by all its sinks if no other branch uses it,
+# or else the inputs of that driver's loads on the branch
+proc ::ilm_clock::pad_pins {branch members others} {
+  set chains [lmap member $members {lindex $member 1}]
+  set common [lindex $chains 0]
+  foreach chain [lrange $chains 1 end] {
+    set length 0
+    while {$length < [llength $common] && $length < [llength $chain]
+           && [lindex $common $length] eq [lindex $chain $length]} {
+      incr length
+    }
+    set common [lrange $common 0 [expr {$length - 1}]]
+  }
+  set depth [llength $common]
+  set shared [dict create]
+  foreach inst $others {
+    dict set shared $inst 1
+  }
+  if {$depth > 0 && ![dict exists $shared [lindex $common end]]} {
+    set inst [lindex $common end]
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    return [list [$inst findITerm $pin]]
+  }
+  set pins {}
+  foreach member $members {
+    lassign $member iterm chain
+    if {[llength $chain] > $depth} {
+      set inst [lindex $chain $depth]
+      if {[dict exists $shared $inst]} {
+        utl::error FLW 932 "Branch $branch shares [$inst getName] with another branch"
+      }
+      set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      set pins [lsort -unique [concat $pins [list [$inst findITerm $pin]]]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Every branch that is early by more than most of a buffer's delay is
+# delayed at its root, so that no branch's mean arrival lies more than about
+# one step below the latest one's. The tree builder balances gated against
+# free branches only coarsely.
+proc ::ilm_clock::balance_branches {step} {
+  set round 0
+  while {1} {
+    set found [branches]
+    set means {}
+    dict for {branch members} $found {
+      dict set means $branch [mean [lmap member $members {lindex $member 2}]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set padded 0
+    dict for {branch members} $found {
+      set gap [expr {$latest - [dict get $means $branch]}]
+      utl::info FLW 933 [format "Round %d: branch %-28s %4d sinks, mean %.1f ps, %.1f ps early" \
+        $round $branch [llength $members] [dict get $means $branch] $gap]
+      if {$gap <= 0.8 * $step} {
+        continue
+      }
+      set others {}
+      dict for {other rest} $found {
+        if {$other ne $branch} {
+          foreach member $rest {
+            lappend others {*}[lindex $member 1]
+          }
+        }
+      }
+      set pins [pad_pins $branch $members [lsort -unique $others]]
+      set cell BUFx2_ASAP7_75t_L
+      set loads [lmap iterm $pins {sta_pin $iterm}]
+      set index [incr ::ilm_clock::pad_count]
+      set first [lindex $pins 0]
+      lassign [$first getAvgXY] ok x y
+      insert_buffer -buffer_cell $cell -load_pins $loads \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name ilm_clock_balance$index -net_name ilm_clock_balance${index}_net
+      set padded 1
+    }
+    if {!$padded} {
+      return $latest
+    }
+    incr round
+    if {$round > 6} {
+      utl::warn FLW 934 "Branch balancing stopped after $round rounds"
+      return $latest
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}

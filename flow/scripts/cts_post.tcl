@@ -1,0 +1,40 @@
+# ============================================================================
+# cts_post.tcl : after the partition's clock tree
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/clock.tcl
+source $::env(FLOW_SCRIPTS)/plan.tcl
+
+# SRAM clock pins on the nearest leaf of their register tree
+::ilm_clock::attach_macro_clocks
+detailed_placement
+
+# Port budgets follow the built tree: the SDC is read again with the tree's
+# mean arrival as the reference of every port delay
+set ::clock_tree_built 1
+read_sdc $::env(ILM_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Gated and free branches to one mean arrival
+::ilm_clock::balance_branches $::plan::balance_step
+detailed_placement
+estimate_parasitics -placement
+
+# Every partition's registers sit at the common target latency from the
+# partition clock pin (specification, section 11)
+::ilm_clock::pad_to_target clk $::plan::partition_latency $::plan::latency_tolerance
+detailed_placement
+
+# The SDC once more, against the padded tree, then timing repair
+read_sdc $::env(ILM_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The kit's delay cells serve hold repair, and the fakeram inputs and the
+# crossings need many of them (specification, section 13)
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+repair_timing_helper -max_buffer_percent 50
+detailed_placement
+check_placement -verbose
+utl::info FLW 930 [format "Mean register clock latency after repair: %.1f ps" [::ilm_clock::mean_latency]]

@@ -1,0 +1,3 @@
+# ============================================================================
+# ilm_expansion_coverage.toml : coverage exclusions of ilm_expansion
+# ============================================================================
