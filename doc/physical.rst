@@ -90,7 +90,7 @@ The six macros of the slice stand in three columns of 84 um along its outer
 (west) edge, with their pins facing logic. Node copy A faces node copy B
 across one channel of cells. The adjacency pair stands back to back with
 node B and faces the east strip, which also holds the lookup outputs. The
-north band of 27.6 um above the columns takes the header inputs and most of
+north band of 25.8 um above the columns takes the header inputs and most of
 the window pipeline. The macros are placed as below (slice coordinates).
 
 .. table:: Slice macros
@@ -98,12 +98,12 @@ the window pipeline. The macros are placed as below (slice coordinates).
    =====================  ===============  ==========  =======  ===========  ============
    Instance               Macro            x           y        Orientation  Pins face
    =====================  ===============  ==========  =======  ===========  ============
-   u_node_a0.u_macro      fakeram_256x64   0.216       2.718    MY           channel
-   u_node_a1.u_macro      fakeram_256x64   0.216       48.348   MY           channel
-   u_node_b0.u_macro      fakeram_256x64   25.758      2.718    R0           channel
-   u_node_b1.u_macro      fakeram_256x64   25.758      48.348   R0           channel
-   u_adjacency_a.u_macro  fakeram7_256x32  42.478      2.718    MY           east strip
-   u_adjacency_b.u_macro  fakeram7_256x32  42.478      48.348   MY           east strip
+   u_node_a0.u_macro      fakeram_256x64   0.216       0.288    MY           channel
+   u_node_a1.u_macro      fakeram_256x64   0.216       49.968   MY           channel
+   u_node_b0.u_macro      fakeram_256x64   25.758      0.288    R0           channel
+   u_node_b1.u_macro      fakeram_256x64   25.758      49.968   R0           channel
+   u_adjacency_a.u_macro  fakeram7_256x32  42.478      0.288    MY           east strip
+   u_adjacency_b.u_macro  fakeram7_256x32  42.478      49.968   MY           east strip
    =====================  ===============  ==========  =======  ===========  ============
 
 The channel between the node copies is 8.82 um wide and the east strip
@@ -114,8 +114,11 @@ runs north to south. About 170 nets join the channel to the east strip
 below the north band (counted on the first tree database), and the first
 global route with the macros stacked without a gap overflowed on 9,151
 gcell edges, almost all of them east-west over the macros. The macro rows
-therefore stand apart, with full-width cell rows below them (2.45 um) and
-between them (3.63 um) as east-west corridors.
+therefore stand apart, with a corridor of full-width cell rows 7.68 um
+tall between them. Two narrower corridors, of 2.18 um below the macros and
+3.36 um between them, left 6,241 overflowed edges in a short route of the
+placement, and the single corridor 3,669. The overflow that remains is a
+listed miss of the slice floorplan.
 
 10.4 Expansion partition
 ------------------------
@@ -263,13 +266,18 @@ by the project's clock hooks in four steps:
 2. The fakeram clock pins are taken off the clock net before the tree is
    built, so that the tree builder does not give them a macro tree of their
    own. Afterwards each pin gets a BUFx4 of its own, next to the macro,
-   driven from the nearest leaf of the ungated register tree.
+   driven from the nearest leaf of the ungated register tree on the
+   macro's pin side. The clock routes on M4 and M5, which have no east-west
+   track over a macro, and a leaf across the macro left 116 overflowed
+   edges in the expansion partition's first route.
 3. The tree builder balances gated against ungated branches only coarsely.
    Each branch (every clock gate's subtree and the ungated tree) whose mean
    arrival is more than about one buffer delay (16 ps) below the latest
    branch's gets a BUFx2 at its root, until no branch is that early.
 4. Buffers at the clock pin lengthen the whole tree until the mean register
-   arrival at the slow corner is within 5 ps of the common target.
+   arrival at the slow corner is within 10 ps of the common target, and the
+   last one is sized to come nearest. One buffer adds about 20 ps, so a
+   tree can land up to 10 ps off.
 
 The SDC is then read again against the built tree, and timing is repaired
 with the kit's delay cells allowed for hold. Before the padding, the mean

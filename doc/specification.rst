@@ -635,3 +635,12 @@ arithmetic, so it lands well below its estimate. The planned sizes are
 therefore corrected to 9,000 cells for each slice, 27,500 for the expansion
 partition and 11,000 for the top's own logic, about 74,500 cells for the
 block. The floorplan of section 10 is derived from these areas.
+
+15 RTL freeze
+=============
+
+The RTL is frozen at commit 00c4d35, its last change. The first pass of
+every level to GDS called for no RTL change: its misses lie in the
+floorplan, the clock tree and hold repair. From the freeze on, an RTL change
+needs a reason from a report, a review finding or a failing test, named in
+its commit, and coverage runs in continuous integration.

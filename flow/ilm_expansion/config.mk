@@ -27,3 +27,13 @@ export MAX_ROUTING_LAYER = M5
 export ILM_SCAN_CHAINS   = 12
 export ILM_SCAN_ENDS     = north
 export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Two leaf nets of the tree builder join registers on both sides of a pair
+# of macros and have no east-west track across them. The first pass goes on
+# to detailed routing with them, so that its figures are measured.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 20

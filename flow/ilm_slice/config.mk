@@ -29,3 +29,14 @@ export MAX_ROUTING_LAYER = M5
 export ILM_SCAN_CHAINS   = 4
 export ILM_SCAN_ENDS     = north
 export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The first pass goes on to detailed routing with what global routing
+# leaves over, so that its figures are measured; the overflow is a listed
+# miss of the slice floorplan.
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/grt_pre.tcl
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 20

@@ -18,12 +18,16 @@ export VERILOG_FILES = $(call ilm_rtl,*.sv)
 export SYNTH_BLACKBOXES = ilm_slice ilm_expansion
 export ADDITIONAL_LIBS  = $(foreach ram,fakeram_256x64 fakeram7_256x32 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 
-ILM_ABSTRACTS          = build/flow/$(1)/abstract/$(1)
+ILM_ABSTRACT_ROOT     ?= build/flow
+ILM_ABSTRACTS          = $(ILM_ABSTRACT_ROOT)/$(1)/abstract/$(1)
 export ADDITIONAL_LEFS = $(foreach partition,ilm_slice ilm_expansion,$(call ILM_ABSTRACTS,$(partition)).lef)
+export ADDITIONAL_GDS  = $(foreach partition,ilm_slice ilm_expansion,$(PROJECT_ROOT)/$(call ILM_ABSTRACTS,$(partition)).gds)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) \
                          $(foreach partition,ilm_slice ilm_expansion,$(call ILM_ABSTRACTS,$(partition))_slow.lib)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
                          $(foreach partition,ilm_slice ilm_expansion,$(call ILM_ABSTRACTS,$(partition))_fast.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) \
+                         $(foreach partition,ilm_slice ilm_expansion,$(call ILM_ABSTRACTS,$(partition))_typical.lib)
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -38,3 +42,13 @@ export MAX_ROUTING_LAYER = M7
 export ILM_SCAN_CHAINS   = 6
 export ILM_SCAN_ENDS     = west
 export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_top.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The top's clock is a scripted H-tree to one tap for each partition and each
+# local tree. The PRE hook builds it and sets CTS_ARGS, so that the tree
+# builder sees only the local nets and leaves the H-tree alone.
+export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/cts_top_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top_post.tcl

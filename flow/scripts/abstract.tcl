@@ -12,16 +12,24 @@ file mkdir $folder
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+set stage [expr {[info exists ::env(ILM_ABSTRACT_STAGE)] ? $::env(ILM_ABSTRACT_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # Without driving cells, which write_timing_model would fold into every arc.
 # The clock is the built tree, so every arc from the clock pin holds the
-# partition's own insertion delay.
+# partition's own insertion delay. A placed view, for a top placed before its
+# partitions are routed, has an ideal clock and estimated wires.
 set ::abstract_view 1
-set ::clock_tree_built 1
-read_sdc $::env(ILM_FLOW_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if {$stage eq "6_final"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ILM_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  read_sdc $::env(ILM_FLOW_SDC)
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
 
 set library $folder/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $library

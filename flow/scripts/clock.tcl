@@ -98,6 +98,41 @@ proc ::ilm_clock::drives_register {net} {
   return 0
 }
 
+# Middle of the band of rows free of macros nearest to a height, in DBU
+proc ::ilm_clock::free_band {y} {
+  set block [ord::get_db_block]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend spans [list [$box yMin] [$box yMax]]
+    }
+  }
+  set core [$block getCoreArea]
+  set low [$core yMin]
+  set best ""
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span bottom top
+    if {$bottom > $low + 2000} {
+      set middle [expr {($low + $bottom) / 2}]
+      if {$best eq "" || abs($middle - $y) < abs($best - $y)} {
+        set best $middle
+      }
+    }
+    set low [expr {max($low, $top)}]
+  }
+  if {[$core yMax] > $low + 2000} {
+    set middle [expr {($low + [$core yMax]) / 2}]
+    if {$best eq "" || abs($middle - $y) < abs($best - $y)} {
+      set best $middle
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 938 "No band of rows free of macros"
+  }
+  return $best
+}
+
 # Location of a net's driver, in DBU
 proc ::ilm_clock::driver_location {net} {
   foreach iterm [$net getITerms] {
@@ -133,6 +168,9 @@ proc ::ilm_clock::attach_macro_clocks {} {
       set px [$box xMin]
       set py [$box yMin]
     }
+    # Only leaves on the pin's side of the macro serve: the clock layers
+    # (M4 and M5) have no east-west track over a macro
+    set west [expr {$px - [$box xMin] < [$box xMax] - $px}]
     set best ""
     set best_distance 1e30
     foreach leaf [dict get $leaves_of $name] {
@@ -140,10 +178,34 @@ proc ::ilm_clock::attach_macro_clocks {} {
       if {$at eq ""} {
         continue
       }
+      if {($west && [lindex $at 0] > [$box xMin]) || (!$west && [lindex $at 0] < [$box xMax])} {
+        continue
+      }
       set distance [expr {abs([lindex $at 0] - $px) + abs([lindex $at 1] - $py)}]
       if {$distance < $best_distance} {
         set best $leaf
         set best_distance $distance
+      }
+    }
+    # With no leaf on that side, the buffer stands in the nearest band of
+    # rows that no macro covers, where its input can cross, and drives the
+    # pin along the macro's edge
+    set bx [expr {$west ? [$box xMin] - 2000 : [$box xMax] + 1000}]
+    set by $py
+    if {$best eq ""} {
+      set by [free_band $py]
+      utl::warn FLW 937 [format "No leaf on the pin side of %s, its clock buffer stands at y %.1f" \
+        [[$iterm getInst] getName] [expr {$by / 1000.0}]]
+      foreach leaf [dict get $leaves_of $name] {
+        set at [driver_location $leaf]
+        if {$at eq ""} {
+          continue
+        }
+        set distance [expr {abs([lindex $at 0] - $bx) + abs([lindex $at 1] - $by)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
       }
     }
     if {$best eq ""} {
@@ -158,8 +220,7 @@ proc ::ilm_clock::attach_macro_clocks {} {
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    set x [expr {$px - [$box xMin] < [$box xMax] - $px ? [$box xMin] - 2000 : [$box xMax] + 1000}]
-    $buffer setLocation $x $py
+    $buffer setLocation $bx $by
     $buffer setPlacementStatus PLACED
     utl::info FLW 924 [format "%s/clk buffered from %s, driver %.1f um away" \
       [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
@@ -221,6 +282,35 @@ proc ::ilm_clock::pad_to_target {port target tolerance} {
     if {($index > 1 && $latency <= $previous) || $index > 20} {
       utl::error FLW 929 "Root padding does not converge"
     }
+  }
+
+  # The last pad's size trims the mean onto the target, since one buffer
+  # adds about 20 ps
+  if {$index > 0 && abs($latency - $target) > $tolerance} {
+    # The newest pad is the one on the port's own net
+    set last ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        set last [$iterm getInst]
+      }
+    }
+    set best [[$last getMaster] getName]
+    set best_error [expr {abs($latency - $target)}]
+    foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+                  HB1xp67_ASAP7_75t_L} {
+      $last swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set trial [mean_latency]
+      if {abs($trial - $target) < $best_error} {
+        set best $cell
+        set best_error [expr {abs($trial - $target)}]
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    set latency [mean_latency]
+    utl::info FLW 936 [format "Last pad sized to %s: mean latency %.1f ps" $best $latency]
   }
   return $latency
 }

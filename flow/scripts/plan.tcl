@@ -33,17 +33,17 @@ namespace eval ::plan {
 
   # Node A and node B face each other across one channel, and the adjacency
   # pair stands back to back with node B, facing the east strip.
-  # The macros leave two rows of free cell rows across the slice, below and
+  # The macro rows stand apart, leaving a corridor of full-width cell rows
   # between them: M5 is the partition's only layer over a macro and runs
-  # north-south, so the nets between the channel and the east strip need
-  # these corridors to cross.
+  # north-south, so the nets between the channel and the east strip need it
+  # to cross.
   variable slice_macros {
-    u_node_a0.u_macro     {0.216  2.718  MY}
-    u_node_a1.u_macro     {0.216  48.348 MY}
-    u_node_b0.u_macro     {25.758 2.718  R0}
-    u_node_b1.u_macro     {25.758 48.348 R0}
-    u_adjacency_a.u_macro {42.478 2.718  MY}
-    u_adjacency_b.u_macro {42.478 48.348 MY}
+    u_node_a0.u_macro     {0.216  0.288  MY}
+    u_node_a1.u_macro     {0.216  49.968 MY}
+    u_node_b0.u_macro     {25.758 0.288  R0}
+    u_node_b1.u_macro     {25.758 49.968 R0}
+    u_adjacency_a.u_macro {42.478 0.288  MY}
+    u_adjacency_b.u_macro {42.478 49.968 MY}
   }
 
   # Two binding macros back to back in each half, facing their own slices
@@ -82,7 +82,7 @@ namespace eval ::plan {
   # Common target of the partition trees: mean register clock arrival at the
   # slow corner from the partition clock pin, in ps, and the tolerance on it
   variable partition_latency 360.0
-  variable latency_tolerance 5.0
+  variable latency_tolerance 10.0
 
   # Delay of one balancing buffer (BUFx2) at the root of a gated branch at
   # the slow corner, ps
