@@ -284,6 +284,30 @@ with the kit's delay cells allowed for hold. Before the padding, the mean
 arrival was 269 ps in the slice and 358 ps in the expansion partition,
 which sets the common target.
 
+11.2 Top H-tree
+---------------
+
+The top's clock is built by the H-tree script before the tree builder runs.
+A root buffer next to the clk port drives an M6 trunk along the row channel
+to one buffer in each vertical channel at y = 135.012 um. Each of these
+drives M7 branches to level-2 points at the slices' clock-pin heights
+(y = 199.02 and 71.004 um) and to a point at the middle of the far
+channel, which serves the expansion tap and the row channels. Tap buffers
+at these points drive the five partition clock pins and six local trees for
+the top's own registers and clock gates, which are split among the taps by
+location. Every path from the port to a tap has the same number of buffers.
+
+The tree builder then builds only the local trees (its -clk_nets list holds
+the six local tap nets and the twelve nets behind the top's clock gates),
+and each local tree is padded at its root to the partitions' common target
+of 360 ps. The H-tree cells are fixed and marked dont_touch, so that timing
+repair leaves them alone. The router keeps a clock net that drives no
+register on the layers set by ``set_routing_layers -clock``, which is M6 to
+M7 at the top. There is no layer range for a single net, so the upper
+levels of the local trees run on M6 and M7 as well. The tree script writes
+the tap report (arrival of every tap at the slow and the fast corner) next
+to the flow's reports.
+
 The clock gates are 7 in each slice, 28 in the expansion partition and 12 at
 the top. With ``scan_en`` at 1 every gate is held open.
 

@@ -37,7 +37,10 @@ set pin_edges {
     {lkp1_*       west   south_half}
     {lkp2_*       east   north_half}
     {lkp3_*       east   south_half}
-    {res*_*       south  whole}
+    {res0_*       west   north_half}
+    {res1_*       west   south_half}
+    {res2_*       east   north_half}
+    {res3_*       east   south_half}
   }
   pilica_ilm {
     {hdr*_*       north  whole}

@@ -37,3 +37,6 @@ export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # to detailed routing with them, so that its figures are measured.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 20
+# The router's incremental passes refuse a route with overflow (GRT-0232),
+# so timing is repaired after the tree only
+export SKIP_INCREMENTAL_REPAIR      = 1

@@ -38,5 +38,8 @@ export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # leaves over, so that its figures are measured; the overflow is a listed
 # miss of the slice floorplan.
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/grt_pre.tcl
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 40 -congestion_report_iter_step 20 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 20
+# The router's incremental passes refuse a route with overflow (GRT-0232),
+# so timing is repaired after the tree only
+export SKIP_INCREMENTAL_REPAIR      = 1

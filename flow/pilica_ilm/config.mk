@@ -52,3 +52,15 @@ export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_top.tcl
 # builder sees only the local nets and leaves the H-tree alone.
 export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/cts_top_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top_post.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Over the partitions only M6 and M7 are free, for about 3,900 crossing
+# bits, the results carried to the south strip, the headers of the southern
+# slices and the tree. The first pass goes on to detailed routing with the
+# global route's overflow, so that its figures are measured.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 10
+export SKIP_INCREMENTAL_REPAIR      = 1
