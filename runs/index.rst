@@ -39,6 +39,33 @@ both inside the window before the clock tree.
    C1          ilm_expansion   1564d50    place     not read    n/a     not run   n/a    not run     5,374
    ==========  ==============  =========  ========  ==========  ======  ========  =====  ==========  ===========
 
+The runs of the first pass past placement are listed below. They decided
+the clock hooks and the floorplan changes of the record on the first trees
+and routes. "Working" means uncommitted sources, which the next commit
+named in the record holds.
+
+.. table:: Runs of the first pass
+
+   ======  ==============  =========  ===========  ==============================================================
+   Run     Level           Commit     Stage        Result
+   ======  ==============  =========  ===========  ==============================================================
+   T1      ilm_slice       working    cts          stock tree: register arrivals 172 to 387 ps, 2,543 hold
+                                                   endpoints, repair stopped at the buffer limit
+   T2      ilm_slice       working    cts          clock gates ICGx4: gated branch means 258 to 319 ps
+   G1      both            working    grt          overflow 9,151 (slice) and 84,803 (expansion) edges
+   P5      partitions      85033bc    place        new floorplans; floorplan checks pass; utilization 47.76% and
+                                                   48.52%
+   T3      ilm_slice       85033bc    cts          mean latency 361.4 ps; hold buffers 9.75%; utilization 56.39%
+   T4      ilm_expansion   85033bc    cts          mean latency 352.3 ps; hold buffers 12.65%; utilization 58.76%
+   G3      partitions      85033bc    grt          project step; overflow 2,978 (slice) and 118 (expansion)
+   R1      partitions      85033bc    route        detailed routing started, at most 20 iterations; 10,087
+                                                   violations after the first (expansion)
+   H1      pilica_ilm      working    cts          H-tree on the old top: tap inputs within 17.0 ps (SS) and
+                                                   15.5 ps (FF); repair stopped at the buffer limit
+   H2      pilica_ilm      85033bc    cts, grt     placed partition views: 6,542 hold buffers; global route
+                                                   11,146 overflowed edges after ten iterations
+   ======  ==============  =========  ===========  ==============================================================
+
 2 Function runs
 ===============
 
@@ -53,6 +80,8 @@ The function runs of the sign-off command are listed below.
    F2       pilica_ilm      0656ac5    mutants                          fail: 25 of 30 (all), see mutants record
    F3       all three       e34a406    mutants                          top pass; ilm_expansion 23 of 30
    F4       all three       82388ae    bench, mutants                   pass; 12 runs; mutants 30, 29 and 27 of 30
+   V1       all three       1946cb0    coverage, bench, mutants         pass; coverage 100% lines and branches; mutants 30, 29
+                                                                         and 27 of 30; four-state and scan shift pass
    =======  ==============  =========  ===============================  =====================================================
 
 3 Records
@@ -67,3 +96,8 @@ The runs that decided something have their own records:
   of the flow and the descriptor outputs of the top.
 - checks: the project's own scripts, each seen to fail on a damaged
   database.
+- clock_and_route: the first partition trees and routes, which set the
+  clock hooks, the slice corridor and the expansion result pins.
+- targets: the hold-buffer, flat timing, tap and IR share scripts.
+- verification: coverage, the four-state simulation and the scan shift
+  simulation.

@@ -37,7 +37,7 @@ today on every check, each with a missing file::
 
    FAIL hold buffers: database .../ilm_slice/results/asap7/ilm_slice/base/6_final.odb does not exist
    FAIL flat timing slow: build/flow/ilm_slice/results/asap7/ilm_slice/base/6_final.v does not exist
-   FAIL tap spread: cannot read .../pilica_ilm/reports/asap7/pilica_ilm/base/clock_taps.csv: No such file or directory
+   FAIL tap spread: cannot read .../pilica_ilm/reports/asap7/pilica_ilm/base/htree_taps.csv: No such file or directory
    FAIL ir share: cannot read /work/main/build/signoff/ilm_slice/report.json: No such file or directory
    FAIL targets: check-hold-buffers-ilm_slice ... check-taps check-ir-share
 

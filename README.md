@@ -13,81 +13,88 @@ expansion partition (`ilm_expansion`).
 ![Placed top level](doc/pictures/pilica_ilm_placed.png)
 
 **Status: not signed off.** The RTL, model and testbench are complete at full
-size, and every level is placed on its designed floorplan with slow-corner
-setup timing met. Clock trees, routing, GDS and the full sign-off run have
-not been done yet.
+size, and the RTL is frozen at commit 00c4d35 (specification, section 15).
+Every level is placed on its floorplan, and the partitions have clock trees
+built to a common latency. The first pass to GDS is under way and not
+finished: both partitions are in detailed routing with a global-route
+overflow, and the top has its H-tree but is routed only on provisional
+partition views. No level has reached GDS, and no full `signoff run` result
+exists yet.
 
 ## Targets and measured results
 
-The figures below come from the commit and run named in each row. Runs
-are listed in `runs/index.rst`. Placed timing is at the slow corner (SS,
-0.63 V, 100 C) with ideal clocks, scan flops, clock gates, 5% derates (10% on
-the fakerams) and 25 ps of setup uncertainty.
-
-Run P4 is a rebuild of every level from an empty build folder at commit
-880ed0a; the later flow commit 1564d50 changed three settings, and CI's
-rebuild of the expansion partition at that commit gave the same placed
-utilization. The pictures are made by `make picture-LEVEL` and reduced in
-size for the documents.
+The figures below come from the commit and run named in each row. Runs are
+listed in `runs/index.rst`, with records in `runs/`. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates (10% on the fakerams) and 25 ps
+of setup uncertainty. The pictures are made by `make picture-LEVEL` and
+reduced in size for the documents.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock, placed setup WNS at SS | 888 ps; WNS no worse than about -45 ps at placement | ilm_slice +145.8 ps, ilm_expansion +75.9 ps, pilica_ilm +16.2 ps (TNS 0 at every level) | 880ed0a, run P4 |
 | Throughput | 4 headers a cycle | 4.00 (`bench_headers_per_cycle`) | 82388ae, run F4 |
 | Header-in to result-out latency | at most 17 cycles | 16 (`bench_latency_cycles`) | 82388ae, run F4 |
 | Descriptor latency | exactly 4 cycles in every state | 4, checked in every cycle of all 12 bench runs | 82388ae, run F4 |
 | Slots lost per configuration packet | 1 on each lane (R8) | 1.00 (`bench_config_slots_lost`) | 82388ae, run F4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 30 and 20, slice 29 and 20, expansion 27 and 20 | 82388ae, run F4 |
-| Utilization (routed) | slices 52%, expansion 54%, each within 2 points | placed only: ilm_slice 47.94% and ilm_expansion 49.15%, inside the placed window that reserves 8% for the tree and hold repair | 880ed0a, run P4 |
-| Channels, outline | channels at most 12 um; about 1:1.2, taller north-south | channels 10.0 um, strips 12.0 um; die 206.766 x 270.0 um (1:1.31, a little more than 1:1.2, because the strips grew from 10 to 12 um to hold the stations) | 880ed0a, run P4 |
-| Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 880ed0a, run P4 |
-| SLVT share | at most 32% of cells | placed: slice 15.1%, expansion 5.2%, top 1.8% | 880ed0a, run P4 |
-| Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 880ed0a, run P4 |
-| Cells | slice 20,000, expansion 20,000, top 12,000 (estimates) | placed: slice 9,575, expansion 30,846, top 16,497 of its own (planned sizes corrected in the specification, section 14) | 880ed0a, run P4 |
-| Clock tree skew, insertion, tap spread | 100 ps, 595 ps, 20 ps at SS and FF | not built yet | none |
-| Hold at SS and FF, hold buffers | met; under 10% of cell area | not measured (no clock tree) | none |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 30 and 20, slice 29 and 20, expansion 27 and 20 | 1946cb0, run V1 |
+| Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion each in the slice and the top | 1946cb0, run V1 |
+| Four-state simulation, scan shift | no unknown control output after reset; every chain shifts | pass; all 34 chains at the top shift through the partition netlists (placed databases) | 1946cb0, run V1 |
+| Placed setup WNS | 888 ps clock | ilm_slice +145.8 ps, ilm_expansion +75.9 ps, pilica_ilm +16.2 ps, ideal clocks (before the floorplan changes of this pass) | 880ed0a, run P4 |
+| Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
+| H-tree tap spread | 20 ps at SS and FF | H-tree alone 17.0 ps (SS) and 15.5 ps (FF) at the tap inputs; 134 ps over all taps with placed partition views, which have no interior latency | run H1 (working copy) |
+| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | not measured (no flat timing on routed levels yet) | none |
+| Hold buffers | under 10% of cell area | after the tree: ilm_slice 9.75%, ilm_expansion 12.65% (miss) | 85033bc, runs T3, T4 |
+| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | after the tree: ilm_slice 56.39%, ilm_expansion 58.76% (both over); placed 47.76% and 48.52% | 85033bc, runs T3, T4 |
+| Global route | no overflow | ilm_slice 2,978 edges, ilm_expansion 118, pilica_ilm in progress | 85033bc, run G3 |
+| Channels, outline | channels at most 12 um; about 1:1.2, taller north-south | channels 10.0 um, strips 12.0 um; die 206.766 x 270.0 um (1:1.31) | 880ed0a, run P4 |
+| Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 85033bc, run P5 |
+| Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 85033bc, run P5 |
 | Static IR drop | 2.5% per rail (0.5% partitions, 2.0% top) | not run | none |
 | Flat timing across both levels | met at SS and FF | not run | none |
-| DRC, LVS, GDS | clean | not run | none |
-
+| DRC, LVS, GDS | clean | not reached | none |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface and review table, including the four cases of the
-  second reading of the plan (`doc/design_review.rst`, rows S1 to S4).
-- Reference model (161 unit tests and more) and twelve generated bench cases.
-- RTL of every level at full size, with `MAX_BIND_LABELS` = 3 chosen from the
-  first synthesis.
-- `signoff run --only lock,design,bench,mutants` passes at every level.
-- Every level placed on its designed floorplan with slow-corner setup met,
-  and `signoff run --early` passing on the placed partitions and on the top.
-- The floorplan and utilization scripts pass on the placed databases and fail
-  on damaged ones (`runs/checks.rst`).
+- Specification, interface and review table, and the reference model with
+  its generated bench cases.
+- RTL of every level at full size, frozen at commit 00c4d35.
+- `signoff run --only lock,design,bench,coverage,mutants` passes at every
+  level; coverage is in CI.
+- The project's own checks are written and each was seen to fail on a bad
+  input: utilization, floorplan, hold-buffer share, flat timing, tap spread,
+  IR share, four-state simulation and scan shift (`runs/checks.rst`,
+  `runs/targets.rst`, `runs/verification.rst`).
+- Partition clock hooks (clock-gate sizing, fakeram clocks on the register
+  tree, branch balancing, padding to the common latency) and the top's
+  scripted H-tree with its tap report.
 
 Open, in order of importance:
 
-- Clock trees, hold repair, routing, GDS, abstracts from routed partitions and
-  every layout and timing check of the full sign-off. The design is not
-  signed off, and no full `signoff run` has been made.
-- Utilization is measured at placement only. The routed figures may leave
-  the 2-point windows, depending on the real growth from the tree and hold
-  repair.
-- The partitions' abstracts have slow and fast views only. The top's full
-  configuration also needs a typical view.
-- The crossing hold budget (-33 ps minimum input delay) is an estimate until
-  the trees exist (specification, section 13).
-- Four mutants survive (`runs/mutants.rst`), one of them in logic that the
-  top-level bench cannot reach; a bench of the expansion partition alone
-  would.
-- Copies A and B of one slice are always written together, so a read of the
-  wrong copy is invisible to any test; a flaw of that kind would not be
-  found.
-- The partition size limits locked for sign-off (40,000 cells for each
-  partition, 24,000 for the top) are twice the requirements' estimates; the
-  measured sizes are within both.
-
+- No level has reached GDS, and no full `signoff run` result exists, so
+  `signoff/pending` is not written yet. The first pass stopped in detailed
+  routing of the partitions and in global routing of the top.
+- The slice floorplan leaves 2,978 overflowed global-route edges: about 170
+  nets join the node channel and the east strip below the north band, and
+  over a macro only M5 (north-south) is free. The corridor between the
+  macro rows does not carry them all.
+- Two leaf nets of the expansion tree join registers on both sides of a
+  macro pair (118 overflowed edges). They must be split so that no clock net
+  crosses a macro.
+- Hold buffers are 12.65% of the expansion partition's cell area, and both
+  partitions are 4 to 5 points over their utilization windows after the
+  tree. Most hold buffers are HB4xp67 on crossing inputs, fakeram inputs and
+  scan paths.
+- The top's global route overflows (11,146 edges after ten iterations, with
+  placed views), since only M6 and M7 are free over the partitions.
+- The partition abstracts for the top must be written from routed
+  partitions; the top so far ran on views of the placed partitions, whose
+  clock is ideal.
+- Four mutants survive (`runs/mutants.rst`). Copies A and B of one slice are
+  always written together, so a read of the wrong copy is invisible to any
+  test.
+- The locked partition size limits (40,000 cells for each partition, 24,000
+  for the top) are twice the requirements' estimates.
 
 ## Layout
 
@@ -100,7 +107,8 @@ Open, in order of importance:
 | `tests/` | model unit tests and the generated bench cases (`tests/cases/`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS configuration of each level and the project's Tcl hooks |
-| `scripts/` | the project's own checks (utilization, floorplan and scan) |
+| `scripts/` | the project's own checks (utilization, floorplan, hold buffers, flat timing, taps, IR share, four-state and scan shift simulations, bump feed points) |
+| `mk/` | make targets of those checks |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -109,7 +117,7 @@ Open, in order of importance:
 The project needs the machine's `signoff` command (the sign-off; only
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts at `$FLOW_HOME`
 with its asap7 platform, OpenROAD, Yosys with `read_slang`, Verilator,
-Python 3 with pytest, and KLayout for pictures.
+Python 3 with pytest, Icarus Verilog, and KLayout for pictures.
 
 ## Commands
 
@@ -121,5 +129,10 @@ that the committed bench cases equal what the model generates.
 | `make test` | model unit tests and case check |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make signoff-function` | `signoff run --only lock,design,bench` at every level |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level and the project's own checks |
+| `make checks` | the project's own checks on the built levels |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff` |
+| `make four-state`, `make scan-shift` | four-state simulation, scan shift through every chain |
+| `make targets` | hold buffers, flat timing, tap spread and IR share |
 | `make place-ilm_slice` and the like | ORFS stages of one level (`flow/flow.mk`) |
 | `.ci/run` | what CI runs on every landing |
