@@ -41,16 +41,16 @@ The findings and their status are listed below.
    R5    Ready stayed high after      serious   Assertion at edge R + 4 and release at Q + 4 are     bench runs reset_traffic, reset_random (minimum
          rst_n fell                             stated; ready rises after every partition has left   length, random start, access in the first cycle
                                                 reset.                                               after ready rises)
-   R6    Hold budget at crossings     serious   Minimum input delay holds tap spread, tree           flat timing at FF and a hold-buffer area script,
-         left out tree tolerance                tolerance, port skew, OCV and 6 ps; hold-buffer      neither written nor run yet (no clock tree exists)
-                                                area measured from the first tree.
+   R6    Hold budget at crossings     serious   Minimum input delay holds tap spread, tree           hold-buffer area script on the first trees (slice
+         left out tree tolerance                tolerance, port skew, OCV and 6 ps; hold-buffer      9.75%, expansion 12.65%, over the limit); flat
+                                                area measured from the first tree.                   timing written, not yet run on routed levels
    R7    Slice too small for its      serious   Floorplan re-derived from the first synthesis with   utilization and floorplan scripts on the placed
          cells                                  8% reserved for the tree and hold buffers; the       databases (in CI for the expansion partition)
                                                 slice is now 59.1 x 118 um (specification, 10.2).
    R8    Configuration cost five      minor     Command formed on lane 0's input path; only lanes    bench run config_lanes (FIGURE config_slots_lost)
          slots                                  1 to 3 get a bubble.
    R9    Crossing budget split        minor     40/40/10 with 10% kept for clock terms.              partition SDC (60% at -max); flat timing at SS
-         45/45/10                                                                                    not yet run
+         45/45/10                                                                                    written, not yet run on routed levels
    R10   Partition origins off the    minor     Origins on the 0.048 um pitch; a mirrored slice's    floorplan check script (partition pins on the
          M4/M5 grid                             east edge half a pitch off it, which puts its pins   top's tracks)
                                                 on the top's tracks.

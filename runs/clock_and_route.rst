@@ -118,3 +118,17 @@ Timing is then repaired after the tree only.
 Detailed routing was started on both partitions with at most 20 iterations.
 After its first iteration the slice had 5,452 and the expansion partition
 4,835 violations. The results of the routes are in the table of runs.
+
+5 Top on placed partition views (run H2)
+========================================
+
+The top was placed, given its H-tree and routed globally on views of the
+placed partitions, to try the top's flow while the partitions were routed.
+These views have an ideal clock inside, so the partitions' outputs launch
+360 ps before the top's registers see the clock, and hold repair inserted
+6,542 buffers. Its figures are of no use for closure. The global route
+overflowed on 82,062 edges after five iterations and 8,453 after twenty,
+and was stopped in a second round. Of those 8,453, 5,345 were east-west,
+most of them in the north strip above the east column (x 120 to 180 um),
+where the headers of lanes 2 and 3 and the descriptor bus enter, since
+only M6 and M7 are free over the partitions.

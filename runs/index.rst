@@ -63,7 +63,7 @@ named in the record holds.
    H1      pilica_ilm      working    cts          H-tree on the old top: tap inputs within 17.0 ps (SS) and
                                                    15.5 ps (FF); repair stopped at the buffer limit
    H2      pilica_ilm      85033bc    cts, grt     placed partition views: 6,542 hold buffers; global route
-                                                   11,146 overflowed edges after ten iterations
+                                                   8,453 overflowed edges after 20 iterations, stopped
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs

@@ -44,7 +44,7 @@ reduced in size for the documents.
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | not measured (no flat timing on routed levels yet) | none |
 | Hold buffers | under 10% of cell area | after the tree: ilm_slice 9.75%, ilm_expansion 12.65% (miss) | 85033bc, runs T3, T4 |
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | after the tree: ilm_slice 56.39%, ilm_expansion 58.76% (both over); placed 47.76% and 48.52% | 85033bc, runs T3, T4 |
-| Global route | no overflow | ilm_slice 2,978 edges, ilm_expansion 118, pilica_ilm in progress | 85033bc, run G3 |
+| Global route | no overflow | ilm_slice 2,978 edges, ilm_expansion 118, pilica_ilm 8,453 (placed views, stopped after 20 iterations) | 85033bc, run G3 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south | channels 10.0 um, strips 12.0 um; die 206.766 x 270.0 um (1:1.31) | 880ed0a, run P4 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 85033bc, run P5 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 85033bc, run P5 |
@@ -85,8 +85,10 @@ Open, in order of importance:
   partitions are 4 to 5 points over their utilization windows after the
   tree. Most hold buffers are HB4xp67 on crossing inputs, fakeram inputs and
   scan paths.
-- The top's global route overflows (11,146 edges after ten iterations, with
-  placed views), since only M6 and M7 are free over the partitions.
+- The top's global route overflows (8,453 edges after 20 iterations, with
+  placed views), since only M6 and M7 are free over the partitions. Most of
+  it (5,345 edges) runs east-west in the north strip above the east
+  column, where the headers of lanes 2 and 3 and the descriptor bus enter.
 - The partition abstracts for the top must be written from routed
   partitions; the top so far ran on views of the placed partitions, whose
   clock is ideal.
