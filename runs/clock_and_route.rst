@@ -132,3 +132,34 @@ and was stopped in a second round. Of those 8,453, 5,345 were east-west,
 most of them in the north strip above the east column (x 120 to 180 um),
 where the headers of lanes 2 and 3 and the descriptor bus enter, since
 only M6 and M7 are free over the partitions.
+
+6 Flat timing after the trees (run FT1)
+=======================================
+
+Flat timing was run on the tree databases of every level (``4_cts.odb``,
+the top's from run H2) with estimated wire parasitics, through
+``make flat-views TARGETS_VIEW_STAGE=4_cts`` and ``make flat-timing``. It
+measures the whole clock path, H-tree and partition trees together, so its
+latency figures stand even though the top's own repair ran on placed
+partition views. The mean register latency of the four slices agreed to
+0.1 ps, which has not been checked further.
+
+.. table:: Register clock arrival across the hierarchy (ps)
+
+   ============  =========  ==========  ==========  ==========  ==========
+   Instance      Registers  Mean (SS)   Max (SS)    Mean (FF)   Max (FF)
+   ============  =========  ==========  ==========  ==========  ==========
+   top           4,535      445.2       489.3       277.3       318.9
+   each slice    2,813      439.6       464.8       270.0       306.2
+   u_expansion   10,153     433.3       460.3       269.1       292.4
+   ============  =========  ==========  ==========  ==========  ==========
+
+The skew across the hierarchy is 84.4 ps at SS and 73.6 ps at FF, against
+100 ps, and the insertion delay 489.3 ps, against 595 ps. Setup failed on
+17 endpoints down to -146.0 ps. The ten worst are scan-in pins, timed in
+func from the ``scan_in`` ports with the header budget and from the ends
+of the partitions' chains, although ``scan_en`` is held at 0 there. Hold
+failed by at most 1.6 ps at SS and 2.6 ps at FF (27 endpoints, scan-in pins
+of the top's south strip). Twenty drivers lacked parasitics, which fails
+the script on its own. The figures are not sign-off figures: the wires are
+estimated, and the partitions are not routed.

@@ -64,6 +64,9 @@ named in the record holds.
                                                    15.5 ps (FF); repair stopped at the buffer limit
    H2      pilica_ilm      85033bc    cts, grt     placed partition views: 6,542 hold buffers; global route
                                                    8,453 overflowed edges after 20 iterations, stopped
+   FT1     all levels      15cdd04    cts          flat timing of the tree databases with estimated wires:
+                                                   insertion 489.3 ps, skew 84.4 ps (SS); setup -146.0 ps;
+                                                   hold -1.6 ps (SS), -2.6 ps (FF)
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs

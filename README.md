@@ -41,7 +41,7 @@ reduced in size for the documents.
 | Placed setup WNS | 888 ps clock | ilm_slice +145.8 ps, ilm_expansion +75.9 ps, pilica_ilm +16.2 ps, ideal clocks (before the floorplan changes of this pass) | 880ed0a, run P4 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
 | H-tree tap spread | 20 ps at SS and FF | H-tree alone 17.0 ps (SS) and 15.5 ps (FF) at the tap inputs; 134 ps over all taps with placed partition views, which have no interior latency | run H1 (working copy) |
-| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | not measured (no flat timing on routed levels yet) | none |
+| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, after the trees, estimated wires: insertion 489.3 ps (SS) and 318.9 ps (FF); skew 84.4 ps (SS) and 73.6 ps (FF) | 15cdd04, run FT1 |
 | Hold buffers | under 10% of cell area | after the tree: ilm_slice 9.75%, ilm_expansion 12.65% (miss) | 85033bc, runs T3, T4 |
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | after the tree: ilm_slice 56.39%, ilm_expansion 58.76% (both over); placed 47.76% and 48.52% | 85033bc, runs T3, T4 |
 | Global route | no overflow | ilm_slice 2,978 edges, ilm_expansion 118, pilica_ilm 8,453 (placed views, stopped after 20 iterations) | 85033bc, run G3 |
@@ -49,7 +49,7 @@ reduced in size for the documents.
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 85033bc, run P5 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 85033bc, run P5 |
 | Static IR drop | 2.5% per rail (0.5% partitions, 2.0% top) | not run | none |
-| Flat timing across both levels | met at SS and FF | not run | none |
+| Flat timing across both levels | met at SS and FF, extracted parasitics | not run on routed levels; after the trees with estimated wires: setup -146.0 ps at SS (10 endpoints, all scan-in pins timed in func), hold -1.6 ps (SS) and -2.6 ps (FF) | 15cdd04, run FT1 |
 | DRC, LVS, GDS | clean | not reached | none |
 
 ## What is closed and what is open
