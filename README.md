@@ -40,7 +40,7 @@ reduced in size for the documents.
 | Four-state simulation, scan shift | no unknown control output after reset; every chain shifts | pass; all 34 chains at the top shift through the partition netlists (placed databases) | 1946cb0, run V1 |
 | Placed setup WNS | 888 ps clock | ilm_slice +145.8 ps, ilm_expansion +75.9 ps, pilica_ilm +16.2 ps, ideal clocks (before the floorplan changes of this pass) | 880ed0a, run P4 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
-| H-tree tap spread | 20 ps at SS and FF | H-tree alone 17.0 ps (SS) and 15.5 ps (FF) at the tap inputs; 134 ps over all taps with placed partition views, which have no interior latency | run H1 (working copy) |
+| H-tree tap spread | 20 ps at SS and FF | H-tree alone 17.0 ps (SS) and 15.5 ps (FF) at the tap inputs; 134.7 ps over all taps at the partition clock pins, whose placed views carry the pin load of an ideal clock | 85033bc, run H2 |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, after the trees, estimated wires: insertion 489.3 ps (SS) and 318.9 ps (FF); skew 84.4 ps (SS) and 73.6 ps (FF) | 15cdd04, run FT1 |
 | Hold buffers | under 10% of cell area | after the tree: ilm_slice 9.75%, ilm_expansion 12.65% (miss) | 85033bc, runs T3, T4 |
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | after the tree: ilm_slice 56.39%, ilm_expansion 58.76% (both over); placed 47.76% and 48.52% | 85033bc, runs T3, T4 |
