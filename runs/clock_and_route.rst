@@ -116,8 +116,16 @@ Timing is then repaired after the tree only.
    ==============  ========  =============================================
 
 Detailed routing was started on both partitions with at most 20 iterations.
-After its first iteration the slice had 5,452 and the expansion partition
-4,835 violations. The results of the routes are in the table of runs.
+The expansion partition went from 10,087 violations after the first
+iteration to 21 after the thirteenth, and ended with 67 shorts: 48 on the
+two clock leaf nets that cross the macro pair (visible as the two
+east-west lines over the macros in the routed picture), 12 on VDD and 7 at
+the lane 0 macro. Its fill, extraction and GDS followed. The slice still had
+1,700 violations after five iterations when this pass was stopped.
+
+.. figure:: ../doc/pictures/ilm_expansion_routed.png
+
+   The routed expansion partition (run R1).
 
 5 Top on placed partition views (run H2)
 ========================================

@@ -58,8 +58,11 @@ named in the record holds.
    T3      ilm_slice       85033bc    cts          mean latency 361.4 ps; hold buffers 9.75%; utilization 56.39%
    T4      ilm_expansion   85033bc    cts          mean latency 352.3 ps; hold buffers 12.65%; utilization 58.76%
    G3      partitions      85033bc    grt          project step; overflow 2,978 (slice) and 118 (expansion)
-   R1      partitions      85033bc    route        detailed routing started, at most 20 iterations; 10,087
-                                                   violations after the first (expansion)
+   R1      ilm_expansion   a1ecd6a    finish       routed in 20 iterations, 67 DRC shorts (48 on two clock
+                                                   leaf nets over the macros, 12 on VDD, 7 at a macro); GDS
+                                                   written; hold buffers 12.65%; utilization 58.76%
+   R2      ilm_slice       a1ecd6a    route        detailed routing still running at the stop: 14,222
+                                                   violations after the first iteration, 1,700 after the fifth
    H1      pilica_ilm      working    cts          H-tree on the old top: tap inputs within 17.0 ps (SS) and
                                                    15.5 ps (FF); repair stopped at the buffer limit
    H2      pilica_ilm      85033bc    cts, grt     placed partition views: 6,542 hold buffers; global route

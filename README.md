@@ -16,10 +16,10 @@ expansion partition (`ilm_expansion`).
 size, and the RTL is frozen at commit 00c4d35 (specification, section 15).
 Every level is placed on its floorplan, and the partitions have clock trees
 built to a common latency. The first pass to GDS is under way and not
-finished: both partitions are in detailed routing with a global-route
-overflow, and the top has its H-tree but is routed only on provisional
-partition views. No level has reached GDS, and no full `signoff run` result
-exists yet.
+finished. The expansion partition is routed and has a GDS, with 67 DRC
+shorts. The slice was still in detailed routing, and the top has its H-tree
+but was routed globally only on provisional partition views. No full
+`signoff run` result exists yet.
 
 ## Targets and measured results
 
@@ -42,15 +42,15 @@ reduced in size for the documents.
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
 | H-tree tap spread | 20 ps at SS and FF | H-tree alone 17.0 ps (SS) and 15.5 ps (FF) at the tap inputs; 134.7 ps over all taps at the partition clock pins, whose placed views carry the pin load of an ideal clock | 85033bc, run H2 |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, after the trees, estimated wires: insertion 489.3 ps (SS) and 318.9 ps (FF); skew 84.4 ps (SS) and 73.6 ps (FF) | 15cdd04, run FT1 |
-| Hold buffers | under 10% of cell area | after the tree: ilm_slice 9.75%, ilm_expansion 12.65% (miss) | 85033bc, runs T3, T4 |
-| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | after the tree: ilm_slice 56.39%, ilm_expansion 58.76% (both over); placed 47.76% and 48.52% | 85033bc, runs T3, T4 |
+| Hold buffers | under 10% of cell area | after the tree: ilm_slice 9.75%; ilm_expansion 12.65% after the tree and routed (miss) | 85033bc, runs T3, T4, R1 |
+| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_expansion routed 58.76% (over); ilm_slice 56.39% after the tree (over); placed 47.76% and 48.52% | 85033bc, runs T3, T4, R1 |
 | Global route | no overflow | ilm_slice 2,978 edges, ilm_expansion 118, pilica_ilm 8,453 (placed views, stopped after 20 iterations) | 85033bc, run G3 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south | channels 10.0 um, strips 12.0 um; die 206.766 x 270.0 um (1:1.31) | 880ed0a, run P4 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 85033bc, run P5 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 85033bc, run P5 |
 | Static IR drop | 2.5% per rail (0.5% partitions, 2.0% top) | not run | none |
 | Flat timing across both levels | met at SS and FF, extracted parasitics | not run on routed levels; after the trees with estimated wires: setup -146.0 ps at SS (10 endpoints, all scan-in pins timed in func), hold -1.6 ps (SS) and -2.6 ps (FF) | 15cdd04, run FT1 |
-| DRC, LVS, GDS | clean | not reached | none |
+| DRC, LVS, GDS | clean | ilm_expansion: GDS written, 67 shorts after detailed routing; slice and top not reached | a1ecd6a, run R1 |
 
 ## What is closed and what is open
 
@@ -71,9 +71,10 @@ Closed:
 
 Open, in order of importance:
 
-- No level has reached GDS, and no full `signoff run` result exists, so
-  `signoff/pending` is not written yet. The first pass stopped in detailed
-  routing of the partitions and in global routing of the top.
+- Only the expansion partition has reached GDS, and no full `signoff run`
+  result exists, so `signoff/pending` is not written yet. The first pass
+  stopped in detailed routing of the slice and in global routing of the
+  top.
 - The slice floorplan leaves 2,978 overflowed global-route edges: about 170
   nets join the node channel and the east strip below the north band, and
   over a macro only M5 (north-south) is free. The corridor between the
