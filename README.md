@@ -19,7 +19,8 @@ built to a common latency. The first pass to GDS is under way and not
 finished. The expansion partition is routed and has a GDS, with 67 DRC
 shorts. The slice was still in detailed routing, and the top has its H-tree
 but was routed globally only on provisional partition views. No full
-`signoff run` result exists yet.
+`signoff run` result exists yet; the expansion partition's first one was
+still running at the stop, and its misses so far stand in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -48,7 +49,8 @@ reduced in size for the documents.
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south | channels 10.0 um, strips 12.0 um; die 206.766 x 270.0 um (1:1.31) | 880ed0a, run P4 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 85033bc, run P5 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 85033bc, run P5 |
-| Static IR drop | 2.5% per rail (0.5% partitions, 2.0% top) | not run | none |
+| Static IR drop | 2.5% per rail (0.5% partitions, 2.0% top) | ilm_expansion 0.88% on VDD and 1.02% on VSS (over its 0.5% share) | 7da1a5a, run S1 |
+| Partition timing, extracted | met at SS and FF | ilm_expansion: setup -31.7 ps at SS (236 endpoints), hold -32.0 ps at FF (738 endpoints) | 7da1a5a, run S1 |
 | Flat timing across both levels | met at SS and FF, extracted parasitics | not run on routed levels; after the trees with estimated wires: setup -146.0 ps at SS (10 endpoints, all scan-in pins timed in func), hold -1.6 ps (SS) and -2.6 ps (FF) | 15cdd04, run FT1 |
 | DRC, LVS, GDS | clean | ilm_expansion: GDS written, 67 shorts after detailed routing; slice and top not reached | a1ecd6a, run R1 |
 
@@ -71,8 +73,10 @@ Closed:
 
 Open, in order of importance:
 
-- Only the expansion partition has reached GDS, and no full `signoff run`
-  result exists, so `signoff/pending` is not written yet. The first pass
+- Only the expansion partition has reached GDS. Its first full `signoff
+  run` (S1) was still running at the stop; the misses it had printed stand
+  in `signoff/pending`, and the checks it had not finished (drc, mutants,
+  gate simulation, clocks, sdc and the rest) are not judged yet. The first pass
   stopped in detailed routing of the slice and in global routing of the
   top.
 - The slice floorplan leaves 2,978 overflowed global-route edges: about 170
