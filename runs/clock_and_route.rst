@@ -127,6 +127,12 @@ the lane 0 macro. Its fill, extraction and GDS followed. The slice still had
 
    The routed expansion partition (run R1).
 
+The scan shift simulation on the routed expansion partition
+(``make scan-shift-ilm_expansion`` on ``6_final.odb``) shifted every one of
+its 12 chains (836 to 847 flops) with no wrong bit. Its hold-buffer share
+stayed at 12.65% and its utilization at 58.76%, since no repair ran after
+the tree.
+
 5 Top on placed partition views (run H2)
 ========================================
 

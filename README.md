@@ -38,7 +38,7 @@ reduced in size for the documents.
 | Slots lost per configuration packet | 1 on each lane (R8) | 1.00 (`bench_config_slots_lost`) | 82388ae, run F4 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 30 and 20, slice 29 and 20, expansion 27 and 20 | 1946cb0, run V1 |
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion each in the slice and the top | 1946cb0, run V1 |
-| Four-state simulation, scan shift | no unknown control output after reset; every chain shifts | pass; all 34 chains at the top shift through the partition netlists (placed databases) | 1946cb0, run V1 |
+| Four-state simulation, scan shift | no unknown control output after reset; every chain shifts | pass; all 34 chains at the top shift through the partition netlists (placed databases, run V1); the 12 chains of the routed expansion partition shift with no wrong bit (run R1) | 1946cb0, 7da1a5a |
 | Placed setup WNS | 888 ps clock | ilm_slice +145.8 ps, ilm_expansion +75.9 ps, pilica_ilm +16.2 ps, ideal clocks (before the floorplan changes of this pass) | 880ed0a, run P4 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
 | H-tree tap spread | 20 ps at SS and FF | H-tree alone 17.0 ps (SS) and 15.5 ps (FF) at the tap inputs; 134.7 ps over all taps at the partition clock pins, whose placed views carry the pin load of an ideal clock | 85033bc, run H2 |
