@@ -63,14 +63,14 @@ named in the record holds.
                                                    written; hold buffers 12.65%; utilization 58.76%
    R2      ilm_slice       a1ecd6a    route        detailed routing still running at the stop: 14,222
                                                    violations after the first iteration, 1,700 after the fifth
-   S1      ilm_expansion   7da1a5a    sign-off     full ``signoff run``; failed so far: lvs (one short), electrical
+   S1      ilm_expansion   7da1a5a    sign-off     full ``signoff run``, SIGNOFF FAIL, 21 checks pass; failed: lvs (one short), electrical
                                                    (scan_en slew 0.416 ns, scan_out buffers), slack (setup
                                                    -31.7 ps at SS, hold -32.0 ps at FF), ir (0.88% and 1.02%),
                                                    routing (79 shorts), clocks (pin slew 105 ps at TT); passed:
                                                    lock, design, bench, coverage, rtl, equiv, structure,
                                                    crossings, size, placement, grid, macros, parasitics,
-                                                   corners, power, gatesim, exceptions, constrained, drc, sdc;
-                                                   misses in signoff/pending
+                                                   corners, power, gatesim, exceptions, constrained, drc, sdc,
+                                                   mutants; record has no row yet; misses in signoff/pending
    H1      pilica_ilm      working    cts          H-tree on the old top: tap inputs within 17.0 ps (SS) and
                                                    15.5 ps (FF); repair stopped at the buffer limit
    H2      pilica_ilm      85033bc    cts, grt     placed partition views: 6,542 hold buffers; global route

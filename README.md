@@ -19,8 +19,10 @@ built to a common latency. The first pass to GDS is under way and not
 finished. The expansion partition is routed and has a GDS, with 67 DRC
 shorts. The slice was still in detailed routing, and the top has its H-tree
 but was routed globally only on provisional partition views. No full
-`signoff run` result exists yet; the expansion partition's first one was
-still running at the stop, and its misses so far stand in `signoff/pending`.
+The expansion partition has one full `signoff run` (S1): SIGNOFF FAIL, with
+21 checks passed and 7 failed (routing, ir, lvs, slack, clocks, electrical,
+record), each listed in `signoff/pending` with its figure and cause. The
+slice and the top have no full run yet.
 
 ## Targets and measured results
 
@@ -73,10 +75,9 @@ Closed:
 
 Open, in order of importance:
 
-- Only the expansion partition has reached GDS. Its first full `signoff
-  run` (S1) was still running at the stop; the misses it had printed stand
-  in `signoff/pending`, and the checks it had not finished (drc, mutants,
-  gate simulation, clocks, sdc and the rest) are not judged yet. The first pass
+- Only the expansion partition has reached GDS and has a full `signoff
+  run` (S1, SIGNOFF FAIL; its misses are in `signoff/pending`). The slice
+  and the top have neither. The first pass
   stopped in detailed routing of the slice and in global routing of the
   top.
 - The slice floorplan leaves 2,978 overflowed global-route edges: about 170
