@@ -18,8 +18,8 @@ Every level is placed on its floorplan, and the partitions have clock trees
 built to a common latency. The first pass to GDS is under way and not
 finished. The expansion partition is routed and has a GDS, with 67 DRC
 shorts. The slice was still in detailed routing, and the top has its H-tree
-but was routed globally only on provisional partition views. No full
-The expansion partition has one full `signoff run` (S1): SIGNOFF FAIL, with
+but was routed globally only on provisional partition views. The
+expansion partition has one full `signoff run` (S1): SIGNOFF FAIL, with
 21 checks passed and 7 failed (routing, ir, lvs, slack, clocks, electrical,
 record), each listed in `signoff/pending` with its figure and cause. The
 slice and the top have no full run yet.
