@@ -33,7 +33,7 @@ reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 # ----------------------------------------------------------------------------
 
 define level_rules
-.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture clean)
+.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed clean)
 synth-$(1):
 	$$(call orfs,$(1)) $(call results,$(1))/1_2_yosys.v
 
@@ -66,6 +66,10 @@ picture-$(1): place-$(1)
 	ILM_DATABASE=$(call results,$(1))/3_place.odb ILM_PICTURE=$(FLOW_BUILD)/pictures/$(1)_placed \
 	  QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/picture.tcl RUN_LOG_NAME_STEM=3_place_picture
 
+picture-routed-$(1):
+	ILM_DATABASE=$(call results,$(1))/6_final.odb ILM_PICTURE=$(FLOW_BUILD)/pictures/$(1)_routed \
+	  QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/picture.tcl RUN_LOG_NAME_STEM=6_final_picture
+
 clean-$(1):
 	rm -rf $(FLOW_BUILD)/$(1)
 endef
@@ -93,6 +97,25 @@ $(call abstract,$(1))/$(1).lef: $(call results,$(1))/6_final.odb $(call results,
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
+
+# Views of a partition's built tree (4_cts: tree latency, wires estimated
+# from placement), so that the top can be placed and routed while the
+# partition is in detailed routing. Written one corner a session, to
+# $(ABSTRACT_CTS_ROOT)/LEVEL/abstract; the top reads them with
+# ILM_ABSTRACT_ROOT=$(ABSTRACT_CTS_ROOT). The routed views replace them at
+# sign-off.
+ABSTRACT_CTS_ROOT = build/abstract_cts
+
+define abstract_cts_rules
+.PHONY: abstract-cts-$(1)
+abstract-cts-$(1):
+	for corner in slow fast typical; do \
+	  ILM_CORNER=$$$$corner ILM_ABSTRACT_STAGE=4_cts ILM_ABSTRACT=$(ABSTRACT_CTS_ROOT)/$(1)/abstract \
+	    $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_cts_$$$$corner || exit 1; \
+	done
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_cts_rules,$(level))))
 
 floorplan-pilica_ilm place-pilica_ilm gpl-pilica_ilm: $(addprefix abstract-,$(PARTITIONS))
 

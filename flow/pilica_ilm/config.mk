@@ -61,6 +61,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top_post.tcl
 # bits, the results carried to the south strip, the headers of the southern
 # slices and the tree. The first pass goes on to detailed routing with the
 # global route's overflow, so that its figures are measured.
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 10
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/grt_pre_top.tcl
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 8
 export SKIP_INCREMENTAL_REPAIR      = 1

@@ -17,14 +17,22 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 
 # Without driving cells, which write_timing_model would fold into every arc.
 # The clock is the built tree, so every arc from the clock pin holds the
-# partition's own insertion delay. A placed view, for a top placed before its
-# partitions are routed, has an ideal clock and estimated wires.
+# partition's own insertion delay. A view of the built tree (4_cts), for a
+# top started while its partitions are in detailed routing, has the tree's
+# latency with wires estimated from placement. A placed view has an ideal
+# clock and estimated wires.
 set ::abstract_view 1
 if {$stage eq "6_final"} {
   set ::clock_tree_built 1
   read_sdc $::env(ILM_FLOW_SDC)
   set_propagated_clock [all_clocks]
   read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {$stage eq "4_cts"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ILM_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
 } else {
   read_sdc $::env(ILM_FLOW_SDC)
   source $::env(LAYER_PARASITICS_FILE)
