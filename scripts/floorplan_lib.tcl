@@ -201,12 +201,14 @@ proc judge_utilization {level figures} {
     set low  [expr {$target - $tolerance}]
     set high [expr {$target + $tolerance}]
     set database [file tail $::ilm_database]
+    set when "after the clock tree"
     if {[regexp {^[23]_} $database]} {
       set low  [expr {$low / $growth_reserve}]
       set high [expr {$high / $growth_reserve}]
+      set when "before the clock tree"
     }
     set window [format "%.2f to %.2f" $low $high]
-    set verdict "$percent% (target $target +/- $tolerance, $window before the clock tree)"
+    set verdict "$percent% (target $target +/- $tolerance, $window $when)"
     set value [dict get $figures utilization]
     if {$value < $low || $value > $high} {
       lappend problems "utilization $percent% is outside $window"

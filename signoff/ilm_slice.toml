@@ -55,3 +55,14 @@ model = ["tb/models/fakeram7_256x32.v"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
+
+# Outputs that the specification holds at 0 in every slice result
+[[allow]]
+what   = "constant_output"
+names  = ["lkp_strip[2]", "lkp_strip[3]"]
+reason = "a slice pops at most two entries (specification, section 4.4, Window rewrite), so its strip count is 0 to 2; the expansion partition adds the remainder"
+
+[[allow]]
+what   = "constant_output"
+names  = ["lkp_flags[4]"]
+reason = "flag bit 4 is reserved and 0 (specification, section 4.7, table Result flags)"
