@@ -39,7 +39,10 @@ export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # miss of the slice floorplan.
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 40 -congestion_report_iter_step 20 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 20
+# Eleven passes (0 to 10) left 1,310 violations (run R3, 10 threads). From
+# the fifth on the count fell by about 5% a pass, at the places where global
+# routing overflows.
+export DETAILED_ROUTE_END_ITERATION = 10
 # The router's incremental passes refuse a route with overflow (GRT-0232),
 # so timing is repaired after the tree only
 export SKIP_INCREMENTAL_REPAIR      = 1
