@@ -308,6 +308,14 @@ levels of the local trees run on M6 and M7 as well. The tree script writes
 the tap report (arrival of every tap at the slow and the fast corner) next
 to the flow's reports.
 
+The tree builder gives its root nets a non-default rule of double spacing.
+At the top, 76 nets carry one. With an overflow left after its extra
+iterations, the global router takes the rule off one congested clock net and
+repeats all those iterations, which at the top's size does not end within a
+run. The rules are therefore taken off every net before global routing
+(``flow/scripts/grt_pre_top.tcl``); the clock slew on the routed wires is
+judged by sign-off.
+
 The clock gates are 7 in each slice, 28 in the expansion partition and 12 at
 the top. With ``scan_en`` at 1 every gate is held open.
 
@@ -489,15 +497,26 @@ The constraints hold these exceptions only, each with its reason beside it.
 13.5 Partition views
 --------------------
 
-The top is placed on views of the placed partitions: one LEF for the outline,
+The top reads each partition through its views: one LEF for the outline,
 pins and obstructions, and one Liberty view for each corner, each written in
 a session that holds only that corner's libraries. The views are written
 from the flow's constraints without driving cells, because the timing model
 would otherwise fold the driver into every arc. Outputs that a tie cell
 drives inside a partition (``lkp_flags[4]`` and ``lkp_strip[3:2]`` of the
 slice) are marked as constants in the view, as they are in the flat
-netlist. The views come from placed partitions with ideal clocks and must
-be written again from the routed partitions.
+netlist.
+
+Views of three stages exist. The final views come from the routed
+partition with its extracted parasitics and a propagated clock, so that
+every arc from the clock pin holds the partition's own insertion delay;
+sign-off and flat timing read these. Views of the tree database
+(``make abstract-cts-LEVEL``) have the built tree's latency with wires
+estimated from placement, and let the top be placed and its tree built
+while a partition is still in detailed routing; the slice's came out about
+23 ps slower than its routed view. Views of a placed partition have an
+ideal clock and no insertion delay. They must not be used for the top's
+tree: partition outputs then appear 360 ps early, and the top's hold repair
+inserted 6,542 buffers on them, against 304 with tree-stage views.
 
 13.6 Threshold flavours
 -----------------------

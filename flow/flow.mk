@@ -33,7 +33,7 @@ reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 # ----------------------------------------------------------------------------
 
 define level_rules
-.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed clean)
+.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed final-eco clean)
 synth-$(1):
 	$$(call orfs,$(1)) $(call results,$(1))/1_2_yosys.v
 
@@ -49,6 +49,7 @@ finish-$(1):
 	  $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/global_route_open.tcl RUN_LOG_NAME_STEM=5_1_grt_open || exit 1; \
 	fi
 	$$(call orfs,$(1)) finish
+	$$(MAKE) --no-print-directory -f $(FLOW_MK) final-eco-$(1)
 
 gpl-$(1):
 	$$(call orfs,$(1)) 3_3_place_gp
@@ -69,6 +70,13 @@ picture-$(1): place-$(1)
 picture-routed-$(1):
 	ILM_DATABASE=$(call results,$(1))/6_final.odb ILM_PICTURE=$(FLOW_BUILD)/pictures/$(1)_routed \
 	  QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/picture.tcl RUN_LOG_NAME_STEM=6_final_picture
+
+# Fixes to the filled database of a routed level (nets named like an
+# instance, supply pins off the grid), then the final report and GDS again
+final-eco-$(1):
+	$$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/unique_net_names.tcl RUN_LOG_NAME_STEM=6_0_unique_names
+	$$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/connect_supplies.tcl RUN_LOG_NAME_STEM=6_0_connect_supplies
+	$$(call orfs,$(1)) do-6_report do-gds
 
 clean-$(1):
 	rm -rf $(FLOW_BUILD)/$(1)

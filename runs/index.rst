@@ -78,6 +78,29 @@ named in the record holds.
    FT1     all levels      15cdd04    cts          flat timing of the tree databases with estimated wires:
                                                    insertion 489.3 ps, skew 84.4 ps (SS); setup -146.0 ps;
                                                    hold -1.6 ps (SS), -2.6 ps (FF)
+   R3      ilm_slice       a1ecd6a    finish       detailed routing from G3, passes 0 to 10 on 10 threads (the
+                                                   pass count given on the command line, in the configuration
+                                                   since 8916e31): 1,310 violations; GDS and routed views
+                                                   written; hold buffers 9.75%; utilization 56.39%
+   A1      ilm_slice       5a7d4cc    views        tree-stage views (4_cts, propagated clock) for the top
+   H3      pilica_ilm      5a7d4cc    cts          on slice tree-stage and routed expansion views: 304 hold
+                                                   buffers; tap spread 17.5 ps (SS), 15.9 ps (FF)
+   G4      pilica_ilm      6d2c648    grt          stock reserves: 9,884 overflowed edges after 10 extra
+                                                   iterations, 6,368 after 20; restarted them (GRT-0273),
+                                                   stopped
+   G5      pilica_ilm      5a7d4cc    grt          reserves 15% and 5%: 2,939 after 5, 6,807 after 10;
+                                                   restarted them (GRT-0273), stopped
+   G6      pilica_ilm      8916e31    grt          tree rules off: 442 overflowed edges after 15; setup
+                                                   -254.0 ps, hold -35.0 ps (estimated)
+   S2      ilm_slice       5a7d4cc    sign-off     full ``signoff run --record``: SIGNOFF FAIL, 19 pass; failed
+                                                   structure (three constant outputs of the specification,
+                                                   then allowed), routing, drc, lvs, slack (setup -300.0 ps
+                                                   at SS, hold -211.4 ps at FF), clocks (port skew 44.6 ps at
+                                                   TT), electrical (slew 0.556 ns), ir (1.01% and 0.71%)
+   S3      ilm_expansion   b1d5753    sign-off     S1 again with ``--record``: figures as S1; the only failure
+                                                   not on the pending list was its record row
+   S4      ilm_slice       8916e31    sign-off     full ``signoff run``: SIGNOFF OPEN, 21 pass; routing, ir,
+                                                   drc, lvs, slack, clocks and electrical open (pending)
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs
@@ -112,6 +135,8 @@ The runs that decided something have their own records:
   database.
 - clock_and_route: the first partition trees and routes, which set the
   clock hooks, the slice corridor and the expansion result pins.
+- first_pass: the slice and the top to GDS, the tree-stage views for the
+  top and the top's global route settings.
 - targets: the hold-buffer, flat timing, tap and IR share scripts.
 - verification: coverage, the four-state simulation and the scan shift
   simulation.

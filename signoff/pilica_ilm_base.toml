@@ -71,3 +71,17 @@ model = ["tb/models/fakeram_256x128.v"]
 scheme = "reset"
 from   = ["rst_n"]
 reason = "rst_n is asynchronous at the pin and reaches only the two-stage synchronizer"
+
+# Slice outputs that the specification holds at 0. The slice's timing view
+# gives them a constant function and no arc, so they arrive untimed.
+[[crossing]]
+scheme = "static"
+from   = ["u_slice*.lkp_strip"]
+to     = ["u_expansion.lkp*_strip"]
+reason = "bits 3:2 of a slice's strip count are 0, since a slice pops at most two entries (specification, section 4.4, Window rewrite)"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_slice*.lkp_flags"]
+to     = ["u_expansion.lkp*_flags"]
+reason = "flag bit 4 is reserved and 0 (specification, section 4.7, table Result flags)"

@@ -63,5 +63,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top_post.tcl
 # global route's overflow, so that its figures are measured.
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/grt_pre_top.tcl
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 8
+# The first pass takes three passes of the detailed router (0 to 2) to
+# reach GDS: on 8 threads the first pass alone took about 30 minutes
+export DETAILED_ROUTE_END_ITERATION = 2
 export SKIP_INCREMENTAL_REPAIR      = 1

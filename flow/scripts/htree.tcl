@@ -227,7 +227,7 @@ proc ::htree::nearest {stations names point} {
 # Building the H-tree
 # ----------------------------------------------------------------------------
 
-# Buffer centred on a point, driving a net of its own name
+# Buffer centred on a point, driving clknet_NAME
 proc ::htree::add_buffer {master name x y input} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
@@ -235,10 +235,14 @@ proc ::htree::add_buffer {master name x y input} {
     utl::error FLW 959 "No master $master"
   }
   set inst [odb::dbInst_create $block $cell $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
+
+  # global_connect passes over the fixed, dont_touch tree cells later
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
   $inst setOrient R0
   $inst setLocation [dbu [expr {$x - [microns [$cell getWidth]] / 2}]] \
                     [dbu [expr {$y - [microns [$cell getHeight]] / 2}]]
