@@ -101,6 +101,18 @@ named in the record holds.
                                                    not on the pending list was its record row
    S4      ilm_slice       8916e31    sign-off     full ``signoff run``: SIGNOFF OPEN, 21 pass; routing, ir,
                                                    drc, lvs, slack, clocks and electrical open (pending)
+   R4      pilica_ilm      83241bd    finish       detailed routing from G6, passes 0 to 2 on 14 threads: 2,636
+                                                   violations; GDS; final ECO stage (20 nets renamed, supply
+                                                   pins tied); hold buffers 9.57% (block 10.80%)
+   FT2     all levels      83241bd    finish       flat timing, extracted: setup -300.0 ps (SS), +55.4 ps
+                                                   (FF); hold -193.2 ps (SS), -211.4 ps (FF); skew 279.7 ps,
+                                                   insertion 752.9 ps (SS)
+   S5      pilica_ilm      83241bd    sign-off     full ``signoff run --record``: SIGNOFF FAIL, 20 pass; failed
+                                                   macros (tree-stage slice LEF), routing, drc, lvs (155
+                                                   shorts), slack (setup -222.2 ps, hold -44.1 ps at SS),
+                                                   clocks, electrical (slew 0.957 ns), ir (19.5% and 17.2%),
+                                                   levels (the expansion run said FAIL); misses in
+                                                   signoff/pending
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs
@@ -119,6 +131,7 @@ The function runs of the sign-off command are listed below.
    F4       all three       82388ae    bench, mutants                   pass; 12 runs; mutants 30, 29 and 27 of 30
    V1       all three       1946cb0    coverage, bench, mutants         pass; coverage 100% lines and branches; mutants 30, 29
                                                                          and 27 of 30; four-state and scan shift pass
+   V2       all three       83241bd    four-state, scan shift           pass; all 34 chains shift through the routed netlists
    =======  ==============  =========  ===============================  =====================================================
 
 3 Records

@@ -31,3 +31,20 @@ ilm_slice,setup_slack_ns,-0.299959
 ilm_slice,synth_cells,8953
 ilm_slice,timed_endpoints,12714
 ilm_slice,wire_length_um,107475
+pilica_ilm,bench_config_slots_lost,1
+pilica_ilm,bench_cycles,1107
+pilica_ilm,bench_headers_per_cycle,4
+pilica_ilm,bench_latency_cycles,16
+pilica_ilm,cell_area_um2,3078.71
+pilica_ilm,core_area_um2,55569.7
+pilica_ilm,die_area_um2,55826.8
+pilica_ilm,excepted_endpoints,4
+pilica_ilm,exceptions,4
+pilica_ilm,hold_slack_ns,-0.044134
+pilica_ilm,max_delays_ns,0.4
+pilica_ilm,period_ns,0.888
+pilica_ilm,power_mw,265.169
+pilica_ilm,setup_slack_ns,-0.222196
+pilica_ilm,synth_cells,10840
+pilica_ilm,timed_endpoints,26988
+pilica_ilm,wire_length_um,682350

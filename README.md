@@ -10,27 +10,30 @@ through in exactly four cycles. The block is built in ASAP7 from RTL to GDS as
 a top level (`pilica_ilm`) holding four lookup slices (`ilm_slice`) and one
 expansion partition (`ilm_expansion`).
 
-![Placed top level](doc/pictures/pilica_ilm_placed.png)
+![Routed top level](doc/pictures/pilica_ilm_routed.png)
 
 **Status: not signed off.** The RTL, model and testbench are complete at full
 size, and the RTL is frozen at commit 00c4d35 (specification, section 15).
-Every level is placed on its floorplan, and the partitions have clock trees
-built to a common latency. The first pass to GDS is under way and not
-finished. The expansion partition is routed and has a GDS, with 67 DRC
-shorts. The slice was still in detailed routing, and the top has its H-tree
-but was routed globally only on provisional partition views. The
-expansion partition has one full `signoff run` (S1): SIGNOFF FAIL, with
-21 checks passed and 7 failed (routing, ir, lvs, slack, clocks, electrical,
-record), each listed in `signoff/pending` with its figure and cause. The
-slice and the top have no full run yet.
+The first pass to GDS is complete: every level is placed, has its clock
+tree, is routed and has a GDS, and each has one full `signoff run` (runs S3,
+S4 and S5 in `runs/index.rst`). None passes. The slice's run is SIGNOFF OPEN
+(every miss on the pending list). The expansion partition's and the top's
+runs are SIGNOFF FAIL, and every miss of theirs is listed in
+`signoff/pending` with its figure and cause (the expansion run failed only
+on a pending row left over from its first run, since removed). The
+layouts still have routing violations where global routing overflowed
+(slice 1,310, expansion 67, top 2,636 after detailed routing), and the
+slice and the top miss setup by 300 and 222 ps at SS. Flat timing of all
+three levels with their extracted parasitics (run FT2) fails at both corners.
 
 ## Targets and measured results
 
 The figures below come from the commit and run named in each row. Runs are
-listed in `runs/index.rst`, with records in `runs/`. Timing is at the slow
-corner (SS, 0.63 V, 100 C) with 5% derates (10% on the fakerams) and 25 ps
-of setup uncertainty. The pictures are made by `make picture-LEVEL` and
-reduced in size for the documents.
+listed in `runs/index.rst`, with records in `runs/` (the first pass to GDS
+in `runs/first_pass.rst`). Timing is at the slow corner (SS, 0.63 V, 100 C)
+with 5% derates (10% on the fakerams) and 25 ps of setup uncertainty unless
+a row names another corner. The pictures are made by `make picture-LEVEL`
+and `make picture-routed-LEVEL` and reduced in size for the documents.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -40,21 +43,22 @@ reduced in size for the documents.
 | Slots lost per configuration packet | 1 on each lane (R8) | 1.00 (`bench_config_slots_lost`) | 82388ae, run F4 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 30 and 20, slice 29 and 20, expansion 27 and 20 | 1946cb0, run V1 |
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion each in the slice and the top | 1946cb0, run V1 |
-| Four-state simulation, scan shift | no unknown control output after reset; every chain shifts | pass; all 34 chains at the top shift through the partition netlists (placed databases, run V1); the 12 chains of the routed expansion partition shift with no wrong bit (run R1) | 1946cb0, 7da1a5a |
-| Placed setup WNS | 888 ps clock | ilm_slice +145.8 ps, ilm_expansion +75.9 ps, pilica_ilm +16.2 ps, ideal clocks (before the floorplan changes of this pass) | 880ed0a, run P4 |
-| Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
-| H-tree tap spread | 20 ps at SS and FF | H-tree alone 17.0 ps (SS) and 15.5 ps (FF) at the tap inputs; 134.7 ps over all taps at the partition clock pins, whose placed views carry the pin load of an ideal clock | 85033bc, run H2 |
-| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, after the trees, estimated wires: insertion 489.3 ps (SS) and 318.9 ps (FF); skew 84.4 ps (SS) and 73.6 ps (FF) | 15cdd04, run FT1 |
-| Hold buffers | under 10% of cell area | after the tree: ilm_slice 9.75%; ilm_expansion 12.65% after the tree and routed (miss) | 85033bc, runs T3, T4, R1 |
-| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_expansion routed 58.76% (over); ilm_slice 56.39% after the tree (over); placed 47.76% and 48.52% | 85033bc, runs T3, T4, R1 |
-| Global route | no overflow | ilm_slice 2,978 edges, ilm_expansion 118, pilica_ilm 8,453 (placed views, stopped after 20 iterations) | 85033bc, run G3 |
+| Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
+| Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
+| Partition timing, extracted | met at SS and FF | slice: setup -300.0 ps (SS), hold -211.4 ps (FF); expansion: setup -31.7 ps, hold -32.0 ps (FF) (misses) | 8916e31, b1d5753, runs S4, S3 |
+| Top timing on partition views | met at SS and FF | setup -222.2 ps, outputs -202.1 ps; hold -44.1 ps (SS), -32.4 ps (FF) (misses) | 83241bd, run S5 |
+| Flat timing across both levels | met at SS and FF, extracted parasitics | setup -300.0 ps (SS), +55.4 ps (FF); hold -193.2 ps (SS), -211.4 ps (FF) (misses; worst paths inside the slices) | 83241bd, run FT2 |
+| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 752.9 ps (SS) and 559.9 ps (FF); skew 279.7 ps (SS) and 259.9 ps (FF) (misses: the slices' s7 gated branch) | 83241bd, run FT2 |
+| Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
+| H-tree tap spread | 20 ps at SS and FF | 17.5 ps (SS) and 15.9 ps (FF) over all 11 taps, at the partition clock pins and the local tree roots | 5a7d4cc, run H3 |
+| Hold buffers | under 10% of cell area | ilm_slice 9.75%, ilm_expansion 12.65% (miss), pilica_ilm 9.57%; whole block 10.80% (miss) | 83241bd, runs R1, R3, R4 |
+| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 56.39%, ilm_expansion 58.76% (both over) | runs R3, R1 |
+| Global route | no overflow | ilm_slice 2,978 edges, ilm_expansion 118, pilica_ilm 442 | 85033bc, 8916e31, runs G3, G6 |
+| Static IR drop | 2.5% per rail (0.5% partitions, 2.0% top) | ilm_slice 1.01% (VDD), 0.71% (VSS); ilm_expansion 0.88%, 1.02%; pilica_ilm 19.5%, 17.2% with the bump array as sources (all over) | runs S4, S3, S5 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south | channels 10.0 um, strips 12.0 um; die 206.766 x 270.0 um (1:1.31) | 880ed0a, run P4 |
-| Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 85033bc, run P5 |
-| Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 85033bc, run P5 |
-| Static IR drop | 2.5% per rail (0.5% partitions, 2.0% top) | ilm_expansion 0.88% on VDD and 1.02% on VSS (over its 0.5% share) | 7da1a5a, run S1 |
-| Partition timing, extracted | met at SS and FF | ilm_expansion: setup -31.7 ps at SS (236 endpoints), hold -32.0 ps at FF (738 endpoints) | 7da1a5a, run S1 |
-| Flat timing across both levels | met at SS and FF, extracted parasitics | not run on routed levels; after the trees with estimated wires: setup -146.0 ps at SS (10 endpoints, all scan-in pins timed in func), hold -1.6 ps (SS) and -2.6 ps (FF) | 15cdd04, run FT1 |
-| DRC, LVS, GDS | clean | ilm_expansion: GDS written, 67 shorts after detailed routing; slice and top not reached | a1ecd6a, run R1 |
+| Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
+| Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
+| DRC, LVS, GDS | clean | GDS at every level; router violations: slice 1,310, expansion 67, top 2,636; sign-off drc: expansion pass, slice and top fail (M4 and M5 spacing at the router violations); lvs shorts: slice 43, expansion 1, top 155 | runs R1, R3, R4, S3, S4, S5 |
 
 ## What is closed and what is open
 
@@ -65,39 +69,44 @@ Closed:
 - RTL of every level at full size, frozen at commit 00c4d35.
 - `signoff run --only lock,design,bench,coverage,mutants` passes at every
   level; coverage is in CI.
+- Every level has reached GDS and has one full `signoff run`. The first
+  pass was built stage by stage (runs R1, R3 and R4). `make signoff`
+  rebuilds every level to GDS from committed files, and has not yet run
+  from a clean build folder.
 - The project's own checks are written and each was seen to fail on a bad
   input: utilization, floorplan, hold-buffer share, flat timing, tap spread,
   IR share, four-state simulation and scan shift (`runs/checks.rst`,
-  `runs/targets.rst`, `runs/verification.rst`).
+  `runs/targets.rst`, `runs/verification.rst`). All of them have run on the
+  routed levels.
 - Partition clock hooks (clock-gate sizing, fakeram clocks on the register
   tree, branch balancing, padding to the common latency) and the top's
-  scripted H-tree with its tap report.
+  scripted H-tree with its tap report; the tap spread meets its limit.
 
 Open, in order of importance:
 
-- Only the expansion partition has reached GDS and has a full `signoff
-  run` (S1, SIGNOFF FAIL; its misses are in `signoff/pending`). The slice
-  and the top have neither. The first pass
-  stopped in detailed routing of the slice and in global routing of the
-  top.
-- The slice floorplan leaves 2,978 overflowed global-route edges: about 170
-  nets join the node channel and the east strip below the north band, and
-  over a macro only M5 (north-south) is free. The corridor between the
-  macro rows does not carry them all.
+- No level is signed off. The misses of the full runs are listed in
+  `signoff/pending`.
+- The slice floorplan leaves 2,978 overflowed global-route edges (run G3),
+  almost all on M2 to M4 over the macro columns rather than in the
+  corridor. The detours that detailed routing then takes give 1,310
+  violations, 0.56 ns of slew at the s7 gated branch, 222 ps of skew inside
+  the slice, -300 ps of setup and -211 ps of hold (runs R3, S4, FT2).
 - Two leaf nets of the expansion tree join registers on both sides of a
-  macro pair (118 overflowed edges). They must be split so that no clock net
-  crosses a macro.
-- Hold buffers are 12.65% of the expansion partition's cell area, and both
-  partitions are 4 to 5 points over their utilization windows after the
-  tree. Most hold buffers are HB4xp67 on crossing inputs, fakeram inputs and
-  scan paths.
-- The top's global route overflows (8,453 edges after 20 iterations, with
-  placed views), since only M6 and M7 are free over the partitions. Most of
-  it (5,345 edges) runs east-west in the north strip above the east
-  column, where the headers of lanes 2 and 3 and the descriptor bus enter.
-- The partition abstracts for the top must be written from routed
-  partitions; the top so far ran on views of the placed partitions, whose
-  clock is ideal.
+  macro pair (118 overflowed edges, 67 shorts). They must be split so that
+  no clock net crosses a macro.
+- The top's IR drop (19.5%) at the middle of the expansion partition: the
+  path from the bumps through the top grid into the partitions' M5 straps
+  must be analysed. The partitions' own grids drop 0.7 to 1.0% against their
+  0.5% share.
+- The top was placed and routed on the slice's tree-stage views, whose LEF
+  obstructions begin 0.2 um higher than the routed slice's (sign-off
+  macros check). `make signoff` builds the top on the routed views.
+- Hold buffers are 12.65% of the expansion partition's cell area and 10.80%
+  of the whole block, and both partitions are 4 to 5 points over their
+  utilization windows. No level has had timing repair after routing.
+- The top's north strip (12 um) holds more east-west wiring than its
+  tracks above the east column; global routing there left most of the
+  top's 442 overflowed edges.
 - Four mutants survive (`runs/mutants.rst`). Copies A and B of one slice are
   always written together, so a read of the wrong copy is invisible to any
   test.
@@ -142,5 +151,7 @@ that the committed bench cases equal what the model generates.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff` |
 | `make four-state`, `make scan-shift` | four-state simulation, scan shift through every chain |
 | `make targets` | hold buffers, flat timing, tap spread and IR share |
+| `make abstract-cts-LEVEL` | partition views of the tree database, for a top built while a partition is in detailed routing |
+| `make final-eco-LEVEL` | the scripted fixes to a routed level's filled database, then its final report and GDS |
 | `make place-ilm_slice` and the like | ORFS stages of one level (`flow/flow.mk`) |
 | `.ci/run` | what CI runs on every landing |
