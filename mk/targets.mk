@@ -15,11 +15,12 @@ TARGETS_OPENROAD = FLOW_HOME=$(TARGETS_FLOW_HOME) openroad -exit -no_init -threa
 TARGETS_STA      = FLOW_HOME=$(TARGETS_FLOW_HOME) sta -no_init -no_splash -threads 2 -exit
 
 TARGETS_HOLD   := $(addprefix check-hold-buffers-,$(TARGETS_LEVELS))
+TARGETS_VT     := $(addprefix check-vt-share-,$(TARGETS_LEVELS))
 TARGETS_FLAT   := flat-timing-slow flat-timing-fast
-TARGETS_CHECKS := $(TARGETS_HOLD) $(TARGETS_FLAT) check-taps check-ir-share
+TARGETS_CHECKS := $(TARGETS_HOLD) $(TARGETS_VT) $(TARGETS_FLAT) check-taps check-ir-share
 
-.PHONY: targets check-hold-buffers flat-timing flat-views check-taps check-ir-share \
-        $(TARGETS_HOLD) $(TARGETS_FLAT) $(addprefix flat-views-,$(TARGETS_LEVELS))
+.PHONY: targets check-hold-buffers check-vt-share flat-timing flat-views check-taps check-ir-share \
+        $(TARGETS_HOLD) $(TARGETS_VT) $(TARGETS_FLAT) $(addprefix flat-views-,$(TARGETS_LEVELS))
 
 # ----------------------------------------------------------------------------
 # Every check
@@ -42,6 +43,15 @@ check-hold-buffers: $(TARGETS_HOLD)
 
 $(TARGETS_HOLD): check-hold-buffers-%:
 	ILM_LEVEL=$* ILM_STAGE=$(TARGETS_STAGE) $(TARGETS_OPENROAD) scripts/hold_buffers.tcl
+
+# ----------------------------------------------------------------------------
+# Threshold flavours at each level
+# ----------------------------------------------------------------------------
+
+check-vt-share: $(TARGETS_VT)
+
+$(TARGETS_VT): check-vt-share-%:
+	ILM_LEVEL=$* ILM_STAGE=$(TARGETS_STAGE) $(TARGETS_OPENROAD) scripts/vt_share.tcl
 
 # ----------------------------------------------------------------------------
 # Flat timing and clock tree

@@ -190,8 +190,8 @@ from S1.
 
 The checks of ``make targets`` and ``make checks`` ran one by one at
 83241bd on the final databases, with S3, S4 and S5 for the IR share. Every
-check ran. The tap spread, the simulations and the top's floorplan check
-pass, and the others fail.
+check ran. The SLVT share, the tap spread, the simulations and the top's
+floorplan check pass, and the others fail.
 
 .. table:: Target scripts on the routed levels
 
@@ -202,6 +202,8 @@ pass, and the others fail.
    hold buffers, ilm_expansion     12.65% of 6,425.6 um2                       fail
    hold buffers, pilica_ilm        9.57% of its own 3,078.7 um2; 10.80% of     fail
                                    the whole block
+   SLVT share                      12.7%, 4.4% and 2.0% of the cells, limit    pass
+                                   32%
    tap spread                      17.5 ps (SS), 15.9 ps (FF), limit 20 ps     pass
    IR share                        VDD 1.010% + 19.480%, VSS 1.023% +          fail
                                    17.199%, limit 2.5%

@@ -22,6 +22,7 @@ default. The limits used are listed in the table below.
                                                                                level and the whole block
    ``flat-timing-slow``, ``-fast``         ``scripts/flat_timing.tcl``         no negative setup or hold slack, skew at most
                                                                                100 ps, insertion delay at most 595 ps
+   ``check-vt-share-LEVEL``                ``scripts/vt_share.tcl``            SLVT at most 32% of the standard cells of a level
    ``check-taps``                          ``scripts/tap_spread.py``           tap spread at most 20 ps at each corner
    ``check-ir-share``                      ``scripts/ir_share.py``             each level within its ``ir_drop_pct``, partition
                                                                                and top together at most 2.5% on each rail
@@ -195,3 +196,20 @@ below.
 Not run: any check on final views, the tap check on the tree's own report,
 the IR check on a real sign-off report, and the test in which the flow logs
 report hold buffers that the database does not name.
+
+Threshold flavours
+==================
+
+``scripts/vt_share.tcl`` counts a level's standard cells by flavour (taps,
+fill and decap aside) and fails when SLVT cells exceed 32%. It was written
+for the routed levels at 83241bd, where the flow's placement hook had been
+the only count. On a copy of the routed slice with every LVT and RVT cell
+swapped to its SLVT twin, and on a missing database, it failed:
+
+.. code-block:: text
+
+   FAIL vt share ilm_slice slice_slvt.odb: SLVT 100.0% over 32.0%; LVT 0.0%, RVT 0.0%, SLVT 100.0% of 11681 cells
+   FAIL vt share: database build/checks_bad/none.odb does not exist
+
+On the routed levels it passes: SLVT 12.7% (slice), 4.4% (expansion) and
+2.0% (top).

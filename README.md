@@ -55,6 +55,7 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 56.39%, ilm_expansion 58.76% (both over) | runs R3, R1 |
 | Global route | no overflow | ilm_slice 2,978 edges, ilm_expansion 118, pilica_ilm 442 | 85033bc, 8916e31, runs G3, G6 |
 | Static IR drop | 2.5% per rail (0.5% partitions, 2.0% top) | ilm_slice 1.01% (VDD), 0.71% (VSS); ilm_expansion 0.88%, 1.02%; pilica_ilm 19.5%, 17.2% with the bump array as sources (all over) | runs S4, S3, S5 |
+| SLVT share | at most 32% of cells | ilm_slice 12.7%, ilm_expansion 4.4%, pilica_ilm 2.0% | 83241bd, runs R1, R3, R4 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south | channels 10.0 um, strips 12.0 um; die 206.766 x 270.0 um (1:1.31) | 880ed0a, run P4 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
@@ -74,8 +75,8 @@ Closed:
   rebuilds every level to GDS from committed files, and has not yet run
   from a clean build folder.
 - The project's own checks are written and each was seen to fail on a bad
-  input: utilization, floorplan, hold-buffer share, flat timing, tap spread,
-  IR share, four-state simulation and scan shift (`runs/checks.rst`,
+  input: utilization, floorplan, hold-buffer share, SLVT share, flat timing,
+  tap spread, IR share, four-state simulation and scan shift (`runs/checks.rst`,
   `runs/targets.rst`, `runs/verification.rst`). All of them have run on the
   routed levels.
 - Partition clock hooks (clock-gate sizing, fakeram clocks on the register
@@ -150,7 +151,7 @@ that the committed bench cases equal what the model generates.
 | `make checks` | the project's own checks on the built levels |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff` |
 | `make four-state`, `make scan-shift` | four-state simulation, scan shift through every chain |
-| `make targets` | hold buffers, flat timing, tap spread and IR share |
+| `make targets` | hold buffers, SLVT share, flat timing, tap spread and IR share |
 | `make abstract-cts-LEVEL` | partition views of the tree database, for a top built while a partition is in detailed routing |
 | `make final-eco-LEVEL` | the scripted fixes to a routed level's filled database, then its final report and GDS |
 | `make place-ilm_slice` and the like | ORFS stages of one level (`flow/flow.mk`) |
