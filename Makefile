@@ -42,9 +42,9 @@ signoff-function:
 # Every level to GDS, partitions first, then the sign-off command on each
 # level and the project's own checks. The levels are built by separate make
 # invocations, since the top reads the partitions' views.
+# The partitions are independent, so they are built side by side
 signoff:
-	$(MAKE) finish-ilm_slice
-	$(MAKE) finish-ilm_expansion
+	$(MAKE) -j2 finish-ilm_slice finish-ilm_expansion
 	$(MAKE) abstract-ilm_slice
 	$(MAKE) abstract-ilm_expansion
 	$(MAKE) finish-pilica_ilm
