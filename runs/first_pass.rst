@@ -129,6 +129,8 @@ figure and cause.
    S3      ilm_expansion   b1d5753    FAIL            21     record (a pending row left over, since
                                                              removed); open: routing, ir, lvs, slack,
                                                              clocks, electrical
+   S6      ilm_expansion   bde11b3    OPEN            22     open: routing, ir, lvs, slack, clocks,
+                                                             electrical
    S4      ilm_slice       8916e31    OPEN            21     open: routing, ir, drc, lvs, slack, clocks,
                                                              electrical
    S5      pilica_ilm      83241bd    FAIL            20     macros, routing, ir, drc, lvs, slack, clocks,
@@ -183,7 +185,8 @@ The macros miss comes from the shortcut of this pass: the top was built on
 the slice's tree-stage LEF, whose obstructions begin at y 0.247 um, while
 the routed slice has a shape down to y 0.031 um. The levels miss follows
 from the expansion run S3, which failed only on a pending row left over
-from S1.
+from S1. After the expansion partition's run S6 (SIGNOFF OPEN), the top's
+levels check alone (run L1) is open, as both partition runs are.
 
 7 Target scripts on the routed levels
 =====================================

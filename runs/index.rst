@@ -107,6 +107,10 @@ named in the record holds.
    FT2     all levels      83241bd    finish       flat timing, extracted: setup -300.0 ps (SS), +55.4 ps
                                                    (FF); hold -193.2 ps (SS), -211.4 ps (FF); skew 279.7 ps,
                                                    insertion 752.9 ps (SS)
+   S6      ilm_expansion   bde11b3    sign-off     full ``signoff run``: SIGNOFF OPEN, 22 pass; routing, ir,
+                                                   lvs, slack, clocks and electrical open (pending)
+   L1      pilica_ilm      bde11b3    levels       ``--only levels`` after S4 and S6: OPEN (both partition runs
+                                                   OPEN)
    S5      pilica_ilm      83241bd    sign-off     full ``signoff run --record``: SIGNOFF FAIL, 20 pass; failed
                                                    macros (tree-stage slice LEF), routing, drc, lvs (155
                                                    shorts), slack (setup -222.2 ps, hold -44.1 ps at SS),

@@ -15,16 +15,18 @@ expansion partition (`ilm_expansion`).
 **Status: not signed off.** The RTL, model and testbench are complete at full
 size, and the RTL is frozen at commit 00c4d35 (specification, section 15).
 The first pass to GDS is complete: every level is placed, has its clock
-tree, is routed and has a GDS, and each has one full `signoff run` (runs S3,
+tree, is routed and has a GDS, and each has a full `signoff run` (runs S6,
 S4 and S5 in `runs/index.rst`). None passes. The slice's run is SIGNOFF OPEN
-(every miss on the pending list). The expansion partition's and the top's
-runs are SIGNOFF FAIL, and every miss of theirs is listed in
-`signoff/pending` with its figure and cause (the expansion run failed only
-on a pending row left over from its first run, since removed). The
+and so is the expansion partition's (run S6): every miss is on the pending
+list. The top's run is SIGNOFF FAIL, and every miss of it is now listed in
+`signoff/pending` with its figure and cause (its drc and levels rows were
+added after the run). The
 layouts still have routing violations where global routing overflowed
 (slice 1,310, expansion 67, top 2,636 after detailed routing), and the
 slice and the top miss setup by 300 and 222 ps at SS. Flat timing of all
 three levels with their extracted parasitics (run FT2) fails at both corners.
+The top was placed and routed on the slice's tree-stage views, and `make
+signoff` has not yet rebuilt the levels from a clean build folder.
 
 ## Targets and measured results
 
@@ -45,7 +47,7 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion each in the slice and the top | 1946cb0, run V1 |
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
-| Partition timing, extracted | met at SS and FF | slice: setup -300.0 ps (SS), hold -211.4 ps (FF); expansion: setup -31.7 ps, hold -32.0 ps (FF) (misses) | 8916e31, b1d5753, runs S4, S3 |
+| Partition timing, extracted | met at SS and FF | slice: setup -300.0 ps (SS), hold -211.4 ps (FF); expansion: setup -31.7 ps, hold -32.0 ps (FF) (misses) | 8916e31, bde11b3, runs S4, S6 |
 | Top timing on partition views | met at SS and FF | setup -222.2 ps, outputs -202.1 ps; hold -44.1 ps (SS), -32.4 ps (FF) (misses) | 83241bd, run S5 |
 | Flat timing across both levels | met at SS and FF, extracted parasitics | setup -300.0 ps (SS), +55.4 ps (FF); hold -193.2 ps (SS), -211.4 ps (FF) (misses; worst paths inside the slices) | 83241bd, run FT2 |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 752.9 ps (SS) and 559.9 ps (FF); skew 279.7 ps (SS) and 259.9 ps (FF) (misses: the slices' s7 gated branch) | 83241bd, run FT2 |
@@ -54,12 +56,12 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Hold buffers | under 10% of cell area | ilm_slice 9.75%, ilm_expansion 12.65% (miss), pilica_ilm 9.57%; whole block 10.80% (miss) | 83241bd, runs R1, R3, R4 |
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 56.39%, ilm_expansion 58.76% (both over) | runs R3, R1 |
 | Global route | no overflow | ilm_slice 2,978 edges, ilm_expansion 118, pilica_ilm 442 | 85033bc, 8916e31, runs G3, G6 |
-| Static IR drop | 2.5% per rail (0.5% partitions, 2.0% top) | ilm_slice 1.01% (VDD), 0.71% (VSS); ilm_expansion 0.88%, 1.02%; pilica_ilm 19.5%, 17.2% with the bump array as sources (all over) | runs S4, S3, S5 |
+| Static IR drop | 2.5% per rail (0.5% partitions, 2.0% top) | ilm_slice 1.01% (VDD), 0.71% (VSS); ilm_expansion 0.88%, 1.02%; pilica_ilm 19.5%, 17.2% with the bump array as sources (all over) | runs S4, S6, S5 |
 | SLVT share | at most 32% of cells | ilm_slice 12.7%, ilm_expansion 4.4%, pilica_ilm 2.0% | 83241bd, runs R1, R3, R4 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south | channels 10.0 um, strips 12.0 um; die 206.766 x 270.0 um (1:1.31) | 880ed0a, run P4 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | GDS at every level; router violations: slice 1,310, expansion 67, top 2,636; sign-off drc: expansion pass, slice and top fail (M4 and M5 spacing at the router violations); lvs shorts: slice 43, expansion 1, top 155 | runs R1, R3, R4, S3, S4, S5 |
+| DRC, LVS, GDS | clean | GDS at every level; router violations: slice 1,310, expansion 67, top 2,636; sign-off drc: expansion pass, slice and top fail (M4 and M5 spacing at the router violations); lvs shorts: slice 43, expansion 1, top 155 | runs R1, R3, R4, S4, S5, S6 |
 
 ## What is closed and what is open
 
