@@ -2,11 +2,12 @@
 # Makefile : Pilica-ILM build, tests and sign-off
 # ============================================================================
 
+SHELL   := /bin/bash
 LEVELS  := ilm_slice ilm_expansion pilica_ilm
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all test cases cases-check bench signoff-function early ci signoff signoff-levels checks handoff
+.PHONY: all test cases cases-check bench signoff-function early ci signoff signoff-levels checks handoff top-gds $(addprefix signoff-run-,$(LEVELS))
 
 all: test
 
@@ -41,23 +42,36 @@ signoff-function:
 
 # Every level to GDS, partitions first, then the sign-off command on each
 # level and the project's own checks. The levels are built by separate make
-# invocations, since the top reads the partitions' views.
-# The partitions are independent, so they are built side by side
+# invocations, since the top reads the partitions' views. The partitions are
+# independent, so they are built side by side, and their sign-off runs go
+# while the top is built. Thread counts are pinned, since detailed routing
+# repeats exactly only at a fixed count.
+PARTITION_CORES ?= 7
+TOP_CORES       ?= 14
+SIGNOFF_CORES   ?= 4
+
 signoff:
-	$(MAKE) -j2 finish-ilm_slice finish-ilm_expansion
-	$(MAKE) abstract-ilm_slice
-	$(MAKE) abstract-ilm_expansion
-	$(MAKE) finish-pilica_ilm
-	$(MAKE) signoff-levels
+	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) finish-ilm_slice finish-ilm_expansion
+	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) views-ilm_slice views-ilm_expansion
+	$(MAKE) -j3 SIGNOFF_CORES=2 signoff-run-ilm_slice signoff-run-ilm_expansion top-gds
+	$(MAKE) signoff-run-pilica_ilm
 	$(MAKE) checks
+
+top-gds:
+	$(MAKE) NUM_CORES=$(TOP_CORES) finish-pilica_ilm
 
 # The top's levels check reads the partitions' own runs, so they go first
 signoff-levels:
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	  $(MAKE) signoff-run-$$level || status=1; \
 	done; \
 	exit $$status
+
+# SIGNOFF OPEN exits 0, so a failing exit is a SIGNOFF FAIL or ERROR
+$(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$* 2>&1 | tee build/signoff-$*.log; \
+	exit $${PIPESTATUS[0]}
 
 # Targets that the sign-off command does not measure
 checks:

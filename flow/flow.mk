@@ -49,7 +49,10 @@ finish-$(1):
 	  $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/global_route_open.tcl RUN_LOG_NAME_STEM=5_1_grt_open || exit 1; \
 	fi
 	$$(call orfs,$(1)) finish
-	$$(MAKE) --no-print-directory -f $(FLOW_MK) final-eco-$(1)
+	if [ ! $(call results,$(1))/6_0_final_eco.done -nt $(call results,$(1))/6_1_fill.odb ]; then \
+	  $$(MAKE) --no-print-directory -f $(FLOW_MK) final-eco-$(1) && \
+	  touch $(call results,$(1))/6_0_final_eco.done || exit 1; \
+	fi
 
 gpl-$(1):
 	$$(call orfs,$(1)) 3_3_place_gp
@@ -91,8 +94,12 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 abstract = $(FLOW_BUILD)/$(1)/abstract
 
 define abstract_rules
-.PHONY: abstract-$(1)
+.PHONY: abstract-$(1) views-$(1)
 abstract-$(1): finish-$(1)
+	$$(MAKE) --no-print-directory -f $(FLOW_MK) $(call abstract,$(1))/$(1).lef
+
+# The views of a level already routed, without revisiting its stages
+views-$(1):
 	$$(MAKE) --no-print-directory -f $(FLOW_MK) $(call abstract,$(1))/$(1).lef
 
 # One corner a session, from the routed database and its extracted parasitics
