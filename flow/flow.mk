@@ -19,7 +19,7 @@ STAGES     = floorplan place cts grt route finish
 # whole list must come from the command line.
 ILM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=flow/$(1)/config.mk \
          WORK_HOME=$(FLOW_BUILD)/$(1) \
          NUM_CORES=$(NUM_CORES) \
@@ -29,7 +29,9 @@ results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 
 # ----------------------------------------------------------------------------
-# Stages of each level
+# Stages of each level. ORFS runs serially (-j1) even under make -j, since
+# its floorplan SDC copy has no rule of its own and fails when run ahead of
+# the floorplan step
 # ----------------------------------------------------------------------------
 
 define level_rules
