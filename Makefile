@@ -45,7 +45,8 @@ signoff-function:
 # invocations, since the top reads the partitions' views. The partitions are
 # independent, so they are built side by side, and their sign-off runs go
 # while the top is built. Thread counts are pinned, since detailed routing
-# repeats exactly only at a fixed count.
+# repeats exactly only at a fixed count. A failed sign-off run does not stop
+# the later runs and checks, and the target fails at the end.
 PARTITION_CORES ?= 7
 TOP_CORES       ?= 14
 SIGNOFF_CORES   ?= 4
@@ -53,9 +54,11 @@ SIGNOFF_CORES   ?= 4
 signoff:
 	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) finish-ilm_slice finish-ilm_expansion
 	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) views-ilm_slice views-ilm_expansion
-	$(MAKE) -j3 SIGNOFF_CORES=2 signoff-run-ilm_slice signoff-run-ilm_expansion top-gds
-	$(MAKE) signoff-run-pilica_ilm
-	$(MAKE) checks
+	status=0; \
+	$(MAKE) -k -j3 SIGNOFF_CORES=2 signoff-run-ilm_slice signoff-run-ilm_expansion top-gds || status=1; \
+	$(MAKE) signoff-run-pilica_ilm || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 top-gds:
 	$(MAKE) NUM_CORES=$(TOP_CORES) finish-pilica_ilm
