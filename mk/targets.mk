@@ -17,9 +17,9 @@ TARGETS_STA      = FLOW_HOME=$(TARGETS_FLOW_HOME) sta -no_init -no_splash -threa
 TARGETS_HOLD   := $(addprefix check-hold-buffers-,$(TARGETS_LEVELS))
 TARGETS_VT     := $(addprefix check-vt-share-,$(TARGETS_LEVELS))
 TARGETS_FLAT   := flat-timing-slow flat-timing-fast
-TARGETS_CHECKS := $(TARGETS_HOLD) $(TARGETS_VT) $(TARGETS_FLAT) check-taps check-ir-share
+TARGETS_CHECKS := $(TARGETS_HOLD) $(TARGETS_VT) $(TARGETS_FLAT) check-taps check-ir-share check-top-ir
 
-.PHONY: targets check-hold-buffers check-vt-share flat-timing flat-views check-taps check-ir-share \
+.PHONY: targets check-hold-buffers check-vt-share flat-timing flat-views check-taps check-ir-share check-top-ir \
         $(TARGETS_HOLD) $(TARGETS_VT) $(TARGETS_FLAT) $(addprefix flat-views-,$(TARGETS_LEVELS))
 
 # ----------------------------------------------------------------------------
@@ -79,3 +79,8 @@ check-taps:
 
 check-ir-share:
 	$(if $(TARGETS_SIGNOFF),ILM_SIGNOFF_DIR=$(TARGETS_SIGNOFF)) $(PYTHON) scripts/ir_share.py
+
+# The top's drop with each partition's current spread over its M5 pins, in
+# place of the sign-off's item, which draws it at the partition's middle row
+check-top-ir:
+	$(if $(TARGETS_SIGNOFF),ILM_SIGNOFF_DIR=$(TARGETS_SIGNOFF)) FLOW_HOME=$(TARGETS_FLOW_HOME) $(PYTHON) scripts/top_ir.py
