@@ -359,10 +359,17 @@ positions. The top routes on M2 to M7. Its layers are given below.
    M1, M2   0.018        0.54        0
    M5       0.12         5.4         1.35
    M6       0.288        5.4         1.5
-   M7       0.544        10.8        2.0         0.078
-   M8       1.6          21.6        4.0
-   M9       1.6          21.6        4.0         0.114
+   M7       0.544        5.4         2.0         0.078
+   M8       2.0          6.0         2.0
+   M9       2.0          6.0         2.0         0.114
    =======  ===========  ==========  ==========  ====================
+
+The first pass had M7 at a pitch of 10.8 um and M8 and M9 straps of 1.6 um
+at 21.6 um, fed from 20 bumps; its top dropped 12.35% on VDD (section 12.4).
+M8 and M9 are now as wide as the deck allows (2.0 um, spaced 1.0 um), M7
+has twice the straps, and the bump array is denser (section 12.3). M6 and
+the partitions' grids are unchanged, so the top's horizontal signal tracks
+are unchanged, and M7 gives up a further tenth of its tracks.
 
 The default via arrays between M6 and M7, and between M8 and M9, break the
 deck's via spacing rules, hence the cut pitches. The platform gives M8 and
@@ -373,8 +380,11 @@ M9 no resistance, so a drop analysis must set their layer RC first
 -------------------------------
 
 The block is fed from a flip-chip bump array over the die. The bumps form
-a checkerboard of 4 columns and 5 rows, alternately VDD and VSS, at a
-pitch of about 52 um across and 54 um up the die. Each bump is a 16 um pad
+a checkerboard of 5 columns and 7 rows, alternately VDD and VSS (18 VDD and
+17 VSS bumps), at a pitch of about 41 um across and 39 um up the die. The
+first pass had 4 columns and 5 rows at about 52 and 54 um, which with the
+grid of section 12.2 left the top's drop at 3.1% even with the densest M8
+and M9 mesh of the deck. Each bump is a 16 um pad
 centred on the M9 strap pair nearest to its place in the array, and feeds
 the M9 strap of its own net at three points 5.3 um apart. These feed points
 are the sign-off's power sources at the top. They are generated from the
@@ -385,6 +395,33 @@ the levels, since their drops add: 0.5% inside a partition, fed over its M5
 pins, and 2.0% at the top, fed from the bumps. The SRAM power figures used
 for the drop are 2 mW for each 256x64, 1.2 mW for each 256x32 and 3 mW for
 each 256x128 macro.
+
+12.4 Drop analysis of the top
+-----------------------------
+
+The drop analyzer that the sign-off runs on the top treats each partition
+as one cell. In its network the partition's terminal joins the partition's
+M5 pins by 1 mOhm links only where they cross the partition's middle row, so
+the whole current of a partition enters there: 93 mA of the expansion
+partition at 13 points, which the top's M6 straps reach over 2 to 3 um of
+0.12 um M5. A partition draws its current over its whole area, so this
+overstates the drop at the partition pins; on the first-pass grid the
+analyzer gives 19.5% where the spread current gives 12.35%. The
+sign-off's item therefore stays open, and ``scripts/top_ir.py`` (``make
+check-top-ir``) stands in for it. The script runs the same analyzer on
+the routed top with the partitions drawing nothing and the top's cells
+their share of the power by area, and takes the analyzer's network. It
+checks that its own solution reproduces the analyzer's drops on those
+cells within 1 mV, then adds each partition's power (from the partition's
+sign-off run) spread evenly over the points where its M5 pins meet the
+top's M6 straps, and fails above 2.0% on either rail. The layer
+resistances are the platform's, at each layer's minimum width, with M7's
+for M8 and M9, as in the sign-off's run. The drop inside a partition below
+its pins is the partition's own item (0.5%).
+
+The grid and bump array above were chosen with this script on the placed
+top of the first pass with the grid rebuilt (records, second-pass trials):
+1.56% on VDD and 1.75% on VSS. They have not yet been routed.
 
 13 Timing budgets
 =================

@@ -6,8 +6,8 @@
 # VDD and VSS bumps, each centred on the M9 strap pair nearest to its place
 # in the array and feeding the strap of its net at three points along a
 # 16 um pad.
-set columns 4
-set rows    5
+set columns 5
+set rows    7
 set pad     16.0
 
 set database [expr {[info exists ::env(ILM_DATABASE)] ? $::env(ILM_DATABASE) :
