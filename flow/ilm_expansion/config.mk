@@ -35,6 +35,10 @@ export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # Two leaf nets of the tree builder join registers on both sides of a pair
 # of macros and have no east-west track across them. The first pass goes on
 # to detailed routing with them, so that its figures are measured.
+# The clock gates of the four lanes stand on both sides of the binding macro
+# pairs; clusters of at most 30 um keep each gate leaf on its own side, where
+# the stock 168 um made two leaves cross a pair with no east-west track
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_max_diameter 30
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 20
 # The router's incremental passes refuse a route with overflow (GRT-0232),
