@@ -119,6 +119,26 @@ named in the record holds.
                                                    signoff/pending
    ======  ==============  =========  ===========  ==============================================================
 
+The trials of the second pass are listed below, with their record
+(second-pass trials). They ran on copies of first-pass databases in build
+folders of their own; "working" sources are those of the commit that adds
+the record.
+
+.. table:: Second-pass trials
+
+   ======  ==============  =========  ===========  ==============================================================
+   Run     Level           Commit     Stage        Result
+   ======  ==============  =========  ===========  ==============================================================
+   IR1     pilica_ilm      00f052a    place, grid  first-pass grid: analyzer 19.43% (VDD); spread partition
+                                                   current (scripts/top_ir.py) 12.35% and 9.34%
+   IR2-9   pilica_ilm      working    place, grid  eight grids and bump arrays; IR7 (M7 at 5.4 um, M8 and M9
+                                                   2.0 um at 6.0 um, 5 x 7 bumps): 1.56% and 1.75%, taken
+   O1      ilm_slice       working    place, grt   south macro row flipped: 2,179 overflowed edges (657 before)
+   O2      ilm_slice       working    place, grt   both macro rows flipped: 653; not taken
+   C1      ilm_expansion   working    cts, grt     gate clusters within 30 um: overflow 0 (118 before), two
+                                                   crossing leaf nets gone; latency 363.7 ps; taken
+   ======  ==============  =========  ===========  ==============================================================
+
 2 Function runs
 ===============
 
@@ -155,5 +175,8 @@ The runs that decided something have their own records:
 - first_pass: the slice and the top to GDS, the tree-stage views for the
   top and the top's global route settings.
 - targets: the hold-buffer, flat timing, tap and IR share scripts.
+- second_pass_trials: the top's drop and its stand-in script, the slice
+  macro orientation, the slice's hold buffers and the expansion tree's
+  gate clusters.
 - verification: coverage, the four-state simulation and the scan shift
   simulation.

@@ -56,7 +56,7 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Hold buffers | under 10% of cell area | ilm_slice 9.75%, ilm_expansion 12.65% (miss), pilica_ilm 9.57%; whole block 10.80% (miss) | 83241bd, runs R1, R3, R4 |
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 56.39%, ilm_expansion 58.76% (both over) | runs R3, R1 |
 | Global route | no overflow | ilm_slice 2,978 edges, ilm_expansion 118, pilica_ilm 442 | 85033bc, 8916e31, runs G3, G6 |
-| Static IR drop | 2.5% per rail (0.5% partitions, 2.0% top) | ilm_slice 1.01% (VDD), 0.71% (VSS); ilm_expansion 0.88%, 1.02%; pilica_ilm 19.5%, 17.2% with the bump array as sources (all over) | runs S4, S6, S5 |
+| Static IR drop | 2.5% per rail (0.5% partitions, 2.0% top) | ilm_slice 1.01% (VDD), 0.71% (VSS); ilm_expansion 0.88%, 1.02%; pilica_ilm 19.5%, 17.2% in the sign-off, whose analyzer draws each partition's current at its middle row; 12.35%, 9.34% with the current spread (`scripts/top_ir.py`, trial IR1) (all over). The new top grid and bump array give 1.56% and 1.75% by the script on the placed top, not yet routed | runs S4, S6, S5; trials IR1, IR7 |
 | SLVT share | at most 32% of cells | ilm_slice 12.7%, ilm_expansion 4.4%, pilica_ilm 2.0% | 83241bd, runs R1, R3, R4 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south | channels 10.0 um, strips 12.0 um; die 206.766 x 270.0 um (1:1.31) | 880ed0a, run P4 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
@@ -94,13 +94,28 @@ Open, in order of importance:
   corridor. The detours that detailed routing then takes give 1,310
   violations, 0.56 ns of slew at the s7 gated branch, 222 ps of skew inside
   the slice, -300 ps of setup and -211 ps of hold (runs R3, S4, FT2).
-- Two leaf nets of the expansion tree join registers on both sides of a
-  macro pair (118 overflowed edges, 67 shorts). They must be split so that
-  no clock net crosses a macro.
-- The top's IR drop (19.5%) at the middle of the expansion partition: the
-  path from the bumps through the top grid into the partitions' M5 straps
-  must be analysed. The partitions' own grids drop 0.7 to 1.0% against their
+- Two leaf nets of the expansion tree joined clock gates on both sides of
+  a macro pair (118 overflowed edges, 67 shorts). The tree now clusters the
+  gates within 30 um, which left no overflow in a global route of the
+  first-pass placement (trial C1); the partition has not yet been routed
+  with it.
+- The top's static drop. The sign-off's analyzer draws each partition's
+  whole current where the partition's M5 pins cross its middle row, which
+  overstates the drop at the partition pins (specification, section 12.4).
+  That item stays open with a 'tool:' reason, and `scripts/top_ir.py`
+  (`make check-top-ir`) stands in: it spreads each partition's current
+  over its pins and solves the analyzer's own network. On the first-pass
+  grid it gives 12.35% (VDD) against the 2.0% share. The top grid now has
+  M8 and M9 straps of 2.0 um at 6.0 um, M7 at half its old pitch and 35
+  bumps (trial IR7: 1.56% and 1.75% on the placed top); it has not yet
+  been routed. The partitions' own grids drop 0.7 to 1.0% against their
   0.5% share.
+- The slice's tree stage holds 1,833 hold buffers, 1,488 of them in the
+  north band; 600 of them serve the header inputs, whose minimum input
+  delay (-33 ps) is still the estimate made before the trees existed
+  (record, second-pass trials). They crowd the band and push slot
+  registers into the channel and the east strip. Flipping the slice's
+  macro rows did not help (trials O1, O2).
 - The top was placed and routed on the slice's tree-stage views, whose LEF
   obstructions begin 0.2 um higher than the routed slice's (sign-off
   macros check). `make signoff` builds the top on the routed views.
@@ -137,7 +152,7 @@ Open, in order of importance:
 The project needs the machine's `signoff` command (the sign-off; only
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts at `$FLOW_HOME`
 with its asap7 platform, OpenROAD, Yosys with `read_slang`, Verilator,
-Python 3 with pytest, Icarus Verilog, and KLayout for pictures.
+Python 3 with pytest and numpy, Icarus Verilog, and KLayout for pictures.
 
 ## Commands
 
@@ -153,7 +168,7 @@ that the committed bench cases equal what the model generates.
 | `make checks` | the project's own checks on the built levels |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff` |
 | `make four-state`, `make scan-shift` | four-state simulation, scan shift through every chain |
-| `make targets` | hold buffers, SLVT share, flat timing, tap spread and IR share |
+| `make targets` | hold buffers, SLVT share, flat timing, tap spread, IR share and the top's drop with the partitions' current spread (`make check-top-ir`) |
 | `make abstract-cts-LEVEL` | partition views of the tree database, for a top built while a partition is in detailed routing |
 | `make final-eco-LEVEL` | the scripted fixes to a routed level's filled database, then its final report and GDS |
 | `make place-ilm_slice` and the like | ORFS stages of one level (`flow/flow.mk`) |
