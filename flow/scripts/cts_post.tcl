@@ -31,6 +31,12 @@ read_sdc $::env(ILM_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Scan hops by falling clock arrival inside short runs, so that hold
+# repair leaves the SI pins alone
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+::scan_reorder::run $::env(ILM_SCAN_CHAINS)
+estimate_parasitics -placement
+
 # The kit's delay cells serve hold repair, and the fakeram inputs and the
 # crossings need many of them (specification, section 13)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
