@@ -137,6 +137,13 @@ the record.
    O2      ilm_slice       working    place, grt   both macro rows flipped: 653; not taken
    C1      ilm_expansion   working    cts, grt     gate clusters within 30 um: overflow 0 (118 before), two
                                                    crossing leaf nets gone; latency 363.7 ps; taken
+   E1      ilm_slice       working    cts          first-pass tree again from a fresh placement: 1,833 hold
+                                                   buffers, 9.75%
+   D1      ilm_slice       working    cts          scan chains re-ordered by clock arrival: 1,754 hold
+                                                   buffers, 9.37%; taken
+   F1      ilm_expansion   working    cts          C1 and the re-order: hold buffers 9.99% (11.89% in C1)
+   FP1     all levels      00f052a    finish       flat hold at the slices' header registers (FF): at least
+                                                   +70.1 ps
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs

@@ -149,6 +149,53 @@ band's cells, which pushes slot-pipeline registers into the channel and
 the east strip and adds crossings of the column. This is a finding for
 the slice floorplan; it was not changed in this record.
 
+3.1 Scan chains by clock arrival
+--------------------------------
+
+The chains are stitched by place before the tree exists, and about half of
+their hops then capture on a later clock than they launch: 339 to 366 of
+each slice chain's 700, 407 to 446 of each expansion chain's 847. Of the
+slice's hold buffers, 550 drive a scan-in pin. ``flow/scripts/scan_reorder.tcl``
+runs after the tree and its padding, before hold repair: every run of 12
+neighbouring flops of a chain is put in order of falling clock arrival at
+the fast corner, and the chain keeps its flops and its ends. Shift timing
+has the 10 ns test period for the longer scan-in wires.
+
+.. table:: Scan re-order trials (tree stage from the same placement)
+
+   =====  ==============  ===========================  =============  ===========  ===========
+   Trial  Level           Tree stage                   Late captures  Hold on SI   Hold share
+   =====  ==============  ===========================  =============  ===========  ===========
+   E1     ilm_slice       first pass                   1,403          550          9.75%
+   D1     ilm_slice       chains re-ordered            237            310          9.37%
+   C1     ilm_expansion   gate clusters (section 4)    5,118          not counted  11.89%
+   F1     ilm_expansion   C1 and chains re-ordered     862            not counted  9.99%
+   =====  ==============  ===========================  =============  ===========  ===========
+
+"Late captures" counts the hops of all chains whose capture flop has the
+later clock; "hold on SI" counts hold buffers whose first load is a scan-in
+pin; the hold share is ``scripts/hold_buffers.tcl`` on the tree database.
+The slice's hold buffers fall from 1,833 to 1,754, the expansion
+partition's share to just inside its 10% limit. The re-order was taken
+for both partitions (``cts_post.tcl``). The rest of the slice's hold
+buffers serve the header inputs (about 600) and the stage transfers of the
+slot pipeline into ``s5_slot``, ``s7_slot``, ``read_slot`` and
+``lkp_stack`` (about 450), which cross from one gated branch to the next.
+
+3.2 Header-input hold in the flat design
+----------------------------------------
+
+Flat timing of the routed first pass at the fast corner (the inputs of run
+FT2, with a probe added) gives the hold slack at the slices' header-input
+registers: at least +70.1 ps on the 1,024 ``s2_stack`` D pins (median
++112.4 ps), +78.7 ps on ``s2_handle``, +77.5 ps on ``s2_depth`` and +76.6 ps
+on ``s2_command``. Inside the slice these pins were repaired to the hold
+margin against the -33 ps minimum input delay. The header data thus arrive
+about 66 ps later than the budget assumes: the budget has no term for the
+top's wire from the north strip. The minimum input delay must be derived
+again from the built trees and the top's routes (specification, section
+13.3), per crossing; that has not been done.
+
 4 Expansion tree clustering
 ===========================
 

@@ -115,7 +115,13 @@ Open, in order of importance:
   delay (-33 ps) is still the estimate made before the trees existed
   (record, second-pass trials). They crowd the band and push slot
   registers into the channel and the east strip. Flipping the slice's
-  macro rows did not help (trials O1, O2).
+  macro rows did not help (trials O1, O2). The scan chains are now
+  re-ordered by clock arrival after the tree (`flow/scripts/scan_reorder.tcl`),
+  which cut the slice's hold buffers from 1,833 to 1,754 and the expansion
+  partition's share from 11.89% to 9.99% at the tree stage (trials D1, F1).
+  Flat timing shows the header inputs 66 ps later than their hold budget
+  assumes (trial FP1), so the budget must be derived again from the built
+  trees and the top's routes.
 - The top was placed and routed on the slice's tree-stage views, whose LEF
   obstructions begin 0.2 um higher than the routed slice's (sign-off
   macros check). `make signoff` builds the top on the routed views.
