@@ -169,7 +169,7 @@ has the 10 ns test period for the longer scan-in wires.
    E1     ilm_slice       first pass                   1,403          550          9.75%
    D1     ilm_slice       chains re-ordered            237            310          9.37%
    C1     ilm_expansion   gate clusters (section 4)    5,118          not counted  11.89%
-   F1     ilm_expansion   C1 and chains re-ordered     862            not counted  9.99%
+   F1     ilm_expansion   C1 and chains re-ordered     860            not counted  9.99%
    =====  ==============  ===========================  =============  ===========  ===========
 
 "Late captures" counts the hops of all chains whose capture flop has the
