@@ -191,10 +191,29 @@ registers: at least +70.1 ps on the 1,024 ``s2_stack`` D pins (median
 +112.4 ps), +78.7 ps on ``s2_handle``, +77.5 ps on ``s2_depth`` and +76.6 ps
 on ``s2_command``. Inside the slice these pins were repaired to the hold
 margin against the -33 ps minimum input delay. The header data thus arrive
-about 66 ps later than the budget assumes: the budget has no term for the
-top's wire from the north strip. The minimum input delay must be derived
-again from the built trees and the top's routes (specification, section
-13.3), per crossing; that has not been done.
+about 66 ps later than the budget assumes. A second probe took the worst
+hold slack of the paths through each crossing's ports:
+
+.. table:: Flat hold through the crossings (routed first pass)
+
+   ===========================  =========  ==========  ==========
+   Crossing                     Endpoints  FF worst    SS worst
+   ===========================  =========  ==========  ==========
+   top to slice 0 (hdr_*)       295        +74.7 ps    +187.1 ps
+   top to slice 1               295        +61.9 ps    +190.9 ps
+   top to slice 2               295        +77.5 ps    +183.5 ps
+   top to slice 3               295        +70.1 ps    +158.2 ps
+   slice 0 to expansion (lkp*)  341        +112.1 ps   +242.7 ps
+   slice 1 to expansion         341        +109.4 ps   +223.7 ps
+   slice 2 to expansion         341        +107.2 ps   +230.2 ps
+   slice 3 to expansion         341        +116.2 ps   +227.6 ps
+   ===========================  =========  ==========  ==========
+
+Every crossing holds by 62 ps or more at FF, with the capturing
+partitions' hold buffers in place, which were sized against the -33 ps
+budget. The budget must be derived again from the built trees and the
+top's routes (specification, section 13.3), per crossing and corner; that
+has not been done.
 
 4 Expansion tree clustering
 ===========================
