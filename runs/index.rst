@@ -142,8 +142,11 @@ the record.
    D1      ilm_slice       working    cts          scan chains re-ordered by clock arrival: 1,754 hold
                                                    buffers, 9.37%; taken
    F1      ilm_expansion   working    cts          C1 and the re-order: hold buffers 9.99% (11.89% in C1)
-   FP1     all levels      00f052a    finish       flat hold through the crossings: at least +61.9 ps (FF) and
-                                                   +158.2 ps (SS), against the -33 ps budget
+   FP1     all levels      00f052a    finish       flat hold through the crossings: at least +61.9 ps (FF);
+                                                   against the partitions' own slack, data 27.1 ps (header)
+                                                   and 90.3 ps (lookup) later than the -33 ps budget
+   GD1     ilm_slice       working    cts, grt     one-thread route of D1 and E1: 3,261 and 3,120 overflowed
+                                                   edges
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs

@@ -176,8 +176,11 @@ has the 10 ns test period for the longer scan-in wires.
 later clock; "hold on SI" counts hold buffers whose first load is a scan-in
 pin; the hold share is ``scripts/hold_buffers.tcl`` on the tree database.
 The slice's hold buffers fall from 1,833 to 1,754, the expansion
-partition's share to just inside its 10% limit. The re-order was taken
-for both partitions (``cts_post.tcl``). The rest of the slice's hold
+partition's share to just inside its 10% limit. The one-thread global route of the
+first-pass analysis gave 3,261 overflowed edges on D1's tree database and
+3,120 on E1's (trial GD1): the re-order does not lower the slice's
+overflow, and the rise lies within the shifts seen between netlist
+changes. The re-order was taken for both partitions (``cts_post.tcl``). The rest of the slice's hold
 buffers serve the header inputs (about 600) and the stage transfers of the
 slot pipeline into ``s5_slot``, ``s7_slot``, ``read_slot`` and
 ``lkp_stack`` (about 450), which cross from one gated branch to the next.
@@ -189,9 +192,11 @@ Flat timing of the routed first pass at the fast corner (the inputs of run
 FT2, with a probe added) gives the hold slack at the slices' header-input
 registers: at least +70.1 ps on the 1,024 ``s2_stack`` D pins (median
 +112.4 ps), +78.7 ps on ``s2_handle``, +77.5 ps on ``s2_depth`` and +76.6 ps
-on ``s2_command``. Inside the slice these pins were repaired to the hold
-margin against the -33 ps minimum input delay. The header data thus arrive
-about 66 ps later than the budget assumes. A second probe took the worst
+on ``s2_command``. The partition's own analysis of the same routed slice at FF (its netlist,
+parasitics and functional SDC, probe on the D pins) gives these pins at
+least +34.8 ps: hold repair left them above its 4 ps margin.
+
+A second probe took the worst
 hold slack of the paths through each crossing's ports:
 
 .. table:: Flat hold through the crossings (routed first pass)
@@ -209,11 +214,18 @@ hold slack of the paths through each crossing's ports:
    slice 3 to expansion         341        +116.2 ps   +227.6 ps
    ===========================  =========  ==========  ==========
 
-Every crossing holds by 62 ps or more at FF, with the capturing
-partitions' hold buffers in place, which were sized against the -33 ps
-budget. The budget must be derived again from the built trees and the
-top's routes (specification, section 13.3), per crossing and corner; that
-has not been done.
+Endpoint by endpoint, the flat slack less the partition's own slack is
+the data's arrival after the capturing partition's mean clock less the
+budget's -33 ps. Its least value at FF is 27.1 ps in slice 1 (28.4, 35.0
+and 40.5 ps in slices 3, 0 and 2) and 90.3 ps over the 1,372 stage 9
+registers of the expansion partition. The header data thus arrive no
+earlier than 6 ps before the capturing slice's mean clock, and the lookup
+data no earlier than 57 ps after the expansion partition's. The -33 ps
+budget holds for the header crossing with 27 ps to spare and is 90 ps
+early for the lookup crossing, whose capture registers take hold buffers
+they do not need. A budget per crossing, derived again from the built
+trees and the top's routes (specification, section 13.3), is the next
+step; it has not been made.
 
 4 Expansion tree clustering
 ===========================

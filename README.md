@@ -119,10 +119,11 @@ Open, in order of importance:
   re-ordered by clock arrival after the tree (`flow/scripts/scan_reorder.tcl`),
   which cut the slice's hold buffers from 1,833 to 1,754 and the expansion
   partition's share from 11.89% to 9.99% at the tree stage (trials D1, F1).
-  Flat timing holds every crossing by at least 61.9 ps at FF (trial FP1),
-  so the -33 ps hold budget of the crossings, which costs the capturing
-  partitions their input hold buffers, must be derived again from the
-  built trees and the top's routes.
+  Against the partitions' own analyses, flat timing shows the header data
+  arriving at least 27 ps and the lookup data at least 90 ps later than
+  the -33 ps hold budget of the crossings (trial FP1): the lookup crossing
+  needs a budget of its own, derived from the built trees and the top's
+  routes.
 - The top was placed and routed on the slice's tree-stage views, whose LEF
   obstructions begin 0.2 um higher than the routed slice's (sign-off
   macros check). `make signoff` builds the top on the routed views.
