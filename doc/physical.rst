@@ -511,7 +511,19 @@ mean clock, at the fast corner. The terms are listed below.
    =========================================================  ===========
 
 The port skew and the unshared latency are targets until the trees exist.
-The figure must then be derived again from the built trees' reports. The
+The figure must then be derived again from the built trees' reports.
+
+The first routed pass measured it. Endpoint by endpoint, flat timing at FF
+less the capturing partition's own analysis gives the data's arrival after
+that partition's mean clock, less the budget (records, second-pass
+trials). The header data (top to slice) arrive no earlier than 6 ps
+before the slice's mean clock, within the -33 ps budget with 27 ps to
+spare. The lookup data (slice to expansion partition) arrive no earlier
+than 57 ps after the expansion partition's mean clock. The lookup
+crossing therefore has a budget of its own, +30 ps, which keeps the same
+27 ps of spare. Against -33 ps, the tree stage of the second-pass trials
+gave the D pins of the stage 9 registers about 1,750 of the partition's
+hold buffers. Flat timing remains the check of both budgets. The
 minimum output delay of a partition is 0, which its port registers meet by
 their clock-to-output alone.
 

@@ -223,9 +223,14 @@ earlier than 6 ps before the capturing slice's mean clock, and the lookup
 data no earlier than 57 ps after the expansion partition's. The -33 ps
 budget holds for the header crossing with 27 ps to spare and is 90 ps
 early for the lookup crossing, whose capture registers take hold buffers
-they do not need. A budget per crossing, derived again from the built
-trees and the top's routes (specification, section 13.3), is the next
-step; it has not been made.
+they do not need. The lookup crossing now has a budget of its own,
++30 ps, which keeps the header crossing's 27 ps of spare
+(``constraints/ilm_expansion.sdc``, specification, section 13.3). With it
+the partition's own analysis of the routed first pass gives the stage 9 D
+pins +39.8 ps at FF, where the -33 ps budget gave -23.2 ps. In the tree
+stage of trial F1, 1,753 of the expansion partition's hold buffers end at
+the D pins of ``s9_stack``, ``s9_handle`` and ``s9_next_hop``; most of them
+should go in the next build. The header budget stays at -33 ps.
 
 4 Expansion tree clustering
 ===========================

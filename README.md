@@ -121,9 +121,10 @@ Open, in order of importance:
   partition's share from 11.89% to 9.99% at the tree stage (trials D1, F1).
   Against the partitions' own analyses, flat timing shows the header data
   arriving at least 27 ps and the lookup data at least 90 ps later than
-  the -33 ps hold budget of the crossings (trial FP1): the lookup crossing
-  needs a budget of its own, derived from the built trees and the top's
-  routes.
+  the -33 ps hold budget of the crossings (trial FP1). The lookup crossing
+  now has a budget of its own (+30 ps), against which about 1,750 of the
+  expansion partition's hold buffers at its stage 9 registers should go;
+  not yet built.
 - The top was placed and routed on the slice's tree-stage views, whose LEF
   obstructions begin 0.2 um higher than the routed slice's (sign-off
   macros check). `make signoff` builds the top on the routed views.
