@@ -112,6 +112,47 @@ proc reconnect_output {block name net} {
   odb::dbNet_destroy $old
 }
 
+# Port buffering ran before the chains existed, when scan_in was open and
+# scan_out tied, so each chain's ports get a buffer of their own here, at
+# the port; placement legalizes it
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$port_buffer eq "NULL"} {
+  utl::error FLW 939 "No BUFx2_ASAP7_75t_R for the scan ports"
+}
+
+proc place_at_port {inst port} {
+  set pins [$port getBPins]
+  if {[llength $pins] == 0} {
+    return
+  }
+  set box [[lindex $pins 0] getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# A buffer between scan_in and the chain: returns the net that feeds the chain
+proc buffered_input {block master name} {
+  set port [$block findBTerm $name]
+  set outer [port_net $block $name]
+  set buffer [odb::dbInst_create $block $master "scan_port_buffer_[string map {[ _ ] {}} $name]"]
+  set inner [odb::dbNet_create $block "[$buffer getName]_net"]
+  [$buffer findITerm A] connect $outer
+  [$buffer findITerm Y] connect $inner
+  place_at_port $buffer $port
+  return $inner
+}
+
+# A buffer between the chain's last output and scan_out
+proc buffered_output {block master name net} {
+  set port [$block findBTerm $name]
+  set buffer [odb::dbInst_create $block $master "scan_port_buffer_[string map {[ _ ] {}} $name]"]
+  set outer [odb::dbNet_create $block "[$buffer getName]_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $outer
+  reconnect_output $block $name $outer
+  place_at_port $buffer $port
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lindex $columns $chain]
 
@@ -120,11 +161,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
   }
 
-  set net [port_net $block "scan_in\[$chain\]"]
+  set net [buffered_input $block $port_buffer "scan_in\[$chain\]"]
   foreach flop $members {
     [$flop findITerm SI] connect $net
     set net [output_net $block $flop]
   }
-  reconnect_output $block "scan_out\[$chain\]" $net
+  buffered_output $block $port_buffer "scan_out\[$chain\]" $net
   utl::info FLW 932 "Chain $chain: [llength $members] flops"
 }
