@@ -145,6 +145,8 @@ the record.
    FP1     all levels      00f052a    finish       flat hold through the crossings: at least +61.9 ps (FF);
                                                    against the partitions' own slack, data 27.1 ps (header)
                                                    and 90.3 ps (lookup) later than the -33 ps budget
+   F2      ilm_expansion   working    grt          route step with repair: setup -40.5 to -10.6 ps, hold
+                                                   -40.6 to -35.8 ps (estimated); taken
    GD1     ilm_slice       working    cts, grt     one-thread route of D1 and E1: 3,261 and 3,120 overflowed
                                                    edges
    ======  ==============  =========  ===========  ==============================================================

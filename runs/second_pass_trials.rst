@@ -257,3 +257,30 @@ step on two threads.
 span; the four left in C1 are trunk nets of the tree, which global route
 now takes round the macros. C1 was taken (``CTS_ARGS`` of the expansion
 configuration). Its mean latency stays within 10 ps of the 360 ps target.
+
+4.1 Repair on the global route
+------------------------------
+
+With no overflow left, the expansion partition can take the stock route
+step's repair, which the project's route step skipped (it was written for
+levels whose route overflows, where the stock step's incremental passes
+stop). With ``ILM_GRT_REPAIR=1`` the project's step now runs design-rule
+repair, setup and hold repair on the global route's parasitics, each
+followed by legal placement and an incremental route. Trial F2 ran it on
+the tree database of F1 (two threads).
+
+.. table:: Expansion route repair trial (estimated parasitics)
+
+   =====  ==================  ===========  ===========  ==================================
+   Trial  Step                Setup        Hold         Route
+   =====  ==================  ===========  ===========  ==================================
+   F1     global route        -40.5 ps     -40.6 ps     overflow 0
+   F2     and repair          -10.6 ps     -35.8 ps     both incremental routes without error
+   =====  ==================  ===========  ===========  ==================================
+
+Setup repair reached +0.05 ps on 158 endpoints; hold repair then stopped at
+-35.8 ps (``RSZ-0064``) on scan-in pins of ``s12_handle``, whose shift paths
+the flow times at the functional period. The repair was taken for the
+expansion partition (``ILM_GRT_REPAIR`` in its configuration); the slice
+and the top keep the plain step while their routes overflow.
+

@@ -39,6 +39,9 @@ export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # pairs; clusters of at most 30 um keep each gate leaf on its own side, where
 # the stock 168 um made two leaves cross a pair with no east-west track
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_max_diameter 30
+# Its global route has no overflow (trial C1), so the project's route step
+# repairs design rules, setup and hold on the route's parasitics (trial F2)
+export ILM_GRT_REPAIR = 1
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 20
 # The router's incremental passes refuse a route with overflow (GRT-0232),

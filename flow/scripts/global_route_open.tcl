@@ -18,6 +18,32 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# A level whose route has no overflow (ILM_GRT_REPAIR=1) takes the stock
+# step's repair on the global route's parasitics: design rules, then setup
+# and hold, each followed by legal placement and an incremental route
+if {[info exists ::env(ILM_GRT_REPAIR)] && $::env(ILM_GRT_REPAIR)} {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  estimate_parasitics -global_routing
+  check_placement -verbose
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
