@@ -94,7 +94,7 @@ checks:
 
 HANDOFF = build/handoff
 
-handoff: abstract-pilica_ilm
+handoff: views-pilica_ilm
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  results=build/flow/$$level/results/asap7/$$level/base; \

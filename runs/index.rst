@@ -117,6 +117,22 @@ named in the record holds.
                                                    clocks, electrical (slew 0.957 ns), ir (19.5% and 17.2%),
                                                    levels (the expansion run said FAIL); misses in
                                                    signoff/pending
+   R5      ilm_slice       4fae07d    finish       ``make signoff`` from a clean checkout, 7 threads: 1,310
+                                                   violations, as R3
+   R6      ilm_expansion   4fae07d    finish       the same: 67 violations, as R1
+   S7      ilm_slice       4fae07d    sign-off     SIGNOFF OPEN, 21 pass; every figure as S4
+   S8      ilm_expansion   4fae07d    sign-off     SIGNOFF OPEN, 22 pass; every figure as S6
+   R7      pilica_ilm      4fae07d    finish       on the routed partition views, 14 threads: global route 389
+                                                   overflowed edges; 2,847 violations after three passes
+   S9      pilica_ilm      4fae07d    sign-off     SIGNOFF FAIL, 20 pass; failed macros and clocks (pending rows
+                                                   that no longer fail) and record (setup -173.9 ps against
+                                                   -222.2 ps recorded); setup -111.6 ps, hold -43.5 ps (FF),
+                                                   IR 19.48%, 145 shorts; every design miss pending
+   FT3     all levels      4fae07d    finish       flat timing of R5 to R7: setup -300.0 ps (SS), +2.0 ps (FF);
+                                                   hold -193.2 and -211.4 ps; skew 282.7 ps, insertion 763.9 ps
+   V3      all three       4fae07d    checks       ``make checks`` on R5 to R7: floorplan, utilization, SLVT
+                                                   share, tap spread, four-state and scan shift (34 chains)
+                                                   pass; hold share, flat timing and IR share fail
    ======  ==============  =========  ===========  ==============================================================
 
 The trials of the second pass are listed below, with their record
@@ -187,6 +203,8 @@ The runs that decided something have their own records:
 - first_pass: the slice and the top to GDS, the tree-stage views for the
   top and the top's global route settings.
 - targets: the hold-buffer, flat timing, tap and IR share scripts.
+- clean_rebuild: ``make signoff`` from a clean checkout, the top's run S9
+  and the checks and hand-off views of the rebuilt levels.
 - second_pass_trials: the top's drop and its stand-in script, the slice
   macro orientation, the slice's hold buffers and the expansion tree's
   gate clusters.

@@ -14,19 +14,27 @@ expansion partition (`ilm_expansion`).
 
 **Status: not signed off.** The RTL, model and testbench are complete at full
 size, and the RTL is frozen at commit 00c4d35 (specification, section 15).
-The first pass to GDS is complete: every level is placed, has its clock
-tree, is routed and has a GDS, and each has a full `signoff run` (runs S6,
-S4 and S5 in `runs/index.rst`). None passes. The slice's run is SIGNOFF OPEN
-and so is the expansion partition's (run S6): every miss is on the pending
-list. The top's run is SIGNOFF FAIL, and every miss of it is now listed in
-`signoff/pending` with its figure and cause (its drc and levels rows were
-added after the run). The
-layouts still have routing violations where global routing overflowed
-(slice 1,310, expansion 67, top 2,636 after detailed routing), and the
-slice and the top miss setup by 300 and 222 ps at SS. Flat timing of all
-three levels with their extracted parasitics (run FT2) fails at both corners.
-The top was placed and routed on the slice's tree-stage views, and `make
-signoff` has not yet rebuilt the levels from a clean build folder.
+The first pass to GDS is complete, and `make signoff` has rebuilt it from a
+clean checkout (commit 4fae07d, runs R5 to R7 and S7 to S9 in
+`runs/index.rst`, record `runs/clean_rebuild.rst`): every level was placed,
+given its tree, routed and written to GDS, each was judged by a full
+`signoff run`, and `make handoff` wrote the hand-off views. The partitions
+came out identical to the stage-by-stage build (1,310 and 67 router
+violations; every sign-off figure equal). No level passes: the slice and
+the expansion partition are SIGNOFF OPEN (every miss on the pending list),
+and the top's run S9 is SIGNOFF FAIL: every design miss is on the pending
+list, and it failed only on two pending rows that no longer fail (the
+slice's LEF and the clock-pin slew, now removed) and on its record row,
+whose setup figure moved from -222.2 ps (S5, on the tree-stage views) to
+-173.9 ps. The layouts still have routing
+violations where global routing overflowed (slice 1,310, expansion 67, top
+2,847), the slice misses setup by 300 ps and the top by 112 ps at SS, and
+flat timing (run FT2) fails at both corners. Since that rebuild the flow
+has taken the second-pass changes of `runs/second_pass_trials.rst` (top
+grid and bumps, expansion tree clusters and route repair, scan re-order and
+scan port buffers, a hold budget for the lookup crossing); they have been
+judged at placement, tree or global route only, and no level has been
+routed with them.
 
 ## Targets and measured results
 
@@ -48,20 +56,20 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
 | Partition timing, extracted | met at SS and FF | slice: setup -300.0 ps (SS), hold -211.4 ps (FF); expansion: setup -31.7 ps, hold -32.0 ps (FF) (misses) | 8916e31, bde11b3, runs S4, S6 |
-| Top timing on partition views | met at SS and FF | setup -222.2 ps, outputs -202.1 ps; hold -44.1 ps (SS), -32.4 ps (FF) (misses) | 83241bd, run S5 |
-| Flat timing across both levels | met at SS and FF, extracted parasitics | setup -300.0 ps (SS), +55.4 ps (FF); hold -193.2 ps (SS), -211.4 ps (FF) (misses; worst paths inside the slices) | 83241bd, run FT2 |
-| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 752.9 ps (SS) and 559.9 ps (FF); skew 279.7 ps (SS) and 259.9 ps (FF) (misses: the slices' s7 gated branch) | 83241bd, run FT2 |
+| Top timing on partition views | met at SS and FF | on the routed partition views: setup -111.6 ps, outputs -173.9 ps; hold -28.0 ps (SS), -43.5 ps (FF) (misses); on the tree-stage views (S5): setup -222.2 ps | 4fae07d, run S9 |
+| Flat timing across both levels | met at SS and FF, extracted parasitics | setup -300.0 ps (SS), +2.0 ps (FF); hold -193.2 ps (SS), -211.4 ps (FF) (misses; worst paths inside the slices) | 4fae07d, run FT3 (FT2 on the tree-stage top: FF setup +55.4 ps) |
+| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 763.9 ps (SS) and 569.3 ps (FF); skew 282.7 ps (SS) and 264.8 ps (FF) (misses: the slices' s7 gated branch) | 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
 | H-tree tap spread | 20 ps at SS and FF | 17.5 ps (SS) and 15.9 ps (FF) over all 11 taps, at the partition clock pins and the local tree roots | 5a7d4cc, run H3 |
-| Hold buffers | under 10% of cell area | ilm_slice 9.75%, ilm_expansion 12.65% (miss), pilica_ilm 9.57%; whole block 10.80% (miss) | 83241bd, runs R1, R3, R4 |
+| Hold buffers | under 10% of cell area | ilm_slice 9.75%, ilm_expansion 12.65% (miss), pilica_ilm 9.22%; whole block 10.74% (miss) | 4fae07d, runs R5 to R7 |
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 56.39%, ilm_expansion 58.76% (both over) | runs R3, R1 |
-| Global route | no overflow | ilm_slice 2,978 edges, ilm_expansion 118, pilica_ilm 442 | 85033bc, 8916e31, runs G3, G6 |
+| Global route | no overflow | ilm_slice 2,978 edges, ilm_expansion 118, pilica_ilm 389 (442 on tree-stage views) | 4fae07d, runs R5 to R7 (G3, G6) |
 | Static IR drop | 2.5% per rail (0.5% partitions, 2.0% top) | ilm_slice 1.01% (VDD), 0.71% (VSS); ilm_expansion 0.88%, 1.02%; pilica_ilm 19.5%, 17.2% in the sign-off, whose analyzer draws each partition's current at its middle row; 12.35%, 9.34% with the current spread (`scripts/top_ir.py`, trial IR1) (all over). The new top grid and bump array give 1.56% and 1.75% by the script on the placed top, not yet routed | runs S4, S6, S5; trials IR1, IR7 |
 | SLVT share | at most 32% of cells | ilm_slice 12.7%, ilm_expansion 4.4%, pilica_ilm 2.0% | 83241bd, runs R1, R3, R4 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south | channels 10.0 um, strips 12.0 um; die 206.766 x 270.0 um (1:1.31) | 880ed0a, run P4 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | GDS at every level; router violations: slice 1,310, expansion 67, top 2,636; sign-off drc: expansion pass, slice and top fail (M4 and M5 spacing at the router violations); lvs shorts: slice 43, expansion 1, top 155 | runs R1, R3, R4, S4, S5, S6 |
+| DRC, LVS, GDS | clean | GDS at every level; router violations: slice 1,310, expansion 67, top 2,847 (2,636 on tree-stage views); sign-off drc: expansion pass, slice and top fail (spacing at the router violations); lvs shorts: slice 43, expansion 1, top 145 | 4fae07d, runs R5 to R7, S7 to S9 |
 
 ## What is closed and what is open
 
@@ -72,10 +80,11 @@ Closed:
 - RTL of every level at full size, frozen at commit 00c4d35.
 - `signoff run --only lock,design,bench,coverage,mutants` passes at every
   level; coverage is in CI.
-- Every level has reached GDS and has one full `signoff run`. The first
-  pass was built stage by stage (runs R1, R3 and R4). `make signoff`
-  rebuilds every level to GDS from committed files, and has not yet run
-  from a clean build folder.
+- Every level has reached GDS and has full `signoff run` results. The first
+  pass was built stage by stage (runs R1, R3 and R4), and `make signoff`
+  then rebuilt every level from a clean checkout, ran the sign-off on each
+  and the project's checks (runs R5 to R7, S7 to S9); `make handoff` wrote
+  GDS, LEF, Liberty, netlist, SPEF and SDC of every level.
 - The project's own checks are written and each was seen to fail on a bad
   input: utilization, floorplan, hold-buffer share, SLVT share, flat timing,
   tap spread, IR share, four-state simulation and scan shift (`runs/checks.rst`,
@@ -89,6 +98,9 @@ Open, in order of importance:
 
 - No level is signed off. The misses of the full runs are listed in
   `signoff/pending`.
+- The top's row in `runs/signoff.csv` holds the figures of run S5 (on the
+  tree-stage views), so its record check fails on the rebuilt top's better
+  setup figure (run S9) until a full run with `--record` is made.
 - The slice floorplan leaves 2,978 overflowed global-route edges (run G3),
   almost all on M2 to M4 over the macro columns rather than in the
   corridor. The detours that detailed routing then takes give 1,310
@@ -125,9 +137,6 @@ Open, in order of importance:
   now has a budget of its own (+30 ps), against which about 1,750 of the
   expansion partition's hold buffers at its stage 9 registers should go;
   not yet built.
-- The top was placed and routed on the slice's tree-stage views, whose LEF
-  obstructions begin 0.2 um higher than the routed slice's (sign-off
-  macros check). `make signoff` builds the top on the routed views.
 - Hold buffers are 12.65% of the expansion partition's cell area and 10.80%
   of the whole block, and both partitions are 4 to 5 points over their
   utilization windows. No level has had timing repair after routing.
