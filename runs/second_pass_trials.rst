@@ -230,7 +230,9 @@ the partition's own analysis of the routed first pass gives the stage 9 D
 pins +39.8 ps at FF, where the -33 ps budget gave -23.2 ps. In the tree
 stage of trial F1, 1,753 of the expansion partition's hold buffers end at
 the D pins of ``s9_stack``, ``s9_handle`` and ``s9_next_hop``; most of them
-should go in the next build. The header budget stays at -33 ps.
+should go in the next build. The header budget stays at -33 ps. The sign-off configuration of the partition
+gives the lookup ports the same budget (``signoff/ilm_expansion.toml``),
+without which its early run fails the written input delays.
 
 4 Expansion tree clustering
 ===========================
