@@ -11,8 +11,8 @@ current at the middle row of its M5 pins, which is not where a partition
 draws it. This script stands in for that item: it writes the top's network
 with scripts/top_ir_network.tcl (partitions drawing nothing, top cells their
 share by area), spreads each partition's power as named below and solves
-the network itself. It fails when the drop passes the top's 2.0% share on
-either rail, and when any step cannot run.
+the network itself. It fails when the drop passes the top's share (the
+locked ir_drop_pct of the top's limits, 1.5%) on either rail, and when any step cannot run.
 
 Powers come from the sign-off runs: each partition's power_mw figure, and
 the top's power_mw less four slices and the expansion partition.
@@ -35,7 +35,21 @@ for _name in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
 import numpy as np  # noqa: E402
 
 VOLTS = 0.7
-SHARE = 2.0          # percent of the supply, the top's share (specification 12.3)
+# The top's share of the static drop, from its locked limits
+# (specification, section 12.3)
+def _top_share():
+    import tomllib
+    path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                        "signoff", "pilica_ilm.limits.toml")
+    try:
+        with open(path, "rb") as stream:
+            return float(tomllib.load(stream)["limits"]["ir_drop_pct"])
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        print(f"top_ir: FAIL: no [limits] ir_drop_pct in {path}: {error}")
+        sys.exit(1)
+
+
+SHARE = _top_share()  # percent of the supply
 MERGE_OHMS = 0.01    # links below this are merged before the solve
 TOLERANCE = 1e-10    # relative residual of the solve
 

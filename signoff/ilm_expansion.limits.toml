@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 40000
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M5"

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 24000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"
@@ -60,3 +60,7 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 17
+
+[[goal]]
+figure = "die_area_um2"
+max = 57000
