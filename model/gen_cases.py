@@ -1010,8 +1010,13 @@ def case_random():
 # ---------------------------------------------------------------------------
 
 SWEEP_BASE = 0x40000
-NULL_NEIGHBOUR_BITS = (0, 1, 2, 4, 7, 10, 12, 13, 14, 15, 16, 17, 18, 19)
+NULL_NEIGHBOUR_BITS = tuple(range(20))
 EDGE_INDICES = (0, 1, 3, 7, 15, 31, 63, 127, 255, 511)
+
+# Range registers read back with every base and size bit set once and clear
+# once: (base, size) of ranges 0, 1 and 2 in each of the two rounds
+RANGE_PATTERNS = (((0xAAAAA, 0x2AA), (0x55555, 0x0AA), (0xAAAAA, 0x155)),
+                  ((0x55555, 0x155), (0xAAAAA, 0x155), (0x55555, 0x0AA)))
 
 
 def covered_positions(code):
@@ -1044,6 +1049,63 @@ def null_neighbours(rng, slot, bit, count):
                              ttl_pipe=rng.randrange(2), tc_pipe=rng.randrange(2))
         result.append((entry, damage(entry.word(count), 20 * slot + bit)))
     return result
+
+
+def null_pair(rng, slot, bit, count):
+    """Binding entry whose slot is stored two bits away from implicit null.
+
+    The stored label differs from 3 in bit and in a lower bit of the slot, and
+    a single error at the data bit whose column is the OR of the columns of
+    those two bits stands in the word, so that the syndrome equals the near-null
+    column of the slot while the corrected label is not 3. Returns (true
+    entry, stored word), or None where no lower bit gives such a column.
+    """
+    code = secded.binding(count)
+    column = code.columns[20 * slot + bit]
+    lower = [low for low in range(bit) if (column | code.columns[20 * slot + low]) in code.position]
+    if not lower:
+        return None
+    inside = [low for low in lower if code.columns[20 * slot + low] | column == column]
+    low = (inside or lower)[0]
+    error = code.position[column | code.columns[20 * slot + low]]
+    labels = [random_label(rng) for _ in range(count)]
+    labels[slot] = IMPLICIT_NULL ^ 1 << bit ^ 1 << low
+    stored = BindingEntry(labels=tuple(labels), next_hop=rng.getrandbits(16),
+                          ttl_pipe=rng.randrange(2), tc_pipe=rng.randrange(2)).pack(count)
+    true = stored ^ 1 << error
+    entry = BindingEntry.unpack(true, count)
+    if len(entry.pushed()) <= slot:
+        raise GenerationError("sweep: null pair at slot %d bit %d ends the list early"
+                              % (slot, bit))
+    return entry, damage(code.encode(true), error)
+
+
+def syndrome_word(code, data, syndrome, parity):
+    """Code word of data with the given syndrome and word parity."""
+    word = code.encode(data) ^ syndrome << code.check_lsb
+    if (word & code.covered).bit_count() & 1 != parity:
+        word ^= 1 << code.parity_bit
+    return word
+
+
+def syndrome_sweep(code):
+    """(syndrome, parity) of the errors that no single position gives.
+
+    Every syndrome above the last data column with odd parity is
+    uncorrectable, and only these tell the power-of-two test of the syndrome
+    from a compare with the last column, bit by bit; a power of two with even
+    parity is a check bit and the parity bit in error.
+    """
+    last = code.columns[-1]
+    odd = [(syndrome, 1) for syndrome in range(last + 1, 1 << code.check_bits)
+           if syndrome & (syndrome - 1)]
+    return odd + [(1 << j, 0) for j in range(code.check_bits)]
+
+
+def in_rounds(items, pool):
+    """items split into rounds of at most len(pool), each paired with pool."""
+    return [list(zip(items[start:start + len(pool)], pool))
+            for start in range(0, len(items), len(pool))]
 
 
 def staggered(items, lane):
@@ -1193,6 +1255,14 @@ def case_sweep():
         set_ranges(*ranges)
         probe_all([either(SWEEP_BASE + offset, turn + number)
                    for number, offset in enumerate(offsets)])
+    # range registers read back on every lane, each bit set in one round and
+    # clear in the other
+    for patterns in RANGE_PATTERNS:
+        set_ranges(*patterns)
+        for lane in range(LANES):
+            for number in range(3):
+                case.read(TABLE_RANGE, number, lane)
+        case.flush()
     set_ranges((n, 512), (a, 256), (b, 256))
 
     node_used = set(node_edges) | {5, 12, 13, 14, 16}
@@ -1292,20 +1362,31 @@ def case_sweep():
     case.read(TABLE_BINDING, binding_single[119], 0)
     case.flush()
 
-    # binding slots one bit away from implicit null
-    probes = []
-    choices = []
-    for number, bit in enumerate(NULL_NEIGHBOUR_BITS):
-        for variant in range(2):
-            for slot in ((number + 2 * variant) % LABELS, (number + 2 * variant + 1) % LABELS):
-                choices.append((slot, bit, variant))
-    indices = spare(binding_order, binding_used, len(choices))
-    for number, ((slot, bit, variant), index) in enumerate(zip(choices, indices)):
-        _, word = null_neighbours(rng, slot, bit, LABELS)[variant]
-        raw(TABLE_BINDING, index, word)
-        probes.append(either(b + index, number, locals_))
-    case.flush()
-    probe_all(probes)
+    # binding slots one bit away from implicit null, every bit of every slot
+    # both ways; then stored two bits away, with the single error whose
+    # syndrome is the slot's near-null column; then the syndromes that no
+    # single position gives. The entries share one block of indices, rewritten
+    # in rounds; every lane pushes every entry.
+    words = []
+    for bit in NULL_NEIGHBOUR_BITS:
+        for slot in range(LABELS):
+            for variant in range(2):
+                words.append(null_neighbours(rng, slot, bit, LABELS)[variant][1])
+    for slot in range(LABELS):
+        for bit in range(1, 20):
+            pair = null_pair(rng, slot, bit, LABELS)
+            if pair is not None:
+                words.append(pair[1])
+    for syndrome, parity in syndrome_sweep(bind_code):
+        words.append(syndrome_word(bind_code, binding_sample(rng).pack(LABELS), syndrome, parity))
+    pool = spare(binding_order, binding_used, min(64, 256 - len(binding_used)))
+    for round_number, pairs in enumerate(in_rounds(words, pool)):
+        probes = []
+        for number, (word, index) in enumerate(pairs):
+            raw(TABLE_BINDING, index, word)
+            probes.append(either(b + index, round_number + number, locals_))
+        case.flush()
+        probe_all(probes)
     case.drain()
     return case
 

@@ -70,3 +70,12 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
+
+# The partition's own bench, beside the top's bench named in designs/ilm_expansion.json.
+# It drives the lkpK_* ports directly, with slots that the slices never send
+# (punts and drops with lkp_bind_valid set), and checks the resK_* ports against
+# the specification. It counts for coverage and mutants, not at a release.
+[[extra_bench]]
+top      = "ilm_expansion_tb"
+files    = ["rtl/pilica_pkg.sv", "tb/ilm_expansion_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

@@ -921,6 +921,85 @@ def test_null_neighbours(labels, bit):
         assert len(label_entry.pushed()) == labels
 
 
+def test_null_neighbours_cover_every_bit():
+    gen_cases = generator()
+    assert gen_cases.NULL_NEIGHBOUR_BITS == tuple(range(20))
+
+
+@pytest.mark.parametrize("labels", [3, 4, 5])
+def test_null_pairs(labels):
+    gen_cases = generator()
+    code = secded.binding(labels)
+    rng = random.Random(labels)
+    found = 0
+    for slot in range(labels):
+        for bit in range(1, 20):
+            pair = gen_cases.null_pair(rng, slot, bit, labels)
+            if pair is None:
+                # no lower bit of the slot gives a syndrome that is a data column
+                column = code.columns[20 * slot + bit]
+                assert all((column | code.columns[20 * slot + low]) not in code.position
+                           for low in range(bit))
+                continue
+            found += 1
+            entry, word = pair
+            outcome, data = code.decode(word)
+            assert outcome == secded.SINGLE and data == entry.pack(labels)
+            stored = word >> 20 * slot & 0xFFFFF
+            difference = stored ^ 3
+            assert difference.bit_count() == 2 and difference >> bit & 1
+            assert difference < 1 << bit + 1
+            # the syndrome is the OR of the columns of the two differing bits
+            syndrome, parity = code.syndrome(word)
+            low = (difference ^ 1 << bit).bit_length() - 1
+            assert parity == 1
+            assert syndrome == code.columns[20 * slot + bit] | code.columns[20 * slot + low]
+            # the corrected list runs past the slot
+            assert entry.labels[slot] != 3
+            assert len(entry.pushed()) > slot
+    assert found >= 15 * labels
+
+
+@pytest.mark.parametrize("labels", [3, 4, 5])
+def test_syndrome_sweep(labels):
+    gen_cases = generator()
+    code = secded.binding(labels)
+    sweep = gen_cases.syndrome_sweep(code)
+    last = code.columns[-1]
+    odd = [syndrome for syndrome, parity in sweep if parity]
+    even = [syndrome for syndrome, parity in sweep if not parity]
+    assert odd == [value for value in range(last + 1, 128) if value & (value - 1)]
+    assert even == [1 << j for j in range(code.check_bits)]
+    if labels == 3:
+        assert 96 in odd
+    data = BindingEntry(labels=(0x12345,), next_hop=0x4321).pack(labels)
+    for syndrome, parity in sweep:
+        word = gen_cases.syndrome_word(code, data, syndrome, parity)
+        assert code.syndrome(word) == (syndrome, parity)
+        assert word & code.data_mask == data
+        assert code.decode(word)[0] == secded.DOUBLE
+
+
+def test_range_patterns_set_and_clear_every_bit():
+    gen_cases = generator()
+    widths = (10, 9, 9)
+    first, second = gen_cases.RANGE_PATTERNS
+    for number, width in enumerate(widths):
+        (base0, size0), (base1, size1) = first[number], second[number]
+        assert base0 ^ base1 == (1 << 20) - 1
+        assert size0 ^ size1 == (1 << width) - 1
+    # neighbouring registers differ, so a read of the wrong one shows
+    for pattern in gen_cases.RANGE_PATTERNS:
+        assert len(set(pattern)) == 3
+
+
+def test_in_rounds():
+    gen_cases = generator()
+    rounds = gen_cases.in_rounds(list(range(7)), [10, 11, 12])
+    assert rounds == [[(0, 10), (1, 11), (2, 12)], [(3, 10), (4, 11), (5, 12)], [(6, 10)]]
+    assert gen_cases.in_rounds([], [1]) == []
+
+
 @pytest.mark.parametrize("count", [1, 2, 3, 4, 7, 128])
 def test_staggered_covers_every_item_on_every_lane(count):
     gen_cases = generator()
