@@ -95,12 +95,12 @@ module ilm_north_station
   // Lanes 1 to 3
   // ==========================================================================
 
-  // Lane 0's command slot is copied into the bubble that follows it
-  logic copy;
-
-  assign copy = slot_valid[0] && lane0_command;
-
+  // Lane 0's command slot is copied into the bubble that follows it. Each
+  // lane registers the copy decision next to its own registers: one
+  // decision register fanned out to all three lanes across the north strip
+  // missed setup by 112 ps (sign-off run S9).
   for (genvar lane = 1; lane < 4; lane++) begin : g_lane
+    logic         copy;
     logic         load;
     logic         lane_clk;
     logic [255:0] copy_stack;
@@ -108,6 +108,15 @@ module ilm_north_station
     logic [255:0] stack;
     logic [3:0]   depth;
     logic [31:0]  handle;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!station_rst_n) begin
+        copy <= 1'b0;
+      end else begin
+        copy <= accept[0] && decode_command;
+      end
+    end
 
     assign load = accept[lane] || copy;
 
