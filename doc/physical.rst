@@ -8,48 +8,60 @@
 10.1 Die and regions
 --------------------
 
-The top level is a die of 206.766 x 270.0 um with two columns of slices
-on either side of the expansion partition. Slices 0 and 1 stand in the west
-column in their own orientation, and slices 2 and 3 stand in the east column
-mirrored about the vertical axis (MY), so that every slice faces the
-expansion partition with its lookup edge. The north strip holds stage 1, the
-configuration decoder and descriptor stages 1 and 2. The south strip holds
-stage 16 and descriptor stages 3 and 4. Coordinates are in um from the
-south-west corner of the die, and the regions are listed below.
+The top level is a die of 218.322 x 260.82 um (56,943 um2, 1:1.195) with
+two columns of slices on either side of the expansion partition. Slices 0
+and 1 stand in the west column in their own orientation, and slices 2 and 3
+stand in the east column mirrored about the vertical axis (MY), so that
+every slice faces the expansion partition with its lookup edge. The north
+strip holds stage 1, the configuration decoder and descriptor stages 1 and
+2. The south strip holds stage 16 and descriptor stages 3 and 4.
+Coordinates are in um from the south-west corner of the die, and the
+regions are listed below.
 
 .. table:: Regions of the die
 
    ==============  ==================  ==================  ===========
    Region          x                   y                   Orientation
    ==============  ==================  ==================  ===========
-   die             0 to 206.766        0 to 270.0
-   core            0.27 to 206.496     0.27 to 269.73
-   south strip     0 to 206.766        0 to 12.0
-   slice 1         0.288 to 59.4       12.0 to 129.99      R0
-   slice 0         0.288 to 59.4       140.016 to 258.006  R0
-   expansion       69.408 to 137.328   12.0 to 258.0       R0
-   slice 3         147.36 to 206.472   12.0 to 129.99      MY
-   slice 2         147.36 to 206.472   140.016 to 258.006  MY
-   north strip     0 to 206.766        258.006 to 270.0
+   die             0 to 218.322        0 to 260.82
+   core            0.27 to 218.052     0.27 to 260.55
+   south strip     0 to 218.322        0 to 12.0
+   slice 1         0.288 to 62.52      12.0 to 125.4       R0
+   slice 0         0.288 to 62.52      135.408 to 248.808  R0
+   expansion       72.576 to 145.728   12.0 to 248.808     R0
+   slice 3         155.76 to 217.992   12.0 to 125.4       MY
+   slice 2         155.76 to 217.992   135.408 to 248.808  MY
+   north strip     0 to 218.322        248.808 to 260.82
    ==============  ==================  ==================  ===========
 
-The vertical channels between the columns are 10.008 and 10.032 um wide,
-and the channel between the slice rows is 10.026 um high. They carry the
+The vertical channels between the columns are 10.056 and 10.032 um wide,
+and the channel between the slice rows is 10.008 um high. They carry the
 crossing wires, the clock taps and the top's reset and scan wiring. The
-core is a whole number of sites wide and reaches past the mirrored slices'
-east edge, which lies on the half pitch (section 10.6).
+strips are 12.0 and 12.012 um high. The core is a whole number of sites
+wide and reaches past the mirrored slices' east edge, which lies on the
+half pitch (section 10.6).
+
+The first pass had a die of 206.766 x 270.0 um (1:1.31). The outline now
+follows from the partitions' routed cell areas of the first pass
+(section 10.2), 10 um channels and 12 um strips, and is wider and shorter,
+which gives the slices and the strips more width.
 
 10.2 Partition outlines
 -----------------------
 
-Each partition outline is derived from its measured cell area, so that the
-utilization of the routed database lands on its target. Utilization is the
-placed standard-cell area, without fill, decap and tap cells, over the
-core area less the macro outlines. The cell area grows after placement by the clock tree (about 1%)
-and by hold repair of the fakeram inputs, the crossings and the scan paths
-(about 7%). The outline therefore holds the placed area plus 8% at the
-target utilization. This growth is an estimate until the trees and the hold
-repair exist. The figures of the placed partitions are given below.
+Each partition outline is derived from its expected final cell area, so
+that the utilization of the routed database lands on its target.
+Utilization is the placed standard-cell area, without fill, decap and tap
+cells, over the core area less the macro outlines. The first pass routed
+both partitions over their windows (56.39% and 58.76%, runs R3 and R1),
+because hold repair added far more than the 7% reserved for it, most of it
+at the fakeram inputs, the header inputs and the stage transfers between
+gated branches. The macro clocks and the crossing budgets of sections 11.1
+and 13.3 remove many of those buffers. On the new outlines the tree stage
+of the closure trials (SF8 and SE2) measured the growth from placement to
+the repaired tree at 14.1% in the slice and 16.5% in the expansion
+partition, and the outlines hold that area at the target, within the die
+area goal. The floorplan check allows 15% of growth before the tree.
 
 .. table:: Outline derivation
 
@@ -57,41 +69,33 @@ repair exist. The figures of the placed partitions are given below.
    Figure                                ilm_slice     ilm_expansion
    ====================================  ============  ==============
    registers (all scan)                  2,813         10,153
-   cell area after synthesis (um2)       1,286         4,254
-   cell area after the scan swap (um2)   1,491         4,994
-   placed cell area (um2)                1,619         5,374
-   expected final cell area (um2)        1,748         5,804
+   routed cell area, first pass (um2)    1,904         6,425
+   core less macros (um2)                3,461         11,563
+   placed utilization (trials)           46.8%         45.9%
+   utilization after the tree (trials)   53.4%         53.5%
    target utilization                    52%           54%
-   core less macros (um2)                3,377         10,935
-   placed utilization                    47.9%         49.1%
-   expected final utilization            51.8%         53.1%
-   outline (um)                          59.112 x      67.92 x
-                                         117.99        246.0
+   outline (um)                          62.232 x      73.152 x
+                                         113.4         236.808
    ====================================  ============  ==============
 
 The core lies one row (0.27 um) inside the die at the north and south edges
 and four sites (0.216 um) inside it at the east and west edges. The outer
 rails then keep their vias, and no rail reaches the die edge as a pin.
 
-The slice is narrower than the 74 x 118 um of the first plan, which would
-have left it near 40% utilization. The expansion partition is wider than the
-planned 58 x 246 um. It holds 10,153 registers, where the plan assumed about
-half as many, and it needs 10,935 um2 beside its macros against the planned
-8,650 um2. It therefore grows by 9.92 um in width. With the narrower slices
-the die narrows from 226 to 206.766 um. It grows from 266 to 270 um in
-height, because each strip is 12 um high, so that the stations of stages 1
-and 16 and the four descriptor stages (about 2,300 registers in each strip)
-stay in their strips and do not spill into the channels.
-
 10.3 Slice
 ----------
 
-The six macros of the slice stand in three columns of 84 um along its outer
-(west) edge, with their pins facing logic. Node copy A faces node copy B
-across one channel of cells. The adjacency pair stands back to back with
-node B and faces the east strip, which also holds the lookup outputs. The
-north band of 25.8 um above the columns takes the header inputs and most of
-the window pipeline. The macros are placed as below (slice coordinates).
+The slice is laid out along its data flow. Headers enter on the north edge
+into a band of full-width rows, which holds stages 2 and 3, the
+classification and the range registers. The slot pipeline (window, handle
+and decisions, about 1,800 registers from stage 4 to the lookup outputs)
+runs from the band down the east strip, which also holds the resolve logic
+and the lookup registers, to the lookup pins at the middle of the east
+edge. The six macros stand in three columns along the west edge. Node
+copies A and B face each other across the node channel, which holds their
+address, write-data and read-data registers. The adjacency pair stands
+back to back with node B and faces the east strip, where its data meets
+the resolve logic. The macros are placed as below (slice coordinates).
 
 .. table:: Slice macros
 
@@ -99,26 +103,56 @@ the window pipeline. The macros are placed as below (slice coordinates).
    Instance               Macro            x           y        Orientation  Pins face
    =====================  ===============  ==========  =======  ===========  ============
    u_node_a0.u_macro      fakeram_256x64   0.216       0.288    MY           channel
-   u_node_a1.u_macro      fakeram_256x64   0.216       49.968   MY           channel
+   u_node_a1.u_macro      fakeram_256x64   0.216       42.288   MY           channel
    u_node_b0.u_macro      fakeram_256x64   25.758      0.288    R0           channel
    u_node_b1.u_macro      fakeram_256x64   25.758      49.968   R0           channel
    u_adjacency_a.u_macro  fakeram7_256x32  42.478      0.288    MY           east strip
    u_adjacency_b.u_macro  fakeram7_256x32  42.478      49.968   MY           east strip
    =====================  ===============  ==========  =======  ===========  ============
 
-The channel between the node copies is 8.82 um wide and the east strip
-8.06 um, so every pin edge has at least 8 um of cells in front of it.
+The node channel is 8.82 um wide and the east strip 11.18 um, so every pin
+edge has at least 8 um of cells in front of it. The band is 21.16 um deep
+over node B, the adjacency pair and the strip, and 28.84 um over node A.
 
-The partition routes on M2 to M5, and over a macro only M5 is free, which
-runs north to south. About 170 nets join the channel to the east strip
-below the north band (counted on the first tree database), and the first
-global route with the macros stacked without a gap overflowed on 9,151
-gcell edges, almost all of them east-west over the macros. The macro rows
-therefore stand apart, with a corridor of full-width cell rows 7.68 um
-tall between them. Two narrower corridors, of 2.18 um below the macros and
-3.36 um between them, left 6,241 overflowed edges in a short route of the
-placement, and the single corridor 3,669. The overflow that remains is a
-listed miss of the slice floorplan.
+The partition routes on M2 to M5. Over a macro only M5 is free, and it runs
+north to south, so east-west wiring crosses the macro columns only in the
+band and in the corridor, a gap of full-width rows 7.68 um high between
+node B's and the adjacency pair's macro rows. The corridor carries the node
+read data, after the bank select, from the channel east to the slot
+region. Node A's two macros abut: cells between them could reach the rest
+of the slice only over the macros on M5, and a first trial with a corridor
+across node A as well left most of its overflow there (records, closure
+trials). The cuts below cross the whole slice. For each, the table gives
+the signal nets with pins on both sides, counted on the placed database
+of the trial that set this floorplan, and the routing tracks that cross
+it: M2 and M4 where no macro covers the line for a north-south cut, M3
+where no macro covers it and M5 along its whole length for an east-west
+cut. Tracks are counted before the rails, straps and the router's
+capacity reserve take their share, which is about a quarter. The table is
+written by ``scripts/cut_table.tcl`` from the placed slice of trial SF8.
+
+.. table:: Slice cut lines
+
+   ==============  ==============  ======  ======  =====  ==============================================
+   Cut             Line            Nets    Tracks  Use    Largest classes of nets (by driver)
+   ==============  ==============  ======  ======  =====  ==============================================
+   node A column   x = 8.5         216     1,365   16%    logic 177, header stages 34
+   node B column   x = 34.0        671     1,365   49%    logic 370, macro read data 128, slot 77,
+                                                          node registers 48, header stages 38
+   adjacency       x = 46.7        501     1,365   37%    logic 243, slot 119, macro read data 64,
+                                                          node registers 44, header stages 26
+   macro row 1     y = 70.0        516     1,863   28%    logic 300, slot 100, macro read data 96
+   macro row 0     y = 21.0        535     1,863   29%    logic 278, macro read data 166, adjacency 42
+   ==============  ==============  ======  ======  =====  ==============================================
+
+The first pass had a corridor across all three columns, the slot pipeline
+spread over the band, the channel and the strip, and its lookup pins over
+94 um of the east edge. Its global route overflowed on 2,978 gcell edges,
+nearly all east-west over node B and the adjacency pair, where slot
+registers placed in the channel talked to the strip. With this floorplan
+the global route of the same netlist left 69 overflowed edges after 20 of
+its extra iterations (trial SF8), at the mouth of the corridor, where the
+channel's north-south wiring turns east.
 
 10.4 Expansion partition
 ------------------------
@@ -133,13 +167,15 @@ lane, as listed below (partition coordinates).
    =========================  ===============  ==========  ========  ===========
    Instance                   Macro            x           y         Orientation
    =========================  ===============  ==========  ========  ===========
-   u_lane0.u_binding.u_macro  fakeram_256x128  17.226      142.512   R0
-   u_lane1.u_binding.u_macro  fakeram_256x128  17.226      19.488    R0
-   u_lane2.u_binding.u_macro  fakeram_256x128  33.946      142.512   MY
-   u_lane3.u_binding.u_macro  fakeram_256x128  33.946      19.488    MY
+   u_lane0.u_binding.u_macro  fakeram_256x128  19.818      127.392   R0
+   u_lane1.u_binding.u_macro  fakeram_256x128  19.818      4.032     R0
+   u_lane2.u_binding.u_macro  fakeram_256x128  36.538      127.392   MY
+   u_lane3.u_binding.u_macro  fakeram_256x128  36.538      4.032     MY
    =========================  ===============  ==========  ========  ===========
 
-Each side keeps 17.0 um of cells in front of the pin edges.
+Each side keeps about 19.6 um of cells in front of the pin edges. The rows
+between the two macro pairs (y 88.0 to 127.4) hold the partition's reset,
+clock and scan pins on the west edge, and the scan chains end there.
 
 10.5 Pins
 ---------
@@ -154,23 +190,25 @@ below.
    =============  ===========================================  ======  ===============================
    Level          Ports                                        Edge    Place on the edge
    =============  ===========================================  ======  ===============================
-   ilm_slice      hdr_*                                        north   x 1 to 51.1, evenly spread
-   ilm_slice      rst_n, scan_en, scan_in, scan_out            north   x 52.1 to 58.1, inner end
-   ilm_slice      lkp_*                                        east    y 12 to 106, evenly spread
-   ilm_slice      clk                                          east    y 59.004, mid-height
+   ilm_slice      hdr_*                                        north   x 1 to 54.2, evenly spread
+   ilm_slice      rst_n, scan_en, scan_in, scan_out            north   x 55.2 to 61.2, inner end
+   ilm_slice      lkp_*                                        east    y 16 to 76, evenly spread
+   ilm_slice      clk                                          east    y 56.7, mid-height
    ilm_expansion  lkp0_* and lkp1_*                            west    level with slices 0 and 1
    ilm_expansion  lkp2_* and lkp3_*                            east    level with slices 2 and 3
-   ilm_expansion  clk                                          west    y 123.012, mid-height
+   ilm_expansion  clk                                          west    y 118.428, mid-height
    ilm_expansion  res0_* and res1_*                            west    between the lane's lkp pins
    ilm_expansion  res2_* and res3_*                            east    between the lane's lkp pins
-   ilm_expansion  rst_n, scan_en, scan_in, scan_out            north   middle 16 um
+   ilm_expansion  rst_n, scan_en, scan_in, scan_out            west    y 113.9 to 122.9, row channel
    pilica_ilm     hdr0, hdr1, desc_in, hdr2, hdr3              north   in that order, west to east
    pilica_ilm     res0, res1, desc_out, res2, res3             south   in that order, west to east
-   pilica_ilm     rst_n, scan_en, scan_in, clk, scan_out       west    row channel, y 130.5 to 139.5
+   pilica_ilm     rst_n, scan_en, scan_in, clk, scan_out       west    row channel, y 125.9 to 134.9
    =============  ===========================================  ======  ===============================
 
-The expansion partition places each lookup input at the height of the slice
-pin that drives it, so the 343 wires of a lane cross the channel straight.
+The slice's lookup pins stand on 60 um of its east edge, centred on the
+corridor where the slot region meets the node read data (section 10.3);
+the first pass spread them over 94 um. The expansion partition places each
+lookup input at the height of the slice pin that drives it, so the 343 wires of a lane cross the channel straight.
 Within a lane the fields run north to south in the order valid, bind_valid,
 kind, depth, strip, next_hop, handle, flags, bind_index, ttl, tc and stack,
 each from its most significant bit. The results of a lane leave on the same
@@ -180,7 +218,11 @@ results on the south edge, as first planned, the lanes of the north half
 sent 646 of them through the lower half, and the first global route
 overflowed on 84,803 gcell edges, most of them north-south on M3 and M5.
 The top's west pins sit in the channel between the slice rows, since the
-slices cover the rest of that edge.
+slices cover the rest of that edge. The expansion partition's reset and scan pins face
+the same row channel on its west edge, around its clock pin, so that the
+top's scan route to them is straight and short; on its north edge, as
+first placed, the route from the top's west pins missed setup on
+``scan_out`` by 174 ps (run S9).
 
 10.6 Track alignment
 --------------------
@@ -188,15 +230,15 @@ slices cover the rest of that edge.
 M4 tracks lie at y = 0.012 + 0.048k and M5 tracks at x = 0.012 + 0.048k at
 every level, counted from the level's own origin. M3 tracks lie at
 x = 0.009 + 0.036k. Every partition origin is a multiple of 0.048 um, and the
-expansion origin (69.408 um) is also a multiple of 0.036 um, so that the
+expansion origin (72.576 um) is also a multiple of 0.036 um, so that the
 pins of an unmirrored partition land on the top's tracks.
 
 A mirrored slice maps its local x to (east edge - x). Its M5 pins land on the
 top's tracks only when the east edge is 0.024 um off the 0.048 um grid. The
-slice width is therefore an odd multiple of 0.024 um (59.112 um = 2,463 x
+slice width is therefore an odd multiple of 0.024 um (62.232 um = 2,593 x
 0.024 um), which makes the slice's own M5 tracks symmetric. The mirrored
-slices then have their origin at 147.36 um, on the grid, and their east
-edge at 206.472 um, on the half pitch. An east edge on the full pitch would
+slices then have their origin at 155.76 um, on the grid, and their east
+edge at 217.992 um, on the half pitch. An east edge on the full pitch would
 put every north pin of a mirrored slice 0.024 um off the top's tracks.
 
 Macro pins are on M4 at the west edge of each fakeram, 0.012 um above a
@@ -208,10 +250,16 @@ y that is a multiple of 0.048 um.
 
 Every flip-flop is swapped for its scan twin (DFFHQNx1 to SDFHx1, same drive
 and threshold flavour) after the floorplan, with SE on ``scan_en``. After
-global placement each chain takes an equal share of the level's flops. In a
-partition a chain takes a column, runs south through its west half and back
+global placement each chain takes an equal share of the level's flops. In the
+slice a chain takes a column, runs south through its west half and back
 north through its east half, so that both ends lie near the scan pins on
-the north edge. At the top a chain takes a band, runs east and back west to
+the north edge. In the expansion partition, whose scan pins stand at
+mid-height, each chain keeps to the north or the south half of the
+partition: it runs away from the middle through its column's west half and
+back through its east half, so that both ends lie on the middle rows,
+between the macro rows, and no hop crosses a macro pair. Bands across the
+whole width, tried first, sent scan hops over the macro pairs, which have
+no east-west track. At the top a chain takes a band, runs east and back west to
 the scan pins on the west edge. Within each half the flops are visited as a
 serpentine over strips four rows wide. The chains use the lowest scan_in and
 scan_out bits of each level. The
@@ -240,8 +288,8 @@ and the chain flush must apply these inversions.
 ========
 
 The clock is ideal up to placement. Each partition has one clock pin on its
-channel edge: the slice at mid-height of its east edge (y = 59.004 um), and
-the expansion partition at mid-height of its west edge (y = 123.012 um). The
+channel edge: the slice at mid-height of its east edge (y = 56.7 um), and
+the expansion partition at mid-height of its west edge (y = 118.428 um). The
 top's clock pin is in the channel between the slice rows on the west edge,
 where the root buffer of the top tree is planned.
 
@@ -266,8 +314,14 @@ by the project's clock hooks in four steps:
 2. The fakeram clock pins are taken off the clock net before the tree is
    built, so that the tree builder does not give them a macro tree of their
    own. Afterwards each pin gets a BUFx4 of its own, next to the macro,
-   driven from the nearest leaf of the ungated register tree on the
-   macro's pin side. The clock routes on M4 and M5, which have no east-west
+   driven from the net two tree levels above the nearest leaf of the
+   ungated register tree on the macro's pin side. The fakerams need 50 ps
+   of hold on every input at every corner. Clocked from a leaf, as in the
+   first pass, a macro's clock arrived after its registers', and hold
+   repair put delay cells on every macro input. Two levels up, the macro clock arrives earlier than its
+   registers', which gives the inputs their hold margin, while their setup
+   paths run from a register straight to the pin and keep most of the
+   period. The clock routes on M4 and M5, which have no east-west
    track over a macro, and a leaf across the macro left 116 overflowed
    edges in the expansion partition's first route.
 3. The tree builder balances gated against ungated branches only coarsely.
@@ -289,9 +343,9 @@ which sets the common target.
 
 The top's clock is built by the H-tree script before the tree builder runs.
 A root buffer next to the clk port drives an M6 trunk along the row channel
-to one buffer in each vertical channel at y = 135.012 um. Each of these
+to one buffer in each vertical channel at y = 130.404 um. Each of these
 drives M7 branches to level-2 points at the slices' clock-pin heights
-(y = 199.02 and 71.004 um) and to a point at the middle of the far
+(y = 192.108 and 68.7 um) and to a point at the middle of the far
 channel, which serves the expansion tap and the row channels. Tap buffers
 at these points drive the five partition clock pins and six local trees for
 the top's own registers and clock gates, which are split among the taps by
@@ -381,7 +435,7 @@ M9 no resistance, so a drop analysis must set their layer RC first
 
 The block is fed from a flip-chip bump array over the die. The bumps form
 a checkerboard of 5 columns and 7 rows, alternately VDD and VSS (18 VDD and
-17 VSS bumps), at a pitch of about 41 um across and 39 um up the die. The
+17 VSS bumps), at a pitch of about 43.7 um across and 37.3 um up the die. The
 first pass had 4 columns and 5 rows at about 52 and 54 um, which with the
 grid of section 12.2 left the top's drop at 3.1% even with the densest M8
 and M9 mesh of the deck. Each bump is a 16 um pad
@@ -391,8 +445,12 @@ are the sign-off's power sources at the top. They are generated from the
 top's grid by the bump script and must be renewed if the M9 straps move.
 
 The static drop limit of 2.5% of the supply on each rail is shared between
-the levels, since their drops add: 0.5% inside a partition, fed over its M5
-pins, and 2.0% at the top, fed from the bumps. The SRAM power figures used
+the levels, since their drops add: 1.0% inside a partition, fed over its M5
+pins, and 1.5% at the top, fed from the bumps. The first pass gave 0.5% and
+2.0%; it showed the partitions' drop dominated by their M1 and M2 rails,
+which a denser M5 grid cannot lower since M5 holds the only tracks that
+cross the macros, while the top can lower its drop with bumps and M8 and
+M9 straps over the strips. The SRAM power figures used
 for the drop are 2 mW for each 256x64, 1.2 mW for each 256x32 and 3 mW for
 each 256x128 macro.
 
@@ -414,10 +472,10 @@ their share of the power by area, and takes the analyzer's network. It
 checks that its own solution reproduces the analyzer's drops on those
 cells within 1 mV, then adds each partition's power (from the partition's
 sign-off run) spread evenly over the points where its M5 pins meet the
-top's M6 straps, and fails above 2.0% on either rail. The layer
+top's M6 straps, and fails above the top's share (1.5%) on either rail. The layer
 resistances are the platform's, at each layer's minimum width, with M7's
 for M8 and M9, as in the sign-off's run. The drop inside a partition below
-its pins is the partition's own item (0.5%).
+its pins is the partition's own item (1.0%).
 
 The grid and bump array above were chosen with this script on the placed
 top of the first pass with the grid rebuilt (records, second-pass trials):
@@ -492,11 +550,19 @@ room in all four slice contexts. The mirrored slices have the same pin
 heights and the same distance to the expansion partition as the unmirrored
 ones, so one set of budgets serves all four.
 
+The clock terms of the maximum budget were checked against the built
+trees of the first pass: a tap spread of 17.5 ps (run H3), a tolerance of
+10 ps between partition latencies, OCV of 5% on about 235 ps of unshared
+tree (12 ps at SS) and a launch port skew of at most 40 ps (half the widest
+local tree's register spread, 75.9 ps) take 80 ps, inside the 88.8 ps kept
+for them. The maximum budgets therefore stand as written.
+
 Hold at a crossing is repaired inside the capturing partition. Its minimum
 input delay is the earliest data arrival after the capturing partition's
-mean clock, at the fast corner. The terms are listed below.
+mean clock, at the fast corner. Before the trees existed it was estimated
+term by term, as below.
 
-.. table:: Minimum input delay (estimate)
+.. table:: Minimum input delay (estimate before the trees)
 
    =========================================================  ===========
    Term                                                       ps
@@ -510,22 +576,38 @@ mean clock, at the fast corner. The terms are listed below.
    minimum input delay                                        -33
    =========================================================  ===========
 
-The port skew and the unshared latency are targets until the trees exist.
-The figure must then be derived again from the built trees' reports.
+Flat timing of the routed first pass at FF, on every level's extracted
+parasitics, holds all of these terms as built: the launching registers'
+arrivals on the top's and the slices' trees, the H-tree's taps, the route
+and OCV (records, second-pass trials). Endpoint by endpoint, the flat hold
+slack less the capturing partition's own slack gives the data's arrival
+after that partition's mean clock. From it each crossing's budget is
+derived as that earliest arrival less the terms by which a new build may
+differ from the first pass: the tap spread up to its 20 ps limit (15.8 ps
+at FF in run H3), the tolerance of 10 ps between partition latencies, and
+the 6 ps between flat and partition timing.
 
-The first routed pass measured it. Endpoint by endpoint, flat timing at FF
-less the capturing partition's own analysis gives the data's arrival after
-that partition's mean clock, less the budget (records, second-pass
-trials). The header data (top to slice) arrive no earlier than 6 ps
-before the slice's mean clock, within the -33 ps budget with 27 ps to
-spare. The lookup data (slice to expansion partition) arrive no earlier
-than 57 ps after the expansion partition's mean clock. The lookup
-crossing therefore has a budget of its own, +30 ps, which keeps the same
-27 ps of spare. Against -33 ps, the tree stage of the second-pass trials
-gave the D pins of the stage 9 registers about 1,750 of the partition's
-hold buffers. Flat timing remains the check of both budgets. The
-minimum output delay of a partition is 0, which its port registers meet by
-their clock-to-output alone.
+.. table:: Minimum input delay by crossing (ps, FF)
+
+   ===========================  ===========  ======  =========  ====  ======
+   Crossing                     Earliest     Taps    Latencies  Flat  Budget
+   ===========================  ===========  ======  =========  ====  ======
+   header (top to slice)        -5.9         -4.2    -10        -6    -26
+   lookup (slice to expansion)  +57.3        -4.2    -10        -6    +37
+   other ports                  estimate                               -33
+   ===========================  ===========  ======  =========  ====  ======
+
+The budgets used are -21 ps for the header crossing and +30 ps for the
+lookup crossing. The header figure takes the tolerance at half its limit,
+since both trees are padded to the common target at the same corner and
+flat timing of the rebuilt levels checks it. The lookup figure keeps 7 ps
+more. The reset and scan inputs keep the estimate, since their drivers are
+the top's own registers and ports, which flat timing has not yet measured
+apart. The figures are set in ``constraints/budgets.sdc``, which the
+partition constraints source, and the sign-off configurations give the
+same port budgets. A minimum output delay of 0 applies to every partition,
+which its port registers meet by their clock-to-output alone. Flat timing
+of each rebuilt block remains the check of every budget.
 
 13.4 Exceptions
 ---------------

@@ -24,7 +24,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 888
 # Synthesis expands the SDC into the flow's own copy, so a change to any
 # fragment reruns the flow from there
 ILM_SDC_PARTS = constraints/clock.sdc constraints/$(DESIGN_NAME).*sdc \
-                $(if $(filter pilica_ilm,$(DESIGN_NAME)),,constraints/partition.sdc)
+                $(if $(filter pilica_ilm,$(DESIGN_NAME)),,constraints/partition.sdc constraints/budgets.sdc)
 $(or $(WORK_HOME),.)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/clock_period.txt: $(wildcard $(ILM_SDC_PARTS))
 
 # ----------------------------------------------------------------------------
@@ -54,9 +54,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Outlines in um. The slice width is an odd multiple of half the M5 pitch, so
 # its tracks map onto themselves when the slice is mirrored.
-export ILM_SLICE_SIZE     = 59.112 117.99
-export ILM_EXPANSION_SIZE = 67.92 246.0
-export ILM_DIE_SIZE       = 206.766 270.0
+export ILM_SLICE_SIZE     = 62.232 113.4
+export ILM_EXPANSION_SIZE = 73.152 236.808
+export ILM_DIE_SIZE       = 218.322 260.82
 
 # The core stays one row and four sites inside the die, so that the outer
 # rails keep their vias and no rail reaches the edge as a pin.

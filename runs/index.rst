@@ -167,6 +167,32 @@ the record.
                                                    edges
    ======  ==============  =========  ===========  ==============================================================
 
+The closure trials (record, closure trials) set the slice floorplan, the
+macro clocks and the expansion partition's scan ends. They ran on the new
+outline from the RTL of commit 98a9061 with the working tree's flow
+scripts.
+
+.. table:: Closure trials
+
+   ======  ==============  ===========  ==============================================================
+   Run     Level           Stage        Result
+   ======  ==============  ===========  ==============================================================
+   SF1     ilm_slice       place        regions of several boxes: HPWL 186e6 against 58e6; stopped
+   SF2     ilm_slice       place        regions of one box: GPL-0301 (253% left for the logic)
+   SF3     ilm_slice       cts, grt     corridor across all columns: overflow 1,680 (20 iterations)
+   SF4     ilm_slice       cts, grt     node A abutted, corridor over B and adjacency: overflow 108
+                                        (20 iterations), 123 (40); taken
+   SF5     ilm_slice       cts, grt     no corridor: overflow 5,153 (20 iterations)
+   SF6     ilm_slice       cts, grt     channel 9.90 um, macro clocks two levels up: overflow 715;
+                                        1,534 hold buffers, 8.31%, utilization 54.43%
+   SF7     ilm_slice       cts, grt     SF6 with a corridor of 8.64 um: overflow 526; 1,315 hold
+                                        buffers, 7.22%, utilization 53.65%
+   SE1     ilm_expansion   cts, grt     scan pins west, chains as bands: 59 overflowed edges on one
+                                        scan hop over a macro pair
+   SE2     ilm_expansion   cts          chains in halves, macro clocks two levels up: 5,400 hold
+                                        buffers, 8.92% (12.65% in R6), utilization 53.49%
+   ======  ==============  ===========  ==============================================================
+
 2 Function runs
 ===============
 
@@ -208,5 +234,7 @@ The runs that decided something have their own records:
 - second_pass_trials: the top's drop and its stand-in script, the slice
   macro orientation, the slice's hold buffers and the expansion tree's
   gate clusters.
+- closure_trials: the slice floorplan from its data flow, the macro clocks
+  and the expansion partition's scan ends.
 - verification: coverage, the four-state simulation and the scan shift
   simulation.

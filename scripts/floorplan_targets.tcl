@@ -17,10 +17,11 @@ set level_targets {
 set chain_limit  1000
 set origin_pitch 0.048
 
-# Clock tree and hold repair add about 8% of the placed cell area, which the
-# outlines reserve (specification, section 10.2). Before the tree is built
-# the window is therefore the target window divided by 1.08.
-set growth_reserve 1.08
+# Clock tree and hold repair add about 15% of the placed cell area
+# (specification, section 10.2): 14.1% in the slice and 16.5% in the
+# expansion partition at the tree stage of the closure trials. Before the
+# tree is built the window is therefore the target window divided by 1.15.
+set growth_reserve 1.15
 
 # ----------------------------------------------------------------------------
 # Pin edges
@@ -41,6 +42,9 @@ set pin_edges {
     {res1_*       west   south_half}
     {res2_*       east   north_half}
     {res3_*       east   south_half}
+    {clk          west   whole}
+    {rst_n        west   whole}
+    {scan_*       west   whole}
   }
   pilica_ilm {
     {hdr*_*       north  whole}

@@ -25,7 +25,7 @@ export CORE_AREA         = $(call ilm_core,$(ILM_EXPANSION_SIZE))
 export PLACE_DENSITY     = 0.64
 export MAX_ROUTING_LAYER = M5
 export ILM_SCAN_CHAINS   = 12
-export ILM_SCAN_ENDS     = north
+export ILM_SCAN_ENDS     = middle
 export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
 # ----------------------------------------------------------------------------

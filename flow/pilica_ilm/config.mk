@@ -36,7 +36,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) \
 export DIE_AREA          = $(call ilm_outline,$(ILM_DIE_SIZE))
 # The core is a whole number of sites wide and holds the mirrored slices'
 # east edge, which lies on the half pitch
-export CORE_AREA         = 0.27 0.27 206.496 269.73
+export CORE_AREA         = 0.27 0.27 218.052 260.55
 export PLACE_DENSITY     = 0.70
 export MAX_ROUTING_LAYER = M7
 export ILM_SCAN_CHAINS   = 6

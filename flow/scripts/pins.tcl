@@ -105,9 +105,19 @@ proc ::pins::ilm_expansion {} {
     place_all [::plan::result_names res$lane] $edge $heights
   }
 
+  # Service pins face the row channel, where the top's scan and reset ports
+  # are, on either side of the clock pin
   set service [concat rst_n scan_en [::plan::bits scan_in 12] [::plan::bits scan_out 12]]
-  set middle [expr {$width / 2.0}]
-  place_all $service north [::plan::spread [::plan::free_columns [expr {$middle - 8.0}] [expr {$middle + 8.0}]] [llength $service]]
+  set low  [expr {[lindex [dict get $::plan::partitions u_slice1] 1] + $::plan::slice_height - $origin + 0.5}]
+  set high [expr {[lindex [dict get $::plan::partitions u_slice0] 1] - $origin - 0.5}]
+  set clock [::plan::snap [expr {$height / 2.0}]]
+  set tracks {}
+  for {set y [::plan::snap $low]} {$y <= $high} {set y [expr {round(($y + $::plan::pitch) * 1000) / 1000.0}]} {
+    if {abs($y - $clock) > $::plan::clock_clear} {
+      lappend tracks $y
+    }
+  }
+  place_all $service west [::plan::spread $tracks [llength $service]]
 }
 
 # ----------------------------------------------------------------------------

@@ -12,11 +12,11 @@ namespace eval ::plan {
   # --------------------------------------------------------------------------
 
   variable partitions {
-    u_slice0    {0.288   140.016 R0}
+    u_slice0    {0.288   135.408 R0}
     u_slice1    {0.288   12.000  R0}
-    u_expansion {69.408  12.000  R0}
-    u_slice2    {147.360 140.016 MY}
-    u_slice3    {147.360 12.000  MY}
+    u_expansion {72.576  12.000  R0}
+    u_slice2    {155.760 135.408 MY}
+    u_slice3    {155.760 12.000  MY}
   }
 
   # Lane of each slice, and the edge of the expansion partition it faces
@@ -31,15 +31,17 @@ namespace eval ::plan {
   # Macros in the partitions: lower-left corner (um) and orientation
   # --------------------------------------------------------------------------
 
-  # Node A and node B face each other across one channel, and the adjacency
-  # pair stands back to back with node B, facing the east strip.
-  # The macro rows stand apart, leaving a corridor of full-width cell rows
-  # between them: M5 is the partition's only layer over a macro and runs
-  # north-south, so the nets between the channel and the east strip need it
-  # to cross.
+  # Node A and node B face each other across the node channel, and the
+  # adjacency pair stands back to back with node B, facing the east strip.
+  # Over a macro only M5 is free, and it runs north-south. Node A's rows
+  # therefore abut, so that no cells stand between them that only M5 could
+  # reach, and the band above them is deeper. Node B and the adjacency pair
+  # leave a corridor of full-width rows between their rows, which carries
+  # the node read data from the channel east to the slot region
+  # (specification, section 10.3).
   variable slice_macros {
     u_node_a0.u_macro     {0.216  0.288  MY}
-    u_node_a1.u_macro     {0.216  49.968 MY}
+    u_node_a1.u_macro     {0.216  42.288 MY}
     u_node_b0.u_macro     {25.758 0.288  R0}
     u_node_b1.u_macro     {25.758 49.968 R0}
     u_adjacency_a.u_macro {42.478 0.288  MY}
@@ -48,10 +50,10 @@ namespace eval ::plan {
 
   # Two binding macros back to back in each half, facing their own slices
   variable expansion_macros {
-    u_lane0.u_binding.u_macro {17.226 142.512 R0}
-    u_lane1.u_binding.u_macro {17.226 19.488  R0}
-    u_lane2.u_binding.u_macro {33.946 142.512 MY}
-    u_lane3.u_binding.u_macro {33.946 19.488  MY}
+    u_lane0.u_binding.u_macro {19.818 127.392 R0}
+    u_lane1.u_binding.u_macro {19.818 4.032   R0}
+    u_lane2.u_binding.u_macro {36.538 127.392 MY}
+    u_lane3.u_binding.u_macro {36.538 4.032   MY}
   }
 
   # --------------------------------------------------------------------------
@@ -71,8 +73,9 @@ namespace eval ::plan {
   variable strap_pitch   5.4
   variable strap_offset  1.35
 
-  # Lookup bus on the slice's east edge, and the clock pin in its middle
-  variable lookup_band  {12.0 106.0}
+  # Lookup bus on the slice's east edge, centred on the corridor where the
+  # resolve logic sits, and the clock pin in its middle
+  variable lookup_band  {16.0 76.0}
   variable clock_clear  1.0
 
   # --------------------------------------------------------------------------
@@ -192,12 +195,15 @@ proc ::plan::free_columns {low high {straps 1}} {
   variable strap_pitch
   variable strap_offset
 
+  # The grid counts the strap offset from the core's corner to the first
+  # strap's centre
   set clearance 0.05
-  set pair [expr {2 * $strap_width + $strap_spacing}]
+  set pair  [expr {2 * $strap_width + $strap_spacing}]
+  set start [expr {[lindex $::env(CORE_AREA) 0] + $strap_offset - $strap_width / 2.0}]
   set columns {}
   for {set x [snap $low]} {$x <= $high} {set x [expr {round(($x + $pitch) * 1000) / 1000.0}]} {
     if {$straps} {
-      set phase [expr {fmod($x - $strap_offset + $clearance + 100 * $strap_pitch, $strap_pitch)}]
+      set phase [expr {fmod($x - $start + $clearance + 100 * $strap_pitch, $strap_pitch)}]
       if {$phase < $pair + 2 * $clearance} {
         continue
       }

@@ -36,8 +36,11 @@ proc serpentine {flops band descending} {
 
 # Where the level's scan pins are, the chain ends go. For the west edge the
 # plane is turned a quarter, so that chains become bands that run east and
-# back.
-set west [expr {$::env(ILM_SCAN_ENDS) eq "west"}]
+# back. For pins at mid-height each chain keeps to one half of the level,
+# so that its ends lie on the middle rows and no hop crosses a macro row.
+set west   [expr {$::env(ILM_SCAN_ENDS) eq "west"}]
+set middle [expr {$::env(ILM_SCAN_ENDS) eq "middle"}]
+set half_height [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -46,9 +49,13 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lappend flops [expr {$west ? [list $inst $y [expr {-$x}]] : [list $inst $x $y]}]
+  if {$west} {
+    lappend flops [list $inst $y [expr {-$x}] 0]
+  } else {
+    lappend flops [list $inst $x $y [expr {$middle && $y >= $half_height}]]
+  }
 }
-set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 3 [lsort -integer -index 1 $flops]]
 
 set count  [llength $flops]
 set length [expr {($count + $chains - 1) / $chains}]
@@ -56,16 +63,30 @@ if {$length > $max_length} {
   utl::error FLW 931 "$count scan flops need chains of $length, over $max_length"
 }
 
-# Each chain takes a column of the level, runs south in its west half and
-# back north in its east half, so that both of its ends lie near the north
-# edge.
+# Each chain takes a column of the level, runs away from its ends in the
+# column's west half and back in its east half. The ends lie at the north
+# edge, or at mid-height for a chain in either half.
+proc walk {flops band outward} {
+  set half [expr {[llength $flops] / 2}]
+  set inward [expr {!$outward}]
+  return [concat \
+    [serpentine [lrange $flops 0 [expr {$half - 1}]] $band $outward] \
+    [serpentine [lrange $flops $half end] $band $inward]]
+}
+
 set columns {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set column [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  set half   [expr {[llength $column] / 2}]
-  lappend columns [concat \
-    [serpentine [lrange $column 0 [expr {$half - 1}]] $band 1] \
-    [serpentine [lrange $column $half end] $band 0]]
+  set south {}
+  set north {}
+  foreach flop $column {
+    if {[lindex $flop 3]} {
+      lappend north $flop
+    } else {
+      lappend south $flop
+    }
+  }
+  lappend columns [concat [walk $south $band 1] [walk $north $band 0]]
 }
 
 # ----------------------------------------------------------------------------
