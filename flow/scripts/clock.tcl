@@ -9,6 +9,8 @@ namespace eval ::ilm_clock {
     variable detached {}
     variable pad_count 0
     variable macro_buffer BUFx4_ASAP7_75t_L
+    # Tree levels between a register leaf and the net that clocks a macro
+    variable macro_lift 2
   }
 }
 
@@ -147,9 +149,34 @@ proc ::ilm_clock::driver_location {net} {
   return {}
 }
 
-# Each detached macro clock pin joins the leaf net, below its old net, whose
-# driver is nearest to the pin
+# Net that a tree buffer's input hangs on, or the net itself at the top of
+# the tree or above an inverter
+proc ::ilm_clock::parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    foreach input [$inst getITerms] {
+      if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return $net
+}
+
+# Each detached macro clock pin joins the tree a few levels above the leaf,
+# below its old net, whose driver is nearest to the pin. The fakerams need
+# 50 ps of hold on every input at every corner, and a clock that arrives
+# earlier than their registers' gives that margin without delay cells,
+# while the inputs' setup paths, from a register straight to the pin, keep
+# most of the period (specification, section 11.1).
 proc ::ilm_clock::attach_macro_clocks {} {
+  variable macro_lift
   variable detached
   set block [ord::get_db_block]
   set leaves_of {}
@@ -211,7 +238,12 @@ proc ::ilm_clock::attach_macro_clocks {} {
     if {$best eq ""} {
       utl::error FLW 923 "No leaf net below $name for [[$iterm getInst] getName]"
     }
-    # A buffer of its own at the pin keeps the leaf's load and slew small
+    set leaf [$best getName]
+    for {set level 0} {$level < $macro_lift} {incr level} {
+      set best [parent_net $best]
+    }
+
+    # A buffer of its own at the pin keeps the tree net's load and slew small
     set inst [$iterm getInst]
     set name ilm_clock_[string map {. _} [$inst getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::ilm_clock::macro_buffer] $name]
@@ -222,8 +254,8 @@ proc ::ilm_clock::attach_macro_clocks {} {
     $iterm connect $net
     $buffer setLocation $bx $by
     $buffer setPlacementStatus PLACED
-    utl::info FLW 924 [format "%s/clk buffered from %s, driver %.1f um away" \
-      [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    utl::info FLW 924 [format "%s/clk buffered from %s, %d levels above leaf %s %.1f um away" \
+      [$inst getName] [$best getName] $macro_lift $leaf [expr {$best_distance / 1000.0}]]
   }
 }
 
@@ -424,10 +456,12 @@ proc ::ilm_clock::pad_pins {branch members others} {
   return $pins
 }
 
-# Every branch that is early by more than most of a buffer's delay is
-# delayed at its root, so that no branch's mean arrival lies more than about
-# one step below the latest one's. The tree builder balances gated against
-# free branches only coarsely.
+# Every branch that is early by more than half a buffer's delay is delayed
+# at its root, so that no branch's mean arrival lies more than about half a
+# step (10 ps) below the latest one's. The tree builder balances gated
+# against free branches only coarsely, and consecutive pipeline stages sit
+# on different gated branches, so their difference is hold or setup margin
+# at every stage transfer.
 proc ::ilm_clock::balance_branches {step} {
   set round 0
   while {1} {
@@ -442,7 +476,7 @@ proc ::ilm_clock::balance_branches {step} {
       set gap [expr {$latest - [dict get $means $branch]}]
       utl::info FLW 933 [format "Round %d: branch %-28s %4d sinks, mean %.1f ps, %.1f ps early" \
         $round $branch [llength $members] [dict get $means $branch] $gap]
-      if {$gap <= 0.8 * $step} {
+      if {$gap <= 0.5 * $step} {
         continue
       }
       set others {}
