@@ -21,9 +21,6 @@ set output_names {res* scan_out[*]}
 
 source constraints/partition.sdc
 
-# The lookup crossing has a hold budget of its own (specification, section
-# 13.3): flat timing of the routed first pass put the lookup data no
-# earlier than 57 ps after this partition's mean clock at FF, and the
-# budget keeps 27 ps of that, the header crossing's spare.
-set lookup_min 30
+# The lookup crossing has a hold budget of its own (specification,
+# section 13.3)
 set_input_delay {*}$outside -min $lookup_min [get_ports lkp*]

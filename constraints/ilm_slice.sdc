@@ -20,3 +20,7 @@ set input_names  {rst_n hdr_* scan_in[*]}
 set output_names {lkp_* scan_out[*]}
 
 source constraints/partition.sdc
+
+# The header crossing has a hold budget of its own (specification,
+# section 13.3)
+set_input_delay {*}$outside -min $header_min [get_ports hdr_*]

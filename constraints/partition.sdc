@@ -20,14 +20,7 @@ set_load 10 $crossing_outputs
 # Budgets
 # ----------------------------------------------------------------------------
 
-# Each side of a crossing owns 40% of the period, so the far side, the top's
-# route and the clock terms together take 60%.
-set crossing_max [expr {0.6 * $period}]
-
-# Earliest arrival after the mean clock, an estimate until the trees exist:
-# launch clock-to-output (30 ps) less tap spread, tree tolerance, launch port
-# skew, OCV on the unshared tree and flat timing (63 ps).
-set crossing_min -33
+source constraints/budgets.sdc
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -20,7 +20,22 @@ sdc  = ["constraints/ilm_slice.func.sdc"]
 name = "shift"
 sdc  = ["constraints/ilm_slice.shift.sdc"]
 
-# Partition budgets: 60% of the period at -max, -33 ps at -min (specification, section 13)
+# Partition budgets: 60% of the period at -max, -33 ps at -min (specification, section 13),
+# and -21 ps at -min for the header crossing (specification, section 13.3)
+[[timing.port]]
+name      = "hdr_*"
+modes     = ["func"]
+input_ns  = [-0.021, 0.5328]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "hdr_*"
+modes     = ["shift"]
+input_ns  = [-0.021, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
