@@ -8,7 +8,11 @@ source constraints/clock.sdc
 # Port environment
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without a driver, which write_timing_model would
+# otherwise fold into every arc
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
