@@ -54,9 +54,12 @@ track. The router's violations (1,310, run R3) lay on those crossings.
    SF6    SF4, channel 9.90 um and strip 10.10 um, macro clocks     overflow 715 after 20 iterations, east-
           two levels up                                             west in the corridor; not taken
    SF7    SF6 with a corridor of 8.64 um                            overflow 526 after 20 iterations
+   SF8    SF4 with macro clocks two levels up                       overflow 69 after 20 iterations; taken
+   SF9    SF4 with macro clocks one level up                        overflow 161 after 20 iterations
    =====  ========================================================  ==========================================
 
-SF4 is the floorplan of the specification (section 10.3). Its remaining
+SF4 with the macro clocks of SF8 is the floorplan of the specification
+(section 10.3). Its remaining
 overflow lies where the channel's vertical wiring enters the corridor, in
 gcells of 24 tracks. The wider channel of SF6 and SF7 moved the overflow
 into the corridor, which the narrower strip then fed more densely.
@@ -83,6 +86,8 @@ two are the crossing budgets and the branch balance of the closure plan.
    first pass (R5)        1,833       9.75%   56.38%
    SF6                    1,534       8.31%   54.43%
    SF7                    1,315       7.22%   53.65%
+   SF8                    1,224       6.76%   53.39%
+   SF9                    1,328       7.28%   53.69%
    =====================  ==========  ======  =============
 
 3 Expansion scan ends
@@ -93,4 +98,11 @@ stitched its chains as bands across the whole width (the top's scheme).
 The global route then overflowed on 59 gcell edges, all on one scan hop
 from lane 2's ``s11_stack[137]`` to lane 0's ``s12_word[109]``, over the
 lane 0 macro pair (trial SE1). The chains now keep to the north or south
-half and end on the rows between the macro pairs (section 10.7).
+half and end on the rows between the macro pairs (section 10.7). With
+that order and the macro clocks two levels up, the stock global route of
+trial SE2 ended without overflow::
+
+   Total          1254624        450939           35.94%             0 /  0 /  0
+
+and its tree held 5,400 hold buffers, 8.92% of the cell area (12.65% in the
+first pass, run R6), at 53.49% utilization.

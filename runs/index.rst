@@ -187,10 +187,14 @@ scripts.
                                         1,534 hold buffers, 8.31%, utilization 54.43%
    SF7     ilm_slice       cts, grt     SF6 with a corridor of 8.64 um: overflow 526; 1,315 hold
                                         buffers, 7.22%, utilization 53.65%
+   SF8     ilm_slice       cts, grt     SF4 with macro clocks two levels up: overflow 69 (20
+                                        iterations); 1,224 hold buffers, 6.76%, utilization 53.39%;
+                                        taken
+   SF9     ilm_slice       cts, grt     macro clocks one level up: overflow 161; 1,328, 7.28%
    SE1     ilm_expansion   cts, grt     scan pins west, chains as bands: 59 overflowed edges on one
                                         scan hop over a macro pair
-   SE2     ilm_expansion   cts          chains in halves, macro clocks two levels up: 5,400 hold
-                                        buffers, 8.92% (12.65% in R6), utilization 53.49%
+   SE2     ilm_expansion   cts, grt     chains in halves, macro clocks two levels up: overflow 0;
+                                        5,400 hold buffers, 8.92% (12.65% in R6), utilization 53.49%
    ======  ==============  ===========  ==============================================================
 
 2 Function runs
