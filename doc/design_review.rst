@@ -84,3 +84,57 @@ specification and covered as listed.
    S4    The stack and TTL returned with a punt       serious   A punted or dropped header keeps its received window,    model unit tests; bench run punts
          were not defined                                       depth, TTL and TC with strip 0 (section 4.7).
    ====  ===========================================  ========  =======================================================  ===========================================
+
+4 Review of the slice floorplan
+===============================
+
+The slice floorplan of the specification, section 10, was redesigned from
+its data flow for the closure pass. Before it was built, a reviewer who had
+no part in it was given only the requirements and the new floorplan
+section and tried to break it with worked cases: track counts at every
+cut, pin positions, the four slice contexts and the mirrored slices. The
+findings and what became of them are listed below.
+
+.. table:: Slice floorplan review
+
+   ====  ===========================  ========  ===================================================  ===================================================
+   Row   Finding                      Severity  Fix                                                  Covered by
+   ====  ===========================  ========  ===================================================  ===================================================
+   F1    Corridor over capacity: the  serious   Tried: node B's and the adjacency pair's upper row   global route of trials SF8 and SF10; the overflow
+         node read data and node                moved up 4.32 um, for a corridor of 12.0 um (trial   left by SF8 is open (records, closure trials)
+         registers need 176 of its              SF10). The overflow rose from 69 to 190 edges after
+         268 usable tracks before               20 iterations, north-south in the channel at the
+         any logic, and 128 raw                 corridor's mouth, so the corridor is not what
+         macro outputs cross node               binds; not taken. Open: keeping the bank select
+         B's column                             and its registers in the channel needs a region,
+                                                which the placer blocks for every other cell
+   F2    East strip dense: 1,800      moderate  Open. The placer keeps the strip's density below     global route of the trials (no overflow in the
+         slot registers take about              its limit at the cost of stage transfers in the      strip); routed density not yet measured
+         66% of the strip's area                corridor; a region for stages 4 and 5 in the
+                                                band's east part is the fix to try, since the
+                                                placer blocks a region for all other cells
+   F3    East-west cuts count M5      moderate  The cut table states that its tracks are raw; it     ``scripts/cut_table.tcl``; the reachable count is
+         over macros that nets                  is to be split by region (channel, strip, M5 over    not yet in the table
+         cannot reach: 69% and 72%              macros) with the reserve taken off
+         use, not 28% and 29%
+   F4    Section 10.6 kept the first  moderate  Origins, widths and edges renewed (62.232 um =       specification, section 10.6
+         pass's coordinates                     2,593 x 0.024 um, 155.76, 217.992, 72.576 um)
+   F5    Outlines rest on fewer hold  moderate  Outline table now holds the growth measured at the   floorplan check in CI (placed utilization inside
+         buffers; the die has 57 um2            tree stage of the trials (14.1% and 16.5%), and      the target window divided by 1.15); routed
+         to spare                               the floorplan check allows 15%                       utilization of the rebuild
+   F6    Pin access by straps and     moderate  Open. M5 pins now keep clear of the straps           floorplan check (pins on tracks); routed pin
+         macro edges undefined                  counted from the core corner (the first pass's       access not yet measured
+                                                script counted from the die corner and put 34 of
+                                                the slice's 328 M5 pins within 0.05 um of a strap)
+   F7    Slice clock pin inside the   minor     Open. Reserve the clock track on both edges          not covered
+         lookup pin span
+   F8    Header path differs between  minor     Open. Slices 1 and 3 get their headers over the      flat timing of the rebuilt block in all four
+         the slice contexts                     row channel; the budget covers the longer route,     contexts
+                                                hold the shorter
+   F9    Scan connection at the top   minor     Chains of every level are stitched to the top's 34   scan shift simulation through every chain; the
+         and the scan_out miss                  scan ports (section 10.7); scan paths are timed in   S9 miss is a function-mode path
+                                                both modes, so the expansion's scan pins now face
+                                                the top's scan ports
+   F10   Expansion clock tap off the  minor     The H-tree's far-channel branch serves the           tap report of the routed top (tap spread within
+         H-tree's symmetry                      expansion tap with padding to the common arrival     20 ps at SS and FF)
+   ====  ===========================  ========  ===================================================  ===================================================

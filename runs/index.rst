@@ -191,6 +191,8 @@ scripts.
                                         iterations); 1,224 hold buffers, 6.76%, utilization 53.39%;
                                         taken
    SF9     ilm_slice       cts, grt     macro clocks one level up: overflow 161; 1,328, 7.28%
+   SF10    ilm_slice       cts, grt     SF8 with a corridor of 12.0 um (review finding F1): overflow
+                                        190; not taken
    SE1     ilm_expansion   cts, grt     scan pins west, chains as bands: 59 overflowed edges on one
                                         scan hop over a macro pair
    SE2     ilm_expansion   cts, grt     chains in halves, macro clocks two levels up: overflow 0;
