@@ -293,7 +293,10 @@ the expansion partition at mid-height of its west edge (y = 118.428 um). The
 top's clock pin is in the channel between the slice rows on the west edge,
 where the root buffer of the top tree is planned.
 
-The insertion delay at any register is at most 595 ps at the slow corner.
+The skew target inside a partition is 10 ps between the mean arrivals of
+its branches at the slow corner, with the registers of a branch as the
+tree builder leaves them. The insertion delay at any register is at most
+595 ps at the slow corner.
 It is split between the top's H-tree, from the clk port to the taps, and the
 partition trees, from their clock pins to the registers. The partitions
 share one target latency, the mean register clock arrival at the slow
@@ -326,8 +329,13 @@ by the project's clock hooks in four steps:
    edges in the expansion partition's first route.
 3. The tree builder balances gated against ungated branches only coarsely.
    Each branch (every clock gate's subtree and the ungated tree) whose mean
-   arrival is more than about one buffer delay (16 ps) below the latest
+   arrival is more than half a buffer delay (10 ps) below the latest
    branch's gets a BUFx2 at its root, until no branch is that early.
+   Consecutive pipeline stages sit on different gated branches, so the
+   difference between their means is hold or setup margin at every stage
+   transfer. In the first pass, with a threshold of 16 ps, the slice's
+   branches ended 15.4 ps apart, and about 610 of its tree-stage hold
+   buffers sat on stage transfers (trial SF6).
 4. Buffers at the clock pin lengthen the whole tree until the mean register
    arrival at the slow corner is within 10 ps of the common target, and the
    last one is sized to come nearest. One buffer adds about 20 ps, so a
