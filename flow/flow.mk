@@ -35,7 +35,7 @@ reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 # ----------------------------------------------------------------------------
 
 define level_rules
-.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed final-eco clean)
+.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route final-eco clean)
 synth-$(1):
 	$$(call orfs,$(1)) $(call results,$(1))/1_2_yosys.v
 
@@ -75,6 +75,13 @@ picture-$(1): place-$(1)
 picture-routed-$(1):
 	ILM_DATABASE=$(call results,$(1))/6_final.odb ILM_PICTURE=$(FLOW_BUILD)/pictures/$(1)_routed \
 	  QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/picture.tcl RUN_LOG_NAME_STEM=6_final_picture
+
+# The last setup, hold and design-rule fixes on the routed database, with
+# only the changed cells' nets routed again (flow/scripts/eco_route.tcl).
+# Not yet a stage of finish: its detailed route took as long as a full one
+# (record, closure trials).
+eco-route-$(1):
+	$$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 
 # Fixes to the filled database of a routed level (nets named like an
 # instance, supply pins off the grid), then the final report and GDS again

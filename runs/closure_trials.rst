@@ -109,3 +109,31 @@ trial SE2 ended without overflow::
 
 and its tree held 5,400 hold buffers, 8.92% of the cell area (12.65% in the
 first pass, run R6), at 53.49% utilization.
+
+4 Post-route ECO
+================
+
+``flow/scripts/eco_route.tcl`` repairs a routed database between detailed
+routing and the filler step: it estimates parasitics on an incremental
+global route, runs ``repair_design`` and the setup and hold repairs at 5%
+of buffers each, keeps every unchanged cell locked through legalization,
+removes the wires of the nets on added, resized or moved cells, and routes
+them again. It was tried on the first pass's routed expansion partition
+(run R6's ``5_2_route.odb``) at two threads (trial EC1)::
+
+   [INFO FLW-0950] Before the ECO
+   worst slack max -35.77
+   worst slack min -30.13
+   final |      99 |     304 |        0 |      0 |     0 |    -0.1% |    0.016 | ...
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   [INFO FLW-0951] 1106 cells changed, 2211 nets to route again
+
+Setup repair reached +0.016 ns on the estimate with 303 threshold swaps
+and 99 buffers removed. Hold repair stopped at -30.2 ps on scan-in pins
+after one buffer. The detailed route that followed took 56 minutes for
+90% of its first pass and had 1,747 violations there, so the trial was
+stopped: the router works over the whole block, however few nets lost
+their wires. Two changes followed: a swap between threshold flavours no
+longer counts as a change (303 of the 1,106 cells), and the stage is not
+part of ``finish`` until its route is shown to converge. The hold misses on
+scan-in pins need their own look before an ECO takes them.

@@ -193,6 +193,9 @@ scripts.
    SF9     ilm_slice       cts, grt     macro clocks one level up: overflow 161; 1,328, 7.28%
    SF10    ilm_slice       cts, grt     SF8 with a corridor of 12.0 um (review finding F1): overflow
                                         190; not taken
+   EC1     ilm_expansion   route, eco   post-route ECO on R6: setup -35.8 to +0.0 ps (estimated), hold
+                                        -30.2 ps left; its detailed route stopped after 56 minutes
+                                        (1,747 violations at 90% of the first pass)
    SE1     ilm_expansion   cts, grt     scan pins west, chains as bands: 59 overflowed edges on one
                                         scan hop over a macro pair
    SE2     ilm_expansion   cts, grt     chains in halves, macro clocks two levels up: overflow 0;
