@@ -56,6 +56,10 @@ track. The router's violations (1,310, run R3) lay on those crossings.
    SF7    SF6 with a corridor of 8.64 um                            overflow 526 after 20 iterations
    SF8    SF4 with macro clocks two levels up                       overflow 69 after 20 iterations; taken
    SF9    SF4 with macro clocks one level up                        overflow 161 after 20 iterations
+   SF11   SF8 with a partial blockage of 40% over the corridor's    stopped in detailed placement (DPL-0033,
+          mouth (16.9 to 30.0, 34 to 52 um), made with the macros   112 cells outside rows): the tap step
+                                                                    cut the rows round the blockage; it is
+                                                                    to be made after the tap cells
    SF10   SF8 with a corridor of 12.0 um (upper row of node B and   overflow 190 after 20 iterations, north-
           the adjacency pair 4.32 um higher), lookup pins 2.16 um   south in the channel at the corridor's
           higher                                                    mouth; not taken

@@ -167,6 +167,23 @@ the record.
                                                    edges
    ======  ==============  =========  ===========  ==============================================================
 
+The closure rebuild (record, closure rebuild) is ``make signoff`` from a
+fresh clone of commit 7e9077c.
+
+.. table:: Closure rebuild
+
+   ======  ==============  =========  ===========  ==============================================================
+   Run     Level           Commit     Stage        Result
+   ======  ==============  =========  ===========  ==============================================================
+   R8      ilm_slice       7e9077c    finish       global route 216 overflowed edges; 265 router violations
+                                                   after 10 passes (1,310 in R5); hold buffers 7.25%,
+                                                   utilization 53.61%
+   S10     ilm_slice       7e9077c    sign-off     FAIL on two stale pending rows; setup -46.9 ps (SS), hold
+                                                   -105.9 ps (FF), IR 1.12% and 1.03%, 19 lvs shorts; --record
+   R9      ilm_expansion   7e9077c    finish       global route 0 overflow; 1 router violation after 20 passes
+                                                   (67 in R6); hold buffers 11.27%, utilization 54.95%
+   ======  ==============  =========  ===========  ==============================================================
+
 The closure trials (record, closure trials) set the slice floorplan, the
 macro clocks and the expansion partition's scan ends. They ran on the new
 outline from the RTL of commit 98a9061 with the working tree's flow
@@ -191,6 +208,8 @@ scripts.
                                         iterations); 1,224 hold buffers, 6.76%, utilization 53.39%;
                                         taken
    SF9     ilm_slice       cts, grt     macro clocks one level up: overflow 161; 1,328, 7.28%
+   SF11    ilm_slice       place        partial blockage at the corridor mouth: DPL-0033, the tap step
+                                        cut rows round it; to be made after the tap cells
    SF10    ilm_slice       cts, grt     SF8 with a corridor of 12.0 um (review finding F1): overflow
                                         190; not taken
    EC1     ilm_expansion   route, eco   post-route ECO on R6: setup -35.8 to +0.0 ps (estimated), hold
@@ -219,6 +238,11 @@ The function runs of the sign-off command are listed below.
    V1       all three       1946cb0    coverage, bench, mutants         pass; coverage 100% lines and branches; mutants 30, 29
                                                                          and 27 of 30; four-state and scan shift pass
    V2       all three       83241bd    four-state, scan shift           pass; all 34 chains shift through the routed netlists
+   F5       all three       f0704e7    mutants                          pass; 30 of 30 at every level (the expansion partition
+                                                                         by its own bench for one of them; 29 of 30 by the
+                                                                         top's bench alone)
+   F6       pilica_ilm      69958d2    lock, design, bench, coverage,   pass; the north station's copy register; 30 of 30
+                                        mutants
    =======  ==============  =========  ===============================  =====================================================
 
 3 Records
@@ -243,6 +267,8 @@ The runs that decided something have their own records:
 - second_pass_trials: the top's drop and its stand-in script, the slice
   macro orientation, the slice's hold buffers and the expansion tree's
   gate clusters.
+- closure_rebuild: make signoff with the closure floorplan, the slice to
+  sign-off and the expansion partition to detailed routing.
 - closure_trials: the slice floorplan from its data flow, the macro clocks
   and the expansion partition's scan ends.
 - verification: coverage, the four-state simulation and the scan shift
