@@ -83,10 +83,26 @@ hold buffers, 11.27% of its cell area, against 5,400 (8.92%) after its
 tree in trial SE2: the repair on the global route added about 1,600. Its
 utilization is 54.95%, inside the window (first pass 58.76%).
 
+The partition's sign-off run in ``make signoff`` (run S11) had finished
+its timing, electrical, IR and routing checks when these results were
+taken::
+
+   fail setup/func/SS: -0.058567 ns (at least 0), lkp1_stack[198] to
+        u_lane1.s9_stack[198]$_DFF_P_/D; 7 of 20886 endpoints miss
+   fail hold/func/FF: -0.013525 ns (at least 0), scan_in[5] to
+        u_lane3.s11_handle[29]$_DFF_P_/SI; 7 of 20886 endpoints miss
+   fail slew/func/SS: 42 pins over; worst u_lane3.s10_stack[225]$_DFF_P_/SE
+        0.3436 ns (at most 0.32)
+
+The drop is now within the 1.0% share, and the LVS shorts, the scan port
+buffers and the router's shorts of the first pass are gone, so those
+pending rows were removed; each of the four had failed only as a pending
+row with nothing under it.
+
 3 What did not run
 ==================
 
-The top level, its sign-off, the expansion partition's sign-off, the
-project's checks and the hand-off views of this rebuild had not run when
-the results were taken: the top needs the routed partitions' views, and
-the expansion partition's detailed route has 20 passes.
+The top level, its sign-off, the rest of the expansion partition's
+sign-off, the project's checks and the hand-off views of this rebuild had
+not finished when the results were taken. The top was in global routing
+on the routed partitions' views.

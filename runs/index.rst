@@ -182,6 +182,9 @@ fresh clone of commit 7e9077c.
                                                    -105.9 ps (FF), IR 1.12% and 1.03%, 19 lvs shorts; --record
    R9      ilm_expansion   7e9077c    finish       global route 0 overflow; 1 router violation after 20 passes
                                                    (67 in R6); hold buffers 11.27%, utilization 54.95%
+   S11     ilm_expansion   7e9077c    sign-off     partial at the stop: setup -58.6 ps (7 endpoints), hold
+                                                   -13.5 ps (FF), drop within 1.0%, 1 M4 short, 42 SE pins
+                                                   over the slew limit
    ======  ==============  =========  ===========  ==============================================================
 
 The closure trials (record, closure trials) set the slice floorplan, the

@@ -32,9 +32,11 @@ then started from a fresh clone of commit 7e9077c (record
 `runs/closure_rebuild.rst`): the slice routed with 265 router violations
 (1,310 in the first pass) and its full sign-off run S10 misses setup by
 46.9 ps and hold by 105.9 ps, with no timing repair after routing yet; the
-expansion partition routed with one violation (67). Its sign-off, the top
-level and the project's checks of this rebuild had not finished when this
-was written, so their figures below are still the first pass's.
+expansion partition routed with one violation (67), and its sign-off run
+S11 had reached setup -58.6 ps and hold -13.5 ps on 7 endpoints each, with
+its drop inside the 1.0% share. The rest of that run, the top level and
+the project's checks of this rebuild had not finished when this was
+written, so the top's figures below are still the first pass's.
 
 ## Targets and measured results
 
@@ -55,16 +57,16 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion each in the slice and the top | 1946cb0, run V1 |
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
-| Partition timing, extracted | met at SS and FF | slice: setup -46.9 ps (SS), hold -105.9 ps (FF) (misses; first pass -300.0 and -211.4 ps); expansion (first pass): setup -31.7 ps, hold -32.0 ps (FF) (misses) | 7e9077c, run S10; bde11b3, run S6 |
+| Partition timing, extracted | met at SS and FF | slice: setup -46.9 ps (SS), hold -105.9 ps (FF) (misses; first pass -300.0 and -211.4 ps); expansion: setup -58.6 ps, hold -13.5 ps (FF), 7 endpoints each (misses; first pass -31.7 and -32.0 ps on 236 and 738) | 7e9077c, runs S10, S11 |
 | Top timing on partition views | met at SS and FF | on the routed partition views: setup -111.6 ps, outputs -173.9 ps; hold -28.0 ps (SS), -43.5 ps (FF) (misses); on the tree-stage views (S5): setup -222.2 ps | 4fae07d, run S9 |
 | Flat timing across both levels | met at SS and FF, extracted parasitics | setup -300.0 ps (SS), +2.0 ps (FF); hold -193.2 ps (SS), -211.4 ps (FF) (misses; worst paths inside the slices) | 4fae07d, run FT3 (FT2 on the tree-stage top: FF setup +55.4 ps) |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 763.9 ps (SS) and 569.3 ps (FF); skew 282.7 ps (SS) and 264.8 ps (FF) (misses: the slices' s7 gated branch) | 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
 | H-tree tap spread | 20 ps at SS and FF | 17.5 ps (SS) and 15.9 ps (FF) over all 11 taps, at the partition clock pins and the local tree roots | 5a7d4cc, run H3 |
-| Hold buffers | under 10% of cell area | ilm_slice 7.25% routed (R8; 9.75% in the first pass); ilm_expansion 8.92% at the tree stage (trial SE2; 12.65% routed in the first pass); pilica_ilm 9.22% (first pass); whole block not yet measured on the rebuild | 7e9077c, run R8; trial SE2; 4fae07d, run R7 |
-| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.61% routed (R8; 56.39% in the first pass); ilm_expansion 53.49% at the tree stage (trial SE2; 58.76% routed in the first pass) | 7e9077c, run R8; trial SE2 |
+| Hold buffers | under 10% of cell area | ilm_slice 7.25% routed (R8; 9.75% in the first pass); ilm_expansion 11.27% routed (R9, miss; 8.92% at the tree stage of trial SE2, 12.65% in the first pass); pilica_ilm 9.22% (first pass); whole block not yet measured on the rebuild | 7e9077c, runs R8, R9; 4fae07d, run R7 |
+| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.61% routed (R8; 56.39% in the first pass); ilm_expansion 54.95% routed (R9; 58.76% in the first pass) | 7e9077c, runs R8, R9 |
 | Global route | no overflow | ilm_slice 216 edges (R8; 2,978 in the first pass), ilm_expansion 0 (R9), pilica_ilm 389 (first pass, run R7) | 7e9077c, runs R8, R9; 4fae07d, run R7 |
-| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 1.12% (VDD), 1.03% (VSS) (run S10, misses); ilm_expansion 0.88%, 1.02% (first pass, run S6); pilica_ilm 19.5%, 17.2% in the sign-off, whose analyzer draws each partition's current at its middle row; 12.35%, 9.34% with the current spread (`scripts/top_ir.py`, trial IR1) (all over). The new top grid and bump array give 1.56% and 1.75% by the script on the placed first-pass top, not yet routed | runs S10, S6, S5; trials IR1, IR7 |
+| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 1.12% (VDD), 1.03% (VSS) (run S10, misses); ilm_expansion within 1.0% (run S11); pilica_ilm 19.5%, 17.2% in the sign-off, whose analyzer draws each partition's current at its middle row; 12.35%, 9.34% with the current spread (`scripts/top_ir.py`, trial IR1) (all over). The new top grid and bump array give 1.56% and 1.75% by the script on the placed first-pass top, not yet routed | runs S10, S11, S5; trials IR1, IR7 |
 | SLVT share | at most 32% of cells | ilm_slice 12.7%, ilm_expansion 4.4%, pilica_ilm 2.0% | 83241bd, runs R1, R3, R4 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
@@ -108,6 +110,8 @@ Open, in order of importance:
 - Hold buffers: the slice's stage transfers between gated branches still
   take about 610 of its tree-stage buffers (trial SF6); the branch balance
   is now within 10 ps. The reset and scan inputs keep the -33 ps estimate.
+  The routed expansion partition holds 11.27% (run R9) against 8.92% after
+  its tree: its repair on the global route added about 1,600 buffers.
 - The post-route ECO stage (`flow/scripts/eco_route.tcl`) is written and
   was tried on the first pass's routed expansion partition; it is not yet
   part of `make signoff`, since its detailed route took as long as a full
@@ -123,8 +127,9 @@ Open, in order of importance:
   `scripts/top_ir.py` (`make check-top-ir`) stands in. The new grid and 35
   bumps gave 1.56% and 1.75% by the script on the placed first-pass top
   (trial IR7), against the 1.5% share; not yet measured routed.
-- Partition grids: the first pass dropped 1.01% (slice, VDD) and 1.02%
-  (expansion, VSS) against the 1.0% share.
+- The slice's grid drops 1.12% (VDD) and 1.03% (VSS) against the 1.0%
+  share, worst at the east strip (run S10); the expansion partition's is
+  within it (run S11).
 - Review findings F2, F3, F6, F7 and F8 (slice floorplan) are open, and the
   hand-off writes one SPEF per level rather than one per corner.
 - The plan's mirrored-edge rule is listed as misstating the requirements,
