@@ -104,5 +104,12 @@ row with nothing under it.
 
 The top level, its sign-off, the rest of the expansion partition's
 sign-off, the project's checks and the hand-off views of this rebuild had
-not finished when the results were taken. The top was in global routing
-on the routed partitions' views.
+not finished when the results were taken. The top's global route on the
+routed partitions' views (run R10) had ended and its detailed route was
+running. Global routing left 332 overflowed edges (first pass 389), 149 of
+them on M6 and 99 on M7; of the 151 in its congestion report, 111 are
+east-west in the north strip, which thus stays the top's congestion::
+
+   M6              577490        127240           22.03%             3 /  1 / 149
+   M7             1055613        380669           36.06%             1 /  2 / 99
+   Total          3038409       1136665           37.41%             7 /  4 / 332

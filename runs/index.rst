@@ -185,6 +185,8 @@ fresh clone of commit 7e9077c.
    S11     ilm_expansion   7e9077c    sign-off     partial at the stop: setup -58.6 ps (7 endpoints), hold
                                                    -13.5 ps (FF), drop within 1.0%, 1 M4 short, 42 SE pins
                                                    over the slew limit
+   R10     pilica_ilm      7e9077c    grt          global route on the routed views: 332 overflowed edges (389
+                                                   in R7), 111 of the reported 151 east-west in the north strip
    ======  ==============  =========  ===========  ==============================================================
 
 The closure trials (record, closure trials) set the slice floorplan, the

@@ -117,10 +117,12 @@ Open, in order of importance:
   part of `make signoff`, since its detailed route took as long as a full
   one (trial EC1). The slice's hold misses after routing (stage transfers
   between gated branches, run S10) are what it must take first.
-- The top: the output paths of the south station (run S9, -155 ps on
-  `res2_stack`) need the lane registers placed at their pins; the north
-  strip's east-west wiring, the H-tree and the tap report are to be
-  measured again on the new outline.
+- The top: on the new outline its global route still overflows on 332
+  edges, 111 of the reported 151 east-west in the north strip (run R10),
+  after the per-lane copy register; the strip's east-west wiring must be
+  counted against its tracks. The output paths of the south station (run
+  S9, -155 ps on `res2_stack`) need the lane registers placed at their
+  pins. The H-tree and the tap report are to be measured on the routed top.
 - The top's static drop stays open with a 'tool:' reason: the sign-off's
   analyzer draws each partition's whole current where the partition's M5
   pins cross its middle row (specification, section 12.4), and
