@@ -314,7 +314,7 @@ proc check_pins {level block settings} {
 # ----------------------------------------------------------------------------
 
 proc check_macros {level block settings} {
-  global partitions origin_pitch
+  global partitions origin_pitch macro_orientations
 
   set problems {}
   set pitch [to_dbu $origin_pitch]
@@ -342,11 +342,12 @@ proc check_macros {level block settings} {
     if {$x0 < $cx0 || $y0 < $cy0 || $x1 > $cx1 || $y1 > $cy1} {
       lappend problems "$name lies outside the core"
     }
-    if {$orientation ni {R0 MY}} {
-      lappend problems "$name is $orientation, not R0 or MY"
-    }
-
-    if {[dict size $expected] == 0} {
+    if {$level ne "pilica_ilm"} {
+      if {![dict exists $macro_orientations $level $name]} {
+        lappend problems "$name has no planned orientation"
+      } elseif {$orientation ne [dict get $macro_orientations $level $name]} {
+        lappend problems "$name is $orientation, not [dict get $macro_orientations $level $name]"
+      }
       continue
     }
     if {![dict exists $expected $name]} {
@@ -379,7 +380,7 @@ proc check_macros {level block settings} {
   if {$level eq "pilica_ilm"} {
     set summary "$macros partitions placed R0 and MY as planned, origins on the $origin_pitch um pitch"
   } else {
-    set summary "$macros macros placed R0 or MY inside the core"
+    set summary "$macros macros placed inside the core in their planned orientations"
   }
   return [list $problems $summary]
 }

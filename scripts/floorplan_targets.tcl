@@ -66,6 +66,30 @@ set pin_order {
 }
 
 # ----------------------------------------------------------------------------
+# Macro orientations
+# ----------------------------------------------------------------------------
+
+# Node A's and node B's lower macros are turned over, so that the read data
+# of all four node macros leaves next to the corridor (specification,
+# section 10.3)
+set macro_orientations {
+  ilm_slice {
+    u_node_a0.u_macro          R180
+    u_node_a1.u_macro          MY
+    u_node_b0.u_macro          MX
+    u_node_b1.u_macro          R0
+    u_adjacency_a.u_macro      MY
+    u_adjacency_b.u_macro      MY
+  }
+  ilm_expansion {
+    u_lane0.u_binding.u_macro  R0
+    u_lane1.u_binding.u_macro  R0
+    u_lane2.u_binding.u_macro  MY
+    u_lane3.u_binding.u_macro  MY
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Partitions of the top
 # ----------------------------------------------------------------------------
 

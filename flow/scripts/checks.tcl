@@ -84,6 +84,11 @@ proc ::checks::macros {} {
   set micron [$block getDbUnitsPerMicron]
   set core   [$block getCoreArea]
   set boxes  {}
+  switch $::env(DESIGN_NAME) {
+    ilm_slice     { set placements $::plan::slice_macros }
+    ilm_expansion { set placements $::plan::expansion_macros }
+    pilica_ilm    { set placements $::plan::partitions }
+  }
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -92,8 +97,9 @@ proc ::checks::macros {} {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
       fail "Macro $name is not fixed ([$inst getPlacementStatus])"
     }
-    if {[$inst getOrient] ni {R0 MY}} {
-      fail "Macro $name is placed [$inst getOrient], not R0 or MY"
+    set planned [lindex [dict get $placements $name] 2]
+    if {[$inst getOrient] ne $planned} {
+      fail "Macro $name is placed [$inst getOrient], not $planned"
     }
     set box [$inst getBBox]
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||

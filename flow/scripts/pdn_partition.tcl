@@ -33,6 +33,6 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # The fakerams have their supplies as M4 bars across the whole macro, so the
 # core straps that cross a macro land on every bar.
-define_pdn_grid -name macro -voltage_domains CORE -macro -orient {R0 MY} \
+define_pdn_grid -name macro -voltage_domains CORE -macro -orient {R0 MY MX R180} \
   -halo {0.5 0.5 0.5 0.5} -default
 add_pdn_connect -grid macro -layers {M4 M5}

@@ -38,11 +38,14 @@ namespace eval ::plan {
   # reach, and the band above them is deeper. Node B and the adjacency pair
   # leave a corridor of full-width rows between their rows, which carries
   # the node read data from the channel east to the slot region
-  # (specification, section 10.3).
+  # (specification, section 10.3). The lower node macros are turned over,
+  # so that the read-data pins of all four node macros stand next to the
+  # corridor's mouth; their origins move by half a track so that the
+  # turned pins stay on the M4 tracks.
   variable slice_macros {
-    u_node_a0.u_macro     {0.216  0.288  MY}
-    u_node_a1.u_macro     {0.216  42.288 MY}
-    u_node_b0.u_macro     {25.758 0.288  R0}
+    u_node_a0.u_macro     {0.216  0.312  R180}
+    u_node_a1.u_macro     {0.216  42.336 MY}
+    u_node_b0.u_macro     {25.758 0.312  MX}
     u_node_b1.u_macro     {25.758 49.968 R0}
     u_adjacency_a.u_macro {42.478 0.288  MY}
     u_adjacency_b.u_macro {42.478 49.968 MY}
