@@ -416,8 +416,10 @@ proc ::ilm_clock::mean {values} {
 }
 
 # Input pins at which a buffer delays one branch and nothing else: the input
-# of the deepest driver shared by all its sinks if no other branch uses it,
-# or else the inputs of that driver's loads on the branch
+# of the first driver on the way down that all its sinks share and no other
+# branch uses (the clock gate of a gated branch), or else the inputs of the
+# deepest shared driver's loads on the branch. A pad ahead of the gate also
+# gives the gate's enable the delay that the branch takes.
 proc ::ilm_clock::pad_pins {branch members others} {
   set chains [lmap member $members {lindex $member 1}]
   set common [lindex $chains 0]
@@ -434,10 +436,11 @@ proc ::ilm_clock::pad_pins {branch members others} {
   foreach inst $others {
     dict set shared $inst 1
   }
-  if {$depth > 0 && ![dict exists $shared [lindex $common end]]} {
-    set inst [lindex $common end]
-    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-    return [list [$inst findITerm $pin]]
+  foreach inst $common {
+    if {![dict exists $shared $inst]} {
+      set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      return [list [$inst findITerm $pin]]
+    }
   }
   set pins {}
   foreach member $members {
@@ -458,10 +461,12 @@ proc ::ilm_clock::pad_pins {branch members others} {
 
 # Every branch that is early by more than half a buffer's delay is delayed
 # at its root, so that no branch's mean arrival lies more than about half a
-# step (10 ps) below the latest one's. The tree builder balances gated
-# against free branches only coarsely, and consecutive pipeline stages sit
-# on different gated branches, so their difference is hold or setup margin
-# at every stage transfer.
+# step (10 ps) from the latest branch's mean before balancing. The tree
+# builder balances gated against free branches only coarsely, and
+# consecutive pipeline stages sit on different gated branches, so their
+# difference is hold or setup margin at every stage transfer. The target
+# stays fixed, since a pad can overshoot it by half a step, and a moving
+# target was chased upwards round after round.
 proc ::ilm_clock::balance_branches {step} {
   set round 0
   while {1} {
@@ -470,7 +475,9 @@ proc ::ilm_clock::balance_branches {step} {
     dict for {branch members} $found {
       dict set means $branch [mean [lmap member $members {lindex $member 2}]]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    if {$round == 0} {
+      set latest [tcl::mathfunc::max {*}[dict values $means]]
+    }
     set padded 0
     dict for {branch members} $found {
       set gap [expr {$latest - [dict get $means $branch]}]

@@ -11,9 +11,14 @@
 # can still capture late. The chains keep their flops, ends and ports, and
 # the runs span a few um, so the scan wiring hardly grows. Shift timing has
 # the 10 ns test period for the longer SI wires.
-
+#
+# Each hop between runs captures late by up to the spread of the run's
+# arrivals, and took two to three delay cells in hold repair (runs of 12
+# left 72 such hops a chain of 847 and about 2,500 cells on SI pins in the
+# expansion partition). Runs of 32 leave a third of those hops, for hops of
+# a few um more inside a run.
 namespace eval ::scan_reorder {
-  variable window 12
+  variable window 32
 }
 
 proc ::scan_reorder::is_flop {inst} {
