@@ -34,15 +34,10 @@ export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # Routing
 # ----------------------------------------------------------------------------
 
-# The first pass goes on to detailed routing with what global routing
-# leaves over, so that its figures are measured; the overflow is a listed
-# miss of the slice floorplan.
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 40 -congestion_report_iter_step 20 -verbose -allow_congestion
-# Eleven passes (0 to 10) left 1,310 violations (run R3, 10 threads). From
-# the fifth on the count fell by about 5% a pass, at the places where global
-# routing overflows.
-export DETAILED_ROUTE_END_ITERATION = 10
-# The router's incremental passes refuse a route with overflow (GRT-0232),
-# so timing is repaired after the tree only
+# The floorplan of trial SF12 routes globally without overflow, so timing is
+# repaired on the global route as in the expansion partition
+export ILM_GRT_REPAIR               = 1
+export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_INCREMENTAL_REPAIR      = 1
