@@ -50,6 +50,12 @@ finish-$(1):
 	   [ ! $(call results,$(1))/5_1_grt.odb -nt $(call results,$(1))/4_cts.odb ]; then \
 	  $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/global_route_open.tcl RUN_LOG_NAME_STEM=5_1_grt_open || exit 1; \
 	fi
+	$$(call orfs,$(1)) $(call results,$(1))/5_2_route.odb
+	if [ ! $(call results,$(1))/5_2_eco.done -nt $(call results,$(1))/5_1_grt.odb ]; then \
+	  rm -f $(call results,$(1))/5_2_route_pre_eco.odb; \
+	  $$(MAKE) --no-print-directory -f $(FLOW_MK) eco-route-$(1) && \
+	  touch $(call results,$(1))/5_2_eco.done || exit 1; \
+	fi
 	$$(call orfs,$(1)) finish
 	if [ ! $(call results,$(1))/6_0_final_eco.done -nt $(call results,$(1))/6_1_fill.odb ]; then \
 	  $$(MAKE) --no-print-directory -f $(FLOW_MK) final-eco-$(1) && \
@@ -78,9 +84,11 @@ picture-routed-$(1):
 
 # The last setup, hold and design-rule fixes on the routed database, with
 # only the changed cells' nets routed again (flow/scripts/eco_route.tcl).
-# Not yet a stage of finish: its detailed route took as long as a full one
-# (record, closure trials).
+# Run again by hand, it starts from the database that the router wrote.
 eco-route-$(1):
+	[ -f $(call results,$(1))/5_2_route_pre_eco.odb ] || \
+	  cp $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_route_pre_eco.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
 	$$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 
 # Fixes to the filled database of a routed level (nets named like an

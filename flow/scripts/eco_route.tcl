@@ -2,15 +2,19 @@
 # eco_route.tcl : last timing and rule fixes on the routed database
 # ============================================================================
 
-# Runs between detailed routing and the filler step on 5_2_route.odb, and
-# keeps the database it started from as 5_2_route_pre_eco.odb. Only cells
-# that the repair adds, resizes or moves have their nets rerouted; the rest
-# of the routing stays. A miss that needs more than a few hundred cells goes
-# back to the stage that caused it.
+# Runs between detailed routing and the filler step, from the router's
+# database kept as 5_2_route_pre_eco.odb, and writes 5_2_route.odb. The
+# repair reads parasitics extracted from the routed wires at every corner,
+# so that it sees the misses that sign-off sees. Only cells that the repair adds,
+# resizes to another footprint or moves lose their nets' wires, which are
+# routed again; a swap between threshold flavours keeps its wires. A miss
+# that needs more than a few hundred cells goes back to the stage that
+# caused it: past ILM_ECO_MAX_CELLS the step leaves the routed database as
+# it was, so that sign-off measures the misses.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 set block [ord::get_db_block]
-exec cp $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+set max_cells [expr {[info exists ::env(ILM_ECO_MAX_CELLS)] ? $::env(ILM_ECO_MAX_CELLS) : 400}]
 
 # Constraints against the built tree
 set ::clock_tree_built 1
@@ -21,24 +25,39 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
+# Parasitics of the routed wires, extracted in a session of their own by
+# eco_extract.tcl, since the extractor rewrites the wires of the database
+# it reads. One set of rules serves both corners.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
+}
+
+proc eco_report {title} {
+  utl::info FLW 950 $title
+  report_worst_slack -max -digits 4
+  report_worst_slack -min -digits 4
+  report_tns -digits 4
+  report_check_types -max_slew -max_capacitance -violators
+}
+eco_report "Before the ECO, on extracted parasitics"
+
 # Cells as routed
 set routed [dict create]
 foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Repair on the global route's parasitics
+# The repairs. The design rules take a margin, since new wires are not yet
+# extracted; setup first tries the same footprints (threshold swaps, which
+# keep the wires), then the full set of moves.
 global_route -start_incremental
-estimate_parasitics -global_routing
-utl::info FLW 950 "Before the ECO"
-report_worst_slack -max
-report_worst_slack -min
+set slew_margin [expr {[info exists ::env(ILM_ECO_SLEW_MARGIN)] ? $::env(ILM_ECO_SLEW_MARGIN) : 10}]
+repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 2 -repair_tns 100 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin 2 -repair_tns 100 -max_buffer_percent 1 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose
 
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 5
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
-
-# Unchanged cells stay where they are
+# Unchanged cells, and cells that kept their footprint, stay where they are
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -46,21 +65,25 @@ foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {![dict exists $routed $name]} {
     lappend changed $inst
-  } elseif {[dict get $routed $name] ne $now} {
-    # A swap between threshold flavours keeps the footprint and the wires
+    continue
+  }
+  if {[dict get $routed $name] ne $now} {
     lassign [dict get $routed $name] master x y orient
     regsub {_ASAP7_75t_(R|L|SL)$} $master {} family
     regsub {_ASAP7_75t_(R|L|SL)$} [lindex $now 0] {} now_family
     if {$family ne $now_family || [lrange $now 1 end] ne [list $x $y $orient]} {
       lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      continue
     }
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+if {[llength $changed] > $max_cells} {
+  utl::warn FLW 953 "[llength $changed] cells changed, more than $max_cells: the routed database stays as it was"
+  exit
 }
 detailed_placement
 foreach inst $locked {
@@ -94,12 +117,18 @@ foreach net $nets {
 utl::info FLW 951 "[llength $changed] cells changed, [llength $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-detailed_route {*}$arguments
+set start [clock seconds]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+utl::info FLW 954 "ECO detailed route took [expr {[clock seconds] - $start}] s"
 
-estimate_parasitics -global_routing
-utl::info FLW 952 "After the ECO"
-report_worst_slack -max
-report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# Slack on the new wires, once the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_eco_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_after.spef
+}
+eco_report "After the ECO, on extracted parasitics"
