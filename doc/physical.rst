@@ -102,13 +102,26 @@ the resolve logic. The macros are placed as below (slice coordinates).
    =====================  ===============  ==========  =======  ===========  ============
    Instance               Macro            x           y        Orientation  Pins face
    =====================  ===============  ==========  =======  ===========  ============
-   u_node_a0.u_macro      fakeram_256x64   0.216       0.288    MY           channel
-   u_node_a1.u_macro      fakeram_256x64   0.216       42.288   MY           channel
-   u_node_b0.u_macro      fakeram_256x64   25.758      0.288    R0           channel
+   u_node_a0.u_macro      fakeram_256x64   0.216       0.312    R180         channel
+   u_node_a1.u_macro      fakeram_256x64   0.216       42.336   MY           channel
+   u_node_b0.u_macro      fakeram_256x64   25.758      0.312    MX           channel
    u_node_b1.u_macro      fakeram_256x64   25.758      49.968   R0           channel
    u_adjacency_a.u_macro  fakeram7_256x32  42.478      0.288    MY           east strip
    u_adjacency_b.u_macro  fakeram7_256x32  42.478      49.968   MY           east strip
    =====================  ===============  ==========  =======  ===========  ============
+
+A fakeram's pins run up its pin edge as read data, write data, address and
+controls, from the bottom. The lower node macros are turned over, so that
+the read data of all four node macros leaves within about 18 um of the
+corridor's mouth, where the bank select and the read registers stand, and
+only write data, addresses and controls run down the channel. With all
+four node macros upright, the read data of the upper pair ran down the
+channel to the bank select and back up to the mouth as registered data,
+and global routing overflowed on 216 gcell edges at the mouth (run R8).
+Turned over, the same netlist routed globally without overflow (trial
+SF12). The turned origins lie half an M4 track above the upright ones, so
+that the pins stay on the tracks, and node A's upper macro moves up by one
+track to keep the pair abutted.
 
 The node channel is 8.82 um wide and the east strip 11.18 um, so every pin
 edge has at least 8 um of cells in front of it. The band is 21.16 um deep
@@ -129,30 +142,31 @@ it: M2 and M4 where no macro covers the line for a north-south cut, M3
 where no macro covers it and M5 along its whole length for an east-west
 cut. Tracks are counted before the rails, straps and the router's
 capacity reserve take their share, which is about a quarter. The table is
-written by ``scripts/cut_table.tcl`` from the placed slice of trial SF8.
+written by ``scripts/cut_table.tcl`` from the placed slice of trial SF12.
 
 .. table:: Slice cut lines
 
    ==============  ==============  ======  ======  =====  ==============================================
    Cut             Line            Nets    Tracks  Use    Largest classes of nets (by driver)
    ==============  ==============  ======  ======  =====  ==============================================
-   node A column   x = 8.5         216     1,365   16%    logic 177, header stages 34
-   node B column   x = 34.0        671     1,365   49%    logic 370, macro read data 128, slot 77,
-                                                          node registers 48, header stages 38
-   adjacency       x = 46.7        501     1,365   37%    logic 243, slot 119, macro read data 64,
-                                                          node registers 44, header stages 26
-   macro row 1     y = 70.0        516     1,863   28%    logic 300, slot 100, macro read data 96
-   macro row 0     y = 21.0        535     1,863   29%    logic 278, macro read data 166, adjacency 42
+   node A column   x = 8.5         203     1,365   15%    logic 159, header stages 44
+   node B column   x = 34.0        651     1,365   48%    logic 371, macro read data 128, slot 70,
+                                                          node registers 44, header stages 31
+   adjacency       x = 46.7        499     1,365   37%    logic 253, slot 111, macro read data 64,
+                                                          node registers 43, header stages 26
+   macro row 1     y = 70.0        522     1,863   28%    logic 289, slot 109, macro read data 96
+   macro row 0     y = 21.0        379     1,863   20%    logic 233, macro read data 86, adjacency 34
    ==============  ==============  ======  ======  =====  ==============================================
+
+Against the upright lower macros (trial SF8's floorplan, placed in run
+R8), macro row 0 is crossed by 379 nets in place of 470, and by 86 macro
+read-data nets in place of 146.
 
 The first pass had a corridor across all three columns, the slot pipeline
 spread over the band, the channel and the strip, and its lookup pins over
 94 um of the east edge. Its global route overflowed on 2,978 gcell edges,
 nearly all east-west over node B and the adjacency pair, where slot
-registers placed in the channel talked to the strip. With this floorplan
-the global route of the same netlist left 69 overflowed edges after 20 of
-its extra iterations (trial SF8), at the mouth of the corridor, where the
-channel's north-south wiring turns east.
+registers placed in the channel talked to the strip.
 
 10.4 Expansion partition
 ------------------------
@@ -265,7 +279,13 @@ serpentine over strips four rows wide. The chains use the lowest scan_in and
 scan_out bits of each level. The
 tie cells that hold ``scan_out`` low in the RTL are removed as each output
 is connected. No chain ends on the first stage of the reset synchronizer.
-The resulting chains are listed below.
+After the tree is built, each run of 32 neighbouring flops of a chain is
+put in order of falling clock arrival at the fast corner, so that inside
+a run no hop captures later than it launches. Only a hop from one run to
+the next can capture late, by up to the spread of the run's arrivals, and
+each such hop takes two or three delay cells in hold repair. Runs of 12
+left about 2,500 delay cells on the expansion partition's SI pins. The
+resulting chains are listed below.
 
 .. table:: Scan chains
 
@@ -329,13 +349,18 @@ by the project's clock hooks in four steps:
    edges in the expansion partition's first route.
 3. The tree builder balances gated against ungated branches only coarsely.
    Each branch (every clock gate's subtree and the ungated tree) whose mean
-   arrival is more than half a buffer delay (10 ps) below the latest
-   branch's gets a BUFx2 at its root, until no branch is that early.
-   Consecutive pipeline stages sit on different gated branches, so the
-   difference between their means is hold or setup margin at every stage
-   transfer. In the first pass, with a threshold of 16 ps, the slice's
-   branches ended 15.4 ps apart, and about 610 of its tree-stage hold
-   buffers sat on stage transfers (trial SF6).
+   arrival is more than half a buffer delay (10 ps) below that of the
+   latest branch before balancing gets a BUFx2 ahead of its clock gate,
+   until no branch is that early. Consecutive pipeline stages sit on
+   different gated branches, so the difference between their means is hold
+   or setup margin at every stage transfer. The target stays fixed, since
+   a pad may overshoot it by half a step: chasing the latest branch of each
+   round, the expansion partition's means climbed from 329 to 361 ps in
+   seven rounds, against three rounds to a fixed target (trial SE3). A pad
+   ahead of the gate delays the gate's own clock as well, which gives the
+   enable its share of the branch's delay. The lookup valid reaches the
+   stage-9 clock gate of each lane straight from its port, and with the
+   pads after the gates that check missed by 42 ps at the tree stage.
 4. Buffers at the clock pin lengthen the whole tree until the mean register
    arrival at the slow corner is within 10 ps of the common target, and the
    last one is sized to come nearest. One buffer adds about 20 ps, so a
@@ -674,3 +699,21 @@ level exceeds that share. The shares after placement are given below.
    ilm_expansion  48.1%    46.7%    5.2%
    pilica_ilm     62.1%    36.1%    1.8%
    =============  =======  =======  =======
+
+13.7 Timing repair
+------------------
+
+Timing is repaired three times. After the tree, the SDC is read again
+against the built clock and setup and hold are repaired on parasitics
+estimated from placement. A level whose global route has no overflow is
+repaired again on the global route's parasitics. After detailed routing,
+the post-route ECO (``flow/scripts/eco_route.tcl``) repairs slew,
+capacitance, setup and hold on parasitics extracted from the routed
+wires. It tries swaps between threshold flavours first, which keep every
+wire, then resizing and at most 1% more buffers for setup and 2% for hold.
+Cells that it adds, resizes to another footprint or moves lose the wires
+of their nets, which the router routes again. The extraction runs in a
+session of its own, since the extractor rewrites the wires of the
+database that it reads. The ECO is meant for the last few violations: a
+repair that would change more than 400 cells leaves the routed database
+as it was, and the miss goes back to the stage that caused it.
