@@ -73,8 +73,15 @@ Neighbouring pins are then 0.096 or 0.144 um apart, with a step of 0.48 to
    =====  =====  =====  ======================  ============  ===============
 
 On the north and south edges the lanes and the descriptor bus follow each
-other from west to east (interfaces, section 1). Within a group the fields
-run west to east in the order below, each from its most significant bit.
+other from west to east (interfaces, section 1). On the north edge, lanes
+0 and 1 share the span over the west column of slices, the descriptor bus
+takes the span over the expansion partition, and lanes 2 and 3 share the
+span over the east column. Within a group the fields of lanes 0 and 1, of
+the descriptor bus and of every result group run west to east in the order
+below, each from its most significant bit. The east column of slices is
+mirrored, so the fields of ``hdr2`` and ``hdr3`` run in the reverse order
+(stack from bit 0 first, valid last), and every header wire drops straight
+onto its slice pin.
 
 - ``hdrK``: valid, ready, depth, handle, stack (294 pins).
 - ``desc_in`` and ``desc_out``: valid, data (513 pins each).
@@ -88,16 +95,16 @@ The groups take the spans below.
    =====  ==========  =====  =====================
    Edge   Group       Pins   x (um)
    =====  ==========  =====  =====================
-   north  hdr0        294    1.068 to 38.604
-   north  hdr1        294    38.748 to 76.284
-   north  desc_in     513    76.38 to 142.332
-   north  hdr2        294    142.428 to 179.964
-   north  hdr3        294    180.108 to 217.212
+   north  hdr0        294    1.020 to 31.452
+   north  hdr1        294    31.548 to 61.980
+   north  desc_in     513    63.084 to 155.196
+   north  hdr2        294    156.348 to 186.924
+   north  hdr3        294    187.068 to 217.260
    south  res0        323    1.068 to 39.996
    south  res1        323    40.092 to 78.636
-   south  desc_out    513    78.78 to 139.932
-   south  res2        323    140.076 to 178.62
-   south  res3        323    178.716 to 217.212
+   south  desc_out    513    78.732 to 139.980
+   south  res2        323    140.076 to 178.620
+   south  res3        323    178.716 to 217.260
    =====  ==========  =====  =====================
 
 The west pins use the M4 tracks from 0.5 um above slice 1 to 0.5 um below

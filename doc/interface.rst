@@ -42,7 +42,9 @@ K is the lane, 0 to 3. The ports are listed below by edge.
    =====  ==================  =====  =========  ======================================================
 
 The north pin order, west to east, is lane 0, lane 1, the descriptor bus,
-lane 2 and lane 3. The south edge follows the same order.
+lane 2 and lane 3. The south edge follows the same order. Lanes 2 and 3
+take their fields in the mirrored order, since they feed the mirrored
+column of slices (integration notes, section on pins).
 
 The top-level scan chains are assigned as below.
 

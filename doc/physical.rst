@@ -214,7 +214,7 @@ below.
    ilm_expansion  res0_* and res1_*                            west    between the lane's lkp pins
    ilm_expansion  res2_* and res3_*                            east    between the lane's lkp pins
    ilm_expansion  rst_n, scan_en, scan_in, scan_out            west    y 113.9 to 122.9, row channel
-   pilica_ilm     hdr0, hdr1, desc_in, hdr2, hdr3              north   in that order, west to east
+   pilica_ilm     hdr0, hdr1, desc_in, hdr2, hdr3              north   in that order, over the columns they feed
    pilica_ilm     res0, res1, desc_out, res2, res3             south   in that order, west to east
    pilica_ilm     rst_n, scan_en, scan_in, clk, scan_out       west    row channel, y 125.9 to 134.9
    =============  ===========================================  ======  ===============================
@@ -231,7 +231,15 @@ them on M6 and M7 over the slices to its south strip. With all 1,292
 results on the south edge, as first planned, the lanes of the north half
 sent 646 of them through the lower half, and the first global route
 overflowed on 84,803 gcell edges, most of them north-south on M3 and M5.
-The top's west pins sit in the channel between the slice rows, since the
+On the top's north edge each pair of lanes enters over the column of
+slices that it feeds and the descriptor bus over the expansion partition.
+The east column is mirrored, so lanes 2 and 3 take their fields in the
+mirrored order. With the five groups spread over the whole edge in the
+plan's field order, the wires of lanes 2 and 3 crossed over one another
+on their way to the mirrored slices, and 111 of the 151 overflowed edges
+of the top's global route lay east-west in the north strip (run R10).
+With this order the same netlist and views left 2 (trial TP1). The top's
+west pins sit in the channel between the slice rows, since the
 slices cover the rest of that edge. The expansion partition's reset and scan pins face
 the same row channel on its west edge, around its clock pin, so that the
 top's scan route to them is straight and short; on its north edge, as

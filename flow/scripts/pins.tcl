@@ -128,19 +128,32 @@ proc ::pins::ilm_expansion {} {
 proc ::pins::pilica_ilm {} {
   set width $::plan::die_width
 
-  set north {}
+  set north [dict create]
   set south {}
+  foreach group {0 1 2 3} {
+    dict set north $group [list hdr${group}_valid hdr${group}_ready {*}[::plan::bits hdr${group}_depth 4] \
+      {*}[::plan::bits hdr${group}_handle 32] {*}[::plan::bits hdr${group}_stack 256]]
+  }
   foreach group {0 1 desc 2 3} {
     if {$group eq "desc"} {
-      lappend north desc_in_valid {*}[::plan::bits desc_in_data 512]
       lappend south desc_out_valid {*}[::plan::bits desc_out_data 512]
-      continue
+    } else {
+      lappend south {*}[::plan::result_names res$group]
     }
-    lappend north hdr${group}_valid hdr${group}_ready {*}[::plan::bits hdr${group}_depth 4] \
-      {*}[::plan::bits hdr${group}_handle 32] {*}[::plan::bits hdr${group}_stack 256]
-    lappend south {*}[::plan::result_names res$group]
   }
-  place_all $north north [::plan::spread [::plan::free_columns 1.0 [expr {$width - 1.0}]] [llength $north]]
+
+  # Each pair of lanes enters over the column of slices that it feeds, and
+  # the descriptor bus over the expansion partition. The east column is
+  # mirrored, so lanes 2 and 3 take their fields in the mirrored order and
+  # each header wire drops straight onto its slice pin.
+  set west_end   [expr {[lindex [dict get $::plan::partitions u_slice0] 0] + $::plan::slice_width}]
+  set east_start [lindex [dict get $::plan::partitions u_slice2] 0]
+  set west_lanes [concat [dict get $north 0] [dict get $north 1]]
+  set east_lanes [concat [lreverse [dict get $north 2]] [lreverse [dict get $north 3]]]
+  set bus [list desc_in_valid {*}[::plan::bits desc_in_data 512]]
+  place_all $west_lanes north [::plan::spread [::plan::free_columns 1.0 [expr {$west_end - 0.5}]] [llength $west_lanes]]
+  place_all $bus north [::plan::spread [::plan::free_columns [expr {$west_end + 0.5}] [expr {$east_start - 0.5}]] [llength $bus]]
+  place_all $east_lanes north [::plan::spread [::plan::free_columns [expr {$east_start + 0.5}] [expr {$width - 1.0}]] [llength $east_lanes]]
   place_all $south south [::plan::spread [::plan::free_columns 1.0 [expr {$width - 1.0}]] [llength $south]]
 
   set lower_slice [dict get $::plan::partitions u_slice1]
