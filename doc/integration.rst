@@ -66,7 +66,7 @@ Neighbouring pins are then 0.096 or 0.144 um apart, with a step of 0.48 to
    =====  =====  =====  ======================  ============  ===============
    Edge   Layer  Pins   Span (um)               Free tracks   Mean pitch (um)
    =====  =====  =====  ======================  ============  ===============
-   north  M5     1,689  x 1.068 to 217.212      4,166         0.128
+   north  M5     1,689  x 1.020 to 217.260      4,125         0.128
    south  M5     1,805  x 1.068 to 217.212      4,166         0.120
    west   M4     71     y 125.964 to 134.844    188           0.127
    east          0
