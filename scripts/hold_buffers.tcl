@@ -10,8 +10,10 @@ set partition_stage [expr {[info exists env(ILM_PARTITION_STAGE)] ? $env(ILM_PAR
 
 # repair_timing names every buffer it inserts for hold hold<N>, whatever its
 # master, and later resizing keeps the name. The flow logs only say whether
-# hold repair inserted any: RSZ-0032 counts the last repair pass alone.
-set hold_pattern {^hold[0-9]+$}
+# hold repair inserted any: RSZ-0032 counts the last repair pass alone. The
+# delay cells that the scan stitching puts behind each scan_in buffer serve
+# hold too, and are counted with them.
+set hold_pattern {^hold[0-9]+$|^scan_port_buffer_.*_delay[0-9]+$}
 
 proc results_dir {level} {
   return $::project_root/build/flow/$level/results/asap7/$level/base

@@ -151,16 +151,29 @@ proc place_at_port {inst port} {
   $inst setPlacementStatus PLACED
 }
 
-# A buffer between scan_in and the chain: returns the net that feeds the chain
+# A buffer between scan_in and the chain, then two of the kit's delay
+# cells: returns the net that feeds the chain. A scan input may arrive 33 ps
+# before the capturing clock's mean at FF (specification, section 13.3).
+# Through a buffer alone the first SI pin missed hold by 13.5 ps at
+# sign-off (run S11), and hold repair left those pins (RSZ-0064, trial SE3).
+set ::scan_delay [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+if {$::scan_delay eq "NULL"} {
+  utl::error FLW 938 "No HB4xp67_ASAP7_75t_R for the scan inputs"
+}
+
 proc buffered_input {block master name} {
   set port [$block findBTerm $name]
-  set outer [port_net $block $name]
-  set buffer [odb::dbInst_create $block $master "scan_port_buffer_[string map {[ _ ] {}} $name]"]
-  set inner [odb::dbNet_create $block "[$buffer getName]_net"]
-  [$buffer findITerm A] connect $outer
-  [$buffer findITerm Y] connect $inner
-  place_at_port $buffer $port
-  return $inner
+  set net [port_net $block $name]
+  set stem "scan_port_buffer_[string map {[ _ ] {}} $name]"
+  foreach {suffix cell} [list "" $master _delay0 $::scan_delay _delay1 $::scan_delay] {
+    set buffer [odb::dbInst_create $block $cell $stem$suffix]
+    set inner [odb::dbNet_create $block "[$buffer getName]_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    place_at_port $buffer $port
+    set net $inner
+  }
+  return $net
 }
 
 # A buffer between the chain's last output and scan_out
