@@ -14,8 +14,10 @@ read_sdc $::env(ILM_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Every local tree at the partitions' common target latency from its tap
-# (specification, section 11)
+# Taps to one arrival, then every local tree at the partitions' common
+# target latency from its tap (specification, section 11)
+::htree::balance_taps
+::htree::fix
 ::htree::pad_local_trees $::plan::partition_latency $::plan::latency_tolerance
 detailed_placement
 

@@ -557,6 +557,87 @@ proc ::htree::insert_pad {cell pins name {location ""}} {
   return [$pad findITerm A]
 }
 
+# The taps to one arrival at the slow corner. The clock port stands on the
+# west edge, so the taps of the east column arrived about 15 ps after the
+# west column's (tree stage of trial TP1, 160.0 to 185.7 ps). Each tap that
+# is more than 5 ps early gets a pad ahead of its buffer, against the
+# latest tap before balancing, and the new pads then try every trim cell
+# and keep the one that brings their tap nearest. A pad's step depends on
+# the tap buffer that it drives, so the pad steps of the local trees do
+# not serve here.
+proc ::htree::tap_arrivals {} {
+  register_arrivals pins
+  set at {}
+  dict for {tap entry} [taps] {
+    set arrival [arrival [lindex $entry 1]]
+    if {![dict exists $arrival slow]} {
+      utl::error FLW 976 "No clock arrival at the slow corner at tap $tap ([lindex $entry 0])"
+    }
+    dict set at $tap [dict get $arrival slow]
+  }
+  return $at
+}
+
+proc ::htree::balance_taps {} {
+  variable trim_cells
+  foreach cell $trim_cells {
+    unset_dont_use [get_lib_cells $cell]
+  }
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set heads {}
+  set counts {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set at [tap_arrivals]
+    if {$round == 1} {
+      set latest [tcl::mathfunc::max {*}[dict values $at]]
+    }
+    set added {}
+    dict for {tap value} $at {
+      set gap [expr {$latest - $value}]
+      utl::info FLW 975 [format "Tap round %d, %s: %.1f ps, %.1f ps early" $round $tap $value $gap]
+      if {$gap <= 5.0} {
+        continue
+      }
+      if {[dict exists $heads $tap]} {
+        set loads [list [dict get $heads $tap]]
+      } else {
+        set loads [list [[$block findInst $tap] findITerm A]]
+      }
+      dict incr counts $tap
+      set name htree_feed_[string range $tap 10 end]_[dict get $counts $tap]
+      set input [insert_pad [lindex $trim_cells 0] $loads $name]
+      dict set heads $tap $input
+      dict set added $tap [$input getInst]
+    }
+    if {[dict size $added] == 0} {
+      return
+    }
+    detailed_placement
+
+    # Trim cells for this round's pads
+    set best {}
+    foreach cell $trim_cells {
+      dict for {tap inst} $added {
+        $inst swapMaster [$db findMaster $cell]
+      }
+      estimate_parasitics -placement
+      set now [tap_arrivals]
+      dict for {tap inst} $added {
+        set error [expr {abs($latest - [dict get $now $tap])}]
+        if {![dict exists $best $tap] || $error < [lindex [dict get $best $tap] 1]} {
+          dict set best $tap [list $cell $error]
+        }
+      }
+    }
+    dict for {tap inst} $added {
+      $inst swapMaster [$db findMaster [lindex [dict get $best $tap] 0]]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # {tap {branch ps}}: mean latency of each branch from its tap, slow corner
 proc ::htree::branch_means {pins_name} {
   upvar 1 $pins_name pins
