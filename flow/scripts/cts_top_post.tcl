@@ -33,6 +33,11 @@ estimate_parasitics -placement
 if {$::env(CTS_SNAPSHOTS)} {
   save_progress 4_1_htree
 }
+# Scan hops by falling clock arrival inside short runs, as in the partitions
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+::scan_reorder::run $::env(ILM_SCAN_CHAINS)
+estimate_parasitics -placement
+
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing_helper -max_buffer_percent 50
 detailed_placement
