@@ -226,6 +226,32 @@ scripts.
                                         5,400 hold buffers, 8.92% (12.65% in R6), utilization 53.49%
    ======  ==============  ===========  ==============================================================
 
+The second round of closure (record, closure second round) ran from the
+rebuild's netlists with the flow scripts of the commits named.
+
+.. table:: Closure, second round
+
+   ======  ==============  =========  ===========  ==============================================================
+   Run     Level           Commit     Stage        Result
+   ======  ==============  =========  ===========  ==============================================================
+   SF12    ilm_slice       753c5ef    cts, grt     lower node macros turned over: overflow 0 (216 in R8); clock
+                                                   slack -23.4 ps after global route; hold buffers 7.47%
+   SE3     ilm_expansion   60f094a    cts, grt     fixed balance target, pads ahead of the gates, scan runs of
+                                                   32: hold buffers 4,486, 7.52% (9.94% in R9); stage-9 gate
+                                                   enable +10.1 ps (-42.4); overflow 0
+   EC2     ilm_expansion   working    eco          extraction in the ECO's session: 523,903 router violations at
+                                                   40% of the first pass; stopped
+   EC3     ilm_expansion   c228e37    eco          extraction in its own session: 1,021 violations after the
+                                                   first pass (38 min); killed for memory in the second pass
+   TP1     pilica_ilm      83c2786    grt          north pins over their columns, lanes 2 and 3 mirrored: 2
+                                                   overflowed edges (151 in R10)
+   TP2     pilica_ilm      e66bf22    cts          taps balanced: spread 10.9 ps (SS), 10.1 ps (FF), against 25.7
+                                                   and 21.7; scan re-order: 3,465 hold buffers (4,292), 10.63%;
+                                                   setup -159.4 ps (scan_en in the flow's constraints)
+   TP3     pilica_ilm      working    cts          local trees with -balance_levels and 20 um clusters: 3,623
+                                                   hold buffers, 11.21%; not taken
+   ======  ==============  =========  ===========  ==============================================================
+
 2 Function runs
 ===============
 

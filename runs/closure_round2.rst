@@ -1,0 +1,162 @@
+.. ===========================================================================
+.. closure_round2.rst : turned node macros, branch balance, ECO, top pins
+.. ===========================================================================
+
+=======================
+Closure, second round
+=======================
+
+The runs below followed the closure rebuild (record, closure rebuild). The
+trials ran in worktrees with build folders of their own, from the
+synthesized netlists of the rebuild (commit 7e9077c, whose RTL is that of
+every later commit at the partitions) and the committed flow scripts named
+in each section, at two to seven threads. Runs R11 and R12 are the slice
+built to GDS by ``make -f flow/flow.mk finish-ilm_slice`` from its
+floorplan. Hold-buffer shares and utilization come from
+``scripts/hold_buffers.tcl`` and ``scripts/utilization.tcl``.
+
+1 Slice: turned lower node macros (trial SF12)
+==============================================
+
+In run R8 the slice's global route overflowed on 216 edges at the
+corridor's mouth, north-south in the node channel (x 15 to 30, y 36 to
+43 um). The nets named in its congestion report were the registered node
+read data (``s6_node_a``, ``s6_node_b``), the bank select's gates, write
+data and address buffers, and the raw read data of the upper macros
+(``u_node_a1``, ``u_node_b1``). A fakeram's pins run up its pin edge as
+read data (0.05 to 18.2 um), write data, address and controls. With every
+node macro upright, the read data of the lower macros left at the bottom
+of the channel and that of the upper macros just above the mouth, so the
+bank select and the read registers stood in the lower channel: the upper
+macros' read data ran down the channel, and the registered data ran back
+up through the mouth into the corridor. Of the nets with pins in the
+channel below y = 40 um and pins above it, 69 were driven by the upper
+macros' read-data pins.
+
+Trial SF12 turned node A's and node B's lower macros over (R180 and MX),
+so that all four read-data groups leave within about 18 um of the mouth.
+The turned pins lay half an M4 track off the grid (FLW-0940), so the
+lower macros' origins moved up by 0.024 um and node A's upper macro by one
+track. Global routing then ended without overflow::
+
+   M2               93895         37529           39.97%             0 /  0 /  0
+   M3              140258         77521           55.27%             0 /  0 /  0
+   Total           436634        171594           39.30%             0 /  0 /  0
+
+.. table:: Slice, upright and turned lower node macros
+
+   ==================================  =================  =================
+   Figure                              R8 (upright)       SF12 (turned)
+   ==================================  =================  =================
+   global route overflow               216                0
+   nets across macro row 0 (y = 21)    470                379
+   macro read data across row 0        146                86
+   clock slack after global route      not measured       -23.4 ps
+   hold buffers after the tree         7.25%              7.47%
+   ==================================  =================  =================
+
+2 Expansion partition: branch balance and scan runs (trial SE3)
+===============================================================
+
+The branch balancing of the rebuild chased the latest branch: a pad can
+overshoot half a step, so each round found a new latest branch, and the
+expansion partition's branch means climbed from 329 to 361 ps in seven
+rounds before the step gave up (FLW-0934). Its hold repair after the tree
+then met 7,068 violating endpoints and inserted 6,088 delay cells, 2,538
+of them on scan-in pins. The re-order of each chain by clock arrival ran
+in runs of 12 flops, and each hop between runs captured late by up to a
+run's spread (72 such hops a chain). The lookup valid drives the stage-9
+clock gate of each lane straight from its port, and with the pads behind
+the gates that clock-gate check missed by 42.4 ps.
+
+Trial SE3 balanced the branches to the latest mean before balancing, put
+the pads ahead of the clock gates, and re-ordered the chains in runs of
+32 flops (commit 60f094a). The balancing ended in three rounds.
+
+.. table:: Expansion partition after the tree
+
+   ==================================  =================  =================
+   Figure                              R9 (rebuild)       SE3
+   ==================================  =================  =================
+   branch balancing rounds             7 (stopped)        3
+   mean register latency               362.9 ps           351.7 ps
+   late-capture scan hops a chain      71 to 72           27 to 28
+   hold endpoints before repair        7,068              4,961
+   hold buffers                        6,088, 9.94%       4,486, 7.52%
+   clock-gate enable setup (stage 9)   -42.4 ps           +10.1 ps
+   ==================================  =================  =================
+
+3 Post-route ECO (trials EC2 and EC3)
+=====================================
+
+The ECO of the first closure trials (EC1) repaired on parasitics
+estimated from an incremental global route. It was rewritten to repair on
+parasitics extracted from the routed wires. Trial EC2 extracted them in
+the ECO's own session, on the expansion partition's routed database of
+run R9. Before the ECO it read setup -72.4 ps and hold -3.0 ps (the
+sign-off, run S11, -58.6 and -13.5 ps), and the repair inserted 3 slew
+buffers, swapped 19 cells to faster threshold flavours and inserted 195
+hold buffers; 217 cells changed and 430 nets lost their wires. Its
+detailed route then reported 523,903 violations at 40% of the first pass
+and was stopped. In a separate session, extracting the routed slice of
+run R8 halved its DEF (13.9 to 6.9 MB): the extractor rewrites the wires
+of the database it reads. The extraction now runs in a session of its own
+(``flow/scripts/eco_extract.tcl``), and the ECO reads its SPEF.
+
+Trial EC3 repeated EC2 so. Its repair was the same; its detailed route
+ended the first pass with 1,021 violations (the database held 1 before)
+after 38 minutes at four threads, and the out-of-memory killer ended it in
+the second pass, with another detailed route of 15 GB running beside it.
+The router's first pass visits the whole partition, however few nets
+lost their wires.
+
+4 Top: north pins (trial TP1) and taps (trial TP2)
+==================================================
+
+In run R10, 111 of the top's 151 overflowed global-route edges lay
+east-west in the north strip, over the east column. The north pins of the
+five groups were spread evenly over the whole edge in the plan's field
+order, so lane 2's pins (x 142 to 180 um) and lane 3's (x 180 to 217 um)
+fed slices whose header pins run in the mirrored order over x 164 to
+217 um: every wire of those lanes crossed the others of its lane. Trial
+TP1 placed lanes 0 and 1 over the west column, the descriptor bus over the
+expansion partition, and lanes 2 and 3 over the east column in the
+mirrored field order (commit 83c2786), on the same netlist and partition
+views. Its global route reported 2 overflowed edges (R10: 151), one of
+them in the north strip.
+
+.. table:: Top global route, overflowed edges in the congestion report
+
+   ==================  =========  =========
+   Iterations          R10        TP1
+   ==================  =========  =========
+   5                   643        205
+   10                  458        41
+   15 (final)          144        2
+   ==================  =========  =========
+
+The final layer report of both routes still counts about 330 units of
+overflow after layer assignment (R10: 149 on M6 and 99 on M7; TP1: 82 on
+M6 and 241 on M7, at most 3 on any edge).
+
+At TP1's tree stage the taps spread over 25.7 ps at SS and 21.7 ps at FF,
+the east column's taps about 15 ps after the west column's, since the
+clock port stands on the west edge. Trial TP2 padded each early tap ahead
+of its buffer and trimmed the pad by trial (commit 11287ff): the spread
+fell to 10.9 ps at SS and 10.1 ps at FF. With the scan chains re-ordered
+by clock arrival (commit e66bf22), the top's hold repair after the tree
+inserted 3,465 delay cells against 4,292, 10.63% of its cell area. Most
+sit on the descriptor stages' and the lane registers' D pins in the
+north and south strips (about 2,900), where the local trees spread their
+registers' arrivals over 42 to 83 ps. Setup after the tree was -159.4 ps
+at SS, on the partitions' ``scan_en`` pins, which the flow's constraints
+time within one functional period, and on lane 0's stack registers
+(-91.6 ps), behind a delay cell of 114 ps that hold repair put on a
+header input.
+
+A third trial (TP3) built the local trees with ``-balance_levels`` and a
+sink cluster diameter of 20 um. The north strip's trees spread less (31.5
+and 28.3 ps against 42.6 and 44.8 ps at SS), but the south-west and
+centre-west trees more (73.5 and 93.5 ps against 54.3 and 83.0 ps), and
+hold repair inserted 3,623 delay cells (11.21%). It was not taken. Those
+two trees hold the descriptor stages that span the die's width.
