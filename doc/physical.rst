@@ -724,4 +724,9 @@ of their nets, which the router routes again. The extraction runs in a
 session of its own, since the extractor rewrites the wires of the
 database that it reads. The ECO is meant for the last few violations: a
 repair that would change more than 400 cells leaves the routed database
-as it was, and the miss goes back to the stage that caused it.
+as it was, and the miss goes back to the stage that caused it. The
+repair does not know the wires that the router gives its new and changed
+nets, so the ECO is checked on parasitics extracted afterwards. If setup
+or hold comes out worse by more than 2 ps, or more pins miss their slew
+limit, the router's database stays. In the slice's first ECO (run R11)
+setup went from +5.3 to -62.3 ps, with new slew buffers at up to 475 ps.

@@ -32,6 +32,20 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
 }
 
+# Worst setup and hold slack in ps and the pins over their slew limit
+proc eco_figures {} {
+  sta::redirect_string_begin
+  report_worst_slack -max -digits 4
+  report_worst_slack -min -digits 4
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  if {![regexp {worst slack max (\S+)} $text -> setup] || ![regexp {worst slack min (\S+)} $text -> hold]} {
+    utl::error FLW 955 "No worst slack in the report:\n$text"
+  }
+  set slew [regexp -all -line {\(VIOLATED\)$} $text]
+  return [list $setup $hold $slew]
+}
+
 proc eco_report {title} {
   utl::info FLW 950 $title
   report_worst_slack -max -digits 4
@@ -40,6 +54,7 @@ proc eco_report {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 eco_report "Before the ECO, on extracted parasitics"
+set before [eco_figures]
 
 # Cells as routed
 set routed [dict create]
@@ -124,7 +139,10 @@ utl::info FLW 954 "ECO detailed route took [expr {[clock seconds] - $start}] s"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 
-# Slack on the new wires, once the database is written
+# Slack on the new wires, once the database is written. A repaired net's
+# new wires are not known to the repair, so an ECO can come out worse: in
+# the slice's first ECO, setup went from +5.3 to -62.3 ps. The router's
+# database then stays as it was.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_route_eco_after.spef
@@ -132,3 +150,13 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_after.spef
 }
 eco_report "After the ECO, on extracted parasitics"
+lassign $before setup_before hold_before slew_before
+lassign [eco_figures] setup_after hold_after slew_after
+utl::info FLW 956 [format "ECO: setup %.1f to %.1f ps, hold %.1f to %.1f ps, slew violations %d to %d" \
+  $setup_before $setup_after $hold_before $hold_after $slew_before $slew_after]
+set worse_setup [expr {$setup_after < min($setup_before, 0.0) - 2.0}]
+set worse_hold  [expr {$hold_after < min($hold_before, 0.0) - 2.0}]
+if {$worse_setup || $worse_hold || $slew_after > $slew_before} {
+  utl::warn FLW 957 "The ECO made timing worse: the router's database stays"
+  file copy -force $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
+}
