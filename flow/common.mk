@@ -93,6 +93,11 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 # between a partition alone and flat timing; ps
 export HOLD_SLACK_MARGIN      = 4
 export SETUP_SLACK_MARGIN     = 0
+# Design-rule repair before routing aims 20% inside the slew and load
+# limits: on estimated parasitics with no margin, the routed slice left 77
+# pins up to 0.391 ns against the 0.32 ns limit (sign-off run S12)
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export SKIP_REPORT_METRICS    = 1
 
 # ----------------------------------------------------------------------------
