@@ -132,9 +132,45 @@ foreach net $nets {
 utl::info FLW 951 "[llength $changed] cells changed, [llength $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# The router can stop on a pin that it finds no access point for
+# (DRT-1231), on a net that kept its wires next to a new cell (trial SE3).
+# The nets of that pin's cell then lose their wires as well, and the route
+# starts again.
+proc eco_inaccessible_pin {} {
+  set log $::env(LOG_DIR)/5_2_eco_route.log
+  if {![file exists $log]} {
+    return ""
+  }
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+  return [lindex $pins end]
+}
+
 set start [clock seconds]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+set retried {}
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1 \
+                 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]} {
+  set pin [eco_inaccessible_pin]
+  if {$pin eq "" || $pin in $retried || [llength $retried] >= 5} {
+    error $message
+  }
+  lappend retried $pin
+  set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  set cleared 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::warn FLW 958 "No access point at $pin: $cleared nets of [$inst getName] routed again"
+}
 utl::info FLW 954 "ECO detailed route took [expr {[clock seconds] - $start}] s"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
