@@ -435,10 +435,12 @@ macro's M4 supply bars. The layers are given below.
    =======  ==============  ===========  ==========  ==========  =======================
 
 The VSS strap of each pair lies 0.072 um east of its VDD strap. Partitions
-route on M2 to M5. The slice's straps stand at 2.7 um. At 5.4 um its east
-strip's rails ran 4.2 um from the adjacency macros' edge, where no strap
-reaches a rail, to the first strap, and the clock buffers at that end of
-the rows dropped VSS by 1.15% against the 1.0% share (sign-off run S12).
+route on M2 to M5. In the slice's east strip the rails run 4.2 um from
+the adjacency macros' edge, where no strap reaches them, to the first
+strap, and the clock buffers at that end of the rows dropped VSS by 1.15%
+against the 1.0% share (sign-off run S12). Straps at 2.7 um across the
+whole slice took too many M5 tracks: its global route overflowed on 13
+edges (trial R13).
 
 12.2 Top
 --------

@@ -70,13 +70,10 @@ namespace eval ::plan {
   variable m3_offset    0.009
   variable pin_length   0.144
 
-  # Partition M5 straps, which are also the partition supply pins. The
-  # slice's straps stand twice as dense: at 5.4 um, the east strip's rails
-  # ran 4.2 um from the adjacency macros' edge to the first strap, and the
-  # clock buffers at that end dropped VSS by 1.15% (sign-off run S12)
+  # Partition M5 straps, which are also the partition supply pins
   variable strap_width   0.12
   variable strap_spacing 0.072
-  variable strap_pitch   [expr {[info exists ::env(DESIGN_NAME)] && $::env(DESIGN_NAME) eq "ilm_slice" ? 2.7 : 5.4}]
+  variable strap_pitch   5.4
   variable strap_offset  1.35
 
   # Lookup bus on the slice's east edge, centred on the corridor where the
