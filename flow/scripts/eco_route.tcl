@@ -67,10 +67,20 @@ foreach inst [$block getInsts] {
 # keep the wires), then the full set of moves.
 global_route -start_incremental
 set slew_margin [expr {[info exists ::env(ILM_ECO_SLEW_MARGIN)] ? $::env(ILM_ECO_SLEW_MARGIN) : 10}]
-repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 2 -repair_tns 100 -match_cell_footprint -verbose
-repair_timing -setup -setup_margin 2 -repair_tns 100 -max_buffer_percent 1 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose
+# A repair that reaches its buffer limit stops with RSZ-0060 and keeps what
+# it inserted (slice, run R12); the limit then holds the ECO to its size.
+foreach step [list \
+  [list repair_design -slew_margin $slew_margin -cap_margin 10 -verbose] \
+  [list repair_timing -setup -setup_margin 2 -repair_tns 100 -match_cell_footprint -verbose] \
+  [list repair_timing -setup -setup_margin 2 -repair_tns 100 -max_buffer_percent 1 -verbose] \
+  [list repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose]] {
+  if {[catch {{*}$step} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    utl::warn FLW 959 "[lindex $step 0] reached its buffer limit: $message"
+  }
+}
 
 # Unchanged cells, and cells that kept their footprint, stay where they are
 set changed {}
