@@ -193,8 +193,13 @@ The H-tree script places its stations from the partitions' clock pins. The
 heights in the specification, section 11.2 (bar buffers at y = 135.012 um,
 level-2 points at 199.02 and 71.004 um) are those of the first-pass
 outline. On the new outline the same rule puts the bar buffers at
-y = 130.404 um and the level-2 points at 192.108 and 68.7 um. No tree has
-been built there. The figures measured on the old outline are listed below.
+y = 130.404 um and the level-2 points at 192.108 and 68.7 um. There the
+tree has been built to the tree stage only, on the routed partition views
+of the closure rebuild: with each early tap padded ahead of its buffer,
+the taps spread over 10.9 ps at SS and 10.1 ps at FF, and the local trees
+spread their registers over 10.0 to 25.6 ps at SS (trial TP4). These are
+estimates on placement parasitics. The figures measured on the old
+outline are listed below.
 
 .. table:: Clock figures of the first pass
 
@@ -391,7 +396,10 @@ over its M5 pins, and 1.5% at the top, fed from the bumps (specification,
 section 12.3). The sign-off's analyzer overstates the top's drop at the
 partition pins, and the stand-in script, with each partition's current
 spread over its pins, gives the top's figure (specification, section
-12.4). No drop has been measured on the new outline. The first-pass
+12.4). On the new outline the partitions' drop has been measured by the
+sign-off: the slice 0.96% on VDD and 1.15% on VSS (run S12, VSS over its
+share at the east strip's rail ends), the expansion partition 0.48% and
+0.50% (run S11). The top has not been measured there. The first-pass
 figures are given below.
 
 .. table:: Static drop of the first pass

@@ -160,3 +160,75 @@ and 28.3 ps against 42.6 and 44.8 ps at SS), but the south-west and
 centre-west trees more (73.5 and 93.5 ps against 54.3 and 83.0 ps), and
 hold repair inserted 3,623 delay cells (11.21%). It was not taken. Those
 two trees hold the descriptor stages that span the die's width.
+
+5 Slice to GDS (runs R11 and S12)
+=================================
+
+Run R11 built the slice from its floorplan to GDS on the turned lower
+macros, the fixed balance target and runs of 32 (commit c228e37), with
+repair on the global route and 20 detailed-route passes. Global routing
+ended without overflow, with setup -1.1 ps and hold -16.5 ps estimated
+after its repair. Detailed routing took 4,813 violations after the first
+pass down to 4 after the twentieth (R8: 6,419 down to 265 after ten).
+
+On parasitics extracted from the routed wires the slice read setup +5.3 ps
+and hold -20.8 ps before its ECO. The ECO inserted 12 slew buffers and 109
+hold buffers, and its route of 237 nets took 40 minutes. Extracted again,
+the slice read setup -62.3 ps, with the new slew buffers' nets at up to
+475 ps, and hold -11.6 ps. The repair does not know the wires that the
+router gives a new net. The ECO's result was set aside by hand, the
+router's database was finished to GDS, and the ECO now checks itself the
+same way (commit 090e0d7).
+
+Sign-off run S12 on that database (``signoff run signoff/ilm_slice.toml -j
+4``) gave SIGNOFF FAIL, with 21 checks passed. It failed on the pending row
+of a drc miss that no longer fails, and on the record, whose slack figures
+are those of run S10. Its open items::
+
+   fail setup/func/SS: -0.006069 ns (at least 0), hdr_stack[57] to
+        s2_stack[57]$_DFF_P_/D; 12 of 6013 endpoints miss
+   fail hold/func/FF: -0.012622 ns (at least 0), scan_in[2] to
+        s2_stack[22]$_DFF_P_/SI; 45 of 6013 endpoints miss
+   fail slew/func/SS: 77 pins over; worst s4_slot[300]$_DFF_P_/SI 0.3909 ns
+   fail drop/VSS: 1.1456 % (at most 1), 8.02 mV at clkbuf_1_0__f_s5_clk
+   fail rules/Short/M4: 2 ... inst:u_adjacency_b.u_macro and net1368 at
+        50.782 91.968 um
+
+.. table:: Slice, closure rebuild and second round
+
+   ===========================  ==================  ==================
+   Figure                       Rebuild (R8, S10)   Second round (R11,
+                                                    S12)
+   ===========================  ==================  ==================
+   global route overflow        216                 0
+   router violations            265                 4
+   setup, SS                    -46.9 ps            -6.1 ps
+   hold, FF                     -105.9 ps           -12.6 ps
+   hold endpoints, FF           474                 45
+   slew                         0.457 ns, 43 pins   0.391 ns, 77 pins
+   lvs shorts                   19                  1
+   drc                          fails               passes
+   IR drop, VDD and VSS         1.12%, 1.03%        0.96%, 1.15%
+   hold buffers (share)         7.25%               7.81%
+   utilization                  53.61%              54.10%
+   power                        42.61 mW            42.72 mW
+   ===========================  ==================  ==================
+
+The setup misses are header inputs behind the two delay cells (120 and
+107 ps at SS) that hold repair put on each for the -21 ps budget: at FF
+the stage-2 branch clocks 29 ps after the partition's mean, although the
+branches are balanced at SS. The hold misses are the scan inputs' first
+SI pins (the delay cells of commit 231984c address them), the adjacency
+macro B's address inputs (-10.4 ps) and one stage transfer (-5.4 ps). The
+VSS drop sits at the west end of the east strip's rows, where the rails
+run 4.2 um from the adjacency macros' edge to the first strap and the
+stage-5 and stage-6 clock buffers stand. The router's violations and the
+short lie at the corner of adjacency macro B's pin edge next to its clock
+pin.
+
+Trial R13 rebuilt the slice with M5 straps at 2.7 um and a 20% margin on
+slew and load in every repair before routing. Its global route overflowed
+on 13 edges (the straps took 2.7% of the routing resource), and the
+incremental route after repair had not ended after 25 minutes, so it was
+stopped and the strap pitch went back to 5.4 um. The margin stays, not
+yet measured.

@@ -250,6 +250,16 @@ rebuild's netlists with the flow scripts of the commits named.
                                                    setup -159.4 ps (scan_en in the flow's constraints)
    TP3     pilica_ilm      working    cts          local trees with -balance_levels and 20 um clusters: 3,623
                                                    hold buffers, 11.21%; not taken
+   TP4     pilica_ilm      2cfd12f    cts          descriptor stages into their strips: local tree spread 10.0
+                                                   to 25.6 ps (42.6 to 83.0); 3,090 hold buffers, 9.27%
+   R11     ilm_slice       c228e37    finish       overflow 0; 4 router violations after 20 passes; ECO set
+                                                   aside (setup +5.3 to -62.3 ps); hold buffers 7.81%,
+                                                   utilization 54.10%
+   S12     ilm_slice       c228e37    sign-off     FAIL on a stale pending row and the record; setup -6.1 ps,
+                                                   hold -12.6 ps (FF), VSS drop 1.15%, 77 slew pins, 4 router
+                                                   violations, 1 lvs short; drc clean
+   R13     ilm_slice       b87688a    grt          straps at 2.7 um: overflow 13, incremental route after
+                                                   repair unfinished after 25 minutes; stopped
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs

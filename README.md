@@ -12,31 +12,33 @@ expansion partition (`ilm_expansion`).
 
 ![Routed top level, first pass](doc/pictures/pilica_ilm_routed.png)
 
-**Status: not signed off.** No level passes `signoff`. The RTL, model and
-testbench are complete at full size, and the RTL is frozen at commit
-00c4d35 (specification, section 15), with one change since, named with its
-reason in commit 69958d2 (the copy decision of the north station, from the
-setup miss of run S9). The first pass reached GDS at every level and was
-rebuilt from a clean checkout (runs R5 to R7 and S7 to S9, record
-`runs/clean_rebuild.rst`); its layouts kept router violations where global
-routing overflowed (slice 1,310, expansion 67, top 2,847) and missed setup,
-hold, clock and IR targets. The closure pass has since redesigned the slice
-floorplan from its data flow and moved the die to 218.322 x 260.82 um
-(1:1.195), taken the macro clocks two tree levels above their registers,
-derived the header crossing's hold budget from the first pass's trees, put
-the expansion partition's scan pins at the row channel, and killed the last
-four mutants (records `runs/closure_trials.rst`, `runs/mutants.rst`). These
-were judged at the tree stage and global route (slice overflow 69 against
-2,978, expansion 0; hold buffers 6.76% and 8.92%). `make signoff` was
-then started from a fresh clone of commit 7e9077c (record
-`runs/closure_rebuild.rst`): the slice routed with 265 router violations
-(1,310 in the first pass) and its full sign-off run S10 misses setup by
-46.9 ps and hold by 105.9 ps, with no timing repair after routing yet; the
-expansion partition routed with one violation (67), and its sign-off run
-S11 had reached setup -58.6 ps and hold -13.5 ps on 7 endpoints each, with
-its drop inside the 1.0% share. The rest of that run, the top level and
-the project's checks of this rebuild had not finished when this was
-written, so the top's figures below are still the first pass's.
+**Status: not signed off.** No level passes `signoff`, and no `make
+signoff` from a clean checkout has been run since the changes below. The
+RTL, model and testbench are complete at full size, and the RTL is frozen
+at commit 00c4d35 (specification, section 15), with one change since,
+named with its reason in commit 69958d2. The first pass reached GDS at
+every level (record `runs/clean_rebuild.rst`). The closure pass
+redesigned the slice floorplan from its data flow, moved the die to
+218.322 x 260.82 um (1:1.195) and was rebuilt from a clean clone of
+commit 7e9077c (record `runs/closure_rebuild.rst`: slice setup -46.9 ps
+and hold -105.9 ps after 265 router violations at the corridor's mouth).
+Its second round (record `runs/closure_round2.rst`) turned the slice's
+lower node macros over, so that all node read data leaves next to the
+corridor's mouth, and the slice now routes globally without overflow. Its
+sign-off run S12 (slice built to GDS as run R11 from commit c228e37, on
+the synthesized netlist of the rebuild) passes drc, clocks, crossings,
+equivalence, the bench and 16 other checks, and misses setup by 6.1 ps,
+hold by 12.6 ps, the VSS drop share by 0.15 points, the slew limit on 77
+pins, and keeps 4 router violations and 1 short beside an adjacency
+macro. The same round balanced the partition clock branches to a fixed
+target (expansion partition: hold buffers 7.52% after the tree against
+9.94%), put delay cells behind the scan inputs, made the post-route ECO a
+checked stage of the flow, and at the top placed the north pins over the
+columns they feed (global route: 2 overflowed edges against 151),
+balanced the H-tree taps (10.9 ps at SS, 10.1 ps at FF, tree stage) and
+put the descriptor stages back into their strips (top hold buffers 9.27%,
+tree stage). The top has not been built to GDS on the new outline, so its
+figures below are still the first pass's.
 
 ## Targets and measured results
 
@@ -57,21 +59,21 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion each in the slice and the top | 1946cb0, run V1 |
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
-| Partition timing, extracted | met at SS and FF | slice: setup -46.9 ps (SS), hold -105.9 ps (FF) (misses; first pass -300.0 and -211.4 ps); expansion: setup -58.6 ps, hold -13.5 ps (FF), 7 endpoints each (misses; first pass -31.7 and -32.0 ps on 236 and 738) | 7e9077c, runs S10, S11 |
+| Partition timing, extracted | met at SS and FF | slice: setup -6.1 ps (SS, 12 endpoints), hold -12.6 ps (FF, 45 endpoints) (misses; S10 -46.9 and -105.9 ps, first pass -300.0 and -211.4 ps); expansion: setup -58.6 ps, hold -13.5 ps (FF), 7 endpoints each (misses; first pass -31.7 and -32.0 ps on 236 and 738) | c228e37, run S12 (slice R11); 7e9077c, run S11 |
 | Top timing on partition views | met at SS and FF | on the routed partition views: setup -111.6 ps, outputs -173.9 ps; hold -28.0 ps (SS), -43.5 ps (FF) (misses); on the tree-stage views (S5): setup -222.2 ps | 4fae07d, run S9 |
 | Flat timing across both levels | met at SS and FF, extracted parasitics | setup -300.0 ps (SS), +2.0 ps (FF); hold -193.2 ps (SS), -211.4 ps (FF) (misses; worst paths inside the slices) | 4fae07d, run FT3 (FT2 on the tree-stage top: FF setup +55.4 ps) |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 763.9 ps (SS) and 569.3 ps (FF); skew 282.7 ps (SS) and 264.8 ps (FF) (misses: the slices' s7 gated branch) | 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
-| H-tree tap spread | 20 ps at SS and FF | 17.5 ps (SS) and 15.9 ps (FF) over all 11 taps, at the partition clock pins and the local tree roots | 5a7d4cc, run H3 |
-| Hold buffers | under 10% of cell area | ilm_slice 7.25% routed (R8; 9.75% in the first pass); ilm_expansion 11.27% routed (R9, miss; 8.92% at the tree stage of trial SE2, 12.65% in the first pass); pilica_ilm 9.22% (first pass); whole block not yet measured on the rebuild | 7e9077c, runs R8, R9; 4fae07d, run R7 |
-| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.61% routed (R8; 56.39% in the first pass); ilm_expansion 54.95% routed (R9; 58.76% in the first pass) | 7e9077c, runs R8, R9 |
-| Global route | no overflow | ilm_slice 216 edges (R8; 2,978 in the first pass), ilm_expansion 0 (R9), pilica_ilm 389 (first pass, run R7) | 7e9077c, runs R8, R9; 4fae07d, run R7 |
-| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 1.12% (VDD), 1.03% (VSS) (run S10, misses); ilm_expansion within 1.0% (run S11); pilica_ilm 19.5%, 17.2% in the sign-off, whose analyzer draws each partition's current at its middle row; 12.35%, 9.34% with the current spread (`scripts/top_ir.py`, trial IR1) (all over). The new top grid and bump array give 1.56% and 1.75% by the script on the placed first-pass top, not yet routed | runs S10, S11, S5; trials IR1, IR7 |
+| H-tree tap spread | 20 ps at SS and FF | first pass, routed: 17.5 ps (SS) and 15.9 ps (FF) over all 11 taps; new outline, tree stage with the taps balanced: 10.9 ps (SS) and 10.1 ps (FF) (25.7 and 21.7 ps before); not yet measured on a routed top | 5a7d4cc, run H3; 11287ff, trial TP2 |
+| Hold buffers | under 10% of cell area | ilm_slice 7.81% routed (R11; 9.75% in the first pass); ilm_expansion 11.27% routed (R9, miss), 7.52% at the tree stage with the fixed balance target (trial SE3); pilica_ilm 9.27% at the tree stage of the new outline (trial TP4; 9.22% routed in the first pass); whole block not yet measured | c228e37, run R11; 7e9077c, run R9; 60f094a, trial SE3; 2cfd12f, trial TP4 |
+| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 54.10% routed (R11, miss by 0.10 points; 53.61% in R8, 56.39% in the first pass); ilm_expansion 54.95% routed (R9; 58.76% in the first pass) | c228e37, run R11; 7e9077c, run R9 |
+| Global route | no overflow | ilm_slice 0 (R11; 216 in R8, 2,978 in the first pass), ilm_expansion 0 (R9), pilica_ilm 2 overflowed edges on the new pins (trial TP1, on the routed views of R8 and R9; 151 in R10) | c228e37, run R11; 7e9077c, run R9; 83c2786, trial TP1 |
+| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.96% (VDD), 1.15% (VSS) (run S12, VSS misses; S10 1.12% and 1.03%); ilm_expansion within 1.0% (run S11); pilica_ilm 19.5%, 17.2% in the sign-off, whose analyzer draws each partition's current at its middle row; 12.35%, 9.34% with the current spread (`scripts/top_ir.py`, trial IR1) (all over). The new top grid and bump array give 1.56% and 1.75% by the script on the placed first-pass top, not yet routed | runs S12, S11, S5; trials IR1, IR7 |
 | SLVT share | at most 32% of cells | ilm_slice 12.7%, ilm_expansion 4.4%, pilica_ilm 2.0% | 83241bd, runs R1, R3, R4 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | slice (rebuild): GDS, 265 router violations (1,310 in the first pass), sign-off drc fails at the corridor mouth, 19 lvs shorts (43); first pass: expansion 67 router violations and 1 lvs short, top 2,847 and 145 | 7e9077c, runs R8, S10; 4fae07d, runs R6, R7, S8, S9 |
+| DRC, LVS, GDS | clean | slice: GDS, drc clean, 4 router violations and 1 lvs short beside an adjacency macro (S12; 265 and 19 in S10); expansion: 1 router violation, lvs clean (R9, S11); top, first pass: 2,847 router violations and 145 lvs shorts | c228e37, run S12; 7e9077c, runs R9, S11; 4fae07d, runs R7, S9 |
 
 ## What is closed and what is open
 
@@ -99,39 +101,44 @@ Closed:
 
 Open, in order of importance:
 
-- No level is signed off. The misses of the full runs are listed in
-  `signoff/pending`, which holds the slice's figures of run S10 and the
-  first pass's for the other levels.
-- The slice's global route keeps a small overflow where the node channel's
-  north-south wiring meets the corridor (69 edges after 20 iterations in
-  trial SF8; a wider corridor, trial SF10, made it worse). The bank select
-  of the node read data is placed east of node B, so 128 raw macro outputs
-  cross the column (review finding F1). The east strip is dense (F2).
-- Hold buffers: the slice's stage transfers between gated branches still
-  take about 610 of its tree-stage buffers (trial SF6); the branch balance
-  is now within 10 ps. The reset and scan inputs keep the -33 ps estimate.
-  The routed expansion partition holds 11.27% (run R9) against 8.92% after
-  its tree: its repair on the global route added about 1,600 buffers.
-- The post-route ECO stage (`flow/scripts/eco_route.tcl`) is written and
-  was tried on the first pass's routed expansion partition; it is not yet
-  part of `make signoff`, since its detailed route took as long as a full
-  one (trial EC1). The slice's hold misses after routing (stage transfers
-  between gated branches, run S10) are what it must take first.
-- The top: on the new outline its global route still overflows on 332
-  edges, 111 of the reported 151 east-west in the north strip (run R10),
-  after the per-lane copy register; the strip's east-west wiring must be
-  counted against its tracks. The output paths of the south station (run
-  S9, -155 ps on `res2_stack`) need the lane registers placed at their
-  pins. The H-tree and the tap report are to be measured on the routed top.
+- No level is signed off, and no clean `make signoff` has been run since
+  the second round. The misses of the latest runs are listed in
+  `signoff/pending`: the slice's from run S12, the expansion partition's
+  from S11 and the top's from the first pass.
+- The slice (run S12): setup -6.1 ps on header inputs, behind the two delay
+  cells that hold repair puts on each of them for the -21 ps budget; hold
+  -12.6 ps at the scan inputs' first SI pins (the delay cells of commit
+  231984c are not yet in a signed-off run), at an adjacency macro's address
+  inputs and on one stage transfer; 77 pins over the slew limit after
+  routing (the 20% repair margin of commit b87688a is not yet built); the
+  VSS drop at the east strip's rail ends beside the adjacency macros
+  (1.15%; straps at 2.7 um across the slice overflowed global routing,
+  trial R13); 4 router violations and 1 short at an adjacency macro's
+  clock-pin corner; utilization 54.10%, 0.10 points over its window.
+- The post-route ECO is a stage of the flow with a check after it, but has
+  not yet improved a level. On the slice (run R11) it took setup from +5.3
+  to -62.3 ps, since the repair does not know the new nets' wires, and its
+  result was set aside; the check now does so by itself. Its detailed route
+  visits the whole partition (40 minutes for the slice, about an hour for
+  the expansion partition), and it stopped once on a pin without access
+  point (trial SE3), which it now clears and routes again.
+- The expansion partition: the fixed balance target brings its hold buffers
+  to 7.52% at the tree stage (trial SE3), not yet signed off; sign-off run
+  S11 of the rebuild misses setup by 58.6 ps and hold by 13.5 ps on 7
+  endpoints each, and the slew limit on 42 scan-enable pins.
+- The top has not been built to GDS on the new outline. At its tree stage
+  (trial TP4) setup misses by 161 ps: on the partitions' `scan_en` pins,
+  which the flow's constraints time within one functional period, and by
+  93 ps on lane 0's stack registers, behind a 114 ps delay cell that hold
+  repair put on a header input of the decode. The tap report, the routed
+  taps and flat timing are to be measured on the routed top.
 - The top's static drop stays open with a 'tool:' reason: the sign-off's
   analyzer draws each partition's whole current where the partition's M5
   pins cross its middle row (specification, section 12.4), and
-  `scripts/top_ir.py` (`make check-top-ir`) stands in. The new grid and 35
-  bumps gave 1.56% and 1.75% by the script on the placed first-pass top
-  (trial IR7), against the 1.5% share; not yet measured routed.
-- The slice's grid drops 1.12% (VDD) and 1.03% (VSS) against the 1.0%
-  share, worst at the east strip (run S10); the expansion partition's is
-  within it (run S11).
+  `scripts/top_ir.py` (`make check-top-ir`) stands in. Tried again with
+  the sign-off command of this machine on the first pass's top, whose
+  outline predates the bump array, the item could not run (a bump source
+  lies on no wire of that layout), so it waits for a routed top.
 - Review findings F2, F3, F6, F7 and F8 (slice floorplan) are open, and the
   hand-off writes one SPEF per level rather than one per corner.
 - The plan's mirrored-edge rule is listed as misstating the requirements,
@@ -177,7 +184,7 @@ that the committed bench cases equal what the model generates.
 | `make four-state`, `make scan-shift` | four-state simulation, scan shift through every chain |
 | `make targets` | hold buffers, SLVT share, flat timing, tap spread, IR share and the top's drop with the partitions' current spread (`make check-top-ir`) |
 | `make abstract-cts-LEVEL` | partition views of the tree database, for a top built while a partition is in detailed routing |
-| `make eco-route-LEVEL` | setup, hold and design-rule repair on a routed level's database, with only the changed cells' nets routed again (not yet a stage of `make signoff`) |
+| `make eco-route-LEVEL` | the post-route ECO by hand: setup, hold and design-rule repair on a routed level's database, with only the changed cells' nets routed again (a stage of every level's build, kept only when timing comes out better) |
 | `make final-eco-LEVEL` | the scripted fixes to a routed level's filled database, then its final report and GDS |
 | `make place-ilm_slice` and the like | ORFS stages of one level (`flow/flow.mk`) |
 | `.ci/run` | what CI runs on every landing |
