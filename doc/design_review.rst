@@ -138,3 +138,54 @@ findings and what became of them are listed below.
    F10   Expansion clock tap off the  minor     The H-tree's far-channel branch serves the           tap report of the routed top (tap spread within
          H-tree's symmetry                      expansion tap with padding to the common arrival     20 ps at SS and FF)
    ====  ===========================  ========  ===================================================  ===================================================
+
+Since this review, the overflow of F1 is gone: with node A's and node B's
+lower macros turned over, the read data of all four node macros leaves
+next to the corridor's mouth, and the slice's global route ended without
+overflow (trial SF12, run R11). The bank select still stands east of node
+B. F10's padding now covers every tap: each early tap gets a pad ahead of
+its buffer, and the taps spread over 10.9 ps at SS and 10.1 ps at FF at the
+tree stage (trial TP2); the routed top is not yet measured.
+
+5 Review of the turned macros, north pins and scan runs
+=======================================================
+
+A reviewer who had no part in them was given the requirements and the
+specification's sections on the slice, the pins and the scan chains, with
+the integration notes' pin section, and asked to break three changes: the
+turned lower node macros, the top's north pin plan with lanes 2 and 3 in
+the mirrored field order, and the scan re-order in runs of 32 with delay
+cells behind each scan input. The findings are below.
+
+.. table:: Review of the second closure round
+
+   ====  ===========================  ========  ===================================================  ===================================================
+   Row   Finding                      Severity  Fix                                                  Covered by
+   ====  ===========================  ========  ===================================================  ===================================================
+   G1    Stated dimensions stale:     minor     Figures corrected in the specification, section      floorplan check in CI (macros in their planned
+         node A's macros are 0.024              10.3; the gap holds no row or track, and a smaller   orientations, no overlap)
+         um apart, the band over                one would put the upper macro's pins off track
+         node A 28.792 um, the
+         corridor 7.656 um
+   G2    North field order of lanes   major     Open. The plan fixes the order of the lanes and      interfaces, section 1 (the mirrored order is
+         2 and 3 differs from lanes             the bus, not of the fields inside a lane; the        stated there); not yet agreed at chip level
+         0 and 1; a parser with one             mirrored order is stated as the block's interface.
+         order for every lane moves             If the parser keeps one order, the reversal falls
+         the crossing into the                  in the chip's channel, or must go inside the top
+         chip's channel
+   G3    Pins said to stand 0.096 or  minor     Not a fit problem: the placed pins use adjacent M5   trial TP1's placed database: 1,689 north pins on
+         0.144 um apart cannot fill             tracks where needed (6 pairs 0.048 um apart, 1,144   free tracks, gaps of 0.048 to 0.192 um
+         the spans                              at 0.096, 260 at 0.144, 236 at 0.192); the pitch
+                                                statement of the integration notes is corrected
+   G4    Header wires do not drop     minor     Text corrected: no wire of a lane crosses another    flat timing of the rebuilt block in all four
+         straight: a lane's pins                of its lane, and each jogs east-west by up to about  contexts (not yet run)
+         span 30.4 um and the                   30 um; the slice's header budget covers the jog
+         slice's 53.2 um
+   G5    The late capture between     minor     Text corrected to the two runs' spread; the order    hold at both corners in sign-off
+         runs is bounded by two                 stays set at the fast corner, where hold binds
+         runs' spread, and the order
+         is set at FF only
+   G6    The sort could end a chain   none      Not a fault: the re-order keeps each chain's first   ``flow/scripts/scan_reorder.tcl`` (the first and
+         on the synchronizer's                  and last flop, so the stitching's rule on the last   last flop stay in place)
+         first stage                            flop holds
+   ====  ===========================  ========  ===================================================  ===================================================

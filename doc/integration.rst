@@ -58,7 +58,8 @@ and M5 tracks lie at 0.012 + 0.048k um (specification, section 10.6). On
 the north and south edges the script leaves out the M5 tracks that it takes
 to lie within 0.05 um of an M5 strap pair (pitch 5.4 um, the first pair's
 first strap centred 1.35 um from the core corner), and spreads the pins evenly over the other tracks.
-Neighbouring pins are then 0.096 or 0.144 um apart, with a step of 0.48 to
+Neighbouring pins are then 0.048 to 0.192 um apart (on the north edge 6
+pairs at 0.048 um, trial TP1), with a step of 0.48 to
 0.576 um across each strap window. The pins are listed below by edge.
 
 .. table:: Pins by edge
@@ -80,8 +81,10 @@ span over the east column. Within a group the fields of lanes 0 and 1, of
 the descriptor bus and of every result group run west to east in the order
 below, each from its most significant bit. The east column of slices is
 mirrored, so the fields of ``hdr2`` and ``hdr3`` run in the reverse order
-(stack from bit 0 first, valid last), and every header wire drops straight
-onto its slice pin.
+(stack from bit 0 first, valid last), so that no header wire of a lane
+crosses another of its lane. A lane's pins span about 30.4 um and a
+slice's header pins 53.2 um, so a wire jogs east-west by up to about 30 um
+on its way to its slice pin.
 
 - ``hdrK``: valid, ready, depth, handle, stack (294 pins).
 - ``desc_in`` and ``desc_out``: valid, data (513 pins each).

@@ -121,18 +121,19 @@ and global routing overflowed on 216 gcell edges at the mouth (run R8).
 Turned over, the same netlist routed globally without overflow (trial
 SF12). The turned origins lie half an M4 track above the upright ones, so
 that the pins stay on the tracks, and node A's upper macro moves up by one
-track to keep the pair abutted.
+track. Node A's macros are then 0.024 um apart, a gap that holds no row or
+track; closing it would put the upper macro's pins off their tracks.
 
 The node channel is 8.82 um wide and the east strip 11.18 um, so every pin
 edge has at least 8 um of cells in front of it. The band is 21.16 um deep
-over node B, the adjacency pair and the strip, and 28.84 um over node A.
+over node B, the adjacency pair and the strip, and 28.792 um over node A.
 
 The partition routes on M2 to M5. Over a macro only M5 is free, and it runs
 north to south, so east-west wiring crosses the macro columns only in the
-band and in the corridor, a gap of full-width rows 7.68 um high between
+band and in the corridor, a gap of full-width rows 7.656 um high between
 node B's and the adjacency pair's macro rows. The corridor carries the node
 read data, after the bank select, from the channel east to the slot
-region. Node A's two macros abut: cells between them could reach the rest
+region. Node A's two macros stand together: cells between them could reach the rest
 of the slice only over the macros on M5, and a first trial with a corridor
 across node A as well left most of its overflow there (records, closure
 trials). The cuts below cross the whole slice. For each, the table gives
@@ -290,7 +291,7 @@ is connected. No chain ends on the first stage of the reset synchronizer.
 After the tree is built, each run of 32 neighbouring flops of a chain is
 put in order of falling clock arrival at the fast corner, so that inside
 a run no hop captures later than it launches. Only a hop from one run to
-the next can capture late, by up to the spread of the run's arrivals, and
+the next can capture late, by up to the spread of the two runs' arrivals, and
 each such hop takes two or three delay cells in hold repair. Runs of 12
 left about 2,500 delay cells on the expansion partition's SI pins. The
 resulting chains are listed below.

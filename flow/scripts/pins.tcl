@@ -145,7 +145,7 @@ proc ::pins::pilica_ilm {} {
   # Each pair of lanes enters over the column of slices that it feeds, and
   # the descriptor bus over the expansion partition. The east column is
   # mirrored, so lanes 2 and 3 take their fields in the mirrored order and
-  # each header wire drops straight onto its slice pin.
+  # no header wire crosses another of its lane.
   set west_end   [expr {[lindex [dict get $::plan::partitions u_slice0] 0] + $::plan::slice_width}]
   set east_start [lindex [dict get $::plan::partitions u_slice2] 0]
   set west_lanes [concat [dict get $north 0] [dict get $north 1]]
