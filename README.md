@@ -139,8 +139,11 @@ Open, in order of importance:
   the sign-off command of this machine on the first pass's top, whose
   outline predates the bump array, the item could not run (a bump source
   lies on no wire of that layout), so it waits for a routed top.
-- Review findings F2, F3, F6, F7 and F8 (slice floorplan) are open, and the
-  hand-off writes one SPEF per level rather than one per corner.
+- Review findings F2, F3, F6, F7 and F8 (slice floorplan) are open, and
+  G2 (review, section 5): the north pins of lanes 2 and 3 take their
+  fields in the mirrored order, which the chip's parser must adopt or the
+  reversal falls in the chip's channel. The hand-off writes one SPEF per
+  level rather than one per corner.
 - The plan's mirrored-edge rule is listed as misstating the requirements,
   unchanged (the locked `cells` limits are the size check's planned
   ceiling and are not a misstatement).
