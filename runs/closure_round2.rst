@@ -232,3 +232,47 @@ on 13 edges (the straps took 2.7% of the routing resource), and the
 incremental route after repair had not ended after 25 minutes, so it was
 stopped and the strap pitch went back to 5.4 um. The margin stays, not
 yet measured.
+
+6 Slice with the scan-input cells (runs R12 and S13)
+====================================================
+
+Run R12 built the slice again with the scan inputs' delay cells (commit
+231984c). Global routing ended without overflow and detailed routing with 1
+violation. On the flow's extraction the routed slice read setup -97.2 ps
+and hold -7.1 ps. Its ECO first stopped when hold repair reached its
+buffer limit (RSZ-0060); run again with that caught (commit 41e5fbf), it
+swapped 96 cells to faster flavours and inserted 10 slew and 261 hold
+buffers, and its route of 723 nets took 47 minutes::
+
+   [INFO FLW-0956] ECO: setup -97.2 to -89.6 ps, hold -7.1 to 2.7 ps, slew violations 8 to 10
+   [WARNING FLW-0957] The ECO made timing worse: the router's database stays
+
+The check set the ECO aside for two more slew pins, although hold was met
+and setup improved. Sign-off run S13 on the router's database gave SIGNOFF
+FAIL on pending rows that no longer fail (the shorts, the drc rule) and on
+the record, with 21 checks passed.
+
+.. table:: Slice, runs S12 and S13
+
+   ===========================  ==================  ==================
+   Figure                       S12 (R11)           S13 (R12)
+   ===========================  ==================  ==================
+   setup, SS                    -6.1 ps, 12 ep.     -41.0 ps, 49 ep.
+   hold, FF                     -12.6 ps, 45 ep.    -7.1 ps, 19 ep.
+   slew                         77 pins             8 pins (SS only)
+   router violations            4                   1
+   lvs shorts                   1                   0
+   drc                          passes              passes
+   IR drop, VDD and VSS         0.96%, 1.15%        0.98%, 1.05%
+   hold buffers (share)         7.81%               8.09%
+   utilization                  54.10%              54.24%
+   ===========================  ==================  ==================
+
+The scan inputs' first SI pins no longer miss hold. The setup misses moved
+from the header inputs to the stage transfer from ``read_slot`` to
+``s7_slot``, and the flow's extraction read them 56 ps worse than the
+sign-off's. The two placements differ only by the scan inputs' cells, so
+the stage's slack varies by tens of ps from one placement to the next.
+The expansion partition's ECO on trial SE3 stopped twice on a pin without
+access point (DRT-1231 on ``u_lane2.res_stack[80]``), cleared the pin's
+nets and routed again; it had not ended when this record was written.

@@ -260,6 +260,14 @@ rebuild's netlists with the flow scripts of the commits named.
                                                    violations, 1 lvs short; drc clean
    R13     ilm_slice       b87688a    grt          straps at 2.7 um: overflow 13, incremental route after
                                                    repair unfinished after 25 minutes; stopped
+   R12     ilm_slice       231984c    finish       scan-input cells: overflow 0; 1 router violation; ECO
+                                                   (commit 41e5fbf) set aside by its check (slew 8 to 10 pins,
+                                                   hold -7.1 to +2.7 ps); hold buffers 8.09%, utilization 54.24%
+   S13     ilm_slice       231984c    sign-off     FAIL on stale pending rows and the record; setup -41.0 ps,
+                                                   hold -7.1 ps (FF), VSS drop 1.05%, 8 slew pins, 1 router
+                                                   violation, lvs and drc clean
+   SE3     ilm_expansion   60f094a    finish       routed: setup -3.2 ps, hold -25.9 ps (flow's extraction);
+                                                   ECO stopped on DRT-1231, then retried; unfinished
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs

@@ -25,12 +25,12 @@ and hold -105.9 ps after 265 router violations at the corridor's mouth).
 Its second round (record `runs/closure_round2.rst`) turned the slice's
 lower node macros over, so that all node read data leaves next to the
 corridor's mouth, and the slice now routes globally without overflow. Its
-sign-off run S12 (slice built to GDS as run R11 from commit c228e37, on
-the synthesized netlist of the rebuild) passes drc, clocks, crossings,
-equivalence, the bench and 16 other checks, and misses setup by 6.1 ps,
-hold by 12.6 ps, the VSS drop share by 0.15 points, the slew limit on 77
-pins, and keeps 4 router violations and 1 short beside an adjacency
-macro. The same round balanced the partition clock branches to a fixed
+latest sign-off run S13 (slice built to GDS as run R12 from commit
+231984c, on the synthesized netlist of the rebuild) passes drc, lvs,
+clocks, crossings, equivalence, the bench and 15 other checks, and misses
+setup by 41.0 ps, hold by 7.1 ps, the VSS drop share by 0.05 points and
+the slew limit on 8 pins, with 1 router violation beside an adjacency
+macro (run S12 on the placement of R11: setup -6.1 ps, hold -12.6 ps). The same round balanced the partition clock branches to a fixed
 target (expansion partition: hold buffers 7.52% after the tree against
 9.94%), put delay cells behind the scan inputs, made the post-route ECO a
 checked stage of the flow, and at the top placed the north pins over the
@@ -38,7 +38,9 @@ columns they feed (global route: 2 overflowed edges against 151),
 balanced the H-tree taps (10.9 ps at SS, 10.1 ps at FF, tree stage) and
 put the descriptor stages back into their strips (top hold buffers 9.27%,
 tree stage). The top has not been built to GDS on the new outline, so its
-figures below are still the first pass's.
+figures below are still the first pass's. `.ci/run` passed 11 of 11 checks
+on a clean clone of commit 97f6a4b; the commits after it change the
+post-route ECO script, which CI does not run, and documents.
 
 ## Targets and measured results
 
@@ -59,21 +61,21 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion each in the slice and the top | 1946cb0, run V1 |
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
-| Partition timing, extracted | met at SS and FF | slice: setup -6.1 ps (SS, 12 endpoints), hold -12.6 ps (FF, 45 endpoints) (misses; S10 -46.9 and -105.9 ps, first pass -300.0 and -211.4 ps); expansion: setup -58.6 ps, hold -13.5 ps (FF), 7 endpoints each (misses; first pass -31.7 and -32.0 ps on 236 and 738) | c228e37, run S12 (slice R11); 7e9077c, run S11 |
+| Partition timing, extracted | met at SS and FF | slice: setup -41.0 ps (SS, 49 endpoints), hold -7.1 ps (FF, 19 endpoints) in S13; setup -6.1 ps, hold -12.6 ps in S12 on another placement (misses; S10 -46.9 and -105.9 ps, first pass -300.0 and -211.4 ps); expansion: setup -58.6 ps, hold -13.5 ps (FF), 7 endpoints each (misses) | 231984c, run S13 (slice R12); c228e37, run S12 (R11); 7e9077c, run S11 |
 | Top timing on partition views | met at SS and FF | on the routed partition views: setup -111.6 ps, outputs -173.9 ps; hold -28.0 ps (SS), -43.5 ps (FF) (misses); on the tree-stage views (S5): setup -222.2 ps | 4fae07d, run S9 |
 | Flat timing across both levels | met at SS and FF, extracted parasitics | setup -300.0 ps (SS), +2.0 ps (FF); hold -193.2 ps (SS), -211.4 ps (FF) (misses; worst paths inside the slices) | 4fae07d, run FT3 (FT2 on the tree-stage top: FF setup +55.4 ps) |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 763.9 ps (SS) and 569.3 ps (FF); skew 282.7 ps (SS) and 264.8 ps (FF) (misses: the slices' s7 gated branch) | 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
 | H-tree tap spread | 20 ps at SS and FF | first pass, routed: 17.5 ps (SS) and 15.9 ps (FF) over all 11 taps; new outline, tree stage with the taps balanced: 10.9 ps (SS) and 10.1 ps (FF) (25.7 and 21.7 ps before); not yet measured on a routed top | 5a7d4cc, run H3; 11287ff, trial TP2 |
-| Hold buffers | under 10% of cell area | ilm_slice 7.81% routed (R11; 9.75% in the first pass); ilm_expansion 11.27% routed (R9, miss), 7.52% at the tree stage with the fixed balance target (trial SE3); pilica_ilm 9.27% at the tree stage of the new outline (trial TP4; 9.22% routed in the first pass); whole block not yet measured | c228e37, run R11; 7e9077c, run R9; 60f094a, trial SE3; 2cfd12f, trial TP4 |
-| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 54.10% routed (R11, miss by 0.10 points; 53.61% in R8, 56.39% in the first pass); ilm_expansion 54.95% routed (R9; 58.76% in the first pass) | c228e37, run R11; 7e9077c, run R9 |
-| Global route | no overflow | ilm_slice 0 (R11; 216 in R8, 2,978 in the first pass), ilm_expansion 0 (R9), pilica_ilm 2 overflowed edges on the new pins (trial TP1, on the routed views of R8 and R9; 151 in R10) | c228e37, run R11; 7e9077c, run R9; 83c2786, trial TP1 |
-| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.96% (VDD), 1.15% (VSS) (run S12, VSS misses; S10 1.12% and 1.03%); ilm_expansion within 1.0% (run S11); pilica_ilm 19.5%, 17.2% in the sign-off, whose analyzer draws each partition's current at its middle row; 12.35%, 9.34% with the current spread (`scripts/top_ir.py`, trial IR1) (all over). The new top grid and bump array give 1.56% and 1.75% by the script on the placed first-pass top, not yet routed | runs S12, S11, S5; trials IR1, IR7 |
+| Hold buffers | under 10% of cell area | ilm_slice 8.09% routed (R12; 7.81% in R11, 9.75% in the first pass); ilm_expansion 11.27% routed (R9, miss), 7.52% at the tree stage with the fixed balance target (trial SE3); pilica_ilm 9.27% at the tree stage of the new outline (trial TP4; 9.22% routed in the first pass); whole block not yet measured | 231984c, run R12; 7e9077c, run R9; 60f094a, trial SE3; 2cfd12f, trial TP4 |
+| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 54.24% routed (R12, miss by 0.24 points; 54.10% in R11, 53.61% in R8); ilm_expansion 54.95% routed (R9; 58.76% in the first pass) | 231984c, run R12; 7e9077c, run R9 |
+| Global route | no overflow | ilm_slice 0 (R11, R12; 216 in R8, 2,978 in the first pass), ilm_expansion 0 (R9), pilica_ilm 2 overflowed edges on the new pins (trial TP1, on the routed views of R8 and R9; 151 in R10) | c228e37, 231984c, runs R11, R12; 7e9077c, run R9; 83c2786, trial TP1 |
+| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.98% (VDD), 1.05% (VSS) (run S13, VSS misses; 0.96% and 1.15% in S12); ilm_expansion 0.48% and 0.50% (run S11); pilica_ilm 19.5%, 17.2% in the sign-off, whose analyzer draws each partition's current at its middle row; 12.35%, 9.34% with the current spread (`scripts/top_ir.py`, trial IR1) (all over). The new top grid and bump array give 1.56% and 1.75% by the script on the placed first-pass top, not yet routed | runs S13, S12, S11, S5; trials IR1, IR7 |
 | SLVT share | at most 32% of cells | ilm_slice 12.7%, ilm_expansion 4.4%, pilica_ilm 2.0% | 83241bd, runs R1, R3, R4 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | slice: GDS, drc clean, 4 router violations and 1 lvs short beside an adjacency macro (S12; 265 and 19 in S10); expansion: 1 router violation, lvs clean (R9, S11); top, first pass: 2,847 router violations and 145 lvs shorts | c228e37, run S12; 7e9077c, runs R9, S11; 4fae07d, runs R7, S9 |
+| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, 1 router violation at an adjacency macro's clock-pin corner (S13; S12 4 and 1 short, S10 265 and 19); expansion: 1 router violation, lvs clean (R9, S11); top, first pass: 2,847 router violations and 145 lvs shorts | 231984c, run S13; c228e37, run S12; 7e9077c, runs R9, S11; 4fae07d, runs R7, S9 |
 
 ## What is closed and what is open
 
@@ -103,25 +105,26 @@ Open, in order of importance:
 
 - No level is signed off, and no clean `make signoff` has been run since
   the second round. The misses of the latest runs are listed in
-  `signoff/pending`: the slice's from run S12, the expansion partition's
+  `signoff/pending`: the slice's from run S13, the expansion partition's
   from S11 and the top's from the first pass.
-- The slice (run S12): setup -6.1 ps on header inputs, behind the two delay
-  cells that hold repair puts on each of them for the -21 ps budget; hold
-  -12.6 ps at the scan inputs' first SI pins (the delay cells of commit
-  231984c are not yet in a signed-off run), at an adjacency macro's address
-  inputs and on one stage transfer; 77 pins over the slew limit after
-  routing (the 20% repair margin of commit b87688a is not yet built); the
-  VSS drop at the east strip's rail ends beside the adjacency macros
-  (1.15%; straps at 2.7 um across the slice overflowed global routing,
-  trial R13); 4 router violations and 1 short at an adjacency macro's
-  clock-pin corner; utilization 54.10%, 0.10 points over its window.
+- The slice (run S13): setup -41.0 ps on the stage transfer from
+  `read_slot` to `s7_slot` (S12 on another placement: -6.1 ps on header
+  inputs behind the hold delay cells for the -21 ps budget); hold -7.1 ps
+  on scan hops; 8 pins over the slew limit (the 20% repair margin of
+  commit b87688a is not yet built); the VSS drop at the east strip's rail
+  ends beside the adjacency macros (1.05%; straps at 2.7 um across the
+  slice overflowed global routing, trial R13); 1 router violation at an
+  adjacency macro's clock-pin corner; utilization 54.24%, 0.24 points over
+  its window.
 - The post-route ECO is a stage of the flow with a check after it, but has
   not yet improved a level. On the slice (run R11) it took setup from +5.3
   to -62.3 ps, since the repair does not know the new nets' wires, and its
   result was set aside; the check now does so by itself. Its detailed route
   visits the whole partition (40 minutes for the slice, about an hour for
-  the expansion partition), and it stopped once on a pin without access
-  point (trial SE3), which it now clears and routes again.
+  the expansion partition), and it stopped on a pin without access point
+  (trial SE3), which it now clears and routes again. On the slice of run
+  R12 it met hold and improved setup, and its check set it aside for two
+  more slew pins.
 - The expansion partition: the fixed balance target brings its hold buffers
   to 7.52% at the tree stage (trial SE3), not yet signed off; sign-off run
   S11 of the rebuild misses setup by 58.6 ps and hold by 13.5 ps on 7
