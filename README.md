@@ -26,11 +26,13 @@ Its second round (record `runs/closure_round2.rst`) turned the slice's
 lower node macros over, so that all node read data leaves next to the
 corridor's mouth, and the slice now routes globally without overflow. Its
 latest sign-off run S13 (slice built to GDS as run R12 from commit
-231984c, on the synthesized netlist of the rebuild) passes drc, lvs,
-clocks, crossings, equivalence, the bench and 15 other checks, and misses
-setup by 41.0 ps, hold by 7.1 ps, the VSS drop share by 0.05 points and
-the slew limit on 8 pins, with 1 router violation beside an adjacency
-macro (run S12 on the placement of R11: setup -6.1 ps, hold -12.6 ps). The same round balanced the partition clock branches to a fixed
+231984c, on the synthesized netlist of the rebuild) passes 21 checks,
+among them clocks, crossings, equivalence and the bench, finds its drc
+and lvs clean, and misses setup by 41.0 ps, hold by 7.1 ps, the VSS drop
+share by 0.05 points and the slew limit on 8 pins, with 1 router
+violation beside an adjacency macro (run S12 on the placement of R11:
+setup -6.1 ps, hold -12.6 ps). The same round balanced the partition
+clock branches to a fixed
 target (expansion partition: hold buffers 7.52% after the tree against
 9.94%), put delay cells behind the scan inputs, made the post-route ECO a
 checked stage of the flow, and at the top placed the north pins over the
