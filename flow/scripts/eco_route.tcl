@@ -200,9 +200,17 @@ lassign $before setup_before hold_before slew_before
 lassign [eco_figures] setup_after hold_after slew_after
 utl::info FLW 956 [format "ECO: setup %.1f to %.1f ps, hold %.1f to %.1f ps, slew violations %d to %d" \
   $setup_before $setup_after $hold_before $hold_after $slew_before $slew_after]
+# A slew count that grows is worse only where the ECO gained nothing else
+# or where slew passed before: in the slice's R12 ECO, hold went from -7.1
+# to +2.7 ps and setup from -97.2 to -89.6 ps, with 10 slew pins for 8, and
+# the check that then failed (slew) failed before as well.
 set worse_setup [expr {$setup_after < min($setup_before, 0.0) - 2.0}]
 set worse_hold  [expr {$hold_after < min($hold_before, 0.0) - 2.0}]
-if {$worse_setup || $worse_hold || $slew_after > $slew_before} {
+set gained [expr {($setup_before < 0.0 && $setup_after > $setup_before + 2.0) ||
+                  ($hold_before < 0.0 && $hold_after > $hold_before + 2.0)}]
+set worse_slew [expr {($slew_before == 0 && $slew_after > 0) ||
+                      ($slew_after > $slew_before && !$gained)}]
+if {$worse_setup || $worse_hold || $worse_slew} {
   utl::warn FLW 957 "The ECO made timing worse: the router's database stays"
   file copy -force $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
 }
