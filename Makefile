@@ -93,18 +93,36 @@ checks:
 # ----------------------------------------------------------------------------
 
 HANDOFF = build/handoff
+MODES   = func shift
 
+# For every level, from the routed database: GDS, abstract LEF, Liberty at
+# the slow, typical and fast corners (each written in a session of its own),
+# the routed netlist, SPEF named by corner, and the constraints of each mode
+# as OpenSTA reads them on the routed netlist. The kit has one set of
+# extraction rules, so the three SPEF files hold one extraction; they are
+# named by corner so that a reader loads each with read_spef -corner. The
+# manifest lists every file with its size and SHA-256.
 handoff: views-pilica_ilm
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  results=build/flow/$$level/results/asap7/$$level/base; \
-	  cp $$results/6_final.gds  $(HANDOFF)/$$level.gds; \
-	  cp $$results/6_final.v    $(HANDOFF)/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level.spef; \
-	  cp build/flow/$$level/abstract/$$level.lef $(HANDOFF)/; \
-	  cp build/flow/$$level/abstract/$${level}_*.lib $(HANDOFF)/; \
+	  cp $$results/6_final.gds  $(HANDOFF)/$$level.gds || exit 1; \
+	  cp $$results/6_final.v    $(HANDOFF)/$$level.v || exit 1; \
+	  for corner in SS TT FF; do \
+	    cp $$results/6_final.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; \
+	  done; \
+	  cp build/flow/$$level/abstract/$$level.lef $(HANDOFF)/ || exit 1; \
+	  for corner in slow typical fast; do \
+	    cp build/flow/$$level/abstract/$${level}_$$corner.lib $(HANDOFF)/ || exit 1; \
+	  done; \
+	  for mode in $(MODES); do \
+	    ILM_MODE=$$mode ILM_SDC_DIR=$(CURDIR)/constraints ILM_HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/$$level.$$mode.sdc \
+	      $(call orfs,$$level) run RUN_SCRIPT=flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
+	  done; \
 	done
-	cp constraints/*.sdc $(HANDOFF)/
+	cd $(HANDOFF) && rm -f MANIFEST && for file in $$(ls | sort); do \
+	  printf '%s  %12d  %s\n' "$$(sha256sum $$file | cut -d' ' -f1)" "$$(stat -c %s $$file)" "$$file"; \
+	done > MANIFEST
 
 # Verification and target scripts
 -include mk/*.mk

@@ -151,6 +151,12 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_cts_rules,$(level))))
 
 floorplan-pilica_ilm place-pilica_ilm gpl-pilica_ilm: $(addprefix abstract-,$(PARTITIONS))
 
+# The H-tree tap report of the routed top, at both corners on its extracted
+# parasitics (reports/.../htree_taps_routed.rpt and .csv)
+.PHONY: tap-report
+tap-report:
+	$(call orfs,pilica_ilm) run RUN_SCRIPT=flow/scripts/tap_report.tcl RUN_LOG_NAME_STEM=tap_report
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------

@@ -74,7 +74,9 @@ $(addprefix flat-views-,$(TARGETS_LEVELS)): flat-views-%:
 # Top tree taps and IR drop
 # ----------------------------------------------------------------------------
 
+# The routed top's tap report (make tap-report) unless another is named
 check-taps:
+	$(if $(TARGETS_TAP_REPORT),,$(MAKE) --no-print-directory tap-report &&) \
 	$(if $(TARGETS_TAP_REPORT),ILM_TAP_REPORT=$(TARGETS_TAP_REPORT)) $(PYTHON) scripts/tap_spread.py
 
 check-ir-share:

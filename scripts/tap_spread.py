@@ -11,7 +11,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 REPORT = os.environ.get(
     "ILM_TAP_REPORT",
-    os.path.join(ROOT, "build/flow/pilica_ilm/reports/asap7/pilica_ilm/base/htree_taps.csv"))
+    os.path.join(ROOT, "build/flow/pilica_ilm/reports/asap7/pilica_ilm/base/htree_taps_routed.csv"))
 SPREAD_LIMIT_PS = float(os.environ.get("ILM_TAP_SPREAD_PS", "20"))
 
 PARTITION_TAPS = ("u_slice0", "u_slice1", "u_slice2", "u_slice3", "u_expansion")
