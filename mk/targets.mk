@@ -16,7 +16,7 @@ TARGETS_STA      = FLOW_HOME=$(TARGETS_FLOW_HOME) sta -no_init -no_splash -threa
 
 TARGETS_HOLD   := $(addprefix check-hold-buffers-,$(TARGETS_LEVELS))
 TARGETS_VT     := $(addprefix check-vt-share-,$(TARGETS_LEVELS))
-TARGETS_FLAT   := flat-timing-slow flat-timing-fast
+TARGETS_FLAT   := flat-timing-slow flat-timing-fast flat-timing-shift-slow flat-timing-shift-fast
 TARGETS_CHECKS := $(TARGETS_HOLD) $(TARGETS_VT) $(TARGETS_FLAT) check-taps check-ir-share check-top-ir
 
 .PHONY: targets check-hold-buffers check-vt-share flat-timing flat-views check-taps check-ir-share check-top-ir \
@@ -59,8 +59,12 @@ $(TARGETS_VT): check-vt-share-%:
 
 flat-timing: $(TARGETS_FLAT)
 
-$(TARGETS_FLAT): flat-timing-%:
-	ILM_CORNER=$* ILM_STAGE=$(TARGETS_STAGE) ILM_VIEW_DIR=$(TARGETS_VIEWS) $(TARGETS_STA) scripts/flat_timing.tcl
+# Functional mode as flat-timing-CORNER, scan shift as flat-timing-shift-CORNER
+flat-timing-slow flat-timing-fast: flat-timing-%:
+	ILM_MODE=func ILM_CORNER=$* ILM_STAGE=$(TARGETS_STAGE) ILM_VIEW_DIR=$(TARGETS_VIEWS) $(TARGETS_STA) scripts/flat_timing.tcl
+
+flat-timing-shift-slow flat-timing-shift-fast: flat-timing-shift-%:
+	ILM_MODE=shift ILM_CORNER=$* ILM_STAGE=$(TARGETS_STAGE) ILM_VIEW_DIR=$(TARGETS_VIEWS) $(TARGETS_STA) scripts/flat_timing.tcl
 
 # Netlists and estimated parasitics of unrouted levels, for flat timing before
 # the final views exist (TARGETS_VIEWS=$(TARGETS_VIEW_DIR))

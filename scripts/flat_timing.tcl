@@ -11,11 +11,12 @@ proc setting {name default} {
 }
 
 set corner        [setting ILM_CORNER slow]
+set mode          [setting ILM_MODE func]
 set stage         [setting ILM_STAGE 6_final]
 set view_dir      [setting ILM_VIEW_DIR ""]
 set clocks        [setting ILM_CLOCKS propagated]
 set path_count    [setting ILM_PATHS 10]
-set report        [setting ILM_REPORT build/targets/flat_timing_$corner.rpt]
+set report        [setting ILM_REPORT build/targets/flat_timing[expr {$mode eq "func" ? "" : "_$mode"}]_$corner.rpt]
 set crossing_spef [file rootname $report]_crossings.spef
 
 # Clock tree limits, ps
@@ -57,6 +58,9 @@ proc lines_of {command} {
 if {[catch {
   if {$corner ni {slow fast}} {
     error "ILM_CORNER is $corner, not slow or fast"
+  }
+  if {$mode ni {func shift}} {
+    error "ILM_MODE is $mode, not func or shift"
   }
   if {$clocks ni {propagated ideal}} {
     error "ILM_CLOCKS is $clocks, not propagated or ideal"
@@ -128,7 +132,7 @@ if {[catch {
   # --------------------------------------------------------------------------
 
   set ::clock_tree_built [expr {$clocks eq "propagated"}]
-  read_sdc constraints/pilica_ilm.func.sdc
+  read_sdc constraints/pilica_ilm.$mode.sdc
   if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
   }
@@ -200,7 +204,7 @@ if {[catch {
 
   file mkdir [file dirname $report]
   set stream [open $report w]
-  puts $stream "flat timing, corner $corner, views [expr {$view_dir eq {} ? $stage : $view_dir}]"
+  puts $stream "flat timing, mode $mode, corner $corner, views [expr {$view_dir eq {} ? $stage : $view_dir}]"
   puts $stream [join $summary \n]
   foreach name [lrange $unannotated 0 49] {
     puts $stream "  unannotated: $name"
@@ -274,15 +278,15 @@ if {[catch {
     lappend problems [format "insertion delay %.1f ps over %s ps" $insertion $insertion_limit]
   }
 } message]} {
-  puts "FAIL flat timing $corner: $message"
+  puts "FAIL flat timing $mode $corner: $message"
   exit 1
 }
 
 foreach line $summary {
-  puts "flat timing $corner: $line"
+  puts "flat timing $mode $corner: $line"
 }
 if {[llength $problems] > 0} {
-  puts "FAIL flat timing $corner: [join $problems {; }] (paths in $report)"
+  puts "FAIL flat timing $mode $corner: [join $problems {; }] (paths in $report)"
   exit 1
 }
-puts "PASS flat timing $corner: paths in $report"
+puts "PASS flat timing $mode $corner: paths in $report"
