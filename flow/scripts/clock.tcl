@@ -348,6 +348,85 @@ proc ::ilm_clock::pad_to_target {port target tolerance} {
 }
 
 # ----------------------------------------------------------------------------
+# Branch buffers over their loads
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves some inner buffers of a gated branch at the edge
+# of their loads' spread: in run R12 the slice's clkbuf_1_1__f_s6_clk stood
+# at x 53.4 um and drove sixteen leaf buffers from x 20 to 60 um, and the
+# farthest leaf's wire took 128 ps against 35 to 60 ps for the rest, which
+# made the worst setup path (sign-off run S13, read_slot to s7_slot). Each
+# buffer that drives only tree cells moves to the middle of its loads'
+# bounding box, children before parents, so that no inner wire is longer
+# than half the span of its loads.
+proc ::ilm_clock::center_tree_buffers {} {
+  set block [ord::get_db_block]
+  set inner {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    set only_tree 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {![is_tree_cell [$iterm getInst]] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set only_tree 0
+        break
+      }
+      lappend loads $iterm
+    }
+    if {$only_tree && [llength $loads] >= 2} {
+      lappend inner [list $inst $loads]
+    }
+  }
+  set moved 0
+  set longest 0.0
+  # Three sweeps settle a tree of a few levels, children first in effect
+  for {set sweep 0} {$sweep < 3} {incr sweep} {
+    foreach entry $inner {
+      lassign $entry inst loads
+      set xs {}
+      set ys {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      set master [$inst getMaster]
+      set nx [expr {int($cx - [$master getWidth] / 2)}]
+      set ny [expr {int($cy - [$master getHeight] / 2)}]
+      lassign [$inst getLocation] ox oy
+      set step [expr {(abs($nx - $ox) + abs($ny - $oy)) / 1000.0}]
+      if {$step > 1.0} {
+        if {$sweep == 0} {
+          incr moved
+          set longest [expr {max($longest, $step)}]
+        }
+        $inst setLocation $nx $ny
+      }
+    }
+  }
+  utl::info FLW 944 [format "%d of %d inner tree buffers moved over their loads, the farthest by %.1f um" \
+    $moved [llength $inner] $longest]
+}
+
+# ----------------------------------------------------------------------------
 # Balancing the gated and free branches
 # ----------------------------------------------------------------------------
 

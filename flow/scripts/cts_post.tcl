@@ -5,7 +5,10 @@
 source $::env(FLOW_SCRIPTS)/clock.tcl
 source $::env(FLOW_SCRIPTS)/plan.tcl
 
-# SRAM clock pins on the nearest leaf of their register tree
+# Inner tree buffers over their loads, then the SRAM clock pins on the
+# nearest leaf of their register tree
+::ilm_clock::center_tree_buffers
+detailed_placement
 ::ilm_clock::attach_macro_clocks
 detailed_placement
 
