@@ -24,6 +24,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $::plan::strap_width -spacing $::plan::strap_spacing \
   -pitch $::plan::strap_pitch -offset $::plan::strap_offset
+foreach centre [::plan::level_end_straps] {
+  add_pdn_stripe -grid core -layer M5 -width $::plan::strap_width -spacing $::plan::strap_spacing \
+    -pitch $::plan::strap_pitch -offset [expr {$centre - [lindex $::env(CORE_AREA) 0]}] -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

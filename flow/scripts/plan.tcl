@@ -76,6 +76,16 @@ namespace eval ::plan {
   variable strap_pitch   5.4
   variable strap_offset  1.35
 
+  # Further strap pairs of one level, by the centre of the pair's first
+  # strap (um from the level's origin). In the slice the east strip's rows
+  # start 4.2 um west of the regular pair at 55.566 um, beside the adjacency
+  # macros, and its rails' west ends gave the slice's worst drop (sign-off
+  # run S13: VSS 1.05% at 52.3, 61.8 um); a pair at the strip's west end
+  # feeds them.
+  variable end_straps {
+    ilm_slice {51.9}
+  }
+
   # Lookup bus on the slice's east edge, centred on the corridor where the
   # resolve logic sits, and the clock pin in its middle
   variable lookup_band  {16.0 76.0}
@@ -189,6 +199,16 @@ proc ::plan::spread {tracks count} {
   return $picks
 }
 
+# Centres of the first straps of the further pairs of the level being built
+proc ::plan::level_end_straps {} {
+  variable end_straps
+  set design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : ""}]
+  if {[dict exists $end_straps $design]} {
+    return [dict get $end_straps $design]
+  }
+  return {}
+}
+
 # Free M5 tracks between two x coordinates, clear of the partition straps
 proc ::plan::free_columns {low high {straps 1}} {
   variable pitch
@@ -203,11 +223,22 @@ proc ::plan::free_columns {low high {straps 1}} {
   set clearance 0.05
   set pair  [expr {2 * $strap_width + $strap_spacing}]
   set start [expr {[lindex $::env(CORE_AREA) 0] + $strap_offset - $strap_width / 2.0}]
+  set extra [level_end_straps]
   set columns {}
   for {set x [snap $low]} {$x <= $high} {set x [expr {round(($x + $pitch) * 1000) / 1000.0}]} {
     if {$straps} {
       set phase [expr {fmod($x - $start + $clearance + 100 * $strap_pitch, $strap_pitch)}]
       if {$phase < $pair + 2 * $clearance} {
+        continue
+      }
+      set clear 1
+      foreach centre $extra {
+        set left [expr {$centre - $strap_width / 2.0}]
+        if {$x > $left - $clearance && $x < $left + $pair + $clearance} {
+          set clear 0
+        }
+      }
+      if {!$clear} {
         continue
       }
     }
