@@ -50,6 +50,9 @@ signoff-function:
 PARTITION_CORES ?= 7
 TOP_CORES       ?= 14
 SIGNOFF_CORES   ?= 4
+# --record renews runs/signoff.csv from the runs, --release applies the
+# release bars
+SIGNOFF_FLAGS   ?=
 
 signoff:
 	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) finish-ilm_slice finish-ilm_expansion
@@ -73,7 +76,7 @@ signoff-levels:
 
 # SIGNOFF OPEN exits 0, so a failing exit is a SIGNOFF FAIL or ERROR
 $(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$* 2>&1 | tee build/signoff-$*.log; \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$* 2>&1 | tee build/signoff-$*.log; \
 	exit $${PIPESTATUS[0]}
 
 # Targets that the sign-off command does not measure
