@@ -113,10 +113,14 @@ findings and what became of them are listed below.
          66% of the strip's area                corridor; a region for stages 4 and 5 in the
                                                 band's east part is the fix to try, since the
                                                 placer blocks a region for all other cells
-   F3    East-west cuts count M5      moderate  The cut table states that its tracks are raw; it     ``scripts/cut_table.tcl``; the reachable count is
-         over macros that nets                  is to be split by region (channel, strip, M5 over    not yet in the table
-         cannot reach: 69% and 72%              macros) with the reserve taken off
-         use, not 28% and 29%
+   F3    East-west cuts count M5      moderate  Done: the cut table splits each cut's tracks into    ``scripts/cut_table.tcl`` on run R12's placed
+         over macros that nets                  rows free of macros and M5 over macros, takes off    slice (specification, section 10.3): row 1 520
+         cannot reach: 69% and 72%              the tracks by the rails and straps, counts over a    nets on 1,418 reachable tracks (37%, 41% with the
+         use, not 28% and 29%                   macro only M5 that reaches rows on both sides of     reserve), row 0 380 nets on 946 (40%, 45%), where
+                                                the line, and gives the use against the reachable    no M5 over the lower macros reaches a row south of
+                                                tracks with and without the router's 10% reserve.    it; the raw columns stay (28% and 20%)
+                                                The reachable use is 37% and 40%, not the 69% and
+                                                72% of the finding
    F4    Section 10.6 kept the first  moderate  Origins, widths and edges renewed (62.232 um =       specification, section 10.6
          pass's coordinates                     2,593 x 0.024 um, 155.76, 217.992, 72.576 um)
    F5    Outlines rest on fewer hold  moderate  Outline table now holds the growth measured at the   floorplan check in CI (placed utilization inside

@@ -136,32 +136,50 @@ read data, after the bank select, from the channel east to the slot
 region. Node A's two macros stand together: cells between them could reach the rest
 of the slice only over the macros on M5, and a first trial with a corridor
 across node A as well left most of its overflow there (records, closure
-trials). The cuts below cross the whole slice. For each, the table gives
-the signal nets with pins on both sides, counted on the placed database
-of the trial that set this floorplan, and the routing tracks that cross
-it: M2 and M4 where no macro covers the line for a north-south cut, M3
-where no macro covers it and M5 along its whole length for an east-west
-cut. Tracks are counted before the rails, straps and the router's
-capacity reserve take their share, which is about a quarter. The table is
-written by ``scripts/cut_table.tcl`` from the placed slice of trial SF12.
+trials).
+
+The cuts below cross the whole slice. For each, the table gives the signal
+nets with pins on both sides and the routing tracks that cross the line.
+The raw count, kept for comparison with earlier tables, takes M2 and M4
+where no macro covers the line for a north-south cut, and M3 where no
+macro covers it and M5 along its whole length for an east-west cut. The
+other columns count the tracks by region along the line. In the rows free
+of macros (channel, corridor, band and east strip) the same layers cross,
+less the tracks within their layer's spacing of an M2 rail or an M5 strap.
+Over the macros only M5 crosses an east-west line, the straps take their
+share there too, and only the tracks that run into rows on both sides of
+the line can carry a net across (ends). Over node A, and over the whole
+lower macro row at row 0, M5 runs from the line to the south edge without
+meeting a row. The use is the nets against the reachable tracks, and the
+last column also takes off the global router's 10% reserve on M2 to M5.
+The straps are those of the current plan, with the pair at the east
+strip's west end, and the via stacks under them are not taken off. The
+table is written by ``scripts/cut_table.tcl`` from the placed slice of run
+R12 (commit 231984c).
 
 .. table:: Slice cut lines
 
-   ==============  ==============  ======  ======  =====  ==============================================
-   Cut             Line            Nets    Tracks  Use    Largest classes of nets (by driver)
-   ==============  ==============  ======  ======  =====  ==============================================
-   node A column   x = 8.5         203     1,365   15%    logic 159, header stages 44
-   node B column   x = 34.0        651     1,365   48%    logic 371, macro read data 128, slot 70,
-                                                          node registers 44, header stages 31
-   adjacency       x = 46.7        499     1,365   37%    logic 253, slot 111, macro read data 64,
-                                                          node registers 43, header stages 26
-   macro row 1     y = 70.0        522     1,863   28%    logic 289, slot 109, macro read data 96
-   macro row 0     y = 21.0        379     1,863   20%    logic 233, macro read data 86, adjacency 34
-   ==============  ==============  ======  ======  =====  ==============================================
+   ==============  ========  ====  ======  ====  ======  ======  ======  ======  ======  =====  ====  =======  ==========================================
+   Cut             Line      Nets  Raw     Raw   Rows    Rows    Macros  Macros  Macros  Reach  Use   Use at   Largest classes of nets (by driver)
+                                   tracks  use   tracks  left    M5      left    ends                 reserve
+   ==============  ========  ====  ======  ====  ======  ======  ======  ======  ======  =====  ====  =======  ==========================================
+   node A column   x = 8.5   206   1,365   15%   1,373   1,268   0       0       0       1,268  16%   18%      logic 163, header stages 43
+   node B column   x = 34.0  653   1,365   48%   1,373   1,271   0       0       0       1,271  51%   57%      logic 373, macro read data 128, slot 71,
+                                                                                                               node registers 44, header stages 30
+   adjacency       x = 46.7  499   1,365   37%   1,374   1,272   0       0       0       1,272  39%   44%      logic 253, slot 109, macro read data 64,
+                                                                                                               node registers 43, header stages 27
+   macro row 1     y = 70.0  520   1,863   28%   995     946     870     790     472     1,418  37%   41%      logic 290, slot 108, macro read data 96
+   macro row 0     y = 21.0  380   1,863   20%   995     946     870     790     0       946    40%   45%      logic 235, macro read data 86, adjacency 34
+   ==============  ========  ====  ======  ====  ======  ======  ======  ======  ======  =====  ====  =======  ==========================================
+
+Counted so, the east-west cuts use 37% and 40% of their reachable tracks,
+not 28% and 20% of the raw ones: no M5 track over the lower macro row
+reaches cells south of row 0, so its 380 nets share the 946 tracks of the
+channel and the strip.
 
 Against the upright lower macros (trial SF8's floorplan, placed in run
-R8), macro row 0 is crossed by 379 nets in place of 470, and by 86 macro
-read-data nets in place of 146.
+R8), macro row 0 was crossed by 379 nets in place of 470 in trial SF12's
+placement, and by 86 macro read-data nets in place of 146.
 
 The first pass had a corridor across all three columns, the slot pipeline
 spread over the band, the channel and the strip, and its lookup pins over
@@ -338,12 +356,21 @@ depends on these figures and must be renewed from the built trees.
 --------------------
 
 Each partition tree is built by the flow's tree builder and then finished
-by the project's clock hooks in four steps:
+by the project's clock hooks in five steps:
 
 1. The clock gates are sized from the RTL's ICGx1 to ICGx4 (LVT) before the
    tree is built, since each gate drives the root of a tree over its whole
    stage.
-2. The fakeram clock pins are taken off the clock net before the tree is
+2. Every tree buffer that drives only other tree cells is moved to the
+   middle of its loads' bounding box. The tree builder left some of them at
+   the edge of their loads' spread: in run R12 the slice's
+   ``clkbuf_1_1__f_s6_clk`` stood at x 53.4 um and drove sixteen leaf
+   buffers from x 20 to 60 um, and the routed wire to the farthest took
+   128 ps, which launched the worst setup path of sign-off run S13 70 ps
+   late. On run R12's placement the move took the s6 branch's spread from
+   29.9 to 18.1 ps (wires estimated from placement) and the slice's setup
+   after repair at global route from -21.9 to -4.8 ps (trial CT1).
+3. The fakeram clock pins are taken off the clock net before the tree is
    built, so that the tree builder does not give them a macro tree of their
    own. Afterwards each pin gets a BUFx4 of its own, next to the macro,
    driven from the net two tree levels above the nearest leaf of the
@@ -356,7 +383,7 @@ by the project's clock hooks in four steps:
    period. The clock routes on M4 and M5, which have no east-west
    track over a macro, and a leaf across the macro left 116 overflowed
    edges in the expansion partition's first route.
-3. The tree builder balances gated against ungated branches only coarsely.
+4. The tree builder balances gated against ungated branches only coarsely.
    Each branch (every clock gate's subtree and the ungated tree) whose mean
    arrival is more than half a buffer delay (10 ps) below that of the
    latest branch before balancing gets a BUFx2 ahead of its clock gate,
@@ -370,7 +397,7 @@ by the project's clock hooks in four steps:
    enable its share of the branch's delay. The lookup valid reaches the
    stage-9 clock gate of each lane straight from its port, and with the
    pads after the gates that check missed by 42 ps at the tree stage.
-4. Buffers at the clock pin lengthen the whole tree until the mean register
+5. Buffers at the clock pin lengthen the whole tree until the mean register
    arrival at the slow corner is within 10 ps of the common target, and the
    last one is sized to come nearest. One buffer adds about 20 ps, so a
    tree can land up to 10 ps off.
@@ -435,13 +462,15 @@ macro's M4 supply bars. The layers are given below.
    M5       straps, pins    0.12         5.4         1.35        M2, fakeram M4 bars
    =======  ==============  ===========  ==========  ==========  =======================
 
-The VSS strap of each pair lies 0.072 um east of its VDD strap. Partitions
-route on M2 to M5. In the slice's east strip the rails run 4.2 um from
+The VDD strap of each pair lies 0.072 um east of its VSS strap. Partitions
+route on M2 to M5. In the slice's east strip the rails ran 4.2 um from
 the adjacency macros' edge, where no strap reaches them, to the first
 strap, and the clock buffers at that end of the rows dropped VSS by 1.15%
-against the 1.0% share (sign-off run S12). Straps at 2.7 um across the
-whole slice took too many M5 tracks: its global route overflowed on 13
-edges (trial R13).
+and 1.05% against the 1.0% share (sign-off runs S12 and S13). Straps at
+2.7 um across the whole slice took too many M5 tracks: its global route
+overflowed on 13 edges (trial R13). The slice therefore has one more pair
+at the strip's west end, VSS at x 51.84 to 51.96 um and VDD at 52.032 to
+52.152 um, which the north pins keep clear of.
 
 12.2 Top
 --------
