@@ -23,10 +23,13 @@ proc results_dir {level} {
 proc hold_figures {block} {
   global counted_classes hold_pattern
   set dbu2 [expr {double([[[$block getDb] getTech] getDbUnitsPerMicron]) ** 2}]
-  set figures [dict create cells 0 area 0.0 hold 0 hold_area 0.0 odd {}]
+  set figures [dict create cells 0 area 0.0 hold 0 hold_area 0.0 odd {} rams 0]
   set masters {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match fakeram* [$master getName]]} {
+      dict incr figures rams
+    }
     if {[$master getType] ni $counted_classes} {
       continue
     }
@@ -157,6 +160,8 @@ if {[catch {
     }
     set hold_area [dict get $figures hold_area]
     set area      [dict get $figures area]
+    set cells     [dict get $figures cells]
+    set rams      [dict get $figures rams]
     dict for {partition count} $copies {
       set file [results_dir $partition]/$partition_stage.odb
       if {![file isfile $file]} {
@@ -172,7 +177,10 @@ if {[catch {
       puts "hold buffers $partition x$count [file tail $file]: [describe $own]"
       set hold_area [expr {$hold_area + $count * [dict get $own hold_area]}]
       set area      [expr {$area + $count * [dict get $own area]}]
+      set cells     [expr {$cells + $count * [dict get $own cells]}]
+      set rams      [expr {$rams + $count * [dict get $own rams]}]
     }
+    puts [format "cells whole block: %d standard cells (taps and fillers left out), %d SRAM macros" $cells $rams]
     set whole [expr {100.0 * $hold_area / $area}]
     puts [format "hold buffers whole block: %.1f um2 of %.1f um2, %.2f%%" $hold_area $area $whole]
     if {$whole >= $share_limit} {
