@@ -426,10 +426,10 @@ The SRAM power used for the drop is 2 mW for each 256x64, 1.2 mW for each
 9 Hand-off views
 ================
 
-``make handoff`` writes the top's views, then copies the views of all three
-levels into ``build/handoff``. The partitions' views must already exist, as
-``make signoff`` leaves them. The files are listed below, with LEVEL one of
-``ilm_slice``, ``ilm_expansion`` and ``pilica_ilm``.
+``make handoff`` writes the top's views and then collects the views of all
+three levels in ``build/handoff``. The partitions' views must already
+exist, as ``make signoff`` leaves them. The files are listed below, with
+LEVEL one of ``ilm_slice``, ``ilm_expansion`` and ``pilica_ilm``.
 
 .. table:: Hand-off files
 
@@ -439,39 +439,31 @@ levels into ``build/handoff``. The partitions' views must already exist, as
    LEVEL.gds                   final layout after fill, the top's with the partitions' layouts
    LEVEL.lef                   outline, pins and obstructions, written in the slow session
    LEVEL_slow.lib              timing view at SS
-   LEVEL_fast.lib              timing view at FF
    LEVEL_typical.lib           timing view at TT
+   LEVEL_fast.lib              timing view at FF
    LEVEL.v                     final netlist without physical-only cells
-   LEVEL.spef                  parasitics of the routed level, one extraction
-   LEVEL.func.sdc              functional mode
-   LEVEL.shift.sdc             scan shift mode
-   LEVEL.flow.sdc              implementation only, scan_en left free
-   LEVEL.sdc, clock.sdc,       shared constraints that the mode files read
-   partition.sdc
+   LEVEL_SS.spef, _TT, _FF     parasitics of the routed level by corner
+   LEVEL.func.sdc              functional mode, resolved on the routed netlist
+   LEVEL.shift.sdc             scan shift mode, resolved on the routed netlist
+   MANIFEST                    every file with its size and SHA-256
    ==========================  ==============================================================
 
-Each view is written for all three levels, the top's LEF and Liberty
-included. There is one SPEF for each level, from the kit's single
-extraction rule set, and no SPEF for each corner. Each Liberty view is
-written in a session that holds only its corner's libraries, on the routed
-database with its SPEF and a propagated clock (specification, section
-13.5). The partitions' views are written without driving cells. The top's
-constraints set BUFx2_ASAP7_75t_R on all inputs in all modes, and the
-top's Liberty views therefore carry that driver in their input arcs.
+Each Liberty view is written in a session that holds only its corner's
+libraries, on the routed database with its SPEF and a propagated clock
+(specification, section 13.5), and from constraints without driving cells,
+which the timing model would otherwise fold into every arc. The kit has one
+set of extraction rules, so the three SPEF files of a level hold one
+extraction, named by corner so that each is read with ``read_spef
+-corner``. The mode files are written by OpenSTA after it has read the
+project's constraints of that mode on the routed netlist, so every budget
+stands as a number with its reference pin and no project file is needed to
+read them.
 
 The chip can read the block as one cell from ``pilica_ilm.lef`` and
-``pilica_ilm_slow.lib``, ``_fast.lib`` and ``_typical.lib``, with the port
+``pilica_ilm_slow.lib``, ``_typical.lib`` and ``_fast.lib``, with the port
 budgets of section 4 on its side of the ports. For flat timing it reads the
-three netlists and SPEFs (the partition SPEF once for each instance, as in
-run FT2) with ``pilica_ilm.func.sdc`` or ``pilica_ilm.shift.sdc``. The mode
-files read the shared files by the path ``constraints/NAME``, and the
-shared files call ``at_mean_arrival`` from the sign-off tool's SDC helpers.
-They must be read from a folder that holds ``constraints/``, with those
-helpers loaded.
-
-The hand-off was last written on the first-pass outline, after run S9 at
-commit 4fae07d. No view of the new outline exists, and ``build/handoff`` is
-not present in this checkout.
+three netlists and SPEFs (the partition SPEF once for each instance with
+``read_spef -path``) with ``pilica_ilm.func.sdc`` or ``pilica_ilm.shift.sdc``.
 
 10 Misses that stand
 ====================
