@@ -270,6 +270,19 @@ rebuild's netlists with the flow scripts of the commits named.
                                                    ECO stopped on DRT-1231, then retried; unfinished
    ======  ==============  =========  ===========  ==============================================================
 
+The third round (record, closure third round) ran from fresh synthesis
+at the commits named.
+
+.. table:: Closure, third round
+
+   ======  ==============  =========  ===========  ==============================================================
+   Run     Level           Commit     Stage        Result
+   ======  ==============  =========  ===========  ==============================================================
+   CT1     ilm_slice       f9f4ba4    cts, grt     inner tree buffers over their loads, on R12's placement: setup
+                                                   after repair at global route -4.8 ps (R12 -21.9), hold -16.6
+                                                   ps (-7.4); s6 branch spread 18.1 ps (29.9); overflow 0
+   ======  ==============  =========  ===========  ==============================================================
+
 2 Function runs
 ===============
 
@@ -322,3 +335,8 @@ The runs that decided something have their own records:
   and the expansion partition's scan ends.
 - verification: coverage, the four-state simulation and the scan shift
   simulation.
+- closure_round2: the turned node macros, the branch balance, the
+  post-route ECO, the top's north pins and taps, and the slice to
+  sign-off.
+- closure_round3: the inner tree buffers, the strip's straps and the
+  clean sign-off run.

@@ -1,0 +1,56 @@
+.. ===========================================================================
+.. closure_round3.rst : branch buffers, strip straps, clean sign-off run
+.. ===========================================================================
+
+======================
+Closure, third round
+======================
+
+The runs below followed the second round (record, closure second round).
+Trials ran in worktrees with build folders of their own at the thread
+counts named. The clean run is ``make signoff`` from a fresh clone with
+``build/`` a link to an empty folder, at the Makefile's thread counts
+(seven a partition, fourteen for the top).
+
+1 Slice: inner tree buffers over their loads (trial CT1)
+========================================================
+
+In sign-off run S13 the worst setup path (-41.0 ps) ran from
+``read_slot[1]`` to ``s7_slot[208]``, and its launch clock passed
+``clkbuf_leaf_8_s6_clk`` 128 ps after ``clkbuf_1_1__f_s6_clk``, against 35
+to 60 ps on the other leaves::
+
+    16  63.4507  0.0305  0.0336  0.3272 ^ clkbuf_1_1__f_s6_clk/Y (BUFx24_ASAP7_75t_L)
+    13  15.9480  0.0285  0.1280  0.4552 ^ clkbuf_leaf_8_s6_clk/Y (BUFx24_ASAP7_75t_L)
+
+The tree builder had left ``clkbuf_1_1__f_s6_clk`` at (53.4, 63.2) um, at
+the east end of its sixteen leaf buffers, which spread from x 20 to 60 um
+and y 61 to 107 um. On R12's routed database the s6 branch's register
+arrivals spread over 86.1 ps at SS (the slice's other gated branches 7 to
+34 ps). The clock hook now moves every tree buffer that drives only tree
+cells to the middle of its loads' bounding box before the branches are
+balanced (commit f9f4ba4). Trial CT1 ran the tree and global route stages
+from R12's placement at two threads: 27 of 28 inner buffers moved, the
+farthest by 50.6 um.
+
+.. table:: Slice tree and global route, R12 and trial CT1
+
+   ========================================  ==============  ==============
+   Figure                                    R12             CT1
+   ========================================  ==============  ==============
+   s6 branch spread, placement estimate      29.9 ps         18.1 ps
+   s5 branch spread, placement estimate      27.1 ps         14.1 ps
+   hold endpoints before repair (tree)       1,239           995
+   setup after global route, before repair   -31.2 ps        -20.4 ps
+   hold after global route, before repair    -66.0 ps        -40.1 ps
+   setup after repair at global route        -21.9 ps        -4.8 ps
+   hold after repair at global route         -7.4 ps         -16.6 ps
+   global route overflow                     0               0
+   ========================================  ==============  ==============
+
+The hold left after repair lies on the header inputs into stage 2 (about
+-7 ps at FF on 35 endpoints, placement estimate), whose setup is within
+7 ps of its limit as well, and on two scan-in pins (-19 ps); the repair
+stopped with RSZ-0064 on them. The clean run's slice, without the move,
+ended its global route repair at -17.0 ps setup and -15.9 ps hold, so the
+hold is not the move's.
