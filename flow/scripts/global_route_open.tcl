@@ -21,6 +21,13 @@ report_worst_slack -min
 # A level whose route has no overflow (ILM_GRT_REPAIR=1) takes the stock
 # step's repair on the global route's parasitics: design rules, then setup
 # and hold, each followed by legal placement and an incremental route
+# The incremental routes keep an overflow that the first route was allowed
+# to keep: in run R14 the first route left 19 edges at the slice corridor's
+# mouth, and the incremental route after design repair stopped on GRT-0232
+set incremental {}
+if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
+  set incremental -allow_congestion
+}
 if {[info exists ::env(ILM_GRT_REPAIR)] && $::env(ILM_GRT_REPAIR)} {
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -32,12 +39,12 @@ if {[info exists ::env(ILM_GRT_REPAIR)] && $::env(ILM_GRT_REPAIR)} {
   repair_design_helper
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  global_route -end_incremental {*}$incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
   estimate_parasitics -global_routing
   repair_timing_helper
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  global_route -end_incremental {*}$incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
   estimate_parasitics -global_routing
   check_placement -verbose
   report_worst_slack -max
