@@ -18,9 +18,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# A level whose route has no overflow (ILM_GRT_REPAIR=1) takes the stock
-# step's repair on the global route's parasitics: design rules, then setup
-# and hold, each followed by legal placement and an incremental route
 # The incremental routes keep an overflow that the first route was allowed
 # to keep: in run R14 the first route left 19 edges at the slice corridor's
 # mouth, and the incremental route after design repair stopped on GRT-0232
@@ -28,6 +25,10 @@ set incremental {}
 if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
   set incremental -allow_congestion
 }
+
+# A level with repair at global route (ILM_GRT_REPAIR=1) takes the stock
+# step's repair on the global route's parasitics: design rules, then setup
+# and hold, each followed by legal placement and an incremental route
 if {[info exists ::env(ILM_GRT_REPAIR)] && $::env(ILM_GRT_REPAIR)} {
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
