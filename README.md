@@ -186,11 +186,12 @@ that the committed bench cases equal what the model generates.
 | `make test` | model unit tests and case check |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make signoff-function` | `signoff run --only lock,design,bench` at every level |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
 | `make checks` | the project's own checks on the built levels |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner and the constraints of each mode of every level, with a manifest, in `build/handoff` (integration notes, section 9) |
+| `make tap-report` | the H-tree tap report of the routed top at SS and FF (`htree_taps_routed.rpt` in the top's reports) |
 | `make four-state`, `make scan-shift` | four-state simulation, scan shift through every chain |
-| `make targets` | hold buffers, SLVT share, flat timing, tap spread, IR share and the top's drop with the partitions' current spread (`make check-top-ir`) |
+| `make targets` | hold buffers and the block's cell count, SLVT share, flat timing in `func` and `shift` at SS and FF, tap spread, IR share and the top's drop with the partitions' current spread (`make check-top-ir`) |
 | `make abstract-cts-LEVEL` | partition views of the tree database, for a top built while a partition is in detailed routing |
 | `make eco-route-LEVEL` | the post-route ECO by hand: setup, hold and design-rule repair on a routed level's database, with only the changed cells' nets routed again (a stage of every level's build, kept only when timing comes out better) |
 | `make final-eco-LEVEL` | the scripted fixes to a routed level's filled database, then its final report and GDS |
