@@ -685,6 +685,37 @@ same port budgets. A minimum output delay of 0 applies to every partition,
 which its port registers meet by their clock-to-output alone. Flat timing
 of each rebuilt block remains the check of every budget.
 
+The budgets of each partition's port groups are given below in ps, counted
+from the partition's mean register clock arrival. An input budget is the
+outside's share of the data arrival and an output budget the outside's
+share after the port. ``scan_en`` is held at 0 in func and at 1 in shift.
+
+.. table:: Partition port budgets (ps)
+
+   ==============  =================  ====  ========  ========  ========  ========
+   Partition       Ports              Dir   func min  func max  shift min shift max
+   ==============  =================  ====  ========  ========  ========  ========
+   ilm_slice       ``hdr_*``          in    -21       532.8     -21       6,000
+   ilm_slice       ``rst_n``          in    -33       532.8     -33       6,000
+   ilm_slice       ``scan_in[*]``     in    -33       532.8     -33       6,000
+   ilm_slice       ``lkp_*``          out   0         532.8     0         6,000
+   ilm_slice       ``scan_out[*]``    out   0         532.8     0         6,000
+   ilm_expansion   ``lkp*``           in    +30       532.8     +30       6,000
+   ilm_expansion   ``rst_n``          in    -33       532.8     -33       6,000
+   ilm_expansion   ``scan_in[*]``     in    -33       532.8     -33       6,000
+   ilm_expansion   ``res*``           out   0         532.8     0         6,000
+   ilm_expansion   ``scan_out[*]``    out   0         532.8     0         6,000
+   ==============  =================  ====  ========  ========  ========  ========
+
+The same budgets apply to all four slices. Each slice's ports are
+registered at the slice, and the mirrored slices have the pin heights and
+the distance to the expansion partition of the unmirrored ones, so the
+four contexts differ only in the top's route to the header pins (review,
+finding F8). Flat timing of the whole block, with every slice instance on
+its own parasitics, is the run that shows each budget in all four
+contexts (``make flat-timing-slow`` and ``-fast``, and the ``-shift-``
+targets for the shift mode).
+
 13.4 Exceptions
 ---------------
 
