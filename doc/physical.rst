@@ -692,20 +692,20 @@ share after the port. ``scan_en`` is held at 0 in func and at 1 in shift.
 
 .. table:: Partition port budgets (ps)
 
-   ==============  =================  ====  ========  ========  ========  ========
-   Partition       Ports              Dir   func min  func max  shift min shift max
-   ==============  =================  ====  ========  ========  ========  ========
-   ilm_slice       ``hdr_*``          in    -21       532.8     -21       6,000
-   ilm_slice       ``rst_n``          in    -33       532.8     -33       6,000
-   ilm_slice       ``scan_in[*]``     in    -33       532.8     -33       6,000
-   ilm_slice       ``lkp_*``          out   0         532.8     0         6,000
-   ilm_slice       ``scan_out[*]``    out   0         532.8     0         6,000
-   ilm_expansion   ``lkp*``           in    +30       532.8     +30       6,000
-   ilm_expansion   ``rst_n``          in    -33       532.8     -33       6,000
-   ilm_expansion   ``scan_in[*]``     in    -33       532.8     -33       6,000
-   ilm_expansion   ``res*``           out   0         532.8     0         6,000
-   ilm_expansion   ``scan_out[*]``    out   0         532.8     0         6,000
-   ==============  =================  ====  ========  ========  ========  ========
+   ==============  =================  ====  ========  ========  =========  ==========
+   Partition       Ports              Dir   func min  func max  shift min  shift max
+   ==============  =================  ====  ========  ========  =========  ==========
+   ilm_slice       ``hdr_*``          in    -21       532.8     -21        6,000
+   ilm_slice       ``rst_n``          in    -33       532.8     -33        6,000
+   ilm_slice       ``scan_in[*]``     in    -33       532.8     -33        6,000
+   ilm_slice       ``lkp_*``          out   0         532.8     0          6,000
+   ilm_slice       ``scan_out[*]``    out   0         532.8     0          6,000
+   ilm_expansion   ``lkp*``           in    +30       532.8     +30        6,000
+   ilm_expansion   ``rst_n``          in    -33       532.8     -33        6,000
+   ilm_expansion   ``scan_in[*]``     in    -33       532.8     -33        6,000
+   ilm_expansion   ``res*``           out   0         532.8     0          6,000
+   ilm_expansion   ``scan_out[*]``    out   0         532.8     0          6,000
+   ==============  =================  ====  ========  ========  =========  ==========
 
 The same budgets apply to all four slices. Each slice's ports are
 registered at the slice, and the mirrored slices have the pin heights and
