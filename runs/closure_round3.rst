@@ -54,3 +54,37 @@ The hold left after repair lies on the header inputs into stage 2 (about
 stopped with RSZ-0064 on them. The clean run's slice, without the move,
 ended its global route repair at -17.0 ps setup and -15.9 ps hold, so the
 hold is not the move's.
+
+2 Slice: header inputs into stage 2
+===================================
+
+Hold at global route is left on the header inputs into the stage-2
+registers, and a separate hold repair on CT1's database (placement
+estimate, one thread) took the worst from -19.0 to -3.1 ps and then
+stopped with RSZ-0064, with setup at +0.08 ps. The paths show why the
+window is narrow. A header budget is referenced to one register's clock
+pin (``at_mean_arrival``), and the timer gives an input path no credit for
+the clock path that the reference register and the capturing register
+share: the root pads, ``clkbuf_0_clk`` and ``clkbuf_1_1__f_clk``. With 5%
+derates each way, the launch reference is taken early and the capture
+late over the whole tree. For ``hdr_stack[97]`` to ``s2_stack[97]``:
+
+.. table:: Header input hdr_stack[97] to s2_stack[97], trial CT1 (ps)
+
+   ====================================  ========  ========
+   Figure                                FF, hold  SS, setup
+   ====================================  ========  ========
+   reference register clock arrival      203.2     385.5
+   stage-2 register clock arrival        238.1     343.5
+   common path in both                   143.0     242.9
+   input budget                          -21.0     532.8
+   delay cell and input buffer           58.4      144.9
+   slack                                 -7.6      +118.6
+   ====================================  ========  ========
+
+The stage-2 branch arrives 35 ps after the reference register at FF and
+42 ps before it at SS, so the same branch costs hold at one corner and
+setup at the other. Balancing the branches at the slow corner alone
+leaves this swing. The figures name the cause for the next round: branch
+balance checked at both corners, or the header budget derived again from
+the built trees.
