@@ -82,9 +82,14 @@ late over the whole tree. For ``hdr_stack[97]`` to ``s2_stack[97]``:
    slack                                 -7.6      +118.6
    ====================================  ========  ========
 
-The stage-2 branch arrives 35 ps after the reference register at FF and
-42 ps before it at SS, so the same branch costs hold at one corner and
-setup at the other. Balancing the branches at the slow corner alone
-leaves this swing. The figures name the cause for the next round: branch
-balance checked at both corners, or the header budget derived again from
-the built trees.
+Read with their derates, the stage-2 register's clock arrives 35 ps after
+the reference register's at FF and 42 ps before it at SS. Taken out, the
+branches differ by 13 ps at FF and 5 ps at SS, so most of the swing is the
+derate on the 360 ps tree, about 36 ps at SS and 22 ps at FF, which no
+common-path credit offsets for an input path. Flat timing derates the
+partition tree in the same way, since the top's launching register shares
+only the H-tree with it, so the header budget of -21 ps (specification,
+section 13.3), taken from flat timing, already holds this term. The window
+left is a property of the budgets at this tree latency. A shorter
+partition tree, or a budget derived again from flat timing of the rebuilt
+block, would widen it.
