@@ -130,8 +130,11 @@ findings and what became of them are listed below.
          macro edges undefined                  counted from the core corner (the first pass's       access not yet measured
                                                 script counted from the die corner and put 34 of
                                                 the slice's 328 M5 pins within 0.05 um of a strap)
-   F7    Slice clock pin inside the   minor     Open. Reserve the clock track on both edges          not covered
-         lookup pin span
+   F7    Slice clock pin inside the   minor     Done: the lookup pins leave the tracks within        ``flow/scripts/plan.tcl`` (lookup and result
+         lookup pin span                        1.0 um of the slice's clock pin free, and the        heights); the routed top's violations at the
+                                                expansion partition places its lookup inputs and     clock pins are to be read from the top's route
+                                                results at the same heights, so the clock track is
+                                                free on both sides of the channel
    F8    Header path differs between  minor     Open. Slices 1 and 3 get their headers over the      flat timing of the rebuilt block in all four
          the slice contexts                     row channel; the budget covers the longer route,     contexts
                                                 hold the shorter
