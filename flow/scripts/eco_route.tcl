@@ -69,11 +69,14 @@ global_route -start_incremental
 set slew_margin [expr {[info exists ::env(ILM_ECO_SLEW_MARGIN)] ? $::env(ILM_ECO_SLEW_MARGIN) : 10}]
 # A repair that reaches its buffer limit stops with RSZ-0060 and keeps what
 # it inserted (slice, run R12); the limit then holds the ECO to its size.
+# Hold repair keeps 20 ps of setup for the new cells' wires, which the
+# repair sees only as wire-load models: in the slice of the clean run R15,
+# 96 hold buffers took setup from -11.5 to -54.0 ps once routed.
 foreach step [list \
   [list repair_design -slew_margin $slew_margin -cap_margin 10 -verbose] \
   [list repair_timing -setup -setup_margin 2 -repair_tns 100 -match_cell_footprint -verbose] \
   [list repair_timing -setup -setup_margin 2 -repair_tns 100 -max_buffer_percent 1 -verbose] \
-  [list repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose]] {
+  [list repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 20 -max_buffer_percent 2 -verbose]] {
   if {[catch {{*}$step} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
