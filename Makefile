@@ -79,12 +79,18 @@ $(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$* 2>&1 | tee build/signoff-$*.log; \
 	exit $${PIPESTATUS[0]}
 
-# Targets that the sign-off command does not measure
+# Targets that the sign-off command does not measure. Utilization is
+# judged on the placed database of every level against the window less the
+# tree's growth, and on the routed partitions against the window itself.
 checks:
 	status=0; \
 	for level in $(LEVELS); do \
 	  ILM_LEVEL=$$level openroad -exit -no_init -threads 1 scripts/utilization.tcl || status=1; \
 	  ILM_LEVEL=$$level openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
+	done; \
+	for level in $(PARTITIONS); do \
+	  ILM_LEVEL=$$level ILM_DATABASE=build/flow/$$level/results/asap7/$$level/base/6_final.odb \
+	    openroad -exit -no_init -threads 1 scripts/utilization.tcl || status=1; \
 	done; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) four-state || status=1; \
