@@ -93,3 +93,50 @@ section 13.3), taken from flat timing, already holds this term. The window
 left is a property of the budgets at this tree latency. A shorter
 partition tree, or a budget derived again from flat timing of the rebuilt
 block, would widen it.
+
+3 Clean run: the slice (runs R15 and S15)
+=========================================
+
+``make signoff`` started from a fresh clone of commit c9419f1 with
+``build/`` a link to an empty folder. Its slice (run R15) was routed at
+seven threads in 84 minutes with 2 router violations left after twenty
+passes. The design-rule repair's 20% margin (commit b87688a) was built
+for the first time: sign-off found no pin over the slew limit (8 in S13).
+The post-route ECO then inserted 96 hold buffers and 5 design-rule
+buffers, and its check set the result aside::
+
+   [INFO FLW-0956] ECO: setup -11.5 to -54.0 ps, hold -19.6 to -17.1 ps, slew violations 0 to 1
+   [WARNING FLW-0957] The ECO made timing worse: the router's database stays
+
+The repair sees the new cells' nets only as wire-load models (EST-0027),
+so its hold step spent setup that the routed wires took back. Hold repair
+in the ECO now keeps 20 ps of setup (commit 44c6e02), which trial EC4
+measures on R15's database.
+
+Sign-off run S15 ran on R15 from a worktree of the same commit, with
+``--record``, and renewed the slice's row of ``runs/signoff.csv``. It
+passed 22 checks, drc and lvs among them, and failed on the items below.
+
+.. table:: Slice, runs S13 and S15
+
+   ====================  ======================================  ======================================
+   Item                  S13 (R12)                               S15 (R15, clean run)
+   ====================  ======================================  ======================================
+   setup, func SS        -41.0 ps, read_slot to s7_slot          -23.3 ps, hdr_stack[22] to s2_stack[22],
+                                                                 39 endpoints
+   hold, FF              -7.1 ps, a scan hop                     -4.2 ps, rst_n to reset_n_local,
+                                                                 4 endpoints
+   slew                  8 pins                                  none
+   router violations     1 short at an adjacency macro           2 M4 shorts at u_adjacency_b's east
+                                                                 edge (clknet_0_clk, clknet_0_s6_clk)
+   port skew             within the limit                        46.8 ps on s5_slot[75] (limit 44.4)
+   IR drop               VDD 0.98%, VSS 1.05%                    VDD 1.23%, VSS 1.29%, at the east
+                                                                 strip's clock buffers (52.3, 61 um)
+   hold buffers          8.09%                                   8.83%
+   utilization, routed   54.24%                                  54.84% (window 50 to 54)
+   ====================  ======================================  ======================================
+
+``make checks`` judged utilization only on the placed database, where the
+slice stands at 46.85% against the window less the tree's growth, so the
+routed figure did not fail it. The check now runs on the routed
+partitions as well.
