@@ -140,3 +140,10 @@ passed 22 checks, drc and lvs among them, and failed on the items below.
 slice stands at 46.85% against the window less the tree's growth, so the
 routed figure did not fail it. The check now runs on the routed
 partitions as well.
+
+The routed slice of R15, made by ``make picture-routed-ilm_slice`` and
+reduced to half size:
+
+.. figure:: ../doc/pictures/ilm_slice_routed.png
+
+   Routed slice, run R15 (commit c9419f1)
