@@ -147,3 +147,27 @@ reduced to half size:
 .. figure:: ../doc/pictures/ilm_slice_routed.png
 
    Routed slice, run R15 (commit c9419f1)
+
+4 Slice: inner tree buffers and the strip's straps (run R14)
+============================================================
+
+Run R14 built the slice from its floorplan at commit e198989, with the
+inner tree buffers moved over their loads and the strap pair at the east
+strip's west end, at four threads beside the clean run. Its tree moved 27
+of 28 inner buffers, the farthest by 45.9 um. The first global route left
+19 overflowed edges, all in the node channel just below the corridor's
+mouth (x 17.7 to 25.7 um, y 40.5 to 42.2 um), where R11, R12 and the clean
+run's R15 had none::
+
+   M3              139076         80330           57.76%             0 /  1 /  1
+   M4              103617         26747           25.81%             1 /  0 / 12
+   M5               97525         32021           32.83%             0 /  1 /  6
+
+The incremental route after design repair then stopped on GRT-0232, which
+the step now avoids by keeping an allowed overflow (commit 0f3692d).
+Resumed from its tree, R14's global route gave setup -16.7 ps and hold
+-12.3 ps before repair and -4.1 ps and -19.3 ps after it (R15: -28.6 and
+-59.3 ps before, -17.0 and -15.9 ps after). Detailed routing at four
+threads, slowed by the overflow at the mouth, still had 42 violations in
+its ninth pass after 100 minutes and was stopped, so R14 has no routed
+figures and the strap pair's effect on the drop is not yet measured.

@@ -281,6 +281,9 @@ at the commits named.
    CT1     ilm_slice       f9f4ba4    cts, grt     inner tree buffers over their loads, on R12's placement: setup
                                                    after repair at global route -4.8 ps (R12 -21.9), hold -16.6
                                                    ps (-7.4); s6 branch spread 18.1 ps (29.9); overflow 0
+   R14     ilm_slice       e198989    grt, route   inner buffers moved, strip straps: 19 overflowed edges at the
+                                                   corridor mouth; setup -4.1 ps, hold -19.3 ps after repair at
+                                                   global route; detailed route stopped at 42 violations
    R15     ilm_slice       c9419f1    finish       clean run: 2 router violations; ECO set aside (setup -11.5 to
                                                    -54.0 ps); hold buffers 8.83%, utilization 54.84%
    S15     ilm_slice       c9419f1    sign-off     FAIL on stale pending rows; setup -23.3 ps, hold -4.2 ps (FF),
