@@ -71,12 +71,15 @@ set slew_margin [expr {[info exists ::env(ILM_ECO_SLEW_MARGIN)] ? $::env(ILM_ECO
 # it inserted (slice, run R12); the limit then holds the ECO to its size.
 # Hold repair keeps 20 ps of setup for the new cells' wires, which the
 # repair sees only as wire-load models: in the slice of the clean run R15,
-# 96 hold buffers took setup from -11.5 to -54.0 ps once routed.
+# 96 hold buffers took setup from -11.5 to -54.0 ps once routed. The design
+# rules are repaired once more at the end, since the timing repairs left
+# one pin over the slew limit where there was none (trial EC4).
 foreach step [list \
   [list repair_design -slew_margin $slew_margin -cap_margin 10 -verbose] \
   [list repair_timing -setup -setup_margin 2 -repair_tns 100 -match_cell_footprint -verbose] \
   [list repair_timing -setup -setup_margin 2 -repair_tns 100 -max_buffer_percent 1 -verbose] \
-  [list repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 20 -max_buffer_percent 2 -verbose]] {
+  [list repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 20 -max_buffer_percent 2 -verbose] \
+  [list repair_design -slew_margin $slew_margin -cap_margin 10 -verbose]] {
   if {[catch {{*}$step} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
@@ -203,17 +206,29 @@ lassign $before setup_before hold_before slew_before
 lassign [eco_figures] setup_after hold_after slew_after
 utl::info FLW 956 [format "ECO: setup %.1f to %.1f ps, hold %.1f to %.1f ps, slew violations %d to %d" \
   $setup_before $setup_after $hold_before $hold_after $slew_before $slew_after]
-# A slew count that grows is worse only where the ECO gained nothing else
-# or where slew passed before: in the slice's R12 ECO, hold went from -7.1
-# to +2.7 ps and setup from -97.2 to -89.6 ps, with 10 slew pins for 8, and
-# the check that then failed (slew) failed before as well.
-set worse_setup [expr {$setup_after < min($setup_before, 0.0) - 2.0}]
-set worse_hold  [expr {$hold_after < min($hold_before, 0.0) - 2.0}]
-set gained [expr {($setup_before < 0.0 && $setup_after > $setup_before + 2.0) ||
+# The ECO is judged by the checks it leaves failing: setup, hold and slew.
+# It is set aside if a check that passed now fails. If it makes a failing
+# check pass, the others that still fail may lose up to 5 ps (the
+# expansion partition of the clean run met setup, -33.3 to +3.7 ps, while
+# hold went from -16.3 to -18.3 ps). Otherwise no figure may get worse by
+# more than 2 ps or by a slew pin, and one must gain more than 2 ps.
+set fails_before [list [expr {$setup_before < 0}] [expr {$hold_before < 0}] [expr {$slew_before > 0}]]
+set fails_after  [list [expr {$setup_after < 0}] [expr {$hold_after < 0}] [expr {$slew_after > 0}]]
+set newly_failing 0
+set newly_passing 0
+foreach before $fails_before after $fails_after {
+  if {!$before && $after} { incr newly_failing }
+  if {$before && !$after} { incr newly_passing }
+}
+set tolerance [expr {$newly_passing ? 5.0 : 2.0}]
+set worse_setup [expr {$setup_after < min($setup_before, 0.0) - $tolerance}]
+set worse_hold  [expr {$hold_after < min($hold_before, 0.0) - $tolerance}]
+set worse_slew  [expr {$slew_after > $slew_before}]
+set gained [expr {$newly_passing ||
+                  ($setup_before < 0.0 && $setup_after > $setup_before + 2.0) ||
                   ($hold_before < 0.0 && $hold_after > $hold_before + 2.0)}]
-set worse_slew [expr {($slew_before == 0 && $slew_after > 0) ||
-                      ($slew_after > $slew_before && !$gained)}]
-if {$worse_setup || $worse_hold || $worse_slew} {
-  utl::warn FLW 957 "The ECO made timing worse: the router's database stays"
+if {$newly_failing || $worse_setup || $worse_hold || $worse_slew || !$gained} {
+  utl::warn FLW 957 "The ECO gained nothing or made a check worse: the router's database stays"
+  file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_eco_set_aside.odb
   file copy -force $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
 }
