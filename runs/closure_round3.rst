@@ -171,3 +171,28 @@ Resumed from its tree, R14's global route gave setup -16.7 ps and hold
 threads, slowed by the overflow at the mouth, still had 42 violations in
 its ninth pass after 100 minutes and was stopped, so R14 has no routed
 figures and the strap pair's effect on the drop is not yet measured.
+
+5 Post-route ECO with setup kept for hold repair (trial EC4)
+=============================================================
+
+Trial EC4 ran the ECO of commit 44c6e02 on R15's routed database at four
+threads, with the hold step keeping 20 ps of setup. The hold step then
+inserted 17 buffers where R15's had inserted 96, and two threshold swaps
+and five design-rule buffers went with them. It routed in about 55
+minutes::
+
+   [INFO FLW-0956] ECO: setup -11.5 to 2.7 ps, hold -19.6 to -20.2 ps, slew violations 0 to 1
+   [WARNING FLW-0957] The ECO made timing worse: the router's database stays
+
+Setup was met on the flow's extraction, and the check set the result
+aside for one new slew pin. The clean run's expansion partition (R16),
+with the ECO of commit c9419f1, met setup as well and was set aside for
+hold 2.0 ps worse::
+
+   [INFO FLW-0956] ECO: setup -33.3 to 3.7 ps, hold -16.3 to -18.3 ps, slew violations 0 to 0
+
+The ECO therefore repairs the design rules once more after the timing
+repairs, and its check now judges by the checks left failing: a result
+that makes a failing check pass may cost the others up to 5 ps, and a
+check that passed must not fail (commit bee32c3).
+Trial EC5 runs that ECO on R15 again.

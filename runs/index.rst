@@ -286,6 +286,9 @@ at the commits named.
                                                    global route; detailed route stopped at 42 violations
    R15     ilm_slice       c9419f1    finish       clean run: 2 router violations; ECO set aside (setup -11.5 to
                                                    -54.0 ps); hold buffers 8.83%, utilization 54.84%
+   EC4     ilm_slice       44c6e02    eco          on R15, hold repair keeping 20 ps of setup: 17 hold buffers;
+                                                   setup -11.5 to +2.7 ps, hold -19.6 to -20.2 ps, 1 slew pin; set
+                                                   aside by its check
    S15     ilm_slice       c9419f1    sign-off     FAIL on stale pending rows; setup -23.3 ps, hold -4.2 ps (FF),
                                                    no slew pin, 2 router shorts, port skew 46.8 ps, VDD 1.23%,
                                                    VSS 1.29%; drc and lvs clean; recorded
