@@ -66,7 +66,9 @@ foreach inst [$block getInsts] {
 # extracted; setup first tries the same footprints (threshold swaps, which
 # keep the wires), then the full set of moves.
 global_route -start_incremental
-set slew_margin [expr {[info exists ::env(ILM_ECO_SLEW_MARGIN)] ? $::env(ILM_ECO_SLEW_MARGIN) : 10}]
+# The design rules take the flow's own margin: at 10%, a pin that the
+# rerouted wires took to 328 ps (limit 320) had been left alone (trial EC4)
+set slew_margin [expr {[info exists ::env(ILM_ECO_SLEW_MARGIN)] ? $::env(ILM_ECO_SLEW_MARGIN) : $::env(SLEW_MARGIN)}]
 # A repair that reaches its buffer limit stops with RSZ-0060 and keeps what
 # it inserted (slice, run R12); the limit then holds the ECO to its size.
 # Hold repair keeps 20 ps of setup for the new cells' wires, which the
