@@ -196,3 +196,9 @@ repairs, and its check now judges by the checks left failing: a result
 that makes a failing check pass may cost the others up to 5 ps, and a
 check that passed must not fail (commit bee32c3).
 Trial EC5 runs that ECO on R15 again.
+
+Trial EC5 ran that ECO on R15 again and changed the same 23 cells as EC4
+before routing: the last design-rule pass found nothing, so the slew pin
+arises on the rerouted wires. EC5 was stopped before its route, and the
+ECO's design-rule repair now takes the flow's 20% margin in place of 10%
+(commit 03ebc18).
