@@ -202,3 +202,52 @@ before routing: the last design-rule pass found nothing, so the slew pin
 arises on the rerouted wires. EC5 was stopped before its route, and the
 ECO's design-rule repair now takes the flow's 20% margin in place of 10%
 (commit 03ebc18).
+
+6 Clean run: the top's global route (run R17)
+=============================================
+
+The clean run's top (run R17) was placed and its trees built on the
+routed views of R15 and R16, at fourteen threads. Its global route ended
+with 2,984 overflowed edges, against 2 in trial TP1::
+
+   M3              421844        244368           57.93%             0 /  4 / 412
+   M5              316644        154403           48.76%             0 /  3 / 584
+   M6              577490        166327           28.80%             2 /  1 / 943
+   M7             1055613        512090           48.51%             1 /  2 / 903
+   Total          3040076       1362271           44.81%             7 / 10 / 2984
+
+TP1 placed the north pins only. The tap pads (TP2) and the descriptor
+stages put back into their strips (TP4) came after it, and were judged at
+the tree stage alone. The congestion report names the nets below most
+often, and its edges lie in the south strip and at the feet of the two
+vertical channels (x 40 to 80 um and 140 to 160 um, y 0 to 40 um).
+
+.. table:: Nets named in the top's congestion report, R17
+
+   =============================  ==========
+   Nets                           Mentions
+   =============================  ==========
+   repair and tree buffer nets    13,818
+   logic nets                     7,847
+   ``part_stack``                 3,987
+   ``res*_stack``                 2,215
+   ``u_south.desc_stage*_data``   1,430
+   ``res*_handle``                376
+   ``desc_mid_data``              359
+   =============================  ==========
+
+The south strip holds stage 16, which takes the expansion partition's
+result stacks (``part_stack``) and drives the result pins, and descriptor
+stages 3 and 4. With the descriptor stages held in the strip, the 512-bit
+bus from the north strip and the result stacks meet in the strip's west
+and east parts. The station placement of TP4 is the first suspect and is
+to be judged at global route in the next round. Setup after the global
+route was -166.9 ps and hold -16.3 ps (the flow's scan_en term, TP2, is
+in the setup figure). The top's detailed route was still in its first
+passes at the stop, so R17 has no routed figures. The cells of the placed
+top are shown below (``picture.tcl`` on R17's global-route database,
+reduced to half size).
+
+.. figure:: ../doc/pictures/pilica_ilm_cells_r17.png
+
+   Cells of the top at global route, run R17 (commit c9419f1)

@@ -289,6 +289,9 @@ at the commits named.
    EC4     ilm_slice       44c6e02    eco          on R15, hold repair keeping 20 ps of setup: 17 hold buffers;
                                                    setup -11.5 to +2.7 ps, hold -19.6 to -20.2 ps, 1 slew pin; set
                                                    aside by its check
+   R17     pilica_ilm      c9419f1    grt          clean run's top: 2,984 overflowed edges in the south strip and
+                                                   at the channels' feet (TP1: 2); setup -166.9 ps, hold -16.3 ps;
+                                                   detailed route unfinished at the stop
    S15     ilm_slice       c9419f1    sign-off     FAIL on stale pending rows; setup -23.3 ps, hold -4.2 ps (FF),
                                                    no slew pin, 2 router shorts, port skew 46.8 ps, VDD 1.23%,
                                                    VSS 1.29%; drc and lvs clean; recorded
