@@ -242,8 +242,9 @@ stages 3 and 4. With the descriptor stages held in the strip, the 512-bit
 bus from the north strip and the result stacks meet in the strip's west
 and east parts. The station placement of TP4 is the first suspect and is
 to be judged at global route in the next round. Setup after the global
-route was -166.9 ps and hold -16.3 ps (the flow's scan_en term, TP2, is
-in the setup figure). The top's detailed route was still in its first
+route was -166.9 ps and hold -16.3 ps. TP2's tree stage gave -159.4 ps,
+on the partitions' scan_en pins, which the flow's constraints time within
+one period; R17's worst path was not read. The top's detailed route was still in its first
 passes at the stop, so R17 has no routed figures. The cells of the placed
 top are shown below (``picture.tcl`` on R17's global-route database,
 reduced to half size).
