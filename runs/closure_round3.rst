@@ -252,3 +252,36 @@ reduced to half size).
 .. figure:: ../doc/pictures/pilica_ilm_cells_r17.png
 
    Cells of the top at global route, run R17 (commit c9419f1)
+
+7 Clean run: the expansion partition (runs R16 and S16)
+=======================================================
+
+The clean run's expansion partition (run R16) was routed at seven threads
+in about two hours with 4 router violations left, and its ECO met setup on
+the flow's extraction (section 5) and was set aside. Its sign-off run S16
+is the one that ``make signoff`` ran, at two threads, without
+``--record``. The figures below are S16's and the project's scripts' on
+R16's routed database.
+
+.. table:: Expansion partition, runs S11 and S16
+
+   ====================  ======================================  ======================================
+   Item                  S11 (rebuild)                           S16 (R16, clean run)
+   ====================  ======================================  ======================================
+   setup, func SS        -58.6 ps, 7 endpoints                   -32.5 ps, lkp1_stack[182] to
+                                                                 u_lane1.s9_stack[182], 21 endpoints
+   hold, FF              -13.5 ps, scan_in[5] to an SI pin       -16.6 ps, scan_in[11] to an SI pin,
+                                                                 12 endpoints
+   slew                  42 scan_en pins                         none
+   clock pin slew        12 pins at TT                           none
+   router violations     1 M4 short                              2 M4 spacing and 2 M4 short markers at
+                                                                 the lane 0 and lane 1 binding macros
+   IR drop               0.48%, 0.50%                            VDD 0.51%, VSS 0.54% (share 1.0%)
+   hold buffers          11.27% (R9)                             8.78%
+   utilization, routed   54.95% (R9)                             53.42% (window 52 to 56)
+   SLVT share            4.4%                                    4.8%
+   ====================  ======================================  ======================================
+
+.. figure:: ../doc/pictures/ilm_expansion_routed_r16.png
+
+   Routed expansion partition, run R16 (commit c9419f1)

@@ -289,6 +289,12 @@ at the commits named.
    EC4     ilm_slice       44c6e02    eco          on R15, hold repair keeping 20 ps of setup: 17 hold buffers;
                                                    setup -11.5 to +2.7 ps, hold -19.6 to -20.2 ps, 1 slew pin; set
                                                    aside by its check
+   R16     ilm_expansion   c9419f1    finish       clean run: 4 router violations; ECO met setup (-33.3 to +3.7 ps)
+                                                   and was set aside for hold 2.0 ps worse; hold buffers 8.78%,
+                                                   utilization 53.42%
+   S16     ilm_expansion   c9419f1    sign-off     FAIL on stale pending rows; setup -32.5 ps, hold -16.6 ps
+                                                   (FF), no slew pin, 4 router markers at the binding macros, IR
+                                                   0.51% and 0.54%; lvs clean; not recorded
    R17     pilica_ilm      c9419f1    grt          clean run's top: 2,984 overflowed edges in the south strip and
                                                    at the channels' feet (TP1: 2); setup -166.9 ps, hold -16.3 ps;
                                                    detailed route unfinished at the stop
