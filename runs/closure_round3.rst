@@ -244,8 +244,9 @@ and east parts. The station placement of TP4 is the first suspect and is
 to be judged at global route in the next round. Setup after the global
 route was -166.9 ps and hold -16.3 ps. TP2's tree stage gave -159.4 ps,
 on the partitions' scan_en pins, which the flow's constraints time within
-one period; R17's worst path was not read. The top's detailed route was still in its first
-passes at the stop, so R17 has no routed figures. The cells of the placed
+one period; R17's worst path was not read. The top's detailed route ended its first pass with 21,781
+violations after 27 minutes and was stopped, so R17 has no routed
+figures. The cells of the placed
 top are shown below (``picture.tcl`` on R17's global-route database,
 reduced to half size).
 

@@ -294,10 +294,10 @@ at the commits named.
                                                    utilization 53.42%
    S16     ilm_expansion   c9419f1    sign-off     FAIL on stale pending rows; setup -32.5 ps, hold -16.6 ps
                                                    (FF), no slew pin, 4 router markers at the binding macros, IR
-                                                   0.51% and 0.54%; lvs clean; not recorded
+                                                   0.51% and 0.54%; drc and lvs clean; 23 checks pass
    R17     pilica_ilm      c9419f1    grt          clean run's top: 2,984 overflowed edges in the south strip and
                                                    at the channels' feet (TP1: 2); setup -166.9 ps, hold -16.3 ps;
-                                                   detailed route unfinished at the stop
+                                                   first router pass 21,781 violations; stopped
    S15     ilm_slice       c9419f1    sign-off     FAIL on stale pending rows; setup -23.3 ps, hold -4.2 ps (FF),
                                                    no slew pin, 2 router shorts, port skew 46.8 ps, VDD 1.23%,
                                                    VSS 1.29%; drc and lvs clean; recorded

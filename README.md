@@ -39,8 +39,8 @@ them off:
 
 The top's global route (run R17) left 2,984 overflowed edges in the south
 strip and at the feet of the vertical channels, against 2 for the pins
-alone in trial TP1, and its detailed route had not finished at the stop,
-so the top has no routed figures on the new outline and its rows below
+alone in trial TP1, and its detailed route was stopped after a first pass with
+21,781 violations, so the top has no routed figures on the new outline and its rows below
 are still the first pass's. The post-route ECO met setup at both
 partitions on the flow's extraction and its check set both results aside,
 so the check now judges by the checks left failing. `.ci/run` passed 11
