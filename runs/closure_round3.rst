@@ -286,3 +286,18 @@ R16's routed database.
 .. figure:: ../doc/pictures/ilm_expansion_routed_r16.png
 
    Routed expansion partition, run R16 (commit c9419f1)
+
+Trial EC6 ran the ECO of commit d1a790f on R15, with the design rules at
+the flow's 20% margin and the check judging by the checks left failing.
+The design-rule step inserted 14 buffers in 17 nets, and 33 cells changed
+in all. It met setup again and left two slew pins, both on one net that
+the ECO had routed again::
+
+   _08846_/A2                            320.00  423.25 -103.25 (VIOLATED)
+   load_slew3841/Y                       320.00  408.91  -88.91 (VIOLATED)
+   [INFO FLW-0956] ECO: setup -11.5 to 2.8 ps, hold -19.6 to -20.1 ps, slew violations 0 to 2
+
+The same pin read 335.9 ps after EC4, so the new slew comes from that
+net's new route and not from the repair's margin. The check set the
+result aside, since slew passed before. That net's route before and after
+the ECO is the next thing to read.

@@ -298,6 +298,11 @@ at the commits named.
    R17     pilica_ilm      c9419f1    grt          clean run's top: 2,984 overflowed edges in the south strip and
                                                    at the channels' feet (TP1: 2); setup -166.9 ps, hold -16.3 ps;
                                                    first router pass 21,781 violations; stopped
+   EC5     ilm_slice       bee32c3    eco          on R15, design rules repaired after the timing repairs: same
+                                                   23 cells changed as EC4; stopped before its route
+   EC6     ilm_slice       d1a790f    eco          on R15, design rules at the flow's 20% margin: setup -11.5 to
+                                                   +2.8 ps, hold -19.6 to -20.1 ps, 2 slew pins on one rerouted
+                                                   net; set aside by its check
    S15     ilm_slice       c9419f1    sign-off     FAIL on stale pending rows; setup -23.3 ps, hold -4.2 ps (FF),
                                                    no slew pin, 2 router shorts, port skew 46.8 ps, VDD 1.23%,
                                                    VSS 1.29%; drc and lvs clean; recorded

@@ -141,8 +141,9 @@ Open, in order of importance:
   flow's extraction (slice +2.7 ps in trial EC4, expansion +3.7 ps), and
   its check set both aside, for one new slew pin and for hold 2.0 ps
   worse. The check now judges by the checks left failing, and the ECO's
-  design-rule repair takes the flow's margin; trial EC6 measures that on
-  the slice.
+  design-rule repair takes the flow's margin. With both, trial EC6 met the
+  slice's setup again (+2.8 ps) and left two slew pins on one net that
+  it had routed again, so it was set aside as well.
 - The top's static drop stays open with a 'tool:' reason: the sign-off's
   analyzer draws each partition's whole current where the partition's M5
   pins cross its middle row (specification, section 12.4), and
