@@ -301,3 +301,15 @@ The same pin read 335.9 ps after EC4, so the new slew comes from that
 net's new route and not from the repair's margin. The check set the
 result aside, since slew passed before. That net's route before and after
 the ECO is the next thing to read.
+
+8 End of the clean run
+======================
+
+With the top's route stopped, ``make signoff`` ran the top's sign-off,
+which stopped on the missing routed database (ERROR), and ``make checks``.
+The partitions' placed utilization, floorplan, hold-buffer and SLVT checks
+passed; the block's hold-buffer share, the top's SLVT share, flat timing,
+the IR share (the slice's 1.29%) and the top's drop failed, each but the
+IR share for want of a routed top, and the target ended with FAIL. The
+clean run therefore gives no figure of the top. ``.ci/run`` passed 11 of
+11 checks on a clean clone of commit c4d17b1.
