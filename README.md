@@ -44,8 +44,8 @@ alone in trial TP1, and its detailed route was stopped after a first pass with
 are still the first pass's. The post-route ECO met setup at both
 partitions on the flow's extraction and its check set both results aside,
 so the check now judges by the checks left failing. `.ci/run` passed 11
-of 11 checks on a clean clone of commit 97f6a4b; later runs are named in
-the records.
+of 11 checks on a clean clone of commit c4d17b1; the commits after it
+change records and the README only.
 
 ## Targets and measured results
 
