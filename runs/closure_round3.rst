@@ -313,3 +313,37 @@ the IR share (the slice's 1.29%) and the top's drop failed, each but the
 IR share for want of a routed top, and the target ended with FAIL. The
 clean run therefore gives no figure of the top. ``.ci/run`` passed 11 of
 11 checks on a clean clone of commit c4d17b1.
+
+9 Top without the station placement (trial TP5)
+===============================================
+
+Trial TP5 placed the top again from R17's floorplan, with the partitions'
+routed views of R15 and R16, and with ``ILM_NO_STATIONS`` set, so that the
+descriptor stages stay where the placer puts them (commit 8358d38 with
+the switch, at fourteen threads). Its global route left 143 overflowed
+edges where R17's left 2,984::
+
+   M6              577490        125616           21.75%             2 /  1 / 53
+   M7             1055613        393082           37.24%             1 /  2 / 88
+   Total          3039704       1142542           37.59%             4 /  4 / 143
+
+.. table:: Top at global route, R17 and trial TP5
+
+   ====================================  ================  ================
+   Figure                                R17               TP5
+   ====================================  ================  ================
+   descriptor stages                     in their strips   as placed
+   global route overflow                 2,984             143
+   global route demand                   1,362,271         1,142,542
+   hold endpoints before repair (tree)   1,733             2,400
+   hold buffers inserted at the tree     454               678
+   setup after global route              -166.9 ps         -212.7 ps
+   hold after global route               -16.3 ps          -72.9 ps
+   ====================================  ================  ================
+
+The station placement of TP4 is therefore the cause of R17's overflow, and
+the placer's own placement of the stages costs hold at the local trees,
+which TP4 was made to remove. The next round keeps the stages out of the
+strips' congested parts, for instance the north stages in their strip and
+the south stages beside the expansion partition, and judges that at
+global route.

@@ -303,6 +303,9 @@ at the commits named.
    EC6     ilm_slice       d1a790f    eco          on R15, design rules at the flow's 20% margin: setup -11.5 to
                                                    +2.8 ps, hold -19.6 to -20.1 ps, 2 slew pins on one rerouted
                                                    net; set aside by its check
+   TP5     pilica_ilm      8358d38    cts, grt     descriptor stages as placed (ILM_NO_STATIONS): 143 overflowed
+                                                   edges (R17: 2,984); 678 hold buffers at the tree (454); setup
+                                                   -212.7 ps, hold -72.9 ps at global route
    S15     ilm_slice       c9419f1    sign-off     FAIL on stale pending rows; setup -23.3 ps, hold -4.2 ps (FF),
                                                    no slew pin, 2 router shorts, port skew 46.8 ps, VDD 1.23%,
                                                    VSS 1.29%; drc and lvs clean; recorded

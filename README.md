@@ -43,7 +43,9 @@ alone in trial TP1, and its detailed route was stopped after a first pass with
 21,781 violations, so the top has no routed figures on the new outline and its rows below
 are still the first pass's. The post-route ECO met setup at both
 partitions on the flow's extraction and its check set both results aside,
-so the check now judges by the checks left failing. `.ci/run` passed 11
+so the check now judges by the checks left failing. Without the
+descriptor stations of trial TP4, the top's global route leaves 143 edges
+(trial TP5). `.ci/run` passed 11
 of 11 checks on a clean clone of commit c4d17b1; the commits after it
 change records and the README only.
 
@@ -121,7 +123,10 @@ Open, in order of importance:
   south strip and at the feet of the vertical channels, where stage 16
   takes the expansion partition's result stacks and the descriptor stages
   3 and 4 stand since trial TP4, which was judged at the tree stage only.
-  The station placement is to be judged at global route first. The tap
+  Placed without that station placement (trial TP5), the top's global
+  route left 143 edges, at the cost of hold at the local trees (678 hold
+  buffers at the tree against 454, hold -72.9 ps at global route). A
+  placement of the stages between the two is next. The tap
   report (`make tap-report`), the routed taps, flat timing in both modes
   and the block's hold-buffer share wait for a routed top.
 - The slice (S15): setup -23.3 ps on header inputs into stage 2, whose
