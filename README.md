@@ -47,7 +47,8 @@ so the check now judges by the checks left failing. Without the
 descriptor stations of trial TP4, the top's global route leaves 143 edges
 (trial TP5). `.ci/run` passed 11
 of 11 checks on a clean clone of commit c4d17b1; the commits after it
-change records and the README only.
+change records, the README and a trial switch of the top's placement hook
+(`ILM_NO_STATIONS`), which CI's partition placement does not reach.
 
 ## Targets and measured results
 
