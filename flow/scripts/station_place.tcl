@@ -10,8 +10,12 @@
 # placement spreads it over the rows there:
 #
 # - stages 1 and 2 into the north strip, each cell at its own x;
-# - stage 3 into the west channel, centred on the centre station of the
-#   H-tree, between the bands where lanes 0 and 1 cross the channel;
+# - stage 3 into the west channel, in bit order over its whole height, so
+#   that the bus turns west over the centre partition on M6 at every
+#   height. Held to 70 um at the channel's middle (trial TP7), its 1,024
+#   wires overflowed M6 there on 12,111 edges after five rounds of the
+#   global router; spread over the channel they take about 4.4 of M6's
+#   12.5 tracks a micrometre;
 # - stage 4 into the south strip, its cells in their order in x drawn into
 #   the span of the descriptor output pins.
 #
@@ -32,15 +36,12 @@ proc station_dbu {value} {
 set north_low  [station_dbu [expr {[lindex [dict get $::plan::partitions u_slice0] 1] + $::plan::slice_height + 0.5}]]
 set south_high [station_dbu [expr {[lindex [dict get $::plan::partitions u_slice1] 1] - 0.5}]]
 
-# West channel between the west column and the centre partition, and the
-# centre station's height: midway between the west slices' clock pins at
-# mid-height
+# West channel between the west column and the centre partition, over the
+# height of the partitions
 set channel_low  [station_dbu [expr {[lindex [dict get $::plan::partitions u_slice1] 0] + $::plan::slice_width + 0.5}]]
 set channel_high [station_dbu [expr {[lindex [dict get $::plan::partitions u_expansion] 0] - 0.5}]]
-set centre [expr {([lindex [dict get $::plan::partitions u_slice0] 1] + [lindex [dict get $::plan::partitions u_slice1] 1] + $::plan::slice_height) / 2.0}]
-set channel_height 70.0
-set channel_bottom [station_dbu [expr {$centre - $channel_height / 2}]]
-set channel_top    [station_dbu [expr {$centre + $channel_height / 2}]]
+set channel_bottom [station_dbu [expr {[lindex [dict get $::plan::partitions u_slice1] 1] + 0.5}]]
+set channel_top    [station_dbu [expr {[lindex [dict get $::plan::partitions u_slice0] 1] + $::plan::slice_height - 0.5}]]
 
 # Span of the descriptor output pins
 set xs {}
