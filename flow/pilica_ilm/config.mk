@@ -59,11 +59,15 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top_post.tcl
 
 # Over the partitions only M6 and M7 are free, for about 3,900 crossing
 # bits, the results carried to the south strip, the headers of the southern
-# slices and the tree. The first pass goes on to detailed routing with the
-# global route's overflow, so that its figures are measured.
+# slices and the tree. Detailed routing goes on with what the global route
+# leaves overflowed, so that its figures are measured.
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/grt_pre_top.tcl
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The first pass takes three passes of the detailed router (0 to 2) to
-# reach GDS: on 8 threads the first pass alone took about 30 minutes
-export DETAILED_ROUTE_END_ITERATION = 2
+# Design rules, setup and hold are repaired on the global route's
+# parasitics: the local trees' scan paths missed hold by up to 108 ps there
+# after the tree stage's repair (trial TP5), more than the post-route ECO's
+# cell limit can mend. The detailed router takes as many passes as the
+# partitions' (the first pass stopped after three).
+export ILM_GRT_REPAIR               = 1
+export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_INCREMENTAL_REPAIR      = 1

@@ -22,7 +22,11 @@
 # With stages 3 and 4 both in the south strip at their own x (run R17), the
 # strip and the channels' feet, where the result stacks of lanes 1 and 2
 # come down, overflowed on 2,984 edges at global route; left where the
-# placer put them (trial TP5), 143.
+# placer put them (trial TP5), 143. Spread over the whole channel (trial
+# TP9), stage 3 overflowed the horizontal tracks over the centre partition
+# on 12,668 edges after five router rounds as well: there only M6 runs
+# east-west, at about 5 tracks a micrometre. The flow therefore runs this
+# script only for trials (global_place_post.tcl).
 source $::env(FLOW_SCRIPTS)/plan.tcl
 
 set block [ord::get_db_block]
@@ -55,9 +59,8 @@ if {![llength $xs]} {
 }
 set south_window [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
 
-# Cells of each stage. ILM_STATION_STAGES names the stages to move, for
-# trials (all four by default).
-set moved_stages [expr {[info exists ::env(ILM_STATION_STAGES)] ? $::env(ILM_STATION_STAGES) : {1 2 3 4}}]
+# Cells of each stage. ILM_STATION_STAGES names the stages to move.
+set moved_stages $::env(ILM_STATION_STAGES)
 set stages {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_(north|south)\.u_desc_stage(\d)\.} [$inst getName] -> station stage] && $stage in $moved_stages} {
