@@ -83,13 +83,20 @@ picture-routed-$(1):
 	  QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/picture.tcl RUN_LOG_NAME_STEM=6_final_picture
 
 # The last setup, hold and design-rule fixes on the routed database, with
-# only the changed cells' nets routed again (flow/scripts/eco_route.tcl).
+# only the changed cells' nets routed again (flow/scripts/eco_route.tcl). A
+# first round set aside only for slew pins on its rerouted wires is followed
+# by a second round of design-rule repair on its result.
 # Run again by hand, it starts from the database that the router wrote.
 eco-route-$(1):
 	[ -f $(call results,$(1))/5_2_route_pre_eco.odb ] || \
 	  cp $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_route_pre_eco.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
 	$$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+	if [ -f $(call results,$(1))/5_2_eco_round2.todo ]; then \
+	  rm -f $(call results,$(1))/5_2_eco_round2.todo; \
+	  ILM_ECO_ROUND=2 $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract_round2 && \
+	  ILM_ECO_ROUND=2 $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_round2 || exit 1; \
+	fi
 
 # Fixes to the filled database of a routed level (nets named like an
 # instance, supply pins off the grid), then the final report and GDS again

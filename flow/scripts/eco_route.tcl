@@ -11,9 +11,21 @@
 # that needs more than a few hundred cells goes back to the stage that
 # caused it: past ILM_ECO_MAX_CELLS the step leaves the routed database as
 # it was, so that sign-off measures the misses.
+#
+# A second round (ILM_ECO_ROUND=2) takes the first round's result when it
+# was set aside only for pins over the slew limit on its rerouted wires
+# (trials EC4 and EC6: setup met, one rerouted net over the limit). It
+# starts from that database and its own extraction, repairs the design
+# rules alone on the routed wires, and is judged against the figures
+# before the first round.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+set round [expr {[info exists ::env(ILM_ECO_ROUND)] ? $::env(ILM_ECO_ROUND) : 1}]
+set input [dict get {1 5_2_route_pre_eco 2 5_2_route_eco_round1} $round]
+load_design $input.odb 5_1_grt.sdc
 set block [ord::get_db_block]
+if {$round == 1} {
+  file delete $::env(RESULTS_DIR)/5_2_eco_round2.todo
+}
 set max_cells [expr {[info exists ::env(ILM_ECO_MAX_CELLS)] ? $::env(ILM_ECO_MAX_CELLS) : 400}]
 
 # Constraints against the built tree
@@ -29,7 +41,7 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_A
 # eco_extract.tcl, since the extractor rewrites the wires of the database
 # it reads. One set of rules serves both corners.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/[dict get {1 5_2_route_eco 2 5_2_route_eco_round1} $round].spef
 }
 
 # Worst setup and hold slack in ps and the pins over their slew limit
@@ -53,8 +65,20 @@ proc eco_report {title} {
   report_tns -digits 4
   report_check_types -max_slew -max_capacitance -violators
 }
-eco_report "Before the ECO, on extracted parasitics"
-set before [eco_figures]
+eco_report "Before the ECO round $round, on extracted parasitics"
+# The figures before the first round judge both rounds
+set figures_file $::env(RESULTS_DIR)/5_2_eco_before.txt
+if {$round == 1} {
+  set before [eco_figures]
+  set stream [open $figures_file w]
+  puts $stream $before
+  close $stream
+} else {
+  set stream [open $figures_file]
+  set before [string trim [read $stream]]
+  close $stream
+  utl::info FLW 949 "Figures before the first round: setup, hold, slew pins $before; after it: [eco_figures]"
+}
 
 # Cells as routed
 set routed [dict create]
@@ -76,12 +100,16 @@ set slew_margin [expr {[info exists ::env(ILM_ECO_SLEW_MARGIN)] ? $::env(ILM_ECO
 # 96 hold buffers took setup from -11.5 to -54.0 ps once routed. The design
 # rules are repaired once more at the end, since the timing repairs left
 # one pin over the slew limit where there was none (trial EC4).
-foreach step [list \
+set steps [list \
   [list repair_design -slew_margin $slew_margin -cap_margin 10 -verbose] \
   [list repair_timing -setup -setup_margin 2 -repair_tns 100 -match_cell_footprint -verbose] \
   [list repair_timing -setup -setup_margin 2 -repair_tns 100 -max_buffer_percent 1 -verbose] \
   [list repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 20 -max_buffer_percent 2 -verbose] \
-  [list repair_design -slew_margin $slew_margin -cap_margin 10 -verbose]] {
+  [list repair_design -slew_margin $slew_margin -cap_margin 10 -verbose]]
+if {$round == 2} {
+  set steps [list [list repair_design -slew_margin $slew_margin -cap_margin 10 -verbose]]
+}
+foreach step $steps {
   if {[catch {{*}$step} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
@@ -155,7 +183,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # The nets of that pin's cell then lose their wires as well, and the route
 # starts again.
 proc eco_inaccessible_pin {} {
-  set log $::env(LOG_DIR)/5_2_eco_route.log
+  set log $::env(LOG_DIR)/[dict get {1 5_2_eco_route 2 5_2_eco_route_round2} $::round].log
   if {![file exists $log]} {
     return ""
   }
@@ -229,8 +257,17 @@ set worse_slew  [expr {$slew_after > $slew_before}]
 set gained [expr {$newly_passing ||
                   ($setup_before < 0.0 && $setup_after > $setup_before + 2.0) ||
                   ($hold_before < 0.0 && $hold_after > $hold_before + 2.0)}]
+# A first round that fails only on slew pins goes to the second round
+set slew_newly_failing [expr {!([lindex $fails_before 2]) && [lindex $fails_after 2]}]
+set timing_only_fails [expr {$newly_failing - $slew_newly_failing}]
+file delete $::env(RESULTS_DIR)/5_2_eco_round2.todo
 if {$newly_failing || $worse_setup || $worse_hold || $worse_slew || !$gained} {
-  utl::warn FLW 957 "The ECO gained nothing or made a check worse: the router's database stays"
+  utl::warn FLW 957 "The ECO round $round gained nothing or made a check worse: the router's database stays"
   file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_eco_set_aside.odb
   file copy -force $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
+  if {$round == 1 && !$timing_only_fails && !$worse_setup && !$worse_hold && $gained && $slew_after > 0} {
+    utl::info FLW 948 "The first round failed on slew alone: a second round repairs the design rules on its routed wires"
+    file copy -force $::env(RESULTS_DIR)/5_2_route_eco_set_aside.odb $::env(RESULTS_DIR)/5_2_route_eco_round1.odb
+    close [open $::env(RESULTS_DIR)/5_2_eco_round2.todo w]
+  }
 }
