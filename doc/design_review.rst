@@ -108,11 +108,12 @@ findings and what became of them are listed below.
          macro outputs cross node               binds; not taken. Open: keeping the bank select
          B's column                             and its registers in the channel needs a region,
                                                 which the placer blocks for every other cell
-   F2    East strip dense: 1,800      moderate  Open. The placer keeps the strip's density below     global route of the trials (no overflow in the
-         slot registers take about              its limit at the cost of stage transfers in the      strip); routed density not yet measured
-         66% of the strip's area                corridor; a region for stages 4 and 5 in the
-                                                band's east part is the fix to try, since the
-                                                placer blocks a region for all other cells
+   F2    East strip dense: 1,800      moderate  Measured, not changed. Routed, the strip's cells     global route of the trials (no overflow in the
+         slot registers take about              take 60.9% of its row area (run R15, rows east of    strip); ``scripts/row_density.tcl`` on R15's
+         66% of the strip's area                the adjacency macros, x 50.84 to 62.23 um; 58.1%     final database
+                                                over the whole slice), and the strip routed
+                                                without overflow. A region for stages 4 and 5 in
+                                                the band's east part was not tried
    F3    East-west cuts count M5      moderate  Done: the cut table splits each cut's tracks into    ``scripts/cut_table.tcl`` on run R12's placed
          over macros that nets                  rows free of macros and M5 over macros, takes off    slice (specification, section 10.3): row 1 520
          cannot reach: 69% and 72%              the tracks by the rails and straps, counts over a    nets on 1,418 reachable tracks (37%, 41% with the

@@ -1,0 +1,92 @@
+.. ===========================================================================
+.. closure_round4.rst : descriptor stations, ECO second round, top route
+.. ===========================================================================
+
+======================
+Closure, fourth round
+======================
+
+The runs below followed the third round (record, closure third round).
+Trials ran in worktrees with build folders of their own at the thread
+counts named, from the clean run's databases where a row says so. The
+top's trials started from the floorplan and pin placement of run R17 and
+read the partitions' routed views of runs R15 and R16 (commit c9419f1).
+
+1 Top: descriptor stations at global route (trials TP6, TP7, TP9)
+=================================================================
+
+Run R17 placed descriptor stages 1 and 2 into the north strip and 3 and 4
+into the south strip, each cell at its own x, and its global route
+overflowed on 2,984 edges; trial TP5, with the stages where the placer put
+them, left 143 (record, closure third round, section 9). TP5 spread
+stage 3 from y 5 to 252 um over both channels and strips, so that one
+gated branch spanned the die, the centre-west local tree's register
+arrivals spread over 92.5 ps at SS, 678 hold buffers went in at the tree
+stage, and scan paths between that tree and the south-west tree missed
+hold by up to 108 ps at global route. Three placements of the stages
+between the two were tried, each judged at global route:
+
+- TP6 (commit 275375d, eight threads): stages 1 and 2 in the north strip
+  and 3 and 4 in the south strip, each station's cells in their order in
+  x drawn into the span of its descriptor pins within the centre
+  partition's columns less 2 um (north 74.6 to 143.7 um, south 78.8 to
+  140.0 um), away from the channels' feet.
+- TP7 (commit c620a5f, four threads): stages 1 and 2 in the north strip at
+  their own x, stage 4 in the south strip within the output pins' span,
+  and stage 3 in bit order in the west channel over 70 um around the
+  centre station's height.
+- TP9 (commit 964a76a, six threads): as TP7, with stage 3 over the west
+  channel's whole height (y 12.5 to 248.3 um).
+
+.. table:: Top at global route, descriptor stage placements
+
+   ========  ==================================  ==============  ================  ===================================
+   Run       Stages 1 and 2 / 3 / 4              Hold buffers    Overflow, after   Overflow, final (15 rounds)
+                                                 at the tree     5 router rounds
+   ========  ==================================  ==============  ================  ===================================
+   R17       north own x / south own x / south   454             4,435             2,984
+   TP5       as placed                           678             230               143
+   TP6       north window / south window /       510             9,326             7,734
+             south window
+   TP7       north own x / channel, 70 um /      2               12,111            stopped
+             south window
+   TP9       north own x / channel, full         353             12,668            stopped
+             height / south window
+   ========  ==================================  ==============  ================  ===================================
+
+TP6's overflow lay at the ends of the north window (x 60 to 80 and 140 to
+160 um, 1,196 and 1,248 edges east-west), where the desc_in pins reach 11
+um beyond the window, and at the channels' feet as in R17 (492 and 343
+edges north-south): drawing the south stages away from the feet did not
+clear them. TP7 and TP9 overflowed east-west over the centre partition
+between the channel and the bus (x 60 to 100 um): there only M6 runs
+east-west, at about three tracks in each 0.57 um routing cell, while the
+1,024 wires into and out of stage 3 turn west at the stage's heights.
+TP9's tree stage was good on its own terms (the centre-west tree's
+arrivals within 25.4 ps, 353 hold buffers), but it cannot be routed. The
+flow therefore leaves the stages where the placer puts them and repairs
+hold at global route (commit 0b2eb85); ``station_place.tcl`` stays for
+trials that name the stages to move.
+
+2 Post-route ECO: a second round for slew pins (trial EC7)
+==========================================================
+
+Trials EC4 and EC6 met the slice's setup on the flow's extraction and were
+set aside for one and two slew pins on a net that the ECO had routed
+again (record, closure third round, section 7). A first round that is set
+aside for slew pins alone, with setup or hold gained and nothing else
+worse, is now followed by a second round (commit c8169bd). It extracts the
+first round's result in a session of its own, repairs only the design
+rules on those routed wires, routes the changed cells' nets again and is
+judged against the figures from before the first round. Trial EC7 ran it
+on R15's routed database at four threads::
+
+   [INFO FLW-0956] ECO: setup -11.5 to 2.8 ps, hold -19.6 to -20.1 ps, slew violations 0 to 2
+   [INFO FLW-0948] The first round failed on slew alone: a second round repairs the design rules on its routed wires
+   [INFO FLW-0951] 4 cells changed, 7 nets to route again
+   [INFO FLW-0956] ECO: setup -11.5 to 2.8 ps, hold -19.6 to -20.1 ps, slew violations 0 to 0
+
+The second round's result was kept. Its detailed route took 48 minutes
+for seven nets, since the router repeats its passes over the two
+violations that R15 left at the adjacency macro. EC7 was not finished to
+GDS or signed off; the slice of run R18 takes the ECO in its own flow.
