@@ -80,10 +80,13 @@ namespace eval ::plan {
   # strap (um from the level's origin). In the slice the east strip's rows
   # start 4.2 um west of the regular pair at 55.566 um, beside the adjacency
   # macros, and its rails' west ends gave the slice's worst drop (sign-off
-  # run S13: VSS 1.05% at 52.3, 61.8 um); a pair at the strip's west end
-  # feeds them.
+  # run S13: VSS 1.05% at 52.3, 61.8 um); a pair between the strip's west
+  # end and the regular pair feeds them. At 51.9 um, 1 um from the macros'
+  # east edge, its via stacks crowded the routes to the macro pins (trial
+  # R18: 14 router violations at x 50.7 to 51.9 um, against 2 in R15), so
+  # the pair stands at the middle of the 4.2 um span, on an M5 track.
   variable end_straps {
-    ilm_slice {51.9}
+    ilm_slice {53.436}
   }
 
   # Lookup bus on the slice's east edge, centred on the corridor where the
