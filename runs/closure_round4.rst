@@ -90,3 +90,40 @@ The second round's result was kept. Its detailed route took 48 minutes
 for seven nets, since the router repeats its passes over the two
 violations that R15 left at the adjacency macro. EC7 was not finished to
 GDS or signed off; the slice of run R18 takes the ECO in its own flow.
+
+3 Slice with the strip's strap pair (run R18)
+=============================================
+
+Run R18 built the slice of commit c8169bd, with the strap pair at the east
+strip's west end (commit e198989, first strap centred at 51.9 um) and the
+ECO's second round, at seven threads. Its global route matched trial R14's
+to the edge (19 overflowed edges at the corridor's mouth; setup -4.13 ps
+and hold -19.33 ps after repair), so the placement does not depend on the
+thread count. The detailed route ended its twenty passes with 14
+violations, against 2 in R15, all between x 50.7 and 51.9 um: between the
+adjacency macros' east edge (x 50.838 um) and the new pair (VSS strap
+51.84 to 51.96 um), whose via stacks from M2 to M5 take the M3 and M4
+tracks that the routes to the macro pins use there. Before the ECO the
+flow's extraction gave setup -0.12 ps and hold -18.95 ps. The ECO's first
+round inserted 58 hold buffers and changed 77 cells, and was routing 149
+nets again when the machine stopped and its build folder was lost. R18
+has no GDS, no sign-off run and no measured drop.
+
+The pair moved to the middle of the rails' 4.2 um span, first strap
+centred at 53.436 um on an M5 track (commit 598a76e), which leaves the
+2.6 um next to the macros free of via stacks and halves the longest rail
+end.
+
+4 Top: detailed route without the stations (run RT1)
+====================================================
+
+Run RT1 routed the top from trial TP5's tree database (commit 0b2eb85,
+with the repair at global route) at eight threads. The global route left
+143 overflowed edges, as in TP5. The repair on its parasitics gave setup
+-136.5 ps, all on the partitions' ``scan_en`` pins, which the flow's
+constraints time within one period at the top (the sign-off holds
+``scan_en`` constant in both modes), and hold -72.9 to -43.88 ps with 25
+hold buffers, the worst on scan inputs of descriptor stage 3. The detailed
+route's first pass ended with 17,542 violations (R17: 21,781), each pass
+taking about 20 minutes. The machine stopped during the second pass, so
+RT1 has no routed figures and its convergence is not known.

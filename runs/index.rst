@@ -311,6 +311,34 @@ at the commits named.
                                                    VSS 1.29%; drc and lvs clean; recorded
    ======  ==============  =========  ===========  ==============================================================
 
+The fourth round (record, closure fourth round) ran the top's trials from
+run R17's floorplan and the partitions' routed views of R15 and R16, and
+the ECO trial on R15's routed database.
+
+.. table:: Closure, fourth round
+
+   ======  ==============  =========  ===========  ==============================================================
+   Run     Level           Commit     Stage        Result
+   ======  ==============  =========  ===========  ==============================================================
+   TP6     pilica_ilm      275375d    cts, grt     stations drawn into their pins' span: 7,734 overflowed edges
+                                                   at the window ends and the channels' feet; 510 hold buffers
+   TP7     pilica_ilm      c620a5f    cts, grt     stage 3 in 70 um of the west channel: 12,111 overflowed edges
+                                                   after five router rounds, east-west on M6; stopped
+   TP9     pilica_ilm      964a76a    cts, grt     stage 3 over the west channel's height: 12,668 after five
+                                                   rounds; 353 hold buffers, centre-west arrivals within 25.4 ps;
+                                                   stopped
+   EC7     ilm_slice       c8169bd    eco          on R15, second round for slew pins: setup -11.5 to +2.8 ps,
+                                                   hold -19.6 to -20.1 ps, no slew pin; kept; not finished
+   R18     ilm_slice       c8169bd    route, eco   strap pair at 51.9 um: global route as R14; 14 router
+                                                   violations between the macros' east edge and the pair (R15:
+                                                   2); setup -0.12 ps, hold -18.95 ps before the ECO; lost with
+                                                   the machine during the ECO
+   RT1     pilica_ilm      0b2eb85    grt, route   TP5's tree database, repair at global route: 143 overflowed
+                                                   edges; setup -136.5 ps (scan_en), hold -43.88 ps; first router
+                                                   pass 17,542 violations (R17: 21,781); lost with the machine
+                                                   in the second pass
+   ======  ==============  =========  ===========  ==============================================================
+
 2 Function runs
 ===============
 
@@ -368,3 +396,5 @@ The runs that decided something have their own records:
   sign-off.
 - closure_round3: the inner tree buffers, the strip's straps and the
   clean sign-off run.
+- closure_round4: the descriptor station trials, the ECO's second round,
+  the slice with the strip's strap pair and the top's detailed route.
