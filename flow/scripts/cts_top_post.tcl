@@ -8,6 +8,9 @@ source $::env(FLOW_SCRIPTS)/plan.tcl
 set csv  $::env(REPORTS_DIR)/htree_taps.csv
 set text $::env(REPORTS_DIR)/htree_taps.rpt
 
+# The tree is built: the clock gates may move again in legalization
+::htree::hold_gates PLACED
+
 # Port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(ILM_FLOW_SDC)

@@ -13,6 +13,9 @@ set local_nets [::htree::build]
 detailed_placement
 ::htree::fix
 
+# The gates stay at the sites by which their taps were chosen
+utl::info FLW 977 "[::htree::hold_gates FIRM] clock gates held at their placed sites"
+
 # The stock clock_tree_synthesis call that follows builds only the local
 # trees. Without -clk_nets it would buffer the H-tree again.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $local_nets " "]]

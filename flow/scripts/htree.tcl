@@ -370,6 +370,24 @@ proc ::htree::fix {} {
   }
 }
 
+# The clock gates hold their placed sites while the tree builder runs. The
+# builder moves a gate to the middle of its registers, which can lie over a
+# partition, and legalization then takes it to the nearest channel: in
+# trial RT2 the south descriptor stage's gate went from (70.3, 51.6) to
+# (109.3, 54.3) and then (146.3, 52.9) um, 76 um from the south-west tap
+# that had taken it by its placed site, and the tap's wire to it gave 633 ps
+# of slew and hold -255.7 ps at global route. STATUS is FIRM or PLACED.
+proc ::htree::hold_gates {status} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_gate $inst]} {
+      $inst setPlacementStatus $status
+      incr count
+    }
+  }
+  return $count
+}
+
 # ----------------------------------------------------------------------------
 # Taps and latencies
 # ----------------------------------------------------------------------------
