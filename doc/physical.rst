@@ -152,8 +152,8 @@ the line can carry a net across (ends). Over node A, and over the whole
 lower macro row at row 0, M5 runs from the line to the south edge without
 meeting a row. The use is the nets against the reachable tracks, and the
 last column also takes off the global router's 10% reserve on M2 to M5.
-The straps are those of the current plan, with the pair at the east
-strip's west end, and the via stacks under them are not taken off. The
+The straps are those of R12's plan, with the east strip's extra pair at
+the strip's west end (it now stands 1.5 um further east), and the via stacks under them are not taken off. The
 table is written by ``scripts/cut_table.tcl`` from the placed slice of run
 R12 (commit 231984c).
 
@@ -469,8 +469,11 @@ strap, and the clock buffers at that end of the rows dropped VSS by 1.15%
 and 1.05% against the 1.0% share (sign-off runs S12 and S13). Straps at
 2.7 um across the whole slice took too many M5 tracks: its global route
 overflowed on 13 edges (trial R13). The slice therefore has one more pair
-at the strip's west end, VSS at x 51.84 to 51.96 um and VDD at 52.032 to
-52.152 um, which the north pins keep clear of.
+in the strip, VSS at x 53.376 to 53.496 um and VDD at 53.568 to 53.688 um,
+at the middle of the rails' span from the macros' edge to the regular
+pair, which the north pins keep clear of. At the strip's west end (VSS at
+51.84 um), 1 um from the macros, its via stacks took the tracks of the
+routes to the macro pins and left 14 router violations there (trial R18).
 
 12.2 Top
 --------
