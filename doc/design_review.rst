@@ -127,10 +127,14 @@ findings and what became of them are listed below.
    F5    Outlines rest on fewer hold  moderate  Outline table now holds the growth measured at the   floorplan check in CI (placed utilization inside
          buffers; the die has 57 um2            tree stage of the trials (14.1% and 16.5%), and      the target window divided by 1.15); routed
          to spare                               the floorplan check allows 15%                       utilization of the rebuild
-   F6    Pin access by straps and     moderate  Open. M5 pins now keep clear of the straps           floorplan check (pins on tracks); routed pin
-         macro edges undefined                  counted from the core corner (the first pass's       access not yet measured
-                                                script counted from the die corner and put 34 of
-                                                the slice's 328 M5 pins within 0.05 um of a strap)
+   F6    Pin access by straps and     moderate  Done for the slice. M5 pins keep clear of the        detailed route of runs R18 and R19 (14 and 0
+         macro edges undefined                  straps counted from the core corner (the first       router violations); sign-off run S17 (routing
+                                                pass's script counted from the die corner and put    and drc pass); the expansion partition's
+                                                34 of the slice's 328 M5 pins within 0.05 um of a    binding macro edges are still open
+                                                strap). A strap pair 1 um from the adjacency
+                                                macros' east edge left 14 router violations
+                                                between the two (trial R18); at 2.5 um, the
+                                                middle of the rails' span, none (run R19)
    F7    Slice clock pin inside the   minor     Done: the lookup pins leave the tracks within        ``flow/scripts/plan.tcl`` (lookup and result
          lookup pin span                        1.0 um of the slice's clock pin free, and the        heights); the routed top's violations at the
                                                 expansion partition places its lookup inputs and     clock pins are to be read from the top's route

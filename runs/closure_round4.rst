@@ -127,3 +127,63 @@ hold buffers, the worst on scan inputs of descriptor stage 3. The detailed
 route's first pass ended with 17,542 violations (R17: 21,781), each pass
 taking about 20 minutes. The machine stopped during the second pass, so
 RT1 has no routed figures and its convergence is not known.
+
+5 Slice with the pair at the strip's middle (runs R19 and S17)
+==============================================================
+
+The machine was replaced after R18 and RT1, and every build folder was
+lost. Run R19 built the slice of commit 598a76e from synthesis in a fresh
+worktree with an empty build folder, at seven threads, through the
+project's stages to GDS (``make finish-ilm_slice``); its sign-off run S17
+ran at four threads with ``--record`` and renewed the slice's rows of
+``runs/signoff.csv``.
+
+- Global route: no overflow (R14 and R18: 19 edges at the corridor's
+  mouth). Setup -26.0 ps and hold -64.7 ps before the repair, -9.4 ps and
+  -20.0 ps after it.
+- Detailed route: no violation after its passes, in 46 minutes (R18: 14,
+  R15: 2).
+- ECO: before it, setup -27.8 ps, hold -7.4 ps and 2 slew pins on the
+  flow's extraction. Threshold swaps of 211 cells met setup, 60 hold
+  buffers and 13 design-rule buffers went in, and 281 cells and 559 nets
+  were routed again. The router stopped on a pin with no access point
+  (``s6_node_a[2]/D``, DRT-1231), routed that cell's nets again and ended
+  with 133 violations, on which setup read -112.4 ps and hold -32.6 ps.
+  The check set the round aside and the router's database went on.
+
+.. table:: Slice, runs S15 and S17
+
+   ====================  ======================================  ======================================
+   Item                  S15 (R15, commit c9419f1)               S17 (R19, commit 598a76e)
+   ====================  ======================================  ======================================
+   setup, func SS        -23.3 ps, 39 endpoints, header inputs   -27.8 ps, 38 endpoints, read_slot[2]
+                                                                 to s7_slot[227]
+   hold                  -4.2 ps at FF, rst_n                    -19.9 ps at FF (34 endpoints), -7.5 ps
+                                                                 at TT, scan_in[3] to s2_stack[1] SI
+   slew                  none                                    2 pins at 320.2 ps at FF (limit 320)
+   router violations     2 M4 shorts at the adjacency macro      none
+   IR drop               VDD 1.23%, VSS 1.29% (share 1.0%)       VDD 0.44%, VSS 0.48%
+   port skew, SS         46.8 ps (limit 44.4 ps)                 9.6 ps
+   clock skew            not recorded                            67.8 ps
+   utilization, routed   54.84% (window 50 to 54)                53.47%
+   drc, lvs              clean                                   clean
+   checks passed         22                                      22; fail: routing, ir and clocks on
+                                                                 pending rows that no longer fail,
+                                                                 electrical (slew); open: slack
+   ====================  ======================================  ======================================
+
+The pending rows of routing, drop and port skew are removed, and the
+slice's rows now name S17. The worst setup path launches from the s6
+branch and captures on the s7 branch: the launching register's clock
+arrives at 421.3 ps and the capturing one's at 322.8 ps, behind a leaf
+driven from a 64 fF s6 net whose 54 ps slew makes the leaf buffer take
+74 ps. The tree builder had moved the s6 gate 57 um, from (32.6, 98.8) to
+(39.8, 48.9) um, to the middle of its 515 registers. The branch means
+were within 10 ps of each other at the tree stage (FLW-0933), so the skew
+lies between registers of one branch, which the branch balance does not
+see. The two slew pins are 0.2 ps over at FF. The hold misses are scan
+inputs at FF, where the ECO's buffers would have gone.
+
+.. figure:: ../doc/pictures/ilm_slice_routed_r19.png
+
+   Routed slice, run R19 (commit 598a76e)

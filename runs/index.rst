@@ -337,6 +337,16 @@ the ECO trial on R15's routed database.
                                                    edges; setup -136.5 ps (scan_en), hold -43.88 ps; first router
                                                    pass 17,542 violations (R17: 21,781); lost with the machine
                                                    in the second pass
+   R19     ilm_slice       598a76e    finish       pair at 53.436 um, fresh worktree: no overflow, no router
+                                                   violation; ECO set aside (setup -27.8 to -112.4 ps, its route
+                                                   left 133 violations); utilization 53.47%
+   S17     ilm_slice       598a76e    sign-off     FAIL on pending rows that pass now and slew (2 pins 0.2 ps
+                                                   over at FF); setup -27.8 ps, hold -19.9 ps (FF); IR 0.44%
+                                                   and 0.48%; port skew 9.6 ps; drc and lvs clean; recorded
+   RT2     pilica_ilm      598a76e    cts, grt     on R19's and R20's tree views: the tree builder moved the
+                                                   south descriptor gate 76 um from its tap, hold -255.7 ps at
+                                                   global route; 318 overflow units in 21 routing cells;
+                                                   stopped in repair
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs
