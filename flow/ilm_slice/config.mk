@@ -30,6 +30,10 @@ export ILM_SCAN_CHAINS   = 4
 export ILM_SCAN_ENDS     = north
 export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
+# Inner clock tree buffers move over their loads after the tree is built
+# (flow/scripts/cts_post.tcl)
+export ILM_CENTER_TREE_BUFFERS = 1
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -5,10 +5,17 @@
 source $::env(FLOW_SCRIPTS)/clock.tcl
 source $::env(FLOW_SCRIPTS)/plan.tcl
 
-# Inner tree buffers over their loads, then the SRAM clock pins on the
-# nearest leaf of their register tree
-::ilm_clock::center_tree_buffers
-detailed_placement
+# Inner tree buffers over their loads where the level asks for it
+# (ILM_CENTER_TREE_BUFFERS=1), then the SRAM clock pins on the nearest leaf
+# of their register tree. The move was tried and measured on the slice
+# (trial CT1, runs R19 and S17: port skew 9.6 ps); in the expansion
+# partition it moved 73 of 85 buffers, the farthest by 72 um, and its
+# sign-off failed port skew (51.0 ps) and clock-pin slew (64.2 ps at TT),
+# which passed without it (runs S16 and S18).
+if {[info exists ::env(ILM_CENTER_TREE_BUFFERS)] && $::env(ILM_CENTER_TREE_BUFFERS)} {
+  ::ilm_clock::center_tree_buffers
+  detailed_placement
+}
 ::ilm_clock::attach_macro_clocks
 detailed_placement
 
