@@ -187,3 +187,56 @@ inputs at FF, where the ECO's buffers would have gone.
 .. figure:: ../doc/pictures/ilm_slice_routed_r19.png
 
    Routed slice, run R19 (commit 598a76e)
+
+6 Expansion partition (runs R20 and S18)
+========================================
+
+Run R20 built the expansion partition of commit 598a76e beside R19, in the
+same worktree at seven threads; S18 signed it off at four threads with
+``--record``. It was the first expansion partition built with the inner
+tree buffers moved over their loads (commit f9f4ba4, tried on the slice
+alone in trial CT1): 73 of its 85 inner buffers moved, the farthest by
+72 um.
+
+- Global route: no overflow; setup -117.3 ps and hold -94.4 ps before
+  the repair.
+- Detailed route: 5 violations after twenty passes (R16: 4).
+- ECO: before it, setup -55.1 ps, hold -26.3 ps and 61 slew pins on the
+  flow's extraction. It inserted 18 design-rule buffers and 128 hold
+  buffers, swapped 14 cells' thresholds and routed 316 nets again, and
+  came out at setup -56.4 ps, hold -26.1 ps and no slew pin: a check that
+  failed now passed, so it was kept.
+
+.. table:: Expansion partition, runs S16 and S18
+
+   ====================  ======================================  ======================================
+   Item                  S16 (R16, commit c9419f1)               S18 (R20, commit 598a76e)
+   ====================  ======================================  ======================================
+   setup, func SS        -32.5 ps, 21 endpoints                  -10.7 ps, 1 endpoint, lkp1_valid to
+                                                                 u_lane1.u_gate_s9.u_icg ENA
+   hold                  -16.6 ps at FF, 12 endpoints            -59.3 ps at FF (138 endpoints), -44.2
+                                                                 ps at SS (83), scan_in to SI pins
+   slew                  none                                    none
+   clock pins            pass                                    port skew 51.0 ps at SS (limit 44.4
+                                                                 ps, 8 registers); slew 64.2 ps at TT
+                                                                 (limit 60 ps, 11 pins)
+   router violations     4 at the lane 0 and 1 binding macros    6 M4 short markers at the lane 3
+                                                                 binding macro's pin edge, 3 shorts
+   lvs                   clean                                   1 short, VSS to binding_read_data[103]
+   IR drop               VDD 0.51%, VSS 0.54%                    VDD 0.43%, VSS 0.59%
+   clock skew            not recorded                            92.4 ps
+   hold buffers          8.78%                                   9.72%
+   utilization, routed   53.42% (window 52 to 56)                54.05%
+   SLVT share            4.8%                                    5.2%
+   checks passed         23                                      23; fail: routing, lvs, clocks; open:
+                                                                 slack
+   ====================  ======================================  ======================================
+
+The clock misses are new with the moved inner buffers, and the hold
+misses grew with them, so the move is now the slice's alone (commit
+952f590, ``ILM_CENTER_TREE_BUFFERS``); run R21 builds the expansion
+partition again from its tree stage.
+
+.. figure:: ../doc/pictures/ilm_expansion_routed_r20.png
+
+   Routed expansion partition, run R20 (commit 598a76e)

@@ -347,6 +347,13 @@ the ECO trial on R15's routed database.
                                                    south descriptor gate 76 um from its tap, hold -255.7 ps at
                                                    global route; 318 overflow units in 21 routing cells;
                                                    stopped in repair
+   R20     ilm_expansion   598a76e    finish       first with the inner buffers moved (73 of 85, up to 72 um):
+                                                   no overflow; 5 router violations; ECO kept (61 slew pins to
+                                                   0, setup -55.1 to -56.4 ps); hold buffers 9.72%
+   S18     ilm_expansion   598a76e    sign-off     FAIL: routing and lvs (3 shorts at the lane 3 binding
+                                                   macro), clocks (port skew 51.0 ps, clock-pin slew 64.2 ps);
+                                                   setup -10.7 ps, hold -59.3 ps (FF); IR 0.43% and 0.59%;
+                                                   drc clean; recorded
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs
