@@ -5,6 +5,11 @@
 source $::env(FLOW_SCRIPTS)/clock.tcl
 source $::env(FLOW_SCRIPTS)/htree.tcl
 
+# Clock gates whose registers lie near several local taps get a copy for
+# each further tap
+::htree::split_gates
+detailed_placement
+
 # H-tree from the clk port to the partition and local taps
 set local_nets [::htree::build]
 

@@ -224,6 +224,95 @@ proc ::htree::nearest {stations names point} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates by side
+# ----------------------------------------------------------------------------
+
+# A clock gate whose registers lie nearer to more than one local tap is
+# cloned, one copy for each further tap, and each copy drives the registers
+# nearest to its tap. The descriptor stages' gates each drive 512 registers
+# spread over the south strip and both channels: the tree builder put the
+# south stage's tree root at the middle of its registers, over the
+# expansion partition, and legalization took it to the east channel, 76 um
+# from its gate (trial RT3: hold -198.7 ps at global route). The copies
+# share the gate's clock, enable and test enable, so the registers see the
+# same gated clock. A copy stands on the register of its group nearest to
+# the group's middle, and legalization follows. Groups under MIN registers
+# stay with the gate.
+proc ::htree::split_gates {{min 16}} {
+  set block [ord::get_db_block]
+  lassign [floorplan [clock_port]] stations served
+  set names [tap_stations $stations]
+  set gates 0
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![is_gate $inst]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set home [nearest $stations $names [centre [$inst getBBox]]]
+    set groups {}
+    set total 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      dict lappend groups [nearest $stations $names [centre [[$iterm getInst] getBBox]]] $iterm
+      incr total
+    }
+    set split 0
+    dict for {station members} $groups {
+      if {$station eq $home || [llength $members] < $min} {
+        continue
+      }
+      # The copy, on the same inputs
+      set name [$inst getName]_$station
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+      [$copy findITerm VDD] connect [$block findNet VDD]
+      [$copy findITerm VSS] connect [$block findNet VSS]
+      set gclk [odb::dbNet_create $block [$output getName]_$station]
+      $gclk setSigType CLOCK
+      [$copy findITerm GCLK] connect $gclk
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $gclk
+      }
+
+      # On the register nearest to the group's middle
+      set middle [centroid $members]
+      set best ""
+      set best_distance 1e30
+      foreach iterm $members {
+        set distance [distance $middle [centre [[$iterm getInst] getBBox]]]
+        if {$distance < $best_distance} {
+          set best [$iterm getInst]
+          set best_distance $distance
+        }
+      }
+      lassign [$best getLocation] x y
+      $copy setOrient [$best getOrient]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      utl::info FLW 978 [format "%s: %d of %d registers to the copy %s at (%.2f, %.2f)" \
+        [$inst getName] [llength $members] $total $name [microns $x] [microns $y]]
+      incr copies
+      set split 1
+    }
+    incr gates $split
+  }
+  utl::info FLW 979 "$copies copies of $gates clock gates, one for each further local tap"
+}
+
+# ----------------------------------------------------------------------------
 # Building the H-tree
 # ----------------------------------------------------------------------------
 
