@@ -11,6 +11,10 @@ set text $::env(REPORTS_DIR)/htree_taps.rpt
 # The tree is built: the clock gates may move again in legalization
 ::htree::hold_gates PLACED
 
+# The local trees' buffers onto the cells of their nets
+::htree::settle_local_buffers
+detailed_placement
+
 # Port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(ILM_FLOW_SDC)

@@ -312,6 +312,82 @@ proc ::htree::split_gates {{min 16}} {
   utl::info FLW 979 "$copies copies of $gates clock gates, one for each further local tap"
 }
 
+# The local trees' buffers, leaves first, each onto the site of the cell
+# nearest to the middle of its driver and loads. The tree builder puts a
+# buffer at the middle of its loads, which for a tree spread over the south
+# strip and a channel lies over a partition, and legalization then takes it
+# to a channel far from both: in trial RT4 the south descriptor tree's root
+# and both second-level buffers stood at x 146.3 um while its gate and
+# leaves stood at x 70, and a 95 fF net gave 622 ps of slew at a leaf (hold
+# -169.7 ps at global route). A cell of the net always stands where cells
+# can stand, and legalization then moves the buffer only by a few sites.
+proc ::htree::settle_local_buffers {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      dict set pending [$inst getName] $inst
+    }
+  }
+  set moved 0
+  set farthest 0.0
+  while {[dict size $pending]} {
+    set ready {}
+    dict for {name inst} $pending {
+      set output [[$inst findITerm Y] getNet]
+      set loads {}
+      set waiting 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        if {[dict exists $pending [[$iterm getInst] getName]]} {
+          set waiting 1
+          break
+        }
+        lappend loads [$iterm getInst]
+      }
+      if {!$waiting} {
+        lappend ready $name $inst $loads
+      }
+    }
+    if {![llength $ready]} {
+      utl::error FLW 992 "Local tree buffers drive each other in a loop"
+    }
+    foreach {name inst loads} $ready {
+      dict unset pending $name
+      set cells $loads
+      set source [driver [[$inst findITerm A] getNet]]
+      if {$source ne ""} {
+        lappend cells [$source getInst]
+      }
+      if {![llength $cells]} {
+        continue
+      }
+      set points [lmap cell $cells {centre [$cell getBBox]}]
+      set middle [list [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]]
+      set best ""
+      set best_distance 1e30
+      foreach cell $cells point $points {
+        set distance [distance $middle $point]
+        if {$distance < $best_distance} {
+          set best $cell
+          set best_distance $distance
+        }
+      }
+      set from [centre [$inst getBBox]]
+      lassign [$best getLocation] x y
+      $inst setLocation $x $y
+      set step [distance $from [centre [$inst getBBox]]]
+      if {$step > 1.0} {
+        incr moved
+        set farthest [expr {max($farthest, $step)}]
+      }
+    }
+  }
+  utl::info FLW 993 [format "%d local tree buffers moved onto their nets, the farthest by %.1f um" $moved $farthest]
+}
+
 # ----------------------------------------------------------------------------
 # Building the H-tree
 # ----------------------------------------------------------------------------
