@@ -240,3 +240,100 @@ partition again from its tree stage.
 .. figure:: ../doc/pictures/ilm_expansion_routed_r20.png
 
    Routed expansion partition, run R20 (commit 598a76e)
+
+7 Top on the tree-stage views: clock gates and their trees (trials RT2 to RT4)
+==============================================================================
+
+The top was built from synthesis at four threads on the partitions'
+tree-stage views of R19 and R20 (``make abstract-cts-LEVEL``), so that its
+place and route could start while the partitions routed. Those views have
+the routed views' pins; their blockages stop 0.144 um short of the
+partitions' south edge (and the expansion partition's north edge), which
+the routed views cover.
+
+RT2 (commit 598a76e): the tree stage inserted 1,237 hold buffers. The taps
+spread over 11.0 ps at SS and 10.4 ps at FF, but the registers of the
+south-west and centre-west local trees spread over 68.7 and 75.1 ps. The
+global route left 318 overflow units (M6 121, M7 192) in about 20 routing
+cells, and read setup -300.1 ps and hold -255.7 ps before repair. The
+worst hold path captured on the south descriptor stage::
+
+   clkbuf_1_1__f_clknet_htree_tap_south_west/Y   81.2 fF          373.2
+   htree_pad_south_west_811655/A                 632.5 ps slew    584.1
+   u_south.u_desc_stage4.u_gate.u_icg/CLK                         705.6
+   ...
+   slack (VIOLATED)                                              -255.7
+
+The tap was chosen by the gate's placed site, (70.25, 51.57) um. A probe
+that ran the tree stage's steps one by one found the tree builder moving
+the gate to the middle of its 512 registers, (109.28, 54.27) um, over the
+expansion partition, and legalization then taking it to the east channel,
+(146.34, 52.92) um: 76 um from the south-west tap. The gates now hold
+their sites while the tree is built (commit 9d5b6bb), and RT2 was stopped
+in its repair.
+
+RT3 (commit 9d5b6bb, RT2's placement): 836 hold buffers at the tree
+stage, the same register spreads (68.6 and 75.3 ps), and at global route
+481 overflow units (M6 126, M7 354), setup -390.9 ps and hold -198.7 ps
+before repair. The gate stayed at its site, but the root buffer of its
+tree went to the middle of the registers and was legalized to (146.34,
+54.00) um, again 76 um from the gate: the gate's output net carried 75.0
+fF and 211.7 ps of wire delay. Timing was far from met, so RT3 was
+stopped in its repair and not routed.
+
+The descriptor stages' registers lie where the placer puts them, over the
+south or north strip and both channels (stage 3 from y 9.7 to 250.6 um),
+and each stage has one gate. A gate whose registers lie nearer to more
+than one local tap now gets a copy for each further tap, on the same
+clock, enable and test enable, and each copy drives the registers nearest
+to its tap (commit 6a1ea66). On RT2's placement this made 14 copies of 8
+gates, stage 3 in six parts. RT4 builds the tree with them.
+
+RT4 (commit 6a1ea66, RT2's placement): with the copies the tree stage
+inserted 746 hold buffers and the local trees' registers spread over 9.7
+to 58.9 ps (centre-west 75.3 to 14.1 ps). At global route, before repair:
+329 overflow units in 11 routing cells, 8 of them at the north-west corner
+(x 20 to 40, y 240 to 260 um) on the lanes' slot stacks; setup -341.2 ps
+and hold -169.7 ps. The worst hold path captured on the south stage's
+west part again behind a long clock net::
+
+   clkbuf_1_1__f_u_south.u_desc_stage4.data_clk/Y   95.1 fF       513.9
+   clkbuf_leaf_3_u_south.u_desc_stage4.data_clk/A   622.5 ps slew 721.2
+   ...
+   slack (VIOLATED)                                              -121.2
+
+The gate and its leaves stood in the west channel (x 70 um), the tree's
+root and both second-level buffers at x 146.34 um in the east channel:
+the tree builder had put them at the middle of the registers, over the
+expansion partition, and legalization had moved them east. The local
+trees' buffers now move, leaves first, onto the site of the cell of their
+net nearest to the middle of their driver and loads before the taps are
+balanced (commit 44286c2); on RT4's tree this moved 297 buffers, the
+farthest by 92.3 um, and legalization then moved none more than 5.2 um.
+
+RT5 (commit 44286c2, RT2's placement): 409 hold buffers at the tree
+stage and local spreads of 6.6 to 46.8 ps.
+
+.. table:: Top tree stage and global route on RT2's placement
+
+   =====  ===================  ============  ===============  ==================  ==================
+   Run    Tree change          Hold buffers  Local spread,    Global route        Setup / hold
+                               at the tree   SS (ps)          overflow units      before repair (ps)
+   =====  ===================  ============  ===============  ==================  ==================
+   RT2    none                 1,237         5.7 to 75.1      318                 -300.1 / -255.7
+   RT3    gates held           836           5.9 to 75.3      481                 -390.9 / -198.7
+   RT4    gates copied by tap  746           9.7 to 58.9      329                 -341.2 / -169.7
+   RT5    buffers settled      409           6.6 to 46.8      286                 -441.7 / -136.2
+   =====  ===================  ============  ===============  ==================  ==================
+
+RT5's worst setup path before repair was a scan hop between two parts of
+descriptor stage 3, a 102.5 fF net from a register output with 1,315 ps
+of slew, which the design-rule repair at global route buffers; its worst
+hold paths still captured on the south stage's west part, behind a 87.9
+fF net between the tree's second level and a leaf (167.7 ps of wire):
+that part's registers reach from the south strip up the west channel to
+y 108 um. Each step lowered the tree stage's hold buffers and the hold
+miss at global route, but none met timing there, so none of RT2 to RT5
+was routed in detail. Clustering each descriptor stage's registers where
+the stage's wires allow is the next step; the station placements of TP6
+to TP9 overflowed the global route.

@@ -354,6 +354,18 @@ the ECO trial on R15's routed database.
                                                    macro), clocks (port skew 51.0 ps, clock-pin slew 64.2 ps);
                                                    setup -10.7 ps, hold -59.3 ps (FF); IR 0.43% and 0.59%;
                                                    drc clean; recorded
+   RT3     pilica_ilm      9d5b6bb    cts, grt     RT2's placement, gates held at their sites: the south
+                                                   descriptor tree's root legalized 76 um from its gate; 481
+                                                   overflow units; setup -390.9 ps, hold -198.7 ps before
+                                                   repair; stopped, not routed
+   RT4     pilica_ilm      6a1ea66    cts, grt     gates copied by local tap (14 copies of 8 gates): 746 hold
+                                                   buffers at the tree (RT3: 836); local spreads 14.1 to 58.9
+                                                   ps (RT3: up to 75.3); 329 overflow units; setup -341.2 ps,
+                                                   hold -169.7 ps before repair
+   RT5     pilica_ilm      44286c2    cts, grt     local tree buffers onto their nets (297 moved): 409 hold
+                                                   buffers at the tree; local spreads 6.6 to 46.8 ps; 286
+                                                   overflow units; setup -441.7 ps (a scan hop's slew), hold
+                                                   -136.2 ps before repair; not routed
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs
