@@ -361,8 +361,12 @@ by the project's clock hooks in five steps:
 1. The clock gates are sized from the RTL's ICGx1 to ICGx4 (LVT) before the
    tree is built, since each gate drives the root of a tree over its whole
    stage.
-2. Every tree buffer that drives only other tree cells is moved to the
-   middle of its loads' bounding box. The tree builder left some of them at
+2. In the slice (``ILM_CENTER_TREE_BUFFERS``), every tree buffer that
+   drives only other tree cells is moved to the middle of its loads'
+   bounding box. In the expansion partition the move took 73 of 85
+   buffers up to 72 um and its sign-off failed port skew (51.0 ps) and
+   clock-pin slew (64.2 ps at TT), which passed without it (runs S16 and
+   S18), so the partition keeps the tree builder's places. The tree builder left some of them at
    the edge of their loads' spread: in run R12 the slice's
    ``clkbuf_1_1__f_s6_clk`` stood at x 53.4 um and drove sixteen leaf
    buffers from x 20 to 60 um, and the routed wire to the farthest took
@@ -420,10 +424,22 @@ at these points drive the five partition clock pins and six local trees for
 the top's own registers and clock gates, which are split among the taps by
 location. Every path from the port to a tap has the same number of buffers.
 
+Three steps keep each local tree on its own side of the partitions
+(records, closure fourth round, section 7). Before the H-tree is built, a
+clock gate whose registers lie nearer to more than one local tap gets a
+copy for each further tap, on the same clock, enable and test enable,
+driving the registers nearest to that tap; the descriptor stages' gates
+each drive 512 registers spread over a strip and both channels. While the
+tree builder runs, the gates hold their placed sites, by which their taps
+were chosen, since the builder moves a gate to the middle of its
+registers, which can lie over a partition. Afterwards the local trees'
+buffers, leaves first, move onto the site of the cell of their net nearest
+to the middle of their driver and loads, for the same reason.
+
 The tree builder then builds only the local trees (its -clk_nets list holds
-the six local tap nets and the twelve nets behind the top's clock gates),
-and each local tree is padded at its root to the partitions' common target
-of 360 ps. The H-tree cells are fixed and marked dont_touch, so that timing
+the six local tap nets and the nets behind the top's clock gates and their
+copies), and each local tree is padded at its root to the partitions'
+common target of 360 ps. The H-tree cells are fixed and marked dont_touch, so that timing
 repair leaves them alone. The router keeps a clock net that drives no
 register on the layers set by ``set_routing_layers -clock``, which is M6 to
 M7 at the top. There is no layer range for a single net, so the upper
@@ -440,7 +456,7 @@ run. The rules are therefore taken off every net before global routing
 judged by sign-off.
 
 The clock gates are 7 in each slice, 28 in the expansion partition and 12 at
-the top. With ``scan_en`` at 1 every gate is held open.
+the top, with 14 copies at the top on the placement of trial RT2. With ``scan_en`` at 1 every gate is held open.
 
 12 Power
 ========
