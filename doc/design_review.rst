@@ -134,7 +134,9 @@ findings and what became of them are listed below.
                                                 strap). A strap pair 1 um from the adjacency
                                                 macros' east edge left 14 router violations
                                                 between the two (trial R18); at 2.5 um, the
-                                                middle of the rails' span, none (run R19)
+                                                middle of the rails' span, none (run R19). In
+                                                the expansion partition 2 markers stay at a
+                                                binding macro's pin edge (run S19)
    F7    Slice clock pin inside the   minor     Done: the lookup pins leave the tracks within        ``flow/scripts/plan.tcl`` (lookup and result
          lookup pin span                        1.0 um of the slice's clock pin free, and the        heights); the routed top's violations at the
                                                 expansion partition places its lookup inputs and     clock pins are to be read from the top's route

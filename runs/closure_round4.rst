@@ -337,3 +337,51 @@ miss at global route, but none met timing there, so none of RT2 to RT5
 was routed in detail. Clustering each descriptor stage's registers where
 the stage's wires allow is the next step; the station placements of TP6
 to TP9 overflowed the global route.
+
+8 Expansion partition without the moved buffers (runs R21 and S19)
+===================================================================
+
+Run R21 built the expansion partition of commit 952f590 at seven threads
+in a fresh worktree, whose synthesis and placement came out the same as
+R20's (the placed databases are identical). Its tree keeps the tree
+builder's buffer places. S19 signed it off at eight threads with
+``--record``.
+
+- Global route: no overflow; setup -0.2 ps and hold -47.6 ps before the
+  repair (R20: -117.3 and -94.4 ps), -21.3 and -35.0 ps after it.
+- Detailed route: 4 violations after twenty passes.
+- ECO: setup -57.7 to +2.2 ps, hold -17.0 to -16.9 ps, no slew pin before
+  or after, 158 cells changed and 313 nets routed again in 32 minutes:
+  kept.
+
+.. table:: Expansion partition, runs S18 and S19
+
+   ====================  ======================================  ======================================
+   Item                  S18 (R20, commit 598a76e)               S19 (R21, commit 952f590)
+   ====================  ======================================  ======================================
+   setup, func SS        -10.7 ps, 1 endpoint                    +1.6 ps (met)
+   hold                  -59.3 ps at FF, 138 endpoints           -16.7 ps at FF (8 endpoints), -0.3 ps
+                                                                 at TT (1), scan_in to SI pins
+   clock pins            port skew 51.0 ps, slew 64.2 ps at TT   port skew 32.1 ps (limit 44.4 ps),
+                                                                 slew 56.9 ps at TT (limit 60 ps)
+   router violations     6 markers at the lane 3 binding macro   1 M4 spacing and 1 M4 short marker at
+                                                                 the lane 1 binding macro's pin edge
+   lvs                   1 short                                 clean
+   IR drop               VDD 0.43%, VSS 0.59%                    VDD 0.51%, VSS 0.54%
+   clock skew            92.4 ps                                 60.2 ps
+   hold buffers          9.72%                                   8.99%
+   utilization, routed   54.05%                                  53.57% (window 52 to 56)
+   SLVT share            5.2%                                    4.8%
+   checks passed         23                                      25; fail: slack (hold, and the
+                                                                 setup pending row that no longer
+                                                                 fails); open: routing
+   ====================  ======================================  ======================================
+
+The setup, shorts, lvs and clock pending rows are removed and the hold and
+routing rows name S19. The two router markers lie at the same binding
+macro pin as one of R16's four (review F6, still open for the expansion
+partition's macro edges).
+
+.. figure:: ../doc/pictures/ilm_expansion_routed_r21.png
+
+   Routed expansion partition, run R21 (commit 952f590)

@@ -366,6 +366,12 @@ the ECO trial on R15's routed database.
                                                    buffers at the tree; local spreads 6.6 to 46.8 ps; 286
                                                    overflow units; setup -441.7 ps (a scan hop's slew), hold
                                                    -136.2 ps before repair; not routed
+   R21     ilm_expansion   952f590    finish       inner buffers as built: no overflow (setup -0.2 ps, hold
+                                                   -47.6 ps before repair); 4 router violations; ECO kept
+                                                   (setup -57.7 to +2.2 ps); hold buffers 8.99%
+   S19     ilm_expansion   952f590    sign-off     FAIL: slack (hold -16.7 ps at FF, 8 scan inputs; setup
+                                                   +1.6 ps); open: routing (2 markers at the lane 1 binding
+                                                   macro); clocks, lvs, drc, IR (0.51%, 0.54%) pass; recorded
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs

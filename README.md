@@ -20,35 +20,39 @@ reason in commit 69958d2. The first pass reached GDS at every level
 (record `runs/clean_rebuild.rst`), and the closure pass redesigned the
 slice floorplan from its data flow and moved the die to 218.322 x 260.82
 um (1:1.195) (records `runs/closure_rebuild.rst` and
-`runs/closure_round2.rst`). The latest `make signoff` started from a fresh
-clone of commit c9419f1 with `build/` a link to an empty folder (record
-`runs/closure_round3.rst`). It built both partitions to GDS and signed
-them off:
+`runs/closure_round2.rst`). The machine's build folders were lost after
+the third round; both partitions were built again from synthesis in
+fresh worktrees with empty build folders, to GDS, and signed off with
+`--record` (record `runs/closure_round4.rst`):
 
-- `ilm_slice` (runs R15 and S15): 22 checks pass, drc and lvs among
-  them, and no pin is over the slew limit. It misses setup by 23.3 ps on
-  header inputs behind their hold delay cells, hold by 4.2 ps on the reset
-  input, the drop share with 1.29% on VSS at the east strip's rail ends,
-  and the port skew limit on one register by 2.4 ps, with 2 router shorts
-  at an adjacency macro's edge. Its routed utilization is 54.84%, 0.84
-  points over its window.
-- `ilm_expansion` (runs R16 and S16): it misses setup by 32.5 ps on the
-  lane 1 lookup inputs, hold by 16.6 ps on scan inputs, with 4 router
-  markers at two binding macros; slew, clock slew and the drop (0.54%)
-  pass.
+- `ilm_slice` (runs R19 and S17, commit 598a76e): 22 checks pass, drc
+  and lvs among them. With the east strip's extra strap pair moved to the middle of the
+  rails' span, the route has no overflow and no router violation, the
+  drop is 0.44% and 0.48% (share 1.0%) and port skew 9.6 ps. It misses
+  setup by 27.8 ps (an s6 register whose clock arrives 98 ps after that
+  of the s7 register it feeds), hold by 19.9 ps at FF on scan inputs, and slew by 0.2 ps on 2
+  pins at FF, since its post-route ECO, which met setup, was set aside
+  when its route left 133 violations.
+- `ilm_expansion` (runs R21 and S19, commit 952f590): 25 checks pass,
+  drc, lvs, slew, the clock pins and the drop (0.51%, 0.54%) among them,
+  and setup is met (+1.6 ps; S16: -32.5 ps). It misses hold by 16.7 ps
+  at FF on 8 scan inputs, and 2 router markers at the lane 1 binding
+  macro's pin edge leave routing open. Its previous build (R20, S18)
+  moved the inner clock buffers over their loads as the slice does, and
+  failed port skew (51.0 ps), clock-pin slew and hold by 59.3 ps; the move
+  is now the slice's alone.
 
-The top's global route (run R17) left 2,984 overflowed edges in the south
-strip and at the feet of the vertical channels, against 2 for the pins
-alone in trial TP1, and its detailed route was stopped after a first pass with
-21,781 violations, so the top has no routed figures on the new outline and its rows below
-are still the first pass's. The post-route ECO met setup at both
-partitions on the flow's extraction and its check set both results aside,
-so the check now judges by the checks left failing. Without the
-descriptor stations of trial TP4, the top's global route leaves 143 edges
-(trial TP5). `.ci/run` passed 11
-of 11 checks on a clean clone of commit c4d17b1; the commits after it
-change records, the README and a trial switch of the top's placement hook
-(`ILM_NO_STATIONS`), which CI's partition placement does not reach.
+The top has no routed figures on the new outline. Built on the
+partitions' tree-stage views (trials RT2 to RT5), its tree stage put
+clock-tree cells of the descriptor stages over the partitions, whence
+legalization moved them up to 76 um from their nets. The top's clock gates
+are now copied by local tap, held at their sites while the tree is built,
+and the local tree buffers moved onto their nets (commits 9d5b6bb, 6a1ea66,
+44286c2): hold buffers at the tree fell from 1,237 to 409 and the hold miss
+at global route from -255.7 to -136.2 ps, still too far from met to route
+in detail. `.ci/run` passed 11 of 11 checks on a clean clone of commit
+c622ffd; its run on the later commits is named at the end of the open
+list.
 
 ## Targets and measured results
 
@@ -69,21 +73,21 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion each in the slice and the top | 1946cb0, run V1 |
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
-| Partition timing, extracted | met at SS and FF | slice: setup -23.3 ps (SS, 39 endpoints), hold -4.2 ps (FF, 4 endpoints) (misses; S13 -41.0 and -7.1 ps, first pass -300.0 and -211.4 ps); expansion: setup -32.5 ps (21 endpoints), hold -16.6 ps (FF, 12 endpoints) (misses; S11 -58.6 and -13.5 ps) | c9419f1, runs S15 (R15), S16 (R16) |
+| Partition timing, extracted | met at SS and FF | slice: setup -27.8 ps (SS, 38 endpoints), hold -19.9 ps (FF, 34 endpoints) (misses; S15 -23.3 and -4.2 ps, first pass -300.0 and -211.4 ps); expansion: setup +1.6 ps, hold -16.7 ps (FF, 8 endpoints) (miss; S18 -10.7 and -59.3 ps, S16 -32.5 and -16.6 ps) | 598a76e, run S17 (R19); 952f590, run S19 (R21) |
 | Top timing on partition views | met at SS and FF | on the routed partition views: setup -111.6 ps, outputs -173.9 ps; hold -28.0 ps (SS), -43.5 ps (FF) (misses); on the tree-stage views (S5): setup -222.2 ps | 4fae07d, run S9 |
 | Flat timing across both levels | met at SS and FF, extracted parasitics | setup -300.0 ps (SS), +2.0 ps (FF); hold -193.2 ps (SS), -211.4 ps (FF) (misses; worst paths inside the slices) | 4fae07d, run FT3 (FT2 on the tree-stage top: FF setup +55.4 ps) |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 763.9 ps (SS) and 569.3 ps (FF); skew 282.7 ps (SS) and 264.8 ps (FF) (misses: the slices' s7 gated branch) | 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
 | H-tree tap spread | 20 ps at SS and FF | first pass, routed: 17.5 ps (SS) and 15.9 ps (FF) over all 11 taps; new outline, tree stage with the taps balanced: 10.9 ps (SS) and 10.1 ps (FF) (25.7 and 21.7 ps before); not yet measured on a routed top | 5a7d4cc, run H3; 11287ff, trial TP2 |
-| Hold buffers | under 10% of cell area | ilm_slice 8.83% routed (R15); ilm_expansion 8.78% routed (R16; 11.27% in R9); pilica_ilm 9.27% at the tree stage of the new outline (trial TP4; 9.22% routed in the first pass); whole block not yet measured on the new outline | c9419f1, runs R15, R16; 2cfd12f, trial TP4 |
-| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 54.84% routed (R15, miss by 0.84 points; 54.24% in R12); ilm_expansion 53.42% routed (R16; 54.95% in R9) | c9419f1, runs R15, R16 |
-| Global route | no overflow | ilm_slice 0 (R15; 19 at the corridor mouth in trial R14, 2,978 in the first pass); ilm_expansion 0 (R16); pilica_ilm 2,984 overflowed edges in the south strip and at the channels' feet (R17; 2 for the new pins alone in trial TP1) (miss) | c9419f1, runs R15, R16, R17; e198989, run R14; 83c2786, trial TP1 |
-| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 1.23% (VDD), 1.29% (VSS) (run S15, misses; 0.98% and 1.05% in S13), at the east strip's rail ends, where a strap pair is committed (e198989) and not yet built to GDS; ilm_expansion 0.51% and 0.54% (run S16); pilica_ilm 19.5%, 17.2% in the sign-off, whose analyzer draws each partition's current at its middle row, 12.35%, 9.34% with the current spread (`scripts/top_ir.py`, trial IR1), first pass (misses). The new top grid and bump array give 1.56% and 1.75% by the script on the placed first-pass top, not yet routed | c9419f1, runs S15, S16; runs S5; trials IR1, IR7 |
-| SLVT share | at most 32% of cells | ilm_slice 13.8%, ilm_expansion 4.8% (routed, R15 and R16); pilica_ilm 2.0% (first pass) | c9419f1, runs R15, R16; 83241bd, run R4 |
+| Hold buffers | under 10% of cell area | ilm_slice 6.67% routed (R19; 8.83% in R15); ilm_expansion 8.99% routed (R21; 9.72% in R20); pilica_ilm 9.27% at the tree stage of the new outline (trial TP4; 9.22% routed in the first pass); whole block not yet measured on the new outline | 598a76e, run R19; 952f590, run R21; 2cfd12f, trial TP4 |
+| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.47% routed (R19; 54.84% in R15); ilm_expansion 53.57% routed (R21; 54.05% in R20) | 598a76e, run R19; 952f590, run R21 |
+| Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 2,984 overflowed edges in the south strip and at the channels' feet (R17), 143 without the descriptor station placement (trial TP5), 286 units on the tree-stage views (trial RT5) (misses) | 598a76e, run R19; 952f590, run R21; 44286c2, trial RT5; c9419f1, run R17; 8358d38, trial TP5 |
+| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.44% (VDD), 0.48% (VSS) (run S17; 1.23% and 1.29% in S15, before the strip's extra strap pair); ilm_expansion 0.51% and 0.54% (run S19); pilica_ilm 19.5%, 17.2% in the sign-off, whose analyzer draws each partition's current at its middle row, 12.35%, 9.34% with the current spread (`scripts/top_ir.py`, trial IR1), first pass (misses). The new top grid and bump array give 1.56% and 1.75% by the script on the placed first-pass top, not yet routed | 598a76e, run S17; 952f590, run S19; runs S5; trials IR1, IR7 |
+| SLVT share | at most 32% of cells | ilm_slice 13.8%, ilm_expansion 4.8% (routed, R19 and R21); pilica_ilm 2.0% (first pass) | 598a76e, run R19; 952f590, run R21; 83241bd, run R4 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, 2 router shorts at an adjacency macro's east edge (S15); expansion: GDS, drc and lvs clean, 4 router markers at two binding macros' pin edges (S16); top, first pass: 2,847 router violations and 145 lvs shorts | c9419f1, runs S15, S16; 4fae07d, runs R7, S9 |
+| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S17); expansion: GDS, drc and lvs clean, 1 M4 spacing and 1 M4 short marker at the lane 1 binding macro's pin edge (S19, miss); top, first pass: 2,847 router violations and 145 lvs shorts | 598a76e, run S17; 952f590, run S19; 4fae07d, runs R7, S9 |
 
 ## What is closed and what is open
 
@@ -118,50 +122,48 @@ Open, in order of importance:
 
 - No level is signed off, and no clean `make signoff` has run to its end.
   The misses of the latest runs are listed in `signoff/pending`: the
-  partitions' from runs S15 and S16 of the clean run, the top's from the
-  first pass.
-- The top (run R17): its global route overflows on 2,984 edges in the
-  south strip and at the feet of the vertical channels, where stage 16
-  takes the expansion partition's result stacks and the descriptor stages
-  3 and 4 stand since trial TP4, which was judged at the tree stage only.
-  Placed without that station placement (trial TP5), the top's global
-  route left 143 edges, at the cost of hold at the local trees (678 hold
-  buffers at the tree against 454, hold -72.9 ps at global route). A
-  placement of the stages between the two is next. The tap
-  report (`make tap-report`), the routed taps, flat timing in both modes
-  and the block's hold-buffer share wait for a routed top.
-- The slice (S15): setup -23.3 ps on header inputs into stage 2, whose
-  window is narrow because the partition tree's 360 ps is derated both
-  ways on every port path (records, closure third round, section 2); hold
-  -4.2 ps on `rst_n`; the drop at the east strip's rail ends (1.29%), for
-  which a strap pair at the strip's west end is committed and not yet
-  routed; port skew 46.8 ps on one register; 2 router shorts at an
-  adjacency macro's east edge; utilization 54.84%. The inner tree buffers
-  now move over their loads (setup -4.1 ps after repair at global route in
-  run R14, against -17.0 ps in R15), but R14's global route left 19 edges
-  at the corridor's mouth and its detailed route was stopped.
-- The expansion partition (S16): setup -32.5 ps on lane 1's lookup inputs
-  into stage 9, hold -16.6 ps on scan inputs, 4 router markers at the
-  binding macros' pin edges.
-- The post-route ECO met setup at both partitions of the clean run on the
-  flow's extraction (slice +2.7 ps in trial EC4, expansion +3.7 ps), and
-  its check set both aside, for one new slew pin and for hold 2.0 ps
-  worse. The check now judges by the checks left failing, and the ECO's
-  design-rule repair takes the flow's margin. With both, trial EC6 met the
-  slice's setup again (+2.8 ps) and left two slew pins on one net that
-  it had routed again, so it was set aside as well.
+  partitions' from runs S17 and S19, the top's from the first pass.
+- The top: no routed top on the new outline. Its trials on the routed
+  views of the third round (R17, TP5 to TP9, RT1) and on the tree-stage
+  views of R19 and R20 (RT2 to RT5) are in the records, closure fourth
+  round. The descriptor stages stay where the placer puts them (the
+  station placements overflowed the global route), so each stage's
+  registers spread over a strip and both channels (stage 3 from y 9.7 to
+  250.6 um). With the gates copied by tap and the tree cells kept on their
+  nets (RT5), the south stage's west part still reaches from the south
+  strip up the west channel, behind an 87.9 fF clock net, and hold reads
+  -136.2 ps at global route before repair, with 286 overflow units in
+  27 routing cells. Clustering each stage's registers where its
+  wires allow is next. The tap report (`make tap-report`), the routed
+  taps, flat timing in both modes, the block's hold-buffer share and the
+  top's drop wait for a routed top.
+- The slice (S17): setup -27.8 ps from the s6 to the s7 branch, where one
+  s6 leaf sits behind a 64 fF net and arrives 98 ps after the s7 register
+  it feeds, inside a branch whose mean is balanced; hold -19.9 ps at FF on
+  scan inputs; 2 slew pins 0.2 ps over at FF.
+- The expansion partition (S19): hold -16.7 ps at FF on 8 scan inputs
+  behind their delay cells, and 2 router markers at the lane 1 binding
+  macro's pin edge (review F6 for the partition's macro edges).
+- The post-route ECO: the slice's met setup with threshold swaps and was
+  set aside because the route of its 559 nets stopped on a pin with no
+  access point and then kept 133 violations; the expansion's was kept and
+  repaired its 61 slew pins (R20); in R21 it met setup (-57.7 to +2.2 ps)
+  and was kept. Its judgement measures setup, hold and slew, not the
+  clock pins.
 - The top's static drop stays open with a 'tool:' reason: the sign-off's
   analyzer draws each partition's whole current where the partition's M5
   pins cross its middle row (specification, section 12.4), and
   `scripts/top_ir.py` (`make check-top-ir`) stands in. It waits for a
   routed top on the new outline, whose bumps the first pass's layout does
   not have.
-- Review findings F2, F6 and F8 (slice floorplan) and G2 (review, section
-  5) are open: the north pins of lanes 2 and 3 take their fields in the
-  mirrored order, which the chip's parser must adopt or the reversal falls
-  in the chip's channel.
-- `runs/signoff.csv` holds the slice's figures of S15 (`--record`); the
-  expansion partition's and the top's rows are older.
+- Review findings F6 for the expansion partition's binding macro edges,
+  F8 (slice contexts) and G2 (review, section 5) are open: the north pins
+  of lanes 2 and 3 take their fields in the mirrored order, which the
+  chip's parser must adopt or the reversal falls in the chip's channel.
+  F2 is measured (the east strip's cells take 60.9% of its row area) and
+  not changed.
+- `runs/signoff.csv` holds the partitions' figures of S17 and S19
+  (`--record`); the top's rows are older.
 - The plan's mirrored-edge rule is listed as misstating the requirements,
   unchanged (the locked `cells` limits are the size check's planned
   ceiling and are not a misstatement).
