@@ -333,8 +333,12 @@ hold paths still captured on the south stage's west part, behind a 87.9
 fF net between the tree's second level and a leaf (167.7 ps of wire):
 that part's registers reach from the south strip up the west channel to
 y 108 um. Each step lowered the tree stage's hold buffers and the hold
-miss at global route, but none met timing there, so none of RT2 to RT5
-was routed in detail. Clustering each descriptor stage's registers where
+miss at global route. RT5's repair on the global route's parasitics ended
+at setup -158.5 ps and hold -105.5 ps: setup stopped at -114.9 ps on the
+descriptor output ``desc_out_data[457]`` (RSZ-0062), and hold at -105.4
+ps on ``u_north.lane0_stack[251]``, a lane 0 header register, where its
+hold buffers would have broken setup (RSZ-0064, 3 inserted). None of RT2
+to RT5 met timing at global route, so none was routed in detail. Clustering each descriptor stage's registers where
 the stage's wires allow is the next step; the station placements of TP6
 to TP9 overflowed the global route.
 

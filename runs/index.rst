@@ -365,7 +365,8 @@ the ECO trial on R15's routed database.
    RT5     pilica_ilm      44286c2    cts, grt     local tree buffers onto their nets (297 moved): 409 hold
                                                    buffers at the tree; local spreads 6.6 to 46.8 ps; 286
                                                    overflow units; setup -441.7 ps (a scan hop's slew), hold
-                                                   -136.2 ps before repair; not routed
+                                                   -136.2 ps before repair, -158.5 and -105.5 ps after it; not
+                                                   routed
    R21     ilm_expansion   952f590    finish       inner buffers as built: no overflow (setup -0.2 ps, hold
                                                    -47.6 ps before repair); 4 router violations; ECO kept
                                                    (setup -57.7 to +2.2 ps); hold buffers 8.99%
