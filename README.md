@@ -51,8 +51,8 @@ and the local tree buffers moved onto their nets (commits 9d5b6bb, 6a1ea66,
 44286c2): hold buffers at the tree fell from 1,237 to 409 and the hold miss
 at global route from -255.7 to -136.2 ps, still too far from met to route
 in detail. `.ci/run` passed 11 of 11 checks on a clean clone of commit
-c622ffd; its run on the later commits is named at the end of the open
-list.
+1d47938, with an empty HOME; the commits after it change only the
+records and this README.
 
 ## Targets and measured results
 
@@ -131,9 +131,10 @@ Open, in order of importance:
   registers spread over a strip and both channels (stage 3 from y 9.7 to
   250.6 um). With the gates copied by tap and the tree cells kept on their
   nets (RT5), the south stage's west part still reaches from the south
-  strip up the west channel, behind an 87.9 fF clock net, and hold reads
-  -136.2 ps at global route before repair, with 286 overflow units in
-  27 routing cells. Clustering each stage's registers where its
+  strip up the west channel, behind an 87.9 fF clock net; at global
+  route, with 286 overflow units in 27 routing cells, hold reads -136.2
+  ps before repair and -105.5 ps after it (lane 0 header registers, where
+  hold buffers would break setup), and setup -158.5 ps after it. Clustering each stage's registers where its
   wires allow is next. The tap report (`make tap-report`), the routed
   taps, flat timing in both modes, the block's hold-buffer share and the
   top's drop wait for a routed top.
