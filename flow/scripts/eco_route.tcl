@@ -86,26 +86,106 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# The repairs. The design rules take a margin, since new wires are not yet
-# extracted; setup first tries the same footprints (threshold swaps, which
-# keep the wires), then the full set of moves.
+# The repairs. Design rules and setup are repaired by threshold swaps
+# alone, which keep every cell's footprint and so its wires: in the slice of
+# run R19, repair_design at a 20% margin resized 203 cells to other
+# footprints, and the reroute of their 559 nets stopped on a pin without
+# access (DRT-1231) and left 133 violations, setup -112.4 ps. Setup then
+# may add buffers up to 1% of the cells, and hold gets delay cells of its
+# own (eco_hold below).
 global_route -start_incremental
 # The design rules take the flow's own margin: at 10%, a pin that the
 # rerouted wires took to 328 ps (limit 320) had been left alone (trial EC4)
 set slew_margin [expr {[info exists ::env(ILM_ECO_SLEW_MARGIN)] ? $::env(ILM_ECO_SLEW_MARGIN) : $::env(SLEW_MARGIN)}]
-# A repair that reaches its buffer limit stops with RSZ-0060 and keeps what
-# it inserted (slice, run R12); the limit then holds the ECO to its size.
-# Hold repair keeps 20 ps of setup for the new cells' wires, which the
-# repair sees only as wire-load models: in the slice of the clean run R15,
-# 96 hold buffers took setup from -11.5 to -54.0 ps once routed. The design
-# rules are repaired once more at the end, since the timing repairs left
-# one pin over the slew limit where there was none (trial EC4).
+
+# Hold by delay cells ahead of each failing endpoint, one endpoint at a
+# time, on the extracted parasitics. The resizer's own hold repair works on
+# wire-load estimates once parasitics come from SPEF (EST-0027): in the
+# slice of run R19 it saw -33.0 ps where the extraction gave -7.4 ps, and
+# its 60 buffers mended nothing. An endpoint fed from an input port takes
+# the larger margin ILM_ECO_PORT_HOLD_MARGIN: a port's budget is counted
+# from the mean register clock, which sign-off reads on its own
+# extraction, and at FF the flow's figure of those paths was 12.5 ps
+# better than sign-off's (slice, run R19 against sign-off S17, scan_in[3]
+# to s2_stack[1]/SI). A cell goes in only where the endpoint's setup slack
+# keeps ILM_ECO_HOLD_SETUP_RESERVE ps over the cell's slow-corner delay.
+proc eco_hold {margin port_margin reserve max_cells} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  # Delay cells by step, with their delay at the slow corner, ps, as an
+  # upper estimate of what each costs setup
+  set ladder {HB1xp67_ASAP7_75t_R 30 HB2xp67_ASAP7_75t_R 55 HB3xp67_ASAP7_75t_R 85 HB4xp67_ASAP7_75t_R 135}
+  set cells [dict keys $ladder]
+  set inserted {}
+  set count 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set limit [expr {max($margin, $port_margin)}]
+    # Endpoints and slacks first: a slack query below updates the timing,
+    # which ends the paths found here
+    set found {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $limit] {
+      lappend found [list [get_property $path endpoint] [get_property $path slack] \
+        [get_property [get_property $path startpoint] is_port]]
+    }
+    set acted 0
+    foreach entry $found {
+      lassign $entry pin slack from_port
+      set want [expr {$from_port ? $port_margin : $margin}]
+      if {$slack >= $want} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set setup [get_property $pin slack_max]
+      if {[dict exists $inserted $name]} {
+        # A bigger cell in place of the last one, or another cell ahead
+        set inst [$block findInst [dict get $inserted $name]]
+        set now [[$inst getMaster] getName]
+        set at [lsearch $cells $now]
+        if {$at < [llength $cells] - 1} {
+          set next [lindex $cells [expr {$at + 1}]]
+          set cost [expr {[dict get $ladder $next] - [dict get $ladder $now]}]
+          if {$setup - $cost < $reserve} {
+            continue
+          }
+          $inst swapMaster [$db findMaster $next]
+          incr acted
+          continue
+        }
+      }
+      if {$count >= $max_cells} {
+        continue
+      }
+      if {$setup - [dict get $ladder [lindex $cells 0]] < $reserve} {
+        utl::warn FLW 969 [format "Hold %.1f ps at %s: setup slack %.1f ps leaves no room for a delay cell" $slack $name $setup]
+        continue
+      }
+      incr count
+      set cell_name eco_hold_$count
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] ok x y
+      set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+      insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] -location $location \
+        -buffer_name $cell_name -net_name ${cell_name}_net
+      dict set inserted $name $cell_name
+      incr acted
+    }
+    utl::info FLW 994 "ECO hold round $round: [llength $found] endpoints under [format %.1f $limit] ps, $acted delay cells added or enlarged, $count in all"
+    if {!$acted} {
+      break
+    }
+  }
+  return $count
+}
+
 set steps [list \
-  [list repair_design -slew_margin $slew_margin -cap_margin 10 -verbose] \
+  [list repair_design -slew_margin $slew_margin -cap_margin 10 -match_cell_footprint -verbose] \
   [list repair_timing -setup -setup_margin 2 -repair_tns 100 -match_cell_footprint -verbose] \
   [list repair_timing -setup -setup_margin 2 -repair_tns 100 -max_buffer_percent 1 -verbose] \
-  [list repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 20 -max_buffer_percent 2 -verbose] \
-  [list repair_design -slew_margin $slew_margin -cap_margin 10 -verbose]]
+  [list eco_hold $::env(HOLD_SLACK_MARGIN) \
+     [expr {[info exists ::env(ILM_ECO_PORT_HOLD_MARGIN)] ? $::env(ILM_ECO_PORT_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN) + 13}] \
+     [expr {[info exists ::env(ILM_ECO_HOLD_SETUP_RESERVE)] ? $::env(ILM_ECO_HOLD_SETUP_RESERVE) : 10}] \
+     [expr {$max_cells / 2}]] \
+  [list repair_design -slew_margin $slew_margin -cap_margin 10 -match_cell_footprint -verbose]]
 if {$round == 2} {
   set steps [list [list repair_design -slew_margin $slew_margin -cap_margin 10 -verbose]]
 }
@@ -168,6 +248,24 @@ foreach inst $changed {
     }
   }
 }
+# Nets that the router's own report names in a violation are routed again
+# as well (expansion partition, run R21: two shorts at a binding macro's pin
+# edge, of which the ECO's reroute mended the lane 0 pair)
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $report]} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set named 0
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet [string map {\\ ""} $name]]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+      incr named
+    }
+  }
+  utl::info FLW 995 "$named nets named in the router's violations routed again"
+}
 set nets [lsort -unique $nets]
 foreach net $nets {
   set wire [$net getWire]
@@ -194,6 +292,7 @@ proc eco_inaccessible_pin {} {
   return [lindex $pins end]
 }
 
+file delete $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt
 set start [clock seconds]
 set retried {}
 while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1 \
@@ -261,11 +360,25 @@ set gained [expr {$newly_passing ||
 set slew_newly_failing [expr {!([lindex $fails_before 2]) && [lindex $fails_after 2]}]
 set timing_only_fails [expr {$newly_failing - $slew_newly_failing}]
 file delete $::env(RESULTS_DIR)/5_2_eco_round2.todo
-if {$newly_failing || $worse_setup || $worse_hold || $worse_slew || !$gained} {
+# The route may not leave more violations than the router's own
+proc eco_violations {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  return [regexp -all -line {^violation type:} $text]
+}
+set violations_before [eco_violations $::env(REPORTS_DIR)/5_route_drc.rpt]
+set violations_after  [eco_violations $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt]
+utl::info FLW 996 "Router violations: $violations_before before the ECO, $violations_after after it"
+set worse_route [expr {$violations_after > $violations_before}]
+if {$worse_route || $newly_failing || $worse_setup || $worse_hold || $worse_slew || !$gained} {
   utl::warn FLW 957 "The ECO round $round gained nothing or made a check worse: the router's database stays"
   file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_eco_set_aside.odb
   file copy -force $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
-  if {$round == 1 && !$timing_only_fails && !$worse_setup && !$worse_hold && $gained && $slew_after > 0} {
+  if {$round == 1 && !$worse_route && !$timing_only_fails && !$worse_setup && !$worse_hold && $gained && $slew_after > 0} {
     utl::info FLW 948 "The first round failed on slew alone: a second round repairs the design rules on its routed wires"
     file copy -force $::env(RESULTS_DIR)/5_2_route_eco_set_aside.odb $::env(RESULTS_DIR)/5_2_route_eco_round1.odb
     close [open $::env(RESULTS_DIR)/5_2_eco_round2.todo w]
