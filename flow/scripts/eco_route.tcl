@@ -166,7 +166,19 @@ proc eco_hold {margin port_margin reserve max_cells} {
       set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
       insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] -location $location \
         -buffer_name $cell_name -net_name ${cell_name}_net
-      dict set inserted $name $cell_name
+      # The command may number the name: the new cell is the pin's driver
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [[$other getInst] getName]
+        }
+      }
+      if {$driver eq "" || ![string match ${cell_name}* $driver]} {
+        utl::error FLW 997 "No delay cell ahead of $name after its insertion"
+      }
+      dict set inserted $name $driver
+      utl::info FLW 998 [format "%s %s ahead of %s: hold %.1f ps, setup %.1f ps" \
+        $driver [lindex $cells 0] $name $slack $setup]
       incr acted
     }
     utl::info FLW 994 "ECO hold round $round: [llength $found] endpoints under [format %.1f $limit] ps, $acted delay cells added or enlarged, $count in all"
@@ -189,6 +201,21 @@ set steps [list \
 if {$round == 2} {
   set steps [list [list repair_design -slew_margin $slew_margin -cap_margin 10 -verbose]]
 }
+# The flow's hold cells keep their masters while setup is repaired: in the
+# slice of run R19 the threshold swaps for setup took the scan input's
+# delay cell (HB4xp67) to a BUFx4 of the same footprint, and hold at its
+# flop went from -7.4 to -33.0 ps
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match HB*xp67_ASAP7_75t_* [[$inst getMaster] getName]] ||
+      [regexp {^hold\d+$} [$inst getName]] || [string match *_delay* [$inst getName]]} {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+}
+utl::info FLW 999 "[llength $held] hold cells of the flow kept as they are"
 foreach step $steps {
   if {[catch {{*}$step} message]} {
     if {![string match *RSZ-0060* $message]} {
@@ -196,6 +223,9 @@ foreach step $steps {
     }
     utl::warn FLW 959 "[lindex $step 0] reached its buffer limit: $message"
   }
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
 }
 
 # Unchanged cells, and cells that kept their footprint, stay where they are
