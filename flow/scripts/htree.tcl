@@ -452,7 +452,20 @@ proc ::htree::build {} {
       if {!$is_level} {
         continue
       }
-      set net [add_buffer $tree_cell htree_$name $x $y [dict get $nets $parent]]
+      # Each station is fed by a driver of its own at its parent, so that
+      # every branch is one wire from one driver to one load. With the bar
+      # buffers driving three branches of 62 to 83 um on one net, the
+      # global route's topology of that net gave the taps 57 ps of spread
+      # where the placement estimate had given 12 (trial RT5: htree_west
+      # to htree_north_west 110 ps, htree_east to htree_south_east 46 ps,
+      # slow corner), and the local trees behind the late taps missed
+      # hold at the input ports by up to 105 ps.
+      set input [dict get $nets $parent]
+      if {$parent ne ""} {
+        lassign [dict get $stations $parent] parent_x parent_y
+        set input [add_buffer $tree_cell htree_branch_$name $parent_x $parent_y $input]
+      }
+      set net [add_buffer $tree_cell htree_$name $x $y $input]
       dict set nets $name $net
       utl::info FLW 961 [format "htree_%-12s at (%.3f, %.3f) from %s" $name $x $y \
         [expr {$parent eq "" ? [$clock_net getName] : "htree_$parent"}]]
