@@ -69,5 +69,7 @@ export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_repo
 # cell limit can mend. The detailed router takes as many passes as the
 # partitions' (the first pass stopped after three).
 export ILM_GRT_REPAIR               = 1
+# The tap report on the global route's wires, before repair (htree_taps_grt.rpt)
+export ILM_GRT_TAP_REPORT           = 1
 export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_INCREMENTAL_REPAIR      = 1

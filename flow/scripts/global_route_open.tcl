@@ -18,6 +18,15 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# The top's H-tree taps on the global route's wires, before any repair
+if {[info exists ::env(ILM_GRT_TAP_REPORT)] && $::env(ILM_GRT_TAP_REPORT)} {
+  source $::env(FLOW_SCRIPTS)/htree.tcl
+  source $::env(FLOW_SCRIPTS)/plan.tcl
+  ::htree::write_reports $::env(REPORTS_DIR)/htree_taps_grt.csv $::env(REPORTS_DIR)/htree_taps_grt.rpt \
+    $::plan::partition_latency [::htree::timing_summary]
+  utl::info FLW 1000 "Tap report at global route written to $::env(REPORTS_DIR)/htree_taps_grt.rpt"
+}
+
 # The incremental routes keep an overflow that the first route was allowed
 # to keep: in run R14 the first route left 19 edges at the slice corridor's
 # mouth, and the incremental route after design repair stopped on GRT-0232
