@@ -288,7 +288,11 @@ if {[file exists $report]} {
   close $stream
   set named 0
   foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet [string map {\\ ""} $name]]
+    # The database keeps the report's escaped brackets in its names
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       lappend nets $net
       incr named

@@ -22,6 +22,12 @@ report_worst_slack -min
 if {[info exists ::env(ILM_GRT_TAP_REPORT)] && $::env(ILM_GRT_TAP_REPORT)} {
   source $::env(FLOW_SCRIPTS)/htree.tcl
   source $::env(FLOW_SCRIPTS)/plan.tcl
+  # The SDC again against the built tree: it brings the clock arrival
+  # helpers that the report uses
+  set ::clock_tree_built 1
+  read_sdc $::env(ILM_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
   ::htree::write_reports $::env(REPORTS_DIR)/htree_taps_grt.csv $::env(REPORTS_DIR)/htree_taps_grt.rpt \
     $::plan::partition_latency [::htree::timing_summary]
   utl::info FLW 1000 "Tap report at global route written to $::env(REPORTS_DIR)/htree_taps_grt.rpt"
