@@ -35,7 +35,6 @@ set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
 # Parasitics of the routed wires, extracted in a session of their own by
 # eco_extract.tcl, since the extractor rewrites the wires of the database
@@ -116,6 +115,11 @@ proc eco_hold {margin port_margin reserve max_cells} {
   # upper estimate of what each costs setup
   set ladder {HB1xp67_ASAP7_75t_R 30 HB2xp67_ASAP7_75t_R 55 HB3xp67_ASAP7_75t_R 85 HB4xp67_ASAP7_75t_R 135}
   set cells [dict keys $ladder]
+  # The delay cells are free for this step alone: with them free for the
+  # design rules, repair_design took HB1xp67 as a wire buffer, whose
+  # rerouted nets gave 378 ps of slew and setup -74.7 ps (slice, first
+  # try of the ECO on run R19)
+  unset_dont_use [get_lib_cells $cells]
   set inserted {}
   set count 0
   for {set round 1} {$round <= 6} {incr round} {
@@ -186,6 +190,7 @@ proc eco_hold {margin port_margin reserve max_cells} {
       break
     }
   }
+  set_dont_use [get_lib_cells $cells]
   return $count
 }
 

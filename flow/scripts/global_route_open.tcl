@@ -51,12 +51,14 @@ if {[info exists ::env(ILM_GRT_REPAIR)] && $::env(ILM_GRT_REPAIR)} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
-  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
   repair_design_helper
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental {*}$incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
   estimate_parasitics -global_routing
+  # Delay cells for hold only: free for the design rules, repair_design
+  # takes HB1xp67 as a wire buffer (slice ECO on run R19: 378 ps of slew)
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
   repair_timing_helper
   global_route -start_incremental
   detailed_placement
