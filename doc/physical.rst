@@ -423,6 +423,11 @@ channel, which serves the expansion tap and the row channels. Tap buffers
 at these points drive the five partition clock pins and six local trees for
 the top's own registers and clock gates, which are split among the taps by
 location. Every path from the port to a tap has the same number of buffers.
+Each station is fed by a driver of its own that stands at its parent, so
+that every branch is one wire from one driver to one load: with a bar
+buffer driving its three branches on one net, the global route's
+topology of that net gave the taps 57 ps of spread where the tree stage's
+estimate had given 12 ps (records, closure fifth round, section 2).
 
 Three steps keep each local tree on its own side of the partitions
 (records, closure fourth round, section 7). Before the H-tree is built, a

@@ -71,5 +71,7 @@ export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_repo
 export ILM_GRT_REPAIR               = 1
 # The tap report on the global route's wires, before repair (htree_taps_grt.rpt)
 export ILM_GRT_TAP_REPORT           = 1
+# and the taps balanced again on those wires, before the repair
+export ILM_GRT_CLOCK_BALANCE        = 1
 export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_INCREMENTAL_REPAIR      = 1

@@ -31,6 +31,16 @@ if {[info exists ::env(ILM_GRT_TAP_REPORT)] && $::env(ILM_GRT_TAP_REPORT)} {
   ::htree::write_reports $::env(REPORTS_DIR)/htree_taps_grt.csv $::env(REPORTS_DIR)/htree_taps_grt.rpt \
     $::plan::partition_latency [::htree::timing_summary]
   utl::info FLW 1000 "Tap report at global route written to $::env(REPORTS_DIR)/htree_taps_grt.rpt"
+
+  # The taps to one arrival again, on the routed wires
+  if {[info exists ::env(ILM_GRT_CLOCK_BALANCE)] && $::env(ILM_GRT_CLOCK_BALANCE)} {
+    ::htree::balance_at_global_route
+    ::htree::write_reports $::env(REPORTS_DIR)/htree_taps_grt_balanced.csv \
+      $::env(REPORTS_DIR)/htree_taps_grt_balanced.rpt $::plan::partition_latency [::htree::timing_summary]
+    utl::info FLW 1001 "Taps balanced at global route: $::env(REPORTS_DIR)/htree_taps_grt_balanced.rpt"
+    report_worst_slack -max
+    report_worst_slack -min
+  }
 }
 
 # The incremental routes keep an overflow that the first route was allowed

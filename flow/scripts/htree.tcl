@@ -18,6 +18,24 @@ namespace eval ::htree {
 
   variable layers  {M6 M7}
   variable corners {slow fast}
+
+  # Wires that the balancing steps read: placement estimates at the tree
+  # stage, the global route's wires when the taps are balanced again there
+  variable parasitics placement
+}
+
+# Parasitics for the balancing steps. On the global route, the edits since
+# the last call are routed incrementally first, and a new incremental
+# session is opened for the edits that follow.
+proc ::htree::estimate {} {
+  variable parasitics
+  if {$parasitics eq "global_routing"} {
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -817,7 +835,7 @@ proc ::htree::balance_taps {} {
       dict for {tap inst} $added {
         $inst swapMaster [$db findMaster $cell]
       }
-      estimate_parasitics -placement
+      estimate
       set now [tap_arrivals]
       dict for {tap inst} $added {
         set error [expr {abs($latest - [dict get $now $tap])}]
@@ -830,7 +848,7 @@ proc ::htree::balance_taps {} {
       $inst swapMaster [$db findMaster [lindex [dict get $best $tap] 0]]
     }
     detailed_placement
-    estimate_parasitics -placement
+    estimate
   }
 }
 
@@ -872,7 +890,7 @@ proc ::htree::trim_branches {heads target} {
         $inst swapMaster [$db findMaster $cell]
       }
     }
-    estimate_parasitics -placement
+    estimate
     dict for {tap branches} [branch_means pins] {
       dict for {branch value} $branches {
         set key "$tap $branch"
@@ -892,7 +910,7 @@ proc ::htree::trim_branches {heads target} {
     }
   }
   detailed_placement
-  estimate_parasitics -placement
+  estimate
   utl::info FLW 973 "Last pads of [dict size $best] branches trimmed"
 }
 
@@ -1007,7 +1025,7 @@ proc ::htree::pad_local_trees {target tolerance} {
     }
     # Measured on legal places: pads stacked on one point move apart
     detailed_placement
-    estimate_parasitics -placement
+    estimate
   }
   utl::error FLW 966 "Local tree padding does not converge"
 }
@@ -1040,6 +1058,36 @@ proc ::htree::protect {} {
     $net setDoNotTouch 1
   }
   utl::info FLW 971 "[llength $insts] H-tree cells and [llength $nets] nets set dont_touch"
+}
+
+proc ::htree::unprotect {} {
+  foreach inst [tree_insts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [tree_nets] {
+    $net setDoNotTouch 0
+  }
+}
+
+# The taps to one arrival again on the global route's wires. The router
+# takes some H-tree branches far round the congested channels: in trial
+# RT6 the branch to the north-west station ran 259 um for a distance of
+# 62 um, and the taps that the tree stage had brought within 8.3 ps spread
+# over 64.2 ps at the slow corner. Each early tap gets feed buffers ahead
+# of it as at the tree stage, measured on the routed wires, and the new
+# nets are routed incrementally.
+proc ::htree::balance_at_global_route {} {
+  variable parasitics
+  set parasitics global_routing
+  unprotect
+  global_route -start_incremental
+  balance_taps
+  fix
+  assign_layers
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  protect
+  set parasitics placement
 }
 
 # ----------------------------------------------------------------------------
