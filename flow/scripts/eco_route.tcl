@@ -206,21 +206,34 @@ set steps [list \
 if {$round == 2} {
   set steps [list [list repair_design -slew_margin $slew_margin -cap_margin 10 -verbose]]
 }
-# The flow's hold cells keep their masters while setup is repaired: in the
-# slice of run R19 the threshold swaps for setup took the scan input's
-# delay cell (HB4xp67) to a BUFx4 of the same footprint, and hold at its
-# flop went from -7.4 to -33.0 ps
+# The flow's hold cells that hold still needs keep their masters while
+# setup is repaired: in the slice of run R19 the threshold swaps for setup
+# took the scan input's delay cell (HB4xp67) to a BUFx4 of the same
+# footprint, and hold at its flop went from -7.4 to -33.0 ps. A hold cell
+# whose hold slack (worst of the paths through its output) is
+# ILM_ECO_HOLD_KEEP ps or more stays free: in the expansion partition of
+# run R21 the worst setup path ran from lkp1_stack[191] through a hold cell
+# of 210 ps at the slow corner, and held, setup stayed at -46.1 ps.
+set keep [expr {[info exists ::env(ILM_ECO_HOLD_KEEP)] ? $::env(ILM_ECO_HOLD_KEEP) : 30}]
 set held {}
+set hold_cells 0
 foreach inst [$block getInsts] {
   if {[string match HB*xp67_ASAP7_75t_* [[$inst getMaster] getName]] ||
       [regexp {^hold\d+$} [$inst getName]] || [string match *_delay* [$inst getName]]} {
-    if {![$inst isDoNotTouch]} {
+    incr hold_cells
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} [string map {\\ ""} "[$inst getName]/Y"]]]
+    set slack [get_property $pin slack_min]
+    if {$slack < $keep} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
   }
 }
-utl::info FLW 999 "[llength $held] hold cells of the flow kept as they are"
+utl::info FLW 999 "[llength $held] of $hold_cells hold cells of the flow kept as they are, with hold slack under $keep ps"
 foreach step $steps {
   if {[catch {{*}$step} message]} {
     if {![string match *RSZ-0060* $message]} {
