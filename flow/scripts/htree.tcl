@@ -1081,6 +1081,9 @@ proc ::htree::balance_at_global_route {} {
   set parasitics global_routing
   unprotect
   global_route -start_incremental
+  # The placer's state for the new buffers' legal sites (insert_buffer
+  # legalizes each one and stopped on SIGFPE without it, trial RT7)
+  detailed_placement
   balance_taps
   fix
   assign_layers
