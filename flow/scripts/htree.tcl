@@ -22,6 +22,10 @@ namespace eval ::htree {
   # Wires that the balancing steps read: placement estimates at the tree
   # stage, the global route's wires when the taps are balanced again there
   variable parasitics placement
+
+  # Per tap, what the global route's wires add to the placement estimate
+  # (ps, slow corner), while the taps are balanced again there
+  variable offsets {}
 }
 
 # Parasitics for the balancing steps. On the global route, the edits since
@@ -780,6 +784,7 @@ proc ::htree::insert_pad {cell pins name {location ""}} {
 # the tap buffer that it drives, so the pad steps of the local trees do
 # not serve here.
 proc ::htree::tap_arrivals {} {
+  variable offsets
   register_arrivals pins
   set at {}
   dict for {tap entry} [taps] {
@@ -787,7 +792,8 @@ proc ::htree::tap_arrivals {} {
     if {![dict exists $arrival slow]} {
       utl::error FLW 976 "No clock arrival at the slow corner at tap $tap ([lindex $entry 0])"
     }
-    dict set at $tap [dict get $arrival slow]
+    set offset [expr {[dict exists $offsets $tap] ? [dict get $offsets $tap] : 0.0}]
+    dict set at $tap [expr {[dict get $arrival slow] + $offset}]
   }
   return $at
 }
@@ -1073,24 +1079,33 @@ proc ::htree::unprotect {} {
 # takes some H-tree branches far round the congested channels: in trial
 # RT6 the branch to the north-west station ran 259 um for a distance of
 # 62 um, and the taps that the tree stage had brought within 8.3 ps spread
-# over 64.2 ps at the slow corner. Each early tap gets feed buffers ahead
-# of it as at the tree stage, measured on the routed wires, and the new
-# nets are routed incrementally.
+# over 64.2 ps at the slow corner. Each tap's arrival on the routed wires
+# is taken less its arrival on the placement estimate as an offset, and the
+# taps are balanced on the estimate plus their offsets, as at the tree
+# stage; the new feed nets are routed once at the end. Balanced on the
+# routed wires themselves, every feed buffer set off an incremental global
+# route of its own, and the first had not ended after 20 minutes (trial
+# RT7).
 proc ::htree::balance_at_global_route {} {
-  variable parasitics
-  set parasitics global_routing
+  variable offsets
   unprotect
+  set routed [tap_arrivals]
   global_route -start_incremental
-  # The placer's state for the new buffers' legal sites (insert_buffer
-  # legalizes each one and stopped on SIGFPE without it, trial RT7)
   detailed_placement
+  estimate_parasitics -placement
+  set estimated [tap_arrivals]
+  set offsets {}
+  dict for {tap value} $routed {
+    dict set offsets $tap [expr {$value - [dict get $estimated $tap]}]
+    utl::info FLW 1002 [format "%s: %.1f ps routed, %.1f ps estimated" $tap $value [dict get $estimated $tap]]
+  }
   balance_taps
+  set offsets {}
   fix
   assign_layers
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   protect
-  set parasitics placement
 }
 
 # ----------------------------------------------------------------------------
