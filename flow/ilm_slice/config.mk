@@ -45,3 +45,9 @@ export GLOBAL_ROUTE_ARGS            = -congestion_iterations 40 -congestion_repo
 export ILM_GRT_REPAIR               = 1
 export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_INCREMENTAL_REPAIR      = 1
+
+# The post-route ECO holds every hold cell of the flow while it repairs
+# setup: with those over 30 ps of hold slack free, the threshold swaps broke
+# hold on more paths than its hold step mends (EC12), where holding all of
+# them met hold (EC10, sign-off S20)
+export ILM_ECO_HOLD_KEEP = all

@@ -213,7 +213,10 @@ if {$round == 2} {
 # whose hold slack (worst of the paths through its output) is
 # ILM_ECO_HOLD_KEEP ps or more stays free: in the expansion partition of
 # run R21 the worst setup path ran from lkp1_stack[191] through a hold cell
-# of 210 ps at the slow corner, and held, setup stayed at -46.1 ps.
+# of 210 ps at the slow corner, and held, setup stayed at -46.1 ps (EC9).
+# ILM_ECO_HOLD_KEEP = all holds every hold cell: in the slice, freeing those
+# over 30 ps let the swaps break hold on more paths than the hold step's
+# 200 cells mend (EC12), where holding all of them met hold (EC10).
 set keep [expr {[info exists ::env(ILM_ECO_HOLD_KEEP)] ? $::env(ILM_ECO_HOLD_KEEP) : 30}]
 set held {}
 set hold_cells 0
@@ -225,15 +228,17 @@ foreach inst [$block getInsts] {
     if {$output eq "NULL" || [$inst isDoNotTouch]} {
       continue
     }
-    set pin [get_pins [string map {[ \\[ ] \\]} [string map {\\ ""} "[$inst getName]/Y"]]]
-    set slack [get_property $pin slack_min]
-    if {$slack < $keep} {
+    if {$keep ne "all"} {
+      set pin [get_pins [string map {[ \\[ ] \\]} [string map {\\ ""} "[$inst getName]/Y"]]]
+      set slack [get_property $pin slack_min]
+    }
+    if {$keep eq "all" || $slack < $keep} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
   }
 }
-utl::info FLW 999 "[llength $held] of $hold_cells hold cells of the flow kept as they are, with hold slack under $keep ps"
+utl::info FLW 999 "[llength $held] of $hold_cells hold cells of the flow kept as they are (hold slack under $keep ps)"
 foreach step $steps {
   if {[catch {{*}$step} message]} {
     if {![string match *RSZ-0060* $message]} {

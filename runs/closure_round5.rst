@@ -1,0 +1,107 @@
+.. ===========================================================================
+.. closure_round5.rst : post-route ECO rebuilt, H-tree branches, top route
+.. ===========================================================================
+
+=====================
+Closure, fifth round
+=====================
+
+The runs below followed the fourth round (record, closure fourth round).
+The machine kept the build folders of runs R19 (slice), R21 (expansion
+partition) and RT5 (top, to global route), so the partitions' ECO stage was
+run again on their routed databases, in their worktrees, at four threads,
+and the top's trials started from RT5's placement. Every figure names its
+run; runs are listed in ``runs/index.rst``.
+
+1 Post-route ECO rebuilt (runs EC8 to EC12, sign-off S20)
+=========================================================
+
+The ECO of run R19 (slice) met setup with threshold swaps but was set aside
+(record, closure fourth round, section 5). Reading its log and database
+gave three causes, each fixed in ``flow/scripts/eco_route.tcl``:
+
+- ``repair_design`` at the flow's 20% slew margin resized 203 cells to other
+  footprints. Each lost its wires, and the reroute of 559 nets stopped on a
+  pin without access and left 133 violations. Design rules and setup are
+  now repaired by threshold swaps of the same footprint first, which keep
+  every wire (commit e717459).
+- The resizer's hold repair worked on wire-load estimates once the
+  parasitics came from SPEF (EST-0027): it saw -33.0 ps where the
+  extraction gave -7.4 ps, and its 60 buffers mended nothing. Hold now gets
+  delay cells of the ECO's own, one endpoint at a time ahead of the
+  failing pin, on the extracted parasitics, where the endpoint's setup
+  slack keeps 10 ps over the cell's slow-corner delay (commit e717459).
+- Paths from input ports read 12.4 ps better in the flow than in sign-off
+  at FF: a port's budget counts from the register nearest the mean clock,
+  and the flow's extraction chose ``read_slot[1]`` (216.0 ps at FF) where
+  sign-off chose ``s3_stack[12]`` (203.6 ps). Those endpoints take a 13 ps
+  larger hold margin in the ECO (17 ps in all).
+
+The trials of the new stage found three more faults:
+
+.. table:: ECO trials on the routed partitions
+
+   ======  =============  ==============================  =====================================
+   Run     Level, base    Change                          Result (flow's extraction)
+   ======  =============  ==============================  =====================================
+   EC8     slice, R19     as above, the flow's hold       first try: the setup swaps took the
+                          cells free                      scan input's HB4xp67 to a BUFx4 of
+                                                          its footprint (hold -7.4 to -33.0 ps)
+                                                          and the hold step reached its 200
+                                                          cells; second try, hold cells
+                                                          held: 116 delay cells, route clean,
+                                                          hold -7.4 to +4.0 ps, but setup
+                                                          -27.8 to -74.7 ps, set aside
+   EC9     exp., R21      every hold cell held            149 delay cells, route 4 to 2
+                          (5,313)                         violations in 55 min, hold -17.0 to
+                                                          -4.0 ps, setup -57.7 to -46.1 ps on
+                                                          lkp1_stack[191] behind a held hold
+                                                          cell of 210 ps; kept, not signed off
+   EC10    slice, R19     delay cells free for hold       116 delay cells, 160 cells and 316
+                          alone (commit e2bdb63)          nets routed again, no violation;
+                                                          setup -27.8 to -25.2 ps, hold -7.4 to
+                                                          +4.0 ps, slew pins 2 to 0; kept
+   EC12    slice, R19     hold cells held only under      716 of 1,210 hold cells free; the
+                          30 ps of hold slack             swaps broke hold again, the hold step
+                          (commit c5ef379)                reached its 200 cells and 421 cells
+                                                          changed, over the limit of 400: the
+                                                          stage left the database as it was
+   ======  =============  ==============================  =====================================
+
+EC8's second try lost setup on a path from ``s6_node_a[8]`` through two
+HB1xp67 cells that ``repair_design`` had put in as wire buffers (378 ps of
+slew once rerouted): the delay cells are now free for the hold step alone,
+in the ECO and in the top's global-route repair (commit e2bdb63). EC9 held
+every hold cell of the flow, also the one on the expansion partition's worst
+setup path, whose hold slack was ample; hold cells are now held only where
+their hold slack is under 30 ps (commit c5ef379). On the slice that freed
+too many (EC12), so the slice keeps EC10, which EC12 left in place.
+
+Sign-off S20 (EC10, commit e2bdb63, four threads, without ``--record``):
+
+.. table:: Slice, runs S17 and S20
+
+   ====================  ======================================  ======================================
+   Item                  S17 (R19, commit 598a76e)               S20 (EC10 on R19, commit e2bdb63)
+   ====================  ======================================  ======================================
+   setup, func SS        -27.8 ps, 38 endpoints                  -3.7 ps, 2 endpoints, hdr_handle[19]
+                                                                 to s2_handle[19]
+   hold                  -19.9 ps at FF (34 endpoints)           +4.0 ps at FF, +10.5 ps at TT, +18.5
+                                                                 ps at SS
+   slew                  2 pins at 320.2 ps at FF                none (worst 288.5 ps at SS)
+   router violations     none                                    none
+   IR drop               VDD 0.44%, VSS 0.48%                    VDD 0.44%, VSS 0.48%
+   port skew, SS         9.6 ps                                  9.1 ps
+   clock skew            67.8 ps                                 68.1 ps
+   drc, lvs              clean                                   clean
+   power, TT workload    not recorded here                       42.63 mW
+   checks passed         22                                      25; fail: slack (setup), and the
+                                                                 pending rows of hold and slew, which
+                                                                 no longer fail, and the record
+   ====================  ======================================  ======================================
+
+The slice's hold and slew rows are removed from ``signoff/pending``; its
+setup row names S20. The two endpoints are header inputs whose paths hold
+the flow's hold cells, where the budgets' window at stage 2 is narrow at
+this tree latency (record, closure third round, section 2).
+
