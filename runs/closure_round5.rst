@@ -44,16 +44,17 @@ The trials of the new stage found three more faults:
    ======  =============  ==============================  =====================================
    Run     Level, base    Change                          Result (flow's extraction)
    ======  =============  ==============================  =====================================
-   EC8     slice, R19     as above, the flow's hold       first try: the setup swaps took the
-                          cells free                      scan input's HB4xp67 to a BUFx4 of
-                                                          its footprint (hold -7.4 to -33.0 ps)
-                                                          and the hold step reached its 200
-                                                          cells; second try, hold cells
-                                                          held: 116 delay cells, route clean,
+   EC8     slice, R19     as above, the flow's hold       first try (commit e717459): the setup
+                          cells free; second try with     swaps took the scan input's HB4xp67
+                          them held (commit ae6afc0)      to a BUFx4 of its footprint (hold
+                                                          -7.4 to -33.0 ps), the hold step
+                                                          reached its 200 cells and stopped on
+                                                          a fault of its own script; second
+                                                          try: 116 delay cells, route clean,
                                                           hold -7.4 to +4.0 ps, but setup
                                                           -27.8 to -74.7 ps, set aside
    EC9     exp., R21      every hold cell held            149 delay cells, route 4 to 2
-                          (5,313)                         violations in 55 min, hold -17.0 to
+                          (5,313; commit ae6afc0)         violations in 55 min, hold -17.0 to
                                                           -4.0 ps, setup -57.7 to -46.1 ps on
                                                           lkp1_stack[191] behind a held hold
                                                           cell of 210 ps; kept, not signed off
@@ -63,7 +64,7 @@ The trials of the new stage found three more faults:
                                                           +4.0 ps, slew pins 2 to 0; kept
    EC12    slice, R19     hold cells held only under      716 of 1,210 hold cells free; the
                           30 ps of hold slack             swaps broke hold again, the hold step
-                          (commit c5ef379)                reached its 200 cells and 421 cells
+                          (commit 3695031)                reached its 200 cells and 421 cells
                                                           changed, over the limit of 400: the
                                                           stage left the database as it was
    ======  =============  ==============================  =====================================
@@ -104,4 +105,57 @@ The slice's hold and slew rows are removed from ``signoff/pending``; its
 setup row names S20. The two endpoints are header inputs whose paths hold
 the flow's hold cells, where the budgets' window at stage 2 is narrow at
 this tree latency (record, closure third round, section 2).
+
+2 Top: a driver for every H-tree branch (trial RT6)
+===================================================
+
+In trial RT5 the H-tree's bar buffers each drove three branches of 62 to
+83 um on one net. The tree stage's estimate put the taps within 12.0 ps of
+each other at SS, but on the global route's wires they spread over 57.1
+ps: the route of ``htree_west``'s net reached ``htree_north_west`` 110 ps
+after its driver and that of ``htree_east`` reached ``htree_south_east``
+after 46 ps. The local trees behind the late taps clocked the north
+station's lane registers up to 105 ps after the register that the input
+budgets count from, and hold at the header and descriptor inputs missed by
+up to 136.2 ps before repair and 105.5 ps after it, where the repair could
+not add delay without breaking setup (record, closure fourth round,
+section 7).
+
+Each station of the H-tree now has a driver of its own at its parent
+(``htree_branch_*``), so that every branch is one wire from one driver to
+one load (commit ae6afc0). RT6 (six threads) built the tree at commit
+cb242fe
+from RT5's placement on the partitions' routed views (slice R19, expansion
+partition R21), where RT5 had read their tree-stage views, and ran the
+global route with its repair at commit 681151d.
+
+.. table:: Top at the tree stage and global route, RT5 and RT6
+
+   ===============================  ===========================  ===========================
+   Item                             RT5 (tree-stage views)       RT6 (routed views, branch
+                                                                 drivers)
+   ===============================  ===========================  ===========================
+   tap spread, tree stage, SS / FF  12.0 / 11.9 ps               8.3 / 15.6 ps
+   hold buffers at the tree stage   409                          2,464
+   tap spread, global route, SS     57.1 ps                      64.2 ps
+   overflow, global route           286 units                    231 units
+   before repair, setup / hold      -441.7 / -136.2 ps           -176.5 / -86.8 ps
+   after repair, setup / hold       -158.5 / -105.5 ps           -137.9 / -9.2 ps
+   ===============================  ===========================  ===========================
+
+Setup improved by 265 ps before repair and hold by 96 ps after it, but the
+taps still spread on the routed wires. The global route's guides show why:
+with the clock nets held to M6 and M7, the router took the branch to the
+north-west station 259 um (M6 110, M7 149) for a distance of 62 um, the
+branch to the centre-west station 277 um for 83 um, and the trunk to the
+east bar 216 um for 150 um, round the congestion of the channels, while
+the branch to the south-west station ran straight (63 um). The 2,464 hold
+buffers of the tree stage are the partitions' routed views at work: at FF
+the tap spread is 15.6 ps and the stage-1 descriptor registers, behind the
+deepest local tree, are clocked 60 ps after the reference register, so
+every descriptor input needed delay. After the repair at global route,
+hold missed at 37 endpoints (33 of them descriptor inputs at FF) and setup
+at 278, 225 of them the north station's lane registers behind the header
+inputs' hold cells (hdr0_stack[252]: two HB4xp67 of 148 and 191 ps at SS
+ahead of the logic).
 

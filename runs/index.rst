@@ -373,6 +373,26 @@ the ECO trial on R15's routed database.
    S19     ilm_expansion   952f590    sign-off     FAIL: slack (hold -16.7 ps at FF, 8 scan inputs; setup
                                                    +1.6 ps); open: routing (2 markers at the lane 1 binding
                                                    macro); clocks, lvs, drc, IR (0.51%, 0.54%) pass; recorded
+   EC8     ilm_slice       ae6afc0    eco          on R19, the ECO's own delay cells for hold: 116 cells, route
+                                                   clean, hold -7.4 to +4.0 ps; HB1xp67 as wire buffers took
+                                                   setup -27.8 to -74.7 ps; set aside
+   EC9     ilm_expansion   ae6afc0    eco          on R21, every hold cell held: 149 delay cells, hold -17.0 to
+                                                   -4.0 ps, setup -57.7 to -46.1 ps, 4 router violations to 2;
+                                                   kept; not signed off
+   EC10    ilm_slice       e2bdb63    eco          on R19, delay cells for hold alone: 116 delay cells, 160
+                                                   cells and 316 nets rerouted, no violation; setup -27.8 to
+                                                   -25.2 ps, hold -7.4 to +4.0 ps, slew pins 2 to 0; kept
+   S20     ilm_slice       e2bdb63    sign-off     EC10: setup -3.7 ps (2 header endpoints); hold +4.0 ps at FF,
+                                                   slew, drc, lvs, IR (0.44%, 0.48%), clocks pass; 25 pass;
+                                                   not recorded
+   EC12    ilm_slice       3695031    eco          on R19, hold cells held under 30 ps of hold slack only: 421
+                                                   cells changed, over the limit; database left as EC10's
+   RT6     pilica_ilm      681151d    cts, grt     RT5's placement on routed views (R19, R21), a driver for
+                                                   every H-tree branch: taps 8.3 ps apart at the tree stage,
+                                                   64.2 ps at global route (branches detoured up to 4.2
+                                                   times); 2,464 hold buffers at the tree; 231 overflow units;
+                                                   setup -176.5 ps, hold -86.8 ps before repair, -137.9 and
+                                                   -9.2 ps after it
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs

@@ -47,3 +47,9 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # The router's incremental passes refuse a route with overflow (GRT-0232),
 # so timing is repaired after the tree only
 export SKIP_INCREMENTAL_REPAIR      = 1
+
+# The post-route ECO's hold cells start from a BUFx2 (about 18 ps at the
+# slow corner): in EC11 the scan input's hold at u_lane1.s11_handle[25]/SI
+# (-4.2 ps, sign-off S21 -3.6 ps at FF) had 30.2 ps of setup slack, too
+# little for an HB1xp67 and the 10 ps that the ECO keeps
+export ILM_ECO_HOLD_LADDER = BUFx2_ASAP7_75t_R 18 HB1xp67_ASAP7_75t_R 30 HB2xp67_ASAP7_75t_R 55 HB3xp67_ASAP7_75t_R 85 HB4xp67_ASAP7_75t_R 135

@@ -114,6 +114,9 @@ proc eco_hold {margin port_margin reserve max_cells} {
   # Delay cells by step, with their delay at the slow corner, ps, as an
   # upper estimate of what each costs setup
   set ladder {HB1xp67_ASAP7_75t_R 30 HB2xp67_ASAP7_75t_R 55 HB3xp67_ASAP7_75t_R 85 HB4xp67_ASAP7_75t_R 135}
+  if {[info exists ::env(ILM_ECO_HOLD_LADDER)]} {
+    set ladder $::env(ILM_ECO_HOLD_LADDER)
+  }
   set cells [dict keys $ladder]
   # The delay cells are free for this step alone: with them free for the
   # design rules, repair_design took HB1xp67 as a wire buffer, whose
@@ -190,7 +193,8 @@ proc eco_hold {margin port_margin reserve max_cells} {
       break
     }
   }
-  set_dont_use [get_lib_cells $cells]
+  # The delay cells are barred again; a buffer on the ladder was free before
+  set_dont_use [get_lib_cells [lsearch -all -inline $cells HB*]]
   return $count
 }
 
