@@ -159,3 +159,77 @@ at 278, 225 of them the north station's lane registers behind the header
 inputs' hold cells (hdr0_stack[252]: two HB4xp67 of 148 and 191 ps at SS
 ahead of the logic).
 
+3 Expansion partition (runs EC11, S21, EC13)
+============================================
+
+EC11 ran the ECO of commit c5ef379 on R21's routed database: 475 of the
+flow's 5,313 hold cells held (hold slack under 30 ps), 11 threshold swaps
+and 6 design-rule buffers, 150 delay cells for hold, 166 cells and 334 nets
+routed again with the 4 nets of the router's violations, in 51 minutes.
+On the flow's extraction setup went from -57.7 to +2.5 ps, hold from -17.0
+to -4.0 ps and the router's violations from 4 to none; the stage kept it.
+Sign-off S21 (four threads, without ``--record``) passed 26 checks,
+routing, drc and lvs among them (the markers at the lane 1 binding macro's
+pin edge are gone):
+
+.. table:: Expansion partition, runs S19 and S21
+
+   ====================  ======================================  ======================================
+   Item                  S19 (R21, commit 952f590)               S21 (EC11 on R21, commit c5ef379)
+   ====================  ======================================  ======================================
+   setup, func SS        +1.6 ps                                 +2.0 ps
+   hold                  -16.7 ps at FF (8 endpoints), -0.3 ps   -3.6 ps at FF (1 endpoint), scan_in[0]
+                         at TT                                   to u_lane1.s11_handle[25] SI
+   router violations     2 markers at the lane 1 binding macro   none
+   IR drop               VDD 0.51%, VSS 0.54%                    VDD 0.51%, VSS 0.54%
+   port skew, SS         32.1 ps                                 32.0 ps
+   clock-pin slew, TT    56.9 ps (limit 60)                      56.9 ps
+   clock skew            60.2 ps                                 60.3 ps
+   power, TT workload    not recorded here                       66.07 mW
+   checks passed         25                                      26; fail: routing (its pending row,
+                                                                 which no longer fails); open: slack
+   ====================  ======================================  ======================================
+
+The one endpoint left had 30.2 ps of setup slack, too little for an
+HB1xp67 (about 30 ps at SS) and the ECO's 10 ps reserve (FLW-0969). The
+expansion partition's hold cells now start from a BUFx2
+(``ILM_ECO_HOLD_LADDER``, commit 1b2b312), which EC13 tries.
+
+4 Top: taps balanced again at global route (trial RT7)
+======================================================
+
+RT7 started from RT6's tree database and ran the global route of commit
+e3ef765 (four threads): after the first route, each tap's arrival on the
+routed wires less its arrival on the placement estimate is taken as an
+offset, the taps are balanced with feed buffers on the estimate plus the
+offsets, as at the tree stage, and the new nets are routed incrementally
+(``ILM_GRT_CLOCK_BALANCE``). Two tries failed on the step itself: the
+first feed buffer stopped the placer's legalization on SIGFPE, since the
+global-route session had not yet placed anything (commit 3695031 places
+first), and balancing on the routed wires directly set off an incremental
+global route for every feed buffer, the first of which had not ended after
+20 minutes (commit e3ef765 balances on the estimate plus the offsets).
+
+.. table:: Top taps at global route, RT6 and RT7
+
+   ===============================  ===========================  ===========================
+   Item                             RT6                          RT7 (balanced again)
+   ===============================  ===========================  ===========================
+   tap spread, SS / FF              64.2 / 63.4 ps               12.9 / 39.0 ps
+   taps, earliest and latest, SS    207.1, 271.3 ps              269.4, 282.3 ps
+   after repair, setup / hold       -137.9 / -9.2 ps             -138.1 / -5.7 ps
+   ===============================  ===========================  ===========================
+
+The balance brought the taps together at SS, where it measures, but left
+39.0 ps at FF: the late taps are late by wire, whose delay changes little
+between the corners, and the early ones were padded by buffers, whose delay
+at FF is about 60% of that at SS. Every tap now arrives at 269 to 282 ps,
+so that insertion to the registers reaches about 650 ps at SS against the
+limit of 595 ps. Setup after the repair is unchanged: its worst paths are
+the header inputs' hold cells that the tree stage put in on the estimated
+clock (section 2). The cause left is the router's detour of the H-tree
+branches round the channels' congestion; keeping the trunks on their
+straight tracks (a route of the H-tree before the signal nets, or
+blockages that keep their tracks free) is the next step, and RT7 was not
+routed in detail.
+

@@ -393,6 +393,18 @@ the ECO trial on R15's routed database.
                                                    times); 2,464 hold buffers at the tree; 231 overflow units;
                                                    setup -176.5 ps, hold -86.8 ps before repair, -137.9 and
                                                    -9.2 ps after it
+   EC11    ilm_expansion   c5ef379    eco          on R21, hold cells held under 30 ps of hold slack (475 of
+                                                   5,313): 150 delay cells, 166 cells and 334 nets rerouted;
+                                                   setup -57.7 to +2.5 ps, hold -17.0 to -4.0 ps, router
+                                                   violations 4 to 0; kept
+   S21     ilm_expansion   c5ef379    sign-off     EC11: hold -3.6 ps at FF (1 scan input); setup +2.0 ps;
+                                                   routing, drc, lvs, clocks, IR (0.51%, 0.54%) pass; 26
+                                                   pass; not recorded
+   S24     ilm_slice       b4b7437    sign-off     EC10 again with ``--record``: SIGNOFF OPEN, 26 pass; setup
+                                                   -3.7 ps (2 header endpoints, pending); recorded
+   RT7     pilica_ilm      e3ef765    grt          RT6's tree, taps balanced again on the routed wires: spread
+                                                   12.9 ps at SS, 39.0 ps at FF (RT6: 64.2, 63.4); setup
+                                                   -138.1 ps, hold -5.7 ps after repair; not routed
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs
@@ -454,3 +466,7 @@ The runs that decided something have their own records:
   clean sign-off run.
 - closure_round4: the descriptor station trials, the ECO's second round,
   the slice with the strip's strap pair and the top's detailed route.
+- closure_round5: the post-route ECO rebuilt (threshold swaps, its own
+  hold cells), the partitions' sign-off on it, the H-tree's branch drivers
+  and its taps balanced at global route, and the top's first detailed
+  route on the new outline.
