@@ -807,16 +807,28 @@ estimated from placement. A level whose global route has no overflow is
 repaired again on the global route's parasitics. After detailed routing,
 the post-route ECO (``flow/scripts/eco_route.tcl``) repairs slew,
 capacitance, setup and hold on parasitics extracted from the routed
-wires. It tries swaps between threshold flavours first, which keep every
-wire, then resizing and at most 1% more buffers for setup and 2% for hold.
-Cells that it adds, resizes to another footprint or moves lose the wires
-of their nets, which the router routes again. The extraction runs in a
-session of its own, since the extractor rewrites the wires of the
-database that it reads. The ECO is meant for the last few violations: a
-repair that would change more than 400 cells leaves the routed database
-as it was, and the miss goes back to the stage that caused it. The
-repair does not know the wires that the router gives its new and changed
-nets, so the ECO is checked on parasitics extracted afterwards. If setup
-or hold comes out worse by more than 2 ps, or more pins miss their slew
-limit, the router's database stays. In the slice's first ECO (run R11)
-setup went from +5.3 to -62.3 ps, with new slew buffers at up to 475 ps.
+wires. Design rules and setup are repaired first by swaps between
+threshold flavours of the same footprint, which keep every wire, then by
+resizing and at most 1% more buffers; the flow's hold cells whose hold
+slack is under ``ILM_ECO_HOLD_KEEP`` (30 ps; every one in the slice) stay
+as they are meanwhile. Hold is then repaired by the ECO's own delay cells,
+one ahead of each failing endpoint, chosen up a ladder of cells
+(``ILM_ECO_HOLD_LADDER``: HB1xp67 to HB4xp67, from a BUFx2 in the
+expansion partition) only where the endpoint's setup slack keeps 10 ps
+over the cell's delay at SS; endpoints fed from an input port take a
+margin 13 ps larger, since the flow and sign-off choose the budgets'
+reference register each on its own extraction. The delay cells are free
+for this step alone, so that no design-rule repair takes them as wire
+buffers. Cells that the ECO adds, resizes to another footprint or moves
+lose the wires of their nets, which the router routes again together with
+the nets that the router's own report names in a violation. The
+extraction runs in a session of its own, since the extractor rewrites the
+wires of the database that it reads. The ECO is meant for the last few
+violations: a repair that would change more than 400 cells leaves the
+routed database as it was, and the miss goes back to the stage that
+caused it. The repair does not know the wires that the router gives its
+new and changed nets, so the ECO is checked on parasitics extracted
+afterwards. If setup or hold comes out worse by more than 2 ps, more pins
+miss their slew limit or the route keeps more violations than the
+router's, the router's database stays (records, closure fifth round,
+section 1).

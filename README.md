@@ -20,39 +20,25 @@ reason in commit 69958d2. The first pass reached GDS at every level
 (record `runs/clean_rebuild.rst`), and the closure pass redesigned the
 slice floorplan from its data flow and moved the die to 218.322 x 260.82
 um (1:1.195) (records `runs/closure_rebuild.rst` and
-`runs/closure_round2.rst`). The machine's build folders were lost after
-the third round; both partitions were built again from synthesis in
-fresh worktrees with empty build folders, to GDS, and signed off with
-`--record` (record `runs/closure_round4.rst`):
+`runs/closure_round2.rst`). In the fifth round the post-route ECO was
+rebuilt (threshold swaps that keep every wire, and delay cells of its own
+for hold), and both partitions came within 4 ps of sign-off (record
+`runs/closure_round5.rst`):
 
-- `ilm_slice` (runs R19 and S17, commit 598a76e): 22 checks pass, drc
-  and lvs among them. With the east strip's extra strap pair moved to the middle of the
-  rails' span, the route has no overflow and no router violation, the
-  drop is 0.44% and 0.48% (share 1.0%) and port skew 9.6 ps. It misses
-  setup by 27.8 ps (an s6 register whose clock arrives 98 ps after that
-  of the s7 register it feeds), hold by 19.9 ps at FF on scan inputs, and slew by 0.2 ps on 2
-  pins at FF, since its post-route ECO, which met setup, was set aside
-  when its route left 133 violations.
-- `ilm_expansion` (runs R21 and S19, commit 952f590): 25 checks pass,
-  drc, lvs, slew, the clock pins and the drop (0.51%, 0.54%) among them,
-  and setup is met (+1.6 ps; S16: -32.5 ps). It misses hold by 16.7 ps
-  at FF on 8 scan inputs, and 2 router markers at the lane 1 binding
-  macro's pin edge leave routing open. Its previous build (R20, S18)
-  moved the inner clock buffers over their loads as the slice does, and
-  failed port skew (51.0 ps), clock-pin slew and hold by 59.3 ps; the move
-  is now the slice's alone.
+- `ilm_slice` (ECO EC10 on run R19, sign-off S24 with `--record`, commit
+  b4b7437; the flow at commit e2bdb63): SIGNOFF OPEN, 26 checks pass, drc,
+  lvs, routing, clocks, slew and drop (0.44%, 0.48%) among them, and hold
+  is met (+4.0 ps at FF; -19.9 ps before). Only setup is open: -3.7 ps at
+  SS on 2 header endpoints (`hdr_handle[19]` to `s2_handle[19]`), behind
+  the flow's hold cells, which the ECO holds while it repairs setup.
+- `ilm_expansion` (ECO EC11 on run R21, sign-off S21, commit c5ef379): 26
+  checks pass, routing among them (the 2 markers at the lane 1 binding
+  macro are gone), and setup is met (+2.0 ps). Only hold is open: -3.6 ps
+  at FF on one scan input, whose 30.2 ps of setup slack left no room for
+  the ECO's smallest delay cell. EC13__EC13_RESULT__
+- `pilica_ilm`: __TOP_STATUS__
 
-The top has no routed figures on the new outline. Built on the
-partitions' tree-stage views (trials RT2 to RT5), its tree stage put
-clock-tree cells of the descriptor stages over the partitions, whence
-legalization moved them up to 76 um from their nets. The top's clock gates
-are now copied by local tap, held at their sites while the tree is built,
-and the local tree buffers moved onto their nets (commits 9d5b6bb, 6a1ea66,
-44286c2): hold buffers at the tree fell from 1,237 to 409 and the hold miss
-at global route from -255.7 to -136.2 ps, still too far from met to route
-in detail. `.ci/run` passed 11 of 11 checks on a clean clone of commit
-1d47938, with an empty HOME; the commits after it change only the
-records and this README.
+`.ci/run` __CI_STATUS__
 
 ## Targets and measured results
 
@@ -73,17 +59,17 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion each in the slice and the top | 1946cb0, run V1 |
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
-| Partition timing, extracted | met at SS and FF | slice: setup -27.8 ps (SS, 38 endpoints), hold -19.9 ps (FF, 34 endpoints) (misses; S15 -23.3 and -4.2 ps, first pass -300.0 and -211.4 ps); expansion: setup +1.6 ps, hold -16.7 ps (FF, 8 endpoints) (miss; S18 -10.7 and -59.3 ps, S16 -32.5 and -16.6 ps) | 598a76e, run S17 (R19); 952f590, run S19 (R21) |
+| Partition timing, extracted | met at SS and FF | slice: setup -3.7 ps (SS, 2 endpoints, miss), hold +4.0 ps (FF) (S17: -27.8 and -19.9 ps; first pass -300.0 and -211.4 ps); expansion: setup +2.0 ps, hold -3.6 ps (FF, 1 endpoint, miss) (S19: +1.6 and -16.7 ps) | b4b7437, run S24 (EC10 on R19); c5ef379, run S21 (EC11 on R21) |
 | Top timing on partition views | met at SS and FF | on the routed partition views: setup -111.6 ps, outputs -173.9 ps; hold -28.0 ps (SS), -43.5 ps (FF) (misses); on the tree-stage views (S5): setup -222.2 ps | 4fae07d, run S9 |
 | Flat timing across both levels | met at SS and FF, extracted parasitics | setup -300.0 ps (SS), +2.0 ps (FF); hold -193.2 ps (SS), -211.4 ps (FF) (misses; worst paths inside the slices) | 4fae07d, run FT3 (FT2 on the tree-stage top: FF setup +55.4 ps) |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 763.9 ps (SS) and 569.3 ps (FF); skew 282.7 ps (SS) and 264.8 ps (FF) (misses: the slices' s7 gated branch) | 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
 | H-tree tap spread | 20 ps at SS and FF | first pass, routed: 17.5 ps (SS) and 15.9 ps (FF) over all 11 taps; new outline, tree stage with the taps balanced: 10.9 ps (SS) and 10.1 ps (FF) (25.7 and 21.7 ps before); not yet measured on a routed top | 5a7d4cc, run H3; 11287ff, trial TP2 |
-| Hold buffers | under 10% of cell area | ilm_slice 6.67% routed (R19; 8.83% in R15); ilm_expansion 8.99% routed (R21; 9.72% in R20); pilica_ilm 9.27% at the tree stage of the new outline (trial TP4; 9.22% routed in the first pass); whole block not yet measured on the new outline | 598a76e, run R19; 952f590, run R21; 2cfd12f, trial TP4 |
-| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.47% routed (R19; 54.84% in R15); ilm_expansion 53.57% routed (R21; 54.05% in R20) | 598a76e, run R19; 952f590, run R21 |
+| Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC10, the ECO's delay cells counted); ilm_expansion 8.91% routed (EC11); pilica_ilm 9.27% at the tree stage of the new outline (trial TP4; 9.22% routed in the first pass); whole block not yet measured on the new outline | e2bdb63, run EC10; c5ef379, run EC11; 2cfd12f, trial TP4 |
+| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.73% routed (EC10; 53.47% in R19); ilm_expansion 53.52% routed (EC11; 53.57% in R21) | e2bdb63, run EC10; c5ef379, run EC11 |
 | Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 2,984 overflowed edges in the south strip and at the channels' feet (R17), 143 without the descriptor station placement (trial TP5), 286 units on the tree-stage views (trial RT5) (misses) | 598a76e, run R19; 952f590, run R21; 44286c2, trial RT5; c9419f1, run R17; 8358d38, trial TP5 |
 | Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.44% (VDD), 0.48% (VSS) (run S17; 1.23% and 1.29% in S15, before the strip's extra strap pair); ilm_expansion 0.51% and 0.54% (run S19); pilica_ilm 19.5%, 17.2% in the sign-off, whose analyzer draws each partition's current at its middle row, 12.35%, 9.34% with the current spread (`scripts/top_ir.py`, trial IR1), first pass (misses). The new top grid and bump array give 1.56% and 1.75% by the script on the placed first-pass top, not yet routed | 598a76e, run S17; 952f590, run S19; runs S5; trials IR1, IR7 |
-| SLVT share | at most 32% of cells | ilm_slice 13.8%, ilm_expansion 4.8% (routed, R19 and R21); pilica_ilm 2.0% (first pass) | 598a76e, run R19; 952f590, run R21; 83241bd, run R4 |
+| SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8% (routed, EC10 and EC11); pilica_ilm 2.0% (first pass) | e2bdb63, run EC10; c5ef379, run EC11; 83241bd, run R4 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
@@ -112,6 +98,13 @@ Closed:
   corner and each mode's constraints resolved on the routed netlist, with
   a manifest; the partitions' port budgets by mode are tabled in the
   specification, section 13.3. It has not yet been run on the new outline.
+- The post-route ECO is a scripted stage of every level
+  (`flow/scripts/eco_route.tcl`): design rules and setup by threshold
+  swaps that keep every wire, hold by delay cells of its own ahead of each
+  failing endpoint on the extracted parasitics, a reroute of only the
+  changed nets and of those in the router's violations, and a judgement
+  that sets the round aside if any check gets worse (record, closure fifth
+  round, section 1).
 - The project's own checks are written and each was seen to fail on a bad
   input: utilization, floorplan, hold-buffer share, SLVT share, flat timing,
   tap spread, IR share, the top's drop with the partitions' current spread,
@@ -122,49 +115,40 @@ Open, in order of importance:
 
 - No level is signed off, and no clean `make signoff` has run to its end.
   The misses of the latest runs are listed in `signoff/pending`: the
-  partitions' from runs S17 and S19, the top's from the first pass.
-- The top: no routed top on the new outline. Its trials on the routed
-  views of the third round (R17, TP5 to TP9, RT1) and on the tree-stage
-  views of R19 and R20 (RT2 to RT5) are in the records, closure fourth
-  round. The descriptor stages stay where the placer puts them (the
-  station placements overflowed the global route), so each stage's
-  registers spread over a strip and both channels (stage 3 from y 9.7 to
-  250.6 um). With the gates copied by tap and the tree cells kept on their
-  nets (RT5), the south stage's west part still reaches from the south
-  strip up the west channel, behind an 87.9 fF clock net; at global
-  route, with 286 overflow units in 27 routing cells, hold reads -136.2
-  ps before repair and -105.5 ps after it (lane 0 header registers, where
-  hold buffers would break setup), and setup -158.5 ps after it. Clustering each stage's registers where its
-  wires allow is next. The tap report (`make tap-report`), the routed
-  taps, flat timing in both modes, the block's hold-buffer share and the
-  top's drop wait for a routed top.
-- The slice (S17): setup -27.8 ps from the s6 to the s7 branch, where one
-  s6 leaf sits behind a 64 fF net and arrives 98 ps after the s7 register
-  it feeds, inside a branch whose mean is balanced; hold -19.9 ps at FF on
-  scan inputs; 2 slew pins 0.2 ps over at FF.
-- The expansion partition (S19): hold -16.7 ps at FF on 8 scan inputs
-  behind their delay cells, and 2 router markers at the lane 1 binding
-  macro's pin edge (review F6 for the partition's macro edges).
-- The post-route ECO: the slice's met setup with threshold swaps and was
-  set aside because the route of its 559 nets stopped on a pin with no
-  access point and then kept 133 violations; the expansion's was kept and
-  repaired its 61 slew pins (R20); in R21 it met setup (-57.7 to +2.2 ps)
-  and was kept. Its judgement measures setup, hold and slew, not the
-  clock pins.
+  slice's from S24, the expansion partition's from S21__EXP_RUN__, the
+  top's from the first pass__TOP_PENDING__.
+- The top: __TOP_OPEN__
+- The top's H-tree: with the clock nets held to M6 and M7, the global
+  router takes some H-tree branches up to 4.2 times their length round the
+  channels' congestion (RT6: the north-west branch 259 um for 62 um), so
+  the taps that the tree stage balances within 8.3 ps spread over 64.2 ps
+  on the routed wires. Balancing them again on those wires (RT7, commit
+  e3ef765) brings them within 12.9 ps at SS but leaves 39.0 ps at FF, where
+  wire and buffer delays scale apart, and every tap then arrives at about
+  270 to 280 ps, so insertion reaches about 650 ps against 595 ps. Keeping
+  the trunks on straight tracks is next.
+- The slice: setup -3.7 ps at SS on 2 header endpoints, whose paths hold
+  the flow's hold cells; the ECO holds them while it repairs setup, and
+  freeing those with more than 30 ps of hold slack broke hold on more paths
+  than its hold step mends (EC12). The flow reads port paths 12.4 ps apart
+  from sign-off at FF, since the budgets' reference register, the one
+  nearest the mean clock, is chosen on each tool's own extraction.
+- The expansion partition: __EXP_OPEN__
+- The post-route ECO is judged by setup, hold, slew and the router's
+  violations, not by the clock pins; its hold step skips an endpoint whose
+  setup slack cannot take a delay cell (FLW-0969).
 - The top's static drop stays open with a 'tool:' reason: the sign-off's
   analyzer draws each partition's whole current where the partition's M5
   pins cross its middle row (specification, section 12.4), and
-  `scripts/top_ir.py` (`make check-top-ir`) stands in. It waits for a
-  routed top on the new outline, whose bumps the first pass's layout does
-  not have.
-- Review findings F6 for the expansion partition's binding macro edges,
-  F8 (slice contexts) and G2 (review, section 5) are open: the north pins
-  of lanes 2 and 3 take their fields in the mirrored order, which the
-  chip's parser must adopt or the reversal falls in the chip's channel.
-  F2 is measured (the east strip's cells take 60.9% of its row area) and
-  not changed.
-- `runs/signoff.csv` holds the partitions' figures of S17 and S19
-  (`--record`); the top's rows are older.
+  `scripts/top_ir.py` (`make check-top-ir`) stands in. __TOP_IR__
+- Review findings F6 for the expansion partition's binding macro edges
+  (its markers are gone in EC11, not yet reviewed), F8 (slice contexts) and
+  G2 (review, section 5) are open: the north pins of lanes 2 and 3 take
+  their fields in the mirrored order, which the chip's parser must adopt
+  or the reversal falls in the chip's channel. F2 is measured (the east
+  strip's cells take 60.9% of its row area) and not changed.
+- `runs/signoff.csv` holds the slice's figures of S24 and the expansion
+  partition's of S19 (`--record`); the top's rows are older.
 - The plan's mirrored-edge rule is listed as misstating the requirements,
   unchanged (the locked `cells` limits are the size check's planned
   ceiling and are not a misstatement).
