@@ -233,3 +233,28 @@ straight tracks (a route of the H-tree before the signal nets, or
 blockages that keep their tracks free) is the next step, and RT7 was not
 routed in detail.
 
+EC13 (commit 1b2b312) ran the same ECO with the BUFx2 first on the ladder:
+152 delay cells, 168 cells and 338 nets routed again in 61 minutes, setup
+-57.7 to -2.7 ps and hold -17.0 to +3.3 ps on the flow's extraction, no
+router violation; kept. Hold buffers are 8.94% of the cell area,
+utilization 53.53% and SLVT 4.8%. Sign-off S23 (five threads, without
+``--record``, stopped after its slack, routing, lvs and IR checks to free
+the cores) met hold at every corner and passed routing (no violation), lvs and
+the drop as S21, but missed setup by 2.8 ps at SS on 2
+endpoints, ``scan_in[9]`` to ``u_lane2.s10_stack[14]`` SI, behind the
+BUFx2 that the ECO put in for a hold slack of +4.3 ps where the flow read
+39.9 ps of setup slack. A scan input's window in the func mode (the
+crossing budget of 0.6 of the period and -33 ps) is narrower there than
+the flow's port offset of about 12 ps plus a delay cell's step, so the
+partition trades its last hold miss for a setup miss of the same size.
+Sign-off S25 (EC13 again, ``--record``) renews the partition's rows of
+``runs/signoff.csv``: __S25__.
+
+.. figure:: ../doc/pictures/ilm_expansion_routed_ec13.png
+
+   Routed expansion partition, EC13 on run R21 (commit 1b2b312)
+
+.. figure:: ../doc/pictures/ilm_slice_routed_ec10.png
+
+   Routed slice, EC10 on run R19 (commit e2bdb63)
+

@@ -402,6 +402,11 @@ the ECO trial on R15's routed database.
                                                    pass; not recorded
    S24     ilm_slice       b4b7437    sign-off     EC10 again with ``--record``: SIGNOFF OPEN, 26 pass; setup
                                                    -3.7 ps (2 header endpoints, pending); recorded
+   EC13    ilm_expansion   1b2b312    eco          on R21, hold cells from a BUFx2: 152 delay cells; setup -57.7
+                                                   to -2.7 ps, hold -17.0 to +3.3 ps, no router violation; kept;
+                                                   hold buffers 8.94%, utilization 53.53%
+   S23     ilm_expansion   1b2b312    sign-off     EC13: hold met; setup -2.8 ps (2 scan inputs behind the
+                                                   ECO's BUFx2); stopped after slack, routing, lvs and IR
    RT7     pilica_ilm      e3ef765    grt          RT6's tree, taps balanced again on the routed wires: spread
                                                    12.9 ps at SS, 39.0 ps at FF (RT6: 64.2, 63.4); setup
                                                    -138.1 ps, hold -5.7 ps after repair; not routed
