@@ -31,14 +31,19 @@ for hold), and both partitions came within 4 ps of sign-off (record
   is met (+4.0 ps at FF; -19.9 ps before). Only setup is open: -3.7 ps at
   SS on 2 header endpoints (`hdr_handle[19]` to `s2_handle[19]`), behind
   the flow's hold cells, which the ECO holds while it repairs setup.
-- `ilm_expansion` (ECO EC11 on run R21, sign-off S21, commit c5ef379): 26
-  checks pass, routing among them (the 2 markers at the lane 1 binding
-  macro are gone), and setup is met (+2.0 ps). Only hold is open: -3.6 ps
-  at FF on one scan input, whose 30.2 ps of setup slack left no room for
-  the ECO's smallest delay cell. EC13__EC13_RESULT__
+- `ilm_expansion` (ECO EC13 on run R21, commit 1b2b312, sign-off S23;
+  EC11 and S21 before it): hold is met and routing, lvs and the drop pass
+  (the 2 markers at the lane 1 binding macro are gone); setup misses by
+  2.8 ps at SS on 2 scan inputs behind the ECO's BUFx2 hold cells. EC11
+  (commit c5ef379, S21: 26 checks pass, drc among them) had met setup
+  (+2.0 ps) and missed hold by 3.6 ps at FF on one scan input: a scan
+  input's window in the func mode is narrower than the flow's port offset
+  of about 12 ps plus a delay cell's step.
 - `pilica_ilm`: __TOP_STATUS__
 
-`.ci/run` __CI_STATUS__
+`.ci/run` passed 11 of 11 checks on a clean clone of commit ea45f28, with
+an empty HOME; the commits after it change only the records, the pending
+rows, the pictures and this README.
 
 ## Targets and measured results
 
@@ -59,17 +64,17 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion each in the slice and the top | 1946cb0, run V1 |
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
-| Partition timing, extracted | met at SS and FF | slice: setup -3.7 ps (SS, 2 endpoints, miss), hold +4.0 ps (FF) (S17: -27.8 and -19.9 ps; first pass -300.0 and -211.4 ps); expansion: setup +2.0 ps, hold -3.6 ps (FF, 1 endpoint, miss) (S19: +1.6 and -16.7 ps) | b4b7437, run S24 (EC10 on R19); c5ef379, run S21 (EC11 on R21) |
+| Partition timing, extracted | met at SS and FF | slice: setup -3.7 ps (SS, 2 endpoints, miss), hold +4.0 ps (FF) (S17: -27.8 and -19.9 ps; first pass -300.0 and -211.4 ps); expansion: setup -2.8 ps (SS, 2 endpoints, miss), hold met (S21 on EC11: +2.0 ps and -3.6 ps at FF; S19: +1.6 and -16.7 ps) | b4b7437, run S24 (EC10 on R19); 1b2b312, run S23 (EC13 on R21); c5ef379, run S21 |
 | Top timing on partition views | met at SS and FF | on the routed partition views: setup -111.6 ps, outputs -173.9 ps; hold -28.0 ps (SS), -43.5 ps (FF) (misses); on the tree-stage views (S5): setup -222.2 ps | 4fae07d, run S9 |
 | Flat timing across both levels | met at SS and FF, extracted parasitics | setup -300.0 ps (SS), +2.0 ps (FF); hold -193.2 ps (SS), -211.4 ps (FF) (misses; worst paths inside the slices) | 4fae07d, run FT3 (FT2 on the tree-stage top: FF setup +55.4 ps) |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 763.9 ps (SS) and 569.3 ps (FF); skew 282.7 ps (SS) and 264.8 ps (FF) (misses: the slices' s7 gated branch) | 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
 | H-tree tap spread | 20 ps at SS and FF | first pass, routed: 17.5 ps (SS) and 15.9 ps (FF) over all 11 taps; new outline, tree stage with the taps balanced: 10.9 ps (SS) and 10.1 ps (FF) (25.7 and 21.7 ps before); not yet measured on a routed top | 5a7d4cc, run H3; 11287ff, trial TP2 |
-| Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC10, the ECO's delay cells counted); ilm_expansion 8.91% routed (EC11); pilica_ilm 9.27% at the tree stage of the new outline (trial TP4; 9.22% routed in the first pass); whole block not yet measured on the new outline | e2bdb63, run EC10; c5ef379, run EC11; 2cfd12f, trial TP4 |
-| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.73% routed (EC10; 53.47% in R19); ilm_expansion 53.52% routed (EC11; 53.57% in R21) | e2bdb63, run EC10; c5ef379, run EC11 |
+| Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC10, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC13); pilica_ilm 9.27% at the tree stage of the new outline (trial TP4; 9.22% routed in the first pass); whole block not yet measured on the new outline | e2bdb63, run EC10; 1b2b312, run EC13; 2cfd12f, trial TP4 |
+| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.73% routed (EC10; 53.47% in R19); ilm_expansion 53.53% routed (EC13; 53.57% in R21) | e2bdb63, run EC10; 1b2b312, run EC13 |
 | Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 2,984 overflowed edges in the south strip and at the channels' feet (R17), 143 without the descriptor station placement (trial TP5), 286 units on the tree-stage views (trial RT5) (misses) | 598a76e, run R19; 952f590, run R21; 44286c2, trial RT5; c9419f1, run R17; 8358d38, trial TP5 |
 | Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.44% (VDD), 0.48% (VSS) (run S17; 1.23% and 1.29% in S15, before the strip's extra strap pair); ilm_expansion 0.51% and 0.54% (run S19); pilica_ilm 19.5%, 17.2% in the sign-off, whose analyzer draws each partition's current at its middle row, 12.35%, 9.34% with the current spread (`scripts/top_ir.py`, trial IR1), first pass (misses). The new top grid and bump array give 1.56% and 1.75% by the script on the placed first-pass top, not yet routed | 598a76e, run S17; 952f590, run S19; runs S5; trials IR1, IR7 |
-| SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8% (routed, EC10 and EC11); pilica_ilm 2.0% (first pass) | e2bdb63, run EC10; c5ef379, run EC11; 83241bd, run R4 |
+| SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8% (routed, EC10 and EC13); pilica_ilm 2.0% (first pass) | e2bdb63, run EC10; 1b2b312, run EC13; 83241bd, run R4 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
@@ -115,7 +120,7 @@ Open, in order of importance:
 
 - No level is signed off, and no clean `make signoff` has run to its end.
   The misses of the latest runs are listed in `signoff/pending`: the
-  slice's from S24, the expansion partition's from S21__EXP_RUN__, the
+  slice's from S24, the expansion partition's from S23, the
   top's from the first pass__TOP_PENDING__.
 - The top: __TOP_OPEN__
 - The top's H-tree: with the clock nets held to M6 and M7, the global
@@ -133,7 +138,10 @@ Open, in order of importance:
   than its hold step mends (EC12). The flow reads port paths 12.4 ps apart
   from sign-off at FF, since the budgets' reference register, the one
   nearest the mean clock, is chosen on each tool's own extraction.
-- The expansion partition: __EXP_OPEN__
+- The expansion partition: setup -2.8 ps at SS on 2 scan inputs (S23), or
+  hold -3.6 ps at FF on one (S21), as above; deriving the scan inputs'
+  func-mode budget from the top's scan wiring, or bringing the flow's
+  port reference to sign-off's, is next.
 - The post-route ECO is judged by setup, hold, slew and the router's
   violations, not by the clock pins; its hold step skips an endpoint whose
   setup slack cannot take a delay cell (FLW-0969).
