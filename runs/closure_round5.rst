@@ -248,7 +248,10 @@ crossing budget of 0.6 of the period and -33 ps) is narrower there than
 the flow's port offset of about 12 ps plus a delay cell's step, so the
 partition trades its last hold miss for a setup miss of the same size.
 Sign-off S25 (EC13 again, ``--record``) renews the partition's rows of
-``runs/signoff.csv``: __S25__.
+``runs/signoff.csv``: SIGNOFF OPEN, 26 checks pass, drc, lvs, routing,
+clocks (port skew 32.1 ps, clock-pin slew 56.8 ps at TT) and the drop
+(0.51%, 0.54%) among them; setup -2.8 ps at SS is the one open item
+(pending); hold +3.3 ps at FF; 66.09 mW on the workload at TT.
 
 .. figure:: ../doc/pictures/ilm_expansion_routed_ec13.png
 

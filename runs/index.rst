@@ -407,6 +407,8 @@ the ECO trial on R15's routed database.
                                                    hold buffers 8.94%, utilization 53.53%
    S23     ilm_expansion   1b2b312    sign-off     EC13: hold met; setup -2.8 ps (2 scan inputs behind the
                                                    ECO's BUFx2); stopped after slack, routing, lvs and IR
+   S25     ilm_expansion   55d4a41    sign-off     EC13 again with ``--record``: SIGNOFF OPEN, 26 pass; setup
+                                                   -2.8 ps (2 scan inputs, pending); hold +3.3 ps; recorded
    RT7     pilica_ilm      e3ef765    grt          RT6's tree, taps balanced again on the routed wires: spread
                                                    12.9 ps at SS, 39.0 ps at FF (RT6: 64.2, 63.4); setup
                                                    -138.1 ps, hold -5.7 ps after repair; not routed

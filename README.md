@@ -31,9 +31,10 @@ for hold), and both partitions came within 4 ps of sign-off (record
   is met (+4.0 ps at FF; -19.9 ps before). Only setup is open: -3.7 ps at
   SS on 2 header endpoints (`hdr_handle[19]` to `s2_handle[19]`), behind
   the flow's hold cells, which the ECO holds while it repairs setup.
-- `ilm_expansion` (ECO EC13 on run R21, commit 1b2b312, sign-off S23;
-  EC11 and S21 before it): hold is met and routing, lvs and the drop pass
-  (the 2 markers at the lane 1 binding macro are gone); setup misses by
+- `ilm_expansion` (ECO EC13 on run R21 at commit 1b2b312, sign-off S25
+  with `--record`, commit 55d4a41): SIGNOFF OPEN, 26 checks pass, drc,
+  lvs, routing, clocks and the drop (0.51%, 0.54%) among them, and hold is
+  met (the 2 markers at the lane 1 binding macro are gone); setup misses by
   2.8 ps at SS on 2 scan inputs behind the ECO's BUFx2 hold cells. EC11
   (commit c5ef379, S21: 26 checks pass, drc among them) had met setup
   (+2.0 ps) and missed hold by 3.6 ps at FF on one scan input: a scan
@@ -64,7 +65,7 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion each in the slice and the top | 1946cb0, run V1 |
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
-| Partition timing, extracted | met at SS and FF | slice: setup -3.7 ps (SS, 2 endpoints, miss), hold +4.0 ps (FF) (S17: -27.8 and -19.9 ps; first pass -300.0 and -211.4 ps); expansion: setup -2.8 ps (SS, 2 endpoints, miss), hold met (S21 on EC11: +2.0 ps and -3.6 ps at FF; S19: +1.6 and -16.7 ps) | b4b7437, run S24 (EC10 on R19); 1b2b312, run S23 (EC13 on R21); c5ef379, run S21 |
+| Partition timing, extracted | met at SS and FF | slice: setup -3.7 ps (SS, 2 endpoints, miss), hold +4.0 ps (FF) (S17: -27.8 and -19.9 ps; first pass -300.0 and -211.4 ps); expansion: setup -2.8 ps (SS, 2 endpoints, miss), hold met (S21 on EC11: +2.0 ps and -3.6 ps at FF; S19: +1.6 and -16.7 ps) | b4b7437, run S24 (EC10 on R19); 55d4a41, run S25 (EC13 on R21); c5ef379, run S21 |
 | Top timing on partition views | met at SS and FF | on the routed partition views: setup -111.6 ps, outputs -173.9 ps; hold -28.0 ps (SS), -43.5 ps (FF) (misses); on the tree-stage views (S5): setup -222.2 ps | 4fae07d, run S9 |
 | Flat timing across both levels | met at SS and FF, extracted parasitics | setup -300.0 ps (SS), +2.0 ps (FF); hold -193.2 ps (SS), -211.4 ps (FF) (misses; worst paths inside the slices) | 4fae07d, run FT3 (FT2 on the tree-stage top: FF setup +55.4 ps) |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 763.9 ps (SS) and 569.3 ps (FF); skew 282.7 ps (SS) and 264.8 ps (FF) (misses: the slices' s7 gated branch) | 4fae07d, run FT3 |
@@ -120,7 +121,7 @@ Open, in order of importance:
 
 - No level is signed off, and no clean `make signoff` has run to its end.
   The misses of the latest runs are listed in `signoff/pending`: the
-  slice's from S24, the expansion partition's from S23, the
+  slice's from S24, the expansion partition's from S25, the
   top's from the first pass__TOP_PENDING__.
 - The top: __TOP_OPEN__
 - The top's H-tree: with the clock nets held to M6 and M7, the global
@@ -156,7 +157,7 @@ Open, in order of importance:
   or the reversal falls in the chip's channel. F2 is measured (the east
   strip's cells take 60.9% of its row area) and not changed.
 - `runs/signoff.csv` holds the slice's figures of S24 and the expansion
-  partition's of S19 (`--record`); the top's rows are older.
+  partition's of S25 (`--record`); the top's rows are older.
 - The plan's mirrored-edge rule is listed as misstating the requirements,
   unchanged (the locked `cells` limits are the size check's planned
   ceiling and are not a misstatement).
