@@ -40,7 +40,16 @@ for hold), and both partitions came within 4 ps of sign-off (record
   (+2.0 ps) and missed hold by 3.6 ps at FF on one scan input: a scan
   input's window in the func mode is narrower than the flow's port offset
   of about 12 ps plus a delay cell's step.
-- `pilica_ilm`: __TOP_STATUS__
+- `pilica_ilm`: routed in detail for the first time on the new outline
+  (run RT6, commits cb242fe and 681151d, on the partitions' routed views of
+  R19 and R21): the global route left 231 overflow units, and the router
+  came down from 18,917 violations after its first pass to 40 after its
+  sixteenth (of twenty). Timing at global route after repair was setup
+  -137.9 ps and hold -9.2 ps (RT5 before the H-tree's branch drivers:
+  -158.5 and -105.5 ps). Its post-route ECO was not run in this round.
+  The routed figures, the tap report on the routed top and the top's
+  sign-off checks are in the records as they come (record
+  `runs/closure_round5.rst`, section 5).
 
 `.ci/run` passed 11 of 11 checks on a clean clone of commit ea45f28, with
 an empty HOME; the commits after it change only the records, the pending
@@ -70,10 +79,10 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Flat timing across both levels | met at SS and FF, extracted parasitics | setup -300.0 ps (SS), +2.0 ps (FF); hold -193.2 ps (SS), -211.4 ps (FF) (misses; worst paths inside the slices) | 4fae07d, run FT3 (FT2 on the tree-stage top: FF setup +55.4 ps) |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 763.9 ps (SS) and 569.3 ps (FF); skew 282.7 ps (SS) and 264.8 ps (FF) (misses: the slices' s7 gated branch) | 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
-| H-tree tap spread | 20 ps at SS and FF | first pass, routed: 17.5 ps (SS) and 15.9 ps (FF) over all 11 taps; new outline, tree stage with the taps balanced: 10.9 ps (SS) and 10.1 ps (FF) (25.7 and 21.7 ps before); not yet measured on a routed top | 5a7d4cc, run H3; 11287ff, trial TP2 |
+| H-tree tap spread | 20 ps at SS and FF | first pass, routed: 17.5 ps (SS) and 15.9 ps (FF) over all 11 taps; new outline with a driver for every branch: 8.3 ps (SS) and 15.6 ps (FF) at the tree stage, 64.2 and 63.4 ps on the global route's wires (branches detoured up to 4.2 times, miss); balanced again on those wires: 12.9 ps (SS) and 39.0 ps (FF) (miss); not yet measured on a routed top | 5a7d4cc, run H3; cb242fe and 681151d, trial RT6; e3ef765, trial RT7 |
 | Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC10, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC13); pilica_ilm 9.27% at the tree stage of the new outline (trial TP4; 9.22% routed in the first pass); whole block not yet measured on the new outline | e2bdb63, run EC10; 1b2b312, run EC13; 2cfd12f, trial TP4 |
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.73% routed (EC10; 53.47% in R19); ilm_expansion 53.53% routed (EC13; 53.57% in R21) | e2bdb63, run EC10; 1b2b312, run EC13 |
-| Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 2,984 overflowed edges in the south strip and at the channels' feet (R17), 143 without the descriptor station placement (trial TP5), 286 units on the tree-stage views (trial RT5) (misses) | 598a76e, run R19; 952f590, run R21; 44286c2, trial RT5; c9419f1, run R17; 8358d38, trial TP5 |
+| Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 231 overflow units on the routed views (RT6, miss; 286 in RT5, 2,984 overflowed edges in R17) | 598a76e, run R19; 952f590, run R21; 681151d, run RT6 |
 | Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.44% (VDD), 0.48% (VSS) (run S17; 1.23% and 1.29% in S15, before the strip's extra strap pair); ilm_expansion 0.51% and 0.54% (run S19); pilica_ilm 19.5%, 17.2% in the sign-off, whose analyzer draws each partition's current at its middle row, 12.35%, 9.34% with the current spread (`scripts/top_ir.py`, trial IR1), first pass (misses). The new top grid and bump array give 1.56% and 1.75% by the script on the placed first-pass top, not yet routed | 598a76e, run S17; 952f590, run S19; runs S5; trials IR1, IR7 |
 | SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8% (routed, EC10 and EC13); pilica_ilm 2.0% (first pass) | e2bdb63, run EC10; 1b2b312, run EC13; 83241bd, run R4 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
@@ -122,8 +131,14 @@ Open, in order of importance:
 - No level is signed off, and no clean `make signoff` has run to its end.
   The misses of the latest runs are listed in `signoff/pending`: the
   slice's from S24, the expansion partition's from S25, the
-  top's from the first pass__TOP_PENDING__.
-- The top: __TOP_OPEN__
+  top's from the first pass (run S9), not yet renewed on the new outline.
+- The top: setup at global route reads -137.9 ps after repair (RT6),
+  mostly the north station's lane registers behind the header inputs'
+  hold cells, which the tree stage put in on the estimated clock, where
+  the routed clock arrives up to 60 ps later at the north-west taps; its
+  routed sign-off, flat timing in both modes, the block's hold-buffer
+  share, the routed tap report and the top's drop on the new grid and
+  bumps wait for its route to end.
 - The top's H-tree: with the clock nets held to M6 and M7, the global
   router takes some H-tree branches up to 4.2 times their length round the
   channels' congestion (RT6: the north-west branch 259 um for 62 um), so
@@ -149,7 +164,8 @@ Open, in order of importance:
 - The top's static drop stays open with a 'tool:' reason: the sign-off's
   analyzer draws each partition's whole current where the partition's M5
   pins cross its middle row (specification, section 12.4), and
-  `scripts/top_ir.py` (`make check-top-ir`) stands in. __TOP_IR__
+  `scripts/top_ir.py` (`make check-top-ir`) stands in. It was not tried
+  again, since the top is not yet routed to its end on the new outline.
 - Review findings F6 for the expansion partition's binding macro edges
   (its markers are gone in EC11, not yet reviewed), F8 (slice contexts) and
   G2 (review, section 5) are open: the north pins of lanes 2 and 3 take
