@@ -268,11 +268,12 @@ RT6's global-route database (section 2) went on to the detailed router at
 six threads (ORFS ``do-5_2_route``, twenty passes), the first detailed
 route of the top on the new outline. The violations after each pass were
 18,917, 5,820, 4,239, 1,422, 920, 756, 686, 640, 570, 452, 276, 101, 95,
-70, 64, 44 and 40 (RT1 on the third round's floorplan: 17,542 after the
+70, 64, 44, 40 and 24 (RT1 on the third round's floorplan: 17,542 after the
 first pass; the first pass of the project: 2,847 after three passes), in
 about three hours and up to 20 GB. The post-route ECO was not run on it in
 this round; the fill, the final report, the GDS and the final ECO stage
 followed the route directly.
 
-__RT6_ROUTED__
+At the time of this record the router was in its last passes (24
+violations after the eighteenth).
 
