@@ -129,14 +129,17 @@ findings and what became of them are listed below.
          to spare                               the floorplan check allows 15%                       utilization of the rebuild
    F6    Pin access by straps and     moderate  Done for the slice. M5 pins keep clear of the        detailed route of runs R18 and R19 (14 and 0
          macro edges undefined                  straps counted from the core corner (the first       router violations); sign-off run S17 (routing
-                                                pass's script counted from the die corner and put    and drc pass); the expansion partition's
-                                                34 of the slice's 328 M5 pins within 0.05 um of a    binding macro edges are still open
-                                                strap). A strap pair 1 um from the adjacency
+                                                pass's script counted from the die corner and put    and drc pass); expansion partition: ECO runs
+                                                34 of the slice's 328 M5 pins within 0.05 um of a    EC11 and EC13 (router violations 4 to 0),
+                                                strap). A strap pair 1 um from the adjacency         sign-off S25 (routing and drc pass)
                                                 macros' east edge left 14 router violations
                                                 between the two (trial R18); at 2.5 um, the
                                                 middle of the rails' span, none (run R19). In
-                                                the expansion partition 2 markers stay at a
-                                                binding macro's pin edge (run S19)
+                                                the expansion partition the 2 markers at a
+                                                binding macro's pin edge (run S19) are mended
+                                                by the post-route ECO, which routes the nets
+                                                that the router's report names again; the pin
+                                                edge itself is unchanged
    F7    Slice clock pin inside the   minor     Done: the lookup pins leave the tracks within        ``flow/scripts/plan.tcl`` (lookup and result
          lookup pin span                        1.0 um of the slice's clock pin free, and the        heights); the routed top's violations at the
                                                 expansion partition places its lookup inputs and     clock pins are to be read from the top's route

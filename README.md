@@ -166,9 +166,10 @@ Open, in order of importance:
   pins cross its middle row (specification, section 12.4), and
   `scripts/top_ir.py` (`make check-top-ir`) stands in. It was not tried
   again, since the top is not yet routed to its end on the new outline.
-- Review findings F6 for the expansion partition's binding macro edges
-  (its markers are gone in EC11, not yet reviewed), F8 (slice contexts) and
-  G2 (review, section 5) are open: the north pins of lanes 2 and 3 take
+- Review finding F6 is done for the slice; in the expansion partition the
+  two markers at a binding macro's pin edge are mended by the post-route
+  ECO's reroute (EC11, EC13, S25), while the pin edge itself is unchanged.
+  F8 (slice contexts) and G2 (review, section 5) are open: the north pins of lanes 2 and 3 take
   their fields in the mirrored order, which the chip's parser must adopt
   or the reversal falls in the chip's channel. F2 is measured (the east
   strip's cells take 60.9% of its row area) and not changed.
