@@ -427,7 +427,16 @@ Each station is fed by a driver of its own that stands at its parent, so
 that every branch is one wire from one driver to one load: with a bar
 buffer driving its three branches on one net, the global route's
 topology of that net gave the taps 57 ps of spread where the tree stage's
-estimate had given 12 ps (records, closure fifth round, section 2).
+estimate had given 12 ps (records, closure fifth round, section 2). The
+router still takes some branches far round the channels' congestion (up
+to 4.2 times their length in trial RT6), so after the first global route
+the taps are balanced again (``ILM_GRT_CLOCK_BALANCE``): each tap's arrival
+on the routed wires less its arrival on the placement estimate is kept as
+an offset, feed buffers go ahead of the early taps as at the tree stage,
+and their nets are routed incrementally. In trial RT7 this brought the
+taps within 12.9 ps at SS and left 39.0 ps at FF, since the late taps are
+late by wire and the early ones were padded by buffers (records, closure
+fifth round, section 4).
 
 Three steps keep each local tree on its own side of the partitions
 (records, closure fourth round, section 7). Before the H-tree is built, a
