@@ -268,12 +268,15 @@ RT6's global-route database (section 2) went on to the detailed router at
 six threads (ORFS ``do-5_2_route``, twenty passes), the first detailed
 route of the top on the new outline. The violations after each pass were
 18,917, 5,820, 4,239, 1,422, 920, 756, 686, 640, 570, 452, 276, 101, 95,
-70, 64, 44, 40 and 24 (RT1 on the third round's floorplan: 17,542 after the
+70, 64, 44, 40, 24, 20 and 17 (RT1 on the third round's floorplan: 17,542 after the
 first pass; the first pass of the project: 2,847 after three passes), in
-about three hours and up to 20 GB. The post-route ECO was not run on it in
+3 hours 6 minutes and up to 22 GB. The 17 left (6 end-of-line keep-outs,
+5 shorts, 4 metal spacings and 2 end-of-line spacings on M2 to M4) lie in
+the north strip at x 28.9 to 39.7 um and 169.3 to 185.1 um, the columns
+where the global route's overflow stood. The post-route ECO was not run on it in
 this round; the fill, the final report, the GDS and the final ECO stage
 followed the route directly.
 
-At the time of this record the router was in its last passes (24
-violations after the eighteenth).
+The fill, the final report, the GDS and the tap report on the routed top
+were running at the time of this record.
 

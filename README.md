@@ -43,8 +43,8 @@ for hold), and both partitions came within 4 ps of sign-off (record
 - `pilica_ilm`: routed in detail for the first time on the new outline
   (run RT6, commits cb242fe and 681151d, on the partitions' routed views of
   R19 and R21): the global route left 231 overflow units, and the router
-  came down from 18,917 violations after its first pass to 24 after its
-  eighteenth (of twenty). Timing at global route after repair was setup
+  came down from 18,917 violations after its first pass to 17 after its
+  twentieth, all in the north strip where the global route overflowed. Timing at global route after repair was setup
   -137.9 ps and hold -9.2 ps (RT5 before the H-tree's branch drivers:
   -158.5 and -105.5 ps). Its post-route ECO was not run in this round.
   The routed figures, the tap report on the routed top and the top's
