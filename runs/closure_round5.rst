@@ -277,6 +277,57 @@ where the global route's overflow stood. The post-route ECO was not run on it in
 this round; the fill, the final report, the GDS and the final ECO stage
 followed the route directly.
 
-The fill, the final report, the GDS and the tap report on the routed top
-were running at the time of this record.
+The fill, the final report, the GDS, the final ECO stage and the tap
+report on the routed top (``make tap-report``) followed. The partitions'
+latest routed views (slice EC10, expansion partition EC13) then replaced
+R19's and R21's beside the top, its GDS was merged again with their
+layouts, and the sign-off command ran the checks below on the routed top
+(run S26, commit 681151d's database with the checkout at 3695031, ten
+threads, ``--only placement,grid,routing,lvs,parasitics,slack,clocks,
+electrical,ir,power``, so no sign-off; LVS in run S27 on the merged GDS).
+
+.. table:: Top, routed (RT6, sign-off checks S26)
+
+   ==========================  ==================================================
+   Item                        Figure
+   ==========================  ==================================================
+   router violations           17 (5 shorts), north strip (S9: 2,847)
+   setup, func SS              -141.0 ps, 226 of 11,671 endpoints,
+                               hdr0_stack[252] to u_north.lane0_stack[124]
+                               (S9: -111.6 ps)
+   output setup, func SS       -53.6 ps, 15 endpoints, lane 2 result stack
+                               to res2_stack (S9: -173.9 ps)
+   hold                        -12.0 ps at SS (1 endpoint), -30.2 ps at FF
+                               (262 endpoints, descriptor stage 3 to stage
+                               4) (S9: -28.0 and -43.5 ps)
+   slew                        420 pins over 320 ps at SS, up to 694.8 ps
+                               (S9: 595 pins, 721 ps)
+   port skew                   97.6 ps at SS (limit 44.4 ps), 343 of 3,499
+                               port registers (S9: 55.7 ps)
+   clock-pin slew, TT          37.7 ps (limit 60 ps)
+   static drop, sign-off       VDD 1.93%, VSS 1.12% (limit 1.5%; S5 on the
+                               first pass: 19.5% and 17.2%)
+   power, TT workload          31.58 mW (the top's own cells; the partitions
+                               as their views state)
+   tap spread, routed          70.4 ps at SS, 57.8 ps at FF (limit 20 ps);
+                               insertion to the partitions' registers 575.7 to
+                               643.0 ps at SS (limit 595 ps)
+   hold buffers                top 10.75% (3,731 cells, limit 10%); whole
+                               block 8.47% (104,890 standard cells and 28
+                               SRAM macros)
+   SLVT                        1.9%
+   ==========================  ==================================================
+
+The routed taps spread as on the global route (RT6: 64.2 ps): the north-west
+and centre-west branches are the detoured ones. The hold misses at FF are
+descriptor stage 3 to stage 4, whose registers hang on the south-west
+tree, the one with 146.5 ps of spread inside it at SS. Setup is the header
+inputs behind the tree stage's hold cells, as at global route. The drop is
+read by the sign-off's analyzer on the new grid and 35 bumps for the first
+time: VSS is within the top's 1.5% share and VDD 0.43 points over it, at a
+tree buffer of the south-west tap; the 'tool:' row stands, since the
+analyzer still draws each partition's current at its middle row.
+LVS on the GDS merged with EC10's and EC13's layouts (run S27, four
+threads) was still running when this record was written.
+
 

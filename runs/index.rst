@@ -412,6 +412,17 @@ the ECO trial on R15's routed database.
    RT7     pilica_ilm      e3ef765    grt          RT6's tree, taps balanced again on the routed wires: spread
                                                    12.9 ps at SS, 39.0 ps at FF (RT6: 64.2, 63.4); setup
                                                    -138.1 ps, hold -5.7 ps after repair; not routed
+   RT6     pilica_ilm      681151d    route, gds   the first detailed route on the new outline, six threads:
+                                                   18,917 violations after the first pass, 17 after the
+                                                   twentieth (5 shorts, north strip), 3 h 6 min; no ECO;
+                                                   routed taps 70.4 ps apart at SS, 57.8 ps at FF; hold
+                                                   buffers 10.75% (block 8.47%)
+   S26     pilica_ilm      3695031    checks       RT6 with the partitions' views of EC10 and EC13, ``--only``
+                                                   ten checks: setup -141.0 ps, hold -30.2 ps (FF), port skew
+                                                   97.6 ps, 420 slew pins, drop 1.93% (VDD) and 1.12% (VSS);
+                                                   placement, grid, parasitics, power pass; not a sign-off
+   S27     pilica_ilm      3695031    checks       lvs on RT6's GDS merged with EC10's and EC13's layouts:
+                                                   running when recorded
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs

@@ -42,14 +42,18 @@ for hold), and both partitions came within 4 ps of sign-off (record
   of about 12 ps plus a delay cell's step.
 - `pilica_ilm`: routed in detail for the first time on the new outline
   (run RT6, commits cb242fe and 681151d, on the partitions' routed views of
-  R19 and R21): the global route left 231 overflow units, and the router
-  came down from 18,917 violations after its first pass to 17 after its
-  twentieth, all in the north strip where the global route overflowed. Timing at global route after repair was setup
-  -137.9 ps and hold -9.2 ps (RT5 before the H-tree's branch drivers:
-  -158.5 and -105.5 ps). Its post-route ECO was not run in this round.
-  The routed figures, the tap report on the routed top and the top's
-  sign-off checks are in the records as they come (record
-  `runs/closure_round5.rst`, section 5).
+  R19 and R21), to GDS: the router came down from 18,917 violations after
+  its first pass to 17 after its twentieth, all in the north strip where
+  the global route overflowed (5 shorts). The sign-off command's checks on
+  it (run S26, not a full sign-off, with the partitions' latest views of
+  EC10 and EC13) read setup -141.0 ps and hold -30.2 ps at FF, port skew
+  97.6 ps, 420 slew pins, and, for the first time on the new grid and 35
+  bumps, a drop of 1.93% on VDD and 1.12% on VSS (first pass 19.5% and
+  17.2%). The routed taps spread over 70.4 ps at SS, since the global
+  router detours some H-tree branches round the channels' congestion. Its
+  post-route ECO was not run.
+  LVS on the merged GDS (run S27) was still running when this README was
+  written.
 
 `.ci/run` passed 11 of 11 checks on a clean clone of commit ea45f28, with
 an empty HOME; the commits after it change only the records, the pending
@@ -75,20 +79,20 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
 | Partition timing, extracted | met at SS and FF | slice: setup -3.7 ps (SS, 2 endpoints, miss), hold +4.0 ps (FF) (S17: -27.8 and -19.9 ps; first pass -300.0 and -211.4 ps); expansion: setup -2.8 ps (SS, 2 endpoints, miss), hold met (S21 on EC11: +2.0 ps and -3.6 ps at FF; S19: +1.6 and -16.7 ps) | b4b7437, run S24 (EC10 on R19); 55d4a41, run S25 (EC13 on R21); c5ef379, run S21 |
-| Top timing on partition views | met at SS and FF | on the routed partition views: setup -111.6 ps, outputs -173.9 ps; hold -28.0 ps (SS), -43.5 ps (FF) (misses); on the tree-stage views (S5): setup -222.2 ps | 4fae07d, run S9 |
+| Top timing on partition views | met at SS and FF | routed on the new outline: setup -141.0 ps (SS, 226 endpoints), outputs -53.6 ps; hold -12.0 ps (SS), -30.2 ps (FF, 262 endpoints) (misses; first pass S9: -111.6, -173.9, -28.0 and -43.5 ps) | 681151d, runs RT6, S26 |
 | Flat timing across both levels | met at SS and FF, extracted parasitics | setup -300.0 ps (SS), +2.0 ps (FF); hold -193.2 ps (SS), -211.4 ps (FF) (misses; worst paths inside the slices) | 4fae07d, run FT3 (FT2 on the tree-stage top: FF setup +55.4 ps) |
-| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 763.9 ps (SS) and 569.3 ps (FF); skew 282.7 ps (SS) and 264.8 ps (FF) (misses: the slices' s7 gated branch) | 4fae07d, run FT3 |
+| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | routed top (RT6): tap arrival plus the partitions' 360 ps, 575.7 to 643.0 ps at SS (miss); flat timing not yet run on the new outline; first pass, flat: insertion 763.9 ps, skew 282.7 ps (SS) | 681151d, run RT6; 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
-| H-tree tap spread | 20 ps at SS and FF | first pass, routed: 17.5 ps (SS) and 15.9 ps (FF) over all 11 taps; new outline with a driver for every branch: 8.3 ps (SS) and 15.6 ps (FF) at the tree stage, 64.2 and 63.4 ps on the global route's wires (branches detoured up to 4.2 times, miss); balanced again on those wires: 12.9 ps (SS) and 39.0 ps (FF) (miss); not yet measured on a routed top | 5a7d4cc, run H3; cb242fe and 681151d, trial RT6; e3ef765, trial RT7 |
-| Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC10, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC13); pilica_ilm 9.27% at the tree stage of the new outline (trial TP4; 9.22% routed in the first pass); whole block not yet measured on the new outline | e2bdb63, run EC10; 1b2b312, run EC13; 2cfd12f, trial TP4 |
+| H-tree tap spread | 20 ps at SS and FF | routed top of the new outline: 70.4 ps (SS), 57.8 ps (FF) (miss; first pass 17.5 and 15.9 ps); tree stage 8.3 and 15.6 ps; balanced again at global route (not routed): 12.9 and 39.0 ps | 681151d, run RT6 (`make tap-report`); 5a7d4cc, run H3; e3ef765, trial RT7 |
+| Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC10, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC13); pilica_ilm 10.75% routed (RT6, miss); whole block 8.47% (104,890 standard cells and 28 SRAM macros) | e2bdb63, run EC10; 1b2b312, run EC13; 681151d, run RT6 |
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.73% routed (EC10; 53.47% in R19); ilm_expansion 53.53% routed (EC13; 53.57% in R21) | e2bdb63, run EC10; 1b2b312, run EC13 |
 | Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 231 overflow units on the routed views (RT6, miss; 286 in RT5, 2,984 overflowed edges in R17) | 598a76e, run R19; 952f590, run R21; 681151d, run RT6 |
-| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.44% (VDD), 0.48% (VSS) (run S17; 1.23% and 1.29% in S15, before the strip's extra strap pair); ilm_expansion 0.51% and 0.54% (run S19); pilica_ilm 19.5%, 17.2% in the sign-off, whose analyzer draws each partition's current at its middle row, 12.35%, 9.34% with the current spread (`scripts/top_ir.py`, trial IR1), first pass (misses). The new top grid and bump array give 1.56% and 1.75% by the script on the placed first-pass top, not yet routed | 598a76e, run S17; 952f590, run S19; runs S5; trials IR1, IR7 |
-| SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8% (routed, EC10 and EC13); pilica_ilm 2.0% (first pass) | e2bdb63, run EC10; 1b2b312, run EC13; 83241bd, run R4 |
+| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.44% (VDD), 0.48% (VSS) (S24); ilm_expansion 0.51% and 0.54% (S25); pilica_ilm on the new grid and 35 bumps, routed: 1.93% (VDD, miss) and 1.12% (VSS) in the sign-off, whose analyzer draws each partition's current at its middle row ('tool:' row; first pass 19.5% and 17.2%); the stand-in `scripts/top_ir.py` stops on RT6 (the sign-off's top power no longer holds the partitions') | b4b7437, run S24; 55d4a41, run S25; 681151d, run S26 |
+| SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8%, pilica_ilm 1.9% (routed, EC10, EC13 and RT6) | e2bdb63, run EC10; 1b2b312, run EC13; 681151d, run RT6 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S17); expansion: GDS, drc and lvs clean, 1 M4 spacing and 1 M4 short marker at the lane 1 binding macro's pin edge (S19, miss); top, first pass: 2,847 router violations and 145 lvs shorts | 598a76e, run S17; 952f590, run S19; 4fae07d, runs R7, S9 |
+| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S24); expansion: GDS, drc and lvs clean, no router violation (S25); top, routed on the new outline: 17 router violations with 5 shorts in the north strip (RT6, miss), lvs with the partitions' layouts running (S27); drc not run on it | b4b7437, run S24; 55d4a41, run S25; 681151d, runs RT6, S26, S27 |
 
 ## What is closed and what is open
 
@@ -132,13 +136,15 @@ Open, in order of importance:
   The misses of the latest runs are listed in `signoff/pending`: the
   slice's from S24, the expansion partition's from S25, the
   top's from the first pass (run S9), not yet renewed on the new outline.
-- The top: setup at global route reads -137.9 ps after repair (RT6),
-  mostly the north station's lane registers behind the header inputs'
-  hold cells, which the tree stage put in on the estimated clock, where
-  the routed clock arrives up to 60 ps later at the north-west taps; its
-  routed sign-off, flat timing in both modes, the block's hold-buffer
-  share, the routed tap report and the top's drop on the new grid and
-  bumps wait for its route to end.
+- The top (RT6, S26): setup -141.0 ps at SS on the north station's lane
+  registers behind the header inputs' hold cells, which the tree stage put
+  in on the estimated clock, where the routed north-west taps arrive up to
+  70 ps after the others; hold -30.2 ps at FF from descriptor stage 3 to
+  stage 4 on the south-west tree (146.5 ps of spread inside it); port skew
+  97.6 ps; 420 slew pins on the crossing and result wires; 17 router
+  violations in the north strip; hold buffers 10.75% of its cells. Its
+  post-route ECO, drc, a full sign-off, flat timing in both modes and the
+  hand-off views on the new outline have not been run.
 - The top's H-tree: with the clock nets held to M6 and M7, the global
   router takes some H-tree branches up to 4.2 times their length round the
   channels' congestion (RT6: the north-west branch 259 um for 62 um), so
@@ -164,8 +170,11 @@ Open, in order of importance:
 - The top's static drop stays open with a 'tool:' reason: the sign-off's
   analyzer draws each partition's whole current where the partition's M5
   pins cross its middle row (specification, section 12.4), and
-  `scripts/top_ir.py` (`make check-top-ir`) stands in. It was not tried
-  again, since the top is not yet routed to its end on the new outline.
+  `scripts/top_ir.py` (`make check-top-ir`) stands in. Tried again on the
+  routed top of the new outline (S26), the sign-off reads 1.93% on VDD and
+  1.12% on VSS against the top's 1.5%; the stand-in stopped, since the
+  sign-off's power of the top no longer holds the partitions' power, so
+  that the top's own share came out negative. It stays open.
 - Review finding F6 is done for the slice; in the expansion partition the
   two markers at a binding macro's pin edge are mended by the post-route
   ECO's reroute (EC11, EC13, S25), while the pin edge itself is unchanged.
