@@ -327,6 +327,14 @@ read by the sign-off's analyzer on the new grid and 35 bumps for the first
 time: VSS is within the top's 1.5% share and VDD 0.43 points over it, at a
 tree buffer of the south-west tap; the 'tool:' row stands, since the
 analyzer still draws each partition's current at its middle row.
+
+.. figure:: ../doc/pictures/pilica_ilm_cells_rt6.png
+
+   Routed top, run RT6: cells, partitions, channels and strips
+
+.. figure:: ../doc/pictures/pilica_ilm_routed_rt6.png
+
+   Routed top, run RT6: wires and the grid up to M9
 LVS on the GDS merged with EC10's and EC13's layouts (run S27, four
 threads) was still running when this record was written.
 

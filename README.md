@@ -10,7 +10,7 @@ through in exactly four cycles. The block is built in ASAP7 from RTL to GDS as
 a top level (`pilica_ilm`) holding four lookup slices (`ilm_slice`) and one
 expansion partition (`ilm_expansion`).
 
-![Routed top level, first pass](doc/pictures/pilica_ilm_routed.png)
+![Routed top level of the new outline, run RT6: partitions, channels and strips](doc/pictures/pilica_ilm_cells_rt6.png)
 
 **Status: not signed off.** No level passes `signoff`, and no `make
 signoff` from a clean checkout has run to its end. The RTL, model and
