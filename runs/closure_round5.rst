@@ -336,6 +336,10 @@ analyzer still draws each partition's current at its middle row.
 
    Routed top, run RT6: wires and the grid up to M9
 LVS on the GDS merged with EC10's and EC13's layouts (run S27, four
-threads) was still running when this record was written.
+threads, ``--only lvs``) passed 6 of its 7 items, no open net among 27,408
+and every port labelled, and traced 8 shorts: the router's 5 in the north
+strip, two top wires into a partition's inside (``res2_stack[119]`` into
+``u_slice2``, ``desc_mid_data[203]`` into ``u_expansion``) and one more
+(first pass, S9: 145).
 
 

@@ -422,7 +422,8 @@ the ECO trial on R15's routed database.
                                                    97.6 ps, 420 slew pins, drop 1.93% (VDD) and 1.12% (VSS);
                                                    placement, grid, parasitics, power pass; not a sign-off
    S27     pilica_ilm      3695031    checks       lvs on RT6's GDS merged with EC10's and EC13's layouts:
-                                                   running when recorded
+                                                   no open; 8 shorts (the router's 5, two top wires into a
+                                                   partition's inside, one more); 6 of 7 items pass
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs

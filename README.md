@@ -52,8 +52,10 @@ for hold), and both partitions came within 4 ps of sign-off (record
   17.2%). The routed taps spread over 70.4 ps at SS, since the global
   router detours some H-tree branches round the channels' congestion. Its
   post-route ECO was not run.
-  LVS on the merged GDS (run S27) was still running when this README was
-  written.
+  LVS on the GDS merged with the partitions' layouts (run S27) traced no
+  open and 8 shorts: the router's 5, two top wires into the partitions
+  (res2_stack[119] into u_slice2, desc_mid_data[203] into u_expansion)
+  and one more (first pass: 145).
 
 `.ci/run` passed 11 of 11 checks on a clean clone of commit ea45f28, with
 an empty HOME; the commits after it change only the records, the pending
@@ -92,7 +94,7 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S24); expansion: GDS, drc and lvs clean, no router violation (S25); top, routed on the new outline: 17 router violations with 5 shorts in the north strip (RT6, miss), lvs with the partitions' layouts running (S27); drc not run on it | b4b7437, run S24; 55d4a41, run S25; 681151d, runs RT6, S26, S27 |
+| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S24); expansion: GDS, drc and lvs clean, no router violation (S25); top, routed on the new outline: 17 router violations with 5 shorts in the north strip (RT6, miss), lvs: no open, 8 shorts (S27; first pass 145); drc not run on it | b4b7437, run S24; 55d4a41, run S25; 681151d, runs RT6, S26, S27 |
 
 ## What is closed and what is open
 
