@@ -92,6 +92,7 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.44% (VDD), 0.48% (VSS) (S24); ilm_expansion 0.51% and 0.54% (S25); pilica_ilm on the new grid and 35 bumps, routed: 1.93% (VDD, miss) and 1.12% (VSS) in the sign-off, whose analyzer draws each partition's current at its middle row ('tool:' row; first pass 19.5% and 17.2%); the stand-in `scripts/top_ir.py` stops on RT6 (the sign-off's top power no longer holds the partitions') | b4b7437, run S24; 55d4a41, run S25; 681151d, run S26 |
 | SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8%, pilica_ilm 1.9% (routed, EC10, EC13 and RT6) | e2bdb63, run EC10; 1b2b312, run EC13; 681151d, run RT6 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
+| Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | block, placed: 104,890 standard cells (every slice counted, taps and fillers left out) and 28 SRAM macros; workload power at TT: ilm_slice 42.63 mW (S24), ilm_expansion 66.09 mW (S25), pilica_ilm 31.58 mW for its own cells with the partitions as their views state (S26, not a sign-off) | b4b7437, run S24; 55d4a41, run S25; 681151d, runs RT6, S26 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
 | DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S24); expansion: GDS, drc and lvs clean, no router violation (S25); top, routed on the new outline: 17 router violations with 5 shorts in the north strip (RT6, miss), lvs: no open, 8 shorts (S27; first pass 145); drc not run on it | b4b7437, run S24; 55d4a41, run S25; 681151d, runs RT6, S26, S27 |
