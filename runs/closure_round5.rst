@@ -343,3 +343,32 @@ strip, two top wires into a partition's inside (``res2_stack[119]`` into
 (first pass, S9: 145).
 
 
+6 Flat timing on the new outline (run FT4)
+==========================================
+
+The project's flat timing (``make flat-timing-slow flat-timing-fast``,
+``scripts/flat_timing.tcl``) ran on RT6's routed top with the routed
+netlists and extracted parasitics of the slice (EC10, four copies) and the
+expansion partition (EC13), in the func mode; the shift mode was not run.
+
+.. table:: Flat timing, func mode, runs FT3 and FT4
+
+   ==========================  ===========================  ===========================
+   Item                        FT3 (first pass, 4fae07d)    FT4 (RT6, EC10, EC13)
+   ==========================  ===========================  ===========================
+   setup, SS / FF              -300.0 / +2.0 ps             -143.4 ps (222 endpoints) /
+                                                            +73.5 ps
+   hold, SS / FF               -193.2 / -211.4 ps           -31.9 ps (5) / -30.2 ps (401)
+   clock skew, SS / FF         282.7 / 264.8 ps             169.1 / 139.4 ps (limit 100)
+   insertion, SS / FF          763.9 / 569.3 ps             712.2 / 470.1 ps (limit 595)
+   ==========================  ===========================  ===========================
+
+The check fails as it should on 7 drivers without parasitics (buffers
+that the top's final stage added or renamed after the extraction, and one
+in the expansion partition), besides the misses. Among the register
+arrivals at SS the top's own registers spread from 565.7 to 712.2 ps, slice
+0 (behind the detoured north-west branch) sits 64 ps later than the other
+slices, and the expansion partition's registers lie between: the skew
+across the hierarchy is the H-tree's detours and the top's south-west local
+tree.
+

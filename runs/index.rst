@@ -424,6 +424,9 @@ the ECO trial on R15's routed database.
    S27     pilica_ilm      3695031    checks       lvs on RT6's GDS merged with EC10's and EC13's layouts:
                                                    no open; 8 shorts (the router's 5, two top wires into a
                                                    partition's inside, one more); 6 of 7 items pass
+   FT4     all levels      3695031    flat timing  RT6 with EC10 and EC13, func mode: setup -143.4 ps (SS),
+                                                   +73.5 ps (FF); hold -31.9 and -30.2 ps; skew 169.1 ps,
+                                                   insertion 712.2 ps (SS); 7 drivers without parasitics
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs

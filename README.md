@@ -82,8 +82,8 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
 | Partition timing, extracted | met at SS and FF | slice: setup -3.7 ps (SS, 2 endpoints, miss), hold +4.0 ps (FF) (S17: -27.8 and -19.9 ps; first pass -300.0 and -211.4 ps); expansion: setup -2.8 ps (SS, 2 endpoints, miss), hold met (S21 on EC11: +2.0 ps and -3.6 ps at FF; S19: +1.6 and -16.7 ps) | b4b7437, run S24 (EC10 on R19); 55d4a41, run S25 (EC13 on R21); c5ef379, run S21 |
 | Top timing on partition views | met at SS and FF | routed on the new outline: setup -141.0 ps (SS, 226 endpoints), outputs -53.6 ps; hold -12.0 ps (SS), -30.2 ps (FF, 262 endpoints) (misses; first pass S9: -111.6, -173.9, -28.0 and -43.5 ps) | 681151d, runs RT6, S26 |
-| Flat timing across both levels | met at SS and FF, extracted parasitics | setup -300.0 ps (SS), +2.0 ps (FF); hold -193.2 ps (SS), -211.4 ps (FF) (misses; worst paths inside the slices) | 4fae07d, run FT3 (FT2 on the tree-stage top: FF setup +55.4 ps) |
-| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | routed top (RT6): tap arrival plus the partitions' 360 ps, 575.7 to 643.0 ps at SS (miss); flat timing not yet run on the new outline; first pass, flat: insertion 763.9 ps, skew 282.7 ps (SS) | 681151d, run RT6; 4fae07d, run FT3 |
+| Flat timing across both levels | met at SS and FF, extracted parasitics | new outline, func mode: setup -143.4 ps (SS), +73.5 ps (FF); hold -31.9 ps (SS), -30.2 ps (FF) (misses; 7 drivers without parasitics also fail the check); shift mode not run; first pass: setup -300.0 and +2.0 ps, hold -193.2 and -211.4 ps | 3695031, run FT4 (RT6, EC10, EC13); 4fae07d, run FT3 |
+| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed, new outline: insertion 712.2 ps (SS) and 470.1 ps (FF); skew 169.1 ps (SS) and 139.4 ps (FF) (misses: the H-tree's detoured branches and the top's south-west tree); first pass 763.9 and 282.7 ps (SS) | 3695031, run FT4; 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
 | H-tree tap spread | 20 ps at SS and FF | routed top of the new outline: 70.4 ps (SS), 57.8 ps (FF) (miss; first pass 17.5 and 15.9 ps); tree stage 8.3 and 15.6 ps; balanced again at global route (not routed): 12.9 and 39.0 ps | 681151d, run RT6 (`make tap-report`); 5a7d4cc, run H3; e3ef765, trial RT7 |
 | Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC10, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC13); pilica_ilm 10.75% routed (RT6, miss); whole block 8.47% (104,890 standard cells and 28 SRAM macros) | e2bdb63, run EC10; 1b2b312, run EC13; 681151d, run RT6 |
@@ -146,8 +146,10 @@ Open, in order of importance:
   stage 4 on the south-west tree (146.5 ps of spread inside it); port skew
   97.6 ps; 420 slew pins on the crossing and result wires; 17 router
   violations in the north strip; hold buffers 10.75% of its cells. Its
-  post-route ECO, drc, a full sign-off, flat timing in both modes and the
-  hand-off views on the new outline have not been run.
+  post-route ECO, drc, a full sign-off, flat timing in the shift mode
+  and the hand-off views on the new outline have not been run (flat
+  timing in the func mode, FT4: setup -143.4 ps, hold -31.9 ps at SS and
+  -30.2 ps at FF, skew 169.1 ps).
 - The top's H-tree: with the clock nets held to M6 and M7, the global
   router takes some H-tree branches up to 4.2 times their length round the
   channels' congestion (RT6: the north-west branch 259 um for 62 um), so
