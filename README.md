@@ -57,9 +57,9 @@ for hold), and both partitions came within 4 ps of sign-off (record
   (res2_stack[119] into u_slice2, desc_mid_data[203] into u_expansion)
   and one more (first pass: 145).
 
-`.ci/run` passed 11 of 11 checks on a clean clone of commit ea45f28, with
-an empty HOME; the commits after it change only the records, the pending
-rows, the pictures and this README.
+`.ci/run` passed 11 of 11 checks on a clean clone of commit 28c6a93, with
+an empty HOME; the commits after it change only the records and this
+README.
 
 ## Targets and measured results
 
