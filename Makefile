@@ -7,7 +7,7 @@ LEVELS  := ilm_slice ilm_expansion pilica_ilm
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all test cases cases-check bench signoff-function early ci signoff signoff-levels checks handoff top-gds $(addprefix signoff-run-,$(LEVELS))
+.PHONY: all test cases cases-check bench signoff-function early ci signoff signoff-levels checks handoff top-gds $(addprefix signoff-run-,$(LEVELS)) $(addprefix swap-,ilm_slice ilm_expansion)
 
 all: test
 
@@ -56,12 +56,19 @@ SIGNOFF_FLAGS   ?=
 
 signoff:
 	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) finish-ilm_slice finish-ilm_expansion
+	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) swap-ilm_slice swap-ilm_expansion
 	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) views-ilm_slice views-ilm_expansion
 	status=0; \
 	$(MAKE) -k -j3 SIGNOFF_CORES=2 signoff-run-ilm_slice signoff-run-ilm_expansion top-gds || status=1; \
 	$(MAKE) signoff-run-pilica_ilm || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# Threshold swaps on a partition's routed database, timed on the sign-off
+# command's own extraction of it (flow/scripts/eco_swap.tcl)
+$(addprefix swap-,ilm_slice ilm_expansion): swap-%:
+	$(SIGNOFF) run signoff/$*.toml --only parasitics --out build/signoff/$*_parasitics
+	$(MAKE) eco-swap-$* SWAP_PARASITICS=build/signoff/$*_parasitics/parasitics
 
 top-gds:
 	$(MAKE) NUM_CORES=$(TOP_CORES) finish-pilica_ilm

@@ -34,8 +34,11 @@ reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 # the floorplan step
 # ----------------------------------------------------------------------------
 
+# Corners and modes in which the threshold swaps are checked for hold
+SWAP_CHECKS = FF:func FF:shift TT:func TT:shift SS:func SS:shift
+
 define level_rules
-.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route final-eco clean)
+.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-swap final-eco clean)
 synth-$(1):
 	$$(call orfs,$(1)) $(call results,$(1))/1_2_yosys.v
 
@@ -103,6 +106,27 @@ eco-route-$(1):
 final-eco-$(1):
 	$$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/unique_net_names.tcl RUN_LOG_NAME_STEM=6_0_unique_names
 	$$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/connect_supplies.tcl RUN_LOG_NAME_STEM=6_0_connect_supplies
+	$$(call orfs,$(1)) do-6_report do-gds
+
+# Threshold swaps for the last setup misses on the filled database, timed
+# on a sign-off run's parasitics one corner and mode a session, as sign-off
+# times them (flow/scripts/eco_swap.tcl); then the final report and GDS
+# again. Swaps that a hold check drops are barred, and a second round
+# looks for others.
+
+eco-swap-$(1):
+	ILM_SWAP_STEP=clear $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_swap_clear
+	for round in 1 2; do \
+	  ILM_SWAP_STEP=propose ILM_SWAP_PARASITICS=$$(or $$(SWAP_PARASITICS),build/signoff/$(1)/parasitics) \
+	    $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_swap_propose_$$$$round || exit 1; \
+	  for check in $(SWAP_CHECKS); do \
+	    ILM_SWAP_STEP=check ILM_SWAP_CORNER=$$$${check%:*} ILM_SWAP_MODE=$$$${check#*:} ILM_SWAP_PARASITICS=$$(or $$(SWAP_PARASITICS),build/signoff/$(1)/parasitics) \
+	      $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_swap.tcl \
+	      RUN_LOG_NAME_STEM=6_0_swap_check_$$$${round}_$$$${check%:*}_$$$${check#*:} || exit 1; \
+	  done; \
+	done
+	ILM_SWAP_STEP=apply ILM_SWAP_PARASITICS=$$(or $$(SWAP_PARASITICS),build/signoff/$(1)/parasitics) \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_swap_apply
 	$$(call orfs,$(1)) do-6_report do-gds
 
 clean-$(1):

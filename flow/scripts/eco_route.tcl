@@ -28,19 +28,24 @@ if {$round == 1} {
 }
 set max_cells [expr {[info exists ::env(ILM_ECO_MAX_CELLS)] ? $::env(ILM_ECO_MAX_CELLS) : 400}]
 
+# Parasitics of the routed wires, extracted in a session of their own by
+# eco_extract.tcl, since the extractor rewrites the wires of the database
+# it reads. One set of rules serves both corners. They are read ahead of the
+# constraints, since the ports' budgets take their reference register from
+# the clock arrivals at the time the SDC is read. Read after it, the
+# reference is chosen on unextracted wires: in the slice of run EC10 that
+# gave read_slot[1], whose clock arrives 21.5 ps after that of sign-off's
+# binding_limit[7] at SS.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/[dict get {1 5_2_route_eco 2 5_2_route_eco_round1} $round].spef
+}
+
 # Constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(ILM_FLOW_SDC)
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
-}
-
-# Parasitics of the routed wires, extracted in a session of their own by
-# eco_extract.tcl, since the extractor rewrites the wires of the database
-# it reads. One set of rules serves both corners.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/[dict get {1 5_2_route_eco 2 5_2_route_eco_round1} $round].spef
 }
 
 # Worst setup and hold slack in ps and the pins over their slew limit
