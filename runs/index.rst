@@ -427,6 +427,16 @@ the ECO trial on R15's routed database.
    FT4     all levels      3695031    flat timing  RT6 with EC10 and EC13, func mode: setup -143.4 ps (SS),
                                                    +73.5 ps (FF); hold -31.9 and -30.2 ps; skew 169.1 ps,
                                                    insertion 712.2 ps (SS); 7 drivers without parasitics
+   EC14    ilm_slice       77e0314    eco          threshold swaps on EC10, on S24's extraction one corner and
+                                                   mode a session: 6 HB4xp67 from RVT to LVT, setup -3.7 to
+                                                   +2.1 ps at SS, hold unchanged (+4.0 ps at FF); no reroute
+   S28     ilm_slice       864c61e    sign-off     EC14 with ``--record``: SIGNOFF PASS, 27 pass; setup +2.1
+                                                   ps, hold +4.0 ps, drop 0.44% / 0.48%, 577 s at four threads
+   EC15    ilm_expansion   77e0314    eco          threshold swaps on EC13, on S25's extraction: 2 scan-port
+                                                   HB4xp67 from RVT to LVT, setup -2.8 to +2.4 ps, hold +3.3
+                                                   to +2.2 ps at FF; no reroute
+   S29     ilm_expansion   864c61e    sign-off     EC15 with ``--record``: SIGNOFF PASS, 27 pass; setup +2.4
+                                                   ps, hold +2.2 ps, drop 0.51% / 0.54%
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs
@@ -492,3 +502,6 @@ The runs that decided something have their own records:
   hold cells), the partitions' sign-off on it, the H-tree's branch drivers
   and its taps balanced at global route, and the top's first detailed
   route on the new outline.
+- closure_round6: the threshold swaps on sign-off's own timing, which
+  signed off both partitions, and the top's H-tree routed ahead of the
+  other nets.

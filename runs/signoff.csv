@@ -8,10 +8,10 @@ ilm_expansion,core_area_um2,17171.6
 ilm_expansion,die_area_um2,17323
 ilm_expansion,excepted_endpoints,0
 ilm_expansion,exceptions,2
-ilm_expansion,hold_slack_ns,0.003272
+ilm_expansion,hold_slack_ns,0.002238
 ilm_expansion,period_ns,0.888
 ilm_expansion,power_mw,66.0879
-ilm_expansion,setup_slack_ns,-0.002773
+ilm_expansion,setup_slack_ns,0.00239
 ilm_expansion,synth_cells,27514
 ilm_expansion,timed_endpoints,44380
 ilm_expansion,wire_length_um,269997
@@ -27,7 +27,7 @@ ilm_slice,exceptions,2
 ilm_slice,hold_slack_ns,0.003966
 ilm_slice,period_ns,0.888
 ilm_slice,power_mw,42.633
-ilm_slice,setup_slack_ns,-0.003718
+ilm_slice,setup_slack_ns,0.002085
 ilm_slice,synth_cells,8953
 ilm_slice,timed_endpoints,12714
 ilm_slice,wire_length_um,104509

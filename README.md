@@ -12,7 +12,10 @@ expansion partition (`ilm_expansion`).
 
 ![Routed top level of the new outline, run RT6: partitions, channels and strips](doc/pictures/pilica_ilm_cells_rt6.png)
 
-**Status: not signed off.** No level passes `signoff`, and no `make
+**Status: the partitions are signed off, the top is not.** `ilm_slice`
+and `ilm_expansion` each pass every check of `signoff` (SIGNOFF PASS, runs
+S28 and S29), on databases that this project's flow built, in worktrees of
+the build; the top `pilica_ilm` misses several targets, and no `make
 signoff` from a clean checkout has run to its end. The RTL, model and
 testbench are complete at full size, and the RTL is frozen at commit
 00c4d35 (specification, section 15), with one change since, named with its
@@ -20,26 +23,19 @@ reason in commit 69958d2. The first pass reached GDS at every level
 (record `runs/clean_rebuild.rst`), and the closure pass redesigned the
 slice floorplan from its data flow and moved the die to 218.322 x 260.82
 um (1:1.195) (records `runs/closure_rebuild.rst` and
-`runs/closure_round2.rst`). In the fifth round the post-route ECO was
-rebuilt (threshold swaps that keep every wire, and delay cells of its own
-for hold), and both partitions came within 4 ps of sign-off (record
-`runs/closure_round5.rst`):
+`runs/closure_round2.rst`). The fifth round rebuilt the post-route ECO
+(record `runs/closure_round5.rst`), and the sixth added threshold swaps
+timed on the sign-off command's own extraction (record
+`runs/closure_round6.rst`):
 
-- `ilm_slice` (ECO EC10 on run R19, sign-off S24 with `--record`, commit
-  b4b7437; the flow at commit e2bdb63): SIGNOFF OPEN, 26 checks pass, drc,
-  lvs, routing, clocks, slew and drop (0.44%, 0.48%) among them, and hold
-  is met (+4.0 ps at FF; -19.9 ps before). Only setup is open: -3.7 ps at
-  SS on 2 header endpoints (`hdr_handle[19]` to `s2_handle[19]`), behind
-  the flow's hold cells, which the ECO holds while it repairs setup.
-- `ilm_expansion` (ECO EC13 on run R21 at commit 1b2b312, sign-off S25
-  with `--record`, commit 55d4a41): SIGNOFF OPEN, 26 checks pass, drc,
-  lvs, routing, clocks and the drop (0.51%, 0.54%) among them, and hold is
-  met (the 2 markers at the lane 1 binding macro are gone); setup misses by
-  2.8 ps at SS on 2 scan inputs behind the ECO's BUFx2 hold cells. EC11
-  (commit c5ef379, S21: 26 checks pass, drc among them) had met setup
-  (+2.0 ps) and missed hold by 3.6 ps at FF on one scan input: a scan
-  input's window in the func mode is narrower than the flow's port offset
-  of about 12 ps plus a delay cell's step.
+- `ilm_slice` (ECO EC10 on run R19, swaps EC14, sign-off S28 with
+  `--record`, commit 864c61e): SIGNOFF PASS, 27 checks. Setup +2.1 ps at
+  SS, hold +4.0 ps at FF, drop 0.44% (VDD) and 0.48% (VSS), drc, lvs and
+  routing clean.
+- `ilm_expansion` (ECO EC13 on run R21, swaps EC15, sign-off S29 with
+  `--record`, commit 864c61e): SIGNOFF PASS, 27 checks. Setup +2.4 ps at
+  SS, hold +2.2 ps at FF, drop 0.51% and 0.54%, drc, lvs and routing
+  clean.
 - `pilica_ilm`: routed in detail for the first time on the new outline
   (run RT6, commits cb242fe and 681151d, on the partitions' routed views of
   R19 and R21), to GDS: the router came down from 18,917 violations after
@@ -80,22 +76,22 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion each in the slice and the top | 1946cb0, run V1 |
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
-| Partition timing, extracted | met at SS and FF | slice: setup -3.7 ps (SS, 2 endpoints, miss), hold +4.0 ps (FF) (S17: -27.8 and -19.9 ps; first pass -300.0 and -211.4 ps); expansion: setup -2.8 ps (SS, 2 endpoints, miss), hold met (S21 on EC11: +2.0 ps and -3.6 ps at FF; S19: +1.6 and -16.7 ps) | b4b7437, run S24 (EC10 on R19); 55d4a41, run S25 (EC13 on R21); c5ef379, run S21 |
+| Partition timing, extracted | met at SS and FF | slice: setup +2.1 ps (SS), hold +4.0 ps (FF) (S24 before the swaps: -3.7 ps and +4.0 ps; first pass -300.0 and -211.4 ps); expansion: setup +2.4 ps (SS), hold +2.2 ps (FF) (S25: -2.8 and +3.3 ps; S19: +1.6 and -16.7 ps) | 864c61e, runs S28 (EC14), S29 (EC15); b4b7437, run S24; 55d4a41, run S25 |
 | Top timing on partition views | met at SS and FF | routed on the new outline: setup -141.0 ps (SS, 226 endpoints), outputs -53.6 ps; hold -12.0 ps (SS), -30.2 ps (FF, 262 endpoints) (misses; first pass S9: -111.6, -173.9, -28.0 and -43.5 ps) | 681151d, runs RT6, S26 |
 | Flat timing across both levels | met at SS and FF, extracted parasitics | new outline, func mode: setup -143.4 ps (SS), +73.5 ps (FF); hold -31.9 ps (SS), -30.2 ps (FF) (misses; 7 drivers without parasitics also fail the check); shift mode not run; first pass: setup -300.0 and +2.0 ps, hold -193.2 and -211.4 ps | 3695031, run FT4 (RT6, EC10, EC13); 4fae07d, run FT3 |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed, new outline: insertion 712.2 ps (SS) and 470.1 ps (FF); skew 169.1 ps (SS) and 139.4 ps (FF) (misses: the H-tree's detoured branches and the top's south-west tree); first pass 763.9 and 282.7 ps (SS) | 3695031, run FT4; 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
 | H-tree tap spread | 20 ps at SS and FF | routed top of the new outline: 70.4 ps (SS), 57.8 ps (FF) (miss; first pass 17.5 and 15.9 ps); tree stage 8.3 and 15.6 ps; balanced again at global route (not routed): 12.9 and 39.0 ps | 681151d, run RT6 (`make tap-report`); 5a7d4cc, run H3; e3ef765, trial RT7 |
-| Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC10, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC13); pilica_ilm 10.75% routed (RT6, miss); whole block 8.47% (104,890 standard cells and 28 SRAM macros) | e2bdb63, run EC10; 1b2b312, run EC13; 681151d, run RT6 |
-| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.73% routed (EC10; 53.47% in R19); ilm_expansion 53.53% routed (EC13; 53.57% in R21) | e2bdb63, run EC10; 1b2b312, run EC13 |
+| Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC14, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC15); pilica_ilm 10.75% routed (RT6, miss); whole block 8.47% (104,890 standard cells and 28 SRAM macros) | 864c61e, runs EC14, EC15; 681151d, run RT6 |
+| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.73% routed (EC14; 53.47% in R19); ilm_expansion 53.53% routed (EC15; 53.57% in R21) | 864c61e, runs EC14, EC15 |
 | Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 231 overflow units on the routed views (RT6, miss; 286 in RT5, 2,984 overflowed edges in R17) | 598a76e, run R19; 952f590, run R21; 681151d, run RT6 |
-| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.44% (VDD), 0.48% (VSS) (S24); ilm_expansion 0.51% and 0.54% (S25); pilica_ilm on the new grid and 35 bumps, routed: 1.93% (VDD, miss) and 1.12% (VSS) in the sign-off, whose analyzer draws each partition's current at its middle row ('tool:' row; first pass 19.5% and 17.2%); the stand-in `scripts/top_ir.py` stops on RT6 (the sign-off's top power no longer holds the partitions') | b4b7437, run S24; 55d4a41, run S25; 681151d, run S26 |
-| SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8%, pilica_ilm 1.9% (routed, EC10, EC13 and RT6) | e2bdb63, run EC10; 1b2b312, run EC13; 681151d, run RT6 |
+| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.44% (VDD), 0.48% (VSS) (S28); ilm_expansion 0.51% and 0.54% (S29); pilica_ilm on the new grid and 35 bumps, routed: 1.93% (VDD, miss) and 1.12% (VSS) in the sign-off, whose analyzer draws each partition's current at its middle row ('tool:' row; first pass 19.5% and 17.2%); the stand-in `scripts/top_ir.py` stops on RT6 (the sign-off's top power no longer holds the partitions') | 864c61e, runs S28, S29; 681151d, run S26 |
+| SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8%, pilica_ilm 1.9% (routed, EC14, EC15 and RT6) | 864c61e, runs EC14, EC15; 681151d, run RT6 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
-| Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | block, placed: 104,890 standard cells (every slice counted, taps and fillers left out) and 28 SRAM macros; workload power at TT: ilm_slice 42.63 mW (S24), ilm_expansion 66.09 mW (S25), pilica_ilm 31.58 mW for its own cells with the partitions as their views state (S26, not a sign-off) | b4b7437, run S24; 55d4a41, run S25; 681151d, runs RT6, S26 |
+| Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | block, placed: 104,890 standard cells (every slice counted, taps and fillers left out) and 28 SRAM macros; workload power at TT: ilm_slice 42.63 mW (S28), ilm_expansion 66.09 mW (S29), pilica_ilm 31.58 mW for its own cells with the partitions as their views state (S26, not a sign-off) | 864c61e, runs S28, S29; 681151d, runs RT6, S26 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S24); expansion: GDS, drc and lvs clean, no router violation (S25); top, routed on the new outline: 17 router violations with 5 shorts in the north strip (RT6, miss), lvs: no open, 8 shorts (S27; first pass 145); drc not run on it | b4b7437, run S24; 55d4a41, run S25; 681151d, runs RT6, S26, S27 |
+| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S28); expansion: GDS, drc and lvs clean, no router violation (S29); top, routed on the new outline: 17 router violations with 5 shorts in the north strip (RT6, miss), lvs: no open, 8 shorts (S27; first pass 145); drc not run on it | 864c61e, runs S28, S29; 681151d, runs RT6, S26, S27 |
 
 ## What is closed and what is open
 
@@ -135,10 +131,10 @@ Closed:
 
 Open, in order of importance:
 
-- No level is signed off, and no clean `make signoff` has run to its end.
-  The misses of the latest runs are listed in `signoff/pending`: the
-  slice's from S24, the expansion partition's from S25, the
-  top's from the first pass (run S9), not yet renewed on the new outline.
+- The top is not signed off, and no clean `make signoff` has run to its
+  end, so the partitions' SIGNOFF PASS rests on runs in the build's
+  worktrees (S28, S29), not on one clean run. The top's misses are listed
+  in `signoff/pending`, renewed from S26 and S27 on the new outline.
 - The top (RT6, S26): setup -141.0 ps at SS on the north station's lane
   registers behind the header inputs' hold cells, which the tree stage put
   in on the estimated clock, where the routed north-west taps arrive up to
@@ -159,16 +155,12 @@ Open, in order of importance:
   wire and buffer delays scale apart, and every tap then arrives at about
   270 to 280 ps, so insertion reaches about 650 ps against 595 ps. Keeping
   the trunks on straight tracks is next.
-- The slice: setup -3.7 ps at SS on 2 header endpoints, whose paths hold
-  the flow's hold cells; the ECO holds them while it repairs setup, and
-  freeing those with more than 30 ps of hold slack broke hold on more paths
-  than its hold step mends (EC12). The flow reads port paths 12.4 ps apart
-  from sign-off at FF, since the budgets' reference register, the one
-  nearest the mean clock, is chosen on each tool's own extraction.
-- The expansion partition: setup -2.8 ps at SS on 2 scan inputs (S23), or
-  hold -3.6 ps at FF on one (S21), as above; deriving the scan inputs'
-  func-mode budget from the top's scan wiring, or bringing the flow's
-  port reference to sign-off's, is next.
+- The partitions' margins are small: setup +2.1 and +2.4 ps, hold +4.0
+  and +2.2 ps (S28, S29). Their last step is a threshold swap timed on the
+  sign-off command's own extraction (`make swap-LEVEL`), since the flow
+  chose the ports' reference register before its parasitics were read
+  (record, closure sixth round, section 1); the post-route ECO now reads
+  them first, and has not been run again since.
 - The post-route ECO is judged by setup, hold, slew and the router's
   violations, not by the clock pins; its hold step skips an endpoint whose
   setup slack cannot take a delay cell (FLW-0969).
@@ -182,13 +174,13 @@ Open, in order of importance:
   that the top's own share came out negative. It stays open.
 - Review finding F6 is done for the slice; in the expansion partition the
   two markers at a binding macro's pin edge are mended by the post-route
-  ECO's reroute (EC11, EC13, S25), while the pin edge itself is unchanged.
+  ECO's reroute (EC11, EC13, S25, S29), while the pin edge itself is unchanged.
   F8 (slice contexts) and G2 (review, section 5) are open: the north pins of lanes 2 and 3 take
   their fields in the mirrored order, which the chip's parser must adopt
   or the reversal falls in the chip's channel. F2 is measured (the east
   strip's cells take 60.9% of its row area) and not changed.
-- `runs/signoff.csv` holds the slice's figures of S24 and the expansion
-  partition's of S25 (`--record`); the top's rows are older.
+- `runs/signoff.csv` holds the slice's figures of S28 and the expansion
+  partition's of S29 (`--record`); the top's rows are older.
 - The plan's mirrored-edge rule is listed as misstating the requirements,
   unchanged (the locked `cells` limits are the size check's planned
   ceiling and are not a misstatement).
