@@ -137,6 +137,16 @@ if {[catch {
     set_propagated_clock [all_clocks]
   }
 
+  # A clock gate whose SE is held at 1 passes no rising edge in OpenSTA, so
+  # in the shift mode the gated flops would get no clock: with scan_en held
+  # at 1, run FT5 timed 779 of 25,943 flops. The case value goes on the scan
+  # flops' own SE pins instead, and the gates pass the clock.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  }
+
   # The top's SDC holds no fakeram, so the partitions' derate on their typical
   # view is applied here as the partition SDCs apply it
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]

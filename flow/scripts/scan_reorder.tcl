@@ -150,7 +150,9 @@ proc ::scan_reorder::run {chains} {
     }
 
     # Stitch again: the head net to the first SI, each QN to the next SI
+    set old_nets {}
     foreach inst $flops {
+      lappend old_nets [[$inst findITerm SI] getNet]
       [$inst findITerm SI] disconnect
     }
     set net $head_net
@@ -161,6 +163,38 @@ proc ::scan_reorder::run {chains} {
     if {[llength $order] != [llength $flops]} {
       utl::error FLW 987 "Chain $chain changed length"
     }
-    utl::info FLW 988 "Chain $chain: [llength $order] flops, late captures $before before, $after after"
+    set removed [remove_dead_buffers $old_nets]
+    utl::info FLW 988 "Chain $chain: [llength $order] flops, late captures $before before, $after after, $removed buffers left without a load removed"
   }
+}
+
+# A buffer that the placement's repair put on a scan hop keeps only its
+# driver once the SI pins are stitched past it, and its net has no wire to
+# extract (flat timing of run FT4: 7 drivers without parasitics). Such
+# buffers go, with any buffer ahead of them that then drives nothing.
+proc ::scan_reorder::remove_dead_buffers {nets} {
+  set removed 0
+  foreach net [lsort -unique $nets] {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads > 0 || $driver eq "" || [is_flop $driver] ||
+          [$driver findITerm A] eq "NULL" || [$driver findITerm B] ne "NULL"} {
+        break
+      }
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $input
+    }
+  }
+  return $removed
 }
