@@ -73,5 +73,9 @@ export ILM_GRT_REPAIR               = 1
 export ILM_GRT_TAP_REPORT           = 1
 # and the taps balanced again on those wires, before the repair
 export ILM_GRT_CLOCK_BALANCE        = 1
+# The H-tree is routed alone first and its tracks are held for it, since
+# the router took its branches up to 3.7 times their length round the
+# channels (flow/scripts/htree_route.tcl)
+export ILM_HTREE_FIRST              = 1
 export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_INCREMENTAL_REPAIR      = 1

@@ -11,7 +11,16 @@ load_design 4_cts.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
 
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set tree_first [expr {[info exists ::env(ILM_HTREE_FIRST)] && $::env(ILM_HTREE_FIRST)}]
+if {$tree_first} {
+  # The tree's clock layers are a setting of the session, not of the database
+  source $::env(FLOW_SCRIPTS)/htree.tcl
+  source $::env(FLOW_SCRIPTS)/htree_route.tcl
+  ::htree::assign_layers
+  ::htree_route::route $::env(REPORTS_DIR)/congestion.rpt
+} else {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -77,6 +86,19 @@ if {[info exists ::env(ILM_GRT_REPAIR)] && $::env(ILM_GRT_REPAIR)} {
   check_placement -verbose
   report_worst_slack -max
   report_worst_slack -min
+}
+
+# The incremental routes after the tree-first route saw an empty grid, so
+# every net is routed again, the tree first, on the repaired netlist
+if {$tree_first} {
+  ::htree_route::route $::env(REPORTS_DIR)/congestion_final.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  if {[info exists ::env(ILM_GRT_TAP_REPORT)] && $::env(ILM_GRT_TAP_REPORT)} {
+    ::htree::write_reports $::env(REPORTS_DIR)/htree_taps_grt_final.csv \
+      $::env(REPORTS_DIR)/htree_taps_grt_final.rpt $::plan::partition_latency [::htree::timing_summary]
+  }
 }
 
 write_guides $::env(RESULTS_DIR)/route.guide
