@@ -19,6 +19,9 @@ namespace eval ::htree_route {
   variable scratch [expr {[info exists ::env(OBJECTS_DIR)] ? $::env(OBJECTS_DIR) : [pwd]}]
 }
 
+# The H-tree's nets, and every other clock net that clocks no register: the
+# local trees' upper levels detour as well (flat timing FT5: the south
+# descriptor stage's first tree level took 149.7 ps at FF on 39.9 fF)
 proc ::htree_route::tree_nets {block} {
   set nets {}
   foreach inst [$block getInsts] {
@@ -29,6 +32,22 @@ proc ::htree_route::tree_nets {block} {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         lappend nets [$iterm getNet]
       }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set upper 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+          ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set upper 0
+        break
+      }
+    }
+    if {$upper} {
+      lappend nets $net
     }
   }
   return [lsort -unique $nets]
