@@ -438,6 +438,18 @@ taps within 12.9 ps at SS and left 39.0 ps at FF, since the late taps are
 late by wire and the early ones were padded by buffers (records, closure
 fifth round, section 4).
 
+The global route therefore takes the clock's upper levels first
+(``ILM_HTREE_FIRST``, ``flow/scripts/htree_route.tcl``): the H-tree's nets
+and every other clock net that clocks no register are routed alone on the
+empty grid, one track along each of their guides is blocked, the other
+nets are routed round those tracks, and the routes of both passes are read
+back into the router. On RT6's tree the branches then came within 1.10
+times their length and the taps within 18.6 ps at SS and 6.7 ps at FF
+before any balancing (records, closure sixth round, section 4). The
+router's grid holds no usage once routes are read back, so the
+incremental routes of the balance and the repairs see an empty chip; all
+nets are routed again in the same way once the repairs are done.
+
 Three steps keep each local tree on its own side of the partitions
 (records, closure fourth round, section 7). Before the H-tree is built, a
 clock gate whose registers lie nearer to more than one local tap gets a
@@ -588,7 +600,12 @@ its pins is the partition's own item (1.0%).
 
 The grid and bump array above were chosen with this script on the placed
 top of the first pass with the grid rebuilt (records, second-pass trials):
-1.56% on VDD and 1.75% on VSS. They have not yet been routed.
+1.56% on VDD and 1.75% on VSS. On the routed top of the new outline (RT6,
+with the partitions' powers of their sign-off runs) the script reads 1.69%
+and 2.08%, set by the top's own cells in the north strip and the west
+channel, where the analyzer itself puts the partitions' current at each
+partition's centre and reads 6.78% there (records, closure sixth round,
+section 2).
 
 13 Timing budgets
 =================
@@ -840,4 +857,17 @@ new and changed nets, so the ECO is checked on parasitics extracted
 afterwards. If setup or hold comes out worse by more than 2 ps, more pins
 miss their slew limit or the route keeps more violations than the
 router's, the router's database stays (records, closure fifth round,
-section 1).
+section 1). The ECO reads its parasitics before the constraints, since
+the ports' budgets take their reference register from the clock
+arrivals at the moment the constraints are read.
+
+A partition's last step is a threshold swap on its filled database
+(``flow/scripts/eco_swap.tcl``, ``make swap-LEVEL``), timed on the sign-off
+command's own extraction of that database, one corner and mode a session
+as sign-off times them. Each setup endpoint under 2 ps at SS gets the swap
+on its worst path that gains most, to the next faster flavour of the same
+footprint, until it reaches 2 ps. A swap stands only where the worst hold
+slack through the cell stays at 2 ps or more, or gets no worse, at SS, TT
+and FF in both modes; a second round looks for other swaps where one was
+dropped. No wire changes, so the final report and the GDS are written
+again and nothing is routed (records, closure sixth round, section 1).

@@ -78,3 +78,83 @@ layouts are those of EC10 and EC13 with other threshold flavours in eight
 cells, so the routed pictures of the fifth round stand. Sign-off runs S28
 and S29 were run at commit 864c61e in the worktrees of R19 and R21; no
 ``make signoff`` from a clean checkout has yet run the new step.
+
+2 The top's drop tried again (S30)
+==================================
+
+The sign-off command's drop of the top had stood as a 'tool:' row: the
+analyzer drew each partition's whole current at one point. In S26 it
+counted the partitions with no power at all (``power_mw`` 31.58 mW, the
+top's own cells), because the top read views that were not those of the
+partitions' runs, and the stand-in ``scripts/top_ir.py``, which takes the
+top's cells as the top's power less the partitions', stopped on a negative
+figure. S30 (``--only power,ir`` on RT6, commit 9b38197) read the views of
+the signed-off runs S28 and S29:
+
+.. code-block:: text
+
+   note: each ilm_slice counts with the 42.63 mW of its own run
+   note: each ilm_expansion counts with the 66.09 mW of its own run
+   fail drop/VDD: 6.7837 % (at most 1.5), 47.5 mV at u_expansion (109.434, 130.402)
+   fail drop/VSS: 6.1311 % (at most 1.5), 42.9 mV at u_expansion (109.242, 130.388)
+
+The worst point is the expansion partition's centre, where the analyzer
+puts its current, so the row keeps its 'tool:' reason. The stand-in ran
+again on S30's powers (``make check-top-ir``):
+
+.. code-block:: text
+
+   top_ir: power: slice 42.63 mW, expansion 66.09 mW, top cells 31.58 mW
+   top_ir: VDD: top cells alone agree with the analyzer within 0.230 mV (2088 CG steps)
+   top_ir: VDD: 1.69% (11.8 mV) against 1.5%: FAIL; top cells 11.8 mV at hold15609, partition pins 8.3 mV at u_slice3 Node_M5_162234_12954 (2005 CG steps)
+   top_ir: VSS: 2.08% (14.6 mV) against 1.5%: FAIL; top cells 14.6 mV at u_north.lane0_stack\[232\]$_DFF_P_, partition pins 9.9 mV at u_slice2 Node_M5_216426_244770 (2066 CG steps)
+
+This is a miss of the top's own grid: its cells in the north strip and
+the west channel, not the partitions' pins, set the drop. It stands in
+``signoff/pending`` under ``top_ir``.
+
+3 Flat timing in both modes (FT5)
+=================================
+
+FT5 ran the flat timing script (``make flat-timing``) on RT6 with the
+final netlists and parasitics of EC14 and EC15, at commit 9b38197, and the
+shift runs again at 7bd9882. Each run took about a minute and under 2 GB.
+
+.. table:: Flat timing, run FT5
+
+   ===============  =====================  =====================  ================  ==========
+   Mode, corner     Worst setup (ps)       Worst hold (ps)        Skew, insertion   No wire
+   ===============  =====================  =====================  ================  ==========
+   func, SS         -143.4 (220 endp.)     -31.9 (5 endp.)        169.1, 712.2      7 drivers
+   func, FF         +73.5                  -30.2 (401 endp.)      139.4, 470.1      7 drivers
+   shift, SS        +317.1                 -39.3 (8 endp.)        169.1, 712.2      7 drivers
+   shift, FF        +358.0                 -30.2 (544 endp.)      139.4, 470.1      7 drivers
+   ===============  =====================  =====================  ================  ==========
+
+Two faults were found on the way. The 7 drivers without parasitics are
+buffers that the placement's repair put on scan hops, which the scan
+re-ordering after the tree (``flow/scripts/scan_reorder.tcl``) stitched
+past, so that each kept only its own output and its net had no wire: 6 in
+the top and 1 in the expansion partition, with 7 more buffers ahead of
+them that drove only those. The re-ordering now removes such buffers
+(commit 7bd9882); the routed databases predate it. In the shift mode the
+script held ``scan_en`` at 1, and a clock gate whose SE is held at 1 passes
+no rising edge in OpenSTA, so the first shift runs timed 779 of 25,943
+flops (hold -24.5 ps at FF on 3 endpoints). The script now holds the scan
+flops' own SE pins instead, which gave the shift rows above.
+
+The worst hold at FF lies behind the south descriptor stage's tree:
+
+.. code-block:: text
+
+   Startpoint: u_south.u_desc_stage3.out_data[376]$_DFF_P_
+   Endpoint: u_south.u_desc_stage4.out_data[376]$_DFF_P_
+     2   67.6   11.1   17.4  313.8 ^ clkbuf_0_u_south.u_desc_stage4.data_clk/Y (BUFx24_ASAP7_75t_L)
+    11   39.9   31.4  149.7  463.5 ^ clkbuf_1_0__f_u_south.u_desc_stage4.data_clk/Y (BUFx24_ASAP7_75t_L)
+    17   15.5   12.4   30.4  493.8 ^ clkbuf_leaf_13_u_south.u_desc_stage4.data_clk/Y (BUFx24_ASAP7_75t_L)
+                17.5    4.3  498.1 ^ u_south.u_desc_stage4.out_data[376]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                             -30.2   slack (VIOLATED)
+
+A BUFx24 that takes 149.7 ps at FF into 39.9 fF drives a long detoured
+wire: the local trees' upper levels run on M6 and M7 with the H-tree and
+meet the same congestion (section 4).
