@@ -399,10 +399,12 @@ over its M5 pins, and 1.5% at the top, fed from the bumps (specification,
 section 12.3). The sign-off's analyzer overstates the top's drop at the
 partition pins, and the stand-in script, with each partition's current
 spread over its pins, gives the top's figure (specification, section
-12.4). On the new outline the partitions' drop has been measured by the
-sign-off: the slice 0.96% on VDD and 1.15% on VSS (run S12, VSS over its
-share at the east strip's rail ends), the expansion partition 0.48% and
-0.50% (run S11). The top has not been measured there. The first-pass
+12.4). On the new outline both partitions meet their share at sign-off:
+the slice 0.44% on VDD and 0.48% on VSS (run S28), the expansion partition
+0.51% and 0.54% (run S29). On the routed top (RT6) the stand-in script,
+with the partitions' powers of those runs, gives 1.69% on VDD and 2.08%
+on VSS, over the top's share, set by the top's own cells in the north
+strip and the west channel (run S30 for the powers). The first-pass
 figures are given below.
 
 .. table:: Static drop of the first pass
@@ -468,12 +470,28 @@ three netlists and SPEFs (the partition SPEF once for each instance with
 10 Misses that stand
 ====================
 
-The misses that stand at the release are listed below.
+The partitions pass every sign-off check (runs S28 and S29). The misses
+of the top that stand are listed below, from its routed run RT6; no release
+run has been made, and the table will be renewed from it.
 
 .. table:: Misses that stand
 
-   +----------------+--------------------+--------------+--------------+--------+
-   | Level          | Item               | Figure       | Limit        | Run    |
-   +================+====================+==============+==============+========+
-   | This table is filled from the sign-off runs of the release.                |
-   +----------------------------------------------------------------------------+
+   ============  ==============================  ====================  ==============  =========
+   Level         Item                            Figure                Limit           Run
+   ============  ==============================  ====================  ==============  =========
+   pilica_ilm    setup, func, SS                 -141.0 ps             0               S26
+   pilica_ilm    output setup, func, SS          -53.6 ps              0               S26
+   pilica_ilm    hold, FF                        -30.2 ps              0               S26
+   pilica_ilm    port skew, SS                   97.6 ps               44.4 ps         S26
+   pilica_ilm    slew                            420 pins, 694.8 ps    320 ps          S26
+   pilica_ilm    router violations, shorts       17, 5                 0               RT6
+   pilica_ilm    LVS shorts                      8                     0               S27
+   pilica_ilm    static drop (stand-in)          1.69% VDD, 2.08% VSS  1.5%            S30
+   pilica_ilm    hold buffers                    10.75%                10%             RT6
+   pilica_ilm    H-tree tap spread, SS / FF      70.4 / 57.8 ps        20 ps           RT6
+   block         skew across the hierarchy, SS   169.1 ps              100 ps          FT5
+   block         insertion delay, SS             712.2 ps              595 ps          FT5
+   block         flat hold, SS / FF              -31.9 / -30.2 ps      0               FT5
+   ============  ==============================  ====================  ==============  =========
+
+The top's DRC has not been run on RT6.
