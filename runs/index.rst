@@ -437,6 +437,14 @@ the ECO trial on R15's routed database.
                                                    to +2.2 ps at FF; no reroute
    S29     ilm_expansion   864c61e    sign-off     EC15 with ``--record``: SIGNOFF PASS, 27 pass; setup +2.4
                                                    ps, hold +2.2 ps, drop 0.51% / 0.54%
+   S30     pilica_ilm      9b38197    checks       RT6, ``--only power,ir``, with the views of S28 and S29: the
+                                                   partitions counted (268.2 mW in all), drop 6.78% / 6.13% at
+                                                   the expansion partition's centre ('tool:' row);
+                                                   ``top_ir.py`` on its powers: 1.69% / 2.08% (miss)
+   FT5     all levels      7bd9882    flat timing  RT6 with EC14 and EC15: func setup -143.4 ps (SS), hold
+                                                   -31.9 ps (SS) and -30.2 ps (FF); shift hold -39.3 and -30.2
+                                                   ps (SE pins held, not scan_en); skew 169.1 ps, insertion
+                                                   712.2 ps; 7 drivers without parasitics (dead scan buffers)
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs
