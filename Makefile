@@ -136,7 +136,7 @@ handoff: views-pilica_ilm
 	      $(call orfs,$$level) run RUN_SCRIPT=flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
 	  done; \
 	done
-	cd $(HANDOFF) && rm -f MANIFEST && for file in $$(ls | sort); do \
+	cd $(HANDOFF) && rm -f MANIFEST && for file in $$(ls | grep -vx MANIFEST | sort); do \
 	  printf '%s  %12d  %s\n' "$$(sha256sum $$file | cut -d' ' -f1)" "$$(stat -c %s $$file)" "$$file"; \
 	done > MANIFEST
 

@@ -445,6 +445,9 @@ the ECO trial on R15's routed database.
                                                    -31.9 ps (SS) and -30.2 ps (FF); shift hold -39.3 and -30.2
                                                    ps (SE pins held, not scan_en); skew 169.1 ps, insertion
                                                    712.2 ps; 7 drivers without parasitics (dead scan buffers)
+   HF1     all levels      46aad2b    handoff      ``make handoff`` on RT6, EC14 and EC15: 34 files and the
+                                                   manifest in 9 min at two threads; the top's GDS holds the
+                                                   partitions' layouts of EC10 and EC13 (RT6 was merged then)
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs
