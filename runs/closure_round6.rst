@@ -158,3 +158,76 @@ The worst hold at FF lies behind the south descriptor stage's tree:
 A BUFx24 that takes 149.7 ps at FF into 39.9 fF drives a long detoured
 wire: the local trees' upper levels run on M6 and M7 with the H-tree and
 meet the same congestion (section 4).
+
+4 The H-tree routed first (trials GT1 and GT2, run RT8)
+=======================================================
+
+In RT6 the global router took H-tree branches up to 3.7 times their
+length round the channels, which no balancing mends at both corners (RT7:
+12.9 ps at SS, 39.0 ps at FF). The router has no priority for a net, and
+it cannot mark a net that it does not know as changed (a net that was
+special at its last full route stops OpenROAD with a segmentation fault in
+``GlobalRouter::addDirtyNet``), so the tree cannot be routed first and the
+rest incrementally. Trials on RT6's tree database at four threads, one
+plain route (GT1, which reproduced RT6: overflow 231, 720,281 um) and the
+working sequence (GT2), gave these lengths, as the router reports them:
+
+.. table:: H-tree branch lengths at global route, um
+
+   ===================================  =======  =============  =============
+   Net                                  HPWL     plain, GT1     tree first, GT2
+   ===================================  =======  =============  =============
+   clknet_htree_branch_east             149.5    194.4          150.5
+   clknet_htree_branch_centre_west      85.1     251.9          86.1
+   clknet_htree_branch_centre_east      82.4     107.7          82.7
+   clknet_htree_branch_north_west       63.5     236.6          65.5
+   clknet_htree_branch_north_east       63.0     102.0          63.8
+   all 192 H-tree nets                  1,280    1,966          1,467
+   ===================================  =======  =============  =============
+
+GT2 routes the tree alone with every other net marked special, which the
+router skips and whose guides it keeps, blocks one track along each of the
+tree's guides with an obstruction one wire wide, routes the other nets with
+the tree marked special, then clears the obstructions and flags and reads
+the routes of both passes back with ``read_global_route_segments``. Its
+overflow was 221, and the taps spread over 18.6 ps at SS and 6.7 ps at FF
+before any balancing (GT1: 67.1 and 59.1 ps). Once the routes are read back
+the router's grid holds no usage, so the flow routes every net again the
+same way after its repairs (specification, section 11.2; commit
+66b97e4), and since FT5 showed the local trees' upper
+levels detouring as well, those nets go with the tree (commit e84adea).
+
+RT8 (commit e84adea) took RT6's placement, built the tree at eight threads
+on the partitions' views of EC14 and EC15, and ran the global route with
+its repairs.
+
+.. table:: Top at global route, RT6 and RT8
+
+   ==================================  =====================  =====================
+   Item                                RT6 (plain route)      RT8 (tree first)
+   ==================================  =====================  =====================
+   tree nets routed first              none                   351 (1,165 tracks held)
+   overflow, first route / final       231 / 231              17 / 11
+   tap spread before balancing, SS/FF  64.2 / 63.4 ps         26.1 / 10.5 ps
+   tap spread after balancing, SS/FF   not balanced           7.0 / 9.0 ps
+   tap spread, final route, SS/FF      (RT7: 12.9 / 39.0 ps)  7.0 / 9.1 ps
+   local trees' skew, SS               up to 146.5 ps (S26)   8.3 to 32.4 ps
+   hold before repair                  -86.8 ps               -18.2 ps
+   hold buffers added at global route  1                      319
+   setup / hold after repair           -137.9 / -9.2 ps       -93.5 / +3.1 ps
+   setup / hold, final route           n/a                    -139.5 / -1.2 ps
+   ==================================  =====================  =====================
+
+The tree stage itself was RT6's (2,464 hold buffers, taps 8.3 and 15.6
+ps apart at SS and FF), and the re-ordering removed 10 buffers left without
+a load. The global route stage took 23 minutes, where RT6's took about
+three hours: the repair's incremental routes see no congestion.
+
+The final route lost 46 ps of the repair's setup, since the repair timed
+its new buffers' nets on routes that ignored congestion. Its worst
+endpoints are the partitions' ``scan_en`` pins (-139.5 ps), which only the
+flow's own constraints time, as its tree must fit one period, then the
+result and descriptor outputs (``res2_handle[19]`` -121.5 ps,
+``desc_out_data[32]`` -110.2 ps) and the north station's lane registers
+(``u_north.g_lane[2].copy`` -70.9 ps), with about 160 pins over the slew
+limit. RT8 went on to detailed routing at twelve threads.

@@ -448,6 +448,17 @@ the ECO trial on R15's routed database.
    HF1     all levels      46aad2b    handoff      ``make handoff`` on RT6, EC14 and EC15: 34 files and the
                                                    manifest in 9 min at two threads; the top's GDS holds the
                                                    partitions' layouts of EC10 and EC13 (RT6 was merged then)
+   GT1     pilica_ilm      trial      grt          RT6's tree database, plain global route at four threads:
+                                                   RT6 reproduced (overflow 231), H-tree 1,966 um for 1,280
+                                                   um of HPWL, taps 67.1 / 59.1 ps apart (SS / FF)
+   GT2     pilica_ilm      trial      grt          the same, H-tree routed alone first with its tracks held:
+                                                   H-tree 1,467 um, every branch within 1.10 times its HPWL;
+                                                   overflow 221; taps 18.6 / 6.7 ps apart
+   RT8     pilica_ilm      e84adea    cts, grt     RT6's placement on the views of EC14 and EC15, the clock's
+                                                   upper levels routed first (351 nets): overflow 17, final
+                                                   11; taps 7.0 / 9.1 ps apart after balancing; local trees'
+                                                   skew at most 32.4 ps; setup -139.5 ps (partitions'
+                                                   scan_en, flow only; outputs -121.5 ps), hold -1.2 ps
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs
