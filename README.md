@@ -36,22 +36,21 @@ timed on the sign-off command's own extraction (record
   `--record`, commit 864c61e): SIGNOFF PASS, 27 checks. Setup +2.4 ps at
   SS, hold +2.2 ps at FF, drop 0.51% and 0.54%, drc, lvs and routing
   clean.
-- `pilica_ilm`: routed in detail for the first time on the new outline
-  (run RT6, commits cb242fe and 681151d, on the partitions' routed views of
-  R19 and R21), to GDS: the router came down from 18,917 violations after
-  its first pass to 17 after its twentieth, all in the north strip where
-  the global route overflowed (5 shorts). The sign-off command's checks on
-  it (run S26, not a full sign-off, with the partitions' latest views of
-  EC10 and EC13) read setup -141.0 ps and hold -30.2 ps at FF, port skew
-  97.6 ps, 420 slew pins, and, for the first time on the new grid and 35
-  bumps, a drop of 1.93% on VDD and 1.12% on VSS (first pass 19.5% and
-  17.2%). The routed taps spread over 70.4 ps at SS, since the global
-  router detours some H-tree branches round the channels' congestion. Its
-  post-route ECO was not run.
-  LVS on the GDS merged with the partitions' layouts (run S27) traced no
-  open and 8 shorts: the router's 5, two top wires into the partitions
-  (res2_stack[119] into u_slice2, desc_mid_data[203] into u_expansion)
-  and one more (first pass: 145).
+- `pilica_ilm`: its best routed database is still RT6 (commits cb242fe
+  and 681151d), on the partitions' routed views of R19 and R21: 17 router
+  violations after twenty passes (5 shorts in the north strip). The
+  sign-off command's checks on it (runs S26, S27, S30, not a full
+  sign-off) read setup -141.0 ps at SS, hold -30.2 ps at FF, port skew
+  97.6 ps, 420 slew pins and 8 LVS shorts, and the routed taps spread over
+  70.4 ps at SS, since the global router detoured H-tree branches round the
+  channels' congestion. The global route now takes the clock's upper levels
+  first and holds their tracks (run RT8, commit e84adea, to global route on
+  the views of EC14 and EC15): overflow 231 to 11, the taps within 7.0 ps
+  at SS and 9.1 ps at FF, and the local trees' skew at most 32.4 ps
+  (S26: 146.5 ps); setup -139.5 ps and hold -1.2 ps there. RT8's detailed
+  route had not ended when these figures were written.
+  The top's drop stands at 1.69% (VDD) and 2.08% (VSS) by the stand-in
+  script against its 1.5%, set by the top's own cells (run S30).
 
 `.ci/run` passed 11 of 11 checks on a clean clone of commit 28c6a93, with
 an empty HOME; the commits after it change only the records and this
@@ -78,14 +77,14 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
 | Partition timing, extracted | met at SS and FF | slice: setup +2.1 ps (SS), hold +4.0 ps (FF) (S24 before the swaps: -3.7 ps and +4.0 ps; first pass -300.0 and -211.4 ps); expansion: setup +2.4 ps (SS), hold +2.2 ps (FF) (S25: -2.8 and +3.3 ps; S19: +1.6 and -16.7 ps) | 864c61e, runs S28 (EC14), S29 (EC15); b4b7437, run S24; 55d4a41, run S25 |
 | Top timing on partition views | met at SS and FF | routed on the new outline: setup -141.0 ps (SS, 226 endpoints), outputs -53.6 ps; hold -12.0 ps (SS), -30.2 ps (FF, 262 endpoints) (misses; first pass S9: -111.6, -173.9, -28.0 and -43.5 ps) | 681151d, runs RT6, S26 |
-| Flat timing across both levels | met at SS and FF, extracted parasitics | new outline, func mode: setup -143.4 ps (SS), +73.5 ps (FF); hold -31.9 ps (SS), -30.2 ps (FF) (misses; 7 drivers without parasitics also fail the check); shift mode not run; first pass: setup -300.0 and +2.0 ps, hold -193.2 and -211.4 ps | 3695031, run FT4 (RT6, EC10, EC13); 4fae07d, run FT3 |
-| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed, new outline: insertion 712.2 ps (SS) and 470.1 ps (FF); skew 169.1 ps (SS) and 139.4 ps (FF) (misses: the H-tree's detoured branches and the top's south-west tree); first pass 763.9 and 282.7 ps (SS) | 3695031, run FT4; 4fae07d, run FT3 |
+| Flat timing across both levels | met at SS and FF, extracted parasitics | new outline, func mode: setup -143.4 ps (SS), +73.5 ps (FF); hold -31.9 ps (SS), -30.2 ps (FF); shift mode: hold -39.3 ps (SS), -30.2 ps (FF) (misses; 7 drivers without parasitics, buffers that the scan re-ordering left without a load, also fail the check); first pass: setup -300.0 and +2.0 ps, hold -193.2 and -211.4 ps | 7bd9882, run FT5 (RT6, EC14, EC15); 4fae07d, run FT3 |
+| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed, new outline: insertion 712.2 ps (SS) and 470.1 ps (FF); skew 169.1 ps (SS) and 139.4 ps (FF) (misses: the H-tree's detoured branches and the top's south-west tree); first pass 763.9 and 282.7 ps (SS) | 7bd9882, run FT5; 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
-| H-tree tap spread | 20 ps at SS and FF | routed top of the new outline: 70.4 ps (SS), 57.8 ps (FF) (miss; first pass 17.5 and 15.9 ps); tree stage 8.3 and 15.6 ps; balanced again at global route (not routed): 12.9 and 39.0 ps | 681151d, run RT6 (`make tap-report`); 5a7d4cc, run H3; e3ef765, trial RT7 |
+| H-tree tap spread | 20 ps at SS and FF | routed top of the new outline: 70.4 ps (SS), 57.8 ps (FF) (miss; first pass 17.5 and 15.9 ps); with the clock routed first, at global route: 7.0 and 9.1 ps (RT8, not yet routed in detail); RT7 balanced on the plain route: 12.9 and 39.0 ps | 681151d, run RT6 (`make tap-report`); e84adea, run RT8; e3ef765, trial RT7 |
 | Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC14, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC15); pilica_ilm 10.75% routed (RT6, miss); whole block 8.47% (104,890 standard cells and 28 SRAM macros) | 864c61e, runs EC14, EC15; 681151d, run RT6 |
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.73% routed (EC14; 53.47% in R19); ilm_expansion 53.53% routed (EC15; 53.57% in R21) | 864c61e, runs EC14, EC15 |
 | Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 231 overflow units on the routed views (RT6, miss; 286 in RT5, 2,984 overflowed edges in R17) | 598a76e, run R19; 952f590, run R21; 681151d, run RT6 |
-| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.44% (VDD), 0.48% (VSS) (S28); ilm_expansion 0.51% and 0.54% (S29); pilica_ilm on the new grid and 35 bumps, routed: 1.93% (VDD, miss) and 1.12% (VSS) in the sign-off, whose analyzer draws each partition's current at its middle row ('tool:' row; first pass 19.5% and 17.2%); the stand-in `scripts/top_ir.py` stops on RT6 (the sign-off's top power no longer holds the partitions') | 864c61e, runs S28, S29; 681151d, run S26 |
+| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.44% (VDD), 0.48% (VSS) (S28); ilm_expansion 0.51% and 0.54% (S29); pilica_ilm on the new grid and 35 bumps, routed: 1.69% (VDD) and 2.08% (VSS) by the stand-in `scripts/top_ir.py` (miss, the top's own cells); the sign-off's analyzer, which draws each partition's whole current at its centre, reads 6.78% and 6.13% ('tool:' row; first pass 19.5% and 17.2%) | 864c61e, runs S28, S29; 9b38197, run S30 on RT6 |
 | SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8%, pilica_ilm 1.9% (routed, EC14, EC15 and RT6) | 864c61e, runs EC14, EC15; 681151d, run RT6 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
 | Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | block, placed: 104,890 standard cells (every slice counted, taps and fillers left out) and 28 SRAM macros; workload power at TT: ilm_slice 42.63 mW (S28), ilm_expansion 66.09 mW (S29), pilica_ilm 31.58 mW for its own cells with the partitions as their views state (S26, not a sign-off) | 864c61e, runs S28, S29; 681151d, runs RT6, S26 |
@@ -142,19 +141,17 @@ Open, in order of importance:
   stage 4 on the south-west tree (146.5 ps of spread inside it); port skew
   97.6 ps; 420 slew pins on the crossing and result wires; 17 router
   violations in the north strip; hold buffers 10.75% of its cells. Its
-  post-route ECO, drc, a full sign-off, flat timing in the shift mode
-  and the hand-off views on the new outline have not been run (flat
-  timing in the func mode, FT4: setup -143.4 ps, hold -31.9 ps at SS and
-  -30.2 ps at FF, skew 169.1 ps).
-- The top's H-tree: with the clock nets held to M6 and M7, the global
-  router takes some H-tree branches up to 4.2 times their length round the
-  channels' congestion (RT6: the north-west branch 259 um for 62 um), so
-  the taps that the tree stage balances within 8.3 ps spread over 64.2 ps
-  on the routed wires. Balancing them again on those wires (RT7, commit
-  e3ef765) brings them within 12.9 ps at SS but leaves 39.0 ps at FF, where
-  wire and buffer delays scale apart, and every tap then arrives at about
-  270 to 280 ps, so insertion reaches about 650 ps against 595 ps. Keeping
-  the trunks on straight tracks is next.
+  post-route ECO, drc and a full sign-off have not been run. Flat timing
+  (FT5) reads setup -143.4 ps, hold -31.9 ps at SS and -30.2 ps at FF in
+  the func mode and -39.3 and -30.2 ps in the shift mode, skew 169.1 ps.
+  The hand-off ran on it (HF1), with the partitions' views of EC14 and
+  EC15, but its GDS holds the partitions' layouts of EC10 and EC13.
+- The top's clock: the tree-first global route (RT8) brings the taps within
+  7.0 and 9.1 ps and the overflow down to 11 at global route; RT8's setup
+  there is -139.5 ps on the partitions' `scan_en` pins (a flow-only
+  constraint), then -121.5 ps on the result outputs and -70.9 ps on the
+  north station's lane registers, with about 160 slew pins. Its detailed
+  route, ECO and sign-off are next.
 - The partitions' margins are small: setup +2.1 and +2.4 ps, hold +4.0
   and +2.2 ps (S28, S29). Their last step is a threshold swap timed on the
   sign-off command's own extraction (`make swap-LEVEL`), since the flow
@@ -165,13 +162,14 @@ Open, in order of importance:
   violations, not by the clock pins; its hold step skips an endpoint whose
   setup slack cannot take a delay cell (FLW-0969).
 - The top's static drop stays open with a 'tool:' reason: the sign-off's
-  analyzer draws each partition's whole current where the partition's M5
-  pins cross its middle row (specification, section 12.4), and
-  `scripts/top_ir.py` (`make check-top-ir`) stands in. Tried again on the
-  routed top of the new outline (S26), the sign-off reads 1.93% on VDD and
-  1.12% on VSS against the top's 1.5%; the stand-in stopped, since the
-  sign-off's power of the top no longer holds the partitions' power, so
-  that the top's own share came out negative. It stays open.
+  analyzer draws each partition's whole current at one point in the
+  partition's middle (specification, section 12.4), and
+  `scripts/top_ir.py` (`make check-top-ir`) stands in. Tried again on RT6
+  with the views of the partitions' signed-off runs (S30), the analyzer
+  reads 6.78% (VDD) at the expansion partition's centre; with the views of
+  older runs (S26) it had counted the partitions with no power. The
+  stand-in reads 1.69% and 2.08% on S30's powers, a miss of the top's own
+  grid in the north strip and the west channel.
 - Review finding F6 is done for the slice; in the expansion partition the
   two markers at a binding macro's pin edge are mended by the post-route
   ECO's reroute (EC11, EC13, S25, S29), while the pin edge itself is unchanged.
