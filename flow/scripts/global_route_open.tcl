@@ -63,7 +63,7 @@ if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
 # A level with repair at global route (ILM_GRT_REPAIR=1) takes the stock
 # step's repair on the global route's parasitics: design rules, then setup
 # and hold, each followed by legal placement and an incremental route
-if {[info exists ::env(ILM_GRT_REPAIR)] && $::env(ILM_GRT_REPAIR)} {
+proc repair_at_global_route {incremental suffix} {
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -73,7 +73,7 @@ if {[info exists ::env(ILM_GRT_REPAIR)] && $::env(ILM_GRT_REPAIR)} {
   repair_design_helper
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental {*}$incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  global_route -end_incremental {*}$incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design$suffix.rpt
   estimate_parasitics -global_routing
   # Delay cells for hold only: free for the design rules, repair_design
   # takes HB1xp67 as a wire buffer (slice ECO on run R19: 378 ps of slew)
@@ -81,20 +81,31 @@ if {[info exists ::env(ILM_GRT_REPAIR)] && $::env(ILM_GRT_REPAIR)} {
   repair_timing_helper
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental {*}$incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  global_route -end_incremental {*}$incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing$suffix.rpt
   estimate_parasitics -global_routing
   check_placement -verbose
   report_worst_slack -max
   report_worst_slack -min
 }
+set repair [expr {[info exists ::env(ILM_GRT_REPAIR)] && $::env(ILM_GRT_REPAIR)}]
+if {$repair} {
+  repair_at_global_route $incremental ""
+}
 
 # The incremental routes after the tree-first route saw an empty grid, so
-# every net is routed again, the tree first, on the repaired netlist
+# every net is routed again, the tree first, on the repaired netlist. The
+# new routes undo part of the repair (RT8: setup -93.5 to -139.5 ps, and
+# INVx1 _11757_ at 533.6 ps of slew on the result output res2_handle[19]),
+# so the repair runs once more, and only its new nets keep routes that
+# took no account of the congestion.
 if {$tree_first} {
   ::htree_route::route $::env(REPORTS_DIR)/congestion_final.rpt
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
+  if {$repair} {
+    repair_at_global_route $incremental _final
+  }
   if {[info exists ::env(ILM_GRT_TAP_REPORT)] && $::env(ILM_GRT_TAP_REPORT)} {
     ::htree::write_reports $::env(REPORTS_DIR)/htree_taps_grt_final.csv \
       $::env(REPORTS_DIR)/htree_taps_grt_final.rpt $::plan::partition_latency [::htree::timing_summary]
