@@ -459,6 +459,10 @@ the ECO trial on R15's routed database.
                                                    11; taps 7.0 / 9.1 ps apart after balancing; local trees'
                                                    skew at most 32.4 ps; setup -139.5 ps (partitions'
                                                    scan_en, flow only; outputs -121.5 ps), hold -1.2 ps
+   RT9     pilica_ilm      13b5e20    grt          RT8's tree, the repair run again after the final route: 112
+                                                   slew pins mended (184 buffers), 52 hold buffers; setup -92.1
+                                                   ps (TNS -5,483 ps; RT8 -10,204), hold +4.7 (SS) and +0.1
+                                                   ps (FF); taps 7.0 / 9.1 ps apart
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs
