@@ -231,3 +231,40 @@ result and descriptor outputs (``res2_handle[19]`` -121.5 ps,
 ``desc_out_data[32]`` -110.2 ps) and the north station's lane registers
 (``u_north.g_lane[2].copy`` -70.9 ps), with about 160 pins over the slew
 limit. RT8 went on to detailed routing at twelve threads.
+
+5 The repair run again after the final route (RT9)
+==================================================
+
+RT8's final route undid part of its repair, since the repair had timed its
+new buffers' nets on routes that ignored the congestion: setup went from
+-93.5 to -139.5 ps, and about 160 pins came out over the slew limit, such
+as an INVx1 at 533.6 ps of slew on the result output ``res2_handle[19]``:
+
+.. code-block:: text
+
+     2    1.8   34.9   66.7  680.9 v u_south.g_lane[2].handle[19]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     1   33.4  533.6  208.5  889.4 ^ _11757_/Y (INVx1_ASAP7_75t_R)
+     1   34.5   93.6  141.3 1030.8 ^ place9020/Y (BUFx6f_ASAP7_75t_L)
+     1   12.2   28.1  120.9 1151.7 ^ wire3908/Y (BUFx16f_ASAP7_75t_R)
+                             -121.5   slack (VIOLATED)
+
+The repair now runs once more after the final route (commit 13b5e20), and
+only its own new nets keep routes that took no account of the congestion.
+RT9 ran the global route stage again on RT8's tree database at four
+threads:
+
+.. table:: Top at global route, RT8 and RT9
+
+   ==================================  =====================  =====================
+   Item                                RT8                    RT9
+   ==================================  =====================  =====================
+   setup WNS / TNS, SS                 -139.5 / -10,204 ps    -92.1 / -5,483 ps
+   hold, SS / FF                       -1.2 ps (worst)        +4.7 / +0.1 ps
+   slew pins repaired after the        none                   112 (184 buffers)
+   final route
+   hold buffers of the second repair   none                   52
+   tap spread, SS / FF                 7.0 / 9.1 ps           7.0 / 9.1 ps
+   ==================================  =====================  =====================
+
+The worst setup endpoints are still the partitions' ``scan_en`` pins, which
+only the flow's constraints time.
