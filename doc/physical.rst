@@ -447,8 +447,11 @@ back into the router. On RT6's tree the branches then came within 1.10
 times their length and the taps within 18.6 ps at SS and 6.7 ps at FF
 before any balancing (records, closure sixth round, section 4). The
 router's grid holds no usage once routes are read back, so the
-incremental routes of the balance and the repairs see an empty chip; all
-nets are routed again in the same way once the repairs are done.
+incremental routes of the balance and the repairs see an empty chip. All
+nets are therefore routed again in the same way once the repairs are done,
+and the repair then runs once more, since the new routes undo part of it
+(RT8 and RT9: setup -139.5 against -92.1 ps, 112 slew pins mended by the
+second repair).
 
 Three steps keep each local tree on its own side of the partitions
 (records, closure fourth round, section 7). Before the H-tree is built, a
