@@ -463,6 +463,10 @@ the ECO trial on R15's routed database.
                                                    slew pins mended (184 buffers), 52 hold buffers; setup -92.1
                                                    ps (TNS -5,483 ps; RT8 -10,204), hold +4.7 (SS) and +0.1
                                                    ps (FF); taps 7.0 / 9.1 ps apart
+   RT8     pilica_ilm      e84adea    route        detailed route at twelve threads (niced from 08:38):
+                                                   14,818 violations after the first pass, 12 after the
+                                                   twentieth (5 end-of-line, 5 metal spacing, 1 short to VDD
+                                                   on M4 at (34.2, 254.9) in the north strip), 1 h 39 min
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs
