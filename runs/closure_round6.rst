@@ -268,3 +268,45 @@ threads:
 
 The worst setup endpoints are still the partitions' ``scan_en`` pins, which
 only the flow's constraints time.
+
+6 The top routed with the clock first (RT8, sign-off checks S31)
+================================================================
+
+RT8's detailed route ran at twelve threads, from 07:38 to 09:16, and was
+set to a lower priority once RT9's route started beside it at 08:38. The
+router went from 14,818 violations after its first pass to 12 after its
+twentieth (RT6: 18,917 and 17), all in the north strip: 5 end-of-line
+keep-outs and 1 end-of-line spacing on M4, 5 metal spacings on M3 and M4,
+and 1 short of ``_04676_`` to VDD on M4 at (34.2, 254.9) um. The filler,
+final report and GDS steps followed without the post-route ECO. Sign-off
+run S31 (commit dc3bf02, three threads, ``--only`` placement, macros, grid,
+routing, power, ir, lvs and the timing checks, with levels; drc, the
+function and logic groups and record not run) gave:
+
+.. table:: The routed top, RT6 (S26, S27, S30) and RT8 (S31)
+
+   ==============================  =========================  =========================
+   Item                            RT6                        RT8
+   ==============================  =========================  =========================
+   router violations, shorts       17, 5                      12, 1
+   setup, func SS (registers)      -141.0 ps, 226 endpoints   -98.9 ps, 173 endpoints
+   output setup, func SS           -53.6 ps                   -194.5 ps (res2_handle[19],
+                                                              the INVx1 of section 5)
+   hold, SS / TT / FF              -12.0 / -9.6 / -30.2 ps    -11.4 / -10.4 / -13.1 ps
+   port skew, SS                   97.6 ps (limit 44.4)       32.4 ps, passes
+   clock skew, latency (own regs)  not recorded               56.1 ps, 595.0 ps
+   slew pins over 320 ps, SS       420 (694.8 ps)             245 (788 ps at _07743_/A)
+   LVS shorts                      8 (S27)                    5
+   levels                          not run                    passes
+   workload power                  31.58 mW (own cells)       267.92 mW (236.62 mW in
+                                                              the partitions)
+   ==============================  =========================  =========================
+
+Two checks fail that are not on the pending list. ``macros`` finds the
+partitions' LEFs of EC14 and EC15 different from those the layout was made
+with in their obstructions on the threshold-implant layers: RT8 reused
+RT6's placement, whose partition masters come from the LEFs of R19 and
+R21, and the threshold swaps changed those layers' shapes. A top built on
+the final views, as ``make signoff`` builds it, would not differ. The
+``clocks`` and ``levels`` items under their pending rows now pass, so those
+rows are removed.

@@ -467,6 +467,11 @@ the ECO trial on R15's routed database.
                                                    14,818 violations after the first pass, 12 after the
                                                    twentieth (5 end-of-line, 5 metal spacing, 1 short to VDD
                                                    on M4 at (34.2, 254.9) in the north strip), 1 h 39 min
+   S31     pilica_ilm      dc3bf02    checks       RT8 finished without ECO, ``--only`` layout, timing and
+                                                   levels: setup -98.9 ps (173 endpoints), outputs -194.5 ps,
+                                                   hold -13.1 ps (FF), port skew 32.4 ps (passes), 245 slew
+                                                   pins, 12 router violations, 5 LVS shorts; levels passes;
+                                                   macros fails (LEFs of EC14/EC15 against RT6's placement)
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs
