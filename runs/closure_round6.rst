@@ -310,3 +310,20 @@ R21, and the threshold swaps changed those layers' shapes. A top built on
 the final views, as ``make signoff`` builds it, would not differ. The
 ``clocks`` and ``levels`` items under their pending rows now pass, so those
 rows are removed.
+
+The project's own checks on RT8's routed top: hold buffers 8.14% of the
+top's cell area (``make check-hold-buffers-pilica_ilm``, RT6: 10.75%), SLVT
+2.4%, and the routed tap report (``make check-taps``):
+
+.. code-block:: text
+
+   corner   taps                     earliest     latest     spread
+   slow     all, at the tree            209.6      235.8       26.2
+   fast     all, at the tree            134.2      146.4       12.2
+   FAIL tap spread .../htree_taps_routed.csv: slow: spread 26.2 ps over 20 ps
+
+At global route the same taps lay within 7.0 and 9.1 ps. After detailed
+routing the west taps (slices 0 and 1, north-west and south-west) arrive
+about 13 ps later and the expansion and centre-west taps about 9 ps
+earlier, so the tap spread is still a miss at SS (RT6: 70.4 and 57.8 ps).
+The insertion to the partitions' registers is 581 ps at SS against 595.
