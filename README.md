@@ -10,7 +10,7 @@ through in exactly four cycles. The block is built in ASAP7 from RTL to GDS as
 a top level (`pilica_ilm`) holding four lookup slices (`ilm_slice`) and one
 expansion partition (`ilm_expansion`).
 
-![Routed top level of the new outline, run RT6: partitions, channels and strips](doc/pictures/pilica_ilm_cells_rt6.png)
+![Routed top level of the new outline, run RT8: partitions, channels and strips](doc/pictures/pilica_ilm_cells_rt8.png)
 
 **Status: the partitions are signed off, the top is not.** `ilm_slice`
 and `ilm_expansion` each pass every check of `signoff` (SIGNOFF PASS, runs
@@ -36,21 +36,18 @@ timed on the sign-off command's own extraction (record
   `--record`, commit 864c61e): SIGNOFF PASS, 27 checks. Setup +2.4 ps at
   SS, hold +2.2 ps at FF, drop 0.51% and 0.54%, drc, lvs and routing
   clean.
-- `pilica_ilm`: its best routed database is still RT6 (commits cb242fe
-  and 681151d), on the partitions' routed views of R19 and R21: 17 router
-  violations after twenty passes (5 shorts in the north strip). The
-  sign-off command's checks on it (runs S26, S27, S30, not a full
-  sign-off) read setup -141.0 ps at SS, hold -30.2 ps at FF, port skew
-  97.6 ps, 420 slew pins and 8 LVS shorts, and the routed taps spread over
-  70.4 ps at SS, since the global router detoured H-tree branches round the
-  channels' congestion. The global route now takes the clock's upper levels
-  first and holds their tracks (run RT8, commit e84adea, to global route on
-  the views of EC14 and EC15): overflow 231 to 11, the taps within 7.0 ps
-  at SS and 9.1 ps at FF, and the local trees' skew at most 32.4 ps
-  (S26: 146.5 ps); setup -139.5 ps and hold -1.2 ps there. RT8's detailed
-  route had not ended when these figures were written.
-  The top's drop stands at 1.69% (VDD) and 2.08% (VSS) by the stand-in
-  script against its 1.5%, set by the top's own cells (run S30).
+- `pilica_ilm`: the global route now takes the clock's upper levels
+  first and holds their tracks (flow/scripts/htree_route.tcl). Its best
+  routed database is RT8 (commit e84adea, RT6's placement on the views of
+  EC14 and EC15): overflow 11 (RT6: 231), 12 router violations with 1
+  short in the north strip after twenty passes, and the sign-off command's
+  checks (run S31, not a full sign-off) read setup -98.9 ps and hold -13.1
+  ps at FF, port skew 32.4 ps (passes; RT6 97.6 ps), 245 slew pins, 5 LVS
+  shorts, and the levels check passes. The routed taps spread over 26.2
+  ps at SS and 12.2 ps at FF (RT6: 70.4 and 57.8 ps), and the top's hold
+  buffers take 8.14% of its cells. Its post-route ECO and drc have not
+  been run. The top's drop stands at 1.69% (VDD) and 2.08% (VSS) by the
+  stand-in script against its 1.5%, set by the top's own cells (run S30).
 
 `.ci/run` passed 11 of 11 checks on a clean clone of commit 62d7d40, with
 an empty HOME.
@@ -75,21 +72,21 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
 | Partition timing, extracted | met at SS and FF | slice: setup +2.1 ps (SS), hold +4.0 ps (FF) (S24 before the swaps: -3.7 ps and +4.0 ps; first pass -300.0 and -211.4 ps); expansion: setup +2.4 ps (SS), hold +2.2 ps (FF) (S25: -2.8 and +3.3 ps; S19: +1.6 and -16.7 ps) | 864c61e, runs S28 (EC14), S29 (EC15); b4b7437, run S24; 55d4a41, run S25 |
-| Top timing on partition views | met at SS and FF | routed on the new outline: setup -141.0 ps (SS, 226 endpoints), outputs -53.6 ps; hold -12.0 ps (SS), -30.2 ps (FF, 262 endpoints) (misses; first pass S9: -111.6, -173.9, -28.0 and -43.5 ps) | 681151d, runs RT6, S26 |
+| Top timing on partition views | met at SS and FF | routed with the clock routed first: setup -98.9 ps (SS, 173 endpoints), outputs -194.5 ps (one INVx1 at 534 ps of slew, which the second repair of RT9 mends at global route); hold -11.4 ps (SS), -13.1 ps (FF, 261 endpoints) (misses; RT6, S26: -141.0, -53.6, -12.0 and -30.2 ps) | dc3bf02, runs RT8, S31; 681151d, runs RT6, S26 |
 | Flat timing across both levels | met at SS and FF, extracted parasitics | new outline, func mode: setup -143.4 ps (SS), +73.5 ps (FF); hold -31.9 ps (SS), -30.2 ps (FF); shift mode: hold -39.3 ps (SS), -30.2 ps (FF) (misses; 7 drivers without parasitics, buffers that the scan re-ordering left without a load, also fail the check); first pass: setup -300.0 and +2.0 ps, hold -193.2 and -211.4 ps | 7bd9882, run FT5 (RT6, EC14, EC15); 4fae07d, run FT3 |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed, new outline: insertion 712.2 ps (SS) and 470.1 ps (FF); skew 169.1 ps (SS) and 139.4 ps (FF) (misses: the H-tree's detoured branches and the top's south-west tree); first pass 763.9 and 282.7 ps (SS) | 7bd9882, run FT5; 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
-| H-tree tap spread | 20 ps at SS and FF | routed top of the new outline: 70.4 ps (SS), 57.8 ps (FF) (miss; first pass 17.5 and 15.9 ps); with the clock routed first, at global route: 7.0 and 9.1 ps (RT8, not yet routed in detail); RT7 balanced on the plain route: 12.9 and 39.0 ps | 681151d, run RT6 (`make tap-report`); e84adea, run RT8; e3ef765, trial RT7 |
-| Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC14, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC15); pilica_ilm 10.75% routed (RT6, miss); whole block 8.47% (104,890 standard cells and 28 SRAM macros) | 864c61e, runs EC14, EC15; 681151d, run RT6 |
+| H-tree tap spread | 20 ps at SS and FF | routed top with the clock routed first: 26.2 ps (SS, miss), 12.2 ps (FF) (7.0 and 9.1 ps at its global route); insertion to the partitions' registers 581 ps (SS); RT6 (plain route): 70.4 and 57.8 ps | e84adea, run RT8 (`make check-taps`); 681151d, run RT6 |
+| Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC14, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC15); pilica_ilm 8.14% routed (RT8; RT6: 10.75%) | 864c61e, runs EC14, EC15; e84adea, run RT8 |
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.73% routed (EC14; 53.47% in R19); ilm_expansion 53.53% routed (EC15; 53.57% in R21) | 864c61e, runs EC14, EC15 |
-| Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 231 overflow units on the routed views (RT6, miss; 286 in RT5, 2,984 overflowed edges in R17) | 598a76e, run R19; 952f590, run R21; 681151d, run RT6 |
+| Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 11 overflow units with the clock routed first (RT8, miss; RT6: 231, R17: 2,984 overflowed edges) | 598a76e, run R19; 952f590, run R21; e84adea, run RT8 |
 | Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.44% (VDD), 0.48% (VSS) (S28); ilm_expansion 0.51% and 0.54% (S29); pilica_ilm on the new grid and 35 bumps, routed: 1.69% (VDD) and 2.08% (VSS) by the stand-in `scripts/top_ir.py` (miss, the top's own cells); the sign-off's analyzer, which draws each partition's whole current at its centre, reads 6.78% and 6.13% ('tool:' row; first pass 19.5% and 17.2%) | 864c61e, runs S28, S29; 9b38197, run S30 on RT6 |
-| SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8%, pilica_ilm 1.9% (routed, EC14, EC15 and RT6) | 864c61e, runs EC14, EC15; 681151d, run RT6 |
+| SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8%, pilica_ilm 2.4% (routed, EC14, EC15 and RT8) | 864c61e, runs EC14, EC15; e84adea, run RT8 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
-| Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | block, placed: 104,890 standard cells (every slice counted, taps and fillers left out) and 28 SRAM macros; workload power at TT: ilm_slice 42.63 mW (S28), ilm_expansion 66.09 mW (S29), pilica_ilm 31.58 mW for its own cells with the partitions as their views state (S26, not a sign-off) | 864c61e, runs S28, S29; 681151d, runs RT6, S26 |
+| Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | block, placed: 103,911 standard cells (4 x 11,282 + 36,524 + 22,259, every slice counted, taps and fillers left out) and 28 SRAM macros; workload power at TT: ilm_slice 42.63 mW (S28), ilm_expansion 66.09 mW (S29), pilica_ilm 267.92 mW with the partitions (31.30 mW in its own cells; S31, not a sign-off) | 864c61e, runs S28, S29; dc3bf02, runs RT8, S31 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S28); expansion: GDS, drc and lvs clean, no router violation (S29); top, routed on the new outline: 17 router violations with 5 shorts in the north strip (RT6, miss), lvs: no open, 8 shorts (S27; first pass 145); drc not run on it | 864c61e, runs S28, S29; 681151d, runs RT6, S26, S27 |
+| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S28); expansion: GDS, drc and lvs clean, no router violation (S29); top, routed with the clock routed first: 12 router violations with 1 short in the north strip (RT8, miss; RT6: 17 and 5), lvs: no open, 5 shorts (S31; RT6 8, first pass 145); drc not run on it | 864c61e, runs S28, S29; dc3bf02, runs RT8, S31 |
 
 ## What is closed and what is open
 
@@ -133,24 +130,19 @@ Open, in order of importance:
   end, so the partitions' SIGNOFF PASS rests on runs in the build's
   worktrees (S28, S29), not on one clean run. The top's misses are listed
   in `signoff/pending`, renewed from S26 and S27 on the new outline.
-- The top (RT6, S26): setup -141.0 ps at SS on the north station's lane
-  registers behind the header inputs' hold cells, which the tree stage put
-  in on the estimated clock, where the routed north-west taps arrive up to
-  70 ps after the others; hold -30.2 ps at FF from descriptor stage 3 to
-  stage 4 on the south-west tree (146.5 ps of spread inside it); port skew
-  97.6 ps; 420 slew pins on the crossing and result wires; 17 router
-  violations in the north strip; hold buffers 10.75% of its cells. Its
-  post-route ECO, drc and a full sign-off have not been run. Flat timing
-  (FT5) reads setup -143.4 ps, hold -31.9 ps at SS and -30.2 ps at FF in
-  the func mode and -39.3 and -30.2 ps in the shift mode, skew 169.1 ps.
-  The hand-off ran on it (HF1), with the partitions' views of EC14 and
-  EC15, but its GDS holds the partitions' layouts of EC10 and EC13.
-- The top's clock: the tree-first global route (RT8) brings the taps within
-  7.0 and 9.1 ps and the overflow down to 11 at global route; RT8's setup
-  there is -139.5 ps on the partitions' `scan_en` pins (a flow-only
-  constraint), then -121.5 ps on the result outputs and -70.9 ps on the
-  north station's lane registers, with about 160 slew pins. Its detailed
-  route, ECO and sign-off are next.
+- The top (RT8, S31): setup -98.9 ps at SS on the north station's lane
+  registers behind the header inputs, outputs -194.5 ps behind one INVx1
+  that the final global route left at 534 ps of slew, hold -13.1 ps at FF
+  on 261 endpoints, 245 slew pins, 12 router violations and 5 LVS shorts;
+  the routed taps spread over 26.2 ps at SS, where the west taps came out
+  about 13 ps later than at global route. RT9 runs the repair again after
+  the final global route (setup -139.5 to -92.1 ps there, 112 slew pins
+  mended); its detailed route had not ended when these figures were
+  written. The post-route ECO, drc and a full sign-off of the top have not
+  been run. Flat timing (FT5, on RT6) reads setup -143.4 ps, hold -31.9 ps
+  at SS and -30.2 ps at FF in the func mode and -39.3 and -30.2 ps in the
+  shift mode, skew 169.1 ps. The hand-off ran on RT6 (HF1), whose GDS holds
+  the partitions' layouts of EC10 and EC13.
 - The partitions' margins are small: setup +2.1 and +2.4 ps, hold +4.0
   and +2.2 ps (S28, S29). Their last step is a threshold swap timed on the
   sign-off command's own extraction (`make swap-LEVEL`), since the flow
