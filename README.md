@@ -43,7 +43,9 @@ timed on the sign-off command's own extraction (record
   short in the north strip after twenty passes, and the sign-off command's
   checks (run S31, not a full sign-off) read setup -98.9 ps and hold -13.1
   ps at FF, port skew 32.4 ps (passes; RT6 97.6 ps), 245 slew pins, 5 LVS
-  shorts, and the levels check passes. The routed taps spread over 26.2
+  shorts, and the levels check passes; macros fails, since RT8 reused
+  RT6's placement, whose partition masters carry the LEFs of R19 and R21.
+  The routed taps spread over 26.2
   ps at SS and 12.2 ps at FF (RT6: 70.4 and 57.8 ps), and the top's hold
   buffers take 8.14% of its cells. Its post-route ECO and drc have not
   been run. The top's drop stands at 1.69% (VDD) and 2.08% (VSS) by the
@@ -129,7 +131,7 @@ Open, in order of importance:
 - The top is not signed off, and no clean `make signoff` has run to its
   end, so the partitions' SIGNOFF PASS rests on runs in the build's
   worktrees (S28, S29), not on one clean run. The top's misses are listed
-  in `signoff/pending`, renewed from S26 and S27 on the new outline.
+  in `signoff/pending`, renewed from S31 (RT8), S30 and FT5.
 - The top (RT8, S31): setup -98.9 ps at SS on the north station's lane
   registers behind the header inputs, outputs -194.5 ps behind one INVx1
   that the final global route left at 534 ps of slew, hold -13.1 ps at FF
