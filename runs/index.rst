@@ -472,6 +472,10 @@ the ECO trial on R15's routed database.
                                                    hold -13.1 ps (FF), port skew 32.4 ps (passes), 245 slew
                                                    pins, 12 router violations, 5 LVS shorts; levels passes;
                                                    macros fails (LEFs of EC14/EC15 against RT6's placement)
+   RT9     pilica_ilm      13b5e20    route        detailed route at twelve threads, beside RT8's until 09:16:
+                                                   17,866 violations after the first pass, 2 after the
+                                                   twentieth (metal spacing on M3 to VDD and VSS in the north
+                                                   strip, no short), 1 h 59 min; 655,686 um, 322,814 vias
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs
