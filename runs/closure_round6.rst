@@ -327,3 +327,38 @@ routing the west taps (slices 0 and 1, north-west and south-west) arrive
 about 13 ps later and the expansion and centre-west taps about 9 ps
 earlier, so the tap spread is still a miss at SS (RT6: 70.4 and 57.8 ps).
 The insertion to the partitions' registers is 581 ps at SS against 595.
+
+7 RT9 routed and its sign-off checks (S32)
+==========================================
+
+RT9's detailed route ran at twelve threads from 08:38 to 10:36, beside
+RT8's until 09:16: 17,866 violations after the first pass and 2 after the
+twentieth, both metal spacings on M3 in the north strip, with no short. The
+filler, final report and GDS steps followed without the post-route ECO,
+and S32 ran the same checks as S31 at six threads (commit bdca4ae).
+
+.. table:: The routed top, RT8 (S31) and RT9 (S32)
+
+   ==============================  =========================  =========================
+   Item                            RT8, S31                   RT9, S32
+   ==============================  =========================  =========================
+   router violations, shorts       12, 1                      2, 0
+   setup, func SS (registers)      -98.9 ps, 173 endpoints    -96.3 ps, 170 endpoints
+   output setup, func SS           -194.5 ps, 21 endpoints    -54.4 ps, 13 endpoints
+   hold, SS / TT / FF              -11.4 / -10.4 / -13.1 ps   -8.8 / -7.9 / -9.9 ps
+   port skew, SS                   32.4 ps                    30.9 ps
+   clock skew, latency (own regs)  56.1 ps, 595.0 ps          53.7 ps, 594.2 ps
+   slew pins over 320 ps, SS       245 (788 ps)               151 (474 ps, scan enable)
+   LVS shorts                      5                          3 (top nets into partitions)
+   checks passed                   8                          10 (routing shorts, clocks
+                                                              and levels among them)
+   ==============================  =========================  =========================
+
+RT9 is the top's best routed database. Its remaining misses are the
+header inputs into the north station (-96.3 ps at SS), the result outputs
+(-54.4 ps), hold at the partition crossings and header inputs (-9.9 ps at
+FF), the scan-enable wiring in the north strip (151 slew pins), two
+spacings at supply straps in the north strip, three top wires drawn into
+partitions (LVS), the drop of the top's own grid, and the ``macros`` item
+of the reused placement. Its taps were not measured on the routed wires,
+nor was flat timing run on it.

@@ -476,6 +476,10 @@ the ECO trial on R15's routed database.
                                                    17,866 violations after the first pass, 2 after the
                                                    twentieth (metal spacing on M3 to VDD and VSS in the north
                                                    strip, no short), 1 h 59 min; 655,686 um, 322,814 vias
+   S32     pilica_ilm      bdca4ae    checks       RT9 finished without ECO, as S31: setup -96.3 ps (170
+                                                   endpoints), outputs -54.4 ps, hold -9.9 ps (FF), port skew
+                                                   30.9 ps, 151 slew pins, 2 router violations, no router
+                                                   short, 3 LVS shorts; 10 checks pass
    ======  ==============  =========  ===========  ==============================================================
 
 2 Function runs
