@@ -10,7 +10,7 @@ through in exactly four cycles. The block is built in ASAP7 from RTL to GDS as
 a top level (`pilica_ilm`) holding four lookup slices (`ilm_slice`) and one
 expansion partition (`ilm_expansion`).
 
-![Routed top level of the new outline, run RT8: partitions, channels and strips](doc/pictures/pilica_ilm_cells_rt8.png)
+![Routed top level of the new outline, run RT9: partitions, channels and strips](doc/pictures/pilica_ilm_cells_rt9.png)
 
 **Status: the partitions are signed off, the top is not.** `ilm_slice`
 and `ilm_expansion` each pass every check of `signoff` (SIGNOFF PASS, runs
@@ -37,19 +37,21 @@ timed on the sign-off command's own extraction (record
   SS, hold +2.2 ps at FF, drop 0.51% and 0.54%, drc, lvs and routing
   clean.
 - `pilica_ilm`: the global route now takes the clock's upper levels
-  first and holds their tracks (flow/scripts/htree_route.tcl). Its best
-  routed database is RT8 (commit e84adea, RT6's placement on the views of
-  EC14 and EC15): overflow 11 (RT6: 231), 12 router violations with 1
-  short in the north strip after twenty passes, and the sign-off command's
-  checks (run S31, not a full sign-off) read setup -98.9 ps and hold -13.1
-  ps at FF, port skew 32.4 ps (passes; RT6 97.6 ps), 245 slew pins, 5 LVS
-  shorts, and the levels check passes; macros fails, since RT8 reused
-  RT6's placement, whose partition masters carry the LEFs of R19 and R21.
-  The routed taps spread over 26.2
-  ps at SS and 12.2 ps at FF (RT6: 70.4 and 57.8 ps), and the top's hold
-  buffers take 8.14% of its cells. Its post-route ECO and drc have not
-  been run. The top's drop stands at 1.69% (VDD) and 2.08% (VSS) by the
-  stand-in script against its 1.5%, set by the top's own cells (run S30).
+  first and holds their tracks (flow/scripts/htree_route.tcl), and repairs
+  again after its final route. Its best routed database is RT9 (commit
+  13b5e20, RT6's placement on the views of EC14 and EC15): overflow 11
+  (RT6: 231), 2 router violations and no short after twenty passes, and
+  the sign-off command's checks (run S32, not a full sign-off) read setup
+  -96.3 ps at SS, outputs -54.4 ps, hold -9.9 ps at FF, port skew 30.9 ps
+  (passes; RT6 97.6 ps), 151 slew pins on the north strip's scan-enable
+  wiring and 3 LVS shorts; levels, clocks and routing shorts pass, and
+  macros fails only because RT8 and RT9 reused RT6's placement, whose
+  partition masters carry the LEFs of R19 and R21. On RT8, routed the same
+  way without the second repair, the taps spread over 26.2 ps at SS and
+  12.2 ps at FF (RT6: 70.4 and 57.8 ps). The top's hold buffers take 8.16%
+  of its cells. Its post-route ECO and drc have not been run. The top's
+  drop stands at 1.69% (VDD) and 2.08% (VSS) by the stand-in script against
+  its 1.5%, set by the top's own cells (run S30).
 
 `.ci/run` passed 11 of 11 checks on a clean clone of commit 62d7d40, with
 an empty HOME.
@@ -74,21 +76,21 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
 | Partition timing, extracted | met at SS and FF | slice: setup +2.1 ps (SS), hold +4.0 ps (FF) (S24 before the swaps: -3.7 ps and +4.0 ps; first pass -300.0 and -211.4 ps); expansion: setup +2.4 ps (SS), hold +2.2 ps (FF) (S25: -2.8 and +3.3 ps; S19: +1.6 and -16.7 ps) | 864c61e, runs S28 (EC14), S29 (EC15); b4b7437, run S24; 55d4a41, run S25 |
-| Top timing on partition views | met at SS and FF | routed with the clock routed first: setup -98.9 ps (SS, 173 endpoints), outputs -194.5 ps (one INVx1 at 534 ps of slew, which the second repair of RT9 mends at global route); hold -11.4 ps (SS), -13.1 ps (FF, 261 endpoints) (misses; RT6, S26: -141.0, -53.6, -12.0 and -30.2 ps) | dc3bf02, runs RT8, S31; 681151d, runs RT6, S26 |
+| Top timing on partition views | met at SS and FF | routed with the clock routed first and repaired after the final global route: setup -96.3 ps (SS, 170 endpoints), outputs -54.4 ps; hold -8.8 ps (SS), -9.9 ps (FF, 134 endpoints) (misses; RT8, S31: -98.9, -194.5, -11.4 and -13.1 ps; RT6, S26: -141.0, -53.6, -12.0 and -30.2 ps) | bdca4ae, runs RT9, S32; dc3bf02, runs RT8, S31; 681151d, runs RT6, S26 |
 | Flat timing across both levels | met at SS and FF, extracted parasitics | new outline, func mode: setup -143.4 ps (SS), +73.5 ps (FF); hold -31.9 ps (SS), -30.2 ps (FF); shift mode: hold -39.3 ps (SS), -30.2 ps (FF) (misses; 7 drivers without parasitics, buffers that the scan re-ordering left without a load, also fail the check); first pass: setup -300.0 and +2.0 ps, hold -193.2 and -211.4 ps | 7bd9882, run FT5 (RT6, EC14, EC15); 4fae07d, run FT3 |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed, new outline: insertion 712.2 ps (SS) and 470.1 ps (FF); skew 169.1 ps (SS) and 139.4 ps (FF) (misses: the H-tree's detoured branches and the top's south-west tree); first pass 763.9 and 282.7 ps (SS) | 7bd9882, run FT5; 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
 | H-tree tap spread | 20 ps at SS and FF | routed top with the clock routed first: 26.2 ps (SS, miss), 12.2 ps (FF) (7.0 and 9.1 ps at its global route); insertion to the partitions' registers 581 ps (SS); RT6 (plain route): 70.4 and 57.8 ps | e84adea, run RT8 (`make check-taps`); 681151d, run RT6 |
-| Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC14, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC15); pilica_ilm 8.14% routed (RT8; RT6: 10.75%) | 864c61e, runs EC14, EC15; e84adea, run RT8 |
+| Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC14, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC15); pilica_ilm 8.16% routed (RT9; RT8 8.14%, RT6 10.75%) | 864c61e, runs EC14, EC15; 13b5e20, run RT9 |
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.73% routed (EC14; 53.47% in R19); ilm_expansion 53.53% routed (EC15; 53.57% in R21) | 864c61e, runs EC14, EC15 |
 | Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 11 overflow units with the clock routed first (RT8, miss; RT6: 231, R17: 2,984 overflowed edges) | 598a76e, run R19; 952f590, run R21; e84adea, run RT8 |
 | Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.44% (VDD), 0.48% (VSS) (S28); ilm_expansion 0.51% and 0.54% (S29); pilica_ilm on the new grid and 35 bumps, routed: 1.69% (VDD) and 2.08% (VSS) by the stand-in `scripts/top_ir.py` (miss, the top's own cells); the sign-off's analyzer, which draws each partition's whole current at its centre, reads 6.78% and 6.13% ('tool:' row; first pass 19.5% and 17.2%) | 864c61e, runs S28, S29; 9b38197, run S30 on RT6 |
-| SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8%, pilica_ilm 2.4% (routed, EC14, EC15 and RT8) | 864c61e, runs EC14, EC15; e84adea, run RT8 |
+| SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8%, pilica_ilm 2.5% (routed, EC14, EC15 and RT9) | 864c61e, runs EC14, EC15; 13b5e20, run RT9 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
-| Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | block, placed: 103,911 standard cells (4 x 11,282 + 36,524 + 22,259, every slice counted, taps and fillers left out) and 28 SRAM macros; workload power at TT: ilm_slice 42.63 mW (S28), ilm_expansion 66.09 mW (S29), pilica_ilm 267.92 mW with the partitions (31.30 mW in its own cells; S31, not a sign-off) | 864c61e, runs S28, S29; dc3bf02, runs RT8, S31 |
+| Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | block, placed: 104,140 standard cells (4 x 11,282 + 36,524 + 22,488, every slice counted, taps and fillers left out) and 28 SRAM macros; workload power at TT: ilm_slice 42.63 mW (S28), ilm_expansion 66.09 mW (S29), pilica_ilm 268.08 mW with the partitions (31.46 mW in its own cells; S32, not a sign-off) | 864c61e, runs S28, S29; bdca4ae, runs RT9, S32 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S28); expansion: GDS, drc and lvs clean, no router violation (S29); top, routed with the clock routed first: 12 router violations with 1 short in the north strip (RT8, miss; RT6: 17 and 5), lvs: no open, 5 shorts (S31; RT6 8, first pass 145); drc not run on it | 864c61e, runs S28, S29; dc3bf02, runs RT8, S31 |
+| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S28); expansion: GDS, drc and lvs clean, no router violation (S29); top, routed with the clock routed first: 2 router violations (metal spacing at supply straps in the north strip), no router short (RT9, miss; RT8: 12 and 1, RT6: 17 and 5), lvs: no open, 3 shorts of top wires into partitions (S32; RT8 5, RT6 8, first pass 145); drc not run on it | 864c61e, runs S28, S29; bdca4ae, runs RT9, S32 |
 
 ## What is closed and what is open
 
@@ -131,20 +133,18 @@ Open, in order of importance:
 - The top is not signed off, and no clean `make signoff` has run to its
   end, so the partitions' SIGNOFF PASS rests on runs in the build's
   worktrees (S28, S29), not on one clean run. The top's misses are listed
-  in `signoff/pending`, renewed from S31 (RT8), S30 and FT5.
-- The top (RT8, S31): setup -98.9 ps at SS on the north station's lane
-  registers behind the header inputs, outputs -194.5 ps behind one INVx1
-  that the final global route left at 534 ps of slew, hold -13.1 ps at FF
-  on 261 endpoints, 245 slew pins, 12 router violations and 5 LVS shorts;
-  the routed taps spread over 26.2 ps at SS, where the west taps came out
-  about 13 ps later than at global route. RT9 runs the repair again after
-  the final global route (setup -139.5 to -92.1 ps there, 112 slew pins
-  mended); its detailed route had not ended when these figures were
-  written. The post-route ECO, drc and a full sign-off of the top have not
-  been run. Flat timing (FT5, on RT6) reads setup -143.4 ps, hold -31.9 ps
-  at SS and -30.2 ps at FF in the func mode and -39.3 and -30.2 ps in the
-  shift mode, skew 169.1 ps. The hand-off ran on RT6 (HF1), whose GDS holds
-  the partitions' layouts of EC10 and EC13.
+  in `signoff/pending`, renewed from S32 (RT9), RT8, S30 and FT5.
+- The top (RT9, S32): setup -96.3 ps at SS on the header inputs into the
+  north station, outputs -54.4 ps, hold -9.9 ps at FF on 134 endpoints,
+  151 slew pins on the north strip's scan-enable wiring, 2 router
+  violations and 3 LVS shorts of top wires into partitions. The routed taps
+  (measured on RT8) spread over 26.2 ps at SS, where the west taps came out
+  about 13 ps later than at global route. The post-route ECO, drc, flat
+  timing on RT8 or RT9 and a full sign-off of the top have not been run.
+  Flat timing (FT5, on RT6) reads setup -143.4 ps, hold -31.9 ps at SS and
+  -30.2 ps at FF in the func mode and -39.3 and -30.2 ps in the shift mode,
+  skew 169.1 ps. The hand-off ran on RT6 (HF1), whose GDS holds the
+  partitions' layouts of EC10 and EC13.
 - The partitions' margins are small: setup +2.1 and +2.4 ps, hold +4.0
   and +2.2 ps (S28, S29). Their last step is a threshold swap timed on the
   sign-off command's own extraction (`make swap-LEVEL`), since the flow
