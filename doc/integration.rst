@@ -471,27 +471,27 @@ three netlists and SPEFs (the partition SPEF once for each instance with
 ====================
 
 The partitions pass every sign-off check (runs S28 and S29). The misses
-of the top that stand are listed below, from its routed run RT6; no release
-run has been made, and the table will be renewed from it.
+of the top that stand are listed below, from its best routed run RT9 and
+its checks S32, with RT8 for the routed taps and RT6 for flat timing; no
+release run has been made, and the table will be renewed from it.
 
 .. table:: Misses that stand
 
    ============  ==============================  ====================  ==============  =========
    Level         Item                            Figure                Limit           Run
    ============  ==============================  ====================  ==============  =========
-   pilica_ilm    setup, func, SS                 -141.0 ps             0               S26
-   pilica_ilm    output setup, func, SS          -53.6 ps              0               S26
-   pilica_ilm    hold, FF                        -30.2 ps              0               S26
-   pilica_ilm    port skew, SS                   97.6 ps               44.4 ps         S26
-   pilica_ilm    slew                            420 pins, 694.8 ps    320 ps          S26
-   pilica_ilm    router violations, shorts       17, 5                 0               RT6
-   pilica_ilm    LVS shorts                      8                     0               S27
+   pilica_ilm    setup, func, SS                 -96.3 ps              0               S32
+   pilica_ilm    output setup, func, SS          -54.4 ps              0               S32
+   pilica_ilm    hold, FF                        -9.9 ps               0               S32
+   pilica_ilm    slew                            151 pins, 474 ps      320 ps          S32
+   pilica_ilm    router violations               2                     0               RT9
+   pilica_ilm    LVS shorts                      3                     0               S32
    pilica_ilm    static drop (stand-in)          1.69% VDD, 2.08% VSS  1.5%            S30
-   pilica_ilm    hold buffers                    10.75%                10%             RT6
-   pilica_ilm    H-tree tap spread, SS / FF      70.4 / 57.8 ps        20 ps           RT6
+   pilica_ilm    H-tree tap spread, SS           26.2 ps               20 ps           RT8
    block         skew across the hierarchy, SS   169.1 ps              100 ps          FT5
    block         insertion delay, SS             712.2 ps              595 ps          FT5
    block         flat hold, SS / FF              -31.9 / -30.2 ps      0               FT5
    ============  ==============================  ====================  ==============  =========
 
-The top's DRC has not been run on RT6.
+The top's DRC has not been run on RT6, RT8 or RT9, and flat timing ran on
+RT6 alone.
