@@ -53,8 +53,8 @@ timed on the sign-off command's own extraction (record
   drop stands at 1.69% (VDD) and 2.08% (VSS) by the stand-in script against
   its 1.5%, set by the top's own cells (run S30).
 
-`.ci/run` passed 11 of 11 checks on a clean clone of commit 62d7d40, with
-an empty HOME.
+`.ci/run` passed 11 of 11 checks on a clean clone of commit 0bdad30, with
+an empty HOME; the commit after it changes only this line.
 
 ## Targets and measured results
 
