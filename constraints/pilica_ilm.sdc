@@ -48,9 +48,14 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0   [concat $result_outputs $scan_outputs]
 
   # scan_en changes only between cycles of the 10 ns test clock, so in the
-  # flow it carries no outside budget and its tree needs only fit one period.
+  # flow its path gets what the shift mode gives it: the test period less
+  # the shift budget of 4 ns, counted against the functional capture edge.
+  # Held to one functional period, the scan-enable paths into the
+  # partitions led every setup repair of the top at -92 to -148 ps (runs
+  # RT8 and RT9, u_slice2/scan_en and u_expansion/scan_en), while the header
+  # inputs, which sign-off times, were left at -96.3 ps (S32).
   if {$mode eq "flow"} {
-    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+    set_input_delay {*}$outside -max [expr {$period - (10000 - 4000)}] [get_ports scan_en]
     set_input_delay {*}$outside -min 0 [get_ports scan_en]
   }
 }

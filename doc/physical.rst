@@ -636,7 +636,12 @@ a typical view only and carry 0.90 and 1.10 on their cell delays.
 The flow uses a third set of constraints with the functional period and
 ``scan_en`` left free, so that the shift paths get hold repair along with the
 capture paths. Since ``scan_en`` changes only between cycles of the test
-clock, it has no outside budget there.
+clock, its path gets there what the shift mode gives it: the test period of
+10,000 ps less the shift budget of 4,000 ps, counted against the functional
+capture edge (an input delay of 888 - 6,000 = -5,112 ps at the top). Held to
+one functional period, the top's scan-enable paths into the partitions led
+every setup repair of runs RT8 and RT9 at -92 to -148 ps, and the header
+inputs that sign-off times were left at -96.3 ps (S32).
 
 13.2 Top ports
 --------------
