@@ -73,6 +73,10 @@ export ILM_GRT_REPAIR               = 1
 export ILM_GRT_TAP_REPORT           = 1
 # and the taps balanced again on those wires, before the repair
 export ILM_GRT_CLOCK_BALANCE        = 1
+# and once more on the routed wires, by threshold swaps ahead of the
+# post-route ECO's repairs, to this spread in ps (after detailed routing
+# the taps of RT8 spread over 26.2 ps at SS, those of RT9 over 23.1 ps)
+export ILM_ECO_TAPS                 = 10
 # The H-tree is routed alone first and its tracks are held for it, since
 # the router took its branches up to 3.7 times their length round the
 # channels (flow/scripts/htree_route.tcl)

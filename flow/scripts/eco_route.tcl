@@ -90,6 +90,16 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# The top's H-tree taps are brought together on the routed wires ahead of
+# the repairs, so that these see the clock as it stays (ILM_ECO_TAPS: the
+# target spread in ps). Threshold swaps keep the cells' footprints, so no
+# wire is routed again for them.
+if {$round == 1 && [info exists ::env(ILM_ECO_TAPS)] && $::env(ILM_ECO_TAPS) ne ""} {
+  source $::env(FLOW_SCRIPTS)/htree.tcl
+  ::htree::balance_routed_taps $::env(ILM_ECO_TAPS)
+  eco_report "After the tap swaps"
+}
+
 # The repairs. Design rules and setup are repaired by threshold swaps
 # alone, which keep every cell's footprint and so its wires: in the slice of
 # run R19, repair_design at a 20% margin resized 203 cells to other

@@ -1109,6 +1109,146 @@ proc ::htree::balance_at_global_route {} {
 }
 
 # ----------------------------------------------------------------------------
+# Balancing the taps on the routed wires
+# ----------------------------------------------------------------------------
+
+# The same cell in the next faster (faster = 1) or slower threshold
+# flavour, "" at either end. SLVT is the fastest, RVT the slowest.
+proc ::htree::flavour_variant {master faster} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> family flavour]} {
+    return ""
+  }
+  set order {R L SL}
+  set at [expr {[lsearch $order $flavour] + ($faster ? 1 : -1)}]
+  if {$at < 0 || $at >= [llength $order]} {
+    return ""
+  }
+  set name ${family}_ASAP7_75t_[lindex $order $at]
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+# {tap {corner ps}} at every corner, as the tap report reads them
+proc ::htree::routed_taps {} {
+  # The arrivals are read from the timing graph, which a swap leaves stale
+  sta::find_timing_cmd 0
+  set found {}
+  dict for {tap entry} [taps] {
+    dict set found $tap [arrival [lindex $entry 1]]
+  }
+  return $found
+}
+
+# A threshold swap of a tree cell, which the tree's protection leaves
+# dont_touch
+proc ::htree::swap_flavour {inst master} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch $held
+}
+
+# Largest spread of the taps over the corners, ps
+proc ::htree::worst_spread {found} {
+  variable corners
+  set worst 0.0
+  foreach corner $corners {
+    set values [lmap {tap at} $found {dict get $at $corner}]
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+  }
+  return $worst
+}
+
+# Sum over the corners of the taps' squared distances from their mean, ps2
+proc ::htree::tap_scatter {found} {
+  variable corners
+  set sum 0.0
+  foreach corner $corners {
+    set values [lmap {tap at} $found {dict get $at $corner}]
+    set middle [mean $values]
+    foreach value $values {
+      set sum [expr {$sum + ($value - $middle) ** 2}]
+    }
+  }
+  return $sum
+}
+
+# The taps brought together on the routed wires by threshold swaps of the
+# cells that belong to one tap alone (its tap buffer and feed buffers). A
+# swap keeps the footprint, so no wire is routed again. Each round tries,
+# for every tap, the swaps that move it toward the taps' mean at the slow
+# corner (a faster flavour for a late tap, a slower one for an early tap),
+# and keeps the one that lowers the taps' scatter about their means at both
+# corners most; the rounds end once the worst spread is within the target
+# or no swap helps. The spread alone does not serve as the measure, since
+# two taps often share the extreme. After detailed routing the west taps
+# came about 13 ps later than at global route and the expansion and
+# centre-west taps about 9 ps earlier (run RT8: 26.2 ps at SS, 12.2 ps at
+# FF; RT9: 23.1 and 10.9 ps).
+proc ::htree::balance_routed_taps {target {rounds 60}} {
+  variable corners
+  lassign $corners slow
+  set block [ord::get_db_block]
+  set own {}
+  dict for {tap entry} [taps] {
+    set suffix [string range $tap 10 end]
+    set cells [list [$block findInst $tap]]
+    foreach inst [tree_insts] {
+      if {[string match htree_feed_${suffix}_* [$inst getName]]} {
+        lappend cells $inst
+      }
+    }
+    dict set own $tap $cells
+  }
+  set found [routed_taps]
+  set spread [worst_spread $found]
+  set scatter [tap_scatter $found]
+  utl::info FLW 1020 [format "Routed taps before the swaps: worst spread %.1f ps (target %.1f)" $spread $target]
+  set swaps 0
+  for {set round 1} {$round <= $rounds && $spread > $target} {incr round} {
+    set middle [mean [lmap {tap at} $found {dict get $at $slow}]]
+    set best ""
+    set best_scatter $scatter
+    dict for {tap at} $found {
+      set faster [expr {[dict get $at $slow] > $middle}]
+      foreach inst [dict get $own $tap] {
+        set was [[$inst getMaster] getName]
+        set other [flavour_variant $was $faster]
+        if {$other eq ""} {
+          continue
+        }
+        swap_flavour $inst $other
+        set trial [tap_scatter [routed_taps]]
+        swap_flavour $inst $was
+        if {$trial < $best_scatter - 2.0} {
+          set best [list $inst $was $other]
+          set best_scatter $trial
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best inst was other
+    swap_flavour $inst $other
+    incr swaps
+    set found [routed_taps]
+    set spread [worst_spread $found]
+    set scatter [tap_scatter $found]
+    utl::info FLW 1021 [format "Tap swap %d: %s %s to %s, worst spread %.1f ps" $swaps [$inst getName] $was $other $spread]
+  }
+  foreach corner $corners {
+    set values [lmap {tap at} $found {dict get $at $corner}]
+    utl::info FLW 1022 [format "Routed taps after %d swaps at %s: %.1f to %.1f ps, spread %.1f ps" $swaps $corner \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  }
+  return $swaps
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
