@@ -81,3 +81,20 @@ in 262 s:
 
 The swaps after the twelfth moved the whole set toward SLVT for little
 gain, so the flow takes 10 ps as its target and a scatter step of 2 ps2.
+
+4 The cause of the top's LVS shorts
+===================================
+
+S32 found three top nets shorted to the partitions' insides
+(``res2_stack[119]`` into u_slice2, ``_03485_`` into u_slice3, ``net8157``
+into u_expansion). ``_03485_`` runs a via stack from M2 to M6 at
+(168.35, 12.11) um, where u_slice3 (FN at (155.76, 12.0) um) begins: its
+M3 to M5 shapes reach from 12.096 to 12.169 um, that is 0.096 to 0.169 um
+inside the slice. The slice masters in RT9's database, read when RT6 was
+placed, obstruct M1 to M5 from y = 0.247 um; the final abstract of EC14
+obstructs them from y = 0.103 um, and the expansion partition's moved
+from (0, 0.247) to (0, 0.067) um in the same way. The router kept clear
+of the obstructions it was given, and the partitions' final layouts have
+shapes in the band between. The macros check's eleven differences (S31,
+S32) and the shorts have one cause: a top placed on earlier abstracts. RT10
+is placed on the final ones.
