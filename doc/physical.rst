@@ -453,6 +453,20 @@ and the repair then runs once more, since the new routes undo part of it
 (RT8 and RT9: setup -139.5 against -92.1 ps, 112 slew pins mended by the
 second repair).
 
+Detailed routing moves the taps once more: RT8's taps, 7.0 ps apart at
+global route, spread over 26.2 ps at SS on the routed wires, and RT9's
+over 23.1 ps. The post-route ECO therefore balances them first, on its
+extraction of the routed wires at both corners (``ILM_ECO_TAPS``, the
+target spread, 10 ps): each round swaps the threshold flavour of one cell
+that belongs to one tap alone, its tap buffer or a feed buffer, toward
+the taps' mean (a faster flavour for a late tap, a slower one for an
+early tap), choosing the swap that most lowers the taps' scatter about
+their mean at both corners, until the spread is within the target or no
+swap helps. A swap keeps the cell's footprint, so no wire is routed
+again. On RT9's routed database 22 swaps brought the taps from 23.1 /
+10.9 ps to 7.4 / 7.8 ps at SS / FF (records, closure seventh round,
+section 3).
+
 Three steps keep each local tree on its own side of the partitions
 (records, closure fourth round, section 7). Before the H-tree is built, a
 clock gate whose registers lie nearer to more than one local tap gets a
