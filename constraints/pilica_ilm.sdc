@@ -15,6 +15,13 @@ if {![info exists ::abstract_view]} {
 }
 set_load 10 [all_outputs]
 
+# The kit's slew limit for every pin, the partitions' pins too: their timing
+# views carry no limit, so a top net into a partition was free to reach any
+# slew there. In RT10's global route a BUFx12f at scan_in[16] drove 280 um
+# to u_slice2/scan_in[2] alone, 510 ps at the pin, which the partition's
+# view does not see in its own delays.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
