@@ -98,3 +98,31 @@ of the obstructions it was given, and the partitions' final layouts have
 shapes in the band between. The macros check's eleven differences (S31,
 S32) and the shorts have one cause: a top placed on earlier abstracts. RT10
 is placed on the final ones.
+
+5 Slew at the partitions' pins
+==============================
+
+RT10's global route left setup short on one endpoint only,
+``u_slice2/scan_in[0]``, by 18.0 ps. A timing session on its database
+(placement estimates) showed the path: the port ``scan_in[16]`` on the
+west edge, one BUFx12f (``wire5249``), and 280 um of wire to the slice's
+north-west corner, 506 ps of slew and 167.8 ps of wire delay at the pin.
+Neither the flow's repair nor sign-off had seen it, since the partitions'
+timing views carry no slew limit on their pins, and the slice's view
+counts its own delays from an ideal edge there. The top's constraints now
+set the kit's limit, 320 ps, on the whole design (commit 935dc5c), which
+reaches the partitions' pins and the top's output ports as well. On the
+same database 15 pins then miss it: three scan inputs of u_slice2 and
+twelve result outputs (up to 401.9 ps at ``res0_stack[57]``). Of the
+partitions' other input pins 35 lie over 150 ps and 136 over 100 ps, up to
+189.3 ps at ``u_slice0/hdr_handle[10]``; what that costs inside the
+partitions shows only in flat timing.
+
+.. code-block:: text
+
+   Startpoint: scan_in[16] (input port clocked by clk)
+        400.00 1027.15 v input external delay
+     1    2.92   22.36   10.11 1037.26 v scan_in[16] (in)
+     1   49.09   23.58   27.72 1064.98 v wire5249/Y (BUFx12f_ASAP7_75t_SL)
+                506.54  167.82 1232.80 v u_slice2/scan_in[2] (ilm_slice)
+                                -60.21   slack (VIOLATED)
