@@ -471,27 +471,34 @@ three netlists and SPEFs (the partition SPEF once for each instance with
 ====================
 
 The partitions pass every sign-off check (runs S28 and S29). The misses
-of the top that stand are listed below, from its best routed run RT9 and
-its checks S32, with RT8 for the routed taps and RT6 for flat timing; no
-release run has been made, and the table will be renewed from it.
+of the top that stand are listed below, from RT10, the top built on the
+partitions' final views, finished without its post-route ECO, its full
+sign-off run S35 and flat timing FT6; no release run has been made, and
+the table will be renewed from it.
 
 .. table:: Misses that stand
 
    ============  ==============================  ====================  ==============  =========
    Level         Item                            Figure                Limit           Run
    ============  ==============================  ====================  ==============  =========
-   pilica_ilm    setup, func, SS                 -96.3 ps              0               S32
-   pilica_ilm    output setup, func, SS          -54.4 ps              0               S32
-   pilica_ilm    hold, FF                        -9.9 ps               0               S32
-   pilica_ilm    slew                            151 pins, 474 ps      320 ps          S32
-   pilica_ilm    router violations               2                     0               RT9
-   pilica_ilm    LVS shorts                      3                     0               S32
-   pilica_ilm    static drop (stand-in)          1.69% VDD, 2.08% VSS  1.5%            S30
-   pilica_ilm    H-tree tap spread, SS           26.2 ps               20 ps           RT8
-   block         skew across the hierarchy, SS   169.1 ps              100 ps          FT5
-   block         insertion delay, SS             712.2 ps              595 ps          FT5
-   block         flat hold, SS / FF              -31.9 / -30.2 ps      0               FT5
+   pilica_ilm    setup, func, SS                 -37.5 ps              0               S35
+   pilica_ilm    output setup, func, SS          -65.4 ps              0               S35
+   pilica_ilm    hold, SS / FF                   -17.0 / -12.9 ps      0               S35
+   pilica_ilm    slew                            84 pins, 722.6 ps     320 ps          S35
+   pilica_ilm    clock-pin slew, TT              1 pin, 91.7 ps        60 ps           S35
+   pilica_ilm    router violations               70 (12 shorts)        0               S35
+   pilica_ilm    LVS shorts                      9                     0               S35
+   pilica_ilm    drc markers (M4.S.2)            4                     0               S35
+   pilica_ilm    static drop (stand-in)          1.58% VDD, 2.04% VSS  1.5%            RT10, S35
+   pilica_ilm    H-tree tap spread, SS           21.0 ps               20 ps           RT10
+   block         skew across the hierarchy, SS   115.9 ps              100 ps          FT6
+   block         insertion delay, SS             630.9 ps              595 ps          FT6
+   block         flat setup, SS                  -90.9 ps              0               FT6
+   block         flat hold, SS / FF              -36.2 / -21.7 ps      0               FT6
    ============  ==============================  ====================  ==============  =========
 
-The top's DRC has not been run on RT6, RT8 or RT9, and flat timing ran on
-RT6 alone.
+The router violations, the router's shorts, the LVS shorts and the drc
+markers lie in one hotspot of the north strip at x = 29 to 35 um. A top
+net into a partition pin may reach 320 ps of slew at the pin; the
+partitions' views count their delays from an ideal edge there, so flat
+timing is the measure of what the slew costs inside them.

@@ -126,3 +126,144 @@ partitions shows only in flat timing.
      1   49.09   23.58   27.72 1064.98 v wire5249/Y (BUFx12f_ASAP7_75t_SL)
                 506.54  167.82 1232.80 v u_slice2/scan_in[2] (ilm_slice)
                                 -60.21   slack (VIOLATED)
+
+6 The top built again on the final views (RT10, S34, S35)
+==========================================================
+
+RT10 (commit 7725b78 to the global route, 935dc5c from the detailed
+route on) built the top from its synthesized netlist, which had not
+changed since RT6, on the abstracts and views of EC14 and EC15, so that
+its partition masters are those that sign-off reads. It ran at eight
+threads to the global route and at twelve in detailed routing.
+
+.. table:: The top's tree and global route, RT9 against RT10
+
+   =======================================  ====================  ====================
+   Figure (the flow's own)                  RT9 (RT6's placement)  RT10
+   =======================================  ====================  ====================
+   setup after the tree stage's repair      -121.6 ps             -61.6 ps
+   worst setup endpoint there               u_slice2/scan_en      u_slice2/scan_in[2]
+   setup after the global route's repairs   -92.1 ps              -18.0 ps (1 endpoint)
+   hold after them                          +0.1 ps               +1.8 ps
+   global route overflow (final)            11                    45
+   taps at global route, SS / FF            7.0 / 9.1 ps          11.1 / 13.0 ps
+   =======================================  ====================  ====================
+
+The tree stage now repaired the header inputs: with the scan-enable paths
+out of the way, the global route left one setup endpoint, a scan input of
+u_slice2 (section 5). The overflow rose from 11 to 45 units, and the
+detailed route converged more slowly than RT9's (652 violations after the
+ninth pass against 322) and ended after twenty-one passes and 3 h 3 min
+at 70: all of them in the north strip at x = 28.9 to 34.8 um, where lane
+0's logic is packed (32 end-of-line keep-outs, 15 metal spacings, 12
+shorts, 10 end-of-line spacings, 1 cut spacing).
+
+S34 ran the function and logic groups on RT10's netlist beside the
+route (``--only`` lock, design, bench, coverage, mutants, size and the
+groups that need the netlist alone): lock, size, design, bench, coverage
+and mutants pass. S35 is a full sign-off run on RT10 finished without the
+post-route ECO (``signoff run signoff/pilica_ilm.toml -j 6``):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 130 s
+           fail slew/func/SS: 84 pins over; worst res2_stack[102] 0.7226 ns (at most 0.32)
+   OPEN  slack        22 of 30 items passed, 130 s
+           fail setup/func/SS: -0.037531 ns (at least 0), hdr3_valid to u_north.slot_valid[3]$_SDFF_PN0_/D; 20 of 11671 endpoints miss
+           fail output_setup/func/SS: -0.065409 ns (at least 0), u_south.g_lane[2].stack[44]$_DFF_P_/QN to res2_stack[44]; 9 of 1843 endpoints miss
+           fail hold/func/SS: -0.017024 ns (at least 0), u_expansion/res1_stack[122] to u_south.g_lane[1].stack[122]$_DFF_P_/D; 81 of 11670 endpoints miss
+           fail hold/func/FF: -0.012881 ns (at least 0), hdr0_stack[118] to u_north.lane0_stack[118]$_DFF_P_/D; 176 of 11670 endpoints miss
+   FAIL  clocks       8 of 10 items passed, 483 s
+           fail slew/func/TT: 91.686 ps (at most 60), u_south.u_desc_stage4.out_data[246]$_DFF_P_/CLK; 1 of 4538 pins over
+   FAIL  routing      4 of 16 items passed, 490 s
+           fail shorts: 12 shorts: net10319 to net828 on M2 at 29.025 256.815 um, ...
+   OPEN  lvs          6 of 7 items passed, 871 s
+           fail shorts: 9 shorts: net10307 to net10319 to net828, _04370_ to net10347, ...
+
+Setup went from -96.3 ps on 170 endpoints (S32) to -37.5 ps on 20, and
+the top's hold buffers from 8.16% to 7.38% of its cells (2,477 cells,
+252.6 of 3,421.8 um2; ``make check-hold-buffers-pilica_ilm``), SLVT 2.4%.
+The LVS shorts are now only the router's own, in the north-west hotspot:
+no top wire reaches into a partition (section 4). The slew misses are
+mostly the result outputs, which the new limit on the whole design now
+reaches (section 5). The routed taps spread over 21.0 ps at SS and 16.7 ps
+at FF before the ECO's swaps (``make check-taps``: FAIL, 20.9 ps over 20);
+insertion to the partitions' registers is 570.6 to 586.4 ps at SS.
+
+7 Flat timing on RT10 (FT6)
+===========================
+
+FT6 ran ``make flat-timing`` on RT10 as S35 left it (before the
+post-route ECO), with the netlists and parasitics of S35, S28 and S29, at
+commit 935dc5c. The balanced taps and the partitions' final views brought
+the skew across the hierarchy from 169.1 to 115.9 ps and the insertion
+from 712.2 to 630.9 ps at SS (FT5 on RT6); both still miss (100 and 595
+ps). The expansion partition's registers arrive earliest (mean 543.2 ps,
+against 573.8 to 579.7 ps in the slices and 591.6 ps in the top), and
+the top's own registers latest (630.9 ps).
+
+.. table:: Flat timing, run FT6
+
+   ===============  =====================  =====================  ================
+   Mode, corner     Worst setup (ps)       Worst hold (ps)        Skew, insertion
+   ===============  =====================  =====================  ================
+   func, SS         -90.9 (44 endp.)       -36.2 (511 endp.)      115.9, 630.9
+   func, FF         +88.8                  -21.7 (725 endp.)      78.3, 405.0
+   shift, SS        +333.1                 -36.2 (498 endp.)      115.9, 630.9
+   shift, FF        +366.1                 -21.3 (697 endp.)      78.3, 405.0
+   ===============  =====================  =====================  ================
+
+.. code-block:: text
+
+     top            4538 registers  min  570.6  mean  591.6  max  630.9  skew  60.4
+     u_slice0       2813 registers  min  553.8  mean  579.7  max  621.9  skew  68.1
+     u_expansion   10153 registers  min  515.0  mean  543.2  max  575.3  skew  60.3
+   Startpoint: u_south.g_lane[2].stack[44]$_DFF_P_   Endpoint: res2_stack[44] (output port)   -90.9   slack (VIOLATED)
+   Startpoint: scan_in[8] (input port)   Endpoint: u_slice0/s2_stack[29]$_DFF_P_   -63.9   slack (VIOLATED)
+
+The worst setup paths are the result outputs of lane 2 and the scan
+inputs into the slices' first scan flops, where flat timing sees the
+slew at the partitions' pins that their views leave out (section 5). One
+driver still has no parasitics: the expansion partition's dead scan
+buffer, which goes when that partition is built again with the
+re-ordering fix.
+
+8 The post-route ECO on RT10 (EC17) and what follows
+=====================================================
+
+EC17 ran RT10's post-route ECO in a copy of its build, beside S35. The
+taps came together first, by 15 threshold swaps:
+
+.. code-block:: text
+
+   [INFO FLW-1020] Routed taps before the swaps: worst spread 21.0 ps (target 10.0)
+   [INFO FLW-1022] Routed taps after 15 swaps at slow: 220.5 to 225.1 ps, spread 4.6 ps
+   [INFO FLW-1022] Routed taps after 15 swaps at fast: 134.0 to 146.6 ps, spread 12.6 ps
+   [INFO FLW-0950] After the tap swaps
+   worst slack max -73.9110
+   worst slack min -14.1966
+
+The repairs then inserted 167 buffers for 254 slew misses, swapped 33 and
+resized 7 cells for setup and added 200 delay cells for hold (the step's
+limit); with the 112 nets that the router's report names, 382 cells
+changed and 784 nets were routed again, under the stage's limit of 400
+cells. Its detailed route had passed its third pass (17,531, 3,630 and
+2,639 violations) when this round ended, so its result is not measured.
+
+The next steps follow from S35 and FT6:
+
+- The north-west hotspot: lane 0's logic packed over x = 29 to 35 um of
+  the north strip holds every router violation, short and drc marker of
+  RT10. Its placement needs room (padding or a partial blockage there)
+  before the next global route, which should also bring the overflow of
+  45 units down.
+- The result outputs of lane 2 (-65.4 ps, and most of the slew pins) and
+  the scan inputs of the slices in flat timing: buffered routes on the
+  upper layers from the south station to the south edge, and the slices'
+  scan-input delay cells, which serve the nearest context and cost the
+  farthest one.
+- Hold at the crossings from the expansion partition into the south
+  station (-17.0 ps at SS) and on the header inputs (-12.9 ps at FF): the
+  post-route ECO's hold step reached its limit of 200 cells.
+- The top's own grid where its cells are densest (1.58% / 2.04% against
+  1.5%).

@@ -10,23 +10,23 @@ through in exactly four cycles. The block is built in ASAP7 from RTL to GDS as
 a top level (`pilica_ilm`) holding four lookup slices (`ilm_slice`) and one
 expansion partition (`ilm_expansion`).
 
-![Routed top level of the new outline, run RT9: partitions, channels and strips](doc/pictures/pilica_ilm_cells_rt9.png)
+![Routed top level, run RT10: partitions, channels and strips](doc/pictures/pilica_ilm_cells_rt10.png)
 
 **Status: the partitions are signed off, the top is not.** `ilm_slice`
 and `ilm_expansion` each pass every check of `signoff` (SIGNOFF PASS, runs
 S28 and S29), on databases that this project's flow built, in worktrees of
-the build; the top `pilica_ilm` misses several targets, and no `make
-signoff` from a clean checkout has run to its end. The RTL, model and
-testbench are complete at full size, and the RTL is frozen at commit
-00c4d35 (specification, section 15), with one change since, named with its
-reason in commit 69958d2. The first pass reached GDS at every level
-(record `runs/clean_rebuild.rst`), and the closure pass redesigned the
-slice floorplan from its data flow and moved the die to 218.322 x 260.82
-um (1:1.195) (records `runs/closure_rebuild.rst` and
-`runs/closure_round2.rst`). The fifth round rebuilt the post-route ECO
-(record `runs/closure_round5.rst`), and the sixth added threshold swaps
-timed on the sign-off command's own extraction (record
-`runs/closure_round6.rst`):
+the build; the top `pilica_ilm` misses several targets (SIGNOFF FAIL, run
+S35), and no `make signoff` from a clean checkout has run to its end. The
+RTL, model and testbench are complete at full size, and the RTL is frozen
+at commit 00c4d35 (specification, section 15), with one change since,
+named with its reason in commit 69958d2. The first pass reached GDS at
+every level (record `runs/clean_rebuild.rst`), and the closure pass
+redesigned the slice floorplan from its data flow and moved the die to
+218.322 x 260.82 um (1:1.195) (records `runs/closure_rebuild.rst` and
+`runs/closure_round2.rst`). The fifth round rebuilt the post-route ECO,
+the sixth added threshold swaps timed on the sign-off command's own
+extraction, and the seventh built the top again on the partitions' final
+views (records `runs/closure_round5.rst` to `runs/closure_round7.rst`):
 
 - `ilm_slice` (ECO EC10 on run R19, swaps EC14, sign-off S28 with
   `--record`, commit 864c61e): SIGNOFF PASS, 27 checks. Setup +2.1 ps at
@@ -36,25 +36,31 @@ timed on the sign-off command's own extraction (record
   `--record`, commit 864c61e): SIGNOFF PASS, 27 checks. Setup +2.4 ps at
   SS, hold +2.2 ps at FF, drop 0.51% and 0.54%, drc, lvs and routing
   clean.
-- `pilica_ilm`: the global route now takes the clock's upper levels
-  first and holds their tracks (flow/scripts/htree_route.tcl), and repairs
-  again after its final route. Its best routed database is RT9 (commit
-  13b5e20, RT6's placement on the views of EC14 and EC15): overflow 11
-  (RT6: 231), 2 router violations and no short after twenty passes, and
-  the sign-off command's checks (run S32, not a full sign-off) read setup
-  -96.3 ps at SS, outputs -54.4 ps, hold -9.9 ps at FF, port skew 30.9 ps
-  (passes; RT6 97.6 ps), 151 slew pins on the north strip's scan-enable
-  wiring and 3 LVS shorts; levels, clocks and routing shorts pass, and
-  macros fails only because RT8 and RT9 reused RT6's placement, whose
-  partition masters carry the LEFs of R19 and R21. On RT8, routed the same
-  way without the second repair, the taps spread over 26.2 ps at SS and
-  12.2 ps at FF (RT6: 70.4 and 57.8 ps). The top's hold buffers take 8.16%
-  of its cells. Its post-route ECO and drc have not been run. The top's
-  drop stands at 1.69% (VDD) and 2.08% (VSS) by the stand-in script against
-  its 1.5%, set by the top's own cells (run S30).
+- `pilica_ilm`: RT10 (commits 7725b78 and 935dc5c) built the top from its
+  netlist on the partitions' final views, with the flow's scan-enable
+  budget taken from the shift mode (its repairs had stayed on scan-enable
+  paths that sign-off does not time) and the kit's slew limit on every
+  pin, the partitions' pins too. The full sign-off run S35 on RT10, without
+  the post-route ECO, passes 21 checks, among them macros, levels, power,
+  equiv, gatesim, crossings, constrained and exceptions, and reads setup
+  -37.5 ps at SS on 20 endpoints (RT9, S32: -96.3 ps on 170), outputs
+  -65.4 ps, hold -17.0 ps at SS and -12.9 ps at FF, 84 slew pins (mostly
+  result outputs, which the new limit reaches), one clock pin at 91.7 ps
+  at TT, and 70 router violations, 12 router shorts, 9 LVS shorts and 4
+  drc markers, all in one hotspot of the north strip at x = 29 to 35 um
+  (RT9: 2 violations; global route overflow 45 against 11). No top wire
+  now reaches into a partition: the earlier LVS shorts and the macros
+  difference came from RT6's placement on earlier abstracts. Flat timing
+  (FT6) reads skew 115.9 ps and insertion 630.9 ps at SS (FT5 on RT6:
+  169.1 and 712.2 ps). The routed taps spread over 21.0 ps at SS and
+  16.7 ps at FF; the post-route ECO now balances them first by threshold
+  swaps (RT9's from 23.1 to 7.4 ps in trial TB1), and its run on RT10
+  (EC17) had not ended when these figures were taken. The top's hold
+  buffers take 7.38% of its cells; its drop by the stand-in script is
+  1.58% (VDD) against 1.5%.
 
 `.ci/run` passed 11 of 11 checks on a clean clone of commit 0bdad30, with
-an empty HOME; the commit after it changes only this line.
+an empty HOME; it has not run on the commits of this round yet.
 
 ## Targets and measured results
 
@@ -76,21 +82,21 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
 | Partition timing, extracted | met at SS and FF | slice: setup +2.1 ps (SS), hold +4.0 ps (FF) (S24 before the swaps: -3.7 ps and +4.0 ps; first pass -300.0 and -211.4 ps); expansion: setup +2.4 ps (SS), hold +2.2 ps (FF) (S25: -2.8 and +3.3 ps; S19: +1.6 and -16.7 ps) | 864c61e, runs S28 (EC14), S29 (EC15); b4b7437, run S24; 55d4a41, run S25 |
-| Top timing on partition views | met at SS and FF | routed with the clock routed first and repaired after the final global route: setup -96.3 ps (SS, 170 endpoints), outputs -54.4 ps; hold -8.8 ps (SS), -9.9 ps (FF, 134 endpoints) (misses; RT8, S31: -98.9, -194.5, -11.4 and -13.1 ps; RT6, S26: -141.0, -53.6, -12.0 and -30.2 ps) | bdca4ae, runs RT9, S32; dc3bf02, runs RT8, S31; 681151d, runs RT6, S26 |
-| Flat timing across both levels | met at SS and FF, extracted parasitics | new outline, func mode: setup -143.4 ps (SS), +73.5 ps (FF); hold -31.9 ps (SS), -30.2 ps (FF); shift mode: hold -39.3 ps (SS), -30.2 ps (FF) (misses; 7 drivers without parasitics, buffers that the scan re-ordering left without a load, also fail the check); first pass: setup -300.0 and +2.0 ps, hold -193.2 and -211.4 ps | 7bd9882, run FT5 (RT6, EC14, EC15); 4fae07d, run FT3 |
-| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed, new outline: insertion 712.2 ps (SS) and 470.1 ps (FF); skew 169.1 ps (SS) and 139.4 ps (FF) (misses: the H-tree's detoured branches and the top's south-west tree); first pass 763.9 and 282.7 ps (SS) | 7bd9882, run FT5; 4fae07d, run FT3 |
+| Top timing on partition views | met at SS and FF | built again on the final views, routed, before the post-route ECO: setup -37.5 ps (SS, 20 endpoints), outputs -65.4 ps (9 endpoints); hold -17.0 ps (SS), -12.9 ps (FF, 176 endpoints) (misses; RT9, S32: -96.3, -54.4, -8.8 and -9.9 ps; RT6, S26: -141.0, -53.6, -12.0 and -30.2 ps) | 935dc5c, runs RT10, S35; bdca4ae, runs RT9, S32; 681151d, runs RT6, S26 |
+| Flat timing across both levels | met at SS and FF, extracted parasitics | RT10 before its ECO, func mode: setup -90.9 ps (SS), +88.8 ps (FF); hold -36.2 ps (SS), -21.7 ps (FF); shift mode: hold -36.2 ps (SS), -21.3 ps (FF) (misses; 1 driver without parasitics, the expansion partition's dead scan buffer, also fails the check); RT6 (FT5): setup -143.4 ps, hold -31.9 and -30.2 ps; first pass: setup -300.0 and +2.0 ps, hold -193.2 and -211.4 ps | 935dc5c, run FT6 (RT10, EC14, EC15); 7bd9882, run FT5; 4fae07d, run FT3 |
+| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 630.9 ps (SS) and 405.0 ps (FF); skew 115.9 ps (SS) and 78.3 ps (FF) (misses at SS: the expansion partition's registers earliest, the top's latest); RT6 (FT5): 712.2 and 169.1 ps; first pass 763.9 and 282.7 ps (SS) | 935dc5c, run FT6; 7bd9882, run FT5; 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
-| H-tree tap spread | 20 ps at SS and FF | routed top with the clock routed first: 26.2 ps (SS, miss), 12.2 ps (FF) (7.0 and 9.1 ps at its global route); insertion to the partitions' registers 581 ps (SS); RT6 (plain route): 70.4 and 57.8 ps | e84adea, run RT8 (`make check-taps`); 681151d, run RT6 |
-| Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC14, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC15); pilica_ilm 8.16% routed (RT9; RT8 8.14%, RT6 10.75%) | 864c61e, runs EC14, EC15; 13b5e20, run RT9 |
+| H-tree tap spread | 20 ps at SS and FF | RT10 routed, before the post-route ECO's swaps: 21.0 ps (SS, miss), 16.7 ps (FF) (11.1 and 13.0 ps at its global route); insertion to the partitions' registers 570.6 to 586.4 ps (SS); the ECO's threshold swaps took RT9's routed taps from 23.1 / 10.9 to 7.4 / 7.8 ps (trial TB1); RT6 (plain route): 70.4 and 57.8 ps | 935dc5c, run RT10 (`make check-taps`); a8cd5a4, trial TB1; 681151d, run RT6 |
+| Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC14, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC15); pilica_ilm 7.38% routed (RT10, before its ECO; RT9 8.16%, RT6 10.75%) | 864c61e, runs EC14, EC15; 935dc5c, run RT10 |
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.73% routed (EC14; 53.47% in R19); ilm_expansion 53.53% routed (EC15; 53.57% in R21) | 864c61e, runs EC14, EC15 |
-| Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 11 overflow units with the clock routed first (RT8, miss; RT6: 231, R17: 2,984 overflowed edges) | 598a76e, run R19; 952f590, run R21; e84adea, run RT8 |
-| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.44% (VDD), 0.48% (VSS) (S28); ilm_expansion 0.51% and 0.54% (S29); pilica_ilm on the new grid and 35 bumps, routed: 1.69% (VDD) and 2.08% (VSS) by the stand-in `scripts/top_ir.py` (miss, the top's own cells); the sign-off's analyzer, which draws each partition's whole current at its centre, reads 6.78% and 6.13% ('tool:' row; first pass 19.5% and 17.2%) | 864c61e, runs S28, S29; 9b38197, run S30 on RT6 |
-| SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8%, pilica_ilm 2.5% (routed, EC14, EC15 and RT9) | 864c61e, runs EC14, EC15; 13b5e20, run RT9 |
+| Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 45 overflow units (RT10, miss; RT8 11 with RT6's placement, RT6 231, R17 2,984 overflowed edges) | 598a76e, run R19; 952f590, run R21; 7725b78, run RT10 |
+| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.44% (VDD), 0.48% (VSS) (S28); ilm_expansion 0.51% and 0.54% (S29); pilica_ilm, RT10 routed: 1.58% (VDD) and 2.04% (VSS) by the stand-in `scripts/top_ir.py` on S35's powers (miss, the top's own cells: 11.1 mV at hold13211 and 14.3 mV at hold13528; RT6 1.69% and 2.08%); the sign-off's analyzer, which draws each partition's whole current at its centre, reads 6.78% and 6.13% ('tool:' row, tried again with signoff 1.6d in S33; first pass 19.5% and 17.2%) | 864c61e, runs S28, S29; 935dc5c, runs RT10, S35; bdca4ae, run S33 |
+| SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8%, pilica_ilm 2.4% (routed, EC14, EC15 and RT10) | 864c61e, runs EC14, EC15; 935dc5c, run RT10 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
-| Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | block, placed: 104,140 standard cells (4 x 11,282 + 36,524 + 22,488, every slice counted, taps and fillers left out) and 28 SRAM macros; workload power at TT: ilm_slice 42.63 mW (S28), ilm_expansion 66.09 mW (S29), pilica_ilm 268.08 mW with the partitions (31.46 mW in its own cells; S32, not a sign-off) | 864c61e, runs S28, S29; bdca4ae, runs RT9, S32 |
+| Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | block, placed: 103,649 standard cells (4 x 11,282 + 36,524 + 21,997, every slice counted, taps and fillers left out) and 28 SRAM macros; workload power at TT: ilm_slice 42.63 mW (S28), ilm_expansion 66.09 mW (S29), pilica_ilm 267.60 mW with the partitions (30.98 mW in its own cells; S35, not a sign-off) | 864c61e, runs S28, S29; 935dc5c, runs RT10, S35 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S28); expansion: GDS, drc and lvs clean, no router violation (S29); top, routed with the clock routed first: 2 router violations (metal spacing at supply straps in the north strip), no router short (RT9, miss; RT8: 12 and 1, RT6: 17 and 5), lvs: no open, 3 shorts of top wires into partitions (S32; RT8 5, RT6 8, first pass 145); drc not run on it | 864c61e, runs S28, S29; bdca4ae, runs RT9, S32 |
+| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S28); expansion: GDS, drc and lvs clean, no router violation (S29); top, RT10 before its ECO: 70 router violations with 12 shorts, 9 LVS shorts (the router's own; no top wire into a partition) and 4 drc markers (M4.S.2), all in one hotspot of the north strip at x = 29 to 35 um (S35, miss; RT9: 2 violations, no short, drc clean on 119 of 594 windows in S33, 3 LVS shorts into partitions in S32) | 864c61e, runs S28, S29; 935dc5c, runs RT10, S35; bdca4ae, runs RT9, S32, S33 |
 
 ## What is closed and what is open
 
@@ -101,6 +107,10 @@ Closed:
   bench cases.
 - RTL of every level at full size, frozen at commit 00c4d35, with the one
   change of commit 69958d2.
+- The top's function and logic checks pass in its full run S35 on RT10:
+  lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+  structure, crossings, sdc, constrained, exceptions, levels, goals,
+  power, corners, parasitics, grid, placement and macros.
 - `signoff run --only lock,design,bench,coverage,mutants` passes at every
   level, with 30 of 30 mutants caught at each (the four survivors of the
   first pass now have tests, `runs/mutants.rst`); coverage is in CI.
@@ -133,18 +143,28 @@ Open, in order of importance:
 - The top is not signed off, and no clean `make signoff` has run to its
   end, so the partitions' SIGNOFF PASS rests on runs in the build's
   worktrees (S28, S29), not on one clean run. The top's misses are listed
-  in `signoff/pending`, renewed from S32 (RT9), RT8, S30 and FT5.
-- The top (RT9, S32): setup -96.3 ps at SS on the header inputs into the
-  north station, outputs -54.4 ps, hold -9.9 ps at FF on 134 endpoints,
-  151 slew pins on the north strip's scan-enable wiring, 2 router
-  violations and 3 LVS shorts of top wires into partitions. The routed taps
-  (measured on RT8) spread over 26.2 ps at SS, where the west taps came out
-  about 13 ps later than at global route. The post-route ECO, drc, flat
-  timing on RT8 or RT9 and a full sign-off of the top have not been run.
-  Flat timing (FT5, on RT6) reads setup -143.4 ps, hold -31.9 ps at SS and
-  -30.2 ps at FF in the func mode and -39.3 and -30.2 ps in the shift mode,
-  skew 169.1 ps. The hand-off ran on RT6 (HF1), whose GDS holds the
-  partitions' layouts of EC10 and EC13.
+  in `signoff/pending`, renewed from S35 (RT10), FT6 and the stand-in
+  drop of RT10.
+- The top (RT10 before its post-route ECO, S35): setup -37.5 ps at SS on
+  header inputs into the north station, outputs -65.4 ps on lane 2's
+  results, hold -17.0 ps at SS and -12.9 ps at FF, 84 slew pins (mostly
+  result outputs), one clock pin at 91.7 ps at TT, and one routing hotspot
+  in the north strip over lane 0's logic at x = 29 to 35 um: 70 router
+  violations, 12 router shorts, 9 LVS shorts and 4 drc markers. Its global
+  route kept 45 overflow units (RT9: 11). The post-route ECO on RT10
+  (EC17: taps balanced by 15 swaps from 21.0 to 4.6 ps at SS and 12.6 ps
+  at FF, then 382 cells changed and 784 nets routed again) was still in
+  detailed routing when this round ended.
+- Flat timing (FT6, on RT10): setup -90.9 ps at SS on lane 2's result
+  outputs and on the scan inputs into the slices' first scan flops, hold
+  -36.2 ps at SS and -21.7 ps at FF, skew 115.9 ps and insertion 630.9 ps
+  at SS. The partitions' views carry no slew limit on their pins and count
+  their delays from an ideal edge there; the top now holds every pin to
+  320 ps, and what slew at the pins costs inside the partitions shows only
+  in flat timing (record, closure seventh round, section 5). The
+  expansion partition still holds one dead scan buffer without parasitics
+  until it is built again with the re-ordering fix.
+- The hand-off ran on RT6 (HF1), not yet on RT10.
 - The partitions' margins are small: setup +2.1 and +2.4 ps, hold +4.0
   and +2.2 ps (S28, S29). Their last step is a threshold swap timed on the
   sign-off command's own extraction (`make swap-LEVEL`), since the flow
@@ -156,13 +176,10 @@ Open, in order of importance:
   setup slack cannot take a delay cell (FLW-0969).
 - The top's static drop stays open with a 'tool:' reason: the sign-off's
   analyzer draws each partition's whole current at one point in the
-  partition's middle (specification, section 12.4), and
-  `scripts/top_ir.py` (`make check-top-ir`) stands in. Tried again on RT6
-  with the views of the partitions' signed-off runs (S30), the analyzer
-  reads 6.78% (VDD) at the expansion partition's centre; with the views of
-  older runs (S26) it had counted the partitions with no power. The
-  stand-in reads 1.69% and 2.08% on S30's powers, a miss of the top's own
-  grid in the north strip and the west channel.
+  partition's middle (specification, section 12.4), again with signoff
+  1.6d (S33), and `scripts/top_ir.py` (`make check-top-ir`) stands in. It
+  reads 1.58% (VDD) and 2.04% (VSS) on RT10 with S35's powers, a miss of
+  the top's own grid where its cells are densest.
 - Review finding F6 is done for the slice; in the expansion partition the
   two markers at a binding macro's pin edge are mended by the post-route
   ECO's reroute (EC11, EC13, S25, S29), while the pin edge itself is unchanged.
@@ -171,7 +188,8 @@ Open, in order of importance:
   or the reversal falls in the chip's channel. F2 is measured (the east
   strip's cells take 60.9% of its row area) and not changed.
 - `runs/signoff.csv` holds the slice's figures of S28 and the expansion
-  partition's of S29 (`--record`); the top's rows are older.
+  partition's of S29 (`--record`); the top's rows are older, so the top's
+  record check fails (S35) until a full run records them.
 - The plan's mirrored-edge rule is listed as misstating the requirements,
   unchanged (the locked `cells` limits are the size check's planned
   ceiling and are not a misstatement).
