@@ -124,14 +124,17 @@ Closed:
   Liberty at SS, TT and FF (one corner a session), the netlist, SPEF by
   corner and each mode's constraints resolved on the routed netlist, with
   a manifest; the partitions' port budgets by mode are tabled in the
-  specification, section 13.3. It has not yet been run on the new outline.
+  specification, section 13.3. It ran on RT6 (HF1, 34 files), not yet on
+  RT10.
 - The post-route ECO is a scripted stage of every level
   (`flow/scripts/eco_route.tcl`): design rules and setup by threshold
   swaps that keep every wire, hold by delay cells of its own ahead of each
   failing endpoint on the extracted parasitics, a reroute of only the
   changed nets and of those in the router's violations, and a judgement
   that sets the round aside if any check gets worse (record, closure fifth
-  round, section 1).
+  round, section 1). On the top it first brings the H-tree taps together
+  on the routed wires by threshold swaps (record, closure seventh round,
+  section 3).
 - The project's own checks are written and each was seen to fail on a bad
   input: utilization, floorplan, hold-buffer share, SLVT share, flat timing,
   tap spread, IR share, the top's drop with the partitions' current spread,
