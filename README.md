@@ -59,8 +59,8 @@ views (records `runs/closure_round5.rst` to `runs/closure_round7.rst`):
   buffers take 7.38% of its cells; its drop by the stand-in script is
   1.58% (VDD) against 1.5%.
 
-`.ci/run` passed 11 of 11 checks on a clean clone of commit 0bdad30, with
-an empty HOME; it has not run on the commits of this round yet.
+`.ci/run` passed 11 of 11 checks on a clean clone of commit 0982d97, with
+an empty HOME, in 1,097 s; the commits after it change only this README.
 
 ## Targets and measured results
 
