@@ -60,7 +60,7 @@ views (records `runs/closure_round5.rst` to `runs/closure_round7.rst`):
   1.58% (VDD) against 1.5%.
 
 `.ci/run` passed 11 of 11 checks on a clean clone of commit 0982d97, with
-an empty HOME, in 1,097 s; the commits after it change only this README.
+an empty HOME; the commits after it change only this README.
 
 ## Targets and measured results
 
