@@ -1,0 +1,186 @@
+.. ===========================================================================
+.. closure_round8.rst : the north strip's hotspot and the top's post-route ECO
+.. ===========================================================================
+
+=======================
+Closure, eighth round
+=======================
+
+The runs below followed the seventh round (record, closure seventh
+round). The machine kept the build folders of R19 and R21 (partitions,
+signed off in S28 and S29), RT10 and the copy of RT10 in which EC17 had
+begun. Every figure names its run; runs are listed in ``runs/index.rst``.
+The sign-off command was at version 1.6d.
+
+1 The north strip's hotspot in RT10
+===================================
+
+Every router violation, short and drc marker of RT10 lay in the north
+strip at x = 28.9 to 34.8 um (record, closure seventh round, section 6).
+Probes on RT10's databases (placement, global route) found three things
+there:
+
+- Cell density. In 2 um bins across the strip (y = 248.8 to 260.55 um),
+  the cells of RT10's global-route database take 82% of the area at
+  x = 34 to 36 um with 434 connected pins, against 40 to 76% and 206 to
+  391 pins in the other bins from x = 4 to 62 um; at placement the same
+  bin stood at 63%, so the repairs after placement (tree, hold and slew
+  cells, port buffers) brought most of the peak.
+- Straps. The global route's overflowed cells (34 after its first pass,
+  45 in the end) lie in one-cell-wide columns at x = 33.63, 168.72,
+  174.42, 179.55 and 185.25 um, each holding an M5 strap pair (pitch
+  5.4 um from x = 1.56 um), whose via stacks to the M2 rails take M3 and
+  M4 tracks in every row. The router's M3 spacing markers to VDD lie on
+  those via stacks' pads (x = 28.857, 34.257, 39.657 um).
+- Ports. The hotspot lies where the north edge's port groups of lane 0
+  (hdr0_*, x = 1.0 to 31.5 um) and lane 1 (hdr1_*, x = 31.6 to 62.0 um)
+  meet. Lane 0's stack enters slice 0 over its whole north edge (x = 0 to
+  55 um), so its bits east of x = 31 um run east across lane 1's handle
+  and depth ports, while lane 1's bits run east to the west channel. Of
+  the 397 nets that cross the column x = 33.6 to 34.2 um in the strip on
+  M2, M4 or M6 in RT10's global route, 149 use M2, 143 M4 and 105 M6.
+
+2 Room for the strip's cells: padding (RT11a, RT11b)
+=====================================================
+
+RT11a and RT11b built the top again from its netlist (RT10's synthesis;
+its constraints read again, so that the kit's slew limit holds from the
+floorplan on) with one site of padding on each side of every cell in
+global and detailed placement, and a hold margin of 15 ps (S35 read
+-17.0 ps at SS where the flow's global route had read +1.8 ps); RT11b
+also lowered the placement density from 0.70 to 0.60. At placement the
+bin at x = 34 um stood at 55% (RT11a) and 48% (RT11b) against RT10's 63%.
+
+The tree stage stopped first on the legalizer's padding check (DPL-0011)
+on the five partition taps: the pre-tree hook had legalized and fixed
+them before the stage set its padding, and they abutted the rows' end
+caps. Neither a zero padding on the fixed tree cells nor a tap two sites
+further out cleared the check; with the padding set before the hook's
+legalization the stage passed. The global route's tap
+balance then stopped on the same check for its new feed buffers. The
+runs were judged on the figures they had reached:
+
+.. table:: Padding against RT10 (the flow's figures)
+
+   ================================  ==============  ==============  ==============
+   Figure                            RT10            RT11a           RT11b
+   ================================  ==============  ==============  ==============
+   tree stage setup / hold (ps)      -61.6 / +2.5    -58.8 / -66.9   -35.3 / -63.8
+   first global route overflow       34              260             321
+   setup before repair (ps)          -169.3          -239.2          -91.1
+   ================================  ==============  ==============  ==============
+
+The padding raised the first route's overflow seven to nine times, mostly
+in the channels (x = 140 to 160 um and 60 um), where it spread the
+channels' repeaters and stations across the cells that the channels'
+through-routes cross. It was rejected and is not in the flow; the
+pre-tree hook's padding went with it.
+
+The tree stage's hold of -66.9 ps is a finding of its own: the stock
+repair left 56 endpoints, led by ``u_north.lane0_depth[3]``, at up to
+-66.9 ps at SS. Their input buffer's net also feeds ``_12518_``, whose
+paths reach ``u_north.lane0_stack[91]`` at +13.7 ps of setup, so the
+repair, which delays the whole net, refuses them; with
+``-allow_setup_violations`` it cleared them with 49 cells and took setup
+to -166.6 ps. A delay cell on the register's own pin, as the post-route
+ECO's hold step places it, serves such endpoints.
+
+3 Room for the strip's pins: M2 and M3 reserve (RT11c)
+=======================================================
+
+RT11c took RT10's tree-stage database and routed it again with 35% of M2
+and M3 held back in the north strip (15% elsewhere), so that the global
+route would leave room for the cells' pins and take its wires up. The
+first route overflowed 221 cells and the final 367 (RT10: 34 and 45),
+nearly all in the north strip (x = 160 to 200 um: 200, x = 20 um: 60),
+and setup ended at -54.4 ps (RT10: -18.0 ps): the strip has no horizontal
+capacity to give. Rejected.
+
+4 Placement density 0.60 alone (RT11d)
+======================================
+
+RT11d built the top as RT11b without the padding and the hold margin:
+placement density 0.60, RT10's netlist, its constraints read again. The
+global placement ended at +23.5% of cell area after its timing-driven
+resizing (RT10: +36.7%), and after the global route's repairs the strip's
+bins over slice 0 stand at up to 71% (RT10: up to 82%, at x = 34 um).
+
+.. table:: RT11d against RT10 (the flow's figures)
+
+   ====================================  ====================  ====================
+   Figure                                RT10                  RT11d
+   ====================================  ====================  ====================
+   tree stage setup / hold (ps)          -61.6 / +2.5          -55.8 / -7.1
+   first global route overflow           34                    26
+   final global route overflow           45                    33
+   setup after the repairs (ps)          -18.0                 -49.4
+   worst setup endpoint                  u_slice2/scan_in[0]   u_slice2/scan_in[0]
+   hold after the repairs (ps)           +1.8                  +4.0
+   overflowed cells, north strip         29                    18
+   of them at x = 20 to 40 um            14                    0
+   ====================================  ====================  ====================
+
+The lower density spread the strip's cells, cleared the north-west
+overflow at global route, and lowered the overflow in all, but left setup
+30 ps further from closure on the scan input into slice 2, a path that
+runs from the west edge's scan ports to the slice's west edge at
+x = 155.8 um (its view checks setup at ``scan_in`` in every mode). Only
+a detailed route shows whether the hotspot has gone, and one of the top
+takes about three hours at twelve threads, which did not fit beside EC17
+and its sign-off in this round. RT11d's database is kept as the candidate
+for the next detailed route; the flow's density stays 0.70 until it has
+been routed.
+
+5 The post-route ECO on RT10 (EC17)
+===================================
+
+EC17 ran RT10's post-route ECO again from its start in the copy of RT10's
+build (``make eco-route-pilica_ilm`` at eight threads, commit 935dc5c), as
+the seventh round had begun it; its detailed route repeated the first
+four passes of that run exactly (17,531, 3,630, 2,639 and 2,119
+violations). The tap swaps and repairs were as recorded there (record,
+closure seventh round, section 8): taps 21.0 / 16.7 ps to 4.6 / 12.6 ps
+in 15 swaps, 167 buffers for slew, 40 cells resized, 200 delay cells for
+hold, 112 nets of the router's report, 382 cells changed and 784 nets to
+route again. The detailed route then took 3 h 35 min (12,890 s) over 21
+passes and ended at 716 violations, and the ECO's own check set its
+result aside:
+
+.. code-block:: text
+
+   [INFO FLW-0950] After the ECO, on extracted parasitics
+   worst slack max -340.6285
+   worst slack min -6.9220
+   u_south.u_desc_stage3.out_data[290]$_DFF_P_/D  320.00  989.73 -669.73 (VIOLATED)
+   [INFO FLW-0956] ECO: setup -64.0 to -340.6 ps, hold -17.0 to -6.9 ps, slew violations 84 to 167
+   [INFO FLW-0996] Router violations: 70 before the ECO, 716 after it
+   [WARNING FLW-0957] The ECO round 1 gained nothing or made a check worse: the router's database stays
+
+The router's database is RT10's again, so the finished database of EC17
+is RT10's without its tap swaps, and the sign-off run begun on it was
+stopped: it would have repeated S35. The ECO had brought hold from -17.0
+to -6.9 ps, but the 784 nets it had to route again ran into the north
+strip's congestion: the routes it left drove pins at up to 990 ps of slew
+(against 320 ps), which took setup to -340.6 ps. An ECO of this size is
+beyond the stage's purpose, to mend the last violations. The slew
+misses that it buffered came from RT10's global route, which ran before
+the slew limit was set on every pin (commit 935dc5c), so they go back to
+that stage: a top built with the limit from its floorplan on (RT11d) has
+them repaired before routing. The hold step found 3,560 endpoints under
+its margin of 17.0 ps and stopped at its limit of 200 cells.
+
+6 What follows
+==============
+
+- RT11d's detailed route, then its post-route ECO and sign-off: the
+  north-west overflow is gone at global route, and the slew limit has held
+  since its floorplan, so its ECO should stay small. Its setup at the
+  scan input into slice 2 (-49.4 ps at global route) is the first path to
+  read there.
+- The hold endpoints that the stock repair refuses because their driver
+  also feeds setup-critical loads (section 2) take a delay cell on the
+  register's own pin, as the ECO's hold step does, at the global route
+  rather than after routing.
+- The north strip stays the top's tightest region: the port groups of
+  lanes 0 and 1 meet over the hotspot (section 1), and the strip's
+  horizontal tracks hold no reserve (RT11c).

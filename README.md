@@ -25,8 +25,10 @@ redesigned the slice floorplan from its data flow and moved the die to
 218.322 x 260.82 um (1:1.195) (records `runs/closure_rebuild.rst` and
 `runs/closure_round2.rst`). The fifth round rebuilt the post-route ECO,
 the sixth added threshold swaps timed on the sign-off command's own
-extraction, and the seventh built the top again on the partitions' final
-views (records `runs/closure_round5.rst` to `runs/closure_round7.rst`):
+extraction, the seventh built the top again on the partitions' final
+views, and the eighth traced the top's routing hotspot and tried the
+post-route ECO on it (records `runs/closure_round5.rst` to
+`runs/closure_round8.rst`):
 
 - `ilm_slice` (ECO EC10 on run R19, swaps EC14, sign-off S28 with
   `--record`, commit 864c61e): SIGNOFF PASS, 27 checks. Setup +2.1 ps at
@@ -54,8 +56,16 @@ views (records `runs/closure_round5.rst` to `runs/closure_round7.rst`):
   (FT6) reads skew 115.9 ps and insertion 630.9 ps at SS (FT5 on RT6:
   169.1 and 712.2 ps). The routed taps spread over 21.0 ps at SS and
   16.7 ps at FF; the post-route ECO now balances them first by threshold
-  swaps (RT9's from 23.1 to 7.4 ps in trial TB1), and its run on RT10
-  (EC17) had not ended when these figures were taken. The top's hold
+  swaps (RT9's from 23.1 to 7.4 ps in trial TB1). Its run on RT10
+  (EC17) took the taps to 4.6 / 12.6 ps and hold to -6.9 ps, but the 784
+  nets it routed again ran into the north strip (716 router violations,
+  setup -340.6 ps on its extraction), and its own check set it aside, so
+  RT10 stands without it. Of four placement and routing trials against
+  the hotspot, judged at global route, one site of padding and a larger
+  M2/M3 reserve in the strip raised the overflow (to 260 to 367), and
+  placement density 0.60 (RT11d) cleared the north-west overflow (33 in
+  all, setup -49.4 ps on one scan input); its detailed route had not
+  ended when these figures were taken. The top's hold
   buffers take 7.38% of its cells; its drop by the stand-in script is
   1.58% (VDD) against 1.5%.
 
@@ -86,7 +96,7 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Flat timing across both levels | met at SS and FF, extracted parasitics | RT10 before its ECO, func mode: setup -90.9 ps (SS), +88.8 ps (FF); hold -36.2 ps (SS), -21.7 ps (FF); shift mode: hold -36.2 ps (SS), -21.3 ps (FF) (misses; 1 driver without parasitics, the expansion partition's dead scan buffer, also fails the check); RT6 (FT5): setup -143.4 ps, hold -31.9 and -30.2 ps; first pass: setup -300.0 and +2.0 ps, hold -193.2 and -211.4 ps | 935dc5c, run FT6 (RT10, EC14, EC15); 7bd9882, run FT5; 4fae07d, run FT3 |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 630.9 ps (SS) and 405.0 ps (FF); skew 115.9 ps (SS) and 78.3 ps (FF) (misses at SS: the expansion partition's registers earliest, the top's latest); RT6 (FT5): 712.2 and 169.1 ps; first pass 763.9 and 282.7 ps (SS) | 935dc5c, run FT6; 7bd9882, run FT5; 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
-| H-tree tap spread | 20 ps at SS and FF | RT10 routed, before the post-route ECO's swaps: 21.0 ps (SS, miss), 16.7 ps (FF) (11.1 and 13.0 ps at its global route); insertion to the partitions' registers 570.6 to 586.4 ps (SS); the ECO's threshold swaps took RT9's routed taps from 23.1 / 10.9 to 7.4 / 7.8 ps (trial TB1); RT6 (plain route): 70.4 and 57.8 ps | 935dc5c, run RT10 (`make check-taps`); a8cd5a4, trial TB1; 681151d, run RT6 |
+| H-tree tap spread | 20 ps at SS and FF | RT10 routed, before the post-route ECO's swaps: 21.0 ps (SS, miss), 16.7 ps (FF) (11.1 and 13.0 ps at its global route); insertion to the partitions' registers 570.6 to 586.4 ps (SS); the ECO's threshold swaps took RT9's routed taps from 23.1 / 10.9 to 7.4 / 7.8 ps (trial TB1) and RT10's to 4.6 / 12.6 ps (EC17, set aside with that ECO's result); RT6 (plain route): 70.4 and 57.8 ps | 935dc5c, run RT10 (`make check-taps`); a8cd5a4, trial TB1; 681151d, run RT6 |
 | Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC14, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC15); pilica_ilm 7.38% routed (RT10, before its ECO; RT9 8.16%, RT6 10.75%) | 864c61e, runs EC14, EC15; 935dc5c, run RT10 |
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.73% routed (EC14; 53.47% in R19); ilm_expansion 53.53% routed (EC15; 53.57% in R21) | 864c61e, runs EC14, EC15 |
 | Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 45 overflow units (RT10, miss; RT8 11 with RT6's placement, RT6 231, R17 2,984 overflowed edges) | 598a76e, run R19; 952f590, run R21; 7725b78, run RT10 |
@@ -156,8 +166,12 @@ Open, in order of importance:
   violations, 12 router shorts, 9 LVS shorts and 4 drc markers. Its global
   route kept 45 overflow units (RT9: 11). The post-route ECO on RT10
   (EC17: taps balanced by 15 swaps from 21.0 to 4.6 ps at SS and 12.6 ps
-  at FF, then 382 cells changed and 784 nets routed again) was still in
-  detailed routing when this round ended.
+  at FF, then 382 cells changed and 784 nets routed again) ended at 716
+  router violations and setup -340.6 ps and was set aside by its own
+  check (record, closure eighth round, section 5). The hotspot lies where
+  the north edge's port groups of lanes 0 and 1 meet and the cells stood
+  at 82% of the area after repair; RT11d (placement density 0.60) is the
+  candidate for the next detailed route (sections 1 to 4).
 - Flat timing (FT6, on RT10): setup -90.9 ps at SS on lane 2's result
   outputs and on the scan inputs into the slices' first scan flops, hold
   -36.2 ps at SS and -21.7 ps at FF, skew 115.9 ps and insertion 630.9 ps
