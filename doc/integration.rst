@@ -401,10 +401,10 @@ partition pins, and the stand-in script, with each partition's current
 spread over its pins, gives the top's figure (specification, section
 12.4). On the new outline both partitions meet their share at sign-off:
 the slice 0.44% on VDD and 0.48% on VSS (run S28), the expansion partition
-0.51% and 0.54% (run S29). On the routed top (RT6) the stand-in script,
-with the partitions' powers of those runs, gives 1.69% on VDD and 2.08%
-on VSS, over the top's share, set by the top's own cells in the north
-strip and the west channel (run S30 for the powers). The first-pass
+0.51% and 0.54% (run S29). On the routed top (RT10) the stand-in script,
+with the powers of run S35, gives 1.58% on VDD and 2.04% on VSS, over the
+top's share, set by the top's own cells (RT6 with the powers of run S30:
+1.69% and 2.08%). The first-pass
 figures are given below.
 
 .. table:: Static drop of the first pass
@@ -431,7 +431,9 @@ The SRAM power used for the drop is 2 mW for each 256x64, 1.2 mW for each
 ``make handoff`` writes the top's views and then collects the views of all
 three levels in ``build/handoff``. The partitions' views must already
 exist, as ``make signoff`` leaves them. The files are listed below, with
-LEVEL one of ``ilm_slice``, ``ilm_expansion`` and ``pilica_ilm``.
+LEVEL one of ``ilm_slice``, ``ilm_expansion`` and ``pilica_ilm``. The
+last hand-off (run HF2) holds the top of run RT10, which is not signed
+off, and the partitions of runs EC14 and EC15, which are.
 
 .. table:: Hand-off files
 

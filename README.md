@@ -134,8 +134,9 @@ Closed:
   Liberty at SS, TT and FF (one corner a session), the netlist, SPEF by
   corner and each mode's constraints resolved on the routed netlist, with
   a manifest; the partitions' port budgets by mode are tabled in the
-  specification, section 13.3. It ran on RT6 (HF1, 34 files), not yet on
-  RT10.
+  specification, section 13.3. It ran on RT10 with the partitions of EC14
+  and EC15 (HF2: 33 files and the manifest, 126 s at two threads; HF1 on
+  RT6 before it).
 - The post-route ECO is a scripted stage of every level
   (`flow/scripts/eco_route.tcl`): design rules and setup by threshold
   swaps that keep every wire, hold by delay cells of its own ahead of each
@@ -181,7 +182,7 @@ Open, in order of importance:
   in flat timing (record, closure seventh round, section 5). The
   expansion partition still holds one dead scan buffer without parasitics
   until it is built again with the re-ordering fix.
-- The hand-off ran on RT6 (HF1), not yet on RT10.
+- The hand-off (HF2) is of RT10, a top that is not signed off.
 - The partitions' margins are small: setup +2.1 and +2.4 ps, hold +4.0
   and +2.2 ps (S28, S29). Their last step is a threshold swap timed on the
   sign-off command's own extraction (`make swap-LEVEL`), since the flow
