@@ -124,12 +124,32 @@ The lower density spread the strip's cells, cleared the north-west
 overflow at global route, and lowered the overflow in all, but left setup
 30 ps further from closure on the scan input into slice 2, a path that
 runs from the west edge's scan ports to the slice's west edge at
-x = 155.8 um (its view checks setup at ``scan_in`` in every mode). Only
-a detailed route shows whether the hotspot has gone, and one of the top
-takes about three hours at twelve threads, which did not fit beside EC17
-and its sign-off in this round. RT11d's database is kept as the candidate
-for the next detailed route; the flow's density stays 0.70 until it has
-been routed.
+x = 155.8 um (its view checks setup at ``scan_in`` in every mode): on
+placement estimates its one BUFx16f drives 40 fF to the slice's pin at
+338.5 ps of slew, so it needs one more repeater.
+
+RT11d's detailed route ran at twelve threads, as RT10's had, once EC17
+had freed the memory (begun at eight and started again at twelve after
+ten minutes), and converged far faster:
+
+.. table:: Router violations after each pass, RT10 against RT11d
+
+   ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Pass    1       2       3       4       5       6       7       8       9       10      11      12      13
+   ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   RT10    18,499  5,754   4,597   1,698   1,188   870     769     749     652     573     276     189     177
+   RT11d   17,046  3,937   3,131   793     292     179     135     110     98      72      36      33      27
+   ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+After the sixth pass (the router's report of its iteration 5) RT10 had
+519 of its 870 violations at x = 20 to 45 um in the north strip, RT11d
+one of 179; RT11d's remaining ones lie in the north strip over slice 2
+(133 at x = 180 to 200 um, 27 at x = 160 to 180 um), where the port
+groups of lanes 2 and 3 meet, the mirror of the north-west hotspot.
+The flow takes placement density 0.60 from this trial on.
+The route had not ended when this round closed (27 violations after the
+thirteenth pass), so RT11d has no finished database, ECO or
+sign-off run yet.
 
 5 The post-route ECO on RT10 (EC17)
 ===================================
@@ -172,11 +192,11 @@ its margin of 17.0 ps and stopped at its limit of 200 cells.
 6 What follows
 ==============
 
-- RT11d's detailed route, then its post-route ECO and sign-off: the
-  north-west overflow is gone at global route, and the slew limit has held
+- RT11d's detailed route to its end, then its post-route ECO and
+  sign-off: the north-west hotspot is gone, and the slew limit has held
   since its floorplan, so its ECO should stay small. Its setup at the
-  scan input into slice 2 (-49.4 ps at global route) is the first path to
-  read there.
+  scan input into slice 2 (-49.4 ps at global route) and the north-east
+  strip's last violations are the first things to read there.
 - The hold endpoints that the stock repair refuses because their driver
   also feeds setup-critical loads (section 2) take a delay cell on the
   register's own pin, as the ECO's hold step does, at the global route

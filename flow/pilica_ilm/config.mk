@@ -37,7 +37,13 @@ export DIE_AREA          = $(call ilm_outline,$(ILM_DIE_SIZE))
 # The core is a whole number of sites wide and holds the mirrored slices'
 # east edge, which lies on the half pitch
 export CORE_AREA         = 0.27 0.27 218.052 260.55
-export PLACE_DENSITY     = 0.70
+# Placement density 0.60: at 0.70 the repairs after placement packed the
+# north strip to 82% of its area at x = 34 um (RT10), where every router
+# violation of RT10 lay; at 0.60 its bins over slice 0 stand at up to 71%
+# after the global route's repairs, the north-west overflow is gone (33
+# overflow units in all against 45) and the detailed route had 98
+# violations after its ninth pass against RT10's 652 (trial RT11d)
+export PLACE_DENSITY     = 0.60
 export MAX_ROUTING_LAYER = M7
 export ILM_SCAN_CHAINS   = 6
 export ILM_SCAN_ENDS     = west

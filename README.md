@@ -64,13 +64,16 @@ post-route ECO on it (records `runs/closure_round5.rst` to
   the hotspot, judged at global route, one site of padding and a larger
   M2/M3 reserve in the strip raised the overflow (to 260 to 367), and
   placement density 0.60 (RT11d) cleared the north-west overflow (33 in
-  all, setup -49.4 ps on one scan input); its detailed route had not
-  ended when these figures were taken. The top's hold
+  all, setup -49.4 ps on one scan input); its detailed route reached 27
+  violations after thirteen passes (RT10: 177), none left in the
+  north-west hotspot, and had not ended when these figures were taken.
+  The flow now places the top at density 0.60. The top's hold
   buffers take 7.38% of its cells; its drop by the stand-in script is
   1.58% (VDD) against 1.5%.
 
-`.ci/run` passed 11 of 11 checks on a clean clone of commit 0982d97, with
-an empty HOME; the commits after it change only this README.
+`.ci/run` passed 11 of 11 checks on a clean clone of commit 025e7a5, with
+an empty HOME; the commits after it change the records, this README and
+the top's placement density, which no CI step reads.
 
 ## Targets and measured results
 
@@ -171,8 +174,9 @@ Open, in order of importance:
   router violations and setup -340.6 ps and was set aside by its own
   check (record, closure eighth round, section 5). The hotspot lies where
   the north edge's port groups of lanes 0 and 1 meet and the cells stood
-  at 82% of the area after repair; RT11d (placement density 0.60) is the
-  candidate for the next detailed route (sections 1 to 4).
+  at 82% of the area after repair; RT11d (placement density 0.60, now the
+  flow's) cleared it, and its unfinished route is the next top to finish,
+  repair and sign off (sections 1 to 4).
 - Flat timing (FT6, on RT10): setup -90.9 ps at SS on lane 2's result
   outputs and on the scan inputs into the slices' first scan flops, hold
   -36.2 ps at SS and -21.7 ps at FF, skew 115.9 ps and insertion 630.9 ps
