@@ -147,9 +147,56 @@ one of 179; RT11d's remaining ones lie in the north strip over slice 2
 (133 at x = 180 to 200 um, 27 at x = 160 to 180 um), where the port
 groups of lanes 2 and 3 meet, the mirror of the north-west hotspot.
 The flow takes placement density 0.60 from this trial on.
-The route had not ended when this round closed (27 violations after the
-thirteenth pass), so RT11d has no finished database, ECO or
-sign-off run yet.
+The route ended after 21 passes at one violation (4,350 s; RT10: 70
+after 21 passes in 3 h 3 min). RT11d was finished without the post-route
+ECO and S36 ran sign-off's layout and timing groups on it (``--only
+slack,clocks,electrical,routing,placement,power -j 10``, in RT11d's
+worktree, whose flow settings are those of commit f9909ac and whose
+pending rows were still those of S35):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 9 s
+   OPEN  electrical   7 of 13 items passed, 42 s
+           fail slew/func/SS: 98 pins over; worst res2_stack[52] 0.7567 ns (at most 0.32)
+   OPEN  slack        22 of 30 items passed, 42 s
+           fail setup/func/SS: -0.068676 ns (at least 0), scan_in[14] to u_slice2/scan_in[0]; 8 of 11670 endpoints miss
+           fail output_setup/func/SS: -0.068164 ns (at least 0), u_south.g_lane[3].next_hop[10]$_DFF_P_/QN to res3_next_hop[10]; 19 of 1843 endpoints miss
+           fail hold/func/SS: -0.006934 ns (at least 0), u_expansion/res3_stack[20] to u_south.g_lane[3].stack[20]$_DFF_P_/D; 19 of 11669 endpoints miss
+           fail hold/func/FF: -0.007582 ns (at least 0), u_south.u_desc_stage3.out_data[111]$_DFF_P_/QN to u_south.g_lane[2].stack[70]$_DFF_P_/SI; 87 of 11669 endpoints miss
+   PASS  power        3 of 3 items passed, 77 s
+   FAIL  routing      5 of 7 items passed, 174 s
+           fail pending/shorts: nothing fails under the pending row pilica_ilm:routing:shorts: remove the row
+           fail rules/Metal_Spacing/M2: 1 in .../routing/violations.txt: _03320_ and inst:u_expansion at 72.570 17.397 um
+   OPEN  clocks       8 of 10 items passed, 283 s
+           fail slew/func/TT: 63.515 ps (at most 60), u_south.u_desc_stage4.out_data[231]$_DFF_P_/CLK; 1 of 4538 pins over
+   figures: die_area_um2=56943 core_area_um2=56684 cell_area_um2=3263.1 wire_length_um=6.5122e+05 power_mw=266.7
+
+.. table:: RT11d (S36) against RT10 (S35), both routed without the post-route ECO
+
+   =================================  =====================  =====================
+   Figure                             RT10, S35              RT11d, S36
+   =================================  =====================  =====================
+   router violations, shorts          70, 12                 1, 0
+   setup at SS (ps, endpoints)        -37.5 (20)             -68.7 (8)
+   output setup at SS (ps)            -65.4 (9)              -68.2 (19)
+   hold at SS / FF (ps)               -17.0 / -12.9          -6.9 / -7.6
+   slew pins at SS                    84                     98
+   clock pin slew at TT (ps)          91.7                   63.5
+   power (mW)                         267.60                 266.7
+   =================================  =====================  =====================
+
+The routing hotspot is gone: one M2 spacing to the expansion partition's
+edge at (72.57, 17.40) um is left, and no short. Setup is led by the scan
+input into slice 2 (the path of section 4) and by the result outputs of
+lanes 2 and 3, whose slew also makes most of the 98 slew pins (up to
+756.7 ps at ``res2_stack[52]``); hold is within 8 ps at every corner. The
+project's checks on RT11d: hold buffers 7.19% of the top's cells and SLVT
+2.3% (pass); the routed taps spread over 21.9 ps at SS and 24.0 ps at FF
+(``make check-taps``: FAIL; the post-route ECO's swaps have not run);
+``scripts/top_ir.py`` with the powers of S36 reads
+VDD 1.62% and VSS 1.96% against 1.5% (FAIL; RT10 1.58% and 2.04%).
+S36 did not run drc, lvs, the function and logic groups or the record.
 
 5 The post-route ECO on RT10 (EC17)
 ===================================
@@ -192,11 +239,10 @@ its margin of 17.0 ps and stopped at its limit of 200 cells.
 6 What follows
 ==============
 
-- RT11d's detailed route to its end, then its post-route ECO and
-  sign-off: the north-west hotspot is gone, and the slew limit has held
-  since its floorplan, so its ECO should stay small. Its setup at the
-  scan input into slice 2 (-49.4 ps at global route) and the north-east
-  strip's last violations are the first things to read there.
+- RT11d's post-route ECO and a full sign-off run: its routing is clean
+  but for one spacing, so the ECO's tap swaps, the repeaters for the scan
+  input into slice 2 and for the result outputs of lanes 2 and 3, and its
+  hold cells (87 endpoints at FF) are what remain.
 - The hold endpoints that the stock repair refuses because their driver
   also feeds setup-critical loads (section 2) take a delay cell on the
   register's own pin, as the ECO's hold step does, at the global route

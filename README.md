@@ -10,7 +10,7 @@ through in exactly four cycles. The block is built in ASAP7 from RTL to GDS as
 a top level (`pilica_ilm`) holding four lookup slices (`ilm_slice`) and one
 expansion partition (`ilm_expansion`).
 
-![Routed top level, run RT10: partitions, channels and strips](doc/pictures/pilica_ilm_cells_rt10.png)
+![Routed top level, run RT11d: partitions, channels and strips](doc/pictures/pilica_ilm_cells_rt11d.png)
 
 **Status: the partitions are signed off, the top is not.** `ilm_slice`
 and `ilm_expansion` each pass every check of `signoff` (SIGNOFF PASS, runs
@@ -64,10 +64,13 @@ post-route ECO on it (records `runs/closure_round5.rst` to
   the hotspot, judged at global route, one site of padding and a larger
   M2/M3 reserve in the strip raised the overflow (to 260 to 367), and
   placement density 0.60 (RT11d) cleared the north-west overflow (33 in
-  all, setup -49.4 ps on one scan input); its detailed route reached 27
-  violations after thirteen passes (RT10: 177), none left in the
-  north-west hotspot, and had not ended when these figures were taken.
-  The flow now places the top at density 0.60. The top's hold
+  all, setup -49.4 ps on one scan input) and routed to one violation and
+  no short in 4,350 s (RT10: 70 and 12 in 3 h 3 min). The flow now places
+  the top at density 0.60 (commit f9909ac). Sign-off's timing and layout
+  groups on RT11d without its ECO (S36, `--only`) read setup -68.7 ps on
+  the scan input into slice 2, outputs -68.2 ps, hold -6.9 ps at SS and
+  -7.6 ps at FF, 98 slew pins (the result outputs of lanes 2 and 3) and
+  one clock pin at 63.5 ps at TT. The top's hold
   buffers take 7.38% of its cells; its drop by the stand-in script is
   1.58% (VDD) against 1.5%.
 
@@ -95,21 +98,21 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
 | Partition timing, extracted | met at SS and FF | slice: setup +2.1 ps (SS), hold +4.0 ps (FF) (S24 before the swaps: -3.7 ps and +4.0 ps; first pass -300.0 and -211.4 ps); expansion: setup +2.4 ps (SS), hold +2.2 ps (FF) (S25: -2.8 and +3.3 ps; S19: +1.6 and -16.7 ps) | 864c61e, runs S28 (EC14), S29 (EC15); b4b7437, run S24; 55d4a41, run S25 |
-| Top timing on partition views | met at SS and FF | built again on the final views, routed, before the post-route ECO: setup -37.5 ps (SS, 20 endpoints), outputs -65.4 ps (9 endpoints); hold -17.0 ps (SS), -12.9 ps (FF, 176 endpoints) (misses; RT9, S32: -96.3, -54.4, -8.8 and -9.9 ps; RT6, S26: -141.0, -53.6, -12.0 and -30.2 ps) | 935dc5c, runs RT10, S35; bdca4ae, runs RT9, S32; 681151d, runs RT6, S26 |
+| Top timing on partition views | met at SS and FF | RT11d (density 0.60), routed, no post-route ECO: setup -68.7 ps (SS, 8 endpoints, the scan input into slice 2), outputs -68.2 ps (19 endpoints), hold -6.9 ps (SS), -7.6 ps (FF, 87 endpoints) (misses; S36, timing groups only); RT10, built again on the final views, routed, before the post-route ECO: setup -37.5 ps (SS, 20 endpoints), outputs -65.4 ps (9 endpoints); hold -17.0 ps (SS), -12.9 ps (FF, 176 endpoints) (misses; RT9, S32: -96.3, -54.4, -8.8 and -9.9 ps; RT6, S26: -141.0, -53.6, -12.0 and -30.2 ps) | trial of f9909ac, runs RT11d, S36; 935dc5c, runs RT10, S35; bdca4ae, runs RT9, S32; 681151d, runs RT6, S26 |
 | Flat timing across both levels | met at SS and FF, extracted parasitics | RT10 before its ECO, func mode: setup -90.9 ps (SS), +88.8 ps (FF); hold -36.2 ps (SS), -21.7 ps (FF); shift mode: hold -36.2 ps (SS), -21.3 ps (FF) (misses; 1 driver without parasitics, the expansion partition's dead scan buffer, also fails the check); RT6 (FT5): setup -143.4 ps, hold -31.9 and -30.2 ps; first pass: setup -300.0 and +2.0 ps, hold -193.2 and -211.4 ps | 935dc5c, run FT6 (RT10, EC14, EC15); 7bd9882, run FT5; 4fae07d, run FT3 |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 630.9 ps (SS) and 405.0 ps (FF); skew 115.9 ps (SS) and 78.3 ps (FF) (misses at SS: the expansion partition's registers earliest, the top's latest); RT6 (FT5): 712.2 and 169.1 ps; first pass 763.9 and 282.7 ps (SS) | 935dc5c, run FT6; 7bd9882, run FT5; 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
-| H-tree tap spread | 20 ps at SS and FF | RT10 routed, before the post-route ECO's swaps: 21.0 ps (SS, miss), 16.7 ps (FF) (11.1 and 13.0 ps at its global route); insertion to the partitions' registers 570.6 to 586.4 ps (SS); the ECO's threshold swaps took RT9's routed taps from 23.1 / 10.9 to 7.4 / 7.8 ps (trial TB1) and RT10's to 4.6 / 12.6 ps (EC17, set aside with that ECO's result); RT6 (plain route): 70.4 and 57.8 ps | 935dc5c, run RT10 (`make check-taps`); a8cd5a4, trial TB1; 681151d, run RT6 |
+| H-tree tap spread | 20 ps at SS and FF | RT11d routed, without the post-route ECO's swaps: 21.9 ps (SS), 24.0 ps (FF) (misses); RT10 routed, before the post-route ECO's swaps: 21.0 ps (SS, miss), 16.7 ps (FF) (11.1 and 13.0 ps at its global route); insertion to the partitions' registers 570.6 to 586.4 ps (SS); the ECO's threshold swaps took RT9's routed taps from 23.1 / 10.9 to 7.4 / 7.8 ps (trial TB1) and RT10's to 4.6 / 12.6 ps (EC17, set aside with that ECO's result); RT6 (plain route): 70.4 and 57.8 ps | trial of f9909ac, run RT11d (`make check-taps`); 935dc5c, run RT10 (`make check-taps`); a8cd5a4, trial TB1; 681151d, run RT6 |
 | Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC14, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC15); pilica_ilm 7.38% routed (RT10, before its ECO; RT9 8.16%, RT6 10.75%) | 864c61e, runs EC14, EC15; 935dc5c, run RT10 |
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.73% routed (EC14; 53.47% in R19); ilm_expansion 53.53% routed (EC15; 53.57% in R21) | 864c61e, runs EC14, EC15 |
-| Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 45 overflow units (RT10, miss; RT8 11 with RT6's placement, RT6 231, R17 2,984 overflowed edges) | 598a76e, run R19; 952f590, run R21; 7725b78, run RT10 |
+| Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 33 overflow units (RT11d, miss, none in the north-west strip), 45 (RT10; RT8 11 with RT6's placement, RT6 231, R17 2,984 overflowed edges) | trial of f9909ac, run RT11d; 598a76e, run R19; 952f590, run R21; 7725b78, run RT10 |
 | Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.44% (VDD), 0.48% (VSS) (S28); ilm_expansion 0.51% and 0.54% (S29); pilica_ilm, RT10 routed: 1.58% (VDD) and 2.04% (VSS) by the stand-in `scripts/top_ir.py` on S35's powers (miss, the top's own cells: 11.1 mV at hold13211 and 14.3 mV at hold13528; RT6 1.69% and 2.08%); the sign-off's analyzer, which draws each partition's whole current at its centre, reads 6.78% and 6.13% ('tool:' row, tried again with signoff 1.6d in S33; first pass 19.5% and 17.2%) | 864c61e, runs S28, S29; 935dc5c, runs RT10, S35; bdca4ae, run S33 |
 | SLVT share | at most 32% of cells | ilm_slice 15.6%, ilm_expansion 4.8%, pilica_ilm 2.4% (routed, EC14, EC15 and RT10) | 864c61e, runs EC14, EC15; 935dc5c, run RT10 |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
 | Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | block, placed: 103,649 standard cells (4 x 11,282 + 36,524 + 21,997, every slice counted, taps and fillers left out) and 28 SRAM macros; workload power at TT: ilm_slice 42.63 mW (S28), ilm_expansion 66.09 mW (S29), pilica_ilm 267.60 mW with the partitions (30.98 mW in its own cells; S35, not a sign-off) | 864c61e, runs S28, S29; 935dc5c, runs RT10, S35 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S28); expansion: GDS, drc and lvs clean, no router violation (S29); top, RT10 before its ECO: 70 router violations with 12 shorts, 9 LVS shorts (the router's own; no top wire into a partition) and 4 drc markers (M4.S.2), all in one hotspot of the north strip at x = 29 to 35 um (S35, miss; RT9: 2 violations, no short, drc clean on 119 of 594 windows in S33, 3 LVS shorts into partitions in S32) | 864c61e, runs S28, S29; 935dc5c, runs RT10, S35; bdca4ae, runs RT9, S32, S33 |
+| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S28); expansion: GDS, drc and lvs clean, no router violation (S29); top, RT11d: one router violation (M2 spacing to the expansion partition's edge), no short (S36; drc and lvs not run on it); top, RT10 before its ECO: 70 router violations with 12 shorts, 9 LVS shorts (the router's own; no top wire into a partition) and 4 drc markers (M4.S.2), all in one hotspot of the north strip at x = 29 to 35 um (S35, miss; RT9: 2 violations, no short, drc clean on 119 of 594 windows in S33, 3 LVS shorts into partitions in S32) | trial of f9909ac, runs RT11d, S36; 864c61e, runs S28, S29; 935dc5c, runs RT10, S35; bdca4ae, runs RT9, S32, S33 |
 
 ## What is closed and what is open
 
@@ -160,9 +163,18 @@ Open, in order of importance:
 - The top is not signed off, and no clean `make signoff` has run to its
   end, so the partitions' SIGNOFF PASS rests on runs in the build's
   worktrees (S28, S29), not on one clean run. The top's misses are listed
-  in `signoff/pending`, renewed from S35 (RT10), FT6 and the stand-in
-  drop of RT10.
-- The top (RT10 before its post-route ECO, S35): setup -37.5 ps at SS on
+  in `signoff/pending`, renewed from S36 (RT11d) where it measured, and
+  otherwise from S35 (RT10) and FT6; the stand-in drop and the taps are
+  RT11d's.
+- The top's newest build, RT11d (S36, timing and layout groups only, no
+  post-route ECO yet): setup -68.7 ps at SS (8 endpoints, the scan input
+  into slice 2), outputs -68.2 ps (19, lanes 2 and 3), hold -6.9 ps at SS
+  and -7.6 ps at FF (87 endpoints), 98 slew pins, one clock pin at
+  63.5 ps at TT, one router violation (an M2 spacing to the expansion
+  partition's edge) and no short; taps 21.9 / 24.0 ps apart; drop 1.62% /
+  1.96% by the stand-in script. drc, lvs and the function groups have not
+  run on it.
+- The top before it (RT10 before its post-route ECO, S35): setup -37.5 ps at SS on
   header inputs into the north station, outputs -65.4 ps on lane 2's
   results, hold -17.0 ps at SS and -12.9 ps at FF, 84 slew pins (mostly
   result outputs), one clock pin at 91.7 ps at TT, and one routing hotspot
