@@ -197,6 +197,25 @@ project's checks on RT11d: hold buffers 7.19% of the top's cells and SLVT
 ``scripts/top_ir.py`` with the powers of S36 reads
 VDD 1.62% and VSS 1.96% against 1.5% (FAIL; RT10 1.58% and 2.04%).
 S36 did not run drc, lvs, the function and logic groups or the record.
+S37 then ran ``--only lvs`` on RT11d (561 s): every item passes but the
+pending row of the LVS shorts, which nothing fails any more, so that row
+is gone.
+
+EC18 began RT11d's post-route ECO at twelve threads. Its tap swaps took
+the routed taps from 24.0 ps to 7.6 ps at SS and 18.7 ps at FF in 22
+swaps (setup -68.5 to -69.9 ps, hold -7.7 to -6.8 ps on the flow's
+extraction); the repairs then inserted 203 buffers for slew on 273 nets
+and 200 delay cells for hold (3,148 endpoints under the step's margin of
+17.0 ps), and the stage refused the round:
+
+.. code-block:: text
+
+   [WARNING FLW-0953] 474 cells changed, more than 400: the routed database stays as it was
+
+So RT11d's slew misses, most of them on the result outputs of lanes 2 and
+3, go back to the global route's repair, which leaves them although the
+slew limit holds there, and the hold margin of the ECO's step reaches far
+more endpoints than miss at sign-off (87 at FF in S36).
 
 5 The post-route ECO on RT10 (EC17)
 ===================================

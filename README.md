@@ -70,7 +70,9 @@ post-route ECO on it (records `runs/closure_round5.rst` to
   groups on RT11d without its ECO (S36, `--only`) read setup -68.7 ps on
   the scan input into slice 2, outputs -68.2 ps, hold -6.9 ps at SS and
   -7.6 ps at FF, 98 slew pins (the result outputs of lanes 2 and 3) and
-  one clock pin at 63.5 ps at TT. The top's hold
+  one clock pin at 63.5 ps at TT; its lvs passes (S37). Its post-route
+  ECO (EC18) brought the taps to 7.6 ps at SS but needed 474 cells, over
+  the stage's limit of 400, and was refused. The top's hold
   buffers take 7.38% of its cells; its drop by the stand-in script is
   1.58% (VDD) against 1.5%.
 
@@ -112,7 +114,7 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | block, placed: 103,649 standard cells (4 x 11,282 + 36,524 + 21,997, every slice counted, taps and fillers left out) and 28 SRAM macros; workload power at TT: ilm_slice 42.63 mW (S28), ilm_expansion 66.09 mW (S29), pilica_ilm 267.60 mW with the partitions (30.98 mW in its own cells; S35, not a sign-off) | 864c61e, runs S28, S29; 935dc5c, runs RT10, S35 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S28); expansion: GDS, drc and lvs clean, no router violation (S29); top, RT11d: one router violation (M2 spacing to the expansion partition's edge), no short (S36; drc and lvs not run on it); top, RT10 before its ECO: 70 router violations with 12 shorts, 9 LVS shorts (the router's own; no top wire into a partition) and 4 drc markers (M4.S.2), all in one hotspot of the north strip at x = 29 to 35 um (S35, miss; RT9: 2 violations, no short, drc clean on 119 of 594 windows in S33, 3 LVS shorts into partitions in S32) | trial of f9909ac, runs RT11d, S36; 864c61e, runs S28, S29; 935dc5c, runs RT10, S35; bdca4ae, runs RT9, S32, S33 |
+| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S28); expansion: GDS, drc and lvs clean, no router violation (S29); top, RT11d: one router violation (M2 spacing to the expansion partition's edge), no short (S36), lvs clean (S37; drc not run on it); top, RT10 before its ECO: 70 router violations with 12 shorts, 9 LVS shorts (the router's own; no top wire into a partition) and 4 drc markers (M4.S.2), all in one hotspot of the north strip at x = 29 to 35 um (S35, miss; RT9: 2 violations, no short, drc clean on 119 of 594 windows in S33, 3 LVS shorts into partitions in S32) | trial of f9909ac, runs RT11d, S36, S37; 864c61e, runs S28, S29; 935dc5c, runs RT10, S35; bdca4ae, runs RT9, S32, S33 |
 
 ## What is closed and what is open
 
@@ -172,8 +174,9 @@ Open, in order of importance:
   and -7.6 ps at FF (87 endpoints), 98 slew pins, one clock pin at
   63.5 ps at TT, one router violation (an M2 spacing to the expansion
   partition's edge) and no short; taps 21.9 / 24.0 ps apart; drop 1.62% /
-  1.96% by the stand-in script. drc, lvs and the function groups have not
-  run on it.
+  1.96% by the stand-in script; lvs passes (S37). drc and the function
+  groups have not run on it, and its post-route ECO (EC18) was refused
+  at 474 changed cells (203 of them slew buffers) against the stage's 400.
 - The top before it (RT10 before its post-route ECO, S35): setup -37.5 ps at SS on
   header inputs into the north station, outputs -65.4 ps on lane 2's
   results, hold -17.0 ps at SS and -12.9 ps at FF, 84 slew pins (mostly
