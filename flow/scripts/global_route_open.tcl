@@ -104,7 +104,69 @@ if {$tree_first} {
   report_worst_slack -max
   report_worst_slack -min
   if {$repair} {
+    # The last repair may take a larger hold margin (ILM_GRT_FINAL_HOLD_MARGIN,
+    # ps; the flow's own by default). RT11d's worst hold went from +4.0 ps
+    # on the global route's wires to -7.7 ps on the routed ones, and the
+    # post-route ECO's delay cells for the 290 endpoints then under 6 ps did
+    # not fit within its cell limit (EC19). At 12 ps (trial RT12b) the stock
+    # repair counted 782 endpoints and kept 2 buffers, the delay cells below
+    # found 20 endpoints under 12 ps and took 13, and the worst hold was
+    # +2.6 ps: the trial was not routed.
+    set hold_margin $::env(HOLD_SLACK_MARGIN)
+    set final_hold_margin [expr {[info exists ::env(ILM_GRT_FINAL_HOLD_MARGIN)] ? $::env(ILM_GRT_FINAL_HOLD_MARGIN) : $hold_margin}]
+    set ::env(HOLD_SLACK_MARGIN) $final_hold_margin
     repair_at_global_route $incremental _final
+    set ::env(HOLD_SLACK_MARGIN) $hold_margin
+    # The stock hold repair leaves an endpoint whose driver also feeds a
+    # load that setup needs (RT11a: 56 endpoints up to -66.9 ps): those get a
+    # delay cell on their own pin, as in the post-route ECO
+    if {$final_hold_margin > $hold_margin} {
+      source $::env(FLOW_SCRIPTS)/eco_hold.tcl
+      global_route -start_incremental
+      set added [eco_hold $final_hold_margin $final_hold_margin \
+        [expr {[info exists ::env(ILM_ECO_HOLD_SETUP_RESERVE)] ? $::env(ILM_ECO_HOLD_SETUP_RESERVE) : 10}] \
+        [expr {[info exists ::env(ILM_GRT_HOLD_CELLS)] ? $::env(ILM_GRT_HOLD_CELLS) : 400}] grt_hold]
+      utl::info FLW 1032 "Global route: $added delay cells on endpoints under $final_hold_margin ps of hold"
+      detailed_placement
+      global_route -end_incremental {*}$incremental \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_final_hold.rpt
+      estimate_parasitics -global_routing
+      report_worst_slack -max
+      report_worst_slack -min
+    }
+    # The design rules again on the final routes, up to
+    # ILM_GRT_FINAL_DRV_PASSES times (none by default). In RT11d the final
+    # guide took res2_stack[52] from its BUFx3 at (152.4, 87.2) um north,
+    # then down the die's east edge on M3, about 270 um, and sign-off read
+    # 756.7 ps of slew there, 98 pins over the limit in all (S36). In trial
+    # RT12 the final routes left 43 pins over the limit; the resizer, whose
+    # buffering follows a Steiner tree and not the detoured route, added 4
+    # buffers in three passes and 42 pins stayed over it.
+    set passes [expr {[info exists ::env(ILM_GRT_FINAL_DRV_PASSES)] ? $::env(ILM_GRT_FINAL_DRV_PASSES) : 0}]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+      estimate_parasitics -global_routing
+      set slews [sta::max_slew_violation_count]
+      set caps [sta::max_capacitance_violation_count]
+      utl::info FLW 1030 "Final routes, pass $pass: $slews pins over the slew limit, $caps over the capacitance limit"
+      if {$slews + $caps == 0} {
+        break
+      }
+      # The delay cells, freed for the hold repair, are barred again
+      if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+        set_dont_use $::env(DONT_USE_CELLS)
+      }
+      repair_design_helper
+      global_route -start_incremental
+      detailed_placement
+      global_route -end_incremental {*}$incremental \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_final_drv_$pass.rpt
+    }
+    if {$passes > 0} {
+      estimate_parasitics -global_routing
+      utl::info FLW 1031 "Final routes after the passes: [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the capacitance limit"
+      report_worst_slack -max
+      report_worst_slack -min
+    }
   }
   if {[info exists ::env(ILM_GRT_TAP_REPORT)] && $::env(ILM_GRT_TAP_REPORT)} {
     ::htree::write_reports $::env(REPORTS_DIR)/htree_taps_grt_final.csv \
