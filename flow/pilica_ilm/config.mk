@@ -83,6 +83,14 @@ export ILM_GRT_CLOCK_BALANCE        = 1
 # post-route ECO's repairs, to this spread in ps (after detailed routing
 # the taps of RT8 spread over 26.2 ps at SS, those of RT9 over 23.1 ps)
 export ILM_ECO_TAPS                 = 10
+# The post-route ECO's hold margin for paths from an input port: 6 ps, the
+# flow's 4 ps and 2 ps more. The 13 ps more that the partitions take came
+# from the slice, whose port paths the flow read 12.5 ps better than
+# sign-off at FF (R19 against S17); at the top the flow's extraction of
+# RT11d read -7.7 ps on desc_in_data[46] where sign-off read -7.5 ps (S36),
+# and at 17 ps 3,148 endpoints wanted a delay cell against 290 at 6 ps
+# (EC18, EC19)
+export ILM_ECO_PORT_HOLD_MARGIN     = 6
 # The H-tree is routed alone first and its tracks are held for it, since
 # the router took its branches up to 3.7 times their length round the
 # channels (flow/scripts/htree_route.tcl)

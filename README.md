@@ -16,7 +16,10 @@ expansion partition (`ilm_expansion`).
 and `ilm_expansion` each pass every check of `signoff` (SIGNOFF PASS, runs
 S28 and S29), on databases that this project's flow built, in worktrees of
 the build; the top `pilica_ilm` misses several targets (SIGNOFF FAIL, run
-S35), and no `make signoff` from a clean checkout has run to its end. The
+S39 on RT11d: every miss is on the pending list, and the run failed only
+on the pending row of the drc rules, which no longer failed and is now
+removed), and no `make signoff` from a clean
+checkout has run to its end. The
 RTL, model and testbench are complete at full size, and the RTL is frozen
 at commit 00c4d35 (specification, section 15), with one change since,
 named with its reason in commit 69958d2. The first pass reached GDS at
@@ -26,9 +29,10 @@ redesigned the slice floorplan from its data flow and moved the die to
 `runs/closure_round2.rst`). The fifth round rebuilt the post-route ECO,
 the sixth added threshold swaps timed on the sign-off command's own
 extraction, the seventh built the top again on the partitions' final
-views, and the eighth traced the top's routing hotspot and tried the
-post-route ECO on it (records `runs/closure_round5.rst` to
-`runs/closure_round8.rst`):
+views, the eighth traced the top's routing hotspot and tried the
+post-route ECO on it, and the ninth traced the top's detoured routes
+and its hold drift and ran a full sign-off run on RT11d (records
+`runs/closure_round5.rst` to `runs/closure_round9.rst`):
 
 - `ilm_slice` (ECO EC10 on run R19, swaps EC14, sign-off S28 with
   `--record`, commit 864c61e): SIGNOFF PASS, 27 checks. Setup +2.1 ps at
@@ -38,43 +42,30 @@ post-route ECO on it (records `runs/closure_round5.rst` to
   `--record`, commit 864c61e): SIGNOFF PASS, 27 checks. Setup +2.4 ps at
   SS, hold +2.2 ps at FF, drop 0.51% and 0.54%, drc, lvs and routing
   clean.
-- `pilica_ilm`: RT10 (commits 7725b78 and 935dc5c) built the top from its
-  netlist on the partitions' final views, with the flow's scan-enable
-  budget taken from the shift mode (its repairs had stayed on scan-enable
-  paths that sign-off does not time) and the kit's slew limit on every
-  pin, the partitions' pins too. The full sign-off run S35 on RT10, without
-  the post-route ECO, passes 21 checks, among them macros, levels, power,
-  equiv, gatesim, crossings, constrained and exceptions, and reads setup
-  -37.5 ps at SS on 20 endpoints (RT9, S32: -96.3 ps on 170), outputs
-  -65.4 ps, hold -17.0 ps at SS and -12.9 ps at FF, 84 slew pins (mostly
-  result outputs, which the new limit reaches), one clock pin at 91.7 ps
-  at TT, and 70 router violations, 12 router shorts, 9 LVS shorts and 4
-  drc markers, all in one hotspot of the north strip at x = 29 to 35 um
-  (RT9: 2 violations; global route overflow 45 against 11). No top wire
-  now reaches into a partition: the earlier LVS shorts and the macros
-  difference came from RT6's placement on earlier abstracts. Flat timing
-  (FT6) reads skew 115.9 ps and insertion 630.9 ps at SS (FT5 on RT6:
-  169.1 and 712.2 ps). The routed taps spread over 21.0 ps at SS and
-  16.7 ps at FF; the post-route ECO now balances them first by threshold
-  swaps (RT9's from 23.1 to 7.4 ps in trial TB1). Its run on RT10
-  (EC17) took the taps to 4.6 / 12.6 ps and hold to -6.9 ps, but the 784
-  nets it routed again ran into the north strip (716 router violations,
-  setup -340.6 ps on its extraction), and its own check set it aside, so
-  RT10 stands without it. Of four placement and routing trials against
-  the hotspot, judged at global route, one site of padding and a larger
-  M2/M3 reserve in the strip raised the overflow (to 260 to 367), and
-  placement density 0.60 (RT11d) cleared the north-west overflow (33 in
-  all, setup -49.4 ps on one scan input) and routed to one violation and
-  no short in 4,350 s (RT10: 70 and 12 in 3 h 3 min). The flow now places
-  the top at density 0.60 (commit f9909ac). Sign-off's timing and layout
-  groups on RT11d without its ECO (S36, `--only`) read setup -68.7 ps on
-  the scan input into slice 2, outputs -68.2 ps, hold -6.9 ps at SS and
-  -7.6 ps at FF, 98 slew pins (the result outputs of lanes 2 and 3) and
-  one clock pin at 63.5 ps at TT; its lvs passes (S37). Its post-route
-  ECO (EC18) brought the taps to 7.6 ps at SS but needed 474 cells, over
-  the stage's limit of 400, and was refused. The top's hold
-  buffers take 7.38% of its cells; its drop by the stand-in script is
-  1.58% (VDD) against 1.5%.
+- `pilica_ilm`: its best database is RT11d (the top at placement density
+  0.60, commit f9909ac; routed to one router violation and no short),
+  finished without the post-route ECO. The full sign-off run S39 on it
+  (commit e0e0fa1) passes 23 groups, lvs, bench, gatesim, mutants and drc
+  on its 119 windows among them, and leaves open: setup -68.7 ps at SS on
+  the scan inputs into slice 2, outputs -68.2 ps on lanes 2 and 3, hold
+  -6.9 ps at SS and -7.6 ps at FF (87 endpoints), 98 slew pins (the result
+  outputs of lane 2, up to 756.7 ps), one clock pin at 63.5 ps at TT, one
+  router violation, the drop (a 'tool:' row; the stand-in script reads
+  1.62% / 1.96% against 1.5%) and the record. Flat timing on it (FT7)
+  reads setup -133.4 ps at SS, hold -27.1 ps at SS and -17.6 ps at FF,
+  skew 112.3 ps and insertion 624.0 ps at SS. Its post-route ECO needs
+  474 cells against the stage's 400 (EC18, EC19): about 200 slew buffers
+  on routes that the global route took round the congestion (the result
+  outputs of lane 2 run about 270 um for pins 110 um apart, some along the
+  0.3 um column between slice 3 and the die's edge, which the resizer's
+  Steiner-tree buffering does not see), and about 200 hold cells on a
+  drift of up to 11.7 ps between the global route's wires and the routed
+  ones. Three trials at global route (RT12: design rules repaired again on
+  the final routes; RT12b: 12 ps of hold margin in the last repair; RT13:
+  the edge columns blocked, routed and checked in part by S41) did not
+  improve on RT11d and were rejected (record, closure ninth round). The
+  ECO's hold margin for input-port paths at the top is now 6 ps, since the
+  flow's extraction reads those paths within 1 ps of sign-off's there.
 
 `.ci/run` passed 11 of 11 checks on a clean clone of commit 025e7a5, with
 an empty HOME; the commits after it change the records, this README and
@@ -100,11 +91,11 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
 | Partition timing, extracted | met at SS and FF | slice: setup +2.1 ps (SS), hold +4.0 ps (FF) (S24 before the swaps: -3.7 ps and +4.0 ps; first pass -300.0 and -211.4 ps); expansion: setup +2.4 ps (SS), hold +2.2 ps (FF) (S25: -2.8 and +3.3 ps; S19: +1.6 and -16.7 ps) | 864c61e, runs S28 (EC14), S29 (EC15); b4b7437, run S24; 55d4a41, run S25 |
-| Top timing on partition views | met at SS and FF | RT11d (density 0.60), routed, no post-route ECO: setup -68.7 ps (SS, 8 endpoints, the scan input into slice 2), outputs -68.2 ps (19 endpoints), hold -6.9 ps (SS), -7.6 ps (FF, 87 endpoints) (misses; S36, timing groups only); RT10, built again on the final views, routed, before the post-route ECO: setup -37.5 ps (SS, 20 endpoints), outputs -65.4 ps (9 endpoints); hold -17.0 ps (SS), -12.9 ps (FF, 176 endpoints) (misses; RT9, S32: -96.3, -54.4, -8.8 and -9.9 ps; RT6, S26: -141.0, -53.6, -12.0 and -30.2 ps) | trial of f9909ac, runs RT11d, S36; 935dc5c, runs RT10, S35; bdca4ae, runs RT9, S32; 681151d, runs RT6, S26 |
-| Flat timing across both levels | met at SS and FF, extracted parasitics | RT10 before its ECO, func mode: setup -90.9 ps (SS), +88.8 ps (FF); hold -36.2 ps (SS), -21.7 ps (FF); shift mode: hold -36.2 ps (SS), -21.3 ps (FF) (misses; 1 driver without parasitics, the expansion partition's dead scan buffer, also fails the check); RT6 (FT5): setup -143.4 ps, hold -31.9 and -30.2 ps; first pass: setup -300.0 and +2.0 ps, hold -193.2 and -211.4 ps | 935dc5c, run FT6 (RT10, EC14, EC15); 7bd9882, run FT5; 4fae07d, run FT3 |
-| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed: insertion 630.9 ps (SS) and 405.0 ps (FF); skew 115.9 ps (SS) and 78.3 ps (FF) (misses at SS: the expansion partition's registers earliest, the top's latest); RT6 (FT5): 712.2 and 169.1 ps; first pass 763.9 and 282.7 ps (SS) | 935dc5c, run FT6; 7bd9882, run FT5; 4fae07d, run FT3 |
+| Top timing on partition views | met at SS and FF | RT11d (density 0.60), routed, no post-route ECO: setup -68.7 ps (SS, 8 endpoints, the scan input into slice 2), outputs -68.2 ps (19 endpoints), hold -6.9 ps (SS), -7.6 ps (FF, 87 endpoints) (misses; S36, timing groups only, and S39, the full run, the same); RT10, built again on the final views, routed, before the post-route ECO: setup -37.5 ps (SS, 20 endpoints), outputs -65.4 ps (9 endpoints); hold -17.0 ps (SS), -12.9 ps (FF, 176 endpoints) (misses; RT9, S32: -96.3, -54.4, -8.8 and -9.9 ps; RT6, S26: -141.0, -53.6, -12.0 and -30.2 ps) | trial of f9909ac, runs RT11d, S36; e0e0fa1, run S39; 935dc5c, runs RT10, S35; bdca4ae, runs RT9, S32; 681151d, runs RT6, S26 |
+| Flat timing across both levels | met at SS and FF, extracted parasitics | RT11d without its ECO (FT7), func mode: setup -133.4 ps (SS, 48 endpoints, the scan inputs into slice 2), +55.9 ps (FF); hold -27.1 ps (SS), -17.6 ps (FF); shift mode: hold -27.1 ps (SS), -17.6 ps (FF) (misses; 1 driver without parasitics); RT10 before its ECO (FT6), func mode: setup -90.9 ps (SS), +88.8 ps (FF); hold -36.2 ps (SS), -21.7 ps (FF); shift mode: hold -36.2 ps (SS), -21.3 ps (FF) (misses; 1 driver without parasitics, the expansion partition's dead scan buffer, also fails the check); RT6 (FT5): setup -143.4 ps, hold -31.9 and -30.2 ps; first pass: setup -300.0 and +2.0 ps, hold -193.2 and -211.4 ps | e0e0fa1, run FT7; 935dc5c, run FT6 (RT10, EC14, EC15); 7bd9882, run FT5; 4fae07d, run FT3 |
+| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed, RT11d (FT7): insertion 624.0 ps (SS) and 405.5 ps (FF), skew 112.3 ps (SS) and 80.3 ps (FF) (misses at SS); RT10 (FT6): insertion 630.9 ps (SS) and 405.0 ps (FF); skew 115.9 ps (SS) and 78.3 ps (FF) (misses at SS: the expansion partition's registers earliest, the top's latest); RT6 (FT5): 712.2 and 169.1 ps; first pass 763.9 and 282.7 ps (SS) | e0e0fa1, run FT7; 935dc5c, run FT6; 7bd9882, run FT5; 4fae07d, run FT3 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
-| H-tree tap spread | 20 ps at SS and FF | RT11d routed, without the post-route ECO's swaps: 21.9 ps (SS), 24.0 ps (FF) (misses); RT10 routed, before the post-route ECO's swaps: 21.0 ps (SS, miss), 16.7 ps (FF) (11.1 and 13.0 ps at its global route); insertion to the partitions' registers 570.6 to 586.4 ps (SS); the ECO's threshold swaps took RT9's routed taps from 23.1 / 10.9 to 7.4 / 7.8 ps (trial TB1) and RT10's to 4.6 / 12.6 ps (EC17, set aside with that ECO's result); RT6 (plain route): 70.4 and 57.8 ps | trial of f9909ac, run RT11d (`make check-taps`); 935dc5c, run RT10 (`make check-taps`); a8cd5a4, trial TB1; 681151d, run RT6 |
+| H-tree tap spread | 20 ps at SS and FF | RT11d routed, without the post-route ECO's swaps: 21.9 ps (SS), 24.0 ps (FF) (misses); the ECO's swaps took them to 7.6 / 18.7 ps (EC18, EC19) and RT13's to 4.0 / 11.8 ps, in ECOs refused for their cell count; RT10 routed, before the post-route ECO's swaps: 21.0 ps (SS, miss), 16.7 ps (FF) (11.1 and 13.0 ps at its global route); insertion to the partitions' registers 570.6 to 586.4 ps (SS); the ECO's threshold swaps took RT9's routed taps from 23.1 / 10.9 to 7.4 / 7.8 ps (trial TB1) and RT10's to 4.6 / 12.6 ps (EC17, set aside with that ECO's result); RT6 (plain route): 70.4 and 57.8 ps | trial of f9909ac, run RT11d (`make check-taps`); 935dc5c, run RT10 (`make check-taps`); a8cd5a4, trial TB1; 681151d, run RT6; trials of f9909ac (EC19) and 28b34af (RT13) |
 | Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC14, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC15); pilica_ilm 7.38% routed (RT10, before its ECO; RT9 8.16%, RT6 10.75%) | 864c61e, runs EC14, EC15; 935dc5c, run RT10 |
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 53.73% routed (EC14; 53.47% in R19); ilm_expansion 53.53% routed (EC15; 53.57% in R21) | 864c61e, runs EC14, EC15 |
 | Global route | no overflow | ilm_slice 0 (R19; 19 at the corridor mouth in trials R14 and R18, 2,978 in the first pass); ilm_expansion 0 (R21); pilica_ilm 33 overflow units (RT11d, miss, none in the north-west strip), 45 (RT10; RT8 11 with RT6's placement, RT6 231, R17 2,984 overflowed edges) | trial of f9909ac, run RT11d; 598a76e, run R19; 952f590, run R21; 7725b78, run RT10 |
@@ -114,7 +105,7 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | block, placed: 103,649 standard cells (4 x 11,282 + 36,524 + 21,997, every slice counted, taps and fillers left out) and 28 SRAM macros; workload power at TT: ilm_slice 42.63 mW (S28), ilm_expansion 66.09 mW (S29), pilica_ilm 267.60 mW with the partitions (30.98 mW in its own cells; S35, not a sign-off) | 864c61e, runs S28, S29; 935dc5c, runs RT10, S35 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S28); expansion: GDS, drc and lvs clean, no router violation (S29); top, RT11d: one router violation (M2 spacing to the expansion partition's edge), no short (S36), lvs clean (S37; drc not run on it); top, RT10 before its ECO: 70 router violations with 12 shorts, 9 LVS shorts (the router's own; no top wire into a partition) and 4 drc markers (M4.S.2), all in one hotspot of the north strip at x = 29 to 35 um (S35, miss; RT9: 2 violations, no short, drc clean on 119 of 594 windows in S33, 3 LVS shorts into partitions in S32) | trial of f9909ac, runs RT11d, S36, S37; 864c61e, runs S28, S29; 935dc5c, runs RT10, S35; bdca4ae, runs RT9, S32, S33 |
+| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S28); expansion: GDS, drc and lvs clean, no router violation (S29); top, RT11d: one router violation (M2 spacing to the expansion partition's edge), no short (S36), lvs clean (S37, S39), drc clean on its 119 windows (S39); top, RT10 before its ECO: 70 router violations with 12 shorts, 9 LVS shorts (the router's own; no top wire into a partition) and 4 drc markers (M4.S.2), all in one hotspot of the north strip at x = 29 to 35 um (S35, miss; RT9: 2 violations, no short, drc clean on 119 of 594 windows in S33, 3 LVS shorts into partitions in S32) | trial of f9909ac, runs RT11d, S36, S37; e0e0fa1, run S39; 864c61e, runs S28, S29; 935dc5c, runs RT10, S35; bdca4ae, runs RT9, S32, S33 |
 
 ## What is closed and what is open
 
@@ -165,42 +156,35 @@ Open, in order of importance:
 - The top is not signed off, and no clean `make signoff` has run to its
   end, so the partitions' SIGNOFF PASS rests on runs in the build's
   worktrees (S28, S29), not on one clean run. The top's misses are listed
-  in `signoff/pending`, renewed from S36 (RT11d) where it measured, and
-  otherwise from S35 (RT10) and FT6; the stand-in drop and the taps are
-  RT11d's.
-- The top's newest build, RT11d (S36, timing and layout groups only, no
-  post-route ECO yet): setup -68.7 ps at SS (8 endpoints, the scan input
-  into slice 2), outputs -68.2 ps (19, lanes 2 and 3), hold -6.9 ps at SS
-  and -7.6 ps at FF (87 endpoints), 98 slew pins, one clock pin at
-  63.5 ps at TT, one router violation (an M2 spacing to the expansion
-  partition's edge) and no short; taps 21.9 / 24.0 ps apart; drop 1.62% /
-  1.96% by the stand-in script; lvs passes (S37). drc and the function
-  groups have not run on it, and its post-route ECO (EC18) was refused
-  at 474 changed cells (203 of them slew buffers) against the stage's 400.
-- The top before it (RT10 before its post-route ECO, S35): setup -37.5 ps at SS on
-  header inputs into the north station, outputs -65.4 ps on lane 2's
-  results, hold -17.0 ps at SS and -12.9 ps at FF, 84 slew pins (mostly
-  result outputs), one clock pin at 91.7 ps at TT, and one routing hotspot
-  in the north strip over lane 0's logic at x = 29 to 35 um: 70 router
-  violations, 12 router shorts, 9 LVS shorts and 4 drc markers. Its global
-  route kept 45 overflow units (RT9: 11). The post-route ECO on RT10
-  (EC17: taps balanced by 15 swaps from 21.0 to 4.6 ps at SS and 12.6 ps
-  at FF, then 382 cells changed and 784 nets routed again) ended at 716
-  router violations and setup -340.6 ps and was set aside by its own
-  check (record, closure eighth round, section 5). The hotspot lies where
-  the north edge's port groups of lanes 0 and 1 meet and the cells stood
-  at 82% of the area after repair; RT11d (placement density 0.60, now the
-  flow's) cleared it, and its unfinished route is the next top to finish,
-  repair and sign off (sections 1 to 4).
-- Flat timing (FT6, on RT10): setup -90.9 ps at SS on lane 2's result
-  outputs and on the scan inputs into the slices' first scan flops, hold
-  -36.2 ps at SS and -21.7 ps at FF, skew 115.9 ps and insertion 630.9 ps
-  at SS. The partitions' views carry no slew limit on their pins and count
-  their delays from an ideal edge there; the top now holds every pin to
-  320 ps, and what slew at the pins costs inside the partitions shows only
-  in flat timing (record, closure seventh round, section 5). The
-  expansion partition still holds one dead scan buffer without parasitics
-  until it is built again with the re-ordering fix.
+  in `signoff/pending`, renewed from S36 and S39 (RT11d) and FT7; the
+  stand-in drop and the taps are RT11d's.
+- The top's best build, RT11d (S39, full run, no post-route ECO): setup
+  -68.7 ps at SS (8 endpoints, the scan inputs into slice 2), outputs
+  -68.2 ps (19, lanes 2 and 3), hold -6.9 ps at SS and -7.6 ps at FF (87
+  endpoints), 98 slew pins, one clock pin at 63.5 ps at TT, one router
+  violation and no short; taps 21.9 / 24.0 ps apart; drop 1.62% / 1.96%
+  by the stand-in script. Its post-route ECO wants 474 cells against the
+  stage's 400 (EC18 at a port hold margin of 17 ps, EC19 at 6 ps). The
+  slew half of it comes from routes that the global route detours round
+  the congestion (93 nets over 1.6 times their box in RT12's final guide)
+  and that the resizer, which buffers along a Steiner tree, does not see;
+  the hold half from up to 11.7 ps of drift between the global route's
+  wires and the routed ones (on the worst port path at FF the capture
+  register is clocked 65.7 ps after the budget's reference register,
+  26.1 ps of it at the H-tree's taps; record, closure ninth round,
+  sections 1 to 3). None of the trials RT12, RT12b and RT13 mended either cause.
+- The top before it, RT10 (S35), had its routing hotspot in the north
+  strip at x = 29 to 35 um (70 router violations, 12 shorts, 9 LVS shorts
+  and 4 drc markers), which placement density 0.60 cleared (RT11d); its
+  post-route ECO (EC17) was set aside by its own check (record, closure
+  eighth round).
+- Flat timing (FT7, on RT11d): setup -133.4 ps at SS on the scan inputs
+  into slice 2, hold -27.1 ps at SS on the expansion partition's results
+  into the south strip's lane registers (the partition's view reads the
+  same path 20 ps better, a gap not yet traced) and -17.6 ps at FF, skew
+  112.3 ps and insertion 624.0 ps at SS. The expansion partition still
+  holds one dead scan buffer without parasitics until a build with the
+  re-ordering fix replaces R21 (R22, record, closure ninth round).
 - The hand-off (HF2) is of RT10, a top that is not signed off.
 - The partitions' margins are small: setup +2.1 and +2.4 ps, hold +4.0
   and +2.2 ps (S28, S29). Their last step is a threshold swap timed on the
@@ -214,9 +198,10 @@ Open, in order of importance:
 - The top's static drop stays open with a 'tool:' reason: the sign-off's
   analyzer draws each partition's whole current at one point in the
   partition's middle (specification, section 12.4), again with signoff
-  1.6d (S33), and `scripts/top_ir.py` (`make check-top-ir`) stands in. It
-  reads 1.58% (VDD) and 2.04% (VSS) on RT10 with S35's powers, a miss of
-  the top's own grid where its cells are densest.
+  1.6d (S33 on RT9, S38 and S39 on RT11d), and `scripts/top_ir.py`
+  (`make check-top-ir`) stands in. It reads 1.62% (VDD) and 1.96% (VSS) on
+  RT11d with S36's powers, a miss of the top's own grid where its cells
+  are densest.
 - Review finding F6 is done for the slice; in the expansion partition the
   two markers at a binding macro's pin edge are mended by the post-route
   ECO's reroute (EC11, EC13, S25, S29), while the pin edge itself is unchanged.
@@ -226,7 +211,7 @@ Open, in order of importance:
   strip's cells take 60.9% of its row area) and not changed.
 - `runs/signoff.csv` holds the slice's figures of S28 and the expansion
   partition's of S29 (`--record`); the top's rows are older, so the top's
-  record check fails (S35) until a full run records them.
+  record check fails (S39) until a full run records them.
 - The plan's mirrored-edge rule is listed as misstating the requirements,
   unchanged (the locked `cells` limits are the size check's planned
   ceiling and are not a misstatement).
