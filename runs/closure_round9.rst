@@ -257,3 +257,85 @@ at SS and -21.9 ps at FF (RT11d: -6.9 and -7.6 ps), and the router left
 port groups of lanes 2 and 3 meet. The slew pins fell from 98 to 87, led
 again by the result outputs of lane 2. RT13 is rejected; the blockages
 are not in the flow, and RT11d stays the top's best database.
+
+8 Every other edge pin on M7 (RT14)
+===================================
+
+The north and south edges hold 1,689 and 1,805 pins on M5 (doc,
+integration notes, section on pins), which leave the strips on the
+strips' own M3 and M5 tracks, shared with the strips' cells and straps;
+the detours of section 2 run along the strips before they climb. RT14
+built the top from RT11d's netlist with every other pin of each north and
+south run moved to the nearest M7 track clear of the top's M7 straps
+(1,221 of 3,494 pins on M7; the others stay on M5), so that a port could
+rise straight over the partitions:
+
+.. table:: RT14 against RT11d (flow's figures)
+
+   ==================================  ===============  ===============
+   Figure                              RT11d            RT14
+   ==================================  ===============  ===============
+   tree stage setup / hold (ps)        -55.8 / -7.1     -83.4 / -70.8
+   overflow, first / final routes      26 / 33          138 / 144
+   setup after the first repair (ps)   -46.9            -90.2
+   setup / hold, final (ps)            -49.4 / +4.0     -61.3 / +4.0
+   pins over the slew limit, final     not counted      39
+   ==================================  ===============  ===============
+
+The tree stage ended at -83.4 ps of setup and -70.8 ps of hold (the
+cause was not traced), and the global route kept 138 overflow units after its first route; 77 of the
+131 overflowed cells that its report lists lie in the east channel at
+x = 140 to 160 um. The slew pins at the final route
+stayed at 39, as in RT13. RT14 is rejected and was not routed; the pins
+stay on M5.
+
+9 The expansion partition with the re-ordering fix (R22, S40)
+=============================================================
+
+R22 built the expansion partition from its RTL at commit 28b34af
+(``make abstract-ilm_expansion`` at four threads, 2 h 1 min with its
+post-route ECO, finish, threshold swaps and views). The scan re-ordering
+removed 4 buffers left without a load (chain 6), the dead scan buffer
+that flat timing has reported since FT4. Its post-route ECO changed 186
+cells and rerouted 373 nets (2,218 s): setup -34.7 to -7.5 ps, hold -13.3
+to -4.3 ps, slew violations 80 to 0, on the flow's extraction. The
+detailed router and the ECO's reroute both ended at 6 violations at lane
+3's binding macro's pin edge. S40 (``signoff run``, full, four threads):
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 64 s
+           fail shorts: 1 shorts: VDD to u_lane3.binding_read_data[100] to u_lane3.binding_read_data[103] to u_lane3.s10_stack[172]
+   FAIL  slack        33 of 36 items passed, 190 s
+           fail setup/func/SS: -0.007207 ns (at least 0), scan_in[8] to u_lane1.s9_stack[232]$_DFF_P_/SI; 1 of 20886 endpoints miss
+           fail hold/func/FF: -0.004307 ns (at least 0), scan_in[11] to u_lane2.s12_stack[24]$_DFF_P_/SI; 1 of 20886 endpoints miss
+   FAIL  routing      4 of 6 items passed, 609 s
+           fail shorts: 3 shorts: VDD to u_lane3.binding_read_data[103] on V4 at 53.052 32.892 um, ...
+   FAIL  clocks       8 of 10 items passed, 704 s
+           fail slew/func/TT: 62.93 ps (at most 60), u_lane2.mode_ttl[1]$_SDFFE_PN1P_/CLK; 9 of 10153 pins over
+   SIGNOFF FAIL ilm_expansion (not signed off): 24 passed; failed: routing, lvs, slack, clocks
+
+Hold buffers take 9.03% and SLVT 4.8% of its cells (pass). R21 reached
+the same state at the same pin edge and needed a second ECO round and
+the threshold swaps timed on sign-off's extraction (EC11, EC13, EC15)
+before S29 passed; those steps have not run on R22. R21 (S29) stays the
+expansion partition's signed-off database, and the top's views stay
+R21's.
+
+10 Next steps
+=============
+
+- The detours: about 40 pins stay over the slew limit at the final
+  global route in RT12, RT13 and RT14 alike, while the slice interiors'
+  M6 and M7 carry almost nothing in the guides (RT12: about 900 um of M6
+  and 2,900 um of M7 over slice 3's interior, some 1% and 4% of their
+  tracks). The global router's choice of the strips and channels over
+  the partitions' M6 and M7 is the next thing to trace, at global route,
+  before another routed trial.
+- The hold drift: the H-tree's east and west branches differ in wire
+  (26.4 against 16.3 fF from the root), which no threshold swap balances
+  at both corners; equal branch wires, and the 20 ps gap between flat
+  timing and the partition views on the expansion partition's result
+  paths.
+- R22: the binding macro's pin edge and the swaps, as for R21, before its
+  views replace R21's.

@@ -60,16 +60,17 @@ and its hold drift and ran a full sign-off run on RT11d (records
   0.3 um column between slice 3 and the die's edge, which the resizer's
   Steiner-tree buffering does not see), and about 200 hold cells on a
   drift of up to 11.7 ps between the global route's wires and the routed
-  ones. Three trials at global route (RT12: design rules repaired again on
-  the final routes; RT12b: 12 ps of hold margin in the last repair; RT13:
-  the edge columns blocked, routed and checked in part by S41) did not
+  ones. Four trials (RT12: design rules repaired again on the final
+  routes; RT12b: 12 ps of hold margin in the last repair; RT13: the
+  columns between the slices and the die's edge blocked, routed and
+  checked in part by S41; RT14: every other edge pin on M7) did not
   improve on RT11d and were rejected (record, closure ninth round). The
   ECO's hold margin for input-port paths at the top is now 6 ps, since the
   flow's extraction reads those paths within 1 ps of sign-off's there.
 
-`.ci/run` passed 11 of 11 checks on a clean clone of commit 025e7a5, with
-an empty HOME; the commits after it change the records, this README and
-the top's placement density, which no CI step reads.
+`.ci/run` passed 11 of 11 checks on a clean clone of commit aacb0b9, with
+an empty HOME, in 400 s; the commits after it change only the records and
+this README.
 
 ## Targets and measured results
 
@@ -172,7 +173,7 @@ Open, in order of importance:
   wires and the routed ones (on the worst port path at FF the capture
   register is clocked 65.7 ps after the budget's reference register,
   26.1 ps of it at the H-tree's taps; record, closure ninth round,
-  sections 1 to 3). None of the trials RT12, RT12b and RT13 mended either cause.
+  sections 1 to 3). None of the trials RT12, RT12b, RT13 and RT14 mended either cause.
 - The top before it, RT10 (S35), had its routing hotspot in the north
   strip at x = 29 to 35 um (70 router violations, 12 shorts, 9 LVS shorts
   and 4 drc markers), which placement density 0.60 cleared (RT11d); its
@@ -182,9 +183,12 @@ Open, in order of importance:
   into slice 2, hold -27.1 ps at SS on the expansion partition's results
   into the south strip's lane registers (the partition's view reads the
   same path 20 ps better, a gap not yet traced) and -17.6 ps at FF, skew
-  112.3 ps and insertion 624.0 ps at SS. The expansion partition still
-  holds one dead scan buffer without parasitics until a build with the
-  re-ordering fix replaces R21 (R22, record, closure ninth round).
+  112.3 ps and insertion 624.0 ps at SS. The expansion partition's R21
+  still holds one dead scan buffer without parasitics. R22, built with
+  the re-ordering fix, removed it (4 buffers left without a load), but is
+  not signed off (S40: 6 router shorts at lane 3's binding macro's pin
+  edge, setup -7.2 ps, hold -4.3 ps, 9 clock pins up to 62.9 ps at TT),
+  so R21 stays (record, closure ninth round, section 9).
 - The hand-off (HF2) is of RT10, a top that is not signed off.
 - The partitions' margins are small: setup +2.1 and +2.4 ps, hold +4.0
   and +2.2 ps (S28, S29). Their last step is a threshold swap timed on the
