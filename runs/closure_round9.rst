@@ -289,6 +289,34 @@ x = 140 to 160 um. The slew pins at the final route
 stayed at 39, as in RT13. RT14 is rejected and was not routed; the pins
 stay on M5.
 
+8a A larger reserve on M2 to M5 (probes GP1 and GP2, RT15)
+==========================================================
+
+Two probes routed RT12's repaired database once more with a plain global
+route (no tree-first pass, 15 congestion iterations, six threads each),
+at the flow's reserves (GP1: 15% on M2 to M5, 5% on M6 and M7) and with
+35% on M2 to M5 and none on M6 and M7 (GP2), and counted on the global
+route's parasitics:
+
+.. table:: Plain global route of RT12's database (probes)
+
+   ================================  ===============  ===============
+   Figure                            GP1              GP2
+   ================================  ===============  ===============
+   overflow                          229              121
+   pins over the slew limit          111              79
+   setup / hold (ps)                 -63.3 / -28.3    -63.2 / -24.3
+   detoured nets (section 2)         126              120
+   M6 / M7 over slice 2 (um)         1,019 / 1,088    2,393 / 2,472
+   ================================  ===============  ===============
+
+RT15 then ran the flow's global route stage on RT11d's tree database
+with the reserves of GP2. Its first route overflowed 8 cells (RT11d: 26),
+but setup before repair read -278.1 ps (RT11d: -158.8 ps), and the final
+route kept 34 overflow units, setup -58.4 ps, hold +2.9 ps and 37 pins
+over the slew limit (RT11d: 33, -49.4 ps, +4.0 ps). RT15 was not routed;
+the reserves stay at 15% and 5%.
+
 9 The expansion partition with the re-ordering fix (R22, S40)
 =============================================================
 
