@@ -401,10 +401,10 @@ partition pins, and the stand-in script, with each partition's current
 spread over its pins, gives the top's figure (specification, section
 12.4). On the new outline both partitions meet their share at sign-off:
 the slice 0.44% on VDD and 0.48% on VSS (run S28), the expansion partition
-0.51% and 0.54% (run S29). On the routed top (RT10) the stand-in script,
-with the powers of run S35, gives 1.58% on VDD and 2.04% on VSS, over the
-top's share, set by the top's own cells (RT6 with the powers of run S30:
-1.69% and 2.08%). The first-pass
+0.51% and 0.54% (run S29). On the routed top (RT11d) the stand-in script,
+with the powers of run S36, gives 1.62% on VDD and 1.96% on VSS, over the
+top's share, set by the top's own cells (RT10 with the powers of run S35:
+1.58% and 2.04%). The first-pass
 figures are given below.
 
 .. table:: Static drop of the first pass
@@ -432,8 +432,9 @@ The SRAM power used for the drop is 2 mW for each 256x64, 1.2 mW for each
 three levels in ``build/handoff``. The partitions' views must already
 exist, as ``make signoff`` leaves them. The files are listed below, with
 LEVEL one of ``ilm_slice``, ``ilm_expansion`` and ``pilica_ilm``. The
-last hand-off (run HF2) holds the top of run RT10, which is not signed
-off, and the partitions of runs EC14 and EC15, which are.
+last hand-off (run HF3, 33 files and the manifest in 182 s) holds the top
+of run RT11d, which is not signed off, and the partitions of runs EC14 and
+EC15, which are.
 
 .. table:: Hand-off files
 
@@ -473,9 +474,10 @@ three netlists and SPEFs (the partition SPEF once for each instance with
 ====================
 
 The partitions pass every sign-off check (runs S28 and S29). The misses
-of the top that stand are listed below, from RT10, the top built on the
-partitions' final views, finished without its post-route ECO, its full
-sign-off run S35 and flat timing FT6; no release run has been made, and
+of the top that stand are listed below, from RT11d, the top built on the
+partitions' final views at placement density 0.60, finished without its
+post-route ECO (which needed more cells than its stage allows), its full
+sign-off run S39 and flat timing FT7; no release run has been made, and
 the table will be renewed from it.
 
 .. table:: Misses that stand
@@ -483,24 +485,24 @@ the table will be renewed from it.
    ============  ==============================  ====================  ==============  =========
    Level         Item                            Figure                Limit           Run
    ============  ==============================  ====================  ==============  =========
-   pilica_ilm    setup, func, SS                 -37.5 ps              0               S35
-   pilica_ilm    output setup, func, SS          -65.4 ps              0               S35
-   pilica_ilm    hold, SS / FF                   -17.0 / -12.9 ps      0               S35
-   pilica_ilm    slew                            84 pins, 722.6 ps     320 ps          S35
-   pilica_ilm    clock-pin slew, TT              1 pin, 91.7 ps        60 ps           S35
-   pilica_ilm    router violations               70 (12 shorts)        0               S35
-   pilica_ilm    LVS shorts                      9                     0               S35
-   pilica_ilm    drc markers (M4.S.2)            4                     0               S35
-   pilica_ilm    static drop (stand-in)          1.58% VDD, 2.04% VSS  1.5%            RT10, S35
-   pilica_ilm    H-tree tap spread, SS           21.0 ps               20 ps           RT10
-   block         skew across the hierarchy, SS   115.9 ps              100 ps          FT6
-   block         insertion delay, SS             630.9 ps              595 ps          FT6
-   block         flat setup, SS                  -90.9 ps              0               FT6
-   block         flat hold, SS / FF              -36.2 / -21.7 ps      0               FT6
+   pilica_ilm    setup, func, SS                 -68.7 ps              0               S39
+   pilica_ilm    output setup, func, SS          -68.2 ps              0               S39
+   pilica_ilm    hold, SS / FF                   -6.9 / -7.6 ps        0               S39
+   pilica_ilm    slew                            98 pins, 756.7 ps     320 ps          S39
+   pilica_ilm    clock-pin slew, TT              1 pin, 63.5 ps        60 ps           S39
+   pilica_ilm    router violations               1 (no short)          0               S39
+   pilica_ilm    static drop (stand-in)          1.62% VDD, 1.96% VSS  1.5%            RT11d, S36
+   pilica_ilm    H-tree tap spread, SS / FF      21.9 / 24.0 ps        20 ps           RT11d
+   block         skew across the hierarchy, SS   112.3 ps              100 ps          FT7
+   block         insertion delay, SS             624.0 ps              595 ps          FT7
+   block         flat setup, SS                  -133.4 ps             0               FT7
+   block         flat hold, SS / FF              -27.1 / -17.6 ps      0               FT7
    ============  ==============================  ====================  ==============  =========
 
-The router violations, the router's shorts, the LVS shorts and the drc
-markers lie in one hotspot of the north strip at x = 29 to 35 um. A top
+The setup misses lie on the scan inputs into slice 2 and on the result
+outputs of lanes 2 and 3, whose routes the top's global route takes round
+the congestion, and those outputs make most of the slew pins. lvs passes
+and drc passes on the 119 windows that it judged (S39). A top
 net into a partition pin may reach 320 ps of slew at the pin; the
 partitions' views count their delays from an ideal edge there, so flat
 timing is the measure of what the slew costs inside them.

@@ -350,6 +350,15 @@ before S29 passed; those steps have not run on R22. R21 (S29) stays the
 expansion partition's signed-off database, and the top's views stay
 R21's.
 
+9a The hand-off on RT11d (HF3)
+==============================
+
+HF3 ran ``make handoff`` in RT11d's worktree (commit e0e0fa1, two
+threads, 182 s): the top's LEF and Liberty views at SS, TT and FF, each
+written in a session of its own corner, then the 33 files of the three
+levels and the manifest, with the partitions of EC14 and EC15. The
+integration notes now name HF3 and RT11d's misses (S39, FT7).
+
 10 Next steps
 =============
 

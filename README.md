@@ -135,9 +135,9 @@ Closed:
   Liberty at SS, TT and FF (one corner a session), the netlist, SPEF by
   corner and each mode's constraints resolved on the routed netlist, with
   a manifest; the partitions' port budgets by mode are tabled in the
-  specification, section 13.3. It ran on RT10 with the partitions of EC14
-  and EC15 (HF2: 33 files and the manifest, 126 s at two threads; HF1 on
-  RT6 before it).
+  specification, section 13.3. It ran on RT11d with the partitions of
+  EC14 and EC15 (HF3: 33 files and the manifest, 182 s at two threads;
+  HF2 on RT10 and HF1 on RT6 before it).
 - The post-route ECO is a scripted stage of every level
   (`flow/scripts/eco_route.tcl`): design rules and setup by threshold
   swaps that keep every wire, hold by delay cells of its own ahead of each
@@ -190,7 +190,7 @@ Open, in order of importance:
   not signed off (S40: 6 router shorts at lane 3's binding macro's pin
   edge, setup -7.2 ps, hold -4.3 ps, 9 clock pins up to 62.9 ps at TT),
   so R21 stays (record, closure ninth round, section 9).
-- The hand-off (HF2) is of RT10, a top that is not signed off.
+- The hand-off (HF3) is of RT11d, a top that is not signed off.
 - The partitions' margins are small: setup +2.1 and +2.4 ps, hold +4.0
   and +2.2 ps (S28, S29). Their last step is a threshold swap timed on the
   sign-off command's own extraction (`make swap-LEVEL`), since the flow
