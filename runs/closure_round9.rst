@@ -195,7 +195,14 @@ section 2. Hold at SS is led by ``u_expansion/u_lane3.res_stack[20]`` to
 ``u_south.g_lane[3].stack[20]`` (-27.1 ps), whose launch register inside
 the partition is clocked at 517.6 ps and whose capture register in the
 south strip at 643.9 ps; sign-off on the partition's view reads the same
-path at -6.9 ps (S36). That 20 ps gap was not traced in this round.
+path at -6.9 ps (S36). In flat timing the path takes 420.8 ps from the
+partition's clock pin to its ``res3_stack[20]`` pin with the early derate
+of 0.95 (442.9 ps without it); the partition's slow view (R21's, as the
+top reads it) gives that arc 462.0 ps (falling, at 1.44 fF) to 465.8 ps
+(at 2.88 fF). A view written again from R21 with every cell and net
+derate set to 1.0 first came out identical to the flow's, so the view
+holds no derate of its own and the 20 ps lie in the arc as the timing
+model computes it. That was not traced further in this round.
 
 7 The edge columns closed (RT13)
 ================================
