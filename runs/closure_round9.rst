@@ -200,9 +200,15 @@ partition's clock pin to its ``res3_stack[20]`` pin with the early derate
 of 0.95 (442.9 ps without it); the partition's slow view (R21's, as the
 top reads it) gives that arc 462.0 ps (falling, at 1.44 fF) to 465.8 ps
 (at 2.88 fF). A view written again from R21 with every cell and net
-derate set to 1.0 first came out identical to the flow's, so the view
-holds no derate of its own and the 20 ps lie in the arc as the timing
-model computes it. That was not traced further in this round.
+derate set to 1.0 came out identical to the flow's, so the view holds no
+derate of its own. In the view's own session (R21's routed database, its
+SPEF, the flow's constraints with their derates) the path to
+``res3_stack[20]`` arrives at 435.5 ps as a min path (the register's
+clock at 323.8 ps) and at 511.2 ps as a max path (376.9 ps): without the
+derates about 458 and 487 ps. The view's one arc, which the top reads for
+both setup and hold, lies near the max path's figure, so hold at the top
+on a partition's outputs reads up to about 20 ps better than flat timing
+does, and setup worse. The views are not changed in this round.
 
 7 The edge columns closed (RT13)
 ================================
