@@ -183,7 +183,9 @@ Open, in order of importance:
 - Flat timing (FT7, on RT11d): setup -133.4 ps at SS on the scan inputs
   into slice 2, hold -27.1 ps at SS on the expansion partition's results
   into the south strip's lane registers (the partition's view reads the
-  same path 20 ps better, a gap not yet traced) and -17.6 ps at FF, skew
+  same path 20 ps better, since a view's one clock-to-output arc follows
+  the max path and the top reads it for hold too; record, closure ninth
+  round, section 6) and -17.6 ps at FF, skew
   112.3 ps and insertion 624.0 ps at SS. The expansion partition's R21
   still holds one dead scan buffer without parasitics. R22, built with
   the re-ordering fix, removed it (4 buffers left without a load), but is
