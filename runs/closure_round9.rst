@@ -384,8 +384,9 @@ integration notes now name HF3 and RT11d's misses (S39, FT7).
   before another routed trial.
 - The hold drift: the H-tree's east and west branches differ in wire
   (26.4 against 16.3 fF from the root), which no threshold swap balances
-  at both corners; equal branch wires, and the 20 ps gap between flat
-  timing and the partition views on the expansion partition's result
-  paths.
+  at both corners; equal branch wires. On the partitions' outputs the
+  top's hold reads up to about 20 ps better on the views than flat (the
+  views' one arc follows the max path, section 6): a hold margin of that
+  size on those paths in the top's repairs, or views with a min arc.
 - R22: the binding macro's pin edge and the swaps, as for R21, before its
   views replace R21's.
