@@ -69,9 +69,9 @@ and its hold drift and ran a full sign-off run on RT11d (records
   ECO's hold margin for input-port paths at the top is now 6 ps, since the
   flow's extraction reads those paths within 1 ps of sign-off's there.
 
-`.ci/run` passed 11 of 11 checks on a clean clone of commit aacb0b9, with
-an empty HOME, in 400 s; the commits after it change only the records and
-this README.
+`.ci/run` passed 11 of 11 checks on a clean clone of commit 2d210d5, with
+an empty HOME, in 667 s (beside a global-route trial; 400 s on aacb0b9
+alone); the commits after it change only the records and this README.
 
 ## Targets and measured results
 
