@@ -330,6 +330,30 @@ route kept 34 overflow units, setup -58.4 ps, hold +2.9 ps and 37 pins
 over the slew limit (RT11d: 33, -49.4 ps, +4.0 ps). RT15 was not routed;
 the reserves stay at 15% and 5%.
 
+8b Where the detours come from (probe GP3), and the channels held back (RT16)
+=============================================================================
+
+Probe GP3 routed the 256 nets of lane 2's ``res2_stack`` ports alone on
+RT12's database, every other net set aside. Alone they take direct
+routes: ``res2_stack[52]`` runs 111 um for a box of 108 um (down the east
+channel on M3 to y = 8 um, east on M4 in the south strip, down to its pin
+on M5), where RT12's full route took 314 um; the 256 nets take 14,736 um
+of guide alone against 23,166 um in the full route. The detours come from
+the other nets' use of the east channel's vertical tracks, not from a
+blockage: in RT11d's routed database M3 carries 108 wires in the channel's
+5 um at x = 150 to 155 um across y = 13 um, about 78% of its tracks,
+while M7 over slice 3 beside it carries about half of its own.
+
+RT16 took RT11d's tree database and held back 40% of M3 and M5 in both
+vertical channels (x = 62.52 to 72.58 um and 145.73 to 155.76 um, over the
+partitions' height), so that long north-south runs would take M7 over the
+slices. The first route overflowed 1,236 units (RT11d: 26), 932 of its
+1,179 listed cells horizontal, most of them over the expansion partition
+and slice 3 beside the east channel (x = 140 to 160 um) and beside the west
+one (x = 60 to 80 um), where the channels' east-west turns moved onto M6;
+setup before repair read -78.6 ps (RT11d: -158.8 ps). RT16 was stopped
+after its first route and is rejected.
+
 9 The expansion partition with the re-ordering fix (R22, S40)
 =============================================================
 
@@ -376,12 +400,16 @@ integration notes now name HF3 and RT11d's misses (S39, FT7).
 =============
 
 - The detours: about 40 pins stay over the slew limit at the final
-  global route in RT12, RT13 and RT14 alike, while the slice interiors'
-  M6 and M7 carry almost nothing in the guides (RT12: about 900 um of M6
-  and 2,900 um of M7 over slice 3's interior, some 1% and 4% of their
-  tracks). The global router's choice of the strips and channels over
-  the partitions' M6 and M7 is the next thing to trace, at global route,
-  before another routed trial.
+  global route in RT12 to RT15 alike. The result nets route directly when
+  alone (GP3), and detour because the east channel's vertical tracks are
+  taken, while M6 and M7 over the slices stay nearly empty (RT12's
+  guides: about 1% of M6's and 4% of M7's tracks over slice 3's
+  interior). Holding the channels' tracks back overflowed the partitions'
+  edges instead (RT16). What remains to try is to take the long
+  north-south runs out of the channels at their source: the lane result
+  registers, which the placer spreads along the channel from y = 9 to
+  179 um (lane 2), and the routes from them, by placement or by repeaters
+  at the strip.
 - The hold drift: the H-tree's east and west branches differ in wire
   (26.4 against 16.3 fF from the root), which no threshold swap balances
   at both corners; equal branch wires. On the partitions' outputs the

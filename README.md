@@ -60,12 +60,15 @@ and its hold drift and ran a full sign-off run on RT11d (records
   0.3 um column between slice 3 and the die's edge, which the resizer's
   Steiner-tree buffering does not see), and about 200 hold cells on a
   drift of up to 11.7 ps between the global route's wires and the routed
-  ones. Five trials (RT12: design rules repaired again on the final
+  ones. The result nets route directly when routed alone (probe GP3); the
+  detours come from the east channel's vertical tracks being taken. Six
+  trials (RT12: design rules repaired again on the final
   routes; RT12b: 12 ps of hold margin in the last repair; RT13: the
   columns between the slices and the die's edge blocked, routed and
   checked in part by S41; RT14: every other edge pin on M7; RT15: 35% of
-  M2 to M5 held back at global route) did not improve on RT11d and were
-  rejected (record, closure ninth round). The
+  M2 to M5 held back at global route; RT16: 40% of the channels' M3 and
+  M5 held back) did not improve on RT11d and were rejected (record,
+  closure ninth round). The
   ECO's hold margin for input-port paths at the top is now 6 ps, since the
   flow's extraction reads those paths within 1 ps of sign-off's there.
 
@@ -174,7 +177,7 @@ Open, in order of importance:
   wires and the routed ones (on the worst port path at FF the capture
   register is clocked 65.7 ps after the budget's reference register,
   26.1 ps of it at the H-tree's taps; record, closure ninth round,
-  sections 1 to 3). None of the trials RT12, RT12b, RT13, RT14 and RT15 mended either cause.
+  sections 1 to 3). None of the trials RT12 to RT16 mended either cause.
 - The top before it, RT10 (S35), had its routing hotspot in the north
   strip at x = 29 to 35 um (70 router violations, 12 shorts, 9 LVS shorts
   and 4 drc markers), which placement density 0.60 cleared (RT11d); its
