@@ -388,7 +388,10 @@ Each pushed label gets ttl W - 1 in the uniform TTL model or the pipe TTL
 register in the pipe model, and tc C in the uniform TC model or the pipe TC
 register in the pipe model. Its s bit is 0, except that the last pushed label
 gets s = 1 when the remainder is empty. Remainder entries are unchanged,
-so an empty list (n = 0) forwards the remainder as it stands.
+except that an empty list (n = 0) on a remainder that is not empty pops
+the binding label and forwards as a pop does: entry 0 of the remainder
+gets ttl W - 1 in the uniform TTL model and tc C in the uniform TC model,
+and keeps its own in the pipe models.
 
 For every forward result the strip count (``resK_strip``) is the number of
 received entries that the result window replaces. The modifier removes that

@@ -568,7 +568,44 @@ def case_binding():
             l1_push(rng.randrange(LANES), index, 2, ttl=2)
         case.flush()
         case.drain()
+    empty_lists(case)
     return case
+
+
+def empty_lists(case):
+    """Empty binding lists (slot 0 holds the implicit null) pop the binding
+    label and forward the remainder, whose entry 0 takes W - 1 and C in the
+    binding entry's uniform models (specification, section 5); at L0 and at
+    L1 after a local pop, in each pair of models, on every lane. The local
+    entries 12 to 15 are those that case_binding writes."""
+    rng = case.rng
+    # index 0x80 + models: slot 0 holds 3, so the list is empty
+    for models in range(4):
+        case.write_binding(0x80 + models, BindingEntry(labels=(3,) * LABELS,
+                                                       next_hop=0x0BA0 + models,
+                                                       ttl_pipe=models & 1, tc_pipe=models >> 1))
+    case.flush()
+
+    for mode in ((255, 0), (9, 5)):
+        case.write_mode(*mode)
+        case.flush()
+        for lane in range(LANES):
+            for models in range(4):
+                index = 0x80 + models
+                for depth in (2, 5, 8):
+                    # L0 binding over a remainder of depth - 1
+                    tops = [top(rng, BIND_BASE + index, ttl=rng.randrange(2, 256),
+                                s=0)]
+                    case.send(lane, *build(rng, tops, depth))
+                    # L1 binding after a local pop of each model pair
+                    local = NODE_BASE + 12 + rng.randrange(4)
+                    tops = [top(rng, local, ttl=rng.randrange(2, 256)),
+                            top(rng, BIND_BASE + index, ttl=rng.randrange(2, 256))]
+                    case.send(lane, *build(rng, tops, depth + 1 if depth < 8 else 8))
+                # remainder empty: nothing to take the TTL
+                case.send(lane, *build(rng, [top(rng, BIND_BASE + index, ttl=2, s=1)], 1))
+            case.flush()
+        case.drain()
 
 
 def case_reset_traffic():

@@ -339,6 +339,12 @@ def expand(lookup, binding_word, mode, labels):
     for i, label in enumerate(pushed):
         bottom = int(i == len(pushed) - 1 and not rest)
         window.append(lse(label, tc, bottom, ttl))
+    if not pushed and kept:
+        # an empty list pops the binding label: entry 0 of the remainder
+        # takes the TTL and TC as after any pop
+        label, old_tc, s, old_ttl = lse_fields(kept[0])
+        kept = [lse(label, old_tc if entry.tc_pipe else lookup.tc, s,
+                    old_ttl if entry.ttl_pipe else lookup.ttl - 1)] + kept[1:]
     window += kept
 
     return Result(valid=1, kind=KIND_FORWARD, depth=len(window),

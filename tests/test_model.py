@@ -544,12 +544,34 @@ def test_merge_every_list_length(count):
     with_rest = run(state, [lse(BIND_BASE + 1, 2, 0, 80), rest])
     alone = run(state, [lse(BIND_BASE + 1, 2, 0, 80)])
     pushed = [lse(0x70000 + i, 2, 0, 79) for i in range(count)]
-    assert with_rest.stack == window(*(pushed + [rest]))
+    # below an empty list the remainder's entry 0 takes W - 1 and C
+    exposed = rest if count else lse(0x60000, 2, 1, 79)
+    assert with_rest.stack == window(*(pushed + [exposed]))
     assert (with_rest.depth, with_rest.strip) == (count + 1, 2)
     if count:
         pushed[-1] |= 1 << 8
     assert alone.stack == window(*pushed)
     assert (alone.kind, alone.depth, alone.strip) == (KIND_FORWARD, count, 1)
+
+
+@pytest.mark.parametrize("ttl_pipe, tc_pipe", [(0, 0), (1, 0), (0, 1), (1, 1)])
+@pytest.mark.parametrize("local", [False, True])
+def test_empty_list_pops_and_forwards(ttl_pipe, tc_pipe, local):
+    # Specification, section 5: an empty list on a remainder that is not
+    # empty forwards as a pop does, in the binding entry's models
+    bind = BindingEntry(labels=(3, 0x70001, 0x70002), next_hop=0x0BAD,
+                        ttl_pipe=ttl_pipe, tc_pipe=tc_pipe)
+    inner = lse(0x12345, 6, 1, 200)
+    tops = [lse(BIND_BASE + 5, 2, 0, 10)]
+    if local:
+        tops = [lse(NODE_BASE + 12, 4, 0, 30), lse(BIND_BASE + 5, 2, 0, 10)]
+    state = lane_state(nodes={12: LOCAL}, bindings={5: bind}, mode=ModeRegister(ttl=77, tc=5))
+    result = run(state, tops + [inner])
+    ttl, tc = (30, 4) if local else (10, 2)
+    expected = lse(0x12345, 6 if tc_pipe else tc, 1, 200 if ttl_pipe else ttl - 1)
+    assert result.kind == KIND_FORWARD
+    assert (result.depth, result.strip, result.next_hop) == (1, len(tops) + 1, 0x0BAD)
+    assert result.stack == window(expected)
 
 
 def test_binding_ecc():
