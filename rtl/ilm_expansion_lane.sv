@@ -470,6 +470,7 @@ module ilm_expansion_lane
   logic                  clk_s14;
   logic                  s14_valid;
   logic [LABELS-1:0]     s14_pushed;
+  logic                  s14_exposed;
   logic                  s14_ttl_pipe;
   logic                  s14_tc_pipe;
   logic [7:0]            s14_ttl;
@@ -547,6 +548,9 @@ module ilm_expansion_lane
 
   always_ff @(posedge clk_s14) begin
     s14_pushed   <= (s13_push && !double_error) ? pushed : '0;
+    // An empty list pops the binding label and forwards the remainder, whose
+    // entry 0 then takes the TTL and TC as after any pop
+    s14_exposed  <= s13_push && !double_error && s13_length == '0 && s13_depth != 4'd0;
     s14_ttl_pipe <= s13_list[TTL_PIPE_BIT];
     s14_tc_pipe  <= s13_list[TC_PIPE_BIT];
     s14_ttl      <= s13_hop[10:3] - 8'd1;
@@ -597,6 +601,14 @@ module ilm_expansion_lane
         s14_stack_next[TOP_LSB - 32 * slot + 9 +: 3] = pushed_tc;
         s14_stack_next[TOP_LSB - 32 * slot +: 8]     = pushed_ttl;
       end
+    end
+    // Entry 0 of the remainder below an empty list: W - 1 and C in the
+    // uniform models, its own TTL and TC in the pipe models
+    if (s14_exposed && !s14_tc_pipe) begin
+      s14_stack_next[TOP_LSB + 9 +: 3] = s14_tc;
+    end
+    if (s14_exposed && !s14_ttl_pipe) begin
+      s14_stack_next[TOP_LSB +: 8] = s14_ttl;
     end
     if (mode_read) begin
       s14_stack_next[DATA_MSB:DATA_LSB] = {117'd0, mode_tc, mode_ttl};
