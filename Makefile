@@ -109,7 +109,7 @@ checks:
 # ----------------------------------------------------------------------------
 
 HANDOFF = build/handoff
-MODES   = func shift
+MODES   = func shift capture
 
 # For every level, from the routed database: GDS, abstract LEF, Liberty at
 # the slow, typical and fast corners (each written in a session of its own),

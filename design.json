@@ -74,7 +74,8 @@
   "config": "flow/pilica_ilm/config.mk",
   "sdc": [
    "constraints/pilica_ilm.func.sdc",
-   "constraints/pilica_ilm.shift.sdc"
+   "constraints/pilica_ilm.shift.sdc",
+   "constraints/pilica_ilm.capture.sdc"
   ]
  },
  "goal": null,

@@ -24,3 +24,8 @@ source constraints/partition.sdc
 # The header crossing has a hold budget of its own (specification,
 # section 13.3)
 set_input_delay {*}$outside -min $header_min [get_ports hdr_*]
+
+# The lookup crossing's hold budget binds the launching side: the outputs
+# arrive at least lookup_out_min after the slice's mean clock (specification,
+# section 13.3)
+set_output_delay {*}$outside -min [expr {-$lookup_out_min}] [get_ports lkp_*]

@@ -31,8 +31,13 @@ set_output_delay {*}$outside -max $crossing_max $crossing_outputs
 set_output_delay {*}$outside -min 0             $crossing_outputs
 
 # scan_en changes only between cycles of the 10 ns test clock, so in the flow
-# it carries no outside budget and its tree needs only fit one period.
+# it carries no outside budget and its tree needs only fit one period. In the
+# shift and capture modes it is free (clock.sdc) and carries the budget of
+# the other crossing inputs at the test clock.
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0             [get_ports scan_en]
+  set_input_delay {*}$outside -min $crossing_min [get_ports scan_en]
+} elseif {$mode in {shift capture}} {
+  set_input_delay {*}$outside -max $crossing_max [get_ports scan_en]
   set_input_delay {*}$outside -min $crossing_min [get_ports scan_en]
 }

@@ -37,7 +37,7 @@ set scan_outputs      [get_ports scan_out[*]]
 # Parser and modifier budgets
 # ----------------------------------------------------------------------------
 
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
   set_input_delay  {*}$outside -max 4000 [concat $header_inputs $descriptor_input $scan_inputs [get_ports scan_en]]
   set_input_delay  {*}$outside -min 0    [concat $header_inputs $descriptor_input $scan_inputs [get_ports scan_en]]
   set_output_delay {*}$outside -max 4000 [concat $header_ready $result_outputs $descriptor_output $scan_outputs]

@@ -72,7 +72,8 @@
   "config": "flow/ilm_expansion/config.mk",
   "sdc": [
    "constraints/ilm_expansion.func.sdc",
-   "constraints/ilm_expansion.shift.sdc"
+   "constraints/ilm_expansion.shift.sdc",
+   "constraints/ilm_expansion.capture.sdc"
   ]
  },
  "goal": null,

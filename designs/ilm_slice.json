@@ -73,7 +73,8 @@
   "config": "flow/ilm_slice/config.mk",
   "sdc": [
    "constraints/ilm_slice.func.sdc",
-   "constraints/ilm_slice.shift.sdc"
+   "constraints/ilm_slice.shift.sdc",
+   "constraints/ilm_slice.capture.sdc"
   ]
  },
  "goal": null,

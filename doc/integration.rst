@@ -175,7 +175,7 @@ clock figures are given below.
    Figure                                  Value            Source
    ======================================  ===============  ==============================
    period, func                            888 ps           ``clock.sdc``
-   period, shift                           10,000 ps        ``clock.sdc``
+   period, shift and capture               10,000 ps        ``clock.sdc``
    setup and hold uncertainty              25 and 8 ps      ``clock.sdc``
    insertion delay at any register, SS     at most 595 ps   specification, section 11
    partition tree, mean register arrival   360 ps, 10 ps    specification, section 11
@@ -242,11 +242,15 @@ constraints, ``pilica_ilm.sdc``).
    desc_out_*                              out   480         4,000       0
    scan_in                                 in    400         4,000       0
    scan_out                                out   450         4,000       0
-   scan_en                                 in    constant 0  constant 1
+   scan_en                                 in    constant 0  4,000       0
    ======================================  ====  ==========  ==========  ===
 
-``scan_en`` is held by case analysis in both modes and must change only
-between cycles of the 10 ns test clock (specification, section 13.1).
+``scan_en`` is held at 0 by case analysis in func. In shift the scan
+flops' SE pins are held at 1 and ``scan_en`` is free, so that the clock
+gates pass the clock; the capture mode times ``scan_en`` to every SE pin
+and clock-gate test enable with the shift budgets at the 10 ns test clock.
+It must change only between cycles of the test clock (specification,
+section 13.1).
 ``rst_n`` is asynchronous in both modes. The block bounds its internal path
 from the port to the first stage of the reset synchronizer at 400 ps with
 clock latency ignored, and that path has no hold check (specification,
@@ -450,6 +454,7 @@ EC15, which are.
    LEVEL_SS.spef, _TT, _FF     parasitics of the routed level by corner
    LEVEL.func.sdc              functional mode, resolved on the routed netlist
    LEVEL.shift.sdc             scan shift mode, resolved on the routed netlist
+   LEVEL.capture.sdc           scan capture mode at the test clock, resolved on the routed netlist
    MANIFEST                    every file with its size and SHA-256
    ==========================  ==============================================================
 

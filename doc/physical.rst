@@ -635,14 +635,24 @@ below, in ps.
 
 .. table:: Clock
 
-   ===========================  =========  =========
-   Figure                       func       shift
-   ===========================  =========  =========
-   period                       888        10,000
-   setup uncertainty            25         25
-   hold uncertainty             8          8
-   scan_en (case analysis)      0          1
-   ===========================  =========  =========
+   ===========================  =========  ==============  =========
+   Figure                       func       shift           capture
+   ===========================  =========  ==============  =========
+   period                       888        10,000          10,000
+   setup uncertainty            25         25              25
+   hold uncertainty             8          8               8
+   case analysis                scan_en 0  scan flops'     none
+                                           SE pins 1
+   ===========================  =========  ==============  =========
+
+In shift the case value is on the scan flops' own SE pins, not on
+``scan_en``: an ICG whose test enable is held at 1 passes no rising edge in
+OpenSTA, so with ``scan_en`` held only the registers on the ungated clock
+were timed (779 of 25,943 flops in flat run FT5). With ``scan_en`` free the
+gates pass the clock and every scan flop is timed. The capture mode leaves
+``scan_en`` free at the test clock with the shift budgets, so that its path
+to every SE pin and every clock gate's test enable is timed within one test
+period; it is timed at SS and FF.
 
 Cells and nets carry a derate of 0.95 early and 1.05 late. The fakerams have
 a typical view only and carry 0.90 and 1.10 on their cell delays.
@@ -675,8 +685,11 @@ The budgets are given below in ps.
    desc_in_*, desc_out_*                  480        4,000      0
    scan_in                                400        4,000      0
    scan_out                               450        4,000      0
-   scan_en                                constant   constant
+   scan_en                                constant   4,000      0
    =====================================  =========  =========  =========
+
+``scan_en`` takes the shift budget in the shift and capture modes, where it
+is free.
 
 ``rst_n`` is asynchronous. Its path to the first stage of the reset
 synchronizer is bounded at 400 ps with the clock latency ignored, and it
@@ -753,14 +766,23 @@ more. The reset and scan inputs keep the estimate, since their drivers are
 the top's own registers and ports, which flat timing has not yet measured
 apart. The figures are set in ``constraints/budgets.sdc``, which the
 partition constraints source, and the sign-off configurations give the
-same port budgets. A minimum output delay of 0 applies to every partition,
-which its port registers meet by their clock-to-output alone. Flat timing
-of each rebuilt block remains the check of every budget.
+same port budgets. The lookup crossing binds its launching side as well:
+the slice's ``lkp_*`` outputs have a minimum output delay of -60 ps, so that
+they arrive at least 60 ps after the slice's mean clock, which is the
+expansion partition's +30 ps plus the tap spread of the top tree (20 ps
+limit) and the tolerance between partition latencies (10 ps). The two
+partitions' hold checks then compose. Every other partition output has a
+minimum output delay of 0, which its port registers meet by their
+clock-to-output alone. Flat timing of each rebuilt block remains the check
+of every budget, and reports the lookup crossing's hold slack by itself at
+SS and FF.
 
 The budgets of each partition's port groups are given below in ps, counted
 from the partition's mean register clock arrival. An input budget is the
 outside's share of the data arrival and an output budget the outside's
-share after the port. ``scan_en`` is held at 0 in func and at 1 in shift.
+share after the port. ``scan_en`` is held at 0 in func; in shift and
+capture it is free and takes the crossing budget of the other inputs
+(capture has the shift budgets throughout).
 
 .. table:: Partition port budgets (ps)
 
@@ -770,10 +792,11 @@ share after the port. ``scan_en`` is held at 0 in func and at 1 in shift.
    ilm_slice       ``hdr_*``          in    -21       532.8     -21        6,000
    ilm_slice       ``rst_n``          in    -33       532.8     -33        6,000
    ilm_slice       ``scan_in[*]``     in    -33       532.8     -33        6,000
-   ilm_slice       ``lkp_*``          out   0         532.8     0          6,000
+   ilm_slice       ``lkp_*``          out   -60       532.8     -60        6,000
    ilm_slice       ``scan_out[*]``    out   0         532.8     0          6,000
    ilm_expansion   ``lkp*``           in    +30       532.8     +30        6,000
    ilm_expansion   ``rst_n``          in    -33       532.8     -33        6,000
+   either          ``scan_en``        in    constant  constant  -33        6,000
    ilm_expansion   ``scan_in[*]``     in    -33       532.8     -33        6,000
    ilm_expansion   ``res*``           out   0         532.8     0          6,000
    ilm_expansion   ``scan_out[*]``    out   0         532.8     0          6,000
@@ -799,7 +822,8 @@ The constraints hold these exceptions only, each with its reason beside it.
    Exception                                 Levels      Reason
    ========================================  ==========  ==============================================
    case analysis 0 on scan_en                all, func   functional capture, clock gates follow ENA
-   case analysis 1 on scan_en                all, shift  shift path selected, clock gates open
+   case analysis 1 on every scan flop's SE   all, shift  shift path selected; scan_en free, so that
+                                                         the clock gates pass the clock
    max delay 400 ps from rst_n, no latency   top         asynchronous input into the synchronizer
    no hold check from rst_n                  top         asynchronous input into the synchronizer
    ========================================  ==========  ==============================================

@@ -46,9 +46,12 @@ configurations use them.
 
 Slices 2 and 3 are placed mirrored (MY), so that both columns of slices face
 the expansion partition. The clock port is ``clk`` and the reset port is
-``rst_n`` at every level. There are two modes. In ``func`` the period is
-888 ps and ``scan_en`` is 0. In ``shift`` the period is 10 ns and
-``scan_en`` is 1.
+``rst_n`` at every level. There are three modes. In ``func`` the period is
+888 ps and ``scan_en`` is 0. In ``shift`` the period is 10 ns and every
+scan flop's SE pin is 1; ``scan_en`` itself is left free, so that the
+clock gates pass the clock to every scan flop. In ``capture`` the period is
+10 ns and ``scan_en`` is free, and is timed to every SE pin and clock-gate
+test enable within one test period.
 
 The sizing parameter ``MAX_BIND_LABELS`` (3 to 5) is a constant of the
 package ``pilica_pkg``. Partitions are instantiated without parameter

@@ -34,8 +34,9 @@ reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 # the floorplan step
 # ----------------------------------------------------------------------------
 
-# Corners and modes in which the threshold swaps are checked for hold
-SWAP_CHECKS = FF:func FF:shift TT:func TT:shift SS:func SS:shift
+# Corners and modes in which the threshold swaps are checked for hold (the
+# capture mode at the corners where sign-off times it)
+SWAP_CHECKS = FF:func FF:shift FF:capture TT:func TT:shift SS:func SS:shift SS:capture
 
 define level_rules
 .PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-swap final-eco clean)

@@ -137,14 +137,15 @@ if {[catch {
     set_propagated_clock [all_clocks]
   }
 
-  # A clock gate whose SE is held at 1 passes no rising edge in OpenSTA, so
-  # in the shift mode the gated flops would get no clock: with scan_en held
-  # at 1, run FT5 timed 779 of 25,943 flops. The case value goes on the scan
-  # flops' own SE pins instead, and the gates pass the clock.
+  # In the shift mode the top's constraints hold the scan flops' own SE pins
+  # at 1, in the partitions too, so that the clock gates pass the clock; a
+  # mode that held scan_en itself would time only the ungated flops.
   if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    set held [llength [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]]
+    set scan_flops [llength [get_cells -hierarchical -filter "ref_name =~ SDFH*"]]
+    if {$held == 0 || $held != $scan_flops} {
+      error "shift mode holds $held SE pins of $scan_flops scan flops"
+    }
   }
 
   # The top's SDC holds no fakeram, so the partitions' derate on their typical
@@ -212,6 +213,41 @@ if {[catch {
     }
   }
 
+  # The lookup crossing (slice outputs into the expansion partition) by
+  # itself, and the paths through a fakeram by themselves: read paths from a
+  # macro's clock pin, write paths into its inputs. The fakerams have a
+  # typical view only (with the 0.90/1.10 cell derate), so every figure of a
+  # path through one is an estimate on that view.
+  set lookup_pins [get_pins -quiet u_expansion/lkp*]
+  set ram_cells [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"]
+  if {[llength $lookup_pins] == 0} {
+    error "no lkp pin on u_expansion"
+  }
+  if {[llength $ram_cells] != 28} {
+    error "[llength $ram_cells] fakeram instances, expected 28"
+  }
+  set groups [list \
+    "lookup crossing" [list -through $lookup_pins] \
+    "SRAM read (estimate, typical view)" [list -from $ram_cells] \
+    "SRAM write (estimate, typical view)" [list -to $ram_cells]]
+  set group_reports {}
+  foreach {label selection} $groups {
+    foreach side {max min} check {setup hold} {
+      set paths [find_timing_paths -path_delay $side {*}$selection -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths] == 0} {
+        error "no $check path for the $label"
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set endpoint [get_full_name [get_property $path endpoint]]
+      lappend summary [format "%s %s worst %.1f ps (%s)" $label $check $slack $endpoint]
+      if {$slack < 0} {
+        lappend problems [format "%s %s slack %.1f ps" $label $check $slack]
+      }
+      lappend group_reports $label $side $selection
+    }
+  }
+
   file mkdir [file dirname $report]
   set stream [open $report w]
   puts $stream "flat timing, mode $mode, corner $corner, views [expr {$view_dir eq {} ? $stage : $view_dir}]"
@@ -220,6 +256,13 @@ if {[catch {
     puts $stream "  unannotated: $name"
   }
   close $stream
+  foreach {label side selection} $group_reports {
+    set stream [open $report a]
+    puts $stream "\n$label, [dict get {max setup min hold} $side]"
+    close $stream
+    report_checks -path_delay $side {*}$selection -group_path_count 1 -endpoint_path_count 1 \
+      -format full_clock_expanded -digits 1 >> $report
+  }
   foreach side {max min} {
     report_checks -path_delay $side -group_path_count 5 -format end -digits 1
     report_checks -path_delay $side -group_path_count $path_count -endpoint_path_count 1 \

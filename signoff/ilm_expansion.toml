@@ -20,6 +20,19 @@ sdc  = ["constraints/ilm_expansion.func.sdc"]
 name = "shift"
 sdc  = ["constraints/ilm_expansion.shift.sdc"]
 
+# scan_en timed to every scan flop's SE pin and clock-gate test enable,
+# within one period of the test clock (constraints, clock.sdc)
+[[mode]]
+name    = "capture"
+sdc     = ["constraints/ilm_expansion.capture.sdc"]
+corners = ["SS", "FF"]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.025]
+
 # Partition budgets: 60% of the period at -max, -33 ps at -min (specification, section 13),
 # and +30 ps at -min for the lookup crossing (specification, section 13.3)
 [[timing.port]]
@@ -47,6 +60,21 @@ load_ff   = 10
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
+input_ns  = [-0.033, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "lkp*"
+modes     = ["capture"]
+input_ns  = [0.030, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["capture"]
 input_ns  = [-0.033, 6.0]
 output_ns = [0.0, 6.0]
 driver    = "BUFx2_ASAP7_75t_R"

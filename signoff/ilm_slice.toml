@@ -20,6 +20,19 @@ sdc  = ["constraints/ilm_slice.func.sdc"]
 name = "shift"
 sdc  = ["constraints/ilm_slice.shift.sdc"]
 
+# scan_en timed to every scan flop's SE pin and clock-gate test enable,
+# within one period of the test clock (constraints, clock.sdc)
+[[mode]]
+name    = "capture"
+sdc     = ["constraints/ilm_slice.capture.sdc"]
+corners = ["SS", "FF"]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.025]
+
 # Partition budgets: 60% of the period at -max, -33 ps at -min (specification, section 13),
 # and -21 ps at -min for the header crossing (specification, section 13.3)
 [[timing.port]]
@@ -36,6 +49,22 @@ input_ns  = [-0.021, 6.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
+# The lookup crossing binds the launching side too: the outputs arrive at
+# least 60 ps after the slice's mean clock, the expansion partition's +30 ps
+# plus 20 ps of tap spread and 10 ps between partition latencies
+# (specification, section 13.3)
+[[timing.port]]
+name      = "lkp_*"
+modes     = ["func"]
+output_ns = [-0.060, 0.5328]
+load_ff   = 10
+
+[[timing.port]]
+name      = "lkp_*"
+modes     = ["shift"]
+output_ns = [-0.060, 6.0]
+load_ff   = 10
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
@@ -47,6 +76,27 @@ load_ff   = 10
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
+input_ns  = [-0.033, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "hdr_*"
+modes     = ["capture"]
+input_ns  = [-0.021, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "lkp_*"
+modes     = ["capture"]
+output_ns = [-0.060, 6.0]
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["capture"]
 input_ns  = [-0.033, 6.0]
 output_ns = [0.0, 6.0]
 driver    = "BUFx2_ASAP7_75t_R"

@@ -13,6 +13,19 @@ sdc  = ["constraints/pilica_ilm.func.sdc"]
 name = "shift"
 sdc  = ["constraints/pilica_ilm.shift.sdc"]
 
+# scan_en timed to every scan flop's SE pin and clock-gate test enable,
+# within one period of the test clock (constraints, clock.sdc)
+[[mode]]
+name    = "capture"
+sdc     = ["constraints/pilica_ilm.capture.sdc"]
+corners = ["SS", "FF"]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.025]
+
 # Scan, clock and reset ports in func: scan_in takes the header budget and
 # scan_out the result budget (specification, section 13)
 [[timing.port]]
@@ -46,6 +59,16 @@ name    = "rst_n"
 modes   = ["func"]
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Capture mode at the test clock: the shift mode's budgets (specification,
+# section 13.2)
+[[timing.port]]
+name      = "*"
+modes     = ["capture"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
 
 # Scan
 [[inserted]]
