@@ -283,7 +283,9 @@ below during reset.
    hdrK_ready                      0 after edge R + 4, rises at edge Q + 4
    resK_valid                      0, and results of headers not yet sampled at edge R + 4
                                    are discarded and never appear
-   resK_* payload                  holds its last value, defined only while resK_valid is 1
+   resK_* payload                  holds its last value, defined only while resK_valid is 1,
+                                   except at edge R + 4, where it may take the fields of a
+                                   discarded result
    desc_out_valid, desc_out_data   desc_in four cycles later, as out of reset (section 6)
    scan_out                        last register of each chain, no function in func
    ==============================  ============================================================

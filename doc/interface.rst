@@ -70,12 +70,14 @@ The top-level scan chains are assigned as below.
 A header on lane K is accepted at a rising edge at which ``hdrK_valid`` and
 ``hdrK_ready`` are both 1. ``hdrK_ready`` is a register output and does not
 depend on ``hdrK_valid`` in the same cycle. The parser holds a header that
-is not accepted. Every accepted header on which the block is not reset gives
-exactly one result, sampled at the 16th rising edge after the acceptance,
+is not accepted. Every accepted header other than a configuration packet on
+which the block is not reset gives exactly one result, sampled at the 16th
+rising edge after the acceptance,
 with ``resK_valid`` high in that cycle only. Results leave each lane in the
 order their headers were accepted. A cycle in which no header was accepted
 16 edges earlier has ``resK_valid`` low, except for a configuration
-response.
+response. The responses of a configuration packet follow specification
+section 6.4.
 
 ``hdr0_ready`` is 1 whenever the block is out of reset. ``hdrK_ready`` of
 lanes 1 to 3 is 0 in the cycle after a configuration packet is accepted on
@@ -89,7 +91,8 @@ The descriptor bus has no ready. ``desc_out_valid`` at edge t + 4 equals
 ``desc_out_valid`` is 1, ``desc_out_data`` equals the ``desc_in_data`` that
 was sampled with it. While ``desc_out_valid`` is 0 the data output holds
 its last value. Result payload fields behave alike while ``resK_valid`` is
-0.
+0, except at edge R + 4 of a reset, where they may take the fields of a
+discarded result.
 
 3 Ordering where requests meet
 ==============================

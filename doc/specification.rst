@@ -95,8 +95,8 @@ parity bit is the XOR of every data bit and every check bit, so that the
 XOR of the whole code word is 0.
 
 On a read, the syndrome *s* is the stored check bits XOR the check bits
-recomputed from the stored data, and *p* is the XOR of the whole stored
-word.
+recomputed from the stored data, and *p* is the XOR of the stored data,
+check and parity bits.
 
 .. table:: Decoding
 
@@ -111,7 +111,8 @@ word.
    0           not 0                       double error
    ==========  ==========================  ===============================================
 
-A corrected word counts as a single error. The three word formats are given
+A corrected word counts as a single error. The parity-bit, check-bit and
+data-bit rows are single errors. The three word formats are given
 below.
 
 .. table:: Protected words
@@ -301,8 +302,10 @@ When d is below 2, L1 is never examined, whatever its contents.
 Let p be the number of entries popped (0, 1 or 2). The remainder is the
 received window with its top p entries removed and the rest moved up, r =
 d - p entries. In every forward result the entries at and beyond the result
-depth are 0. The rewrite of each action is given below. The TTL is
-decremented exactly once per forwarded header.
+depth are 0. The rewrite of each action is given below. In the uniform TTL
+model the TTL is decremented exactly once per forwarded header. A forward
+that empties the window returns no TTL or TC; the IP header's TTL and TC
+are outside the block.
 
 .. table:: Forward actions
 
@@ -403,7 +406,8 @@ many entries from the top of the packet's stack and writes the
 count is d.
 
 A double error in the binding entry turns the result into a drop with reason
-10 and flag bit 6, carrying the remainder, its depth and strip 0. A single
+10 and flag bit 6, carrying the remainder with 0 beyond its depth, its
+depth and strip 0. A single
 error is corrected and sets flag bit 7.
 
 6 Configuration
@@ -469,7 +473,7 @@ reason 3.
 
 In the command slot the north station sets window bits 223:96 to the word to
 store (W) and bits 95:0 to 0. W is the encoded word for a write, D for a raw
-write, and D for a read or a register write.
+write, and D for a read, a register write or a bad command.
 
 6.3 Table writes and reads
 --------------------------
@@ -500,7 +504,8 @@ has the fields below.
    Field                     Value
    ========================  ===================================================================
    resK_kind                 3
-   resK_stack[255:224]       command word as the top normalized it, respond bit 1
+   resK_stack[255:224]       command word as received, with op 3 for a bad command and respond
+                             bit 1
    resK_stack[223:96]        written word W, or the raw stored word that was read, zero-extended
    resK_stack[95:0]          0
    resK_depth                15
@@ -509,6 +514,9 @@ has the fields below.
    resK_flags                read of node, adjacency or binding: bit 7 single and bit 6 double
                              error detected in the stored word; bad command: reason 12
    ========================  ===================================================================
+
+A register read returns the register in its bits of D (section 6.1), the
+size as written, with every other bit and the flags 0.
 
 6.5 Range and mode registers
 ----------------------------
