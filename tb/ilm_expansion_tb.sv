@@ -384,6 +384,12 @@ module ilm_expansion_tb;
             end
             for (int i = 0; i < kept; i++)
               result.stack[224 - 32 * (count + i) +: 32] = slot.stack[224 - 32 * i +: 32];
+            // An empty list pops and forwards: the remainder's entry 0 takes
+            // W - 1 and C in the uniform models (section 4.4)
+            if (count == 0 && kept > 0) begin
+              if (!ttl_pipe) result.stack[224 +: 8] = ttl;
+              if (!tc_pipe)  result.stack[233 +: 3] = tc;
+            end
             result.depth    = 4'(count + kept);
             result.strip    = slot.strip + 4'(kept);
             result.next_hop = data[20 * N +: 16];
