@@ -77,14 +77,23 @@ proc eco_hold {margin port_margin reserve max_cells {prefix eco_hold}} {
       }
       incr count
       set cell_name ${prefix}_$count
-      set iterm [sta::sta_to_db_pin $pin]
-      lassign [$iterm getAvgXY] ok x y
+      # An output port's endpoint is a block terminal, with no instance pin
+      # (the slice's lkp_* carry the lookup crossing's hold budget)
+      if {[get_property $pin is_port]} {
+        set term [sta::sta_to_db_port [sta::Pin_port $pin]]
+        set box [$term getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        set term [sta::sta_to_db_pin $pin]
+        lassign [$term getAvgXY] ok x y
+      }
       set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
       insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] -location $location \
         -buffer_name $cell_name -net_name ${cell_name}_net
       # The command may number the name: the new cell is the pin's driver
       set driver ""
-      foreach other [[$iterm getNet] getITerms] {
+      foreach other [[$term getNet] getITerms] {
         if {[$other isOutputSignal]} {
           set driver [[$other getInst] getName]
         }
