@@ -39,9 +39,18 @@ export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # pairs; clusters of at most 30 um keep each gate leaf on its own side, where
 # the stock 168 um made two leaves cross a pair with no east-west track
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_max_diameter 30
+# The tree builder left registers up to 85 um from their leaf buffer
+# (run R24: two of lane 1's stage-12 registers, 78.4 ps of clock slew at
+# TT against 60): past 40 um they go to the nearest leaf of the same root
+export ILM_CLOCK_REGROUP_UM = 40
 # Its global route has no overflow (trial C1), so the project's route step
 # repairs design rules, setup and hold on the route's parasitics (trial F2)
 export ILM_GRT_REPAIR = 1
+# The stock hold repair stopped at -10.3 ps on scan inputs (RSZ-0064) in
+# run R24, and sign-off read -24.6 ps at FF: endpoints under 12 ps after it
+# take a delay cell on their own pin, as in the post-route ECO
+export ILM_GRT_FINAL_HOLD_MARGIN = 12
+export ILM_GRT_HOLD_CELLS        = 600
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 20
 # The router's incremental passes refuse a route with overflow (GRT-0232),

@@ -596,3 +596,84 @@ proc ::ilm_clock::balance_branches {step} {
     estimate_parasitics -placement
   }
 }
+
+# Registers that the tree builder left far from their leaf buffer go to the
+# nearest leaf of the same gate or port. In the expansion partition of run
+# R24, leaf clkbuf_leaf_14_u_lane1.clk_s12 at (18.7, 19.8) um drove eight
+# registers at y 1 to 3 um and two at y 90 to 92 um, whose clock pins
+# sign-off read at 78.4 ps of slew at TT (limit 60). A register moves when
+# its leaf is over MAX_UM um away (Manhattan, to the buffer's origin) and
+# another leaf below the same root is nearer by half at least.
+proc ::ilm_clock::regroup_far_sinks {max_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$max_um * $dbu}]
+  set roots {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$bterm getIoType] eq "INPUT"} {
+      lappend roots $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+          lappend roots [$iterm getNet]
+        }
+      }
+    }
+  }
+  set moved 0
+  set worst 0
+  foreach root [lsort -unique $roots] {
+    set leaves {}
+    foreach leaf [leaf_nets $root] {
+      set at [driver_location $leaf]
+      if {$at ne ""} {
+        lappend leaves [list $leaf {*}$at]
+      }
+    }
+    foreach entry $leaves {
+      lassign $entry leaf lx ly
+      foreach iterm [$leaf getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![$iterm isClocked] || [is_tree_cell $inst]
+            || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found px py
+        if {!$found} {
+          lassign [$inst getLocation] px py
+        }
+        set distance [expr {abs($px - $lx) + abs($py - $ly)}]
+        if {$distance <= $limit} {
+          continue
+        }
+        set best ""
+        set best_distance $distance
+        foreach other $leaves {
+          lassign $other net ox oy
+          set d [expr {abs($px - $ox) + abs($py - $oy)}]
+          if {$net ne $leaf && $d < $best_distance} {
+            set best $net
+            set best_distance $d
+          }
+        }
+        if {$best eq "" || $best_distance > $distance / 2} {
+          utl::warn FLW 939 [format "%s is %.1f um from its leaf %s, with no nearer leaf below %s" \
+            [$inst getName] [expr {double($distance) / $dbu}] [$leaf getName] [$root getName]]
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+        set worst [expr {max($worst, $distance)}]
+        utl::info FLW 940 [format "%s from leaf %s (%.1f um) to %s (%.1f um)" [$inst getName] \
+          [$leaf getName] [expr {double($distance) / $dbu}] [$best getName] [expr {double($best_distance) / $dbu}]]
+      }
+    }
+  }
+  utl::info FLW 941 [format "%d registers moved to a nearer leaf, the farthest from %.1f um" $moved [expr {double($worst) / $dbu}]]
+  return $moved
+}

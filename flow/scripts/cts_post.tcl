@@ -12,6 +12,11 @@ source $::env(FLOW_SCRIPTS)/plan.tcl
 # partition it moved 73 of 85 buffers, the farthest by 72 um, and its
 # sign-off failed port skew (51.0 ps) and clock-pin slew (64.2 ps at TT),
 # which passed without it (runs S16 and S18).
+# Registers far from their leaf buffer go to a nearer leaf of the same root
+# where the level asks for it (ILM_CLOCK_REGROUP_UM, um)
+if {[info exists ::env(ILM_CLOCK_REGROUP_UM)]} {
+  ::ilm_clock::regroup_far_sinks $::env(ILM_CLOCK_REGROUP_UM)
+}
 if {[info exists ::env(ILM_CENTER_TREE_BUFFERS)] && $::env(ILM_CENTER_TREE_BUFFERS)} {
   ::ilm_clock::center_tree_buffers
   detailed_placement

@@ -87,9 +87,35 @@ proc repair_at_global_route {incremental suffix} {
   report_worst_slack -max
   report_worst_slack -min
 }
+# Delay cells on the pins of the endpoints under MARGIN ps of hold, as in
+# the post-route ECO, up to ILM_GRT_HOLD_CELLS of them
+proc hold_cells_at_global_route {margin incremental} {
+  source $::env(FLOW_SCRIPTS)/eco_hold.tcl
+  global_route -start_incremental
+  set added [eco_hold $margin $margin \
+    [expr {[info exists ::env(ILM_ECO_HOLD_SETUP_RESERVE)] ? $::env(ILM_ECO_HOLD_SETUP_RESERVE) : 10}] \
+    [expr {[info exists ::env(ILM_GRT_HOLD_CELLS)] ? $::env(ILM_GRT_HOLD_CELLS) : 400}] grt_hold]
+  utl::info FLW 1032 "Global route: $added delay cells on endpoints under $margin ps of hold"
+  detailed_placement
+  global_route -end_incremental {*}$incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_final_hold.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 set repair [expr {[info exists ::env(ILM_GRT_REPAIR)] && $::env(ILM_GRT_REPAIR)}]
 if {$repair} {
   repair_at_global_route $incremental ""
+  # A level routed in one pass takes the delay cells after its repair when
+  # ILM_GRT_FINAL_HOLD_MARGIN exceeds the flow's hold margin. In the
+  # expansion partition of run R24 the stock repair stopped at -10.3 ps on
+  # u_lane1.s14_stack[237]/SI (RSZ-0064), 821 endpoints under the margin
+  # before it, and sign-off read -24.6 ps at FF on the scan inputs.
+  if {!$tree_first && [info exists ::env(ILM_GRT_FINAL_HOLD_MARGIN)] &&
+      $::env(ILM_GRT_FINAL_HOLD_MARGIN) > $::env(HOLD_SLACK_MARGIN)} {
+    hold_cells_at_global_route $::env(ILM_GRT_FINAL_HOLD_MARGIN) $incremental
+  }
 }
 
 # The incremental routes after the tree-first route saw an empty grid, so
@@ -121,18 +147,7 @@ if {$tree_first} {
     # load that setup needs (RT11a: 56 endpoints up to -66.9 ps): those get a
     # delay cell on their own pin, as in the post-route ECO
     if {$final_hold_margin > $hold_margin} {
-      source $::env(FLOW_SCRIPTS)/eco_hold.tcl
-      global_route -start_incremental
-      set added [eco_hold $final_hold_margin $final_hold_margin \
-        [expr {[info exists ::env(ILM_ECO_HOLD_SETUP_RESERVE)] ? $::env(ILM_ECO_HOLD_SETUP_RESERVE) : 10}] \
-        [expr {[info exists ::env(ILM_GRT_HOLD_CELLS)] ? $::env(ILM_GRT_HOLD_CELLS) : 400}] grt_hold]
-      utl::info FLW 1032 "Global route: $added delay cells on endpoints under $final_hold_margin ps of hold"
-      detailed_placement
-      global_route -end_incremental {*}$incremental \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_final_hold.rpt
-      estimate_parasitics -global_routing
-      report_worst_slack -max
-      report_worst_slack -min
+      hold_cells_at_global_route $final_hold_margin $incremental
     }
     # The design rules again on the final routes, up to
     # ILM_GRT_FINAL_DRV_PASSES times (none by default). In RT11d the final
