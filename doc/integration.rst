@@ -506,6 +506,12 @@ the table will be renewed from it.
    block         flat hold, SS / FF              -27.1 / -17.6 ps      0               FT7
    ============  ==============================  ====================  ==============  =========
 
+Every figure of a path through a fakeram (the SRAM read and write paths
+inside the partitions) is an estimate: the fakerams have a typical view
+only, used at SS and FF with 0.90 and 1.10 on their cell delays
+(specification, section 13.1). Flat timing reports those paths by
+themselves.
+
 The setup misses lie on the scan inputs into slice 2 and on the result
 outputs of lanes 2 and 3, whose routes the top's global route takes round
 the congestion, and those outputs make most of the slew pins. lvs passes

@@ -655,7 +655,12 @@ to every SE pin and every clock gate's test enable is timed within one test
 period; it is timed at SS and FF.
 
 Cells and nets carry a derate of 0.95 early and 1.05 late. The fakerams have
-a typical view only and carry 0.90 and 1.10 on their cell delays.
+a typical view only (0.7 V, 25 C) and carry 0.90 and 1.10 on their cell
+delays. Every timing figure of a path through a fakeram at SS or FF (the
+SRAM read from a macro's clock pin through the bank mux into a register,
+and the address, data and enable paths into a macro) rests on that typical
+view and is an estimate. Flat timing reports the SRAM read and write paths
+by themselves at SS and FF, marked as estimates.
 
 The flow uses a third set of constraints with the functional period and
 ``scan_en`` left free, so that the shift paths get hold repair along with the
