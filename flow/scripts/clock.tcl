@@ -100,13 +100,21 @@ proc ::ilm_clock::drives_register {net} {
   return 0
 }
 
-# Middle of the band of rows free of macros nearest to a height, in DBU
-proc ::ilm_clock::free_band {y} {
+# Middle of the band of rows free of macros nearest to a height, in DBU,
+# counting only the macros that stand between x_lo and x_hi (the columns
+# that a wire from x_lo to x_hi crosses). Counted across the whole width,
+# the slice's node macros closed the band between its two adjacency macros
+# (run R23: u_adjacency_a's clock buffer stood at y 102.5 um, 61 um from
+# its pin, and the wire took 111 ps at FF).
+proc ::ilm_clock::free_band {y {x_lo ""} {x_hi ""}} {
   set block [ord::get_db_block]
   set spans {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
+      if {$x_lo ne "" && ([$box xMax] <= $x_lo || [$box xMin] >= $x_hi)} {
+        continue
+      }
       lappend spans [list [$box yMin] [$box yMax]]
     }
   }
@@ -220,7 +228,22 @@ proc ::ilm_clock::attach_macro_clocks {} {
     set bx [expr {$west ? [$box xMin] - 2000 : [$box xMax] + 1000}]
     set by $py
     if {$best eq ""} {
-      set by [free_band $py]
+      # The band is sought across the columns between the buffer and the
+      # nearest leaf on either side, whose branch feeds it
+      set lx $bx
+      set nearest 1e30
+      foreach leaf [dict get $leaves_of $name] {
+        set at [driver_location $leaf]
+        if {$at eq ""} {
+          continue
+        }
+        set distance [expr {abs([lindex $at 0] - $bx) + abs([lindex $at 1] - $py)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set lx [lindex $at 0]
+        }
+      }
+      set by [free_band $py [expr {min($lx, $bx)}] [expr {max($lx, $bx)}]]
       utl::warn FLW 937 [format "No leaf on the pin side of %s, its clock buffer stands at y %.1f" \
         [[$iterm getInst] getName] [expr {$by / 1000.0}]]
       foreach leaf [dict get $leaves_of $name] {
