@@ -88,29 +88,6 @@ proc eco_hold {margin port_margin reserve max_cells {prefix eco_hold}} {
         set term [sta::sta_to_db_pin $pin]
         lassign [$term getAvgXY] ok x y
       }
-      # Ahead of a port or a macro pin the cell stands midway to the net's
-      # driver: at the pin itself, the slice's ECO of run R23 put 70 cells
-      # along the lkp_* edge and about 80 at the adjacency macro's pin edge,
-      # and its reroute stayed at 90 violations (shorts on M2 to M5)
-      if {[get_property $pin is_port] || [[[$term getInst] getMaster] isBlock]} {
-        set from ""
-        foreach other [[$term getNet] getITerms] {
-          if {[$other isOutputSignal]} {
-            lassign [$other getAvgXY] ok dx dy
-            set from [list $dx $dy]
-          }
-        }
-        foreach other [[$term getNet] getBTerms] {
-          if {[$other getIoType] eq "INPUT"} {
-            set box [$other getBBox]
-            set from [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-          }
-        }
-        if {$from ne ""} {
-          set x [expr {($x + [lindex $from 0]) / 2}]
-          set y [expr {($y + [lindex $from 1]) / 2}]
-        }
-      }
       set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
       insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] -location $location \
         -buffer_name $cell_name -net_name ${cell_name}_net
