@@ -10,71 +10,65 @@ through in exactly four cycles. The block is built in ASAP7 from RTL to GDS as
 a top level (`pilica_ilm`) holding four lookup slices (`ilm_slice`) and one
 expansion partition (`ilm_expansion`).
 
-![Routed top level, run RT11d: partitions, channels and strips](doc/pictures/pilica_ilm_cells_rt11d.png)
+![Routed top level, run RT17: partitions, channels and strips, cells only](doc/pictures/pilica_ilm_cells_rt17.png)
 
-**Status: the partitions are signed off, the top is not.** `ilm_slice`
-and `ilm_expansion` each pass every check of `signoff` (SIGNOFF PASS, runs
-S28 and S29), on databases that this project's flow built, in worktrees of
-the build; the top `pilica_ilm` misses several targets (SIGNOFF FAIL, run
-S39 on RT11d: every miss is on the pending list, and the run failed only
-on the pending row of the drc rules, which no longer failed and is now
-removed), and no `make signoff` from a clean
-checkout has run to its end. The
-RTL, model and testbench are complete at full size, and the RTL is frozen
-at commit 00c4d35 (specification, section 15), with one change since,
-named with its reason in commit 69958d2. The first pass reached GDS at
-every level (record `runs/clean_rebuild.rst`), and the closure pass
-redesigned the slice floorplan from its data flow and moved the die to
-218.322 x 260.82 um (1:1.195) (records `runs/closure_rebuild.rst` and
-`runs/closure_round2.rst`). The fifth round rebuilt the post-route ECO,
-the sixth added threshold swaps timed on the sign-off command's own
-extraction, the seventh built the top again on the partitions' final
-views, the eighth traced the top's routing hotspot and tried the
-post-route ECO on it, and the ninth traced the top's detoured routes
-and its hold drift and ran a full sign-off run on RT11d (records
-`runs/closure_round5.rst` to `runs/closure_round9.rst`):
+**Status: no level of the current design is signed off.** The tenth
+closure round (record `runs/closure_round10.rst`) changed the RTL (an
+empty binding list now pops and forwards with W - 1 and C, specification
+section 4.4; commit 76d06c7) and the constraints of every level (the
+lookup crossing's hold budget on the slice's `lkp_*`, a shift mode that
+holds the scan flops' SE pins, and a capture mode that times `scan_en`;
+commit 982b8b0), so every level was built again from synthesis. The
+sign-off passes of the ninth round (`ilm_slice` S28, `ilm_expansion` S29,
+commit 864c61e) describe the design before those changes and no longer
+stand. The RTL was frozen at commit 00c4d35 (specification, section 15);
+it has two changes since, each named with its reason in its commit
+(69958d2, 76d06c7). Function sign-off (lock, design, bench, coverage,
+mutants) passes at every level in CI.
 
-- `ilm_slice` (ECO EC10 on run R19, swaps EC14, sign-off S28 with
-  `--record`, commit 864c61e): SIGNOFF PASS, 27 checks. Setup +2.1 ps at
-  SS, hold +4.0 ps at FF, drop 0.44% (VDD) and 0.48% (VSS), drc, lvs and
-  routing clean.
-- `ilm_expansion` (ECO EC13 on run R21, swaps EC15, sign-off S29 with
-  `--record`, commit 864c61e): SIGNOFF PASS, 27 checks. Setup +2.4 ps at
-  SS, hold +2.2 ps at FF, drop 0.51% and 0.54%, drc, lvs and routing
-  clean.
-- `pilica_ilm`: its best database is RT11d (the top at placement density
-  0.60, commit f9909ac; routed to one router violation and no short),
-  finished without the post-route ECO. The full sign-off run S39 on it
-  (commit e0e0fa1) passes 23 groups, lvs, bench, gatesim, mutants and drc
-  on its 119 windows among them, and leaves open: setup -68.7 ps at SS on
-  the scan inputs into slice 2, outputs -68.2 ps on lanes 2 and 3, hold
-  -6.9 ps at SS and -7.6 ps at FF (87 endpoints), 98 slew pins (the result
-  outputs of lane 2, up to 756.7 ps), one clock pin at 63.5 ps at TT, one
-  router violation, the drop (a 'tool:' row; the stand-in script reads
-  1.62% / 1.96% against 1.5%) and the record. Flat timing on it (FT7)
-  reads setup -133.4 ps at SS, hold -27.1 ps at SS and -17.6 ps at FF,
-  skew 112.3 ps and insertion 624.0 ps at SS. Its post-route ECO needs
-  474 cells against the stage's 400 (EC18, EC19): about 200 slew buffers
-  on routes that the global route took round the congestion (the result
-  outputs of lane 2 run about 270 um for pins 110 um apart, some along the
-  0.3 um column between slice 3 and the die's edge, which the resizer's
-  Steiner-tree buffering does not see), and about 200 hold cells on a
-  drift of up to 11.7 ps between the global route's wires and the routed
-  ones. The result nets route directly when routed alone (probe GP3); the
-  detours come from the east channel's vertical tracks being taken. Six
-  trials (RT12: design rules repaired again on the final
-  routes; RT12b: 12 ps of hold margin in the last repair; RT13: the
-  columns between the slices and the die's edge blocked, routed and
-  checked in part by S41; RT14: every other edge pin on M7; RT15: 35% of
-  M2 to M5 held back at global route; RT16: 40% of the channels' M3 and
-  M5 held back) did not improve on RT11d and were rejected (record,
-  closure ninth round). The
-  ECO's hold margin for input-port paths at the top is now 6 ps, since the
-  flow's extraction reads those paths within 1 ps of sign-off's there.
+The builds of the current design, from the round's record:
 
-`.ci/run` passed 11 of 11 checks on a clean clone of commit 2d210d5, with
-an empty HOME, in 667 s (beside a global-route trial; 400 s on aacb0b9
-alone); the commits after it change only the records and this README.
+- `ilm_slice`: R26, rebuilt from its tree with the macro clock buffer
+  fix (commit 557da55); routed in 67 min to 11 router violations; its
+  post-route ECO started from setup +0.2 ps and hold -15.8 ps (R23, the
+  first build of the round, had read -47.6 ps at the adjacency macro's
+  inputs, whose clock came 111 ps late through its own wire).
+  Its ECO and sign-off were running when this README was written, and it
+  has no sign-off run yet.
+- `ilm_expansion`: R25, rebuilt from its tree with far registers
+  regrouped onto nearer leaves and delay cells after the global route;
+  post-route ECO EC25 kept (hold -45.8 to -26.2 ps, no router
+  violation). Sign-off S43 (full, commit 82a40dd): SIGNOFF FAIL, 25 checks
+  pass (lvs, drc, routing, ir, bench, coverage, mutants, gatesim, equiv
+  among them); open: hold -24.5 ps at FF (111 endpoints, scan inputs and
+  lane 0's stage 9), setup -0.8 ps at SS on one clock-gate enable, 11
+  clock pins up to 76.9 ps at TT, port skew 51.2 ps at SS, and the
+  record. R24, its first build of the round, failed S42 in the same way
+  (hold -24.6 ps at FF, 78.4 ps of clock slew) with one short at a binding
+  macro's pin edge.
+- `pilica_ilm`: RT17, built on R23's and R24's tree views in a worktree,
+  routed to 10 router violations (7 shorts); its post-route ECO wanted 431
+  cells against the stage's 400 and was refused (EC22), leaving setup
+  -73.3 ps, hold -17.4 ps and result outputs up to 718 ps of slew on the
+  flow's extraction. It has no sign-off run.
+- Flat timing FT8 (RT17 with R23 and R24, the views that existed
+  together): setup -138.9 ps at SS, hold -34.7 ps at SS and -47.6 ps at
+  FF; the lookup crossing by itself: hold +59.9 ps at SS and **-14.4 ps
+  at FF, a miss** (the expansion partition's tap 36.9 ps after slice 0's
+  on that path, against a 20 ps budget, with R23's `lkp_*` without their
+  ECO delay cells); SRAM read hold +119.1 / +122.4 ps and SRAM write hold
+  +36.2 / -47.6 ps at SS / FF (estimates on the typical view; the write
+  miss is R23's late macro clock, mended in R26).
+
+Every timing figure of a path through a fakeram (the SRAM read from a
+macro's clock pin into a register, and the address, data and enable paths
+into a macro) rests on the fakerams' typical view (0.7 V, 25 C, with 0.90
+and 1.10 on their cell delays at FF and SS) and is an estimate; flat
+timing reports those paths by themselves (specification, section 13.1).
+
+`.ci/run` passed 11 of 11 checks on a clean clone of commit 78cc712, with
+an empty HOME, in 741 s (at reduced priority beside two flow runs); the
+commits after it change flow scripts, records and this README.
 
 ## Targets and measured results
 
@@ -84,6 +78,13 @@ in `runs/first_pass.rst`). Timing is at the slow corner (SS, 0.63 V, 100 C)
 with 5% derates (10% on the fakerams) and 25 ps of setup uncertainty unless
 a row names another corner. The pictures are made by `make picture-LEVEL`
 and `make picture-routed-LEVEL` and reduced in size for the documents.
+Rows whose layout figures name only runs before the tenth closure round
+(hold buffers, utilization, global route, drop, SLVT share, cells and
+power, tree latency, tap spread) describe the earlier design and have not
+been measured again. The bench figures (throughput, latency, slots lost)
+are the same on the current design (run F8, and CI's function sign-off on
+commit 78cc712: `bench_headers_per_cycle` 4, `bench_latency_cycles` 16,
+`bench_config_slots_lost` 1).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -95,10 +96,12 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion each in the slice and the top | 1946cb0, run V1 |
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
-| Partition timing, extracted | met at SS and FF | slice: setup +2.1 ps (SS), hold +4.0 ps (FF) (S24 before the swaps: -3.7 ps and +4.0 ps; first pass -300.0 and -211.4 ps); expansion: setup +2.4 ps (SS), hold +2.2 ps (FF) (S25: -2.8 and +3.3 ps; S19: +1.6 and -16.7 ps) | 864c61e, runs S28 (EC14), S29 (EC15); b4b7437, run S24; 55d4a41, run S25 |
-| Top timing on partition views | met at SS and FF | RT11d (density 0.60), routed, no post-route ECO: setup -68.7 ps (SS, 8 endpoints, the scan input into slice 2), outputs -68.2 ps (19 endpoints), hold -6.9 ps (SS), -7.6 ps (FF, 87 endpoints) (misses; S36, timing groups only, and S39, the full run, the same); RT10, built again on the final views, routed, before the post-route ECO: setup -37.5 ps (SS, 20 endpoints), outputs -65.4 ps (9 endpoints); hold -17.0 ps (SS), -12.9 ps (FF, 176 endpoints) (misses; RT9, S32: -96.3, -54.4, -8.8 and -9.9 ps; RT6, S26: -141.0, -53.6, -12.0 and -30.2 ps) | trial of f9909ac, runs RT11d, S36; e0e0fa1, run S39; 935dc5c, runs RT10, S35; bdca4ae, runs RT9, S32; 681151d, runs RT6, S26 |
-| Flat timing across both levels | met at SS and FF, extracted parasitics | RT11d without its ECO (FT7), func mode: setup -133.4 ps (SS, 48 endpoints, the scan inputs into slice 2), +55.9 ps (FF); hold -27.1 ps (SS), -17.6 ps (FF); shift mode: hold -27.1 ps (SS), -17.6 ps (FF) (misses; 1 driver without parasitics); RT10 before its ECO (FT6), func mode: setup -90.9 ps (SS), +88.8 ps (FF); hold -36.2 ps (SS), -21.7 ps (FF); shift mode: hold -36.2 ps (SS), -21.3 ps (FF) (misses; 1 driver without parasitics, the expansion partition's dead scan buffer, also fails the check); RT6 (FT5): setup -143.4 ps, hold -31.9 and -30.2 ps; first pass: setup -300.0 and +2.0 ps, hold -193.2 and -211.4 ps | e0e0fa1, run FT7; 935dc5c, run FT6 (RT10, EC14, EC15); 7bd9882, run FT5; 4fae07d, run FT3 |
-| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | flat, routed, RT11d (FT7): insertion 624.0 ps (SS) and 405.5 ps (FF), skew 112.3 ps (SS) and 80.3 ps (FF) (misses at SS); RT10 (FT6): insertion 630.9 ps (SS) and 405.0 ps (FF); skew 115.9 ps (SS) and 78.3 ps (FF) (misses at SS: the expansion partition's registers earliest, the top's latest); RT6 (FT5): 712.2 and 169.1 ps; first pass 763.9 and 282.7 ps (SS) | e0e0fa1, run FT7; 935dc5c, run FT6; 7bd9882, run FT5; 4fae07d, run FT3 |
+| Partition timing, extracted | met at SS and FF | current design: expansion R25 (S43): setup -0.8 ps (SS, one endpoint), hold met at SS, -24.5 ps at FF (111 endpoints, misses); R24 (S42): setup +8.1 ps, hold -8.9 ps (SS) and -24.6 ps (FF); slice R26: see the status above. Earlier design (before the tenth round): slice +2.1 / +4.0 ps (S28), expansion +2.4 / +2.2 ps (S29). Paths through a fakeram are estimates on its typical view | 82a40dd, run S43; 1b8bd1b, run S42; 864c61e, runs S28, S29 |
+| Top timing on partition views | met at SS and FF | current design: RT17 on tree views, routed, no ECO (refused, EC22): setup -73.3 ps, hold -17.4 ps on the flow's extraction, no sign-off run (miss). Earlier design: RT11d (S39) setup -68.7 ps, outputs -68.2 ps, hold -6.9 ps (SS) and -7.6 ps (FF) | 1b8bd1b, runs RT17, EC22; e0e0fa1, run S39 |
+| Flat timing across both levels | met at SS and FF, extracted parasitics | current design, RT17 with R23 and R24 (FT8): func setup -138.9 ps (SS), +74.9 ps (FF); hold -34.7 ps (SS), -47.6 ps (FF); shift the same hold (misses). Earlier design, RT11d (FT7): setup -133.4 ps, hold -27.1 / -17.6 ps | 78cc712, run FT8; e0e0fa1, run FT7 |
+| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | FT8: insertion 624.2 ps (SS) and 406.2 ps (FF), skew 108.0 ps (SS) and 77.0 ps (FF) (misses at SS); FT7 (earlier design): 624.0 and 112.3 ps | 78cc712, run FT8; e0e0fa1, run FT7 |
+| Lookup crossing hold, flat | met at SS and FF (section 13.3 budget: +30 ps at the expansion inputs, -60 ps at the slice outputs) | FT8: +59.9 ps (SS), -14.4 ps (FF, miss: u_slice0/lkp_stack[220] to u_expansion/u_lane0.s9_stack[220]) | 78cc712, run FT8 |
+| SRAM paths, flat (estimates on the typical view) | met at SS and FF | FT8: read setup +446.5 / +489.1 ps, read hold +119.1 / +122.4 ps, write setup +330.0 / +557.5 ps, write hold +36.2 / -47.6 ps (SS / FF; the write miss is R23's late adjacency macro clock, mended in R26) | 78cc712, run FT8 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
 | H-tree tap spread | 20 ps at SS and FF | RT11d routed, without the post-route ECO's swaps: 21.9 ps (SS), 24.0 ps (FF) (misses); the ECO's swaps took them to 7.6 / 18.7 ps (EC18, EC19) and RT13's to 4.0 / 11.8 ps, in ECOs refused for their cell count; RT10 routed, before the post-route ECO's swaps: 21.0 ps (SS, miss), 16.7 ps (FF) (11.1 and 13.0 ps at its global route); insertion to the partitions' registers 570.6 to 586.4 ps (SS); the ECO's threshold swaps took RT9's routed taps from 23.1 / 10.9 to 7.4 / 7.8 ps (trial TB1) and RT10's to 4.6 / 12.6 ps (EC17, set aside with that ECO's result); RT6 (plain route): 70.4 and 57.8 ps | trial of f9909ac, run RT11d (`make check-taps`); 935dc5c, run RT10 (`make check-taps`); a8cd5a4, trial TB1; 681151d, run RT6; trials of f9909ac (EC19) and 28b34af (RT13) |
 | Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC14, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC15); pilica_ilm 7.38% routed (RT10, before its ECO; RT9 8.16%, RT6 10.75%) | 864c61e, runs EC14, EC15; 935dc5c, run RT10 |
@@ -110,7 +113,7 @@ and `make picture-routed-LEVEL` and reduced in size for the documents.
 | Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | block, placed: 103,649 standard cells (4 x 11,282 + 36,524 + 21,997, every slice counted, taps and fillers left out) and 28 SRAM macros; workload power at TT: ilm_slice 42.63 mW (S28), ilm_expansion 66.09 mW (S29), pilica_ilm 267.60 mW with the partitions (30.98 mW in its own cells; S35, not a sign-off) | 864c61e, runs S28, S29; 935dc5c, runs RT10, S35 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | slice: GDS, drc and lvs clean, no router violation (S28); expansion: GDS, drc and lvs clean, no router violation (S29); top, RT11d: one router violation (M2 spacing to the expansion partition's edge), no short (S36), lvs clean (S37, S39), drc clean on its 119 windows (S39); top, RT10 before its ECO: 70 router violations with 12 shorts, 9 LVS shorts (the router's own; no top wire into a partition) and 4 drc markers (M4.S.2), all in one hotspot of the north strip at x = 29 to 35 um (S35, miss; RT9: 2 violations, no short, drc clean on 119 of 594 windows in S33, 3 LVS shorts into partitions in S32) | trial of f9909ac, runs RT11d, S36, S37; e0e0fa1, run S39; 864c61e, runs S28, S29; 935dc5c, runs RT10, S35; bdca4ae, runs RT9, S32, S33 |
+| DRC, LVS, GDS | clean | current design: expansion R25: GDS, drc, lvs and routing clean (S43; R24 had one short at a binding macro's pin edge, S42); slice R26: 11 router violations after routing, see the status above; top RT17: 10 router violations (7 shorts), not checked by sign-off. Earlier design: slice and expansion clean (S28, S29), top RT11d one router violation, lvs and drc clean (S39) | 82a40dd, run S43; 1b8bd1b, runs S42, RT17; 864c61e, runs S28, S29; e0e0fa1, run S39 |
 
 ## What is closed and what is open
 
@@ -118,113 +121,75 @@ Closed:
 
 - Specification, interface and review tables, the integration datasheet
   (`doc/integration.rst`), and the reference model with its generated
-  bench cases.
-- RTL of every level at full size, frozen at commit 00c4d35, with the one
-  change of commit 69958d2.
-- The top's function and logic checks pass in its full run S35 on RT10:
-  lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-  structure, crossings, sdc, constrained, exceptions, levels, goals,
-  power, corners, parasitics, grid, placement and macros.
+  bench cases. An empty binding list pops and forwards: the remainder's
+  entry 0 takes W - 1 and C in the uniform models (specification,
+  sections 4.4 and 5), in the model, the cases, the RTL (commit 76d06c7)
+  and the partition's own bench (commit 4ec8409); a model test for L0 and
+  L1 bindings in each pair of models fails on the old behaviour, and the
+  top's bench fails 7 of its 12 runs on the old RTL (F7) and passes all
+  12 on the new (F8).
+- RTL of every level at full size, frozen at commit 00c4d35, with the
+  changes of commits 69958d2 and 76d06c7.
 - `signoff run --only lock,design,bench,coverage,mutants` passes at every
-  level, with 30 of 30 mutants caught at each (the four survivors of the
-  first pass now have tests, `runs/mutants.rst`); coverage is in CI.
-- The locked limits of the closure pass are copied in: the static drop is
-  shared 1.0% inside a partition and 1.5% at the top, which
-  `scripts/ir_share.py` and `scripts/top_ir.py` read from the limits.
-- The slice floorplan from its data flow, with its cut-line table and an
-  independent review (specification, section 10.3; review, section 4), and
-  the die at 1:1.195 inside the 57,000 um2 goal.
-- The hand-off (`make handoff`) writes, for every level, GDS, LEF,
-  Liberty at SS, TT and FF (one corner a session), the netlist, SPEF by
-  corner and each mode's constraints resolved on the routed netlist, with
-  a manifest; the partitions' port budgets by mode are tabled in the
-  specification, section 13.3. It ran on RT11d with the partitions of
-  EC14 and EC15 (HF3: 33 files and the manifest, 182 s at two threads;
-  HF2 on RT10 and HF1 on RT6 before it).
-- The post-route ECO is a scripted stage of every level
-  (`flow/scripts/eco_route.tcl`): design rules and setup by threshold
-  swaps that keep every wire, hold by delay cells of its own ahead of each
-  failing endpoint on the extracted parasitics, a reroute of only the
-  changed nets and of those in the router's violations, and a judgement
-  that sets the round aside if any check gets worse (record, closure fifth
-  round, section 1). On the top it first brings the H-tree taps together
-  on the routed wires by threshold swaps (record, closure seventh round,
-  section 3).
+  level (CI on commit 78cc712; `runs/mutants.rst` for the survivors of the
+  first pass).
+- The constraints compose across the lookup crossing: the slice's
+  `lkp_*` carry a minimum output delay of -60 ps, the expansion
+  partition's +30 ps input budget plus the 20 ps tap spread and the 10 ps
+  latency tolerance (specification, section 13.3). The shift mode of every
+  level holds the scan flops' SE pins, so every scan flop is timed behind
+  its clock gate, and a capture mode (10 ns) times `scan_en` to the SE
+  pins at SS and FF; the hand-off target lists all three modes.
+- Flat timing (`make flat-timing`) reports the lookup crossing and the
+  SRAM read and write paths by themselves, the SRAM figures marked as
+  estimates on the fakerams' typical view.
 - The project's own checks are written and each was seen to fail on a bad
   input: utilization, floorplan, hold-buffer share, SLVT share, flat timing,
   tap spread, IR share, the top's drop with the partitions' current spread,
   four-state simulation and scan shift (`runs/checks.rst`,
   `runs/targets.rst`, `runs/verification.rst`).
+- The post-route ECO is a scripted stage of every level
+  (`flow/scripts/eco_route.tcl`): design rules and setup by threshold
+  swaps that keep every wire, hold by delay cells of its own ahead of each
+  failing endpoint (output ports included), a reroute of only the changed
+  nets, and a judgement that sets the round aside if any check gets worse.
+  Scripts and options of earlier trials that the current builds do not use
+  stay in the tree, off by default: the top's global-route options of
+  RT12 and RT12b (`flow/scripts/global_route_open.tcl`, commit 28b34af)
+  and the ECO's tap swaps (commit a8cd5a4).
 
 Open, in order of importance:
 
-- The top is not signed off, and no clean `make signoff` has run to its
-  end, so the partitions' SIGNOFF PASS rests on runs in the build's
-  worktrees (S28, S29), not on one clean run. The top's misses are listed
-  in `signoff/pending`, renewed from S36 and S39 (RT11d) and FT7; the
-  stand-in drop and the taps are RT11d's.
-- The top's best build, RT11d (S39, full run, no post-route ECO): setup
-  -68.7 ps at SS (8 endpoints, the scan inputs into slice 2), outputs
-  -68.2 ps (19, lanes 2 and 3), hold -6.9 ps at SS and -7.6 ps at FF (87
-  endpoints), 98 slew pins, one clock pin at 63.5 ps at TT, one router
-  violation and no short; taps 21.9 / 24.0 ps apart; drop 1.62% / 1.96%
-  by the stand-in script. Its post-route ECO wants 474 cells against the
-  stage's 400 (EC18 at a port hold margin of 17 ps, EC19 at 6 ps). The
-  slew half of it comes from routes that the global route detours round
-  the congestion (93 nets over 1.6 times their box in RT12's final guide)
-  and that the resizer, which buffers along a Steiner tree, does not see;
-  the hold half from up to 11.7 ps of drift between the global route's
-  wires and the routed ones (on the worst port path at FF the capture
-  register is clocked 65.7 ps after the budget's reference register,
-  26.1 ps of it at the H-tree's taps; record, closure ninth round,
-  sections 1 to 3). None of the trials RT12 to RT16 mended either cause.
-- The top before it, RT10 (S35), had its routing hotspot in the north
-  strip at x = 29 to 35 um (70 router violations, 12 shorts, 9 LVS shorts
-  and 4 drc markers), which placement density 0.60 cleared (RT11d); its
-  post-route ECO (EC17) was set aside by its own check (record, closure
-  eighth round).
-- Flat timing (FT7, on RT11d): setup -133.4 ps at SS on the scan inputs
-  into slice 2, hold -27.1 ps at SS on the expansion partition's results
-  into the south strip's lane registers (the partition's view reads the
-  same path 20 ps better, since a view's one clock-to-output arc follows
-  the max path and the top reads it for hold too; record, closure ninth
-  round, section 6) and -17.6 ps at FF, skew
-  112.3 ps and insertion 624.0 ps at SS. The expansion partition's R21
-  still holds one dead scan buffer without parasitics. R22, built with
-  the re-ordering fix, removed it (4 buffers left without a load), but is
-  not signed off (S40: 6 router shorts at lane 3's binding macro's pin
-  edge, setup -7.2 ps, hold -4.3 ps, 9 clock pins up to 62.9 ps at TT),
-  so R21 stays (record, closure ninth round, section 9).
-- The hand-off (HF3) is of RT11d, a top that is not signed off.
-- The partitions' margins are small: setup +2.1 and +2.4 ps, hold +4.0
-  and +2.2 ps (S28, S29). Their last step is a threshold swap timed on the
-  sign-off command's own extraction (`make swap-LEVEL`), since the flow
-  chose the ports' reference register before its parasitics were read
-  (record, closure sixth round, section 1); the post-route ECO now reads
-  them first, and has not been run again since.
-- The post-route ECO is judged by setup, hold, slew and the router's
-  violations, not by the clock pins; its hold step skips an endpoint whose
-  setup slack cannot take a delay cell (FLW-0969).
+- No level of the current design is signed off (see the status above;
+  `signoff/pending` lists every open item with its run). The partitions'
+  passes S28 and S29 and the top's run S39 are of the design before the
+  tenth round.
+- The lookup crossing's hold at FF: -14.4 ps in flat timing FT8, made of
+  the top's tap spread and the partitions' register latencies beyond
+  their budgets; it is to be measured again on the next top build.
+- `ilm_expansion` (S43 on R25): hold at FF on scan inputs and lane 0's
+  stage 9, one setup endpoint at SS, clock-pin slew at TT and port skew.
+  The post-route ECO's 200 delay cells do not reach every endpoint, and a
+  second round (EC26) was set aside for setup.
+- `pilica_ilm`: RT17 routes with 10 violations, its ECO needs more cells
+  than the stage allows (EC22), the result outputs of lanes 2 and 3 still
+  take detoured routes (record, closure ninth round), and it has no
+  sign-off run. The top's figures of S39 (RT11d) belong to the earlier
+  design.
 - The top's static drop stays open with a 'tool:' reason: the sign-off's
   analyzer draws each partition's whole current at one point in the
-  partition's middle (specification, section 12.4), again with signoff
-  1.6d (S33 on RT9, S38 and S39 on RT11d), and `scripts/top_ir.py`
-  (`make check-top-ir`) stands in. It reads 1.62% (VDD) and 1.96% (VSS) on
-  RT11d with S36's powers, a miss of the top's own grid where its cells
-  are densest.
-- Review finding F6 is done for the slice; in the expansion partition the
-  two markers at a binding macro's pin edge are mended by the post-route
-  ECO's reroute (EC11, EC13, S25, S29), while the pin edge itself is unchanged.
-  F8 (slice contexts) and G2 (review, section 5) are open: the north pins of lanes 2 and 3 take
-  their fields in the mirrored order, which the chip's parser must adopt
-  or the reversal falls in the chip's channel. F2 is measured (the east
-  strip's cells take 60.9% of its row area) and not changed.
-- `runs/signoff.csv` holds the slice's figures of S28 and the expansion
-  partition's of S29 (`--record`); the top's rows are older, so the top's
-  record check fails (S39) until a full run records them.
+  partition's middle (specification, section 12.4); `scripts/top_ir.py`
+  (`make check-top-ir`) stands in (1.62% / 1.96% on RT11d).
+- The hand-off (`make handoff`) was last run on RT11d (HF3), before the
+  capture mode was added to it; it has not run on this round's builds.
+- `runs/signoff.csv` holds figures of the earlier design; the record
+  check fails until a signed-off run records the current one.
+- Review findings F8 (slice contexts) and G2 (review, section 5) are
+  open: the north pins of lanes 2 and 3 take their fields in the mirrored
+  order, which the chip's parser must adopt. F2 is measured and not
+  changed.
 - The plan's mirrored-edge rule is listed as misstating the requirements,
-  unchanged (the locked `cells` limits are the size check's planned
-  ceiling and are not a misstatement).
+  unchanged.
 
 ## Layout
 
@@ -232,10 +197,10 @@ Open, in order of importance:
 |---|---|
 | `doc/` | specification (`specification.rst`, with the floorplan, clock, power and budgets), ports and ordering (`interface.rst`), review table (`design_review.rst`), layout pictures |
 | `rtl/` | SystemVerilog, one module per file; macros, clock gates and the reset synchronizer behind wrappers |
-| `tb/` | the top-level testbench `pilica_ilm_tb` and the macro simulation models |
+| `tb/` | the top-level testbench `pilica_ilm_tb`, the expansion partition's own bench `ilm_expansion_tb`, the four-state and scan-shift benches, and the macro simulation models |
 | `model/` | Python reference model and the case generator |
 | `tests/` | model unit tests and the generated bench cases (`tests/cases/`) |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `constraints/` | SDC by level and mode (`func`, `shift`, `capture`) |
 | `flow/` | ORFS configuration of each level and the project's Tcl hooks |
 | `scripts/` | the project's own checks (utilization, floorplan, hold buffers, flat timing, taps, IR share, four-state and scan shift simulations, bump feed points) |
 | `mk/` | make targets of those checks |
@@ -267,6 +232,7 @@ that the committed bench cases equal what the model generates.
 | `make targets` | hold buffers and the block's cell count, SLVT share, flat timing in `func` and `shift` at SS and FF, tap spread, IR share and the top's drop with the partitions' current spread (`make check-top-ir`) |
 | `make abstract-cts-LEVEL` | partition views of the tree database, for a top built while a partition is in detailed routing |
 | `make eco-route-LEVEL` | the post-route ECO by hand: setup, hold and design-rule repair on a routed level's database, with only the changed cells' nets routed again (a stage of every level's build, kept only when timing comes out better) |
+| `make eco-route-again-LEVEL` | a further post-route ECO round on the result of the last one, for hold endpoints beyond its cell limit (judged as the first round is) |
 | `make final-eco-LEVEL` | the scripted fixes to a routed level's filled database, then its final report and GDS |
 | `make place-ilm_slice` and the like | ORFS stages of one level (`flow/flow.mk`) |
 | `.ci/run` | what CI runs on every landing |
