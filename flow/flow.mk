@@ -39,7 +39,7 @@ reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 SWAP_CHECKS = FF:func FF:shift FF:capture TT:func TT:shift SS:func SS:shift SS:capture
 
 define level_rules
-.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-swap final-eco clean)
+.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-route-again eco-swap final-eco clean)
 synth-$(1):
 	$$(call orfs,$(1)) $(call results,$(1))/1_2_yosys.v
 
@@ -101,6 +101,15 @@ eco-route-$(1):
 	  ILM_ECO_ROUND=2 $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract_round2 && \
 	  ILM_ECO_ROUND=2 $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_round2 || exit 1; \
 	fi
+
+# A further round of the post-route ECO on the result of the last one, for
+# hold endpoints left beyond its cell limit (expansion partition, EC25:
+# 200 delay cells took hold from -45.8 to -26.2 ps, and sign-off S43 read
+# 111 endpoints under 0 at FF). It replaces the router's database that the
+# ECO starts from by the ECO's own result.
+eco-route-again-$(1):
+	cp $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_route_pre_eco.odb
+	$$(MAKE) --no-print-directory -f $(FLOW_MK) eco-route-$(1)
 
 # Fixes to the filled database of a routed level (nets named like an
 # instance, supply pins off the grid), then the final report and GDS again
