@@ -187,19 +187,40 @@ hold -9.3 ps; detailed routing took 67 minutes to 11 violations after
 twenty passes. Its ECO (EC27) started from setup +0.2 ps and hold -15.8 ps
 (R23: -30.6 and -47.6 ps): the macro inputs no longer lead the hold list,
 whose worst is the scan input ``s2_stack[1]/SI``. EC27 put in 200 delay
-cells and rerouted 432 nets, 12 of them named in the router's violations;
-it was running when this record was written.
+cells and rerouted 432 nets, 12 of them named in the router's
+violations; the reroute kept the router's 11 violations and took setup to
+-37.6 ps and hold to -31.0 ps on the ECO's own extraction, so its check
+set the round aside. The level was finished from the router's database,
+and the swap step was not run (stopped for time).
 
-7 Flat timing (FT8)
-===================
+S44 (full run, eight threads, commit 70b8501) on that database: FAIL, 24
+checks pass, clocks among them (port skew and clock-pin slew), drc, ir,
+bench, coverage, mutants and gatesim. Open:
+
+- slack: hold -14.9 ps at FF (98 endpoints), ``scan_in[3]`` to
+  ``s2_stack[1]/SI``, and -1.0 ps at TT on two header inputs; one
+  ``lkp_*`` output misses setup at SS by 0.7 ps and one misses hold at
+  FF by 1.8 ps, against the crossing's -60 ps minimum output delay.
+- routing and lvs: 11 router violations (7 shorts) and 3 LVS shorts at
+  ``u_adjacency_a``'s east pin edge, x = 50.8 um, y = 33 to 42 um: the
+  macro's clock pin is at y 41.7 um, and its wire now comes down from the
+  buffer at y 46.1 um along the edge where the data pins are.
+- record.
+
+The fix took the slice's SRAM write hold from -47.6 ps to +5.8 ps at FF
+in flat timing (section 7), and moved the slice's router violations to
+the pin edge it crosses.
+
+7 Flat timing (FT8, FT9)
+========================
 
 FT8 (``make flat-timing`` with ``TARGETS_VIEWS`` set to a folder of the
 views, commit 78cc712, two threads a run) read RT17's routed database
 (its netlist written from ``5_2_route.odb`` without the physical cells,
 and the ECO step's own extraction of it), R23's finished database
 (routed, without an ECO) and R24's after its swaps. These are the views
-that existed together; R25 and R26 came later and have not been timed
-flat.
+that existed together at the time; R25 and R26 came later and are timed
+flat in FT9 below.
 
 .. code-block:: text
 
@@ -229,11 +250,46 @@ late clock of R23 (section 6), which R26 mends. SRAM figures are
 estimates on the fakerams' typical view. Setup at SS misses on the
 paths of FT7 (the scan inputs into slice 2).
 
+FT9 (func mode only, commit 70b8501) read RT17 again with R26 and R25,
+each finished without its swaps. RT17 was built on the tree views of R23
+and R24, so its H-tree taps were not balanced for these trees.
+
+.. code-block:: text
+
+   flat timing func slow: setup worst -90.6 ps, TNS -1320.2 ps, 68 failing endpoints
+   flat timing func slow: hold worst -24.9 ps, TNS -1806.7 ps, 158 failing endpoints
+   flat timing func slow: lookup crossing hold worst 61.7 ps (u_expansion/u_lane1.s9_handle[26]$_DFF_P_/D)
+   flat timing func slow: SRAM read (estimate, typical view) hold worst 84.2 ps
+   flat timing func slow: SRAM write (estimate, typical view) hold worst 67.2 ps
+   flat timing func slow: clock skew 112.8 ps (limit 100), insertion delay 651.0 ps (limit 595)
+   flat timing func fast: setup worst 86.0 ps, TNS 0.0 ps, 0 failing endpoints
+   flat timing func fast: hold worst -18.3 ps, TNS -2072.7 ps, 319 failing endpoints
+   flat timing func fast: lookup crossing hold worst -18.1 ps (u_expansion/u_lane0.s9_stack[137]$_DFF_P_/D)
+   flat timing func fast: SRAM read (estimate, typical view) hold worst 87.0 ps
+   flat timing func fast: SRAM write (estimate, typical view) hold worst 5.8 ps (u_slice0/u_node_b1.u_macro/addr_in[4])
+   flat timing func fast: clock skew 115.4 ps (limit 100), insertion delay 447.3 ps (limit 595)
+
+The lookup crossing still misses hold at FF, by 18.1 ps on
+``u_slice0/lkp_stack[137]`` to ``u_expansion/u_lane0.s9_stack[137]``: the
+taps are 122.3 and 159.2 ps from the clock pin (36.9 ps apart, budget 20
+ps), the launching register is 203.6 ps below slice 0's tap and the
+capture register 295.6 ps below the expansion partition's. The budget
+composes the partitions' mean latencies; a register this far from its
+partition's mean is what the port-skew limit (44.4 ps) is for, and S43
+failed that limit on lane 1's ``s9_valid``.
+
 8 Next steps
 ============
 
-- The slice (R26): its post-route ECO was running when this record was
-  written; its sign-off run follows it (``runs/index.rst``).
+- The slice (R26): the adjacency macro's clock wire along its data pin
+  edge (S44's router violations and LVS shorts); a buffer on the pin's
+  own side, at the pin's height, needs a free site and an input track
+  across the macro column, which the band was chosen to give. The scan
+  input into stage 2 at FF, and the swap step.
+- The lookup crossing at FF: the capture registers of lane 0's stage 9
+  sit late on their gated leaves (the same registers lead the expansion
+  partition's hold list), and the top's taps of RT17 are unbalanced for
+  these trees.
 - The expansion partition's hold at FF: the misses are scan inputs and
   lane 0's stage 9, where the capture registers sit late on their gated
   leaves. The delay cells after the global route (R25) made the flow's

@@ -33,8 +33,15 @@ The builds of the current design, from the round's record:
   post-route ECO started from setup +0.2 ps and hold -15.8 ps (R23, the
   first build of the round, had read -47.6 ps at the adjacency macro's
   inputs, whose clock came 111 ps late through its own wire).
-  Its ECO and sign-off were running when this README was written, and it
-  has no sign-off run yet.
+  Its ECO (EC27) made setup and hold worse (+0.2 to -37.6 ps, -15.8 to
+  -31.0 ps) and was set aside. Sign-off S44 (full, commit 70b8501) on the
+  finished router's database, without swaps: SIGNOFF FAIL, 24 checks
+  pass, clocks (port skew and clock-pin slew) among them; open: hold
+  -14.9 ps at FF (98 endpoints, worst `scan_in[3]` to `s2_stack[1]/SI`),
+  -1.0 ps at TT (2), setup -0.7 ps at SS and output hold -1.8 ps at FF on
+  one `lkp_*` each, and 11 router violations with 3 LVS shorts at
+  `u_adjacency_a`'s east pin edge (x = 50.8 um, y = 33 to 42 um), where
+  its clock wire now runs from the buffer in the band above the macro.
 - `ilm_expansion`: R25, rebuilt from its tree with far registers
   regrouped onto nearer leaves and delay cells after the global route;
   post-route ECO EC25 kept (hold -45.8 to -26.2 ps, no router
@@ -51,14 +58,30 @@ The builds of the current design, from the round's record:
   cells against the stage's 400 and was refused (EC22), leaving setup
   -73.3 ps, hold -17.4 ps and result outputs up to 718 ps of slew on the
   flow's extraction. It has no sign-off run.
+- Flat timing FT9 (RT17 with R26 and R25, both without swaps; RT17 was
+  built on the tree views of R23 and R24, so its taps do not answer these
+  partitions' trees): setup -90.6 ps at SS, hold -24.9 ps at SS and -18.3
+  ps at FF; the lookup crossing by itself: hold +61.7 ps at SS and
+  **-18.1 ps at FF, a miss** (on `u_slice0/lkp_stack[137]` to
+  `u_expansion/u_lane0.s9_stack[137]` the expansion tap is reached 36.9 ps
+  after slice 0's, against a 20 ps budget, and the capture register sits
+  92 ps further below its tap than the launching one); SRAM read hold
+  +84.2 / +87.0 ps and SRAM write hold +67.2 / +5.8 ps at SS / FF
+  (estimates on the typical view); skew 112.8 ps (SS) and 115.4 ps (FF),
+  insertion 651.0 ps at SS.
 - Flat timing FT8 (RT17 with R23 and R24, the views that existed
-  together): setup -138.9 ps at SS, hold -34.7 ps at SS and -47.6 ps at
+  together before): setup -138.9 ps at SS, hold -34.7 ps at SS and -47.6 ps at
   FF; the lookup crossing by itself: hold +59.9 ps at SS and **-14.4 ps
   at FF, a miss** (the expansion partition's tap 36.9 ps after slice 0's
   on that path, against a 20 ps budget, with R23's `lkp_*` without their
   ECO delay cells); SRAM read hold +119.1 / +122.4 ps and SRAM write hold
   +36.2 / -47.6 ps at SS / FF (estimates on the typical view; the write
   miss is R23's late macro clock, mended in R26).
+
+Layout pictures of this round's databases: `doc/pictures/ilm_slice_routed_r26.png`,
+`doc/pictures/ilm_expansion_routed_r25.png`, and `doc/pictures/pilica_ilm_routed_rt17.png`
+with its cells-only view above (made by `flow/scripts/picture.tcl`, as
+`make picture-routed-LEVEL` does, and reduced in size).
 
 Every timing figure of a path through a fakeram (the SRAM read from a
 macro's clock pin into a register, and the address, data and enable paths
@@ -96,12 +119,12 @@ commit 78cc712: `bench_headers_per_cycle` 4, `bench_latency_cycles` 16,
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion each in the slice and the top | 1946cb0, run V1 |
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
-| Partition timing, extracted | met at SS and FF | current design: expansion R25 (S43): setup -0.8 ps (SS, one endpoint), hold met at SS, -24.5 ps at FF (111 endpoints, misses); R24 (S42): setup +8.1 ps, hold -8.9 ps (SS) and -24.6 ps (FF); slice R26: see the status above. Earlier design (before the tenth round): slice +2.1 / +4.0 ps (S28), expansion +2.4 / +2.2 ps (S29). Paths through a fakeram are estimates on its typical view | 82a40dd, run S43; 1b8bd1b, run S42; 864c61e, runs S28, S29 |
+| Partition timing, extracted | met at SS and FF | current design: slice R26 without swaps (S44): setup -0.7 ps (SS, one lkp output), hold -1.0 ps (TT), -14.9 ps (FF, 98 endpoints) (misses); expansion R25 (S43): setup -0.8 ps (SS, one endpoint), hold met at SS, -24.5 ps at FF (111 endpoints, misses); R24 (S42): setup +8.1 ps, hold -8.9 ps (SS) and -24.6 ps (FF). Earlier design (before the tenth round): slice +2.1 / +4.0 ps (S28), expansion +2.4 / +2.2 ps (S29). Paths through a fakeram are estimates on its typical view | 70b8501, run S44; 82a40dd, run S43; 1b8bd1b, run S42; 864c61e, runs S28, S29 |
 | Top timing on partition views | met at SS and FF | current design: RT17 on tree views, routed, no ECO (refused, EC22): setup -73.3 ps, hold -17.4 ps on the flow's extraction, no sign-off run (miss). Earlier design: RT11d (S39) setup -68.7 ps, outputs -68.2 ps, hold -6.9 ps (SS) and -7.6 ps (FF) | 1b8bd1b, runs RT17, EC22; e0e0fa1, run S39 |
-| Flat timing across both levels | met at SS and FF, extracted parasitics | current design, RT17 with R23 and R24 (FT8): func setup -138.9 ps (SS), +74.9 ps (FF); hold -34.7 ps (SS), -47.6 ps (FF); shift the same hold (misses). Earlier design, RT11d (FT7): setup -133.4 ps, hold -27.1 / -17.6 ps | 78cc712, run FT8; e0e0fa1, run FT7 |
-| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | FT8: insertion 624.2 ps (SS) and 406.2 ps (FF), skew 108.0 ps (SS) and 77.0 ps (FF) (misses at SS); FT7 (earlier design): 624.0 and 112.3 ps | 78cc712, run FT8; e0e0fa1, run FT7 |
-| Lookup crossing hold, flat | met at SS and FF (section 13.3 budget: +30 ps at the expansion inputs, -60 ps at the slice outputs) | FT8: +59.9 ps (SS), -14.4 ps (FF, miss: u_slice0/lkp_stack[220] to u_expansion/u_lane0.s9_stack[220]) | 78cc712, run FT8 |
-| SRAM paths, flat (estimates on the typical view) | met at SS and FF | FT8: read setup +446.5 / +489.1 ps, read hold +119.1 / +122.4 ps, write setup +330.0 / +557.5 ps, write hold +36.2 / -47.6 ps (SS / FF; the write miss is R23's late adjacency macro clock, mended in R26) | 78cc712, run FT8 |
+| Flat timing across both levels | met at SS and FF, extracted parasitics | current design, RT17 with R26 and R25 (FT9): setup -90.6 ps (SS), +86.0 ps (FF); hold -24.9 ps (SS), -18.3 ps (FF) (misses); RT17 with R23 and R24 (FT8): func setup -138.9 ps (SS), +74.9 ps (FF); hold -34.7 ps (SS), -47.6 ps (FF); shift the same hold (misses). Earlier design, RT11d (FT7): setup -133.4 ps, hold -27.1 / -17.6 ps | 70b8501, run FT9; 78cc712, run FT8; e0e0fa1, run FT7 |
+| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | FT9: insertion 651.0 ps (SS) and 447.3 ps (FF), skew 112.8 ps (SS) and 115.4 ps (FF) (misses); FT8: insertion 624.2 ps (SS) and 406.2 ps (FF), skew 108.0 ps (SS) and 77.0 ps (FF) (misses at SS); FT7 (earlier design): 624.0 and 112.3 ps | 70b8501, run FT9; 78cc712, run FT8; e0e0fa1, run FT7 |
+| Lookup crossing hold, flat | met at SS and FF (section 13.3 budget: +30 ps at the expansion inputs, -60 ps at the slice outputs) | FT9: +61.7 ps (SS), -18.1 ps (FF, miss: u_slice0/lkp_stack[137] to u_expansion/u_lane0.s9_stack[137]); FT8: +59.9 ps (SS), -14.4 ps (FF, miss) | 70b8501, run FT9; 78cc712, run FT8 |
+| SRAM paths, flat (estimates on the typical view) | met at SS and FF | FT9: read setup +440.4 / +487.8 ps, read hold +84.2 / +87.0 ps, write setup +239.3 / +511.9 ps, write hold +67.2 / +5.8 ps (SS / FF; met); FT8: read setup +446.5 / +489.1 ps, read hold +119.1 / +122.4 ps, write setup +330.0 / +557.5 ps, write hold +36.2 / -47.6 ps (SS / FF; the write miss is R23's late adjacency macro clock, mended in R26) | 70b8501, run FT9; 78cc712, run FT8 |
 | Partition tree latency | common target within 10 ps | 360 ps target; ilm_slice 361.4 ps, ilm_expansion 352.3 ps after the tree (mean register arrival from the clock pin) | 85033bc, runs T3, T4 |
 | H-tree tap spread | 20 ps at SS and FF | RT11d routed, without the post-route ECO's swaps: 21.9 ps (SS), 24.0 ps (FF) (misses); the ECO's swaps took them to 7.6 / 18.7 ps (EC18, EC19) and RT13's to 4.0 / 11.8 ps, in ECOs refused for their cell count; RT10 routed, before the post-route ECO's swaps: 21.0 ps (SS, miss), 16.7 ps (FF) (11.1 and 13.0 ps at its global route); insertion to the partitions' registers 570.6 to 586.4 ps (SS); the ECO's threshold swaps took RT9's routed taps from 23.1 / 10.9 to 7.4 / 7.8 ps (trial TB1) and RT10's to 4.6 / 12.6 ps (EC17, set aside with that ECO's result); RT6 (plain route): 70.4 and 57.8 ps | trial of f9909ac, run RT11d (`make check-taps`); 935dc5c, run RT10 (`make check-taps`); a8cd5a4, trial TB1; 681151d, run RT6; trials of f9909ac (EC19) and 28b34af (RT13) |
 | Hold buffers | under 10% of cell area | ilm_slice 7.00% routed (EC14, the ECO's delay cells counted); ilm_expansion 8.94% routed (EC15); pilica_ilm 7.38% routed (RT10, before its ECO; RT9 8.16%, RT6 10.75%) | 864c61e, runs EC14, EC15; 935dc5c, run RT10 |
@@ -113,7 +136,7 @@ commit 78cc712: `bench_headers_per_cycle` 4, `bench_latency_cycles` 16,
 | Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | block, placed: 103,649 standard cells (4 x 11,282 + 36,524 + 21,997, every slice counted, taps and fillers left out) and 28 SRAM macros; workload power at TT: ilm_slice 42.63 mW (S28), ilm_expansion 66.09 mW (S29), pilica_ilm 267.60 mW with the partitions (30.98 mW in its own cells; S35, not a sign-off) | 864c61e, runs S28, S29; 935dc5c, runs RT10, S35 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | current design: expansion R25: GDS, drc, lvs and routing clean (S43; R24 had one short at a binding macro's pin edge, S42); slice R26: 11 router violations after routing, see the status above; top RT17: 10 router violations (7 shorts), not checked by sign-off. Earlier design: slice and expansion clean (S28, S29), top RT11d one router violation, lvs and drc clean (S39) | 82a40dd, run S43; 1b8bd1b, runs S42, RT17; 864c61e, runs S28, S29; e0e0fa1, run S39 |
+| DRC, LVS, GDS | clean | current design: expansion R25: GDS, drc, lvs and routing clean (S43; R24 had one short at a binding macro's pin edge, S42); slice R26: 11 router violations and 3 LVS shorts at the adjacency macro's east pin edge, drc clean (S44); top RT17: 10 router violations (7 shorts), not checked by sign-off. Earlier design: slice and expansion clean (S28, S29), top RT11d one router violation, lvs and drc clean (S39) | 70b8501, run S44; 82a40dd, run S43; 1b8bd1b, runs S42, RT17; 864c61e, runs S28, S29; e0e0fa1, run S39 |
 
 ## What is closed and what is open
 
@@ -164,9 +187,18 @@ Open, in order of importance:
   `signoff/pending` lists every open item with its run). The partitions'
   passes S28 and S29 and the top's run S39 are of the design before the
   tenth round.
-- The lookup crossing's hold at FF: -14.4 ps in flat timing FT8, made of
-  the top's tap spread and the partitions' register latencies beyond
-  their budgets; it is to be measured again on the next top build.
+- The lookup crossing's hold at FF: -18.1 ps in flat timing FT9 (-14.4
+  ps in FT8), made of the top's tap spread (36.9 ps on the path, budget
+  20 ps) and the capture register's latency below its tap, 92 ps more
+  than the launching one's, beyond what the partitions' port-skew limits
+  allow; it is to be measured again on a top built on these partitions'
+  views.
+- `ilm_slice` (S44 on R26): hold at FF on the scan input into stage 2
+  and its neighbours (98 endpoints, -14.9 ps), one `lkp_*` output at SS
+  and one at FF by under 2 ps, and 11 router violations with 3 LVS shorts
+  at the adjacency macro's east pin edge, where the macro's clock wire now
+  comes down from the band above it; its post-route ECO made timing worse
+  (EC27). Its swaps have not run.
 - `ilm_expansion` (S43 on R25): hold at FF on scan inputs and lane 0's
   stage 9, one setup endpoint at SS, clock-pin slew at TT and port skew.
   The post-route ECO's 200 delay cells do not reach every endpoint, and a
