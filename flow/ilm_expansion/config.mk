@@ -43,6 +43,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_m
 # (run R24: two of lane 1's stage-12 registers, 78.4 ps of clock slew at
 # TT against 60): past 40 um they go to the nearest leaf of the same root
 export ILM_CLOCK_REGROUP_UM = 40
+# Those with no nearer leaf get a leaf buffer of their own, one for each
+# group within 25 um (run R25: lane 2's control registers 41 to 69 um from
+# their leaves, 76.9 ps of clock slew at TT in S43)
+export ILM_CLOCK_NEW_LEAF_UM = 25
+# Tree cells keep 3 um off the binding macros' pin edges (run S42: a short at
+# lane 2's binding macro's pin edge)
+export ILM_CLOCK_PIN_EDGE_UM = 3
 # Its global route has no overflow (trial C1), so the project's route step
 # repairs design rules, setup and hold on the route's parasitics (trial F2)
 export ILM_GRT_REPAIR = 1

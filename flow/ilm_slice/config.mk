@@ -33,6 +33,9 @@ export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # Inner clock tree buffers move over their loads after the tree is built
 # (flow/scripts/cts_post.tcl)
 export ILM_CENTER_TREE_BUFFERS = 1
+# and keep 3 um off the macros' pin edges, where R26's tree buffers stood on
+# the first sites and the router left its violations (run S44)
+export ILM_CLOCK_PIN_EDGE_UM   = 3
 
 # ----------------------------------------------------------------------------
 # Routing

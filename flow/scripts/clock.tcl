@@ -227,6 +227,12 @@ proc ::ilm_clock::attach_macro_clocks {} {
     # pin along the macro's edge
     set bx [expr {$west ? [$box xMin] - 2000 : [$box xMax] + 1000}]
     set by $py
+    # Where the level keeps tree cells off the pin edges, the buffer stands
+    # just outside the band, at the pin's own height
+    if {[info exists ::env(ILM_CLOCK_PIN_EDGE_UM)]} {
+      set width [expr {int($::env(ILM_CLOCK_PIN_EDGE_UM) * [$block getDbUnitsPerMicron])}]
+      set bx [expr {$west ? [$box xMin] - $width - 1000 : [$box xMax] + $width}]
+    }
     if {$best eq ""} {
       # The band is sought across the columns between the buffer and the
       # nearest leaf on either side, whose branch feeds it
@@ -244,7 +250,7 @@ proc ::ilm_clock::attach_macro_clocks {} {
         }
       }
       set by [free_band $py [expr {min($lx, $bx)}] [expr {max($lx, $bx)}]]
-      utl::warn FLW 937 [format "No leaf on the pin side of %s, its clock buffer stands at y %.1f" \
+      utl::warn FLW 937 [format "No leaf on the pin side of %s, its feed is sought from the band of rows at y %.1f" \
         [[$iterm getInst] getName] [expr {$by / 1000.0}]]
       foreach leaf [dict get $leaves_of $name] {
         set at [driver_location $leaf]
@@ -275,6 +281,9 @@ proc ::ilm_clock::attach_macro_clocks {} {
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
     $iterm connect $net
+    if {[info exists ::env(ILM_CLOCK_PIN_EDGE_UM)]} {
+      set by [expr {$py - [[$buffer getMaster] getHeight] / 2}]
+    }
     $buffer setLocation $bx $by
     $buffer setPlacementStatus PLACED
     utl::info FLW 924 [format "%s/clk buffered from %s, %d levels above leaf %s %.1f um away" \
@@ -649,6 +658,7 @@ proc ::ilm_clock::regroup_far_sinks {max_um} {
   }
   set moved 0
   set worst 0
+  set far {}
   foreach root [lsort -unique $roots] {
     set leaves {}
     foreach leaf [leaf_nets $root] {
@@ -686,6 +696,7 @@ proc ::ilm_clock::regroup_far_sinks {max_um} {
         if {$best eq "" || $best_distance > $distance / 2} {
           utl::warn FLW 939 [format "%s is %.1f um from its leaf %s, with no nearer leaf below %s" \
             [$inst getName] [expr {double($distance) / $dbu}] [$leaf getName] [$root getName]]
+          lappend far [list $leaf $iterm]
           continue
         }
         $iterm disconnect
@@ -698,5 +709,203 @@ proc ::ilm_clock::regroup_far_sinks {max_um} {
     }
   }
   utl::info FLW 941 [format "%d registers moved to a nearer leaf, the farthest from %.1f um" $moved [expr {double($worst) / $dbu}]]
+  # Those with no nearer leaf get one of their own, where the level asks
+  if {[llength $far] > 0 && [info exists ::env(ILM_CLOCK_NEW_LEAF_UM)]} {
+    new_leaves $far $::env(ILM_CLOCK_NEW_LEAF_UM)
+  }
   return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Macro pin edges
+# ----------------------------------------------------------------------------
+
+# Bands along the macros' pin edges, {x0 y0 x1 y1} in DBU, WIDTH_UM wide
+# outside the edge. The fakerams have all their pins on one vertical edge.
+proc ::ilm_clock::pin_edge_bands {width_um} {
+  set block [ord::get_db_block]
+  set width [expr {int($width_um * [$block getDbUnitsPerMicron])}]
+  set bands {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found px py
+      if {$found} {
+        set sum [expr {$sum + $px}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set mean [expr {$sum / $count}]
+    if {$mean - [$box xMin] < [$box xMax] - $mean} {
+      lappend bands [list [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]]
+    } else {
+      lappend bands [list [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]]
+    }
+  }
+  return $bands
+}
+
+# Whether a box {x0 y0 x1 y1} overlaps a macro or a band
+proc ::ilm_clock::blocked {x0 y0 x1 y1 obstacles} {
+  foreach obstacle $obstacles {
+    lassign $obstacle ox0 oy0 ox1 oy1
+    if {$x0 < $ox1 && $x1 > $ox0 && $y0 < $oy1 && $y1 > $oy0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Clock-tree buffers and inverters out of the bands along the macros' pin
+# edges. In R26 the slice's tree buffers, moved over loads on both sides of
+# u_adjacency_a, were legalized on the first sites of its pin edge (x 51.46
+# um), and their wires ran along the pins, where the router left 11
+# violations and sign-off 3 shorts (S44). Each such buffer moves to the
+# nearest place outside every macro and band, within the core.
+proc ::ilm_clock::clear_pin_edges {width_um} {
+  set block [ord::get_db_block]
+  set bands [pin_edge_bands $width_um]
+  set obstacles $bands
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set core [$block getCoreArea]
+  set step [expr {[$block getDbUnitsPerMicron] / 2}]
+  set moved 0
+  set farthest 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || ![is_tree_cell $inst]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set master [$inst getMaster]
+    set w [$master getWidth]
+    set h [$master getHeight]
+    lassign [$inst getLocation] x y
+    if {![blocked $x $y [expr {$x + $w}] [expr {$y + $h}] $obstacles]} {
+      continue
+    }
+    # Rings of candidates at growing distance, first free one wins
+    set found 0
+    for {set r $step} {$r < 200 * $step && !$found} {incr r $step} {
+      foreach {dx dy} [list $r 0 -$r 0 0 $r 0 -$r $r $r -$r $r $r -$r -$r -$r] {
+        set nx [expr {$x + $dx}]
+        set ny [expr {$y + $dy}]
+        if {$nx < [$core xMin] || $ny < [$core yMin] || $nx + $w > [$core xMax] || $ny + $h > [$core yMax]} {
+          continue
+        }
+        if {![blocked $nx $ny [expr {$nx + $w}] [expr {$ny + $h}] $obstacles]} {
+          $inst setLocation $nx $ny
+          incr moved
+          set farthest [expr {max($farthest, abs($dx) + abs($dy))}]
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      utl::warn FLW 945 "[$inst getName] stays at a macro pin edge: no free place within 100 um"
+    }
+  }
+  utl::info FLW 946 [format "%d clock-tree cells moved out of %d macro pin-edge bands of %.1f um, the farthest by %.1f um" \
+    $moved [llength $bands] $width_um [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
+  return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Leaves of their own for far registers
+# ----------------------------------------------------------------------------
+
+# Registers that regroup_far_sinks found far from their leaf with no nearer
+# leaf below the same root get a leaf buffer of their own, a copy of their
+# leaf's buffer on the same parent net, at the middle of registers within
+# CLUSTER_UM of each other. In R25 lane 2's control registers stood 41 to
+# 69 um from their leaves of the free tree, the only ones below it, and
+# sign-off read 76.9 ps of clock slew at TT (limit 60) on u_lane2.mode_ttl[0]
+# (S43).
+proc ::ilm_clock::new_leaves {far cluster_um} {
+  set block [ord::get_db_block]
+  set limit [expr {$cluster_um * [$block getDbUnitsPerMicron]}]
+  set by_leaf {}
+  foreach entry $far {
+    lassign $entry leaf iterm
+    dict lappend by_leaf $leaf $iterm
+  }
+  set count 0
+  dict for {leaf iterms} $by_leaf {
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_tree_cell $driver]} {
+      utl::warn FLW 947 "Leaf [$leaf getName] has no buffer to copy"
+      continue
+    }
+    set parent ""
+    foreach input [$driver getITerms] {
+      if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+        set parent [$input getNet]
+      }
+    }
+    # Greedy clusters around the first register left
+    set left $iterms
+    while {[llength $left] > 0} {
+      lassign [[lindex $left 0] getAvgXY] found sx sy
+      set members {}
+      set rest {}
+      foreach iterm $left {
+        lassign [$iterm getAvgXY] found px py
+        if {abs($px - $sx) + abs($py - $sy) <= $limit} {
+          lappend members $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set left $rest
+      set xs {}
+      set ys {}
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] found px py
+        lappend xs $px
+        lappend ys $py
+      }
+      set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      set name "ilm_clock_leaf_[incr ::ilm_clock::pad_count]"
+      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      incr count
+      utl::info FLW 948 [format "%s on %s: a leaf of its own for %d registers of %s at (%.1f, %.1f) um" \
+        $name [$parent getName] [llength $members] [$leaf getName] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]]
+    }
+  }
+  return $count
 }

@@ -22,6 +22,11 @@ if {[info exists ::env(ILM_CENTER_TREE_BUFFERS)] && $::env(ILM_CENTER_TREE_BUFFE
   detailed_placement
 }
 ::ilm_clock::attach_macro_clocks
+# Tree cells off the macros' pin edges where the level asks for it
+# (ILM_CLOCK_PIN_EDGE_UM, the band's width in um)
+if {[info exists ::env(ILM_CLOCK_PIN_EDGE_UM)]} {
+  ::ilm_clock::clear_pin_edges $::env(ILM_CLOCK_PIN_EDGE_UM)
+}
 detailed_placement
 
 # Port budgets follow the built tree: the SDC is read again with the tree's
@@ -39,6 +44,9 @@ estimate_parasitics -placement
 # Every partition's registers sit at the common target latency from the
 # partition clock pin (specification, section 11)
 ::ilm_clock::pad_to_target clk $::plan::partition_latency $::plan::latency_tolerance
+if {[info exists ::env(ILM_CLOCK_PIN_EDGE_UM)]} {
+  ::ilm_clock::clear_pin_edges $::env(ILM_CLOCK_PIN_EDGE_UM)
+}
 detailed_placement
 
 # The SDC once more, against the padded tree, then timing repair

@@ -5,6 +5,10 @@
 source $::env(FLOW_SCRIPTS)/clock.tcl
 source $::env(FLOW_SCRIPTS)/htree.tcl
 
+# The scan inputs' delay cells, put back where a repair took them, and held
+source $::env(FLOW_SCRIPTS)/scan_delays.tcl
+::scan_delays::restore $::env(ILM_SCAN_CHAINS)
+
 # Clock gates whose registers lie near several local taps get a copy for
 # each further tap
 ::htree::split_gates

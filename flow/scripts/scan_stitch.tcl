@@ -171,6 +171,8 @@ proc buffered_input {block master name} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
     place_at_port $buffer $port
+    # The flow's repairs would take them out as buffers (flow/scripts/scan_delays.tcl)
+    $buffer setDoNotTouch 1
     set net $inner
   }
   return $net
