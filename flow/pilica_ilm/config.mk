@@ -91,6 +91,11 @@ export ILM_ECO_TAPS                 = 10
 # and at 17 ps 3,148 endpoints wanted a delay cell against 290 at 6 ps
 # (EC18, EC19)
 export ILM_ECO_PORT_HOLD_MARGIN     = 6
+# The post-route ECO's cell limit, past which a miss goes back to its stage,
+# was set at 400 for partitions of about 25,000 cells. The top's 112,000
+# take 800: RT17's round (EC22) changed 431 cells, 183 of them buffers for
+# 265 slew pins on the result ports' long routes, and was refused at 400.
+export ILM_ECO_MAX_CELLS            = 800
 # The H-tree is routed alone first and its tracks are held for it, since
 # the router took its branches up to 3.7 times their length round the
 # channels (flow/scripts/htree_route.tcl)
