@@ -7,7 +7,8 @@ source $::env(FLOW_SCRIPTS)/clock.tcl
 # The SRAMs go on the register tree, not on a macro tree of their own
 ::ilm_clock::detach_macro_clocks
 
-# The scan inputs' delay cells, put back where a repair took them, and held
+# The scan inputs' delay cells, put back where a repair took them, next to
+# their chain's first register
 source $::env(FLOW_SCRIPTS)/scan_delays.tcl
 ::scan_delays::restore $::env(ILM_SCAN_CHAINS)
 

@@ -5,7 +5,8 @@
 source $::env(FLOW_SCRIPTS)/clock.tcl
 source $::env(FLOW_SCRIPTS)/htree.tcl
 
-# The scan inputs' delay cells, put back where a repair took them, and held
+# The scan inputs' delay cells, put back where a repair took them, next to
+# their chain's first register
 source $::env(FLOW_SCRIPTS)/scan_delays.tcl
 ::scan_delays::restore $::env(ILM_SCAN_CHAINS)
 

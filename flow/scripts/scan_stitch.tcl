@@ -171,8 +171,6 @@ proc buffered_input {block master name} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
     place_at_port $buffer $port
-    # The flow's repairs would take them out as buffers (flow/scripts/scan_delays.tcl)
-    $buffer setDoNotTouch 1
     set net $inner
   }
   return $net
@@ -198,6 +196,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   set net [buffered_input $block $port_buffer "scan_in\[$chain\]"]
+  # The delay cells stand at the chain's first register, so that the port
+  # buffer drives the long wire (flow/scripts/scan_delays.tcl)
+  foreach suffix {_delay0 _delay1} {
+    [$block findInst "scan_port_buffer_scan_in_$chain$suffix"] setLocation {*}[[lindex $members 0] getLocation]
+  }
   foreach flop $members {
     [$flop findITerm SI] connect $net
     set net [output_net $block $flop]
