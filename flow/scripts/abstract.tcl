@@ -71,4 +71,40 @@ puts -nonewline $channel $text
 close $channel
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+  # The bloated obstruction of each layer covers the
+  # cells' occupied area, which differs between a view of the built tree
+  # and the routed view (the slice's lower edge at y 0.247 um against 0.103
+  # um, R26), so that a top built on the tree views failed the sign-off's
+  # comparison with the final views on eleven layers (S45). It covers the
+  # whole outline instead, the same at every stage.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set width [expr {double([$die dx]) / $dbu}]
+  set height [expr {double([$die dy]) / $dbu}]
+  set channel [open $folder/$design.lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set out {}
+  set layer ""
+  set obstruction 0
+  set replaced 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set obstruction 1
+    } elseif {$obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+      set obstruction 0
+    } elseif {$obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> indent x0 y0 x1 y1]
+              && $x1 - $x0 > 0.9 * $width && $y1 - $y0 > 0.9 * $height} {
+      set line "$indent$outline"
+      incr replaced
+    }
+    lappend out $line
+  }
+  set channel [open $folder/$design.lef w]
+  puts -nonewline $channel [join $out "\n"]
+  close $channel
+  utl::info FLW 964 "$replaced bloated obstructions set to the outline"
 }
