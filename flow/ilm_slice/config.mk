@@ -36,6 +36,11 @@ export ILM_CENTER_TREE_BUFFERS = 1
 # and keep 3 um off the macros' pin edges, where R26's tree buffers stood on
 # the first sites and the router left its violations (run S44)
 export ILM_CLOCK_PIN_EDGE_UM   = 3
+# Rows stop 1.5 um short of each macro's sides, which face rows only on the
+# pin edges: with 0.5 um the cells stood on the first sites beside the pins,
+# and R26's and R28's routers left their violations along those edges and
+# at u_adjacency_a's corner (S44; R28: 57 after the eleventh pass)
+export MACRO_ROWS_HALO_X       = 1.5
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -106,5 +106,5 @@ if {$corner eq "slow"} {
   set channel [open $folder/$design.lef w]
   puts -nonewline $channel [join $out "\n"]
   close $channel
-  utl::info FLW 964 "$replaced bloated obstructions set to the outline"
+  utl::info FLW 1048 "$replaced bloated obstructions set to the outline"
 }

@@ -821,10 +821,10 @@ proc ::ilm_clock::clear_pin_edges {width_um} {
       }
     }
     if {!$found} {
-      utl::warn FLW 945 "[$inst getName] stays at a macro pin edge: no free place within 100 um"
+      utl::warn FLW 1040 "[$inst getName] stays at a macro pin edge: no free place within 100 um"
     }
   }
-  utl::info FLW 946 [format "%d clock-tree cells moved out of %d macro pin-edge bands of %.1f um, the farthest by %.1f um" \
+  utl::info FLW 1041 [format "%d clock-tree cells moved out of %d macro pin-edge bands of %.1f um, the farthest by %.1f um" \
     $moved [llength $bands] $width_um [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
   return $moved
 }
@@ -857,7 +857,7 @@ proc ::ilm_clock::new_leaves {far cluster_um} {
       }
     }
     if {$driver eq "" || ![is_tree_cell $driver]} {
-      utl::warn FLW 947 "Leaf [$leaf getName] has no buffer to copy"
+      utl::warn FLW 1042 "Leaf [$leaf getName] has no buffer to copy"
       continue
     }
     set parent ""
@@ -903,7 +903,7 @@ proc ::ilm_clock::new_leaves {far cluster_um} {
       $buffer setLocation $cx $cy
       $buffer setPlacementStatus PLACED
       incr count
-      utl::info FLW 948 [format "%s on %s: a leaf of its own for %d registers of %s at (%.1f, %.1f) um" \
+      utl::info FLW 1043 [format "%s on %s: a leaf of its own for %d registers of %s at (%.1f, %.1f) um" \
         $name [$parent getName] [llength $members] [$leaf getName] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]]
     }
   }

@@ -20,7 +20,7 @@ proc ::scan_delays::restore {chains} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
   if {$master eq "NULL"} {
-    utl::error FLW 960 "No HB4xp67_ASAP7_75t_R for the scan inputs"
+    utl::error FLW 1044 "No HB4xp67_ASAP7_75t_R for the scan inputs"
   }
   set added 0
   set moved 0
@@ -28,7 +28,7 @@ proc ::scan_delays::restore {chains} {
     set stem "scan_port_buffer_scan_in_$chain"
     set buffer [$block findInst $stem]
     if {$buffer eq "NULL"} {
-      utl::error FLW 961 "No $stem: the scan inputs are not stitched"
+      utl::error FLW 1045 "No $stem: the scan inputs are not stitched"
     }
     # Follow the delay cells that remain after the port buffer
     set last $buffer
@@ -78,7 +78,7 @@ proc ::scan_delays::restore {chains} {
       }
     }
     if {$target eq ""} {
-      utl::error FLW 963 "Scan chain $chain has no register after its delay cells"
+      utl::error FLW 1047 "Scan chain $chain has no register after its delay cells"
     }
     foreach cell $cells {
       $cell setLocation {*}$target
@@ -86,5 +86,5 @@ proc ::scan_delays::restore {chains} {
       incr moved
     }
   }
-  utl::info FLW 962 "Scan inputs: $added delay cells put back, $moved placed next to their chain's first register"
+  utl::info FLW 1046 "Scan inputs: $added delay cells put back, $moved placed next to their chain's first register"
 }
