@@ -39,7 +39,7 @@ reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 SWAP_CHECKS = FF:func FF:shift FF:capture TT:func TT:shift SS:func SS:shift SS:capture
 
 define level_rules
-.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-route-again eco-swap final-eco clean)
+.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-route-again eco-route-repair eco-swap final-eco clean)
 synth-$(1):
 	$$(call orfs,$(1)) $(call results,$(1))/1_2_yosys.v
 
@@ -110,6 +110,12 @@ eco-route-$(1):
 eco-route-again-$(1):
 	cp $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_route_pre_eco.odb
 	$$(MAKE) --no-print-directory -f $(FLOW_MK) eco-route-$(1)
+
+# Further detailed routing of an ECO result that was set aside only for
+# its router violations (flow/scripts/eco_route_repair.tcl). It replaces the
+# router's database when it leaves no more violations than that had.
+eco-route-repair-$(1):
+	$$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_route_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_route_repair
 
 # Fixes to the filled database of a routed level (nets named like an
 # instance, supply pins off the grid), then the final report and GDS again

@@ -1,0 +1,44 @@
+# ============================================================================
+# eco_route_repair.tcl : further detailed routing of an ECO set aside for its route
+# ============================================================================
+
+# The post-route ECO is set aside when its reroute leaves more router
+# violations than the router's own database had, however much it gained in
+# timing (flow/scripts/eco_route.tcl). R29's ECO took setup from -63.5 to
+# -10.9 ps and hold from -23.1 to -4.4 ps and left 250 violations, after a
+# pin without an access point (DRT-1231) had made it destroy a register's
+# nets. This step routes that database further, and keeps it only when the
+# router's violations are no more than the router's database had.
+source $::env(SCRIPTS_DIR)/load.tcl
+set input $::env(RESULTS_DIR)/5_2_route_eco_set_aside.odb
+if {![file exists $input]} {
+  utl::error FLW 1049 "No ECO database set aside: nothing to route further"
+}
+load_design 5_2_route_eco_set_aside.odb 5_1_grt.sdc
+set report $::env(REPORTS_DIR)/5_2_route_eco_repair_drc.rpt
+file delete $report
+set start [clock seconds]
+detailed_route -output_drc $report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+utl::info FLW 1050 "Further detailed route of the set-aside ECO took [expr {[clock seconds] - $start}] s"
+
+proc violations {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  return [regexp -all -line {^violation type:} $text]
+}
+set before [violations $::env(REPORTS_DIR)/5_route_drc.rpt]
+set after [violations $report]
+utl::info FLW 1051 "Router violations: $before in the router's database, $after after the further route"
+if {$after <= $before} {
+  file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_router.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  file copy -force $report $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt
+  utl::info FLW 1052 "The set-aside ECO replaces the router's database"
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco_set_aside.odb
+  utl::warn FLW 1053 "The set-aside ECO still has more violations than the router's database: it stays aside"
+}
