@@ -74,8 +74,8 @@ into a macro) rests on the fakerams' typical view (0.7 V, 25 C, with 0.90
 and 1.10 on their cell delays at FF and SS) and is an estimate; flat
 timing reports those paths by themselves (specification, section 13.1).
 
-`.ci/run` passed 11 of 11 checks on a clean clone of commit ccf1358, with
-an empty HOME, in 673 s (run F11); the commit after it changes only this README and
+`.ci/run` passed 11 of 11 checks on a clean clone of commit e6ea693, with
+an empty HOME, in 817 s (run F12); the commit after it changes only this README and
 the run table.
 
 ## Targets and measured results
