@@ -39,7 +39,7 @@ reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 SWAP_CHECKS = FF:func FF:shift FF:capture TT:func TT:shift SS:func SS:shift SS:capture
 
 define level_rules
-.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-route-again eco-route-repair eco-swap final-eco clean)
+.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-route-again eco-route-repair eco-swap final-eco relink clean)
 synth-$(1):
 	$$(call orfs,$(1)) $(call results,$(1))/1_2_yosys.v
 
@@ -116,6 +116,14 @@ eco-route-again-$(1):
 # router's database when it leaves no more violations than that had.
 eco-route-repair-$(1):
 	$$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_route_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_route_repair
+
+# The routed database read again on the partitions' current LEF, for a top
+# whose partitions were laid out again with pins that changed only inside
+# their outlines (flow/scripts/relink_views.tcl; ILM_RELINK_DB names the
+# database, 5_2_route.odb by default)
+relink-$(1):
+	ILM_RELINK_STEP=export $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/relink_views.tcl RUN_LOG_NAME_STEM=relink_export
+	ILM_RELINK_STEP=import $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/relink_views.tcl RUN_LOG_NAME_STEM=relink_import
 
 # Fixes to the filled database of a routed level (nets named like an
 # instance, supply pins off the grid), then the final report and GDS again

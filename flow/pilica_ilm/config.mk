@@ -81,16 +81,24 @@ export ILM_GRT_TAP_REPORT           = 1
 export ILM_GRT_CLOCK_BALANCE        = 1
 # and once more on the routed wires, by threshold swaps ahead of the
 # post-route ECO's repairs, to this spread in ps (after detailed routing
-# the taps of RT8 spread over 26.2 ps at SS, those of RT9 over 23.1 ps)
-export ILM_ECO_TAPS                 = 10
-# The post-route ECO's hold margin for paths from an input port: 6 ps, the
-# flow's 4 ps and 2 ps more. The 13 ps more that the partitions take came
+# the taps of RT8 spread over 26.2 ps at SS, those of RT9 over 23.1 ps).
+# The target is the specification's 20 ps: each swap moves a whole
+# partition's clock, and EC29's twenty, down to 7.5 ps at SS, cost 5.1 ps
+# of setup before any repair
+export ILM_ECO_TAPS                 = 20
+# The post-route ECO keeps the threshold swaps for setup and the delay cells
+# for hold (flow/scripts/eco_route.tcl, steps 2 and 4), and hold takes a
+# margin of 3 ps (4 ps from a port), so that few nets are routed again
+export ILM_ECO_STEPS                = 2 4
+export ILM_ECO_HOLD_MARGIN          = 3
+# The post-route ECO's hold margin for paths from an input port: 4 ps, 1 ps
+# over its own. The 13 ps more that the partitions take came
 # from the slice, whose port paths the flow read 12.5 ps better than
 # sign-off at FF (R19 against S17); at the top the flow's extraction of
 # RT11d read -7.7 ps on desc_in_data[46] where sign-off read -7.5 ps (S36),
 # and at 17 ps 3,148 endpoints wanted a delay cell against 290 at 6 ps
-# (EC18, EC19)
-export ILM_ECO_PORT_HOLD_MARGIN     = 6
+# (EC18, EC19) and 344 in EC29
+export ILM_ECO_PORT_HOLD_MARGIN     = 4
 # The post-route ECO's cell limit, past which a miss goes back to its stage,
 # was set at 400 for partitions of about 25,000 cells. The top's 112,000
 # take 800: RT17's round (EC22) changed 431 cells, 183 of them buffers for
