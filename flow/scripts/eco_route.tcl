@@ -171,6 +171,14 @@ foreach inst [$block getInsts] {
 utl::info FLW 999 "[llength $held] of $hold_cells hold cells of the flow kept as they are (hold slack under $keep ps)"
 foreach step $steps {
   if {[catch {{*}$step} message]} {
+    if {[string match *RSZ-0074* $message]} {
+      # The resizer reads each net's global route; a net that the delay
+      # cells split can leave it none to read (expansion partition, R29's
+      # ECO again: '_18400_' in the last design-rule step). The step is left
+      # out, and the reroute below routes the net again.
+      utl::warn FLW 1054 "[lindex $step 0] found a net without a readable global route and was left out: $message"
+      continue
+    }
     if {![string match *RSZ-0060* $message]} {
       error $message
     }
