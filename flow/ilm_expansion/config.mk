@@ -64,6 +64,12 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # so timing is repaired after the tree only
 export SKIP_INCREMENTAL_REPAIR      = 1
 
+# The post-route ECO's hold margin for paths from an input port. The
+# partitions' default of 17 ps answers the slice's flow figures, 12.5 ps
+# better than sign-off's at FF (R19 against S17); here the ECO's own
+# extraction of R29 read -4.81 ps where sign-off S47 read -4.8 ps.
+export ILM_ECO_PORT_HOLD_MARGIN = 6
+
 # The post-route ECO's hold cells start from a BUFx2 (about 18 ps at the
 # slow corner): in EC11 the scan input's hold at u_lane1.s11_handle[25]/SI
 # (-4.2 ps, sign-off S21 -3.6 ps at FF) had 30.2 ps of setup slack, too

@@ -52,14 +52,6 @@ proc eco_hold {margin port_margin reserve max_cells {prefix eco_hold}} {
       }
       set name [get_full_name $pin]
       set setup [get_property $pin slack_max]
-      # A scan flop's SI pin is timed for setup only in the shift and
-      # capture modes, at the 10 ns test clock; this session times it at
-      # the functional period, so its setup slack does not bound a delay
-      # cell there (expansion partition, R29: two scan hops at -4.8 ps at
-      # FF in S47, u_lane1.s11_hop[5]/SI refused at 13.4 ps of setup)
-      if {![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "SI"} {
-        set setup [expr {$setup + 10000.0 - [get_property [lindex [all_clocks] 0] period]}]
-      }
       if {[dict exists $inserted $name]} {
         # A bigger cell in place of the last one, or another cell ahead
         set inst [$block findInst [dict get $inserted $name]]

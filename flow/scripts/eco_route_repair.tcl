@@ -9,12 +9,19 @@
 # pin without an access point (DRT-1231) had made it destroy a register's
 # nets. This step routes that database further, and keeps it only when the
 # router's violations are no more than the router's database had.
+# With ILM_REPAIR_AGAIN = 1 it routes the kept database (5_2_route.odb)
+# further in the same way, judged against that database's own report:
+# each new call of the router starts its passes again, with the wide
+# search windows of the first (slice, R31: the set-aside ECO went from 516
+# to 60 violations in the first pass and to 13 after the twentieth).
 source $::env(SCRIPTS_DIR)/load.tcl
-set input $::env(RESULTS_DIR)/5_2_route_eco_set_aside.odb
+set again [expr {[info exists ::env(ILM_REPAIR_AGAIN)] && $::env(ILM_REPAIR_AGAIN)}]
+set name [expr {$again ? "5_2_route.odb" : "5_2_route_eco_set_aside.odb"}]
+set input $::env(RESULTS_DIR)/$name
 if {![file exists $input]} {
-  utl::error FLW 1049 "No ECO database set aside: nothing to route further"
+  utl::error FLW 1049 "No $name: nothing to route further"
 }
-load_design 5_2_route_eco_set_aside.odb 5_1_grt.sdc
+load_design $name 5_1_grt.sdc
 set report $::env(REPORTS_DIR)/5_2_route_eco_repair_drc.rpt
 file delete $report
 set start [clock seconds]
@@ -30,14 +37,18 @@ proc violations {file} {
   close $stream
   return [regexp -all -line {^violation type:} $text]
 }
-set before [violations $::env(REPORTS_DIR)/5_route_drc.rpt]
+set before [violations $::env(REPORTS_DIR)/[expr {$again ? "5_2_route_eco_drc.rpt" : "5_route_drc.rpt"}]]
 set after [violations $report]
-utl::info FLW 1051 "Router violations: $before in the router's database, $after after the further route"
+utl::info FLW 1051 "Router violations: $before before, $after after the further route"
 if {$after <= $before} {
-  file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_router.odb
+  if {!$again} {
+    file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_router.odb
+  }
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   file copy -force $report $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt
-  utl::info FLW 1052 "The set-aside ECO replaces the router's database"
+  utl::info FLW 1052 "The further route replaces [expr {$again ? {the kept database} : {the router's database}}]"
+} elseif {$again} {
+  utl::warn FLW 1055 "The further route leaves more violations than the kept database: that stays"
 } else {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco_set_aside.odb
   utl::warn FLW 1053 "The set-aside ECO still has more violations than the router's database: it stays aside"
