@@ -37,9 +37,10 @@ reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 # Corners and modes in which the threshold swaps are checked for hold (the
 # capture mode at the corners where sign-off times it)
 SWAP_CHECKS = FF:func FF:shift FF:capture TT:func TT:shift SS:func SS:shift SS:capture
+SWAP_HOLD_CHECKS = SS:func SS:shift SS:capture TT:func TT:shift TT:capture
 
 define level_rules
-.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-route-again eco-route-repair eco-swap final-eco relink clean)
+.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-route-again eco-route-repair eco-swap eco-swap-hold final-eco finish-routed relink clean)
 synth-$(1):
 	$$(call orfs,$(1)) $(call results,$(1))/1_2_yosys.v
 
@@ -65,6 +66,18 @@ finish-$(1):
 	  $$(MAKE) --no-print-directory -f $(FLOW_MK) final-eco-$(1) && \
 	  touch $(call results,$(1))/6_0_final_eco.done || exit 1; \
 	fi
+
+# The stages after detailed routing, from the routed database as it stands
+# (fill, final report, GDS, then the final fixes), by ORFS's do- targets,
+# which rebuild no earlier stage. finish-LEVEL follows ORFS's file dates,
+# and in a checkout laid anew every source is newer than the results: the
+# expansion partition and the slice were synthesized, placed and routed
+# again from the start before that run was stopped (round 12).
+finish-routed-$(1):
+	$$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call orfs,$(1)) do-finish
+	$$(MAKE) --no-print-directory -f $(FLOW_MK) final-eco-$(1)
+	touch $(call results,$(1))/6_0_final_eco.done
 
 gpl-$(1):
 	$$(call orfs,$(1)) 3_3_place_gp
@@ -151,6 +164,23 @@ eco-swap-$(1):
 	done
 	ILM_SWAP_STEP=apply ILM_SWAP_PARASITICS=$$(or $$(SWAP_PARASITICS),build/signoff/$(1)/parasitics) \
 	  $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_swap_apply
+	$$(call orfs,$(1)) do-6_report do-gds
+
+# The same for the last hold misses, by swaps to slower flavours, checked
+# for setup at SS and TT (ILM_SWAP_DIRECTION = hold, flow/scripts/eco_swap.tcl)
+eco-swap-hold-$(1):
+	ILM_SWAP_STEP=clear $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_swap_hold_clear
+	for round in 1 2; do \
+	  ILM_SWAP_DIRECTION=hold ILM_SWAP_STEP=propose ILM_SWAP_PARASITICS=$$(or $$(SWAP_PARASITICS),build/signoff/$(1)/parasitics) \
+	    $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_swap_hold_propose_$$$$round || exit 1; \
+	  for check in $(SWAP_HOLD_CHECKS); do \
+	    ILM_SWAP_DIRECTION=hold ILM_SWAP_STEP=check ILM_SWAP_CORNER=$$$${check%:*} ILM_SWAP_MODE=$$$${check#*:} ILM_SWAP_PARASITICS=$$(or $$(SWAP_PARASITICS),build/signoff/$(1)/parasitics) \
+	      $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_swap.tcl \
+	      RUN_LOG_NAME_STEM=6_0_swap_hold_check_$$$${round}_$$$${check%:*}_$$$${check#*:} || exit 1; \
+	  done; \
+	done
+	ILM_SWAP_DIRECTION=hold ILM_SWAP_STEP=apply ILM_SWAP_PARASITICS=$$(or $$(SWAP_PARASITICS),build/signoff/$(1)/parasitics) \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_swap_hold_apply
 	$$(call orfs,$(1)) do-6_report do-gds
 
 clean-$(1):

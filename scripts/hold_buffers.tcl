@@ -13,8 +13,9 @@ set partition_stage [expr {[info exists env(ILM_PARTITION_STAGE)] ? $env(ILM_PAR
 # hold repair inserted any: RSZ-0032 counts the last repair pass alone. The
 # delay cells that the scan stitching puts behind each scan_in buffer serve
 # hold too, and are counted with them, as are the post-route ECO's own
-# delay cells (eco_hold<N>, flow/scripts/eco_route.tcl).
-set hold_pattern {^hold[0-9]+$|^scan_port_buffer_.*_delay[0-9]+$|^eco_hold_[0-9]+$}
+# delay cells (eco_hold<N>, flow/scripts/eco_route.tcl) and those of the
+# global route's last repair (grt_hold<N>, flow/scripts/global_route_open.tcl).
+set hold_pattern {^hold[0-9]+$|^scan_port_buffer_.*_delay[0-9]+$|^eco_hold_[0-9]+$|^grt_hold_[0-9]+$}
 
 proc results_dir {level} {
   return $::project_root/build/flow/$level/results/asap7/$level/base
