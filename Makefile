@@ -7,7 +7,7 @@ LEVELS  := ilm_slice ilm_expansion pilica_ilm
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all test cases cases-check bench signoff-function early ci signoff signoff-levels checks handoff top-gds $(addprefix signoff-run-,$(LEVELS)) $(addprefix swap-,ilm_slice ilm_expansion)
+.PHONY: all test cases cases-check bench signoff-function early ci signoff signoff-levels checks handoff top-gds $(addprefix signoff-run-,$(LEVELS)) $(addprefix swap-,ilm_slice ilm_expansion) $(addprefix swap-hold-,ilm_slice ilm_expansion pilica_ilm)
 
 all: test
 
@@ -69,6 +69,11 @@ signoff:
 $(addprefix swap-,ilm_slice ilm_expansion): swap-%:
 	$(SIGNOFF) run signoff/$*.toml --only parasitics --out build/signoff/$*_parasitics
 	$(MAKE) eco-swap-$* SWAP_PARASITICS=build/signoff/$*_parasitics/parasitics
+
+# The same for the last hold misses, by swaps to slower flavours
+$(addprefix swap-hold-,ilm_slice ilm_expansion pilica_ilm): swap-hold-%:
+	$(SIGNOFF) run signoff/$*.toml --only parasitics --out build/signoff/$*_parasitics
+	$(MAKE) eco-swap-hold-$* SWAP_PARASITICS=build/signoff/$*_parasitics/parasitics
 
 top-gds:
 	$(MAKE) NUM_CORES=$(TOP_CORES) finish-pilica_ilm

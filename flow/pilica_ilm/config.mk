@@ -86,11 +86,19 @@ export ILM_GRT_CLOCK_BALANCE        = 1
 # partition's clock, and EC29's twenty, down to 7.5 ps at SS, cost 5.1 ps
 # of setup before any repair
 export ILM_ECO_TAPS                 = 20
-# The post-route ECO keeps the threshold swaps for setup and the delay cells
-# for hold (flow/scripts/eco_route.tcl, steps 2 and 4), and hold takes a
-# margin of 3 ps (4 ps from a port), so that few nets are routed again
-export ILM_ECO_STEPS                = 2 4
-export ILM_ECO_HOLD_MARGIN          = 3
+# The post-route ECO keeps the threshold swaps for setup, the setup step
+# with at most 0.05% of the cells as buffers, and the delay cells for hold
+# (flow/scripts/eco_route.tcl, steps 2, 3 and 4). Threshold swaps alone
+# leave the slices' scan inputs short of setup at the top, since the
+# slice's own delay cells there take 113 ps of setup time at SS (scan_in[15]
+# to u_slice2/scan_in[1], -42.0 ps). Hold takes a margin of 1 ps (4 ps
+# from a port): at 3 ps, 138 delay cells went in, most of them on
+# endpoints that met hold already, packed by the registers of the north
+# lanes at the die's north edge, and the reroute of their 302 nets left 59
+# violations there after twenty passes (EC34)
+export ILM_ECO_STEPS                = 2 3 4
+export ILM_ECO_BUFFER_PERCENT       = 0.05
+export ILM_ECO_HOLD_MARGIN          = 1
 # The post-route ECO's hold margin for paths from an input port: 4 ps, 1 ps
 # over its own. The 13 ps more that the partitions take came
 # from the slice, whose port paths the flow read 12.5 ps better than

@@ -118,18 +118,20 @@ source $::env(FLOW_SCRIPTS)/eco_hold.tcl
 set steps [list \
   [list repair_design -slew_margin $slew_margin -cap_margin 10 -match_cell_footprint -verbose] \
   [list repair_timing -setup -setup_margin 2 -repair_tns 100 -match_cell_footprint -verbose] \
-  [list repair_timing -setup -setup_margin 2 -repair_tns 100 -max_buffer_percent 1 -verbose] \
+  [list repair_timing -setup -setup_margin 2 -repair_tns 100 -max_buffer_percent \
+     [expr {[info exists ::env(ILM_ECO_BUFFER_PERCENT)] ? $::env(ILM_ECO_BUFFER_PERCENT) : 1}] -verbose] \
   [list eco_hold [expr {[info exists ::env(ILM_ECO_HOLD_MARGIN)] ? $::env(ILM_ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}] \
      [expr {[info exists ::env(ILM_ECO_PORT_HOLD_MARGIN)] ? $::env(ILM_ECO_PORT_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN) + 13}] \
      [expr {[info exists ::env(ILM_ECO_HOLD_SETUP_RESERVE)] ? $::env(ILM_ECO_HOLD_SETUP_RESERVE) : 10}] \
      [expr {$max_cells / 2}]] \
   [list repair_design -slew_margin $slew_margin -cap_margin 10 -match_cell_footprint -verbose]]
-# ILM_ECO_STEPS keeps some of them, by position (1 to 5). The top takes
-# the threshold swaps for setup and the delay cells for hold alone (2 and
-# 4): in EC29 its buffers for slew and setup, 216 cells, and the 300 delay
-# cells took 989 nets to be routed again, and the detours that their
-# incremental global route gave its crowded channels took setup from -52.4
-# to -259.4 ps and slew pins from 78 to 137 (u_slice3/scan_en at 901.9 ps).
+# ILM_ECO_STEPS keeps some of them, by position (1 to 5). The top leaves
+# out the design-rule steps and caps the setup step's buffers
+# (ILM_ECO_BUFFER_PERCENT, percent of the cells): in EC29 its buffers for
+# slew and setup, 216 cells, and the 300 delay cells took 989 nets to be
+# routed again, and the detours that their incremental global route gave
+# its crowded channels took setup from -52.4 to -259.4 ps and slew pins
+# from 78 to 137 (u_slice3/scan_en at 901.9 ps).
 if {[info exists ::env(ILM_ECO_STEPS)] && $::env(ILM_ECO_STEPS) ne ""} {
   set steps [lmap position $::env(ILM_ECO_STEPS) {lindex $steps [expr {$position - 1}]}]
 }

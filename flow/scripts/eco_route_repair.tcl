@@ -22,6 +22,43 @@ if {![file exists $input]} {
   utl::error FLW 1049 "No $name: nothing to route further"
 }
 load_design $name 5_1_grt.sdc
+# With ILM_REPAIR_NETS = 1 the nets that the database's own router report
+# names, signal and clock, lose their wires and take a new global route
+# before the router runs: further passes on the same guides left the
+# slice's last 8 violations where they were (R31, RR2: wires that end on
+# or cross the macros' edges where the global route had overflowed).
+if {[info exists ::env(ILM_REPAIR_NETS)] && $::env(ILM_REPAIR_NETS)} {
+  set block [ord::get_db_block]
+  set named_report $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt
+  if {![file exists $named_report]} {
+    utl::error FLW 1065 "No router report $named_report to name the nets"
+  }
+  set stream [open $named_report]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach {all net_name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $net_name]]
+    }
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend nets $net
+    }
+  }
+  set nets [lsort -unique $nets]
+  if {![llength $nets]} {
+    utl::error FLW 1066 "The router report $named_report names no signal or clock net"
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+  utl::info FLW 1067 "[llength $nets] nets named in the router report routed again: [lmap net $nets {$net getName}]"
+}
 set report $::env(REPORTS_DIR)/5_2_route_eco_repair_drc.rpt
 file delete $report
 set start [clock seconds]

@@ -18,7 +18,19 @@
 #             leave hold at least ILM_SWAP_HOLD_TARGET ps (or no worse)
 #   apply     at SS in func mode, applies the swaps that are left and
 #             writes the database
+# With ILM_SWAP_DIRECTION = hold the swaps go the other way, to a slower
+# flavour, for the last hold misses: propose at FF in func mode brings every
+# hold endpoint to ILM_SWAP_HOLD_TARGET ps, check keeps the swaps that leave
+# setup at least ILM_SWAP_SETUP_TARGET ps (or no worse) at ILM_SWAP_CORNER
+# in ILM_SWAP_MODE, and apply works at FF in func mode. A delay cell's
+# flavour is part of its delay: in the expansion partition of run R29 the
+# scan input's last hold cell, a BUFx2 of the super-low flavour, left
+# scan_in[1] to u_lane1.s11_hop[5]/SI at -1.6 ps (S50).
 set step       $::env(ILM_SWAP_STEP)
+set direction  [expr {[info exists ::env(ILM_SWAP_DIRECTION)] ? $::env(ILM_SWAP_DIRECTION) : "setup"}]
+if {$direction ni {setup hold}} {
+  utl::error FLW 1068 "ILM_SWAP_DIRECTION is setup or hold, not $direction"
+}
 set database   $::env(RESULTS_DIR)/6_1_fill.odb
 set swaps      $::env(RESULTS_DIR)/6_1_swaps.txt
 set rejected   $::env(RESULTS_DIR)/6_1_swaps_rejected.txt
@@ -31,7 +43,7 @@ if {$step eq "clear"} {
 # One corner, one mode
 # ----------------------------------------------------------------------------
 
-set corner [expr {$step eq "check" ? $::env(ILM_SWAP_CORNER) : "SS"}]
+set corner [expr {$step eq "check" ? $::env(ILM_SWAP_CORNER) : ($direction eq "hold" ? "FF" : "SS")}]
 set mode [expr {$step eq "check" ? $::env(ILM_SWAP_MODE) : "func"}]
 foreach library $::env([dict get {SS SLOW FF FAST TT TYPICAL} $corner]_LIB_FILES) {
   read_liberty $library
@@ -79,6 +91,27 @@ proc hold_through {inst} {
   return $worst
 }
 
+# Worst setup slack through the instance's outputs
+proc setup_through {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin ne "NULL" && $pin ne ""} {
+        set worst [expr {min($worst, [get_property $pin slack_max])}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc slower {master} {
+  if {[regexp {^(.+)_ASAP7_75t_(L|SL)$} $master -> base flavour]} {
+    return ${base}_ASAP7_75t_[dict get {L R SL L} $flavour]
+  }
+  return ""
+}
+
 proc faster {master} {
   if {[regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
     return ${base}_ASAP7_75t_[dict get {R L L SL} $flavour]
@@ -96,6 +129,60 @@ proc report_figures {title} {
 # ----------------------------------------------------------------------------
 # Propose
 # ----------------------------------------------------------------------------
+
+if {$step eq "propose" && $direction eq "hold"} {
+  set target [expr {[info exists ::env(ILM_SWAP_HOLD_TARGET)] ? $::env(ILM_SWAP_HOLD_TARGET) : 2.0}]
+  set barred [lmap line [read_list $rejected] {lindex $line 0}]
+  report_figures "Before the swaps"
+  set proposed {}
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $target] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  foreach endpoint $endpoints {
+    set name [get_full_name $endpoint]
+    set tried {}
+    while {[set slack [get_property $endpoint slack_min]] < $target} {
+      set path [lindex [find_timing_paths -to $endpoint -path_delay min -group_path_count 1] 0]
+      set best ""
+      set best_slack $slack
+      foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set from [[$inst getMaster] getName]
+        set to [slower $from]
+        if {$to eq "" || [$db findMaster $to] eq "NULL" || [$inst getName] in $barred ||
+            [$inst getName] in $tried || [[$iterm getNet] getSigType] eq "CLOCK" || [$inst isDoNotTouch]} {
+          continue
+        }
+        $inst swapMaster [$db findMaster $to]
+        set trial [get_property $endpoint slack_min]
+        $inst swapMaster [$db findMaster $from]
+        if {$trial > $best_slack + 0.2} {
+          set best $inst
+          set best_slack $trial
+          set best_to $to
+          set best_from $from
+        }
+      }
+      if {$best eq ""} {
+        utl::warn FLW 1069 [format "%s: hold %.1f ps and no swap on its path helps" $name $slack]
+        break
+      }
+      $best swapMaster [$db findMaster $best_to]
+      lappend tried [$best getName]
+      lappend proposed [list [$best getName] $best_from $best_to]
+      utl::info FLW 1070 [format "%s %s to %s: hold at %s %.1f to %.1f ps" \
+        [$best getName] $best_from $best_to $name $slack $best_slack]
+    }
+  }
+  write_list $swaps $proposed
+  report_figures "After [llength $proposed] swaps"
+  exit
+}
 
 if {$step eq "propose"} {
   set target [expr {[info exists ::env(ILM_SWAP_SETUP_TARGET)] ? $::env(ILM_SWAP_SETUP_TARGET) : 2.0}]
@@ -165,7 +252,19 @@ foreach line [read_list $swaps] {
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
     utl::error FLW 1007 "Swap of $name from $from: the cell is not in the database as proposed"
   }
-  if {$step eq "check"} {
+  if {$step eq "check" && $direction eq "hold"} {
+    set setup_target [expr {[info exists ::env(ILM_SWAP_SETUP_TARGET)] ? $::env(ILM_SWAP_SETUP_TARGET) : 2.0}]
+    set before [setup_through $inst]
+    $inst swapMaster [$db findMaster $to]
+    set after [setup_through $inst]
+    if {$after < $setup_target && $after < $before} {
+      $inst swapMaster [$db findMaster $from]
+      lappend dropped [list $name $corner $mode $after]
+      utl::info FLW 1071 [format "%s to %s dropped: setup at %s in %s mode %.1f to %.1f ps" \
+        $name $to $corner $mode $before $after]
+      continue
+    }
+  } elseif {$step eq "check"} {
     set before [hold_through $inst]
     $inst swapMaster [$db findMaster $to]
     set after [hold_through $inst]
