@@ -86,27 +86,29 @@ export ILM_GRT_CLOCK_BALANCE        = 1
 # partition's clock, and EC29's twenty, down to 7.5 ps at SS, cost 5.1 ps
 # of setup before any repair
 export ILM_ECO_TAPS                 = 20
-# The post-route ECO keeps the threshold swaps for setup, the setup step
-# with at most 0.05% of the cells as buffers, and the delay cells for hold
-# (flow/scripts/eco_route.tcl, steps 2, 3 and 4). Threshold swaps alone
-# leave the slices' scan inputs short of setup at the top, since the
-# slice's own delay cells there take 113 ps of setup time at SS (scan_in[15]
-# to u_slice2/scan_in[1], -42.0 ps). Hold takes a margin of 1 ps (4 ps
-# from a port): at 3 ps, 138 delay cells went in, most of them on
-# endpoints that met hold already, packed by the registers of the north
-# lanes at the die's north edge, and the reroute of their 302 nets left 59
-# violations there after twenty passes (EC34)
-export ILM_ECO_STEPS                = 2 3 4
+# The post-route ECO puts buffers at input ports whose paths miss setup far
+# from their first cell, then keeps the threshold swaps for setup, the setup
+# step with at most 0.05% of the cells as buffers, and the delay cells for
+# hold (flow/scripts/eco_route.tcl, steps 6, 2, 3 and 4). Threshold swaps
+# alone left the slices' scan inputs short of setup at the top, -29.9 ps
+# (EC35, stopped), since the slice's own delay cells there take 113 ps of
+# setup time at SS and the port's first cell lay 121 um from it. Hold takes
+# a margin of 1 ps, from a port as from a register, and no delay cell on a
+# net longer than 40 um: at 3 ps (4 ps from a port) 138 delay cells went
+# in, most on endpoints that met hold already, and the reroute of their
+# 302 nets, some of them 127 um long down the west channel, left 59
+# violations after twenty passes (EC34). What is left goes to the hold
+# swaps on the finished database (make swap-hold-pilica_ilm).
+export ILM_ECO_STEPS                = 6 2 3 4
 export ILM_ECO_BUFFER_PERCENT       = 0.05
 export ILM_ECO_HOLD_MARGIN          = 1
-# The post-route ECO's hold margin for paths from an input port: 4 ps, 1 ps
-# over its own. The 13 ps more that the partitions take came
-# from the slice, whose port paths the flow read 12.5 ps better than
-# sign-off at FF (R19 against S17); at the top the flow's extraction of
-# RT11d read -7.7 ps on desc_in_data[46] where sign-off read -7.5 ps (S36),
-# and at 17 ps 3,148 endpoints wanted a delay cell against 290 at 6 ps
-# (EC18, EC19) and 344 in EC29
-export ILM_ECO_PORT_HOLD_MARGIN     = 4
+export ILM_ECO_HOLD_MAX_NET         = 40
+# The top's extraction agrees with sign-off's on port paths (RT11d:
+# -7.7 ps on desc_in_data[46] against sign-off's -7.5 ps, S36; RT18: -18.9
+# ps at FF in both, EC34 and S51), so ports take no extra hold margin; the
+# partitions take 13 ps more, from the slice, whose port paths the flow
+# read 12.5 ps better than sign-off at FF (R19 against S17)
+export ILM_ECO_PORT_HOLD_MARGIN     = 1
 # The post-route ECO's cell limit, past which a miss goes back to its stage,
 # was set at 400 for partitions of about 25,000 cells. The top's 112,000
 # take 800: RT17's round (EC22) changed 431 cells, 183 of them buffers for

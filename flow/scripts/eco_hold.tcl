@@ -71,6 +71,31 @@ proc eco_hold {margin port_margin reserve max_cells {prefix eco_hold}} {
       if {$count >= $max_cells} {
         continue
       }
+      # A delay cell on a long net takes the whole net to be routed again
+      # (ILM_ECO_HOLD_MAX_NET, um of the net's bounding box): at the top the
+      # reroute of 127 um nets from the north strip's buffers down the west
+      # channel left 24 cut and 7 short violations there (EC34). Those
+      # endpoints are left to the hold swaps on the finished database.
+      if {[info exists ::env(ILM_ECO_HOLD_MAX_NET)] && ![get_property $pin is_port]} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set xs {}
+        set ys {}
+        foreach other [$net getITerms] {
+          lassign [$other getAvgXY] ok x y
+          lappend xs $x
+          lappend ys $y
+        }
+        foreach other [$net getBTerms] {
+          set box [$other getBBox]
+          lappend xs [$box xMin]
+          lappend ys [$box yMin]
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+        if {$span > $::env(ILM_ECO_HOLD_MAX_NET)} {
+          utl::warn FLW 1074 [format "Hold %.1f ps at %s: its net spans %.1f um, past ILM_ECO_HOLD_MAX_NET; no delay cell" $slack $name $span]
+          continue
+        }
+      }
       if {$setup - [dict get $ladder [lindex $cells 0]] < $reserve} {
         utl::warn FLW 969 [format "Hold %.1f ps at %s: setup slack %.1f ps leaves no room for a delay cell" $slack $name $setup]
         continue

@@ -115,6 +115,56 @@ set slew_margin [expr {[info exists ::env(ILM_ECO_SLEW_MARGIN)] ? $::env(ILM_ECO
 # Hold by delay cells ahead of each failing endpoint (flow/scripts/eco_hold.tcl)
 source $::env(FLOW_SCRIPTS)/eco_hold.tcl
 
+# Input ports whose first cell lies far from the port, on a path that
+# misses setup, get a buffer at the port, which takes all of the port's
+# loads: the placer had moved the top's scan input buffers far from their
+# ports (scan_in[15] at the west edge, y 128.5 um, its buffer at the die's
+# north-west corner, 121 um away, undriven but by the port), and that
+# wire and the slice's 113 ps setup time at its scan inputs left
+# scan_in[15..17] to u_slice2/scan_in[1..3] short of setup (-42.0 ps on
+# the final slice views). Step 6 of ILM_ECO_STEPS, run first.
+proc eco_port_buffers {distance cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set done {}
+  set count 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port]} {
+      continue
+    }
+    set bterm [sta::sta_to_db_port [sta::Pin_port $start]]
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in $done} {
+      continue
+    }
+    lappend done $name
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far 0
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      set far [expr {max($far, abs($x - $px) + abs($y - $py))}]
+      lappend loads [sta::find_pin [$iterm getName]]
+    }
+    if {$far < $distance * $dbu || ![llength $loads]} {
+      continue
+    }
+    # Next to the port, inside the core
+    set x [expr {min(max($px, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+    set y [expr {min(max($py, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+    incr count
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_port_$count -net_name eco_port_${count}_net
+    utl::info FLW 1072 [format "eco_port_%d %s at %s, whose first cell lay %.1f um away: setup %.1f ps" \
+      $count $cell $name [expr {$far / double($dbu)}] [expr {[get_property $path slack] * 1e12}]]
+  }
+  utl::info FLW 1073 "$count port buffers added"
+}
+
 set steps [list \
   [list repair_design -slew_margin $slew_margin -cap_margin 10 -match_cell_footprint -verbose] \
   [list repair_timing -setup -setup_margin 2 -repair_tns 100 -match_cell_footprint -verbose] \
@@ -124,8 +174,9 @@ set steps [list \
      [expr {[info exists ::env(ILM_ECO_PORT_HOLD_MARGIN)] ? $::env(ILM_ECO_PORT_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN) + 13}] \
      [expr {[info exists ::env(ILM_ECO_HOLD_SETUP_RESERVE)] ? $::env(ILM_ECO_HOLD_SETUP_RESERVE) : 10}] \
      [expr {$max_cells / 2}]] \
-  [list repair_design -slew_margin $slew_margin -cap_margin 10 -match_cell_footprint -verbose]]
-# ILM_ECO_STEPS keeps some of them, by position (1 to 5). The top leaves
+  [list repair_design -slew_margin $slew_margin -cap_margin 10 -match_cell_footprint -verbose] \
+  [list eco_port_buffers 40 BUFx12f_ASAP7_75t_L]]
+# ILM_ECO_STEPS keeps some of them, by position (1 to 6), in its order. The top leaves
 # out the design-rule steps and caps the setup step's buffers
 # (ILM_ECO_BUFFER_PERCENT, percent of the cells): in EC29 its buffers for
 # slew and setup, 216 cells, and the 300 delay cells took 989 nets to be

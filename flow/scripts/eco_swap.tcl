@@ -91,11 +91,13 @@ proc hold_through {inst} {
   return $worst
 }
 
-# Worst setup slack through the instance's outputs
+# Worst setup slack through the instance's signal pins, inputs too, so
+# that a register's own setup checks count
 proc setup_through {inst} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       set pin [sta::find_pin [$iterm getName]]
       if {$pin ne "NULL" && $pin ne ""} {
         set worst [expr {min($worst, [get_property $pin slack_max])}]
@@ -134,28 +136,37 @@ if {$step eq "propose" && $direction eq "hold"} {
   set target [expr {[info exists ::env(ILM_SWAP_HOLD_TARGET)] ? $::env(ILM_SWAP_HOLD_TARGET) : 2.0}]
   set barred [lmap line [read_list $rejected] {lindex $line 0}]
   report_figures "Before the swaps"
-  set proposed {}
+  # One entry for each cell, from its flavour in the database to its last:
+  # a cell may go two steps, from super-low to regular
+  set proposed [dict create]
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $target] {
     lappend endpoints [get_property $path endpoint]
   }
   foreach endpoint $endpoints {
     set name [get_full_name $endpoint]
-    set tried {}
     while {[set slack [get_property $endpoint slack_min]] < $target} {
       set path [lindex [find_timing_paths -to $endpoint -path_delay min -group_path_count 1] 0]
       set best ""
       set best_slack $slack
+      # The cells that drive the path, and the capturing register itself,
+      # whose hold time differs by flavour
+      set candidates {}
       foreach point [get_property $path points] {
         set iterm [sta::sta_to_db_pin [get_property $point pin]]
-        if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isOutputSignal]} {
-          continue
+        if {$iterm ne "" && $iterm ne "NULL" && [$iterm isOutputSignal]} {
+          lappend candidates $iterm
         }
+      }
+      if {![get_property $endpoint is_port]} {
+        lappend candidates [sta::sta_to_db_pin $endpoint]
+      }
+      foreach iterm $candidates {
         set inst [$iterm getInst]
         set from [[$inst getMaster] getName]
         set to [slower $from]
         if {$to eq "" || [$db findMaster $to] eq "NULL" || [$inst getName] in $barred ||
-            [$inst getName] in $tried || [[$iterm getNet] getSigType] eq "CLOCK" || [$inst isDoNotTouch]} {
+            [[$iterm getNet] getSigType] eq "CLOCK" || [$inst isDoNotTouch]} {
           continue
         }
         $inst swapMaster [$db findMaster $to]
@@ -173,14 +184,17 @@ if {$step eq "propose" && $direction eq "hold"} {
         break
       }
       $best swapMaster [$db findMaster $best_to]
-      lappend tried [$best getName]
-      lappend proposed [list [$best getName] $best_from $best_to]
+      set original $best_from
+      if {[dict exists $proposed [$best getName]]} {
+        set original [lindex [dict get $proposed [$best getName]] 0]
+      }
+      dict set proposed [$best getName] [list $original $best_to]
       utl::info FLW 1070 [format "%s %s to %s: hold at %s %.1f to %.1f ps" \
         [$best getName] $best_from $best_to $name $slack $best_slack]
     }
   }
-  write_list $swaps $proposed
-  report_figures "After [llength $proposed] swaps"
+  write_list $swaps [lmap {name swap} $proposed {list $name {*}$swap}]
+  report_figures "After [dict size $proposed] swaps"
   exit
 }
 
