@@ -37,7 +37,7 @@ reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 # Corners and modes in which the threshold swaps are checked for hold (the
 # capture mode at the corners where sign-off times it)
 SWAP_CHECKS = FF:func FF:shift FF:capture TT:func TT:shift SS:func SS:shift SS:capture
-SWAP_HOLD_CHECKS = SS:func SS:shift SS:capture TT:func TT:shift TT:capture
+SWAP_HOLD_CHECKS = SS:func SS:shift SS:capture TT:func TT:shift TT:capture FF:func FF:shift FF:capture
 
 define level_rules
 .PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-route-again eco-route-repair eco-swap eco-swap-hold final-eco finish-routed relink clean)

@@ -50,6 +50,32 @@ if {[info exists ::env(ILM_REPAIR_NETS)] && $::env(ILM_REPAIR_NETS)} {
   if {![llength $nets]} {
     utl::error FLW 1066 "The router report $named_report names no signal or clock net"
   }
+  # The macros' outlines carry no global route on the layers their
+  # obstructions cover, edge cells included: the slice's guides took M4
+  # into gcells that u_node_b0's west edge only partly covers, and the
+  # router left the wire there (_01470_ on M4 from x 25.8 to 27.8 um at
+  # y 26.89 um, inside the macro, to reach M5 at x 27.756 um; RR3 with
+  # new guides for the six nets left the same 8 violations)
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set region [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$v / double($dbu)}}]
+    set layers {}
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      set layer [$obstruction getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        lappend layers [$layer getName]
+      }
+    }
+    foreach layer [lsort -unique $layers] {
+      if {[catch {set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0} message]} {
+        utl::warn FLW 1076 "No global route adjustment on $layer over [$inst getName]: $message"
+      }
+    }
+  }
   global_route -start_incremental
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {

@@ -158,15 +158,33 @@ if {$step eq "propose" && $direction eq "hold"} {
           lappend candidates $iterm
         }
       }
+      set leaf ""
       if {![get_property $endpoint is_port]} {
         lappend candidates [sta::sta_to_db_pin $endpoint]
+        # With ILM_SWAP_CLOCK = 1, the buffer that drives the capturing
+        # register's clock pin, to a faster flavour: its whole leaf takes
+        # its clock earlier
+        if {[info exists ::env(ILM_SWAP_CLOCK)] && $::env(ILM_SWAP_CLOCK)} {
+          set capturing [[sta::sta_to_db_pin $endpoint] getInst]
+          foreach clock_pin [$capturing getITerms] {
+            set clock_net [$clock_pin getNet]
+            if {$clock_net ne "NULL" && [$clock_net getSigType] eq "CLOCK" && [$clock_pin isInputSignal]} {
+              foreach driver [$clock_net getITerms] {
+                if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                  set leaf $driver
+                  lappend candidates $driver
+                }
+              }
+            }
+          }
+        }
       }
       foreach iterm $candidates {
         set inst [$iterm getInst]
         set from [[$inst getMaster] getName]
-        set to [slower $from]
+        set to [expr {$iterm eq $leaf ? [faster $from] : [slower $from]}]
         if {$to eq "" || [$db findMaster $to] eq "NULL" || [$inst getName] in $barred ||
-            [[$iterm getNet] getSigType] eq "CLOCK" || [$inst isDoNotTouch]} {
+            ([[$iterm getNet] getSigType] eq "CLOCK" && $iterm ne $leaf) || [$inst isDoNotTouch]} {
           continue
         }
         $inst swapMaster [$db findMaster $to]
@@ -266,7 +284,39 @@ foreach line [read_list $swaps] {
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
     utl::error FLW 1007 "Swap of $name from $from: the cell is not in the database as proposed"
   }
-  if {$step eq "check" && $direction eq "hold"} {
+  set drives_clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set drives_clock 1
+    }
+  }
+  if {$step eq "check" && $drives_clock} {
+    # A clock buffer moves every register of its leaf: kept only if no
+    # worst slack falls under its target or below where it was, and no
+    # total negative slack grows, setup and hold alike
+    set targets [list max [expr {[info exists ::env(ILM_SWAP_SETUP_TARGET)] ? $::env(ILM_SWAP_SETUP_TARGET) : 2.0}] \
+                      min $hold_target]
+    set before [dict create]
+    foreach {side target} $targets {
+      dict set before $side [list [sta::worst_slack -$side] [sta::total_negative_slack -$side]]
+    }
+    $inst swapMaster [$db findMaster $to]
+    set worse ""
+    foreach {side target} $targets {
+      lassign [dict get $before $side] worst_before tns_before
+      set worst_after [sta::worst_slack -$side]
+      set tns_after [sta::total_negative_slack -$side]
+      if {($worst_after < $worst_before && $worst_after < $target) || $tns_after < $tns_before - 1e-3} {
+        append worse [format " %s %.1f to %.1f ps (total %.1f to %.1f)" $side $worst_before $worst_after $tns_before $tns_after]
+      }
+    }
+    if {$worse ne ""} {
+      $inst swapMaster [$db findMaster $from]
+      lappend dropped [list $name $corner $mode]
+      utl::info FLW 1075 "$name to $to dropped at $corner in $mode mode:$worse"
+      continue
+    }
+  } elseif {$step eq "check" && $direction eq "hold"} {
     set setup_target [expr {[info exists ::env(ILM_SWAP_SETUP_TARGET)] ? $::env(ILM_SWAP_SETUP_TARGET) : 2.0}]
     set before [setup_through $inst]
     $inst swapMaster [$db findMaster $to]
