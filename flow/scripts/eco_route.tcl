@@ -315,11 +315,17 @@ if {[file exists $report]} {
   utl::info FLW 995 "$named nets named in the router's violations routed again"
 }
 set nets [lsort -unique $nets]
+# Each net that loses its wires is handed to the incremental global route
+# by name: the route marks only the nets that its own callbacks saw change,
+# and at the top 81 of the 114 nets of EC36 (the resized cells' nets, the
+# named nets and some output ports) got no guide and stayed unrouted, which
+# the router does not count as a violation
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  grt::add_net_to_route $net
 }
 utl::info FLW 951 "[llength $changed] cells changed, [llength $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
@@ -420,6 +426,21 @@ proc eco_violations {file} {
 }
 set violations_before [eco_violations $::env(REPORTS_DIR)/5_route_drc.rpt]
 set violations_after  [eco_violations $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt]
+# Nets left without wires are opens, counted with the router's violations
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] ||
+      [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  utl::warn FLW 1077 "[llength $unrouted] nets have no wires after the ECO's route: [lrange $unrouted 0 19]"
+  incr violations_after [llength $unrouted]
+}
 utl::info FLW 996 "Router violations: $violations_before before the ECO, $violations_after after it"
 set worse_route [expr {$violations_after > $violations_before}]
 if {$worse_route || $newly_failing || $worse_setup || $worse_hold || $worse_slew || !$gained} {
