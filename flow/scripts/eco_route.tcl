@@ -329,6 +329,20 @@ foreach net $nets {
 }
 utl::info FLW 951 "[llength $changed] cells changed, [llength $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The incremental route gives guides only to the nets that the repairs
+# created; a global route call after it routes the nets handed over
+# (a trial on RT18: a destroyed output net had no guide after the
+# incremental call and 7 after this one, in 4 s)
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_nets.rpt
+set unguided {}
+foreach net $nets {
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  utl::warn FLW 1078 "[llength $unguided] of the [llength $nets] nets to route have no guide: [lrange $unguided 0 19]"
+}
 
 # The router can stop on a pin that it finds no access point for
 # (DRT-1231), on a net that kept its wires next to a new cell (trial SE3).
