@@ -152,8 +152,8 @@ if {$step eq "propose" && $direction eq "hold"} {
       # The cells that drive the path, and the capturing register itself,
       # whose hold time differs by flavour
       set candidates {}
-      foreach point [get_property $path points] {
-        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      foreach pin [lmap point [get_property $path points] {get_property $point pin}] {
+        set iterm [sta::sta_to_db_pin $pin]
         if {$iterm ne "" && $iterm ne "NULL" && [$iterm isOutputSignal]} {
           lappend candidates $iterm
         }
@@ -232,8 +232,12 @@ if {$step eq "propose"} {
       set path [lindex [find_timing_paths -to $endpoint -path_delay max -group_path_count 1] 0]
       set best ""
       set best_slack $slack
-      foreach point [get_property $path points] {
-        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      # The path's pins are read before any trial swap, which ends the path
+      # object: the top's propose step aborted in OpenROAD on a stale path
+      # after 62 swaps (round 12)
+      set pins [lmap point [get_property $path points] {get_property $point pin}]
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isOutputSignal]} {
           continue
         }
