@@ -57,6 +57,7 @@ SIGNOFF_FLAGS   ?=
 signoff:
 	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) finish-ilm_slice finish-ilm_expansion
 	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) swap-ilm_slice swap-ilm_expansion
+	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) swap-hold-ilm_slice swap-hold-ilm_expansion
 	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) views-ilm_slice views-ilm_expansion
 	status=0; \
 	$(MAKE) -k -j3 SIGNOFF_CORES=2 signoff-run-ilm_slice signoff-run-ilm_expansion top-gds || status=1; \

@@ -75,3 +75,11 @@ export ILM_ECO_PORT_HOLD_MARGIN = 6
 # (-4.2 ps, sign-off S21 -3.6 ps at FF) had 30.2 ps of setup slack, too
 # little for an HB1xp67 and the 10 ps that the ECO keeps
 export ILM_ECO_HOLD_LADDER = BUFx2_ASAP7_75t_R 18 HB1xp67_ASAP7_75t_R 30 HB2xp67_ASAP7_75t_R 55 HB3xp67_ASAP7_75t_R 85 HB4xp67_ASAP7_75t_R 135
+
+# The hold swaps on the finished database may take a capturing register's
+# leaf clock buffer to a faster flavour (flow/scripts/eco_swap.tcl): in S50
+# scan_in[1] to u_lane1.s11_hop[5]/SI missed hold by 1.6 ps at FF with
+# 11.7 ps of setup at SS on the same path, and its last delay cell to the
+# regular flavour cost 13 ps of setup; clkbuf_leaf_5_u_lane1.clk_s11 to the
+# super-low flavour met it (S52)
+export ILM_SWAP_CLOCK = 1
