@@ -3,34 +3,34 @@ ilm_expansion,bench_config_slots_lost,1
 ilm_expansion,bench_cycles,1107
 ilm_expansion,bench_headers_per_cycle,4
 ilm_expansion,bench_latency_cycles,16
-ilm_expansion,cell_area_um2,6298.95
+ilm_expansion,cell_area_um2,6302.95
 ilm_expansion,core_area_um2,17171.6
 ilm_expansion,die_area_um2,17323
 ilm_expansion,excepted_endpoints,0
 ilm_expansion,exceptions,2
-ilm_expansion,hold_slack_ns,-0.00481
+ilm_expansion,hold_slack_ns,0.000343
 ilm_expansion,period_ns,0.888
-ilm_expansion,power_mw,68.1255
-ilm_expansion,setup_slack_ns,-0.011287
+ilm_expansion,power_mw,68.1447
+ilm_expansion,setup_slack_ns,0.002168
 ilm_expansion,synth_cells,27485
 ilm_expansion,timed_endpoints,76807
-ilm_expansion,wire_length_um,300591
+ilm_expansion,wire_length_um,300654
 ilm_slice,bench_config_slots_lost,1
 ilm_slice,bench_cycles,1107
 ilm_slice,bench_headers_per_cycle,4
 ilm_slice,bench_latency_cycles,16
-ilm_slice,cell_area_um2,1891.3
+ilm_slice,cell_area_um2,1906.28
 ilm_slice,core_area_um2,6972.04
 ilm_slice,die_area_um2,7057.11
 ilm_slice,excepted_endpoints,0
 ilm_slice,exceptions,2
-ilm_slice,hold_slack_ns,-0.017989
+ilm_slice,hold_slack_ns,0.001316
 ilm_slice,period_ns,0.888
-ilm_slice,power_mw,42.7878
-ilm_slice,setup_slack_ns,0.002047
+ilm_slice,power_mw,42.8464
+ilm_slice,setup_slack_ns,0.003835
 ilm_slice,synth_cells,8953
 ilm_slice,timed_endpoints,21898
-ilm_slice,wire_length_um,103526
+ilm_slice,wire_length_um,104481
 pilica_ilm,bench_config_slots_lost,1
 pilica_ilm,bench_cycles,1107
 pilica_ilm,bench_headers_per_cycle,4

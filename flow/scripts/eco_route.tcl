@@ -160,7 +160,7 @@ proc eco_port_buffers {distance cell} {
     insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
       -buffer_name eco_port_$count -net_name eco_port_${count}_net
     utl::info FLW 1072 [format "eco_port_%d %s at %s, whose first cell lay %.1f um away: setup %.1f ps" \
-      $count $cell $name [expr {$far / double($dbu)}] [expr {[get_property $path slack] * 1e12}]]
+      $count $cell $name [expr {$far / double($dbu)}] [get_property $path slack]]
   }
   utl::info FLW 1073 "$count port buffers added"
 }
