@@ -43,7 +43,7 @@ pilica_ilm,exceptions,4
 pilica_ilm,hold_slack_ns,-0.018864
 pilica_ilm,max_delays_ns,0.4
 pilica_ilm,period_ns,0.888
-pilica_ilm,power_mw,269.233
+pilica_ilm,power_mw,269.487
 pilica_ilm,setup_slack_ns,-0.051634
 pilica_ilm,synth_cells,11486
 pilica_ilm,timed_endpoints,45137
