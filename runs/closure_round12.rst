@@ -232,8 +232,8 @@ top's cells alone against the analyzer agreed within 0.200 mV (VDD) and
 5 Before and after
 ==================
 
-The checks that failed in S46, S47, S48, FT10 and RT18 (issue of this
-round), before and after:
+The checks that failed in S46, S47, S48, FT10 and RT18 at the start of this
+round, before and after:
 
 .. table:: Before and after
 

@@ -66,9 +66,10 @@ into a macro) rests on the fakerams' typical view (0.7 V, 25 C, with 0.90
 and 1.10 on their cell delays at FF and SS) and is an estimate; flat
 timing reports those paths by themselves (specification, section 13.1).
 
-`.ci/run` passed 11 of 11 checks on a clean clone of commit e6ea693, with
-an empty HOME, in 817 s (run F12); it has not yet run on this round's
-commits.
+`.ci/run` passed 11 of 11 checks on a clean clone of commit 958ec5d, with
+an empty HOME and a bare PATH (the system's Python, whose packages came
+from apt), in 581 s (run F13); the commit after it changes only this
+README, the run table and the round's record.
 
 ## Targets and measured results
 
