@@ -67,9 +67,10 @@ and 1.10 on their cell delays at FF and SS) and is an estimate; flat
 timing reports those paths by themselves (specification, section 13.1).
 
 `.ci/run` passed 11 of 11 checks on a clean clone of commit 958ec5d, with
-an empty HOME and a bare PATH (the system's Python, whose packages came
-from apt), in 581 s (run F13); the commit after it changes only this
-README, the run table and the round's record.
+an empty HOME and a bare PATH (the system's Python, with pytest and numpy
+already installed from apt on this machine, so the script's apt fallback
+itself did not run), in 581 s (run F13); the commit after it changes only
+this README, the run table and the round's record.
 
 ## Targets and measured results
 
