@@ -36,11 +36,12 @@ export ILM_CENTER_TREE_BUFFERS = 1
 # and keep 3 um off the macros' pin edges, where R26's tree buffers stood on
 # the first sites and the router left its violations (run S44)
 export ILM_CLOCK_PIN_EDGE_UM   = 3
-# Rows stop 1.5 um short of each macro's sides, which face rows only on the
-# pin edges: with 0.5 um the cells stood on the first sites beside the pins,
-# and R26's and R28's routers left their violations along those edges and
-# at u_adjacency_a's corner (S44; R28: 57 after the eleventh pass)
-export MACRO_ROWS_HALO_X       = 1.5
+# Rows stop 0.5 um short of each macro's sides (the common setting). With
+# 1.5 um (R31) the node channel kept 5.8 of its 8.8 um as rows, and the
+# global route ended with 60 overflow units at the corridor's mouth (M3 32,
+# M5 24), which the router and every further route left as violations
+# (S53); with 0.5 um R23 routed to no violation
+export MACRO_ROWS_HALO_X       = 0.5
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -59,3 +60,12 @@ export SKIP_INCREMENTAL_REPAIR      = 1
 # hold on more paths than its hold step mends (EC12), where holding all of
 # them met hold (EC10, sign-off S20)
 export ILM_ECO_HOLD_KEEP = all
+
+# The post-route ECO's hold margin for paths from an input port. The
+# partitions' default of 17 ps answered R19's flow figures, 12.5 ps better
+# than sign-off's at FF (R19 against S17); the ECO's own extraction of R31
+# read -18.7 ps at FF where sign-off S46 read -18.0 ps on the same database,
+# and the 17 ps put delay cells at the scan inputs that take 113 ps of
+# setup time at SS on the top's scan routes (S55). The expansion
+# partition's 6 ps (EC33, S52) applies here too.
+export ILM_ECO_PORT_HOLD_MARGIN = 6
