@@ -40,7 +40,7 @@ SWAP_CHECKS = FF:func FF:shift FF:capture TT:func TT:shift SS:func SS:shift SS:c
 SWAP_HOLD_CHECKS = SS:func SS:shift SS:capture TT:func TT:shift TT:capture FF:func FF:shift FF:capture
 
 define level_rules
-.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-route-again eco-route-repair eco-swap eco-swap-hold final-eco finish-routed relink clean)
+.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-route-again eco-route-repair eco-clock-regroup eco-swap eco-swap-hold final-eco finish-routed relink clean)
 synth-$(1):
 	$$(call orfs,$(1)) $(call results,$(1))/1_2_yosys.v
 
@@ -129,6 +129,12 @@ eco-route-again-$(1):
 # router's database when it leaves no more violations than that had.
 eco-route-repair-$(1):
 	$$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_route_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_route_repair
+
+# Registers far from their clock leaf moved to a nearer leaf of the same
+# root on the routed database, with only the changed leaf nets routed again
+# (flow/scripts/eco_clock_regroup.tcl; ILM_ECO_CLOCK_REGROUP_UM in um)
+eco-clock-regroup-$(1):
+	$$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_clock_regroup.tcl RUN_LOG_NAME_STEM=5_2_clock_regroup
 
 # The routed database read again on the partitions' current LEF, for a top
 # whose partitions were laid out again with pins that changed only inside

@@ -69,3 +69,9 @@ export ILM_ECO_HOLD_KEEP = all
 # setup time at SS on the top's scan routes (S55). The expansion
 # partition's 6 ps (EC33, S52) applies here too.
 export ILM_ECO_PORT_HOLD_MARGIN = 6
+
+# Registers more than 48 um from their clock leaf move to a nearer leaf of
+# the same root after routing (make eco-clock-regroup-ilm_slice): R32's
+# tree hung three corridor registers (s7_slot[211], [212], [219]) on a band
+# leaf 48.5 to 50.2 um away, 124.3 ps of clock slew at TT against 60 (S56)
+export ILM_ECO_CLOCK_REGROUP_UM = 48

@@ -294,8 +294,18 @@ foreach inst $changed {
 }
 # Nets that the router's own report names in a violation are routed again
 # as well (expansion partition, run R21: two shorts at a binding macro's pin
-# edge, of which the ECO's reroute mended the lane 0 pair)
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
+# edge, of which the ECO's reroute mended the lane 0 pair). The report is
+# that of the database the round starts from: the router's, or for a round
+# on a later database its own (ILM_ECO_ROUTER_REPORT, a file in the
+# reports folder). A round on the slice's further-routed database (RR6)
+# would otherwise have routed again the four nets that the router's report
+# named and that RR6 had mended, and counted its violations against the
+# router's four.
+set router_report $::env(REPORTS_DIR)/[expr {[info exists ::env(ILM_ECO_ROUTER_REPORT)] ? $::env(ILM_ECO_ROUTER_REPORT) : "5_route_drc.rpt"}]
+if {[info exists ::env(ILM_ECO_ROUTER_REPORT)] && ![file exists $router_report]} {
+  utl::error FLW 1101 "No router report $router_report"
+}
+set report $router_report
 if {[file exists $report]} {
   set stream [open $report]
   set text [read $stream]
@@ -438,7 +448,7 @@ proc eco_violations {file} {
   close $stream
   return [regexp -all -line {^violation type:} $text]
 }
-set violations_before [eco_violations $::env(REPORTS_DIR)/5_route_drc.rpt]
+set violations_before [eco_violations $router_report]
 set violations_after  [eco_violations $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt]
 # Nets left without wires are opens, counted with the router's violations
 set unrouted {}
@@ -452,7 +462,8 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $unrouted]} {
-  utl::warn FLW 1077 "[llength $unrouted] nets have no wires after the ECO's route: [lrange $unrouted 0 19]"
+  set guided [llength [lmap name $unrouted {expr {[llength [[$block findNet $name] getGuides]] ? $name : [continue]}}]]
+  utl::warn FLW 1077 "[llength $unrouted] nets have no wires after the ECO's route, $guided of them with a guide: [lrange $unrouted 0 19]"
   incr violations_after [llength $unrouted]
 }
 utl::info FLW 996 "Router violations: $violations_before before the ECO, $violations_after after it"

@@ -85,11 +85,50 @@ if {[info exists ::env(ILM_REPAIR_NETS)] && $::env(ILM_REPAIR_NETS)} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
   utl::info FLW 1067 "[llength $nets] nets named in the router report routed again: [lmap net $nets {$net getName}]"
 }
+# With ILM_REPAIR_KEEPOUT = 1 (and ILM_REPAIR_NETS = 1), each violation of
+# the report that lies at a macro's edge holds its wire's track clear for
+# the route: a routing obstruction on the violation's layer, over the
+# violation's box on its track, reaching 0.15 um beyond it along the track.
+# R32's router left four M4 wire ends 0 to 43 nm from the pins of
+# u_node_b0, u_node_b1 and u_adjacency_a, on the tracks next to the pins,
+# with no overflow in its global route; the router kept putting the wire
+# ends there. The obstructions are removed before the database is written.
+set keepouts {}
+if {[info exists ::env(ILM_REPAIR_KEEPOUT)] && $::env(ILM_REPAIR_KEEPOUT)} {
+  if {![info exists text]} {
+    utl::error FLW 1091 "ILM_REPAIR_KEEPOUT needs ILM_REPAIR_NETS"
+  }
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.15 * $dbu)}]
+  foreach {all srcs x1 y1 x2 y2 layer_name} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    if {![regexp {inst:} $srcs]} {
+      continue
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      continue
+    }
+    lassign [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}] x1 y1 x2 y2
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set box [list [expr {$x1 - $reach}] $y1 [expr {$x2 + $reach}] $y2]
+    } else {
+      set box [list $x1 [expr {$y1 - $reach}] $x2 [expr {$y2 + $reach}]]
+    }
+    lappend keepouts [odb::dbObstruction_create $block $layer {*}$box]
+    utl::info FLW 1092 "Track held clear on $layer_name at ([join [lmap v $box {format %.3f [expr {$v / double($dbu)}]}] {, }]) um"
+  }
+}
 set report $::env(REPORTS_DIR)/5_2_route_eco_repair_drc.rpt
 file delete $report
 set start [clock seconds]
 detailed_route -output_drc $report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 utl::info FLW 1050 "Further detailed route of the set-aside ECO took [expr {[clock seconds] - $start}] s"
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 proc violations {file} {
   if {![file exists $file]} {
