@@ -19,18 +19,18 @@ ilm_slice,bench_config_slots_lost,1
 ilm_slice,bench_cycles,1107
 ilm_slice,bench_headers_per_cycle,4
 ilm_slice,bench_latency_cycles,16
-ilm_slice,cell_area_um2,1906.28
+ilm_slice,cell_area_um2,1895.39
 ilm_slice,core_area_um2,6972.04
 ilm_slice,die_area_um2,7057.11
 ilm_slice,excepted_endpoints,0
 ilm_slice,exceptions,2
-ilm_slice,hold_slack_ns,0.001316
+ilm_slice,hold_slack_ns,0.003436
 ilm_slice,period_ns,0.888
-ilm_slice,power_mw,42.8464
-ilm_slice,setup_slack_ns,0.003835
+ilm_slice,power_mw,42.7945
+ilm_slice,setup_slack_ns,0.004296
 ilm_slice,synth_cells,8953
 ilm_slice,timed_endpoints,21898
-ilm_slice,wire_length_um,104481
+ilm_slice,wire_length_um,106116
 pilica_ilm,bench_config_slots_lost,1
 pilica_ilm,bench_cycles,1107
 pilica_ilm,bench_headers_per_cycle,4

@@ -10,55 +10,62 @@ through in exactly four cycles. The block is built in ASAP7 from RTL to GDS as
 a top level (`pilica_ilm`) holding four lookup slices (`ilm_slice`) and one
 expansion partition (`ilm_expansion`).
 
-![Routed top level, run RT18: partitions, channels and strips, cells only](doc/pictures/pilica_ilm_cells_rt18.png)
+![Routed top level of the earlier layout RT18: partitions, channels and strips, cells only](doc/pictures/pilica_ilm_cells_rt18.png)
 
-**Status: the expansion partition is signed off (S52, SIGNOFF PASS); the
-slice (S53) and the top (S55) are not.** The handed-off layout and its
-sign-off runs (record `runs/closure_round12.rst`; every run in
+**Status: the slice is signed off (S58, SIGNOFF PASS). The expansion
+partition and the top were built again from synthesis this round, since
+their earlier databases (S52, S55) were not on the build machine; their
+new layouts' sign-off is in the record.** Every level was built from an
+empty build folder (record `runs/closure_round13.rst`; every run in
 `runs/index.rst`):
 
-- `ilm_expansion`: R29 with its post-route ECO EC33 (setup -11.3 to
-  +2.6 ps, routed to no violation) and the hold swaps HS1 (a leaf clock
-  buffer and one register to other threshold flavours). **S52, SIGNOFF
-  PASS**, 27 checks: setup +2.2 ps, hold +0.3 ps at every corner and mode.
-- `ilm_slice`: R31 with its post-route ECO routed further (RR1, RR2, RR4:
-  516 to 5 router violations) and its setup swaps. S53, SIGNOFF OPEN, 25
-  checks pass: setup +3.8 ps, hold +1.3 ps and the `lkp_*` output hold
-  met; open under their pending rows: 5 routing violations at the
-  macros' edges and one LVS short (`net1528` with `net3713`, M3).
-- `pilica_ilm`: RT18's router database read again on the partitions'
-  final LEF (`make relink-pilica_ilm`), without a post-route ECO: every
-  ECO of RT18 (EC30, EC34 to EC38) was set aside or stopped, and the ECO
-  was found to leave nets without wires (see Open). S55, SIGNOFF OPEN, 24
-  checks pass (lvs, drc, macros among them); open under their pending
-  rows: setup -35.5 ps and output setup -51.6 ps at SS, hold -18.9 ps at
-  FF and -2.9 ps at TT, 88 slew pins on the result ports, 2 M2 spacings
-  at `u_expansion`'s edge, the drop ('tool:' row) and levels (the slice).
+- `ilm_slice`: R32, a new layout with its rows 0.5 um off the macros
+  (R31's 1.5 um had left 60 overflow units at the corridor's mouth; R32
+  routes globally with none), its post-route ECO EC39 (port hold margin
+  6 ps), the further route RR6 (the last violation's track held clear),
+  the clock regrouping CR1 (three corridor registers to a nearer leaf)
+  and the hold round EC45. **S58, SIGNOFF PASS**, 27 checks: setup
+  +4.3 ps, hold +3.9 ps, `lkp_*` output hold +3.4 ps at FF; lvs, routing
+  and drc clean.
+- `ilm_expansion`: R33 with its post-route ECO EC40 (routed to no
+  violation) and the hold swaps HS2; hold -0.6 ps at FF on one scan
+  endpoint on sign-off's parasitics (HS2), which no swap and no further
+  ECO round that was kept has mended (EC42, EC44, EC46 lost 1.6 ps of
+  setup).
+- `pilica_ilm`: RT19, on R32's and R33's tree views (their LEF equals the
+  final views'), as its router left it: both rounds of its post-route
+  ECO on the final views (EC43) were set aside, the first for two more
+  slew pins, the second for 394 router violations; finished by `make
+  finish-routed-pilica_ilm` on the partitions' final views and GDS.
 
-The figures of S55 and of the checks below were made in the top's
-worktree at commit 73b49c3; S52 at commit 57d7897 and S53 at commit
-e78414f, each with the pending rows of commit c89d395. The RTL was frozen
-at commit 00c4d35 (specification, section 15) with two changes since,
-each named with its reason in its commit (69958d2, 76d06c7). Function
-sign-off (lock, design, bench, coverage, mutants) passes at every level
-in CI.
+The RTL was frozen at commit 00c4d35 (specification, section 15) with two
+changes since, each named with its reason in its commit (69958d2,
+76d06c7). Function sign-off (lock, design, bench, coverage, mutants)
+passes at every level in CI.
 
-How the handed-off layout was made, beyond `make signoff`: the
-partitions' kept ECO databases were routed further by hand (`make
-eco-route-repair-LEVEL` with `ILM_REPAIR_AGAIN=1`, and for the slice
-`ILM_REPAIR_NETS=1`), finished with `make finish-routed-LEVEL`, swapped
-(`make swap-LEVEL`, and for the expansion partition `make
-swap-hold-ilm_expansion`); the top was relinked and finished by ORFS's
-do- targets and its GDS merged again on the final partitions. A rebuild
-by `make signoff` runs the same stages in order but not the hand-run
-further routes, and is not known to reproduce these databases.
+How the layout was made, beyond `make signoff` (which runs each level
+from synthesis to its first post-route ECO, finish, swaps and views):
+the slice's ECO database was routed further by `make
+eco-route-repair-ilm_slice` with `ILM_REPAIR_AGAIN=1 ILM_REPAIR_NETS=1
+ILM_REPAIR_KEEPOUT=1`, its far registers regrouped by `make
+eco-clock-regroup-ilm_slice`, its hold mended by `make
+eco-route-again-ilm_slice` with `ILM_ECO_STEPS=4 ILM_ECO_HOLD_MARGIN=1
+ILM_ECO_ROUTER_REPORT=5_2_route_regroup_drc.rpt`, then finished by `make
+finish-routed-ilm_slice` without swaps; the expansion partition was
+swapped by `make swap-hold-ilm_expansion` after its ECO; the top was
+built in its own worktree with `ILM_ABSTRACT_ROOT=build/abstract_cts`
+(`make abstract-cts-LEVEL` on each partition's tree) to its router's
+database and finished by `make finish-routed-pilica_ilm`. A rebuild by
+`make signoff` runs the stages in order but not these hand-run steps,
+and is not known to reproduce these databases. The scripts of the
+earlier round's hand-run steps (`eco-route-repair` without the keepout,
+the top's relink) stay in the tree and run at commit e7ac914 as well.
 
-Layout pictures of the handed-off databases:
-`doc/pictures/ilm_slice_routed_rr4.png`,
-`doc/pictures/ilm_expansion_routed_hs1.png` and
-`doc/pictures/pilica_ilm_routed_rt18.png` with its cells-only view above
-(made by `flow/scripts/picture.tcl`, as `make picture-routed-LEVEL` does,
-and reduced in size).
+Layout pictures: `doc/pictures/ilm_slice_routed_s58.png` (the slice
+signed off in S58); the pictures of the expansion partition and the top
+in `doc/pictures/` are of the earlier layouts HS1 and RT18, which this
+round's rebuild replaced (made by `flow/scripts/picture.tcl`, as `make
+picture-routed-LEVEL` does, and reduced in size).
 
 Every timing figure of a path through a fakeram (the SRAM read from a
 macro's clock pin into a register, and the address, data and enable paths
@@ -69,8 +76,10 @@ timing reports those paths by themselves (specification, section 13.1).
 `.ci/run` passed 11 of 11 checks on a clean clone of commit 958ec5d, with
 an empty HOME and a bare PATH (the system's Python, with pytest and numpy
 already installed from apt on this machine, so the script's apt fallback
-itself did not run), in 581 s (run F13); the commit after it changes only
-this README, the run table and the round's record.
+itself did not run), in 581 s (run F13). The commits since change the
+flow's scripts and settings, the pending rows, the records and this
+README, none of which CI's checks read but the pending rows; a clean-clone
+run on this round's commits is recorded in the round's record.
 
 ## Targets and measured results
 
@@ -81,7 +90,7 @@ earlier layouts are in the run records. Runs are listed in
 (SS, 0.63 V, 100 C) with 5% derates (10% on the fakerams) and 25 ps of
 setup uncertainty unless a row names another corner. The bench figures
 (throughput, latency, slots lost) are the same on the current design (CI's
-function sign-off, and S52, S53 and S55: `bench_headers_per_cycle` 4,
+function sign-off, and S58: `bench_headers_per_cycle` 4,
 `bench_latency_cycles` 16, `bench_config_slots_lost` 1).
 
 | Target | Specification | Measured | Commit, run |
@@ -94,24 +103,24 @@ function sign-off, and S52, S53 and S55: `bench_headers_per_cycle` 4,
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion each in the slice and the top | 1946cb0, run V1 |
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
-| Partition timing, extracted | met at SS and FF | slice: setup +3.8 ps, hold +1.3 ps, `lkp_*` output hold met (met); expansion: setup +2.2 ps, hold +0.3 ps (met). Paths through a fakeram are estimates on its typical view | e78414f, run S53; 57d7897, run S52 |
-| Top timing on partition views | met at SS and FF | setup -35.5 ps (`scan_in[15]` to `u_slice2/scan_in[1]`, 12 endpoints), output setup -51.6 ps (23), hold -2.9 ps (TT) and -18.9 ps (FF, 49 endpoints) (misses) | 73b49c3, run S55 |
-| Flat timing across both levels | met at SS and FF, extracted parasitics | setup -102.3 ps (SS; `scan_in[16]` to `u_slice2/s2_stack[14]`), +101.2 ps (FF); hold -14.0 ps (SS), -18.9 ps (FF) (misses); shift mode the same hold | 73b49c3, run FT11 |
-| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | insertion 651.8 ps (SS, miss) and 430.4 ps (FF); skew 140.9 ps (SS, miss) and 97.8 ps (FF) | 73b49c3, run FT11 |
-| Lookup crossing hold, flat | met at SS and FF (section 13.3 budget: +30 ps at the expansion inputs, -60 ps at the slice outputs) | +110.7 ps (SS), +23.7 ps (FF) (met; `u_expansion/u_lane1.s9_stack[156]` at FF) | 73b49c3, run FT11 |
-| SRAM paths, flat (estimates on the typical view) | met at SS and FF | read setup +409.0 / +503.7 ps, read hold +95.1 / +113.9 ps, write setup +192.1 / +526.3 ps, write hold +59.0 / +6.0 ps (SS / FF; met, estimates) | 73b49c3, run FT11 |
-| Partition tree latency | common target within 10 ps | 360 ps target; sign-off's clock latency at SS: ilm_slice 363.1 ps, ilm_expansion 354.4 ps (within 10 ps); skew inside them 81.4 and 95.7 ps | e78414f, run S53; 57d7897, run S52 |
-| H-tree tap spread | 20 ps at SS and FF | 24.2 ps (SS) and 25.0 ps (FF) on the routed top (misses; `make tap-report`, `scripts/tap_spread.py`) | 73b49c3, run TR12 |
-| Hold buffers | under 10% of cell area | ilm_slice 8.78%, ilm_expansion 9.90%, pilica_ilm 6.77% of its own cells; whole block 8.81% (routed, final databases) | 35ba03f (partitions) and 73b49c3 (top), `make check-hold-buffers-LEVEL` (round 12) |
-| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 55.08% (miss: the post-route ECO's delay cells); ilm_expansion 54.55% | 35ba03f, `scripts/utilization.tcl` on the final databases (round 12) |
-| Global route | no overflow | ilm_slice R31: 60 overflow units (M3 32, M5 24) at the corridor mouth (miss); pilica_ilm RT18: 264 (M6 213) (miss); ilm_expansion R29: its global route log was replaced by a stopped run and its figure is not kept | aa21e9a, run R31; 023caa5, run RT18 |
-| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.67%, ilm_expansion 0.67% (the ir check passes); pilica_ilm: the sign-off's analyzer, which draws each partition's whole current at one point, reads 6.99% (VDD) and 6.31% (VSS) ('tool:' row); the stand-in `scripts/top_ir.py` with S55's powers reads 1.64% (VDD, 11.5 mV) and 1.98% (VSS, 13.8 mV), the top's own cells (miss) | e78414f, run S53; 57d7897, run S52; 73b49c3, runs S55, IR12 |
-| SLVT share | at most 32% of cells | ilm_slice 13.8%, ilm_expansion 4.8%, pilica_ilm 2.5% (routed, final databases) | 35ba03f (partitions) and 73b49c3 (top), `make check-vt-share-LEVEL` (round 12) |
+| Partition timing, extracted | met at SS and FF | slice: setup +4.3 ps, hold +3.9 ps, `lkp_*` output hold +3.4 ps at FF (met); expansion: hold -0.6 ps at FF on one scan endpoint, `u_lane3.s9_strip[2]/SI`, on sign-off's parasitics (HS2's figure; miss). Paths through a fakeram are estimates on its typical view | e7ac914, run S58; cff0061, run HS2 |
+| Top timing on partition views | met at SS and FF | RT19: not measured on this round's layout at this commit; on the ECO's own extraction with the final views before its set-aside rounds, setup -47.3 ps and hold -12.7 ps (EC43) | 3d87b0b, run EC43 |
+| Flat timing across both levels | met at SS and FF, extracted parasitics | not measured on this round's layout at this commit | none |
+| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | not measured on this round's layout at this commit | none |
+| Lookup crossing hold, flat | met at SS and FF (section 13.3 budget: +30 ps at the expansion inputs, -60 ps at the slice outputs) | not measured on this round's layout at this commit; the slice's `lkp_*` outputs meet the -60 ps minimum output delay (+3.4 ps at FF, S58) | e7ac914, run S58 |
+| SRAM paths, flat (estimates on the typical view) | met at SS and FF | not measured on this round's layout at this commit | none |
+| Partition tree latency | common target within 10 ps | 360 ps target; the slice's tree step 360.7 ps mean register latency after repair (R32); sign-off's clock latency of the final views not measured on this round's layout at this commit | cff0061, run R32 |
+| H-tree tap spread | 20 ps at SS and FF | RT19 on the final views, read by its post-route ECO before any swap: 12.7 ps (SS) and 15.2 ps (FF) (met on the ECO's extraction); `make tap-report` not measured on this round's layout at this commit | 3d87b0b, run EC43 |
+| Hold buffers | under 10% of cell area | ilm_slice 8.49% (S58's database); the expansion partition and the top not measured on this round's layout at this commit | e7ac914, `make check-hold-buffers-ilm_slice` |
+| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 54.77% (miss: the flow's hold cells and the ECOs' delay cells); ilm_expansion not measured on this round's layout at this commit | e7ac914, `scripts/utilization.tcl` on S58's database |
+| Global route | no overflow | ilm_slice R32: none (met); ilm_expansion R33: 4 units (miss); pilica_ilm RT19: 25 (M6 13, M4 8; miss) | cff0061, runs R32, R33; 3d87b0b, run RT19 |
+| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.48% (VDD), 0.47% (VSS) (met); the expansion partition and the top not measured on this round's layout at this commit | e7ac914, run S58 |
+| SLVT share | at most 32% of cells | ilm_slice 14.5% (S58's database); the expansion partition and the top not measured on this round's layout at this commit | e7ac914, `make check-vt-share-ilm_slice` |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
-| Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | block, routed: 106,142 standard cells (every slice counted, taps and fillers left out) and 28 SRAM macros; workload power at TT: ilm_slice 42.85 mW, ilm_expansion 68.14 mW, pilica_ilm 269.49 mW with the partitions | 73b49c3, runs S53, S52, S55 |
-| Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check); the expansion partition's final routes stay on M2 to M5 | 83241bd, run R4; round 12 |
+| Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | ilm_slice 11,653 cells (taps and fill left out) and 42.79 mW at TT on the workload; the expansion partition and the top not measured on this round's layout at this commit | e7ac914, run S58 |
+| Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | expansion: GDS, drc, lvs and routing clean; slice: drc clean, 5 routing rule violations and 1 LVS short at the macros' edges; top: lvs and drc clean, 2 M2 spacings at the expansion partition's edge | 57d7897, run S52; e78414f, run S53; 73b49c3, run S55 |
+| DRC, LVS, GDS | clean | slice: GDS, drc, lvs and routing clean (S58); expansion: routed to no violation (EC40), sign-off not measured on this round's layout at this commit; top: 1 M2 spacing at `u_expansion`'s edge in its router's report (RT19), sign-off not measured on this round's layout at this commit | e7ac914, run S58; cff0061, run EC40; 3d87b0b, run RT19 |
 
 ## What is closed and what is open
 
@@ -126,14 +135,13 @@ Closed:
   changes of commits 69958d2 and 76d06c7.
 - `signoff run --only lock,design,bench,coverage,mutants` passes at every
   level (CI; `runs/mutants.rst` for the survivors of the first pass).
-- `ilm_expansion` is signed off: S52, SIGNOFF PASS.
-- The slice meets setup and hold at every corner and mode, and its
-  `lkp_*` outputs meet the lookup crossing's -60 ps minimum output delay
-  (S53); the top's macros check passes on the partitions' final LEF (S55).
+- `ilm_slice` is signed off on a new layout: S58, SIGNOFF PASS (lvs,
+  routing and drc clean, setup and hold met at every corner and mode, the
+  `lkp_*` outputs meet the lookup crossing's -60 ps minimum output delay);
+  its global route has no overflow (R32).
 - The constraints compose across the lookup crossing (specification,
-  section 13.3), and the lookup crossing meets hold flat at SS and FF
-  (FT11). The shift mode of every level holds the scan flops' SE pins,
-  and a capture mode times `scan_en` at SS and FF.
+  section 13.3). The shift mode of every level holds the scan flops' SE
+  pins, and a capture mode times `scan_en` at SS and FF.
 - The project's own checks are written and each was seen to fail on a bad
   input: utilization, floorplan, hold-buffer share, SLVT share, flat timing,
   tap spread, IR share, the top's drop with the partitions' current spread,
@@ -142,7 +150,10 @@ Closed:
 - The post-route stages are scripted: the ECO (`flow/scripts/eco_route.tcl`),
   the further route of a kept or set-aside ECO database, which may reroute
   the nets its router report names with the global route kept off the
-  macros' obstructed layers (`flow/scripts/eco_route_repair.tcl`), and the
+  macros' obstructed layers and, with `ILM_REPAIR_KEEPOUT=1`, each
+  violation's track held clear (`flow/scripts/eco_route_repair.tcl`), the
+  regrouping of far registers onto a nearer clock leaf
+  (`flow/scripts/eco_clock_regroup.tcl`), and the
   threshold swaps for setup and for hold on the finished database, timed
   on sign-off's own extraction one corner and mode a session
   (`flow/scripts/eco_swap.tcl`; the hold direction may swap a capturing
@@ -151,44 +162,36 @@ Closed:
   builds do not use stay in the tree, off by default: the top's
   global-route options of RT12 and RT12b (commit 28b34af) and the ECO's
   tap swaps (commit a8cd5a4), which the top's configuration still names
-  but which no kept ECO of RT18 carries.
-- `runs/signoff.csv` holds the figures of S52, S53 and S55 (sign-off with
-  `--record`).
+  but which no kept ECO carries.
+- The post-route ECO's nets left without wires (EC36, EC38) did not occur
+  again: on R32's router database (probe EP1) and in EC41 and EC43 on RT19
+  every destroyed net had a guide and was routed.
+- `runs/signoff.csv` holds the figures of the last sign-off run of each
+  level with `--record` (S58 for the slice).
 
 Open, in order of importance:
 
-- `pilica_ilm` (S55): hold at FF (-18.9 ps, 49 endpoints; -7.6 ps on
-  RT11d in S39), setup on the slices' scan inputs (-35.5 ps; -18.6 ps in
-  S48 before the slice's ECO added delay cells at its scan inputs, which
-  take 113 ps of setup time at SS), the result ports' long routes (88 slew
-  pins, output setup -51.6 ps), 2 router spacings (1 in S39), and levels.
-  Its post-route ECO leaves nets without wires: the incremental global
-  route gives no guide to a net whose wires the ECO destroyed unless the
-  route's own callbacks saw it change, and the router neither routes such
-  a net nor counts it (81 nets in EC36, 64 in EC38). The ECO now counts
-  them as violations, so no such result is kept; the ECOs' earlier
-  figures on the top (EC29, EC34) were read with such nets unrouted. The
-  setup swaps on the finished database aborted in OpenROAD after 62
-  swaps (SW1); the step now reads a path's pins before any trial swap,
-  untried on the top.
-- `ilm_slice` (S53): 5 router violations at the macros' edges and one
-  LVS short, left by R31's global route (60 overflow units at the corridor
-  mouth); mending it needs the slice laid out again. Its routed
-  utilization is 55.08% (window 50 to 54%).
-- Flat timing FT11: setup -102.3 ps at SS on the same scan inputs, hold
-  -14.0 / -18.9 ps (-17.6 ps at FF in FT7), skew 140.9 ps at SS (limit
-  100 ps; 112.3 ps in FT7) and 97.8 ps at FF (80.3 ps in FT7), insertion
-  651.8 ps at SS (limit 595 ps; 624.0 ps in FT7). The skew comes from the
-  partitions' own trees (95.7 ps inside the expansion partition, 81.4 ps
-  inside each slice, S52 and S53), which this round did not rebuild.
-- H-tree taps 24.2 ps (SS) and 25.0 ps (FF) apart (TR12; 21.9 / 24.0 ps
-  on RT11d): the ECO's tap swaps (19.9 ps in EC30) went with its
-  set-aside results.
+- `pilica_ilm`: RT19 is not signed off at this commit. Its post-route ECO
+  on the final views (EC43) mended hold from -12.7 to -6.3 ps on its own
+  figures but was set aside for two more slew pins on the result ports
+  (134 to 136), and its second round, 178 buffers for those pins, for 394
+  router violations and setup -197.6 ps. The result ports' long routes
+  over the partitions (res2_stack up to 670 ps of slew against 320) and
+  the slices' scan inputs (-38.8 ps at `scan_in[15]` before the ECO's
+  port buffer) are the top's setup and slew misses.
+- `ilm_expansion`: rebuilt as R33, since S52's database was not on the
+  machine; hold -0.6 ps at FF at `u_lane3.s9_strip[2]/SI` after the hold
+  swaps (HS2), which three further ECO rounds did not mend without
+  losing 1.6 ps of setup (EC42, EC44, EC46).
+- Flat timing, the skew and insertion across the hierarchy, the tap report
+  and the top's drop (`make check-top-ir`) have not run on this round's
+  layout; their last figures (FT11, TR12, IR12) are of the earlier
+  layout and in the record of the twelfth round.
+- The slice's routed utilization is 54.77% (window 50 to 54%).
 - The top's static drop stays open with a 'tool:' reason: the sign-off's
   analyzer draws each partition's whole current at one point in the
-  partition's middle (specification, section 12.4), again in S55;
-  `scripts/top_ir.py` (`make check-top-ir`) stands in and reads 1.64% /
-  1.98% (IR12), against the top's 1.5% and 1.62% / 1.96% on RT11d.
+  partition's middle (specification, section 12.4); `scripts/top_ir.py`
+  stands in.
 - Review findings F8 (slice contexts) and G2 (review, section 5) are
   open: the north pins of lanes 2 and 3 take their fields in the mirrored
   order, which the chip's parser must adopt. F2 is measured and not
