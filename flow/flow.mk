@@ -40,7 +40,7 @@ SWAP_CHECKS = FF:func FF:shift FF:capture TT:func TT:shift SS:func SS:shift SS:c
 SWAP_HOLD_CHECKS = SS:func SS:shift SS:capture TT:func TT:shift TT:capture FF:func FF:shift FF:capture
 
 define level_rules
-.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-route-again eco-route-repair eco-clock-regroup eco-swap eco-swap-hold final-eco finish-routed relink clean)
+.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-route-again eco-route-repair eco-clock-regroup eco-adopt eco-swap eco-swap-hold final-eco finish-routed relink clean)
 synth-$(1):
 	$$(call orfs,$(1)) $(call results,$(1))/1_2_yosys.v
 
@@ -129,6 +129,16 @@ eco-route-again-$(1):
 # router's database when it leaves no more violations than that had.
 eco-route-repair-$(1):
 	$$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/eco_route_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_route_repair
+
+# A round's set-aside result taken as the routed database, for a hold round
+# whose small setup loss the threshold swaps on the finished database win
+# back (make swap-LEVEL, then make swap-hold-LEVEL): the expansion
+# partition's hold round on EC40 lost 3.7 ps of setup to its delay cells
+# and was set aside by its own check (EC44, EC46). The database it
+# replaces is kept as 5_2_route_pre_adopt.odb.
+eco-adopt-$(1):
+	cp $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_route_pre_adopt.odb
+	cp $(call results,$(1))/5_2_route_eco_set_aside.odb $(call results,$(1))/5_2_route.odb
 
 # Registers far from their clock leaf moved to a nearer leaf of the same
 # root on the routed database, with only the changed leaf nets routed again
