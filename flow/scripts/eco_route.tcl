@@ -114,6 +114,9 @@ set slew_margin [expr {[info exists ::env(ILM_ECO_SLEW_MARGIN)] ? $::env(ILM_ECO
 
 # Hold by delay cells ahead of each failing endpoint (flow/scripts/eco_hold.tcl)
 source $::env(FLOW_SCRIPTS)/eco_hold.tcl
+# Repeaters on long nets of failing paths and stronger output port drivers
+# (flow/scripts/eco_ports.tcl)
+source $::env(FLOW_SCRIPTS)/eco_ports.tcl
 
 # Input ports whose first cell lies far from the port, on a path that
 # misses setup, get a buffer at the port, which takes all of the port's
@@ -175,8 +178,14 @@ set steps [list \
      [expr {[info exists ::env(ILM_ECO_HOLD_SETUP_RESERVE)] ? $::env(ILM_ECO_HOLD_SETUP_RESERVE) : 10}] \
      [expr {$max_cells / 2}]] \
   [list repair_design -slew_margin $slew_margin -cap_margin 10 -match_cell_footprint -verbose] \
-  [list eco_port_buffers 40 BUFx12f_ASAP7_75t_L]]
-# ILM_ECO_STEPS keeps some of them, by position (1 to 6), in its order. The top leaves
+  [list eco_port_buffers 40 BUFx12f_ASAP7_75t_L] \
+  [list eco_port_repeaters 60 BUFx12f_ASAP7_75t_L 20] \
+  [list eco_output_drivers]]
+# Steps 7 (repeaters on the long nets of failing paths, an input port's
+# buffer moved to its port first) and 8 (stronger drivers of the output
+# ports over their slew limit) run only where ILM_ECO_STEPS names them.
+set default_steps [lrange $steps 0 5]
+# ILM_ECO_STEPS keeps some of them, by position (1 to 8), in its order. The top leaves
 # out the design-rule steps and caps the setup step's buffers
 # (ILM_ECO_BUFFER_PERCENT, percent of the cells): in EC29 its buffers for
 # slew and setup, 216 cells, and the 300 delay cells took 989 nets to be
@@ -185,6 +194,8 @@ set steps [list \
 # from 78 to 137 (u_slice3/scan_en at 901.9 ps).
 if {[info exists ::env(ILM_ECO_STEPS)] && $::env(ILM_ECO_STEPS) ne ""} {
   set steps [lmap position $::env(ILM_ECO_STEPS) {lindex $steps [expr {$position - 1}]}]
+} else {
+  set steps $default_steps
 }
 if {$round == 2} {
   set steps [list [list repair_design -slew_margin $slew_margin -cap_margin 10 -verbose]]
