@@ -180,7 +180,7 @@ set steps [list \
   [list repair_design -slew_margin $slew_margin -cap_margin 10 -match_cell_footprint -verbose] \
   [list eco_port_buffers 40 BUFx12f_ASAP7_75t_L] \
   [list eco_port_repeaters 60 BUFx12f_ASAP7_75t_L 20] \
-  [list eco_output_drivers]]
+  [list eco_output_drivers 60 BUFx12f_ASAP7_75t_L]]
 # Steps 7 (repeaters on the long nets of failing paths, an input port's
 # buffer moved to its port first) and 8 (stronger drivers of the output
 # ports over their slew limit) run only where ILM_ECO_STEPS names them.
