@@ -7,7 +7,7 @@ LEVELS  := ilm_slice ilm_expansion pilica_ilm
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all test cases cases-check bench signoff-function early ci signoff signoff-levels checks handoff top-gds $(addprefix signoff-run-,$(LEVELS)) $(addprefix swap-,ilm_slice ilm_expansion) $(addprefix swap-hold-,ilm_slice ilm_expansion pilica_ilm)
+.PHONY: all test cases cases-check bench signoff-function early ci signoff signoff-levels checks handoff top-gds top-routed $(addprefix partition-,ilm_slice ilm_expansion) $(addprefix signoff-run-,$(LEVELS)) $(addprefix swap-,ilm_slice ilm_expansion) $(addprefix swap-hold-,ilm_slice ilm_expansion pilica_ilm)
 
 all: test
 
@@ -40,30 +40,49 @@ signoff-function:
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-# Every level to GDS, partitions first, then the sign-off command on each
-# level and the project's own checks. The levels are built by separate make
-# invocations, since the top reads the partitions' views. The partitions are
-# independent, so they are built side by side, and their sign-off runs go
-# while the top is built. Thread counts are pinned, since detailed routing
-# repeats exactly only at a fixed count. A failed sign-off run does not stop
-# the later runs and checks, and the target fails at the end.
+# Every level to GDS, then the sign-off command on each level and the
+# project's own checks. The levels are built by separate make invocations.
+# The partitions are built to their trees; the top is then placed, built
+# and routed on the trees' views (make abstract-cts-LEVEL) while the
+# partitions are routed, take their post-route stages (flow/flow.mk,
+# POST_ROUTE_LEVEL), their threshold swaps and their final views; the
+# top's post-route ECO and finish then read the final views and GDS. Thread
+# counts are pinned, since the router's result depends on them: 7 for each
+# partition (its post-route stages at their own counts), and for the top 4
+# to its tree, 6 for its global route and 8 for its detailed route and
+# ECO. A failed sign-off run does not stop the later runs and checks, and
+# the target fails at the end.
 PARTITION_CORES ?= 7
-TOP_CORES       ?= 14
+TOP_TREE_CORES  ?= 4
+TOP_GRT_CORES   ?= 6
+TOP_CORES       ?= 8
 SIGNOFF_CORES   ?= 4
 # --record renews runs/signoff.csv from the runs, --release applies the
 # release bars
 SIGNOFF_FLAGS   ?=
 
 signoff:
-	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) finish-ilm_slice finish-ilm_expansion
-	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) swap-ilm_slice swap-ilm_expansion
-	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) swap-hold-ilm_slice swap-hold-ilm_expansion
-	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) views-ilm_slice views-ilm_expansion
+	$(MAKE) -j2 NUM_CORES=$(PARTITION_CORES) cts-ilm_slice cts-ilm_expansion
+	$(MAKE) NUM_CORES=2 abstract-cts-ilm_slice abstract-cts-ilm_expansion
+	$(MAKE) -j3 partition-ilm_slice partition-ilm_expansion top-routed
 	status=0; \
 	$(MAKE) -k -j3 SIGNOFF_CORES=2 signoff-run-ilm_slice signoff-run-ilm_expansion top-gds || status=1; \
 	$(MAKE) signoff-run-pilica_ilm || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# A partition from its tree to its final views
+$(addprefix partition-,ilm_slice ilm_expansion): partition-%:
+	$(MAKE) NUM_CORES=$(PARTITION_CORES) finish-$*
+	$(MAKE) NUM_CORES=$(PARTITION_CORES) swap-$*
+	$(MAKE) NUM_CORES=$(PARTITION_CORES) swap-hold-$*
+	$(MAKE) NUM_CORES=$(PARTITION_CORES) views-$*
+
+# The top to its router's database on the partitions' tree views
+top-routed:
+	$(MAKE) NUM_CORES=$(TOP_TREE_CORES) ILM_ABSTRACT_ROOT=build/abstract_cts cts-pilica_ilm
+	$(MAKE) NUM_CORES=$(TOP_GRT_CORES) ILM_ABSTRACT_ROOT=build/abstract_cts grt-open-pilica_ilm
+	$(MAKE) NUM_CORES=$(TOP_CORES) ILM_ABSTRACT_ROOT=build/abstract_cts routed-pilica_ilm
 
 # Threshold swaps on a partition's routed database, timed on the sign-off
 # command's own extraction of it (flow/scripts/eco_swap.tcl)
@@ -76,8 +95,16 @@ $(addprefix swap-hold-,ilm_slice ilm_expansion pilica_ilm): swap-hold-%:
 	$(SIGNOFF) run signoff/$*.toml --only parasitics --out build/signoff/$*_parasitics
 	$(MAKE) eco-swap-hold-$* SWAP_PARASITICS=build/signoff/$*_parasitics/parasitics
 
+# The top's post-route ECO and finish on the partitions' final views and
+# GDS. ORFS's own finish target would lay the top out again from its
+# floorplan, whose prerequisites include the partitions' LEF.
 top-gds:
-	$(MAKE) NUM_CORES=$(TOP_CORES) finish-pilica_ilm
+	if [ ! build/flow/pilica_ilm/results/asap7/pilica_ilm/base/5_2_eco.done -nt build/flow/pilica_ilm/results/asap7/pilica_ilm/base/5_1_grt.odb ]; then \
+	  rm -f build/flow/pilica_ilm/results/asap7/pilica_ilm/base/5_2_route_pre_eco.odb; \
+	  $(MAKE) NUM_CORES=$(TOP_CORES) eco-route-pilica_ilm && \
+	  touch build/flow/pilica_ilm/results/asap7/pilica_ilm/base/5_2_eco.done || exit 1; \
+	fi
+	$(MAKE) NUM_CORES=$(TOP_CORES) finish-routed-pilica_ilm
 
 # The top's levels check reads the partitions' own runs, so they go first
 signoff-levels:

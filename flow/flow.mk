@@ -40,7 +40,7 @@ SWAP_CHECKS = FF:func FF:shift FF:capture TT:func TT:shift SS:func SS:shift SS:c
 SWAP_HOLD_CHECKS = SS:func SS:shift SS:capture TT:func TT:shift TT:capture FF:func FF:shift FF:capture
 
 define level_rules
-.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-route-again eco-route-repair eco-clock-regroup eco-adopt eco-swap eco-swap-hold final-eco finish-routed relink clean)
+.PHONY: $(addsuffix -$(1),synth $(STAGES) gpl replace timing picture picture-routed eco-route eco-route-again eco-route-repair eco-clock-regroup eco-adopt eco-swap eco-swap-hold final-eco finish-routed relink clean grt-open routed post-route post-route-repair post-route-regroup post-route-hold post-route-adopt)
 synth-$(1):
 	$$(call orfs,$(1)) $(call results,$(1))/1_2_yosys.v
 
@@ -60,6 +60,10 @@ finish-$(1):
 	  rm -f $(call results,$(1))/5_2_route_pre_eco.odb; \
 	  $$(MAKE) --no-print-directory -f $(FLOW_MK) eco-route-$(1) && \
 	  touch $(call results,$(1))/5_2_eco.done || exit 1; \
+	fi
+	if [ ! $(call results,$(1))/5_2_post_route.done -nt $(call results,$(1))/5_2_eco.done ]; then \
+	  $$(MAKE) --no-print-directory -f $(FLOW_MK) post-route-$(1) && \
+	  touch $(call results,$(1))/5_2_post_route.done || exit 1; \
 	fi
 	$$(call orfs,$(1)) finish
 	if [ ! $(call results,$(1))/6_0_final_eco.done -nt $(call results,$(1))/6_1_fill.odb ]; then \
@@ -81,6 +85,62 @@ finish-routed-$(1):
 
 gpl-$(1):
 	$$(call orfs,$(1)) 3_3_place_gp
+
+# The project's global route step alone, and the detailed route alone, for
+# a level whose stages run at thread counts of their own (the top)
+grt-open-$(1):
+	if [ ! $(call results,$(1))/5_1_grt.odb -nt $(call results,$(1))/4_cts.odb ]; then \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/global_route_open.tcl RUN_LOG_NAME_STEM=5_1_grt_open || exit 1; \
+	fi
+
+routed-$(1):
+	$$(call orfs,$(1)) $(call results,$(1))/5_2_route.odb
+
+# The post-route stages of the level after its first ECO, in the order
+# that POST_ROUTE_LEVEL names them (see below)
+post-route-$(1):
+	for stage in $$(POST_ROUTE_$(1)); do \
+	  $$(MAKE) --no-print-directory -f $(FLOW_MK) post-route-$$$$stage-$(1) || exit 1; \
+	done
+
+# Further detailed routing of the ECO's database with the tracks of its
+# violations at a macro's edge held clear, when its report names any
+post-route-repair-$(1):
+	if grep -q '^violation type:' $(call reports,$(1))/5_2_route_eco_drc.rpt 2>/dev/null; then \
+	  ILM_REPAIR_AGAIN=1 ILM_REPAIR_NETS=1 ILM_REPAIR_KEEPOUT=1 \
+	    $$(MAKE) --no-print-directory -f $(FLOW_MK) NUM_CORES=$$(POST_ROUTE_CORES_$(1)) eco-route-repair-$(1) || exit 1; \
+	fi
+
+# Far registers moved to a nearer clock leaf
+post-route-regroup-$(1):
+	$$(MAKE) --no-print-directory -f $(FLOW_MK) NUM_CORES=$$(POST_ROUTE_CORES_$(1)) eco-clock-regroup-$(1)
+
+# A round of delay cells alone on the database as it stands, judged against
+# that database's own router report. A set-aside file left by an earlier
+# round is removed first, so that the adopt stage takes only this round's.
+post-route-hold-$(1):
+	rm -f $(call results,$(1))/5_2_route_eco_set_aside.odb
+	report=; \
+	for name in 5_2_route_eco_repair_drc.rpt 5_2_route_eco_drc.rpt 5_route_drc.rpt; do \
+	  if [ -f $(call reports,$(1))/$$$$name ]; then report=$$$$name; break; fi; \
+	done; \
+	$$(MAKE) --no-print-directory -f $(FLOW_MK) NUM_CORES=$$(POST_ROUTE_CORES_$(1)) ILM_ECO_STEPS=4 \
+	  ILM_ECO_HOLD_MARGIN=$$(POST_ROUTE_HOLD_$(1)) ILM_ECO_ROUTER_REPORT=$$$$report eco-route-again-$(1)
+
+# The hold round's set-aside result taken as the routed database, when its
+# route left no more violations than the database it started from
+post-route-adopt-$(1):
+	log=$(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/5_2_eco_route.log; \
+	if [ -f $(call results,$(1))/5_2_route_eco_set_aside.odb ]; then \
+	  counts=$$$$(grep -o 'Router violations: [0-9]* before the ECO, [0-9]* after' $$$$log | tail -1 | tr -cs '0-9' ' '); \
+	  set -- $$$$counts; \
+	  if [ -z "$$$$2" ]; then echo "No router violation count in $$$$log" >&2; exit 1; fi; \
+	  if [ $$$$2 -le $$$$1 ]; then \
+	    $$(MAKE) --no-print-directory -f $(FLOW_MK) eco-adopt-$(1) || exit 1; \
+	  else \
+	    echo "The hold round's route left $$$$2 violations against $$$$1: not adopted"; \
+	  fi; \
+	fi
 
 # Placement again on the same floorplan, after a change to a placement hook
 replace-$(1):
@@ -202,6 +262,32 @@ eco-swap-hold-$(1):
 clean-$(1):
 	rm -rf $(FLOW_BUILD)/$(1)
 endef
+
+# ----------------------------------------------------------------------------
+# Post-route stages after the first ECO, which finish-LEVEL runs ahead of
+# the fill, in order. Each keeps its result only by its own check, and runs
+# at a thread count of its own, since the router's result depends on it.
+# ----------------------------------------------------------------------------
+
+# The slice: its first ECO leaves one M4 spacing at u_node_b1's pin edge,
+# which a further route with the violation's track held clear takes to none
+# (RR6; at seven threads, where four stopped at 5 violations in RR7's first
+# try); three corridor registers hang on a leaf 48.5 to 50.2 um away (124.3
+# ps of clock slew at TT against 60, S56), moved to a nearer leaf by the
+# regrouping (CR1, CR2); the new leaf wires cost hold, which a round of
+# delay cells at 1 ps margin mends (EC45, EC49: -20.3 to +3.9 ps).
+POST_ROUTE_ilm_slice           = repair regroup hold
+POST_ROUTE_CORES_ilm_slice     = 7
+POST_ROUTE_HOLD_ilm_slice      = 1
+# The expansion partition: a round of delay cells at 2 ps margin on its
+# ECO's result (EC46, EC51: hold -3.9 to -2.3 ps on the ECO's extraction),
+# taken as the routed database though its own check sets it aside for its
+# setup (+2.1 to -1.6 ps), since the threshold swaps on the finished
+# database win setup back
+POST_ROUTE_ilm_expansion       = hold adopt
+POST_ROUTE_CORES_ilm_expansion = 4
+POST_ROUTE_HOLD_ilm_expansion  = 2
+POST_ROUTE_pilica_ilm          =
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

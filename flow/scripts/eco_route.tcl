@@ -316,6 +316,16 @@ set router_report $::env(REPORTS_DIR)/[expr {[info exists ::env(ILM_ECO_ROUTER_R
 if {[info exists ::env(ILM_ECO_ROUTER_REPORT)] && ![file exists $router_report]} {
   utl::error FLW 1101 "No router report $router_report"
 }
+proc eco_violations {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  return [regexp -all -line {^violation type:} $text]
+}
+set violations_before [eco_violations $router_report]
 set report $router_report
 if {[file exists $report]} {
   set stream [open $report]
@@ -449,17 +459,9 @@ set gained [expr {$newly_passing ||
 set slew_newly_failing [expr {!([lindex $fails_before 2]) && [lindex $fails_after 2]}]
 set timing_only_fails [expr {$newly_failing - $slew_newly_failing}]
 file delete $::env(RESULTS_DIR)/5_2_eco_round2.todo
-# The route may not leave more violations than the router's own
-proc eco_violations {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  return [regexp -all -line {^violation type:} $text]
-}
-set violations_before [eco_violations $router_report]
+# The route may not leave more violations than the router's own (counted
+# before the route, since that report may be the ECO's own, which the
+# route writes anew)
 set violations_after  [eco_violations $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt]
 # Nets left without wires are opens, counted with the router's violations
 set unrouted {}
