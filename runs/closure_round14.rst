@@ -147,4 +147,8 @@ took the round's time.
 5 Sign-off
 ==========
 
-Recorded as the runs end; see the index for S61 and S62.
+S61 (the slice, on EC49's finished database) had passed 24 checks when the
+machine was replaced; no result of it was kept. The expansion partition's
+SW2, HS3 and S62, and the top's finish and sign-off did not run in this
+round. The next round built every level again (record, closure fifteenth
+round).

@@ -3,18 +3,18 @@ ilm_expansion,bench_config_slots_lost,1
 ilm_expansion,bench_cycles,1107
 ilm_expansion,bench_headers_per_cycle,4
 ilm_expansion,bench_latency_cycles,16
-ilm_expansion,cell_area_um2,6302.95
+ilm_expansion,cell_area_um2,6268
 ilm_expansion,core_area_um2,17171.6
 ilm_expansion,die_area_um2,17323
 ilm_expansion,excepted_endpoints,0
 ilm_expansion,exceptions,2
-ilm_expansion,hold_slack_ns,0.000343
+ilm_expansion,hold_slack_ns,0.001667
 ilm_expansion,period_ns,0.888
-ilm_expansion,power_mw,68.1447
-ilm_expansion,setup_slack_ns,0.002168
+ilm_expansion,power_mw,67.9762
+ilm_expansion,setup_slack_ns,0.002594
 ilm_expansion,synth_cells,27485
 ilm_expansion,timed_endpoints,76807
-ilm_expansion,wire_length_um,300654
+ilm_expansion,wire_length_um,299174
 ilm_slice,bench_config_slots_lost,1
 ilm_slice,bench_cycles,1107
 ilm_slice,bench_headers_per_cycle,4

@@ -12,60 +12,60 @@ expansion partition (`ilm_expansion`).
 
 ![Routed top level of the earlier layout RT18: partitions, channels and strips, cells only](doc/pictures/pilica_ilm_cells_rt18.png)
 
-**Status: the slice is signed off (S58, SIGNOFF PASS). The expansion
-partition and the top were built again from synthesis this round, since
-their earlier databases (S52, S55) were not on the build machine; their
-new layouts' sign-off is in the record.** Every level was built from an
-empty build folder (record `runs/closure_round13.rst`; every run in
-`runs/index.rst`):
+**Status: both partitions are signed off (S63 and S64, SIGNOFF PASS) on
+layouts that `make signoff` builds from a clean checkout; the top is built
+to its router's database (RT21) and is not signed off.** Every level was
+built again from an empty build folder in the fifteenth round, by the
+targets that `make signoff` runs. Record `runs/closure_round15.rst`; every
+run in `runs/index.rst`.
 
-- `ilm_slice`: R32, a new layout with its rows 0.5 um off the macros
-  (R31's 1.5 um had left 60 overflow units at the corridor's mouth; R32
-  routes globally with none), its post-route ECO EC39 (port hold margin
-  6 ps), the further route RR6 (the last violation's track held clear),
-  the clock regrouping CR1 (three corridor registers to a nearer leaf)
-  and the hold round EC45. **S58, SIGNOFF PASS**, 27 checks: setup
-  +4.3 ps, hold +3.9 ps, `lkp_*` output hold +3.4 ps at FF; lvs, routing
-  and drc clean.
-- `ilm_expansion`: R33 with its post-route ECO EC40 (routed to no
-  violation) and the hold swaps HS2; hold -0.6 ps at FF on one scan
-  endpoint on sign-off's parasitics (HS2), which no swap and no further
-  ECO round that was kept has mended (EC42, EC44, EC46 lost 1.6 ps of
-  setup).
-- `pilica_ilm`: RT19, on R32's and R33's tree views (their LEF equals the
-  final views'), as its router left it: both rounds of its post-route
-  ECO on the final views (EC43) were set aside, the first for two more
-  slew pins, the second for 394 router violations; finished by `make
-  finish-routed-pilica_ilm` on the partitions' final views and GDS.
+- `ilm_slice`: R36 from synthesis, its first post-route ECO EC53, then the
+  post-route stages that `make signoff` now runs (the further route RR8,
+  the clock regrouping CR3 and the hold round EC54), threshold swaps (none
+  proposed) and final views. **S63, SIGNOFF PASS**, 27 checks: setup
+  +4.3 ps, hold +3.4 ps, `lkp_*` output hold +3.4 ps at FF, clock slew
+  38.9 ps; lvs, routing and drc clean (commit e2d47be).
+- `ilm_expansion`: R37 from synthesis, its first post-route ECO EC55, the
+  hold round EC56 taken as the routed database, the setup swaps SW4 and
+  the hold swaps HS5, and final views. **S64, SIGNOFF PASS**, 27 checks:
+  setup +2.6 ps, hold +1.7 ps at FF; lvs, routing and drc clean (commit
+  e2d47be).
+- `pilica_ilm`: RT21 on R36's and R37's tree views, the router's database
+  with 1 M2 spacing at `u_expansion`'s edge and no short (RT20's figures).
+  Its post-route ECO and finish on the final views (`make top-gds`) and
+  its sign-off had not ended at this commit; its last sign-off run is S55
+  (commit 73b49c3, SIGNOFF OPEN), of a layout since replaced.
 
 The RTL was frozen at commit 00c4d35 (specification, section 15) with two
 changes since, each named with its reason in its commit (69958d2,
 76d06c7). Function sign-off (lock, design, bench, coverage, mutants)
 passes at every level in CI.
 
-How the layout was made, beyond `make signoff` (which runs each level
-from synthesis to its first post-route ECO, finish, swaps and views):
-the slice's ECO database was routed further by `make
-eco-route-repair-ilm_slice` with `ILM_REPAIR_AGAIN=1 ILM_REPAIR_NETS=1
-ILM_REPAIR_KEEPOUT=1`, its far registers regrouped by `make
-eco-clock-regroup-ilm_slice`, its hold mended by `make
-eco-route-again-ilm_slice` with `ILM_ECO_STEPS=4 ILM_ECO_HOLD_MARGIN=1
-ILM_ECO_ROUTER_REPORT=5_2_route_regroup_drc.rpt`, then finished by `make
-finish-routed-ilm_slice` without swaps; the expansion partition was
-swapped by `make swap-hold-ilm_expansion` after its ECO; the top was
-built in its own worktree with `ILM_ABSTRACT_ROOT=build/abstract_cts`
-(`make abstract-cts-LEVEL` on each partition's tree) to its router's
-database and finished by `make finish-routed-pilica_ilm`. A rebuild by
-`make signoff` runs the stages in order but not these hand-run steps,
-and is not known to reproduce these databases. The scripts of the
-earlier round's hand-run steps (`eco-route-repair` without the keepout,
-the top's relink) stay in the tree and run at commit e7ac914 as well.
+How the layout is made: `make signoff` builds the partitions to their
+trees, writes the trees' views, and builds the top on them to its
+router's database (`make top-routed`: 4 threads to the tree, 6 for the
+global route, 8 for the detailed route) while each partition is routed,
+takes its first post-route ECO and the post-route stages that
+`POST_ROUTE_LEVEL` names in `flow/flow.mk` (the slice: the further route
+with the violation's track held clear, the clock regrouping and a hold
+round at 1 ps; the expansion partition: a hold round at 2 ps, taken as
+the routed database when its route is no worse), its threshold swaps and
+its final views (`make partition-LEVEL`); the top's ECO and finish then
+read the final views and GDS (`make top-gds`). Thread counts are pinned,
+since the router's result depends on them. In this round those targets
+were run one by one in that order, not as one `make signoff`; the
+partitions' stages up to their first ECO and the top's up to its router's
+database ran at commit e036654, whose flow does not differ there. The
+scripts of earlier rounds' trials (`eco-route-repair` without the
+keepout, the top's relink, the ECO's steps 7 and 8 in
+`flow/scripts/eco_ports.tcl`, which run only where `ILM_ECO_STEPS` names
+them) stay in the tree; no kept database carries steps 7 and 8.
 
-Layout pictures: `doc/pictures/ilm_slice_routed_s58.png` (the slice
-signed off in S58); the pictures of the expansion partition and the top
-in `doc/pictures/` are of the earlier layouts HS1 and RT18, which this
-round's rebuild replaced (made by `flow/scripts/picture.tcl`, as `make
-picture-routed-LEVEL` does, and reduced in size).
+Layout pictures: `doc/pictures/ilm_slice_routed_s63.png` (the slice of
+S63) and `doc/pictures/ilm_expansion_routed_s64.png` (the expansion
+partition of S64), made by `make picture-routed-LEVEL` and reduced in
+size; the picture of the top in `doc/pictures/` is of the earlier layout
+RT18.
 
 Every timing figure of a path through a fakeram (the SRAM read from a
 macro's clock pin into a register, and the address, data and enable paths
@@ -73,13 +73,9 @@ into a macro) rests on the fakerams' typical view (0.7 V, 25 C, with 0.90
 and 1.10 on their cell delays at FF and SS) and is an estimate; flat
 timing reports those paths by themselves (specification, section 13.1).
 
-`.ci/run` passed 11 of 11 checks on a clean clone of commit 958ec5d, with
-an empty HOME and a bare PATH (the system's Python, with pytest and numpy
-already installed from apt on this machine, so the script's apt fallback
-itself did not run), in 581 s (run F13). The commits since change the
-flow's scripts and settings, the pending rows, the records and this
-README, none of which CI's checks read but the pending rows; a clean-clone
-run on this round's commits is recorded in the round's record.
+`.ci/run` passed on commit e036654 when it landed, in 1,137 s (run F15);
+a clean-clone run with an empty HOME and a bare PATH on this round's
+commits is in the round's record.
 
 ## Targets and measured results
 
@@ -103,24 +99,24 @@ function sign-off, and S58: `bench_headers_per_cycle` 4,
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion each in the slice and the top | 1946cb0, run V1 |
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
-| Partition timing, extracted | met at SS and FF | slice: setup +4.3 ps, hold +3.9 ps, `lkp_*` output hold +3.4 ps at FF (met); expansion: hold -0.6 ps at FF on one scan endpoint, `u_lane3.s9_strip[2]/SI`, on sign-off's parasitics (HS2's figure; miss). Paths through a fakeram are estimates on its typical view | e7ac914, run S58; cff0061, run HS2 |
-| Top timing on partition views | met at SS and FF | RT19: not measured on this round's layout at this commit; on the ECO's own extraction with the final views before its set-aside rounds, setup -47.3 ps and hold -12.7 ps (EC43) | 3d87b0b, run EC43 |
-| Flat timing across both levels | met at SS and FF, extracted parasitics | not measured on this round's layout at this commit | none |
-| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | not measured on this round's layout at this commit | none |
-| Lookup crossing hold, flat | met at SS and FF (section 13.3 budget: +30 ps at the expansion inputs, -60 ps at the slice outputs) | not measured on this round's layout at this commit; the slice's `lkp_*` outputs meet the -60 ps minimum output delay (+3.4 ps at FF, S58) | e7ac914, run S58 |
-| SRAM paths, flat (estimates on the typical view) | met at SS and FF | not measured on this round's layout at this commit | none |
-| Partition tree latency | common target within 10 ps | 360 ps target; the slice's tree step 360.7 ps mean register latency after repair (R32); sign-off's clock latency of the final views not measured on this round's layout at this commit | cff0061, run R32 |
-| H-tree tap spread | 20 ps at SS and FF | RT19 on the final views, read by its post-route ECO before any swap: 12.7 ps (SS) and 15.2 ps (FF) (met on the ECO's extraction); `make tap-report` not measured on this round's layout at this commit | 3d87b0b, run EC43 |
-| Hold buffers | under 10% of cell area | ilm_slice 8.49% (S58's database); the expansion partition and the top not measured on this round's layout at this commit | e7ac914, `make check-hold-buffers-ilm_slice` |
-| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 54.77% (miss: the flow's hold cells and the ECOs' delay cells); ilm_expansion not measured on this round's layout at this commit | e7ac914, `scripts/utilization.tcl` on S58's database |
-| Global route | no overflow | ilm_slice R32: none (met); ilm_expansion R33: 4 units (miss); pilica_ilm RT19: 25 (M6 13, M4 8; miss) | cff0061, runs R32, R33; 3d87b0b, run RT19 |
-| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.48% (VDD), 0.47% (VSS) (met); the expansion partition and the top not measured on this round's layout at this commit | e7ac914, run S58 |
-| SLVT share | at most 32% of cells | ilm_slice 14.5% (S58's database); the expansion partition and the top not measured on this round's layout at this commit | e7ac914, `make check-vt-share-ilm_slice` |
+| Partition timing, extracted | met at SS and FF | slice: setup +4.3 ps, hold +3.4 ps at FF (met); expansion: setup +2.6 ps, hold +1.7 ps at FF (met), every mode. Paths through a fakeram are estimates on its typical view | e2d47be, runs S63, S64 |
+| Top timing on partition views | met at SS and FF | RT21: not measured by sign-off at this commit; on the post-route ECO's own extraction of RT20 (which RT21 repeats) with the tree views, setup -47.3 ps and hold -12.7 ps (EC52, before its set-aside round; miss) | f4b2b5c, run EC52 |
+| Flat timing across both levels | met at SS and FF, extracted parasitics | not measured on the handed-off layout (not run) | none |
+| Insertion delay, skew across the hierarchy | 595 ps, 100 ps | not measured on the handed-off layout (flat timing not run) | none |
+| Lookup crossing hold, flat | met at SS and FF (section 13.3 budget: +30 ps at the expansion inputs, -60 ps at the slice outputs) | not measured flat on the handed-off layout; the slice's `lkp_*` outputs against the -60 ps minimum output delay: +3.4 ps at FF (met) | e2d47be, run S63 |
+| SRAM paths, flat (estimates on the typical view) | met at SS and FF | not measured on the handed-off layout (flat timing not run) | none |
+| Partition tree latency | common target within 10 ps | 360 ps target; the slice's tree step 360.7 ps mean register latency after repair (R32, repeated by R34); sign-off's clock latency of the final views not measured | cff0061, run R32 |
+| H-tree tap spread | 20 ps at SS and FF | `make tap-report` not run on the handed-off layout; RT19 (which RT21 repeats) on the final views of the thirteenth round, read by its post-route ECO before any swap: 12.7 ps (SS) and 15.2 ps (FF) | 3d87b0b, run EC43 |
+| Hold buffers | under 10% of cell area | ilm_slice 8.49%, ilm_expansion 9.22% (the final databases of S63 and S64, met); the top not measured | e2d47be, `make check-hold-buffers-LEVEL` |
+| Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 54.77% (miss: the flow's hold cells and the ECOs' delay cells); ilm_expansion 54.25% (met) | e2d47be, `scripts/utilization.tcl` on the final databases of S63 and S64 |
+| Global route | no overflow | ilm_slice R36: none (met); ilm_expansion R37 repeats R33's 4 units (miss); pilica_ilm RT21 repeats RT19's 25 (M6 13, M4 8; miss) | e036654, runs R36, R37, RT21 |
+| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.48% (VDD), 0.47% (VSS); ilm_expansion 0.55% (VDD), 0.56% (VSS) (met); the top not measured (`make check-top-ir` not run) | e2d47be, runs S63, S64 |
+| SLVT share | at most 32% of cells | ilm_slice 14.5%, ilm_expansion 4.8% (met); the top not measured | e2d47be, `make check-vt-share-LEVEL` |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
-| Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | ilm_slice 11,653 cells (taps and fill left out) and 42.79 mW at TT on the workload; the expansion partition and the top not measured on this round's layout at this commit | e7ac914, run S58 |
+| Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | ilm_slice 11,653 cells (taps and fill left out) and 42.79 mW at TT on the workload; ilm_expansion 37,266 cells and 67.98 mW; the top not measured | e2d47be, runs S63, S64 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | slice: GDS, drc, lvs and routing clean (S58); expansion: routed to no violation (EC40), sign-off not measured on this round's layout at this commit; top: 1 M2 spacing at `u_expansion`'s edge in its router's report (RT19), sign-off not measured on this round's layout at this commit | e7ac914, run S58; cff0061, run EC40; 3d87b0b, run RT19 |
+| DRC, LVS, GDS | clean | slice and expansion: GDS, drc, lvs and routing clean (met); top: 1 M2 spacing at `u_expansion`'s edge in its router's report and no short (RT21), its GDS not merged and its sign-off not run at this commit | e2d47be, runs S63, S64; e036654, run RT21 |
 
 ## What is closed and what is open
 
@@ -135,10 +131,12 @@ Closed:
   changes of commits 69958d2 and 76d06c7.
 - `signoff run --only lock,design,bench,coverage,mutants` passes at every
   level (CI; `runs/mutants.rst` for the survivors of the first pass).
-- `ilm_slice` is signed off on a new layout: S58, SIGNOFF PASS (lvs,
-  routing and drc clean, setup and hold met at every corner and mode, the
-  `lkp_*` outputs meet the lookup crossing's -60 ps minimum output delay);
-  its global route has no overflow (R32).
+- `ilm_slice` and `ilm_expansion` are signed off on layouts that `make
+  signoff` builds: S63 and S64, SIGNOFF PASS (lvs, routing and drc clean,
+  setup and hold met at every corner and mode, the slice's `lkp_*`
+  outputs meet the lookup crossing's -60 ps minimum output delay, clock
+  slew within 60 ps at TT); the slice's global route has no overflow
+  (R36).
 - The constraints compose across the lookup crossing (specification,
   section 13.3). The shift mode of every level holds the scan flops' SE
   pins, and a capture mode times `scan_en` at SS and FF.
@@ -164,29 +162,32 @@ Closed:
   tap swaps (commit a8cd5a4), which the top's configuration still names
   but which no kept ECO carries.
 - The post-route ECO's nets left without wires (EC36, EC38) did not occur
-  again: on R32's router database (probe EP1) and in EC41 and EC43 on RT19
-  every destroyed net had a guide and was routed.
+  again: on R32's router database (probe EP1), in EC41, EC43, EC48 to
+  EC52, and in the fifteenth round's EC54, EC56 and the top's ECO (whose
+  logs were read for it) every destroyed net was routed.
 - `runs/signoff.csv` holds the figures of the last sign-off run of each
-  level with `--record` (S58 for the slice).
+  level with `--record` (S63 for the slice, S64 for the expansion
+  partition; the top's is of an earlier layout).
 
 Open, in order of importance:
 
-- `pilica_ilm`: RT19 is not signed off at this commit. Its post-route ECO
-  on the final views (EC43) mended hold from -12.7 to -6.3 ps on its own
-  figures but was set aside for two more slew pins on the result ports
-  (134 to 136), and its second round, 178 buffers for those pins, for 394
-  router violations and setup -197.6 ps. The result ports' long routes
-  over the partitions (res2_stack up to 670 ps of slew against 320) and
-  the slices' scan inputs (-38.8 ps at `scan_in[15]` before the ECO's
-  port buffer) are the top's setup and slew misses.
-- `ilm_expansion`: rebuilt as R33, since S52's database was not on the
-  machine; hold -0.6 ps at FF at `u_lane3.s9_strip[2]/SI` after the hold
-  swaps (HS2), which three further ECO rounds did not mend without
-  losing 1.6 ps of setup (EC42, EC44, EC46).
-- Flat timing, the skew and insertion across the hierarchy, the tap report
-  and the top's drop (`make check-top-ir`) have not run on this round's
-  layout; their last figures (FT11, TR12, IR12) are of the earlier
-  layout and in the record of the twelfth round.
+- `pilica_ilm`: RT21 (which repeats RT20) is built to its router's
+  database; its finish on the partitions' final views and its sign-off
+  had not ended at this commit; its last sign-off run is S55 on an
+  earlier layout. On the
+  post-route ECO's own extraction: setup -47.3 ps at SS, hold -12.7 ps at
+  FF, 122 slew pins (EC52, before its set-aside round). Causes, found on
+  RT20's global route: `scan_in[16]`'s input buffer stands 121.7 um from
+  its port and drives 158 um to `u_slice2/scan_in[2]`, whose own setup
+  time is 90 ps (setup -52.3 ps there); the `res2_stack` output buffers
+  stand in the east channel about 100 um from their ports (53 slew pins
+  there, up to 635.7 ps against 320). The ECO's new repeater steps took
+  slew pins from 122 to 82 and hold to -6.3 ps but setup to -257.8 ps
+  (EC52, set aside; cause not analysed).
+- Flat timing, the skew and insertion across the hierarchy, the tap
+  report and the top's drop (`make check-top-ir`) have not run on the
+  handed-off layout; their last figures (FT11, TR12, IR12) are of an
+  earlier layout and in the record of the twelfth round.
 - The slice's routed utilization is 54.77% (window 50 to 54%).
 - The top's static drop stays open with a 'tool:' reason: the sign-off's
   analyzer draws each partition's whole current at one point in the
