@@ -95,14 +95,26 @@ $(addprefix swap-hold-,ilm_slice ilm_expansion pilica_ilm): swap-hold-%:
 	$(SIGNOFF) run signoff/$*.toml --only parasitics --out build/signoff/$*_parasitics
 	$(MAKE) eco-swap-hold-$* SWAP_PARASITICS=build/signoff/$*_parasitics/parasitics
 
-# The top's post-route ECO and finish on the partitions' final views and
-# GDS. ORFS's own finish target would lay the top out again from its
-# floorplan, whose prerequisites include the partitions' LEF.
+# The top's post-route ECO, its post-route stages and its finish on the
+# partitions' final views and GDS. ORFS's own finish target would lay the
+# top out again from its floorplan, whose prerequisites include the
+# partitions' LEF. When the ECO is set aside, its router report is moved
+# aside too, so that the later stages judge the router's database by the
+# router's own report.
+TOP_RESULTS = build/flow/pilica_ilm/results/asap7/pilica_ilm/base
+TOP_REPORTS = build/flow/pilica_ilm/reports/asap7/pilica_ilm/base
 top-gds:
-	if [ ! build/flow/pilica_ilm/results/asap7/pilica_ilm/base/5_2_eco.done -nt build/flow/pilica_ilm/results/asap7/pilica_ilm/base/5_1_grt.odb ]; then \
-	  rm -f build/flow/pilica_ilm/results/asap7/pilica_ilm/base/5_2_route_pre_eco.odb; \
-	  $(MAKE) NUM_CORES=$(TOP_CORES) eco-route-pilica_ilm && \
-	  touch build/flow/pilica_ilm/results/asap7/pilica_ilm/base/5_2_eco.done || exit 1; \
+	if [ ! $(TOP_RESULTS)/5_2_eco.done -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
+	  rm -f $(TOP_RESULTS)/5_2_route_pre_eco.odb; \
+	  $(MAKE) NUM_CORES=$(TOP_CORES) eco-route-pilica_ilm || exit 1; \
+	  if cmp -s $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb && [ -f $(TOP_REPORTS)/5_2_route_eco_drc.rpt ]; then \
+	    mv $(TOP_REPORTS)/5_2_route_eco_drc.rpt $(TOP_REPORTS)/5_2_route_eco_set_aside_drc.rpt || exit 1; \
+	  fi; \
+	  touch $(TOP_RESULTS)/5_2_eco.done || exit 1; \
+	fi
+	if [ ! $(TOP_RESULTS)/5_2_post_route.done -nt $(TOP_RESULTS)/5_2_eco.done ]; then \
+	  $(MAKE) -f flow/flow.mk post-route-pilica_ilm && \
+	  touch $(TOP_RESULTS)/5_2_post_route.done || exit 1; \
 	fi
 	$(MAKE) NUM_CORES=$(TOP_CORES) finish-routed-pilica_ilm
 

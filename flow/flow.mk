@@ -287,7 +287,10 @@ POST_ROUTE_HOLD_ilm_slice      = 1
 POST_ROUTE_ilm_expansion       = hold adopt
 POST_ROUTE_CORES_ilm_expansion = 4
 POST_ROUTE_HOLD_ilm_expansion  = 2
-POST_ROUTE_pilica_ilm          =
+# The top: the clock regrouping (one register of the north strip, 92.0 um
+# from its leaf in RT21; S65 read 86.9 ps of clock slew at TT)
+POST_ROUTE_pilica_ilm          = regroup
+POST_ROUTE_CORES_pilica_ilm    = 8
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

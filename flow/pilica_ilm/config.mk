@@ -114,6 +114,13 @@ export ILM_ECO_PORT_HOLD_MARGIN     = 1
 # take 800: RT17's round (EC22) changed 431 cells, 183 of them buffers for
 # 265 slew pins on the result ports' long routes, and was refused at 400.
 export ILM_ECO_MAX_CELLS            = 800
+
+# Registers more than 48 um from their clock leaf move to a nearer leaf of
+# the same root after routing (POST_ROUTE_pilica_ilm in flow/flow.mk): RT21's
+# tree hung u_north.u_desc_stage1.out_data[273], in the north strip, on a
+# leaf in the west channel 92.0 um away, 86.9 ps of clock slew at TT against
+# 60 (S65); a leaf of the same gate stands 4.4 um from it
+export ILM_ECO_CLOCK_REGROUP_UM     = 48
 # The H-tree is routed alone first and its tracks are held for it, since
 # the router took its branches up to 3.7 times their length round the
 # channels (flow/scripts/htree_route.tcl)

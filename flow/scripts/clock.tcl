@@ -635,7 +635,8 @@ proc ::ilm_clock::balance_branches {step} {
 # registers at y 1 to 3 um and two at y 90 to 92 um, whose clock pins
 # sign-off read at 78.4 ps of slew at TT (limit 60). A register moves when
 # its leaf is over MAX_UM um away (Manhattan, to the buffer's origin) and
-# another leaf below the same root is nearer by half at least.
+# another leaf below the same root is nearer by half at least. Leaves held
+# dont_touch (the top's H-tree taps) neither give nor take a register.
 proc ::ilm_clock::regroup_far_sinks {max_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -662,6 +663,9 @@ proc ::ilm_clock::regroup_far_sinks {max_um} {
   foreach root [lsort -unique $roots] {
     set leaves {}
     foreach leaf [leaf_nets $root] {
+      if {[$leaf isDoNotTouch]} {
+        continue
+      }
       set at [driver_location $leaf]
       if {$at ne ""} {
         lappend leaves [list $leaf {*}$at]
