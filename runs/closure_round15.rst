@@ -6,10 +6,11 @@
 Closure, fifteenth round
 ==========================
 
-``make signoff`` on a clean checkout of commit e036654 built each
-partition only to its first post-route ECO, finish and threshold swaps,
-and the top at 14 threads on the partitions' final views. Its sign-off
-runs failed on items that no pending row named:
+``make signoff`` on a clean checkout of commit e036654, run on two other
+machines, built each partition only to its first post-route ECO, finish
+and threshold swaps, and the top at 14 threads on the partitions' final
+views. Its sign-off runs failed on items that no pending row named (the
+figures below are those runs'):
 
 - ``ilm_slice``: one M4 spacing at ``u_node_b1``'s pin edge (25.736,
   80.796 um), and three corridor registers at 119.73 ps of clock slew at
@@ -24,8 +25,10 @@ runs failed on items that no pending row named:
   VSS with both nets, and four M4.AUX.3 bends at the same place. A probe
   of this round's top floorplan (``openroad`` on ``3_place.odb``, one
   thread) puts a VSS M5 strap of the north strip at x 185.16 to 185.28 um
-  and VSS M2 rails at y 255.141 and 256.221 um, so the two wires ran over
-  the M4 pads of that strap's via stacks.
+  and VSS M2 rails at y 255.141 and 256.221 um, so the two wires most
+  likely crossed the M4 pads of that strap's via stacks. That 14-thread
+  layout was not built here; this round's top, routed at 8 threads on the
+  tree views as RT19 and RT20 were, has no short (RT21, S65, S66).
 
 This round makes ``make signoff`` run what the signed-off layouts took
 (commit e2d47be): each partition's post-route stages after its first ECO
@@ -36,8 +39,9 @@ Every level was built from an empty build folder: at commit e036654 (a
 worktree) the partitions to their first ECO and finish, and the top to
 its router's database, stages in which the two commits do not differ; at
 commit e2d47be from there by ``make partition-LEVEL`` and ``make
-top-gds``, whose finish ran the post-route stages and the finish again. The RTL, the constraints, the limits and the lookup
-crossing's budget are unchanged. The sign-off command was at version
+top-gds``, whose finish ran the post-route stages and the finish again.
+The RTL, the constraints, the limits and the lookup crossing's budget are
+unchanged. The sign-off command was at version
 1.6d. Every figure names its run; runs are listed in ``runs/index.rst``.
 
 Threads: 7 for each partition to its first ECO and for the slice's
@@ -126,13 +130,62 @@ three routers ran side by side on 15 cores (48 GB; at most 42.8 GB in use).
   repair (RT20: the same); detailed route at 8 threads in 50 min to 1
   violation, an M2 spacing of ``_03362_`` to ``u_expansion``'s edge at
   (72.563, 19.890) um (RT20: the same). Its router leaves no short.
-- ``make top-gds`` (ECO at 8 threads on the final views, then
-  ``finish-routed-pilica_ilm``): see section 4.
+- EC57, the top's post-route ECO on the final views (``make top-gds``,
+  eight threads, commit e2d47be): routed taps before any swap 12.7 ps (SS)
+  and 15.2 ps (FF); round 1: 2 port buffers, 42 delay cells, 0 router
+  violations (1 before), setup -47.3 to -47.5 ps, hold -12.7 to -6.3 ps,
+  slew pins 134 to 136: set aside for the slew pins; round 2 (design
+  rules on its routed wires): 445 violations after 20 passes, setup
+  -196.7 ps, hold -6.6 ps, 123 slew pins: set aside (EC43: the same
+  outcome). Finished by ``finish-routed-pilica_ilm``.
+- S65 (full, seven threads, ``--record``, on that finish; run in a second
+  folder from a copy of RT21's router database while the ECO's second
+  round ran, since the ECO restores that database when it sets a round
+  aside; the make's own finish gave the same netlist, DEF, SDC and routed
+  database, byte for byte): **SIGNOFF FAIL**, 23 checks pass, among them
+  lvs, drc (the deck on 119 of the die's 594 windows) and routing's
+  shorts and opens. Failed: clocks, 86.9 ps of clock slew at TT on
+  ``u_north.u_desc_stage1.out_data[273]`` (limit 60, 1 of 4,538 pins),
+  whose leaf stood 92.0 um away in the west channel while a leaf of the
+  same gate stood 4.4 um from it; and levels, whose pending row named the
+  partitions' runs, which now pass (the row was removed). Open under
+  their pending rows: slew, setup, output setup, hold, the M2 spacing and
+  the drop ('tool:' row).
+- CR4 (commit 6c2ace0: the regrouping as the top's post-route stage, 48
+  um, leaves held dont_touch passed over; ``make top-gds`` again, after
+  the ECO's set-aside report was moved aside by hand, as the recipe now
+  does after a set-aside ECO): 1 register moved, 2 leaf nets
+  routed again in 1,241 s, 1 violation before and after (the M2 spacing):
+  kept; finished again.
+- S66 (full, twelve threads, ``--record``, on the make's own finish of
+  RT21 with CR4, commit 6c2ace0): **SIGNOFF OPEN**, 25 checks pass, lvs,
+  drc (119 of 594 windows), clocks (44.5 ps of clock slew at TT, 0 of
+  4,538 pins over) and levels (S63 and S64 PASS) among them; routing has
+  no short and no open. Open under their pending rows: setup -42.7 ps at
+  SS (``scan_in[15]`` to ``u_slice2/scan_in[1]``, 21 endpoints), output
+  setup -46.3 ps (9), hold -13.5 ps at FF (``desc_in_data[46]`` to
+  ``u_north.u_desc_stage1.out_data[46]/D``, 38 endpoints; S65: 36), -8.3
+  ps at SS and -3.7 ps at TT; 134 slew pins at SS (``res2_stack[88]`` at
+  669.7 ps against 320); the M2 spacing; the drop, 6.97% (VDD) and 6.30%
+  (VSS) at ``u_expansion`` ('tool:' row). 268.87 mW; 21,418 cells of its
+  own. Recorded.
+- On S66's final database: hold buffers 6.92% (limit 10%), SLVT share
+  2.2% (limit 32%), utilization 28.97% (no target at the top).
 
 4 Sign-off
 ==========
 
 Both partitions are signed off on layouts that ``make signoff`` builds:
-S63 and S64, SIGNOFF PASS. The items that failed at commit e036654 pass:
-the slice's routing (0 violations) and clock slew (38.9 ps at TT), the
-expansion partition's hold (+1.7 ps at FF).
+S63 and S64, SIGNOFF PASS. The top's S66 is SIGNOFF OPEN, its misses
+under pending rows. The items that failed at commit e036654 outside the
+pending rows pass: the slice's routing (0 violations) and clock slew
+(38.9 ps at TT), the expansion partition's hold (+1.7 ps at FF), the
+top's routing shorts (none), lvs and drc. The top's clock slew, which S65
+failed on this round's layout, passes after CR4 (44.5 ps).
+
+Not run in this round: ``make signoff`` as one command (its targets were
+run one by one, as above), ``make checks`` as a whole (of its parts, the
+utilization, hold-buffer and SLVT scripts ran on the final databases; the
+floorplan check, flat timing, the tap and drop checks, four-state
+simulation and scan shift did not), ``make tap-report`` and ``make
+check-top-ir``.

@@ -35,16 +35,16 @@ pilica_ilm,bench_config_slots_lost,1
 pilica_ilm,bench_cycles,1107
 pilica_ilm,bench_headers_per_cycle,4
 pilica_ilm,bench_latency_cycles,16
-pilica_ilm,cell_area_um2,3245.13
+pilica_ilm,cell_area_um2,3224.79
 pilica_ilm,core_area_um2,56684.3
 pilica_ilm,die_area_um2,56942.7
 pilica_ilm,excepted_endpoints,6
 pilica_ilm,exceptions,4
-pilica_ilm,hold_slack_ns,-0.018864
+pilica_ilm,hold_slack_ns,-0.013524
 pilica_ilm,max_delays_ns,0.4
 pilica_ilm,period_ns,0.888
-pilica_ilm,power_mw,269.487
-pilica_ilm,setup_slack_ns,-0.051634
+pilica_ilm,power_mw,268.871
+pilica_ilm,setup_slack_ns,-0.046305
 pilica_ilm,synth_cells,11486
-pilica_ilm,timed_endpoints,45137
-pilica_ilm,wire_length_um,646291
+pilica_ilm,timed_endpoints,45132
+pilica_ilm,wire_length_um,646720

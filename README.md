@@ -10,14 +10,14 @@ through in exactly four cycles. The block is built in ASAP7 from RTL to GDS as
 a top level (`pilica_ilm`) holding four lookup slices (`ilm_slice`) and one
 expansion partition (`ilm_expansion`).
 
-![Routed top level of the earlier layout RT18: partitions, channels and strips, cells only](doc/pictures/pilica_ilm_cells_rt18.png)
+![Routed top level RT21 of S66: partitions, channels and strips, cells only](doc/pictures/pilica_ilm_cells_rt21.png)
 
-**Status: both partitions are signed off (S63 and S64, SIGNOFF PASS) on
-layouts that `make signoff` builds from a clean checkout; the top is built
-to its router's database (RT21) and is not signed off.** Every level was
-built again from an empty build folder in the fifteenth round, by the
-targets that `make signoff` runs. Record `runs/closure_round15.rst`; every
-run in `runs/index.rst`.
+**Status: both partitions are signed off (S63 and S64, SIGNOFF PASS); the
+top (RT21) is finished and not signed off (S66, SIGNOFF OPEN, its misses
+under pending rows).** Every level was built again from an empty build
+folder in the fifteenth round by the targets that `make signoff` runs,
+one by one. Record `runs/closure_round15.rst`; every run in
+`runs/index.rst`.
 
 - `ilm_slice`: R36 from synthesis, its first post-route ECO EC53, then the
   post-route stages that `make signoff` now runs (the further route RR8,
@@ -30,11 +30,14 @@ run in `runs/index.rst`.
   the hold swaps HS5, and final views. **S64, SIGNOFF PASS**, 27 checks:
   setup +2.6 ps, hold +1.7 ps at FF; lvs, routing and drc clean (commit
   e2d47be).
-- `pilica_ilm`: RT21 on R36's and R37's tree views, the router's database
-  with 1 M2 spacing at `u_expansion`'s edge and no short (RT20's figures).
-  Its post-route ECO and finish on the final views (`make top-gds`) and
-  its sign-off had not ended at this commit; its last sign-off run is S55
-  (commit 73b49c3, SIGNOFF OPEN), of a layout since replaced.
+- `pilica_ilm`: RT21 on R36's and R37's tree views (the router's
+  database: 1 M2 spacing at `u_expansion`'s edge, no short), its
+  post-route ECO on the final views set aside (EC57), the clock
+  regrouping CR4 (commit 6c2ace0), finished on the final views and GDS.
+  **S66, SIGNOFF OPEN**: 25 checks pass, lvs, drc, clocks and levels
+  among them, and routing has no short or open; open under pending rows:
+  setup -42.7 ps and output setup -46.3 ps at SS, hold -13.5 ps at FF,
+  134 slew pins at SS, the M2 spacing, and the drop ('tool:' row).
 
 The RTL was frozen at commit 00c4d35 (specification, section 15) with two
 changes since, each named with its reason in its commit (69958d2,
@@ -51,11 +54,14 @@ with the violation's track held clear, the clock regrouping and a hold
 round at 1 ps; the expansion partition: a hold round at 2 ps, taken as
 the routed database when its route is no worse), its threshold swaps and
 its final views (`make partition-LEVEL`); the top's ECO and finish then
-read the final views and GDS (`make top-gds`). Thread counts are pinned,
+read the final views and GDS, with the top's own post-route stage, the
+clock regrouping, between them (`make top-gds`). Thread counts are pinned,
 since the router's result depends on them. In this round those targets
 were run one by one in that order, not as one `make signoff`; the
 partitions' stages up to their first ECO and the top's up to its router's
-database ran at commit e036654, whose flow does not differ there. The
+database ran at commit e036654, whose flow does not differ there, and
+S65 ran on a copy of the top's finish made in a second folder (the
+make's own finish gave the same netlist, DEF and routed database). The
 scripts of earlier rounds' trials (`eco-route-repair` without the
 keepout, the top's relink, the ECO's steps 7 and 8 in
 `flow/scripts/eco_ports.tcl`, which run only where `ILM_ECO_STEPS` names
@@ -63,9 +69,9 @@ them) stay in the tree; no kept database carries steps 7 and 8.
 
 Layout pictures: `doc/pictures/ilm_slice_routed_s63.png` (the slice of
 S63) and `doc/pictures/ilm_expansion_routed_s64.png` (the expansion
-partition of S64), made by `make picture-routed-LEVEL` and reduced in
-size; the picture of the top in `doc/pictures/` is of the earlier layout
-RT18.
+partition of S64) and `doc/pictures/pilica_ilm_cells_rt21.png` and
+`doc/pictures/pilica_ilm_routed_rt21.png` (the top of S66), made by `make
+picture-routed-LEVEL` and reduced in size.
 
 Every timing figure of a path through a fakeram (the SRAM read from a
 macro's clock pin into a register, and the address, data and enable paths
@@ -73,9 +79,11 @@ into a macro) rests on the fakerams' typical view (0.7 V, 25 C, with 0.90
 and 1.10 on their cell delays at FF and SS) and is an estimate; flat
 timing reports those paths by themselves (specification, section 13.1).
 
-`.ci/run` passed on commit e036654 when it landed, in 1,137 s (run F15);
-a clean-clone run with an empty HOME and a bare PATH on this round's
-commits is in the round's record.
+`.ci/run` passed on commit e036654 when it landed, in 1,137 s (run F15),
+and on a clean clone of commit 2c2b326 with an empty HOME and a bare PATH,
+11 of 11 checks in 516 s (run F16; pip refused, and the script's apt
+fallback installed pytest and numpy). The commits since change the flow,
+the records, the pending rows and this README.
 
 ## Targets and measured results
 
@@ -100,23 +108,23 @@ function sign-off, and S58: `bench_headers_per_cycle` 4,
 | Four-state simulation | no unknown control output after reset | pass | 83241bd, run V2 |
 | Scan shift | every chain shifts | all 34 chains shift through the routed netlists of every level with no wrong bit | 83241bd, run V2 |
 | Partition timing, extracted | met at SS and FF | slice: setup +4.3 ps, hold +3.4 ps at FF (met); expansion: setup +2.6 ps, hold +1.7 ps at FF (met), every mode. Paths through a fakeram are estimates on its typical view | e2d47be, runs S63, S64 |
-| Top timing on partition views | met at SS and FF | RT21: not measured by sign-off at this commit; on the post-route ECO's own extraction of RT20 (which RT21 repeats) with the tree views, setup -47.3 ps and hold -12.7 ps (EC52, before its set-aside round; miss) | f4b2b5c, run EC52 |
+| Top timing on partition views | met at SS and FF | RT21 with CR4: setup -42.7 ps (21 endpoints) and output setup -46.3 ps (9) at SS, hold -13.5 ps at FF (38), -8.3 ps at SS, -3.7 ps at TT (miss) | 6c2ace0, run S66 |
 | Flat timing across both levels | met at SS and FF, extracted parasitics | not measured on the handed-off layout (not run) | none |
 | Insertion delay, skew across the hierarchy | 595 ps, 100 ps | not measured on the handed-off layout (flat timing not run) | none |
 | Lookup crossing hold, flat | met at SS and FF (section 13.3 budget: +30 ps at the expansion inputs, -60 ps at the slice outputs) | not measured flat on the handed-off layout; the slice's `lkp_*` outputs against the -60 ps minimum output delay: +3.4 ps at FF (met) | e2d47be, run S63 |
 | SRAM paths, flat (estimates on the typical view) | met at SS and FF | not measured on the handed-off layout (flat timing not run) | none |
 | Partition tree latency | common target within 10 ps | 360 ps target; the slice's tree step 360.7 ps mean register latency after repair (R32, repeated by R34); sign-off's clock latency of the final views not measured | cff0061, run R32 |
-| H-tree tap spread | 20 ps at SS and FF | `make tap-report` not run on the handed-off layout; RT19 (which RT21 repeats) on the final views of the thirteenth round, read by its post-route ECO before any swap: 12.7 ps (SS) and 15.2 ps (FF) | 3d87b0b, run EC43 |
-| Hold buffers | under 10% of cell area | ilm_slice 8.49%, ilm_expansion 9.22% (the final databases of S63 and S64, met); the top not measured | e2d47be, `make check-hold-buffers-LEVEL` |
+| H-tree tap spread | 20 ps at SS and FF | `make tap-report` not run on the handed-off layout; RT21 on the final views, read by its post-route ECO before any swap: 12.7 ps (SS) and 15.2 ps (FF) | e2d47be, run EC57 |
+| Hold buffers | under 10% of cell area | ilm_slice 8.49%, ilm_expansion 9.22%, pilica_ilm 6.92% (the final databases of S63, S64 and S66, met) | 6c2ace0, `make check-hold-buffers-LEVEL` |
 | Utilization | slices 52%, expansion 54%, each within 2 points (routed) | ilm_slice 54.77% (miss: the flow's hold cells and the ECOs' delay cells); ilm_expansion 54.25% (met) | e2d47be, `scripts/utilization.tcl` on the final databases of S63 and S64 |
 | Global route | no overflow | ilm_slice R36: none (met); ilm_expansion R37 repeats R33's 4 units (miss); pilica_ilm RT21 repeats RT19's 25 (M6 13, M4 8; miss) | e036654, runs R36, R37, RT21 |
-| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.48% (VDD), 0.47% (VSS); ilm_expansion 0.55% (VDD), 0.56% (VSS) (met); the top not measured (`make check-top-ir` not run) | e2d47be, runs S63, S64 |
-| SLVT share | at most 32% of cells | ilm_slice 14.5%, ilm_expansion 4.8% (met); the top not measured | e2d47be, `make check-vt-share-LEVEL` |
+| Static IR drop | 2.5% per rail (1.0% partitions, 1.5% top) | ilm_slice 0.48% (VDD), 0.47% (VSS); ilm_expansion 0.55% (VDD), 0.56% (VSS) (met); the top: sign-off's 6.97% and 6.30% stand under a 'tool:' row, and `make check-top-ir` was not run | e2d47be, runs S63, S64; 6c2ace0, run S66 |
+| SLVT share | at most 32% of cells | ilm_slice 14.5%, ilm_expansion 4.8%, pilica_ilm 2.2% of its own 21,418 cells (met) | 6c2ace0, `make check-vt-share-LEVEL` |
 | Channels, outline | channels at most 12 um; about 1:1.2, taller north-south; die area at most 57,000 um2 | channels 10.008 to 10.056 um, strips 12.0 and 12.012 um; die 218.322 x 260.82 um (1:1.195), 56,943 um2 | 4ec78b5 (specification, section 10.1) |
-| Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | ilm_slice 11,653 cells (taps and fill left out) and 42.79 mW at TT on the workload; ilm_expansion 37,266 cells and 67.98 mW; the top not measured | e2d47be, runs S63, S64 |
+| Cells and power | about 112,000 cells and 28 SRAM macros; power per level on the workload | ilm_slice 11,653 cells (taps and fill left out) and 42.79 mW at TT on the workload; ilm_expansion 37,266 cells and 67.98 mW; pilica_ilm 21,418 cells of its own and 268.87 mW (sign-off's figure for the level); 105,296 cells in all with four slices | e2d47be, runs S63, S64; 6c2ace0, run S66 |
 | Routing layers | partitions to M5, top to M7 | M5 and M7 (floorplan check) | 83241bd, run R4 |
 | Scan chains | at most 1,000 flops | longest: slice 704, expansion 847, top 756 (own) | 83241bd, run R4 |
-| DRC, LVS, GDS | clean | slice and expansion: GDS, drc, lvs and routing clean (met); top: 1 M2 spacing at `u_expansion`'s edge in its router's report and no short (RT21), its GDS not merged and its sign-off not run at this commit | e2d47be, runs S63, S64; e036654, run RT21 |
+| DRC, LVS, GDS | clean | slice and expansion: GDS, drc, lvs and routing clean (met); top: GDS merged, lvs and drc pass, no short or open, 1 M2 spacing at `u_expansion`'s edge (miss) | e2d47be, runs S63, S64; 6c2ace0, run S66 |
 
 ## What is closed and what is open
 
@@ -167,23 +175,27 @@ Closed:
   logs were read for it) every destroyed net was routed.
 - `runs/signoff.csv` holds the figures of the last sign-off run of each
   level with `--record` (S63 for the slice, S64 for the expansion
-  partition; the top's is of an earlier layout).
+  partition, S66 for the top).
+- The top's items that failed at commit e036654 pass in S66: no routing
+  short, lvs and drc pass (the drc deck on 119 of the die's 594 windows);
+  its clock slew is within 60 ps at TT after the regrouping CR4.
 
 Open, in order of importance:
 
-- `pilica_ilm`: RT21 (which repeats RT20) is built to its router's
-  database; its finish on the partitions' final views and its sign-off
-  had not ended at this commit; its last sign-off run is S55 on an
-  earlier layout. On the
-  post-route ECO's own extraction: setup -47.3 ps at SS, hold -12.7 ps at
-  FF, 122 slew pins (EC52, before its set-aside round). Causes, found on
-  RT20's global route: `scan_in[16]`'s input buffer stands 121.7 um from
+- `pilica_ilm`: S66 is SIGNOFF OPEN on RT21 with CR4. Setup -42.7 ps at
+  SS (`scan_in[15]` to `u_slice2/scan_in[1]`, 21 endpoints), output
+  setup -46.3 ps (9), hold -13.5 ps at FF (`desc_in_data[46]` to
+  `u_north.u_desc_stage1.out_data[46]`, 38 endpoints) and -8.3 ps at SS,
+  134 slew pins at SS (`res2_stack[88]` at 669.7 ps against 320), one M2
+  spacing at `u_expansion`'s edge. Causes, found on RT20's global route
+  (which RT21 repeats): `scan_in[16]`'s input buffer stands 121.7 um from
   its port and drives 158 um to `u_slice2/scan_in[2]`, whose own setup
-  time is 90 ps (setup -52.3 ps there); the `res2_stack` output buffers
-  stand in the east channel about 100 um from their ports (53 slew pins
-  there, up to 635.7 ps against 320). The ECO's new repeater steps took
-  slew pins from 122 to 82 and hold to -6.3 ps but setup to -257.8 ps
-  (EC52, set aside; cause not analysed).
+  time is 90 ps; the `res2_stack` output buffers stand in the east
+  channel about 100 um from their ports. The post-route ECO's repeater
+  steps took slew pins from 122 to 82 and hold to -6.3 ps but setup to
+  -257.8 ps (EC52, set aside; cause not analysed); its default steps on
+  the final views took hold to -6.3 ps and were set aside for two more
+  slew pins (EC57).
 - Flat timing, the skew and insertion across the hierarchy, the tap
   report and the top's drop (`make check-top-ir`) have not run on the
   handed-off layout; their last figures (FT11, TR12, IR12) are of an
@@ -234,6 +246,7 @@ that the committed bench cases equal what the model generates.
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make signoff-function` | `signoff run --only lock,design,bench` at every level |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make partition-LEVEL`, `make top-routed`, `make top-gds` | the stages of `make signoff`: a partition from its tree to its final views (with its post-route stages, `POST_ROUTE_LEVEL` in `flow/flow.mk`, and threshold swaps); the top on the partitions' tree views to its router's database; the top's ECO, post-route stages and finish on the final views |
 | `make checks` | the project's own checks on the built levels |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner and the constraints of each mode of every level, with a manifest, in `build/handoff` (integration notes, section 9) |
 | `make tap-report` | the H-tree tap report of the routed top at SS and FF (`htree_taps_routed.rpt` in the top's reports) |
