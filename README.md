@@ -80,10 +80,11 @@ and 1.10 on their cell delays at FF and SS) and is an estimate; flat
 timing reports those paths by themselves (specification, section 13.1).
 
 `.ci/run` passed on commit e036654 when it landed, in 1,137 s (run F15),
-and on a clean clone of commit 2c2b326 with an empty HOME and a bare PATH,
+and on clean clones with an empty HOME and a bare PATH of commit 2c2b326,
 11 of 11 checks in 516 s (run F16; pip refused, and the script's apt
-fallback installed pytest and numpy). The commits since change the flow,
-the records, the pending rows and this README.
+fallback installed pytest and numpy), and of commit 06c8336, 11 of 11 in
+665 s (run F17). The commit since changes only this README and the run
+table.
 
 ## Targets and measured results
 
@@ -94,7 +95,7 @@ earlier layouts are in the run records. Runs are listed in
 (SS, 0.63 V, 100 C) with 5% derates (10% on the fakerams) and 25 ps of
 setup uncertainty unless a row names another corner. The bench figures
 (throughput, latency, slots lost) are the same on the current design (CI's
-function sign-off, and S58: `bench_headers_per_cycle` 4,
+function sign-off, and S63 and S64: `bench_headers_per_cycle` 4,
 `bench_latency_cycles` 16, `bench_config_slots_lost` 1).
 
 | Target | Specification | Measured | Commit, run |
